@@ -1,0 +1,686 @@
+Minotaur-DG interface
+=====================
+
+Minotaur-DG turns one pattern-generator beat per core cycle into write data and
+compare enables for 256 DQ pins, eight unit intervals (UIs) per pin. This
+document gives everything that is visible at the ports and in the registers. The
+testbench and the reference model are written from it, so every number that a
+check needs is stated here once.
+
+Conventions
+-----------
+
+* All times are in core cycles of ``clk`` unless a clock is named.
+* An edge is a rising edge of ``clk``. Edge 0 of a beat is the edge at which
+  ``pg_valid`` is sampled high.
+* Bit vectors are little-endian. ``x[i]`` is bit ``i``.
+* "Reset" without a qualifier means the core reset ``rst_n``.
+
+Top-level ports (``minotaur_dg``)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.1 GHz (909 ps)
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI clock, ``clk`` divided by two outside the block; rises with every other rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI reset, active low, asserted asynchronously, released through a synchronizer on ``axi_clk``
+   * - ``pg_valid``
+     - in
+     - 1
+     - ``clk``
+     - Beat valid
+   * - ``pg_addr``
+     - in
+     - 34
+     - ``clk``
+     - Logical address ``{bank[4:0], row[17:0], column[10:0]}``
+   * - ``pg_op``
+     - in
+     - 8
+     - ``clk``
+     - Data-op index into the op table
+   * - ``dq_data``
+     - out
+     - 2048
+     - ``clk``
+     - Write data, bit ``8*pin + ui``
+   * - ``dq_cmp_en``
+     - out
+     - 2048
+     - ``clk``
+     - Compare enable, bit ``8*pin + ui``
+   * - ``dq_valid``
+     - out
+     - 8
+     - ``clk``
+     - ``dq_valid[k]`` qualifies pins ``32k`` to ``32k+31``
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[15:0]``
+     - in, out, in
+     -
+     - ``axi_clk``
+     - AXI4-Lite write address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``axi_clk``
+     - AXI4-Lite write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``axi_clk``
+     - AXI4-Lite write response
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[15:0]``
+     - in, out, in
+     -
+     - ``axi_clk``
+     - AXI4-Lite read address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``axi_clk``
+     - AXI4-Lite read data
+   * - ``tck``
+     - in
+     - 1
+     -
+     - Test clock, 25 MHz, asynchronous to ``clk``
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - ``tms``, ``tdi``
+     - in
+     - 1 each
+     - ``tck`` rising
+     - TAP mode select and data in
+   * - ``tdo``, ``tdo_en``
+     - out
+     - 1 each
+     - ``tck`` falling
+     - TAP data out and its output enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk`` (shift)
+     - Scan shift enable; also opens every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 37 each
+     - ``clk`` (shift)
+     - Scan chains: ``[31:0]`` the tiles' (tile ``k`` chain ``c`` is ``4k+c``), ``[35:32]`` the top's ``clk`` domain, ``[36]`` the ``axi_clk`` domain
+
+All inputs on ``clk`` and ``axi_clk`` are sampled by a register at the first
+edge. All outputs on ``clk`` and ``axi_clk`` come straight from registers.
+
+Clocks
+------
+
+``axi_clk`` is generated from ``clk`` outside the block, so the two clocks have
+a fixed phase and paths between them are timed without synchronizers. The
+skew between the ``clk`` and ``axi_clk`` ports must stay within 20 ps in either
+direction at the block's boundary, and the constraints add those 20 ps to the
+setup and hold uncertainty of every path between the two clocks. ``tck`` is
+asynchronous to both. Its crossings are the RUNBIST level (``tck`` to ``clk``)
+and the BIST status (``clk`` to ``tck``), each through a two-stage synchronizer.
+
+Beat pipeline
+-------------
+
+A beat sampled at edge 0 leaves on ``dq_*`` at edge 8, so the latency is 8
+cycles for every pin and every tile. ``dq_valid[k]`` is high for exactly one
+cycle per beat accepted by tile ``k``, and beats leave in the order in which
+they arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - Input register: ``pg_valid``, ``pg_addr``, ``pg_op``
+   * - 1
+     - Scrambled (physical) address register, burst half assigned
+   * - 2
+     - Index compare, SRAM select
+   * - 3
+     - Hold registers take the SRAM words
+   * - 4
+     - Spine head register; the tile enable is applied here
+   * - 5
+     - Spine branch register, one set per tile
+   * - 6
+     - Tile input register; the op field is decoded
+   * - 7
+     - Background functions, ALU update of the data registers
+   * - 8
+     - Combine, output registers (``dq_*``)
+
+Address scrambler
+~~~~~~~~~~~~~~~~~
+
+The logical address ``A = pg_addr`` is turned into the physical address ``P`` by
+the 34x34 XOR matrix ``M`` (34 rows of 34 bits)::
+
+    P[i] = parity(M[i] & A)        for i = 0 .. 33
+
+``M`` resets to the identity matrix, so ``P = A`` after reset. The physical
+address keeps the logical layout ``{bank[4:0], row[17:0], column[10:0]}``,
+that is ``bank = P[33:29]``, ``row = P[28:11]`` and ``column = P[10:0]``.
+
+Burst half
+~~~~~~~~~~
+
+A DDR5 burst of 16 UIs takes two beats. The block keeps a burst-half bit ``H``
+that is 0 after reset and after a write of 1 to ``CTRL.half_clear``. Each valid
+beat takes the current ``H`` and then toggles it, so beat ``n`` after a reset
+or clear carries ``H = n mod 2``. Invalid cycles leave ``H`` alone.
+
+Tables
+~~~~~~
+
+Three single-port SRAMs hold the tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - SRAM
+     - Index
+     - Word
+   * - Op table
+     - 256x64
+     - ``pg_op``
+     - Bits ``8k+7:8k`` are the op field of tile ``k``
+   * - Map 0
+     - 256x128
+     - ``{row[17:12], column[10:9]}`` of ``P``, that is ``{P[28:23], P[10:9]}``
+     - Bit ``p`` is the true/complement bit of pin ``p`` (pins 0 to 127)
+   * - Map 1
+     - 256x128
+     - as map 0
+     - Bit ``p`` is the bit of pin ``128 + p``
+
+Each table has a hold register with the word last read and a tag (the index
+of that word) with a tag-valid bit. For a valid beat at edge 2, a table is read
+when its tag-valid bit is 0 or its tag differs from the beat's index; the word
+is then in the hold register at edge 3 and the tag is updated. Otherwise the
+hold register is used as it is. Tag-valid bits are cleared by core reset, by
+the end of a BIST run (when BIST gives the SRAMs back) and by a table write to
+the held index. The outcome for the beat is therefore always the word at its
+index as written by the last table write that completed before the beat's
+edge 2.
+
+A beat's map bit for pin ``q`` (0 to 255) is ``map[q]`` and its op field for
+tile ``k`` is ``op_word[8k+7:8k]``.
+
+Tile enable and valid
+~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL.tile_enable[k]`` is applied once, when the beat enters edge 4. A beat
+that enters while the tile is enabled is delivered by that tile whatever the
+enable does afterwards. A beat that enters while the tile is disabled is
+dropped for that tile only: ``dq_valid[k]`` stays low for it and the tile's
+data registers are not updated. A disabled tile's spine inputs do not toggle.
+After the last accepted beat, ``dq_valid[k]`` returns to 0 and stays there.
+
+While ``dq_valid[k]`` is 0, ``dq_data`` and ``dq_cmp_en`` of tile ``k`` hold the
+values of the last delivered beat (0 after reset).
+
+Tile data path
+--------------
+
+Each tile serves 32 pins. The tile-local pin ``p`` (0 to 31) of tile ``k`` is
+block pin ``32k + p``. The tile computes, for the beat in its stage 6 to 8:
+
+Op field and operation table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 8-bit op field ``F`` of the tile is decoded as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - ``F[3:0]``
+     - entry
+     - Index into the tile's 16-entry operation table ``OPTABLE``
+   * - ``F[6:4]``
+     - function
+     - Background function ``f`` used by the combine stage
+   * - ``F[7]``
+     - compare
+     - Compare enable for this beat
+
+Each ``OPTABLE`` entry ``E`` (25 bits) holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - ``E[15:0]``
+     - imm
+     - Immediate
+   * - ``E[18:16]``
+     - alu_op
+     - ALU operation, table below
+   * - ``E[20:19]``
+     - alu_reg
+     - Data register updated by the ALU
+   * - ``E[22:21]``
+     - out_reg
+     - Data register read by the combine stage
+   * - ``E[23]``
+     - bg_en
+     - XOR the background function into the data
+   * - ``E[24]``
+     - map_en
+     - XOR the pin's map bit into the data
+
+A register code ``c`` in ``alu_reg`` or ``out_reg`` selects data register
+``min(c, DATA_REGS - 1)``. With ``DATA_REGS = 1`` every code selects register
+0; with 2, codes 1 to 3 select register 1; with 3, code 3 selects register 2.
+Every code therefore has a defined outcome for every legal ``DATA_REGS``.
+
+ALU
+~~~
+
+Each pin has ``DATA_REGS`` 16-bit data registers ``R[0..DATA_REGS-1]`` and one
+ALU. For each valid beat, every pin of the tile updates register ``r =
+min(alu_reg, DATA_REGS-1)`` at edge 7 with the same operation and immediate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``alu_op``
+     - Operation
+     - New value of ``R[r]``
+   * - 0
+     - hold
+     - ``R[r]``
+   * - 1
+     - load
+     - ``imm``
+   * - 2
+     - invert
+     - ``~R[r]``
+   * - 3
+     - rotate left
+     - ``R[r]`` rotated left by ``imm[3:0]``
+   * - 4
+     - shift left
+     - ``R[r] << imm[3:0]``, zeros shifted in
+   * - 5
+     - add
+     - ``R[r] + imm``, modulo 2^16
+   * - 6
+     - XOR
+     - ``R[r] ^ imm``
+   * - 7
+     - shift right
+     - ``R[r] >> imm[3:0]``, zeros shifted in
+
+Invalid cycles and beats dropped by a disabled tile change no data register.
+
+Background functions
+~~~~~~~~~~~~~~~~~~~~
+
+Each tile has eight 38-bit masks ``B[0..7]``. Function ``f`` at UI ``u`` (0 to 7)
+of a beat with physical address ``P`` and burst half ``H`` is::
+
+    G[f][u] = parity(B[f][33:0] & P) ^ parity(B[f][36:34] & u) ^ (B[f][37] & H)
+
+Combine
+~~~~~~~
+
+For tile-local pin ``p`` and UI ``u`` of a valid beat, with ``s = min(out_reg,
+DATA_REGS-1)`` and the data registers as updated by this same beat::
+
+    dq_data[8p+u]   = R_p[s][8H + u] ^ (bg_en & G[f][u]) ^ (map_en & map[p])
+    dq_cmp_en[8p+u] = F[7] & CMPMASK[p]
+
+So the first beat of a burst (``H = 0``) sends bits 7 to 0 of the selected
+register and the second (``H = 1``) sends bits 15 to 8, UI 0 first.
+
+Example: with ``OPTABLE[1] = 0x1810001`` (load 0x0001 into register 0, read register
+0, background and map enabled), ``F = 0x81``, ``B[0] = 0``, and map bit 1, pin 0
+sends ``dq_data[7:0] = 0xFE`` for a beat with ``H = 0`` and ``0xFF`` for
+``H = 1``, with all eight compare enables high.
+
+Serializer order
+~~~~~~~~~~~~~~~~
+
+The serializer stripe takes the outputs DQ-major: bits ``8*pin`` to ``8*pin+7``
+are UIs 0 to 7 of ``pin``, pin 0 at the west end. In tile ``k``, output bit ``b``
+of ``dq_data`` or ``dq_cmp_en`` is block bit ``256k + b``. The tile's south-edge
+pins follow the same order from west to east: for each pin, its map bit, its
+eight data bits (UI 0 to 7) and its eight compare enables.
+
+Configuration (AXI4-Lite)
+-------------------------
+
+The slave handles one transfer at a time. It takes a write when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and a read when
+``s_axi_arvalid`` is high. When a write and a read are offered in the same
+cycle, the write is taken first. A transfer's response is given before the
+next transfer is taken. Addresses are byte addresses; bits 1:0 are ignored.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - ``resp``
+     - When
+   * - OKAY (0)
+     - The access was performed
+   * - SLVERR (2)
+     - A write with any ``s_axi_wstrb`` bit low (not performed); a table access
+       that found no free SRAM cycle within 256 cycles, or found BIST owning
+       the SRAMs (not performed); a transfer interrupted by core reset
+   * - DECERR (3)
+     - An address in no region below (writes ignored, reads return 0)
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - 0x000000FF
+     - ``[7:0]`` tile_enable; ``[8]`` half_clear (write 1 to clear ``H``, reads 0)
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[0]`` BIST done, ``[1]`` map 0 fail, ``[2]`` map 1 fail, ``[3]`` op table fail, ``[4]`` BIST owns the SRAMs
+   * - 0x0100 + 8i
+     - ``MATRIX_LO[i]``
+     - RW
+     - identity
+     - ``M[i][31:0]``, i = 0 to 33
+   * - 0x0104 + 8i
+     - ``MATRIX_HI[i]``
+     - RW
+     - identity
+     - ``M[i][33:32]`` in bits 1:0
+   * - 0x1000 + 8j + 4w
+     - ``OPWORD[j]``
+     - RW
+     - none
+     - Word ``w`` (0 or 1) of op-table row ``j``, bits ``32w+31:32w``
+   * - 0x2000 + 16j + 4w
+     - ``MAP0[j]``
+     - RW
+     - none
+     - Word ``w`` (0 to 3) of map-0 row ``j``
+   * - 0x3000 + 16j + 4w
+     - ``MAP1[j]``
+     - RW
+     - none
+     - Word ``w`` of map-1 row ``j``
+   * - 0x8000 + 0x400k + 4a
+     - tile ``k`` register ``a``
+     - per tile map
+     -
+     - Tile ``k`` (0 to 7), tile word address ``a`` (0 to 255)
+
+Writes to ``STATUS`` are ignored with OKAY.
+
+Table access
+~~~~~~~~~~~~
+
+SRAM rows are wider than the bus. Each table has a staging register for all
+but its last word. A write to a lower word (``w`` below the last) only updates
+the staging register and completes with OKAY at once. A write to the last word
+(``w = 1`` for the op table, ``w = 3`` for the maps) writes the whole row, from
+the staging register and the written word, into the SRAM. A read of any word
+reads the row from the SRAM and returns that word.
+
+The datapath reads first. An SRAM access from AXI is carried out in the first
+cycle in which the datapath does not select that SRAM. If no such cycle comes
+within 256 cycles, the access is dropped and completes with SLVERR. While BIST
+owns the SRAMs, a table access completes with SLVERR at once. A write to the
+row whose index is held by that table's tag clears the tag-valid bit in the
+same cycle, so the next valid beat reads the new word. Beats whose edge 2 lies
+at or before the write's SRAM cycle use the old word; later ones use the new.
+At full load the map is read every cycle, so tables are loaded while traffic
+is stopped.
+
+Tile registers
+~~~~~~~~~~~~~~
+
+Each tile has 256 word addresses ``a``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``a``
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00 to 0x0F
+     - ``OPTABLE[e]``
+     - RW
+     - 0
+     - Entry ``e``, bits 24:0
+   * - 0x10 + 2f
+     - ``BGMASK_LO[f]``
+     - RW
+     - 0
+     - ``B[f][31:0]``
+   * - 0x11 + 2f
+     - ``BGMASK_HI[f]``
+     - RW
+     - 0
+     - ``B[f][37:32]`` in bits 5:0
+   * - 0x20
+     - ``CMPMASK``
+     - RW
+     - 0xFFFFFFFF
+     - Bit ``p`` allows compare on pin ``p``
+   * - 0x21
+     - ``INFO``
+     - RO
+     - ``DATA_REGS``
+     - ``[1:0]`` the number of data registers per pin
+   * - 0x80 + 4p + r
+     - ``DATA[p][r]``
+     - RW
+     - 0
+     - Data register ``r`` of pin ``p``, bits 15:0; ``r`` at or above
+       ``DATA_REGS`` reads 0 and ignores writes
+
+Other addresses read 0 and ignore writes, with OKAY. Bits above a register's
+width read 0.
+
+Register-bus writes take effect in the tile 3 to 6 cycles after the core side
+of the slave takes them. A beat that reaches edge 6 (``OPTABLE``), edge 7
+(``BGMASK``, data registers) or edge 8 (``CMPMASK``) in that window may see
+either value, so software changes these while traffic is stopped, or accepts
+either outcome for the beats in flight. When a register-bus write to a data
+register and an ALU update of the same register fall in the same cycle, the
+write wins.
+
+Tile register bus
+~~~~~~~~~~~~~~~~~
+
+The register bus runs on ``clk`` from the top's register file to each tile
+through the spine's registers. At the tile's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``cfg_valid``
+     - in
+     - One-cycle request strobe
+   * - ``cfg_write``
+     - in
+     - 1 for a write
+   * - ``cfg_addr[7:0]``
+     - in
+     - Word address ``a``
+   * - ``cfg_wdata[31:0]``
+     - in
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - One-cycle response strobe, exactly two edges after the edge that sampled ``cfg_valid``
+   * - ``cfg_rdata[31:0]``
+     - out
+     - Read data with ``cfg_ack`` (0 for a write)
+
+The top keeps at most one access open on the bus at a time.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 (see "JTAG Interface: Board Testing, Programming and
+Debugging", section on BIST and the RUNBIST instruction). The instruction
+register is 4 bits and captures ``0001``. ``tdo`` changes on the falling edge
+of ``tck`` and ``tdo_en`` is high in Shift-IR and Shift-DR only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``1001``
+     - RUNBIST
+     - BIST status, 4 bits
+   * - ``1111`` and every other code
+     - BYPASS
+     - Bypass, 1 bit
+
+Test-Logic-Reset selects BYPASS. The BIST status register captures ``{op
+fail, map 1 fail, map 0 fail, done}`` in Capture-DR (bit 0 is done) and shifts
+it out LSB first.
+
+RUNBIST
+~~~~~~~
+
+The RUNBIST request is high while RUNBIST is the current instruction and the
+TAP has passed through Run-Test/Idle since the instruction was updated. It
+crosses to ``clk`` through a two-stage synchronizer. When the synchronized
+request rises, BIST clears the status, takes the three SRAMs and runs a March
+C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all three at
+once at core speed. It sets done after about 2,600 cycles, with a fail bit for
+each SRAM that returned a wrong bit, and keeps the SRAMs until the request
+falls. When the request falls (a new instruction, Test-Logic-Reset or
+``trst_n``), BIST stops within 4 cycles, gives the SRAMs back and clears the
+three tag-valid bits. A run that is stopped before done leaves done at 0.
+
+While BIST owns the SRAMs, valid beats use the hold registers as they stand.
+After BIST the tables hold test patterns, and software must load them again.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Scope
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Everything on ``clk``: input pipeline, matrix (identity), tags, hold
+       registers (0), burst half, spine, tiles, register file, ``CTRL``,
+       BIST and its status. Table contents are kept.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - The AXI slave's channel state
+   * - ``trst_n``
+     - 1 ``tck`` cycle
+     - The TAP, its instruction register (BYPASS) and the BIST request
+
+The 16 cycles of ``rst_n`` cover its synchronizer (2), the reset pipeline to the
+tiles (3), the tile clock gate's enable register and gate (2), the tile's own
+stages (3) and the AXI side's view of it (2), with margin.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+All beats in flight are lost. Every ``dq_valid`` is 0 from the fourth rising
+edge after ``rst_n`` falls at the latest, until a new beat arrives. ``pg_valid`` is ignored while
+the core is in reset. The tile clock gates are open during reset, so every
+``dq_*`` is known after reset. The AXI slave keeps its channel state: it holds
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while the core is in
+reset, keeps a response that is already valid until it is taken, and completes
+a transfer that was taken but not answered with SLVERR after the reset ends.
+
+AXI reset alone
+~~~~~~~~~~~~~~~
+
+``s_axi_bvalid``, ``s_axi_rvalid`` and every READY are 0 from the first
+``axi_clk`` edge at which ``axi_rst_n`` is low. A transfer that has already
+reached the core side is completed there (a write takes effect) and its
+response is dropped. The slave takes no new transfer until that access has
+drained and ``axi_rst_n`` has been high for 2 ``axi_clk`` edges.
+
+TAP reset alone
+~~~~~~~~~~~~~~~
+
+The TAP goes to Test-Logic-Reset with BYPASS. A BIST run in progress stops as
+described under RUNBIST. The BIST status is kept.
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat may be offered at the first edge after ``rst_n`` rises plus the
+synchronizer's 2 edges, that is from the third rising edge of ``clk`` with
+``rst_n`` high. AXI transfers are taken from the third ``axi_clk`` edge after
+both ``axi_rst_n`` and the core side are out of reset. ``tms`` is sampled from
+the first ``tck`` edge after ``trst_n`` rises.
+
+Scan
+----
+
+In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` and
+``axi_rst_n`` act directly. While ``scan_en`` is high every clock gate passes
+the clock. The TAP is not in any chain. Scan flip-flops invert (the ASAP7 scan
+cell has only QN), so each chain's length and inversion parity are given in
+the integration notes.
