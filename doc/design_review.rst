@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each looking for one kind of fault (ordinary
+operation; limits, errors and mode changes; budgets). A second reading of the
+plan later added S1 to S3. Each row gives the failing case, its severity, the
+fix now in the plan and the specification, and the test or run that covers it.
+Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tile clock gates enabled only by valid traffic. At power-up with
+       ``pg_valid`` low a tile gets no clock edge, its synchronous reset never
+       acts and ``dq_valid`` stays unknown. A single beat stops in the tile
+       input register until the next beat. A register access to an idle tile
+       is lost.
+     - high
+     - Each root gate has an enable register that is set during core reset,
+       while a beat is in stages 4 to 8 or one cycle after, and while a
+       register-bus access to the tile is open. Gates open with ``scan_en``.
+       Inner gates open during reset, and valid bits are never gated.
+     - Four-state reset simulation (every ``dq_*`` known after reset);
+       ``isolated`` (latency of single beats, register access to idle tiles)
+   * - R2
+     - The AXI clock was divided inside the block, with no clock or phase at
+       the boundary. A master on the other core edge has
+       909 - 900 - 27 = -18 ps. The divider stopped during core reset, so the
+       slave could not reset.
+     - high
+     - ``axi_clk`` is an input port divided outside and declared as a clock
+       generated from ``clk``. The slave's channel state is reset by
+       ``axi_rst_n`` (see S1 for core reset).
+     - Sign-off timing of the AXI ports in func and mbist; ``resets_core`` and
+       ``resets_axi``
+   * - R3
+     - Single-port tables at full load. A table write either waits forever or
+       steals a read and sends the previous index's map with ``dq_valid``
+       high. After a core reset the tag still matched an old hold word.
+     - high
+     - The datapath reads first. A table access takes a free SRAM cycle or
+       ends with SLVERR after 256 cycles. Tag-valid bits are cleared by reset,
+       by the end of BIST and by a write to the held index.
+     - ``tables`` (write during full load, write to the held index, first beat
+       after reset with the old index)
+   * - R4
+     - Two tiles active at 35%. At 32% SLVT a tile leaks about 0.55 mW at SS
+       100 C, so six idle tiles add 3 to 5% and the case lands at 37 to 39%.
+     - high
+     - SLVT under 10% of tile cells, spine bits of disabled tiles gated, a
+       leakage budget of 0.15 mW per tile.
+     - Idle, two-tile and full-load power at each placement and on the final
+       layout; the SLVT share script
+   * - R5
+     - With eight UIs a cycle, "every pin toggling each UI" leaves the output
+       registers steady, so full load is understated.
+     - medium
+     - Full load keeps the requirements' definition, with map words,
+       background functions and data registers changing every cycle. A random
+       data run is reported beside it.
+     - ``workload`` and ``random_data`` power reports
+   * - R6
+     - TRST or Test-Logic-Reset during BIST left BIST owning the SRAMs for
+       about 1,700 cycles. Holding the BIST select constant in func and mbist
+       left its path to the SRAMs untimed.
+     - medium
+     - A synchronized RUNBIST request whose fall stops BIST within 4 cycles,
+       returns the SRAMs and clears the tags. Func mode leaves the BIST
+       ownership free.
+     - ``bist`` (``trst_n`` in mid-BIST, second RUNBIST); RUNBIST on the final
+       netlist; sign-off timing in func
+   * - R7
+     - At three data registers the 8-bit op field overflows, and unused
+       register codes give unknown data.
+     - medium
+     - The op field indexes a 16-entry operation table per tile. Register
+       codes at or above ``DATA_REGS`` select the last register.
+     - The tile simulation at one and three data registers; mutants on the
+       decoder
+   * - R8
+     - The SRAMs' supply pins are horizontal M4, and the plan's M5 straps
+       across them met only M7, which also runs vertically.
+     - high
+     - Each SRAM gets a macro grid of M5 straps joined through M6 to M7, and the
+       top's own rows carry M5 and M6 straps.
+     - Sign-off grid, macros and IR at the top; IR map of the north band
+   * - R9
+     - The cell ceiling was read as 1.5 times the estimate.
+     - none
+     - No change. The limit ``cells`` is twice the estimate, and the sign-off
+       size check allows 1.5 times that.
+     - Sign-off size check at the first synthesis
+   * - S1
+     - Core reset alone drops an AXI transfer that was already taken. The
+       master, which was not reset, waits forever for BVALID, or sees a valid
+       response withdrawn before its handshake.
+     - high
+     - Only ``axi_rst_n`` clears the AXI channel state. During core reset the
+       slave holds READY low and keeps a pending response, and it answers an
+       interrupted transfer with SLVERR after the reset.
+     - ``resets_core`` (core reset in each cycle of a write and of a read)
+   * - S2
+     - Disabling a tile in mid-traffic stops its clock with beats still inside,
+       so ``dq_valid`` stays high and old beats leak out later.
+     - high
+     - The tile enable is applied once, at the spine head, and the valid bit
+       travels with the beat. The root gate stays open until the accepted
+       beats have left and ``dq_valid`` has fallen.
+     - ``tile_disable``
+   * - S3
+     - The ``clk`` and ``axi_clk`` ports can arrive with skew that the block
+       does not see. With 50 ps of skew a path signed off at zero hold slack
+       misses by about 42 ps.
+     - medium
+     - The interface limits the skew between the two ports to 20 ps, and the
+       constraints add it to the setup and hold uncertainty between the two
+       clocks in both directions.
+     - Sign-off timing in func and mbist (inter-clock uncertainty in the SDC)

@@ -1,0 +1,341 @@
+Minotaur-DG implementation plan
+===============================
+
+Minotaur-DG is the topological data generator of a DDR5 memory tester. Every
+core cycle it takes one address and one data-op index from the pattern
+generator and produces, for each of 256 DQ pins, eight unit intervals (UIs) of
+write data and eight compare enables. It is built in ASAP7 at 1.1 GHz as eight
+hardened pin-group tiles (``minotaur_tile``) under a top level
+(``minotaur_dg``). The ports, registers and the outcome of every request are
+in :doc:`interface`. This document explains how the block is built and where
+its sizes and margins come from.
+
+Throughput
+----------
+
+DDR5-8800 moves 8.8 Gb/s on each DQ pin. At a core clock of 1.1 GHz that is
+exactly eight UIs per pin per cycle, so the block must deliver
+256 x 8 = 2,048 data bits every cycle, or 2.25 Tb/s. There is no backpressure
+on the pattern input, so every stage of the pipeline takes one beat per cycle.
+
+Data flow
+---------
+
+The top samples the beat, scrambles its address through a 34x34 XOR matrix,
+looks up two kinds of table and sends the result down a spine along the south
+edge to the tiles. Each tile turns the beat into 256 data bits and 256 compare
+enables for its 32 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Where it is placed
+   * - 0
+     - Input register
+     - North band, under the ``pg_*`` pins
+   * - 1
+     - XOR matrix, physical address register, burst half
+     - North band
+   * - 2
+     - Index compare, SRAM select and address (the SRAM latches here)
+     - North band, at the SRAM pin edges
+   * - 3
+     - Hold registers (320 bits), address pipeline
+     - North band
+   * - 4
+     - Spine head register, tile enable applied
+     - South end of the centre channel
+   * - 5
+     - Spine branch registers, one set per tile
+     - Spine band, under each tile
+   * - 6
+     - Tile input register, op field decoded
+     - Tile, south edge
+   * - 7
+     - Background functions, ALU update of the data registers
+     - Tile
+   * - 8
+     - Combine, output registers
+     - Tile, south edge
+
+The latency is 8 cycles for every pin, against a limit of 12. Up to two more
+spine stages may be added for every tile alike if the spine's wires need them,
+which would still leave two cycles of the limit unspent.
+
+The table reader keeps the last word of each SRAM in a hold register with its
+index as a tag. An SRAM is selected only when a valid beat's index differs
+from the tag, so a repeated index costs no SRAM power. At full load the map
+index changes every cycle and the map SRAMs are read every cycle. The op field
+is eight bits, and the tile uses four of them as an index into a 16-entry
+operation table. That leaves room for the function select and the compare bit
+however many data registers a pin has.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Module
+     - Contents
+   * - Input and scrambler
+     - top
+     - ``mdg_scrambler``
+     - Input register, 34 parity trees, burst half
+   * - Table reader
+     - top
+     - ``mdg_table_reader``
+     - Three SRAM wrappers, tags, hold registers, table access arbiter
+   * - Spine
+     - top
+     - ``mdg_spine``
+     - Head and branch registers, per-tile valid bits, register-bus stages, tile reset pipeline
+   * - Tile clock gates
+     - top
+     - ``mdg_tile_gates``
+     - Eight root clock gates with their enable registers
+   * - Configuration
+     - top
+     - ``mdg_axi_slave``, ``mdg_regfile``
+     - AXI4-Lite slave on ``axi_clk``, register file, matrix, table staging, tile bus master
+   * - Test access
+     - top
+     - ``mdg_tap``
+     - IEEE 1149.1 TAP with RUNBIST and the BIST status register
+   * - Memory BIST
+     - top
+     - ``mdg_mbist``
+     - March C- controller for the three SRAMs
+   * - Tile
+     - tile
+     - ``minotaur_tile``
+     - Background functions, 32 pins of data registers and ALU, combine, tile registers
+
+SRAMs, clock gates and synchronizers sit behind the wrappers in ``rtl/lib``.
+The SRAMs are the kit's ``fakeram_256x128`` (two, the maps) and
+``fakeram_256x64`` (one, the op table). The kit's behavioural model returns
+unknown data on a cycle without a select and ORs writes into the word, so the
+project uses its own models in ``models/``, and the table reader takes
+``rd_out`` only on the cycle after a read.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 909 ps (func, mbist), 10 ns (shift)
+     - Datapath, tiles, tables, BIST, register file
+   * - ``axi_clk``
+     - 1,818 ps
+     - AXI4-Lite slave
+   * - ``tck``
+     - 40 ns
+     - TAP
+
+``axi_clk`` is divided from the core clock outside the block and enters on its
+own port. The constraints declare it as a clock generated from ``clk`` on that
+port, so its phase is known at the boundary and the paths between the two
+clocks are timed without synchronizers. A divider inside the block would leave
+the AXI master without a clock edge it could time against. Because the two
+clocks arrive on separate ports, their skew at the ports is not ours to
+control. The integration notes limit it to 20 ps, and the constraints add
+those 20 ps to the uncertainty of every path between the two clocks (47 ps
+setup, 28 ps hold). Inside the block the two trees have separate roots, and
+their insertion delays are matched.
+
+Only the ``tck`` crossings are synchronized: the RUNBIST request into ``clk``
+and the BIST status into ``tck``, each through two stages. Both are levels that
+change far more slowly than either clock.
+
+Clock gating and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+Idle power must stay under 15% of full load and the two-tile case (a x64
+device) under 35%. Test heads pack many of these ASICs into one enclosure, so
+idle heat counts. We gate hierarchically. Each tile has a root clock gate near
+the clock root, and its enable register opens the gate only while the tile has
+work: a beat in stages 4 to 8 or one cycle after, core reset, or an open
+register-bus access. Inside the tile, gates per group of eight pins hold the
+data registers unless the op writes them, and the pipeline and configuration
+registers are gated by valid and by write. With no valid beat the eight tile
+gates are closed and only the top's clock root, its valid bits and the leakage
+are left.
+
+The tile enable is applied once, as the beat enters the spine head, and the
+resulting valid bit travels with the beat. A tile that is disabled in
+mid-traffic therefore still delivers the beats it has accepted, its gate stays
+open until they have left, and ``dq_valid`` ends low. The spine's per-tile
+branch registers are gated by that bit, so a disabled tile's inputs do not
+toggle.
+
+The two-tile budget is tight. Two tiles are about 22% of full load and the top
+about 12%, which leaves about 1% for the leakage of six idle tiles. At SS and
+100 C an SLVT-heavy tile leaks about 0.55 mW against about 10 mW of full-load
+power, so the tiles keep SLVT cells out (under 10% of a tile's cells, 0.15 mW
+of leakage a tile) and most of the 32% SLVT allowance goes to the top.
+
+Full load is the sustained workload in which every pin toggles every UI and
+the map index changes every cycle. With eight UIs a cycle, a pin that sends
+0x55 or 0xAA every cycle leaves its output register steady, so the workload
+also changes the map words, the background functions and the data registers
+every cycle. A second sustained run with random data is reported beside it.
+If that run draws more than 1.25 times full load, the IR-drop margin below
+does not cover it, and the README says so.
+
+Resets and modes
+----------------
+
+Each of the three resets acts on its own domain, with the scope and minimum
+length given in :doc:`interface`. The core reset is asserted asynchronously
+and released through a synchronizer. Every flip-flop on ``clk`` and ``axi_clk``
+is a scan flip-flop with a synchronous reset or none, because the kit's scan
+cells have no asynchronous reset. The AXI slave's channel state is cleared only
+by ``axi_rst_n``. During a core reset it holds its READY outputs low and keeps
+its pending responses, and it answers a transfer that the reset interrupted
+with SLVERR. A master that was not reset therefore never waits forever.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``clk`` 909 ps, ``axi_clk``, ``tck``
+     - ``test_mode`` = 0, ``scan_en`` = 0; the BIST ownership stays free, so both sides of the SRAM input muxes are timed
+   * - ``shift``
+     - ``clk`` 10 ns, ``axi_clk`` as the scan clock, ``tck``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``mbist``
+     - ``clk`` 909 ps, ``axi_clk``, ``tck``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST owns the SRAMs
+
+Scan uses four chains in each tile and four at the top on ``clk``, with one
+chain of its own for the ``axi_clk`` domain. The tile chains are brought out to
+top ports. The TAP stays out of the chains, and the reset synchronizers are
+bypassed in test mode.
+
+Floorplan
+---------
+
+The tile
+~~~~~~~~
+
+The tile is a 3:1 rectangle at 50% utilization, routed on M1 to M6. From the
+estimated 3,300 um2 of cells it is about 141 x 47 um, and the first synthesis
+sets the final size. The 32 pins stand in columns of about 4.4 um from west to
+east. Each column holds its pin's data registers, ALU, combine and output
+registers, with the output registers along the south edge. Every wide pin is on
+the south edge, under each column its map bit and its 16 outputs, and the
+address, op, valid and register bus at the middle. That is about 630 pins on
+141 um, or 0.22 um a pin, so the pins use both vertical pin layers. The
+background functions sit at the middle, just above those pins, because they
+fan out to all 32 columns. The clock pin is at the middle of the north edge.
+Every tile is placed R0, because a mirrored tile would reverse its DQ order.
+
+The south edge is the tile's congestion risk. The address and map bits fan out
+from it to 256 combine points while 512 outputs leave through the same edge,
+so its congestion map is read at every global route.
+
+The top
+~~~~~~~
+
+The top is about 1,204 x 165 um in three bands from north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - North
+     - 92 um
+     - ``pg_*``, AXI and TAP pins on the north edge; input registers, scrambler, tables, configuration, TAP and BIST; the three SRAMs upright, pins facing the logic between them
+   * - Tiles
+     - 47 um
+     - Eight tiles in a row, channels of 8 um and 12 um at the centre between ``u_tile_3`` and ``u_tile_4``
+   * - Spine
+     - 26 um
+     - Spine registers, per-tile fan-out, and the 4,096 output wires crossing to the south edge
+
+The width follows from eight tiles of 141 um, six channels of 8 um and one of
+12 um, plus the margins at both ends. The SRAMs stand upright because their
+supply straps are horizontal M4 and need M5 straps across them, and turned on
+their side they would not meet the grid. The table words cross the tile row
+through the centre channel and over ``u_tile_3`` and ``u_tile_4`` on M7. The
+spine runs east to west on M4 and M6, and the outputs cross it on M5 and M7.
+The ``dq_*`` ports lie straight below their tile's output pins. Top signals route
+up to M7, and M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+The top grid has M9 and M8 straps under the bumps, with VDD and VSS bumps each
+on a 50 um pitch, M7 straps joined to each tile's M6 supply pins, and rails
+with M5 and M6 straps in the top's own rows. The SRAMs' supply pins are
+horizontal M4 straps, so each SRAM gets a macro grid of M5 straps across it,
+joined through M6 to M7, because M5 and M7 run the same way and never meet.
+The tile grid has M1 and M2 rails with M5 and M6 straps. The strap pitch near
+a tile's south edge leaves room for its edge pins.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Input path
+     - 522 ps
+     - 909 - 360 - 27
+   * - Output path
+     - 472 ps
+     - 909 - 410 - 27, tile output register to port
+   * - AXI path
+     - 891 ps
+     - 1,818 - 900 - 27
+   * - Paths between ``clk`` and ``axi_clk``
+     - 862 ps
+     - 909 - 27 - 20 of port skew
+   * - Cells
+     - tile 26,000, top 14,000
+     - The limits hold twice that as a ceiling
+   * - Static IR drop at full load
+     - 2.4% of the supply (15 mV at 0.63 V)
+     - 3% at 1.25 times full load, since drop scales with current
+   * - IR share
+     - tile 0.8% (5 mV), top 1.6% (10 mV)
+     - The drops of the two levels add
+   * - SLVT
+     - 32% of cells
+     - Leakage budget of the test head; under 10% in the tiles
+   * - Idle standard-cell power
+     - 15% of full load
+     - Tile gates closed; the top's clock root and leakage left
+   * - Two tiles active
+     - 35% of full load
+     - Two tiles' share is about 22%, so the top and the idle tiles' leakage get 13%
+   * - Tile leakage
+     - 0.15 mW at SS 100 C
+     - SLVT only where a tile path needs it
+   * - Clock gating
+     - 92% of flip-flops
+     - Pipelines by valid, data registers by op, registers by write
+   * - Core reset length
+     - 16 cycles
+     - Synchronizer 2, reset pipeline to the tiles 3, gate enable and gate 2, tile stages 3, AXI side 2, and margin
+
+Power and IR drop are taken at the targets' corner, SS at 0.63 V and 100 C.
+The SRAMs are taken at 4 mW per 256x128 and 2.5 mW per 256x64, which are
+estimates, so every figure that includes them is marked as an estimate.
