@@ -1,0 +1,24 @@
+# Tool command lines and thread counts
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+SYNTH_THREADS ?= 6
+PNR_THREADS ?= 6
+EQUIV_THREADS ?= 4
+
+# $(SYNTH_TCL) SCRIPT runs a synthesis script; tools/synth.tcl reads SYNTH_* from the environment
+SYNTH_TCL = gatesyn
+
+# $(PNR_TCL) SCRIPT runs an OpenROAD script in batch
+PNR_TCL = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# $(EQUIV_RUN) runs an equivalence job described by EQUIV_* in the environment
+EQUIV_RUN = tools/equiv.sh
+
+# Open tools
+OPENROAD_GUI = openroad -no_init -no_splash -exit
+PYTHON ?= python3
+
+TOOL_VERSIONS = { gatesyn --version; laypnr -version; eqcheck --version; poppy --version; } 2>&1
+
+export PLATFORM_DIR SYNTH_THREADS PNR_THREADS EQUIV_THREADS
