@@ -26,7 +26,7 @@ module mdg_tile_pin #(
   input  logic                      map_bit,
   input  logic                      compare,
   output logic [7:0]                dq_data,
-  output logic                      dq_compare
+  output logic [7:0]                dq_compare
 );
 
   logic [15:0] operand;
@@ -90,10 +90,10 @@ module mdg_tile_pin #(
   always_ff @(posedge output_clk) begin
     if (reset) begin
       dq_data <= '0;
-      dq_compare <= 1'b0;
+      dq_compare <= '0;
     end else begin
       dq_data <= selected_half ^ background ^ {8{map_bit}};
-      dq_compare <= compare;
+      dq_compare <= {8{compare}};
     end
   end
 

@@ -7,6 +7,7 @@ module mdg_tile_registers #(
 ) (
   input  logic                                clk,
   input  logic                                scan_en,
+  input  logic                                rst_n,
   input  logic                                reset,
 
   input  logic                                cfg_valid,
@@ -54,7 +55,7 @@ module mdg_tile_registers #(
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!rst_n) begin
       request_valid <= 1'b0;
     end else begin
       request_valid <= cfg_valid;
@@ -191,7 +192,7 @@ module mdg_tile_registers #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!rst_n) begin
       cfg_ack <= 1'b0;
     end else begin
       cfg_ack <= request_valid;

@@ -30,14 +30,6 @@ module minotaur_tile #(
   output logic [3:0]   scan_out
 );
 
-  localparam logic [2:0] OP_LOAD = 3'd1;
-  localparam logic [2:0] OP_INVERT = 3'd2;
-  localparam logic [2:0] OP_ROTATE_LEFT = 3'd3;
-  localparam logic [2:0] OP_SHIFT_LEFT = 3'd4;
-  localparam logic [2:0] OP_ADD = 3'd5;
-  localparam logic [2:0] OP_XOR = 3'd6;
-  localparam logic [2:0] OP_SHIFT_RIGHT = 3'd7;
-
   // Register code c selects data register min(c, DATA_REGS - 1).
   function automatic logic [DATA_REGS-1:0] register_select(input logic [1:0] code);
     register_select = '0;
@@ -57,7 +49,8 @@ module minotaur_tile #(
   logic [31:0][DATA_REGS-1:0]       data_load;
   logic [15:0]       data_load_value;
 
-  logic [24:0] entry;
+  logic [24:0]          entry;
+  logic [DATA_REGS-1:0] entry_alu_select;
 
   logic                 stage6_clk;
   logic                 stage6_valid;
@@ -67,18 +60,10 @@ module minotaur_tile #(
   logic [31:0]          stage6_map;
   logic [2:0]           stage6_function;
   logic                 stage6_compare;
-  logic [15:0]          stage6_immediate;
-  logic [2:0]           stage6_alu_op;
-  logic [DATA_REGS-1:0] stage6_alu_select;
   logic [DATA_REGS-1:0] stage6_output_select;
   logic                 stage6_background_enable;
   logic                 stage6_map_enable;
 
-  logic [3:0]  rotate_amount;
-  logic [15:0] rotate_mask;
-  logic        logic_keep;
-  logic [15:0] logic_operand;
-  logic        add_enable;
   logic [7:0]  background;
 
   logic                 stage7_clk;
@@ -89,7 +74,12 @@ module minotaur_tile #(
   logic [7:0]           stage7_background;
   logic [31:0]          stage7_map;
 
-  assign reset = !rst_n;
+  // Register banks take a registered copy of the reset, because it fans out to
+  // thousands of flip-flops. Valid flags take rst_n itself, so the pipeline
+  // empties at the first edge of the reset.
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
   assign scan_out = '0;
 
   mdg_tile_registers #(
@@ -97,6 +87,7 @@ module minotaur_tile #(
   ) u_registers (
     .clk              (clk),
     .scan_en          (scan_en),
+    .rst_n            (rst_n),
     .reset            (reset),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
@@ -114,14 +105,15 @@ module minotaur_tile #(
 
   // edge 6: input register and table lookup
   assign entry = operation_table[spine_op[3:0]];
+  assign entry_alu_select = register_select(entry[20:19]);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!rst_n) begin
       stage6_valid <= 1'b0;
       stage6_alu_write <= '0;
     end else begin
       stage6_valid <= spine_valid;
-      stage6_alu_write <= register_select(entry[20:19]) & {DATA_REGS{spine_valid && entry[18:16] != 3'd0}};
+      stage6_alu_write <= entry_alu_select & {DATA_REGS{spine_valid && entry[18:16] != 3'd0}};
     end
   end
 
@@ -138,33 +130,9 @@ module minotaur_tile #(
     stage6_map <= spine_map;
     stage6_function <= spine_op[6:4];
     stage6_compare <= spine_op[7];
-    stage6_immediate <= entry[15:0];
-    stage6_alu_op <= entry[18:16];
-    stage6_alu_select <= register_select(entry[20:19]);
     stage6_output_select <= register_select(entry[22:21]);
     stage6_background_enable <= entry[23];
     stage6_map_enable <= entry[24];
-  end
-
-  // ALU controls, shared by all pins
-  always_comb begin
-    logic [3:0] amount;
-    amount = stage6_immediate[3:0];
-    rotate_amount = stage6_alu_op == OP_SHIFT_RIGHT ? 4'd0 - amount : amount;
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      rotate_mask[bit_index] = stage6_alu_op == OP_ROTATE_LEFT
-                             || (stage6_alu_op == OP_SHIFT_LEFT && bit_index >= 32'(amount))
-                             || (stage6_alu_op == OP_SHIFT_RIGHT && bit_index + 32'(amount) < 16);
-    end
-    logic_keep = stage6_alu_op == OP_INVERT || stage6_alu_op == OP_XOR;
-    if (stage6_alu_op == OP_LOAD || stage6_alu_op == OP_XOR) begin
-      logic_operand = stage6_immediate;
-    end else if (stage6_alu_op == OP_INVERT) begin
-      logic_operand = '1;
-    end else begin
-      logic_operand = '0;
-    end
-    add_enable = stage6_alu_op == OP_ADD;
   end
 
   mdg_tile_background u_background (
@@ -177,7 +145,7 @@ module minotaur_tile #(
 
   // edge 7: pass the combine inputs along
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!rst_n) begin
       stage7_valid <= 1'b0;
     end else begin
       stage7_valid <= stage6_valid;
@@ -199,9 +167,9 @@ module minotaur_tile #(
     stage7_map <= stage6_map & {32{stage6_map_enable}};
   end
 
-  // edge 8: pins and output registers, one output gate per eight pins
+  // edge 8
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!rst_n) begin
       dq_valid <= 1'b0;
     end else begin
       dq_valid <= stage7_valid;
@@ -209,48 +177,29 @@ module minotaur_tile #(
   end
 
   for (genvar group = 0; group < 4; group++) begin : g_group
-    logic output_clk;
-
-    mdg_clock_gate u_output_gate (
-      .clk         (clk),
-      .enable      (reset | stage7_valid),
-      .test_enable (scan_en),
-      .gated_clk   (output_clk)
+    mdg_tile_group #(
+      .DATA_REGS (DATA_REGS)
+    ) u_group (
+      .clk              (clk),
+      .scan_en          (scan_en),
+      .reset            (reset),
+      .beat_valid       (spine_valid),
+      .entry_immediate  (entry[15:0]),
+      .entry_alu_op     (entry[18:16]),
+      .entry_alu_select (entry_alu_select),
+      .alu_write        (stage6_alu_write),
+      .data_load        (data_load[8*group +: 8]),
+      .data_load_value  (data_load_value),
+      .data             (data[8*group +: 8]),
+      .output_valid     (stage7_valid & rst_n),
+      .output_select    (stage7_output_select),
+      .half             (stage7_half),
+      .background       (stage7_background),
+      .map              (stage7_map[8*group +: 8]),
+      .compare          (compare_mask[8*group +: 8] & {8{stage7_compare}}),
+      .dq_data          (dq_data[64*group +: 64]),
+      .dq_compare       (dq_cmp_en[64*group +: 64])
     );
-
-    for (genvar member = 0; member < 8; member++) begin : g_pin
-      localparam int PIN = 8 * group + member;
-      logic dq_compare;
-
-      mdg_tile_pin #(
-        .DATA_REGS (DATA_REGS)
-      ) u_pin (
-        .clk             (clk),
-        .output_clk      (output_clk),
-        .scan_en         (scan_en),
-        .reset           (reset),
-        .alu_select      (stage6_alu_select),
-        .alu_write       (stage6_alu_write),
-        .immediate       (stage6_immediate),
-        .rotate_amount   (rotate_amount),
-        .rotate_mask     (rotate_mask),
-        .logic_keep      (logic_keep),
-        .logic_operand   (logic_operand),
-        .add_enable      (add_enable),
-        .data_load       (data_load[PIN]),
-        .data_load_value (data_load_value),
-        .data            (data[PIN]),
-        .output_select   (stage7_output_select),
-        .half            (stage7_half),
-        .background      (stage7_background),
-        .map_bit         (stage7_map[PIN]),
-        .compare         (stage7_compare & compare_mask[PIN]),
-        .dq_data         (dq_data[8*PIN +: 8]),
-        .dq_compare      (dq_compare)
-      );
-
-      assign dq_cmp_en[8*PIN +: 8] = {8{dq_compare}};
-    end
   end
 
 endmodule

@@ -55,7 +55,7 @@ module tile_tb;
   logic [31:0] compare_mask_model;
   logic [15:0] data_model [32][4];
 
-  logic        request_valid;
+  logic        request_valid = 1'b0;
   logic        request_write;
   logic [7:0]  request_address;
   logic [31:0] request_data;
@@ -70,8 +70,8 @@ module tile_tb;
     logic [7:0]  background;
   } beat_t;
 
-  beat_t stage6;
-  beat_t stage7;
+  beat_t stage6 = '{valid: 1'b0, default: '0};
+  beat_t stage7 = '{valid: 1'b0, default: '0};
 
   logic [255:0] expected_data;
   logic [255:0] expected_compare;
@@ -133,103 +133,105 @@ module tile_tb;
     else if (address >= 8'h80 && int'(address[1:0]) < DATA_REGS) data_model[address[6:2]][address[1:0]] = value[15:0];
   endtask
 
-  // Model of one clock edge, in the order the tile sees it.
+  // Model of one clock edge, in the order the tile sees it. The register banks
+  // reset one edge after rst_n, the valid flags at once.
+  logic reset_delayed = 1'b0;
+  logic started = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    beat_t next6;
+    beat_t next7;
+    logic [31:0] read_value;
+
+    read_value = read_model(request_address);
+
+    // edge 8
+    expected_valid = stage7.valid & rst_n;
+    if (expected_valid) begin
+      for (int pin = 0; pin < 32; pin++) begin
+        logic [15:0] value;
+        value = data_model[pin][register_index(stage7.entry[22:21])];
+        for (int ui = 0; ui < 8; ui++) begin
+          expected_data[8 * pin + ui] = value[8 * stage7.half + ui]
+                                      ^ (stage7.entry[23] & stage7.background[ui])
+                                      ^ (stage7.entry[24] & stage7.map[pin]);
+          expected_compare[8 * pin + ui] = stage7.op[7] & compare_mask_model[pin];
+        end
+      end
+    end
+
+    // edge 7
+    next7 = stage6;
+    next7.valid = stage6.valid & rst_n;
+    if (stage6.valid) begin
+      int r;
+      r = register_index(stage6.entry[20:19]);
+      for (int ui = 0; ui < 8; ui++) begin
+        next7.background[ui] = background_bit(mask_model[stage6.op[6:4]], stage6.address, stage6.half, ui);
+      end
+      for (int pin = 0; pin < 32; pin++) begin
+        data_model[pin][r] = alu(stage6.entry[18:16], data_model[pin][r], stage6.entry[15:0]);
+      end
+    end
+
+    // edge 6
+    next6.valid = spine_valid & rst_n;
+    next6.entry = table_model[spine_op[3:0]];
+    next6.op = spine_op;
+    next6.address = spine_addr;
+    next6.half = spine_half;
+    next6.map = spine_map;
+    next6.background = '0;
+    if (next6.valid) begin
+      beats++;
+      op_count[next6.entry[18:16]]++;
+      amount_count[next6.entry[3:0]]++;
+      shift_pairs[next6.entry[18:16]][next6.entry[3:0]]++;
+      half_count[spine_half]++;
+      enable_count[next6.entry[24:23]]++;
+      if (int'(next6.entry[20:19]) >= DATA_REGS || int'(next6.entry[22:21]) >= DATA_REGS) high_code_count++;
+    end
+
+    // register bus, after the ALU so that a write wins
+    if (request_valid && request_write && request_address[7] && stage6.valid && stage6.entry[18:16] != 3'd0
+        && int'(request_address[1:0]) < DATA_REGS && int'(request_address[1:0]) == register_index(stage6.entry[20:19])) begin
+      collision_count++;
+    end
+    expected_ack = request_valid & rst_n;
+    if (request_valid) begin
+      if (request_write) begin
+        write_model(request_address, request_data);
+        expected_rdata = '0;
+      end else begin
+        expected_rdata = read_value;
+      end
+    end
+    request_valid = cfg_valid & rst_n;
+    request_write = cfg_write;
+    request_address = cfg_addr;
+    request_data = cfg_wdata;
+
+    stage6 = next6;
+    stage7 = next7;
+
+    if (reset_delayed) begin
       for (int entry = 0; entry < 16; entry++) table_model[entry] = '0;
       for (int index = 0; index < 8; index++) mask_model[index] = '0;
       compare_mask_model = '1;
       for (int pin = 0; pin < 32; pin++) for (int r = 0; r < 4; r++) data_model[pin][r] = '0;
-      request_valid = 1'b0;
-      stage6.valid = 1'b0;
-      stage7.valid = 1'b0;
       expected_data = '0;
       expected_compare = '0;
-      expected_valid = 1'b0;
-      expected_ack = 1'b0;
       expected_rdata = '0;
-    end else begin
-      beat_t next6;
-      beat_t next7;
-      logic [31:0] read_value;
-
-      read_value = read_model(request_address);
-
-      // edge 8
-      expected_valid = stage7.valid;
-      if (stage7.valid) begin
-        for (int pin = 0; pin < 32; pin++) begin
-          logic [15:0] value;
-          value = data_model[pin][register_index(stage7.entry[22:21])];
-          for (int ui = 0; ui < 8; ui++) begin
-            expected_data[8 * pin + ui] = value[8 * stage7.half + ui]
-                                        ^ (stage7.entry[23] & stage7.background[ui])
-                                        ^ (stage7.entry[24] & stage7.map[pin]);
-            expected_compare[8 * pin + ui] = stage7.op[7] & compare_mask_model[pin];
-          end
-        end
-      end
-
-      // edge 7
-      next7 = stage6;
-      if (stage6.valid) begin
-        int r;
-        r = register_index(stage6.entry[20:19]);
-        for (int ui = 0; ui < 8; ui++) begin
-          next7.background[ui] = background_bit(mask_model[stage6.op[6:4]], stage6.address, stage6.half, ui);
-        end
-        for (int pin = 0; pin < 32; pin++) begin
-          data_model[pin][r] = alu(stage6.entry[18:16], data_model[pin][r], stage6.entry[15:0]);
-        end
-      end
-
-      // edge 6
-      next6.valid = spine_valid;
-      next6.entry = table_model[spine_op[3:0]];
-      next6.op = spine_op;
-      next6.address = spine_addr;
-      next6.half = spine_half;
-      next6.map = spine_map;
-      next6.background = '0;
-      if (spine_valid) begin
-        beats++;
-        op_count[next6.entry[18:16]]++;
-        amount_count[next6.entry[3:0]]++;
-        shift_pairs[next6.entry[18:16]][next6.entry[3:0]]++;
-        half_count[spine_half]++;
-        enable_count[next6.entry[24:23]]++;
-        if (int'(next6.entry[20:19]) >= DATA_REGS || int'(next6.entry[22:21]) >= DATA_REGS) high_code_count++;
-      end
-
-      // register bus, after the ALU so that a write wins
-      if (request_valid && request_write && request_address[7] && stage6.valid && stage6.entry[18:16] != 3'd0
-          && int'(request_address[1:0]) < DATA_REGS && int'(request_address[1:0]) == register_index(stage6.entry[20:19])) begin
-        collision_count++;
-      end
-      expected_ack = request_valid;
-      if (request_valid) begin
-        if (request_write) begin
-          write_model(request_address, request_data);
-          expected_rdata = '0;
-        end else begin
-          expected_rdata = read_value;
-        end
-      end
-      request_valid = cfg_valid;
-      request_write = cfg_write;
-      request_address = cfg_addr;
-      request_data = cfg_wdata;
-
-      stage6 = next6;
-      stage7 = next7;
+      started = 1'b1;
     end
+    reset_delayed = !rst_n;
   end
 
   // compare after every edge
   always @(negedge clk) begin
-    checks++;
-    if (dq_valid !== expected_valid || dq_data !== expected_data || dq_cmp_en !== expected_compare
-        || cfg_ack !== expected_ack || (cfg_ack && cfg_rdata !== expected_rdata) || scan_out !== 4'h0) begin
+    if (started) checks++;
+    if (started && (dq_valid !== expected_valid || dq_data !== expected_data || dq_cmp_en !== expected_compare
+        || cfg_ack !== expected_ack || (cfg_ack && cfg_rdata !== expected_rdata) || scan_out !== 4'h0)) begin
       errors++;
       if (errors <= 10) begin
         $display("mismatch at %0t: valid %b/%b ack %b/%b rdata %h/%h", $time,
