@@ -65,7 +65,9 @@ libs_yaml=$(printf "'%s', " "${cell_libs[@]}")
 clocks_yaml=$(printf "'%s', " $EQUIV_CLOCKS)
 
 cat > "$out/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/netlist.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
 verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: [${libs_yaml%, }]
