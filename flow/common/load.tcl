@@ -1,0 +1,124 @@
+# Libraries, design and constraints, read the same way by every stage
+
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+proc liberty_files {corner_tag vts macros} {
+    global lib_dir
+    set files {}
+    foreach vt $vts {
+        foreach group {AO INVBUF OA SIMPLE} {
+            # the oldest issue of each library, as in synthesis
+            lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib.gz]] 0]
+        }
+        lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_*.lib]
+    }
+    foreach macro $macros {
+        lappend files $lib_dir/$macro.lib
+    }
+    return $files
+}
+
+proc load_libraries {vts {macros {}}} {
+    global lef_dir
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach file [liberty_files $tag $vts $macros] {
+            read_liberty -corner $corner $file
+        }
+    }
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt $vts {
+        set tag [string map {RVT R LVT L SLVT SL} $vt]
+        read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $lef_dir/$macro.lef
+    }
+}
+
+# Every query of the constraints must match something, so a name that the
+# netlist lost stops the stage instead of leaving a path unconstrained.
+proc read_constraints {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} {
+        error "$sdc: $message"
+    }
+}
+
+proc set_wire_values {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+}
+
+# Stops the stage on any endpoint that no constraint reaches.
+proc check_constrained {report} {
+    # the first timing update prints the library notes, which are not findings
+    with_output_to_variable ignored {report_worst_slack -max}
+    with_output_to_variable output {check_setup -verbose}
+    set output [string trim $output]
+    set stream [open $report w]
+    puts $stream $output
+    close $stream
+    if {$output ne ""} {
+        error "check_setup found unconstrained or unclocked paths, see $report"
+    }
+}
+
+# Opens the previous stage's database with its constraints.
+proc open_stage {} {
+    load_libraries $::env(FLOW_VT)
+    read_db $::env(FLOW_IN)
+    read_constraints $::env(FLOW_SDC)
+    set_wire_values
+}
+
+proc report_to {file command} {
+    with_output_to_variable text {uplevel #0 $command}
+    set stream [open $::env(FLOW_REPORTS)/$file w]
+    puts -nonewline $stream $text
+    close $stream
+    puts -nonewline $text
+}
+
+# Stops the stage on a macro that is unplaced, outside the core or on top of
+# another one.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {![$inst isPlaced]} { error "macro [$inst getName] is not placed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro [$inst getName] reaches outside the core"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macros [$inst getName] and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+    puts "[llength $macros] macros checked"
+}

@@ -1,0 +1,32 @@
+# Tile layout settings, by stage
+
+# floorplan
+set utilization 0.50
+set aspect 3.0
+set core_margin 1.08
+set site asap7sc7p5t
+set signal_layers M2-M6
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layers {M3 M5}
+set pin_corner_keepout 2.0
+set clock_pin clk
+set middle_pins {spine_valid spine_half spine_op spine_addr cfg_valid cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata dq_valid rst_n scan_en scan_in scan_out}
+
+# power grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+set strap_offset 0.3
+set south_strap_pitch 10.8
+set south_band 6.0
+set supply_pin_layer M6
+
+# scan
+set scan_cell_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains 4
+
+# placement
+set placement_density 0.60
+set dont_use_cells {*DFFHQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
