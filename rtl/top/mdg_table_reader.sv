@@ -53,14 +53,19 @@ module mdg_table_reader (
   logic         op_tag_valid;
   logic         map0_tag_valid;
   logic         map1_tag_valid;
+  logic         op_miss;
+  logic         map0_miss;
+  logic         map1_miss;
   logic         op_read;
   logic         map0_read;
   logic         map1_read;
   logic         access_open;
   logic         access_blocked;
+  logic         access_target;
   logic         access_go;
   logic         access_refused;
   logic [7:0]   wait_count;
+  logic         wait_expired;
   logic [1:0]   access_table;
   logic         op_select;
   logic         op_write;
@@ -68,7 +73,8 @@ module mdg_table_reader (
   logic [63:0]  op_wdata;
   logic         map0_select;
   logic         map1_select;
-  logic         map_write;
+  logic         map0_write;
+  logic         map1_write;
   logic [7:0]   map0_addr;
   logic [7:0]   map1_addr;
   logic [127:0] map_wdata;
@@ -89,32 +95,42 @@ module mdg_table_reader (
   // Tag compare
   assign map_index = {beat_address[28:23], beat_address[10:9]};
 
-  assign op_read = beat_valid && !own && !(op_tag_valid && op_tag == beat_op);
-  assign map0_read = beat_valid && !own && !(map0_tag_valid && map0_tag == map_index);
-  assign map1_read = beat_valid && !own && !(map1_tag_valid && map1_tag == map_index);
+  assign op_miss = beat_valid && !(op_tag_valid && op_tag == beat_op);
+  assign map0_miss = beat_valid && !(map0_tag_valid && map0_tag == map_index);
+  assign map1_miss = beat_valid && !(map1_tag_valid && map1_tag == map_index);
+
+  assign op_read = op_miss && !own;
+  assign map0_read = map0_miss && !own;
+  assign map1_read = map1_miss && !own;
 
   // Table access arbitration
   assign access_open = tbl_req && !tbl_done;
 
   always_comb begin
     case (tbl_sel)
-      OP_TABLE: access_blocked = op_read;
-      MAP0:     access_blocked = map0_read;
-      MAP1:     access_blocked = map1_read;
+      OP_TABLE: access_blocked = op_miss;
+      MAP0:     access_blocked = map0_miss;
+      MAP1:     access_blocked = map1_miss;
       default:  access_blocked = 1'b1;
     endcase
   end
 
-  assign access_go = access_open && !own && !access_blocked;
+  assign access_target = access_open && !own && tbl_sel != 2'd3;
+  assign access_go = access_target && !access_blocked;
 
   // Select code 3 names no table, so it is refused at once like a BIST-owned access.
-  assign access_refused = access_open && (own || tbl_sel == 2'd3 || (access_blocked && wait_count == 8'd255));
+  assign access_refused = access_open && (own || tbl_sel == 2'd3 || (access_blocked && wait_expired));
 
+  // Every open cycle before the access is a blocked one, so we count open
+  // cycles and keep the tag compare off the counter. wait_expired marks the
+  // 256th cycle one edge ahead.
   always_ff @(posedge clk) begin
     if (rst || !access_open) begin
       wait_count <= 8'd0;
-    end else if (access_blocked) begin
+      wait_expired <= 1'b0;
+    end else begin
       wait_count <= wait_count + 8'd1;
+      wait_expired <= wait_count == 8'd254;
     end
   end
 
@@ -187,6 +203,8 @@ module mdg_table_reader (
   end
 
   // SRAM inputs
+  // A waiting table access takes the SRAM whenever the datapath leaves it
+  // alone, so the select needs no arbitration result.
   always_comb begin
     if (own) begin
       op_select = sram_select[0];
@@ -195,25 +213,26 @@ module mdg_table_reader (
       op_wdata = sram_wdata[63:0];
       map0_select = sram_select[1];
       map1_select = sram_select[2];
-      map_write = sram_write;
+      map0_write = sram_write;
+      map1_write = sram_write;
       map0_addr = sram_addr;
       map1_addr = sram_addr;
       map_wdata = sram_wdata;
     end else begin
-      op_select = op_read || (access_go && tbl_sel == OP_TABLE);
-      op_write = !op_read && tbl_write;
-      op_addr = op_read ? beat_op : tbl_row;
+      op_select = op_miss || (access_target && tbl_sel == OP_TABLE);
+      op_write = !op_miss && tbl_write;
+      op_addr = op_miss ? beat_op : tbl_row;
       op_wdata = tbl_wdata[63:0];
-      map0_select = map0_read || (access_go && tbl_sel == MAP0);
-      map1_select = map1_read || (access_go && tbl_sel == MAP1);
-      map_write = tbl_write;
-      map0_addr = map0_read ? map_index : tbl_row;
-      map1_addr = map1_read ? map_index : tbl_row;
+      map0_select = map0_miss || (access_target && tbl_sel == MAP0);
+      map1_select = map1_miss || (access_target && tbl_sel == MAP1);
+      map0_write = !map0_miss && tbl_write;
+      map1_write = !map1_miss && tbl_write;
+      map0_addr = map0_miss ? map_index : tbl_row;
+      map1_addr = map1_miss ? map_index : tbl_row;
       map_wdata = tbl_wdata;
     end
   end
 
-  // Datapath reads never write, so the shared write enable is masked per map.
   mdg_sram_256x64 u_optable (
     .clk    (clk),
     .select (op_select),
@@ -226,7 +245,7 @@ module mdg_table_reader (
   mdg_sram_256x128 u_map0 (
     .clk    (clk),
     .select (map0_select),
-    .write  (map_write && !map0_read),
+    .write  (map0_write),
     .addr   (map0_addr),
     .wdata  (map_wdata),
     .rdata  (map0_rdata)
@@ -235,7 +254,7 @@ module mdg_table_reader (
   mdg_sram_256x128 u_map1 (
     .clk    (clk),
     .select (map1_select),
-    .write  (map_write && !map1_read),
+    .write  (map1_write),
     .addr   (map1_addr),
     .wdata  (map_wdata),
     .rdata  (map1_rdata)
