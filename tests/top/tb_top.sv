@@ -32,6 +32,8 @@ module tb_top;
   logic [1:0]    s_axi_rresp;
   logic          tck = 1'b0;
   logic          trst_n = 1'b0;
+  logic          tms = 1'b1;
+  logic          tdi = 1'b0;
   logic          tdo;
   logic          tdo_en;
   logic [36:0]   scan_out;
@@ -66,8 +68,8 @@ module tb_top;
     .s_axi_rresp   (s_axi_rresp),
     .tck           (tck),
     .trst_n        (trst_n),
-    .tms           (1'b1),
-    .tdi           (1'b0),
+    .tms           (tms),
+    .tdi           (tdi),
     .tdo           (tdo),
     .tdo_en        (tdo_en),
     .test_mode     (1'b0),
@@ -124,6 +126,16 @@ module tb_top;
   logic         last_spine_half [0:7];
   logic [255:0] last_dq_data [0:7];
 
+  logic [33:0]  matrix_model [0:33];
+
+  function automatic logic [33:0] scramble(input logic [33:0] address);
+    logic [33:0] physical;
+    for (int i = 0; i < 34; i++) begin
+      physical[i] = ^(matrix_model[i] & address);
+    end
+    return physical;
+  endfunction
+
   function automatic logic [7:0] map_row(input logic [33:0] address);
     return {address[28:23], address[10:9]};
   endfunction
@@ -160,7 +172,7 @@ module tb_top;
     c = cycle;
 
     beat_at[(c + 1) % 128] = pg_valid && !u_dut.rst;
-    beat_addr[(c + 1) % 128] = pg_addr;
+    beat_addr[(c + 1) % 128] = scramble(pg_addr);
     beat_op[(c + 1) % 128] = pg_op;
     beat_half[(c + 1) % 128] = tb_half;
     if (pg_valid && !u_dut.rst) begin
@@ -356,6 +368,21 @@ module tb_top;
     op_model[row] = word;
   endtask
 
+  task automatic write_matrix_row(input int row, input logic [33:0] value);
+    write_ok(16'h0100 + 16'(8 * row), value[31:0]);
+    write_ok(16'h0104 + 16'(8 * row), {30'd0, value[33:32]});
+    matrix_model[row] = value;
+  endtask
+
+  // TAP: tms and tdi change on the falling edge of tck, tdo is read before the rising edge
+  task automatic tap_step(input logic mode, input logic data, output logic out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
   // Beat driver
   task automatic send_beat(input logic [33:0] address, input logic [7:0] op);
     @(posedge clk);
@@ -395,6 +422,9 @@ module tb_top;
       map_previous[i] = 'x;
       op_model[i] = 'x;
       map_either[i] = 1'b0;
+    end
+    for (int i = 0; i < 34; i++) begin
+      matrix_model[i] = 34'd1 << i;
     end
     for (int i = 0; i < 128; i++) begin
       beat_at[i] = 1'b0;
@@ -537,6 +567,112 @@ module tb_top;
     tb_half = 1'b0;
     for (int i = 0; i < 5; i++) begin
       send_beat(address_of(rows[3], i), 8'h22);
+    end
+    send_idle(20);
+
+    // scrambler: P[9] = A[23], P[23] = A[9], P[0] = A[0] ^ A[33]
+    write_matrix_row(9, 34'd1 << 23);
+    write_matrix_row(23, 34'd1 << 9);
+    write_matrix_row(0, 34'd1 | (34'd1 << 33));
+    for (int i = 0; i < 12; i++) begin
+      logic [33:0] physical;
+      logic [33:0] logical;
+      physical = address_of(rows[i % 4], i + 7);
+      logical = physical;
+      logical[9] = physical[23];
+      logical[23] = physical[9];
+      logical[0] = physical[0] ^ physical[33];
+      if (scramble(logical) != physical) begin
+        $display("ERROR: testbench matrix inverse");
+        errors++;
+      end
+      send_beat(logical, 8'h11);
+    end
+    send_idle(20);
+    write_matrix_row(9, 34'd1 << 9);
+    write_matrix_row(23, 34'd1 << 23);
+    write_matrix_row(0, 34'd1);
+
+    // BIST through the TAP: beats use the hold registers, tables refuse access
+    for (int i = 0; i < 3; i++) begin
+      send_beat(address_of(rows[3], i), 8'h22);
+    end
+    send_idle(10);
+    trst_n = 1'b1;
+    begin
+      logic       out;
+      logic [3:0] status;
+      logic [3:0] ir;
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      ir = 4'b1001;
+      for (int b = 0; b < 4; b++) begin
+        tap_step(b == 3, ir[b], out);
+      end
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      repeat (20) @(posedge clk);
+      if (!u_dut.bist_own) begin
+        $display("ERROR: BIST does not own the SRAMs after RUNBIST");
+        errors++;
+      end
+      for (int i = 0; i < 20; i++) begin
+        send_beat(address_of(rows[3], i + 50), 8'h22);
+      end
+      send_idle(5);
+      axi_read(16'h2000 + 16'(16 * rows[1]), data, response);
+      if (response != 2'd2) begin
+        $display("ERROR: table read during BIST answered %0d, expected SLVERR", response);
+        errors++;
+      end
+      data = 0;
+      for (int i = 0; i < 100 && !data[0]; i++) begin
+        repeat (100) @(posedge clk);
+        axi_read(16'h0004, data, response);
+      end
+      if (data[4:0] != 5'b10001) begin
+        $display("ERROR: STATUS %h after BIST, expected done and own without fails", data);
+        errors++;
+      end
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      for (int b = 0; b < 4; b++) begin
+        tap_step(b == 3, 1'b0, out);
+        status[b] = out;
+      end
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+      if (status != 4'b0001) begin
+        $display("ERROR: BIST status over the TAP %b, expected 0001", status);
+        errors++;
+      end
+      for (int i = 0; i < 5; i++) begin
+        tap_step(1'b1, 1'b0, out);
+      end
+      repeat (10) @(posedge clk);
+      if (u_dut.bist_own) begin
+        $display("ERROR: BIST still owns the SRAMs after Test-Logic-Reset");
+        errors++;
+      end
+    end
+
+    // BIST ends on r0, so every word is zero and the tags must have been dropped
+    for (int w = 0; w < 4; w++) begin
+      axi_read(16'h2000 + 16'(16 * rows[3] + 4 * w), data, response);
+      if (response != 2'd0 || data != 32'd0) begin
+        $display("ERROR: map 0 word %0d after BIST %h (%0d)", w, data, response);
+        errors++;
+      end
+    end
+    map_model[rows[3]] = '0;
+    op_model[8'h22] = '0;
+    for (int i = 0; i < 5; i++) begin
+      send_beat(address_of(rows[3], i + 80), 8'h22);
     end
     send_idle(20);
 
