@@ -60,6 +60,7 @@ module mdg_regfile (
   typedef enum logic [2:0] {
     IDLE,
     DECODE,
+    SELECT,
     EXECUTE,
     TABLE_WAIT,
     TILE_WAIT,
@@ -78,17 +79,22 @@ module mdg_regfile (
   logic         region_matrix;
   logic         region_table;
   logic         region_tile;
-  logic [5:0]   matrix_row;
+  logic [ROWS-1:0] matrix_select;
   logic [12:0]  matrix_offset;
   logic [1:0]   table_word;
   logic         table_last;
   logic [31:0]  table_read_word;
 
-  logic         matrix_write;
-  logic         staging_write;
+  logic         matrix_lo_write;
+  logic         matrix_hi_write;
+  logic         op_staging_write;
+  logic [2:0]   map0_staging_write;
+  logic [2:0]   map1_staging_write;
   logic [31:0]  cleared_data;
   logic [31:0]  matrix_lo [ROWS];
   logic [1:0]   matrix_hi [ROWS];
+  logic [31:0]  matrix_lo_read;
+  logic [1:0]   matrix_hi_read;
   logic [31:0]  matrix_read;
   logic [31:0]  local_read;
 
@@ -110,11 +116,22 @@ module mdg_regfile (
     access_data <= req_wdata;
   end
 
-  // Address decode
+  // Address decode, with the matrix row one-hot to keep the read mux shallow
   assign matrix_offset = access_addr[15:3] - 13'h20;
 
   always_ff @(posedge clk) begin
-    if (state == DECODE) begin
+    if (rst) begin
+      region_ctrl <= 1'b0;
+      region_status <= 1'b0;
+      region_matrix <= 1'b0;
+      region_table <= 1'b0;
+      region_tile <= 1'b0;
+      matrix_select <= '0;
+      tbl_sel <= OP_TABLE;
+      tbl_row <= 8'd0;
+      table_word <= 2'd0;
+      table_last <= 1'b0;
+    end else if (state == DECODE) begin
       region_ctrl <= access_addr[15:3] == 13'd0 && !access_addr[2];
       region_status <= access_addr[15:3] == 13'd0 && access_addr[2];
       region_matrix <= matrix_offset < 13'(ROWS);
@@ -122,7 +139,9 @@ module mdg_regfile (
                    || access_addr[15:12] == 4'h2
                    || access_addr[15:12] == 4'h3;
       region_tile <= access_addr[15:13] == 3'b100;
-      matrix_row <= matrix_offset[5:0];
+      for (int row = 0; row < ROWS; row++) begin
+        matrix_select[row] <= matrix_offset == 13'(row);
+      end
       if (access_addr[15:12] == 4'h1) begin
         tbl_sel <= OP_TABLE;
         tbl_row <= access_addr[10:3];
@@ -162,6 +181,10 @@ module mdg_regfile (
         end
 
         DECODE: begin
+          state <= SELECT;
+        end
+
+        SELECT: begin
           state <= EXECUTE;
         end
 
@@ -224,8 +247,40 @@ module mdg_regfile (
     end
   end
 
+  // Write strobes for the execute cycle, registered to keep the gate enables short
+  always_ff @(posedge clk) begin
+    if (rst || state != SELECT || !access_write) begin
+      matrix_lo_write <= 1'b0;
+      matrix_hi_write <= 1'b0;
+      op_staging_write <= 1'b0;
+      map0_staging_write <= 3'd0;
+      map1_staging_write <= 3'd0;
+    end else begin
+      matrix_lo_write <= region_matrix && !access_addr[2];
+      matrix_hi_write <= region_matrix && access_addr[2];
+      op_staging_write <= region_table && !table_last && tbl_sel == OP_TABLE;
+      for (int word = 0; word < 3; word++) begin
+        map0_staging_write[word] <= region_table && !table_last && tbl_sel == MAP0 && table_word == 2'(word);
+        map1_staging_write[word] <= region_table && !table_last && tbl_sel == MAP1 && table_word == 2'(word);
+      end
+    end
+  end
+
   // Local reads
-  assign matrix_read = access_addr[2] ? {30'd0, matrix_hi[matrix_row]} : matrix_lo[matrix_row];
+  always_comb begin
+    matrix_lo_read = 32'd0;
+    matrix_hi_read = 2'd0;
+    for (int row = 0; row < ROWS; row++) begin
+      matrix_lo_read = matrix_lo_read | ({32{matrix_select[row]}} & matrix_lo[row]);
+      matrix_hi_read = matrix_hi_read | ({2{matrix_select[row]}} & matrix_hi[row]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SELECT) begin
+      matrix_read <= access_addr[2] ? {30'd0, matrix_hi_read} : matrix_lo_read;
+    end
+  end
 
   always_comb begin
     local_read = 32'd0;
@@ -262,8 +317,6 @@ module mdg_regfile (
   assign cfg_req_wdata = access_data;
 
   // Matrix rows, identity on reset
-  assign matrix_write = state == EXECUTE && region_matrix && access_write;
-
   // Every row loads from one bus that reset forces to zero, and only the
   // diagonal bit adds rst, so the identity costs one gate per row, not per bit.
   assign cleared_data = rst ? 32'd0 : access_data;
@@ -278,14 +331,14 @@ module mdg_regfile (
 
     mdg_clock_gate u_lo_gate (
       .clk         (clk),
-      .enable      (rst || (matrix_write && matrix_row == 6'(row) && !access_addr[2])),
+      .enable      (rst || (matrix_lo_write && matrix_select[row])),
       .test_enable (scan_en),
       .gated_clk   (lo_clk)
     );
 
     mdg_clock_gate u_hi_gate (
       .clk         (clk),
-      .enable      (rst || (matrix_write && matrix_row == 6'(row) && access_addr[2])),
+      .enable      (rst || (matrix_hi_write && matrix_select[row])),
       .test_enable (scan_en),
       .gated_clk   (hi_clk)
     );
@@ -304,13 +357,11 @@ module mdg_regfile (
   end
 
   // Staging registers
-  assign staging_write = state == EXECUTE && region_table && access_write && !table_last;
-
   logic op_staging_clk;
 
   mdg_clock_gate u_op_staging_gate (
     .clk         (clk),
-    .enable      (staging_write && tbl_sel == OP_TABLE),
+    .enable      (op_staging_write),
     .test_enable (scan_en),
     .gated_clk   (op_staging_clk)
   );
@@ -327,14 +378,14 @@ module mdg_regfile (
 
     mdg_clock_gate u_map0_gate (
       .clk         (clk),
-      .enable      (staging_write && tbl_sel == MAP0 && table_word == 2'(word)),
+      .enable      (map0_staging_write[word]),
       .test_enable (scan_en),
       .gated_clk   (map0_clk)
     );
 
     mdg_clock_gate u_map1_gate (
       .clk         (clk),
-      .enable      (staging_write && tbl_sel == MAP1 && table_word == 2'(word)),
+      .enable      (map1_staging_write[word]),
       .test_enable (scan_en),
       .gated_clk   (map1_clk)
     );
