@@ -190,13 +190,13 @@ module tb_top;
       last_request = c;
       last_request_tile = u_dut.cfg_req_tile;
     end
-    if ((u_dut.cfg_valid != 8'd0) != (c == last_request + 2) ||
-        (c == last_request + 2 && u_dut.cfg_valid != 8'd1 << last_request_tile)) begin
+    if (checking && ((u_dut.cfg_valid != 8'd0) != (c == last_request + 2) ||
+        (c == last_request + 2 && u_dut.cfg_valid != 8'd1 << last_request_tile))) begin
       $display("ERROR cycle %0d: tile cfg_valid %b, request at %0d", c, u_dut.cfg_valid, last_request);
       errors++;
     end
     // The tile answers one or two edges after it samples cfg_valid (see the report)
-    if (u_dut.cfg_rsp_valid) begin
+    if (checking && u_dut.cfg_rsp_valid) begin
       if (round_trip == 0 && (c - last_request == 6 || c - last_request == 7)) begin
         round_trip = c - last_request;
       end
