@@ -13,11 +13,12 @@ set_input_delay {*}$outside -min 0 [get_ports pg_*]
 set_output_delay {*}$outside -max 410 [get_ports dq_*]
 set_output_delay {*}$outside -min 0 [get_ports dq_*]
 
-# Scan ports carry no functional data. Their paths are timed in shift mode
-# and only need an endpoint here.
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# The scan ports carry no functional data but still toggle. scan_out takes
+# the budget of dq_*, and scan_in leaves 50 ps of wire ahead of the 300 ps
+# that a tile's chain input allows.
+set_input_delay {*}$outside -max 250 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 410 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 set outside [at_mean_arrival axi_clk]

@@ -17,3 +17,4 @@ set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks clk]
 
 source constraints/derate.sdc
+source constraints/minotaur_dg.sram.sdc

@@ -19,7 +19,11 @@ set_false_path -hold -from [get_clocks clk] -to $bist_status_sync
 # reset synchronizers, and trst_n resets the TAP at any time. Each is bounded
 # to one period of the fastest clock it reaches, so that every register sees
 # the assertion within a cycle. Their release is synchronous to nothing, so
-# there is no hold check.
+# there is no hold check. The zero input delays only give the ports a clock
+# for the timer, and the bounds below replace the checks they would bring.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
+set_input_delay 0 -clock tck [get_ports trst_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency 909 -from [get_ports trst_n]

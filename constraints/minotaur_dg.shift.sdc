@@ -15,6 +15,7 @@ set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks clk]
 
 source constraints/derate.sdc
+source constraints/minotaur_dg.sram.sdc
 
 # Shift: every scan flip-flop takes SI, every clock gate is open and the
 # reset synchronizers are bypassed.

@@ -24,22 +24,19 @@ source constraints/minotaur_tile.ports.sdc
 # The register bus returns to the top's registers just south of the tile,
 # which get 450 ps for their wire and setup.
 #
-# Scan ports carry no functional data. Their paths are timed in shift mode
-# and only need an endpoint here.
+# The scan ports carry no functional data but still toggle, so they take the
+# budgets of the ports beside them: scan_in those of the spine inputs and
+# scan_out those of dq_*, since both leave through the top's south band.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set spine_inputs [get_ports {rst_n spine_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set spine_inputs [get_ports {rst_n spine_* cfg_valid cfg_write cfg_addr* cfg_wdata* scan_in*}]
 set_input_delay {*}$outside -max 300 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
-set_output_delay {*}$outside -max 600 [get_ports dq_*]
-set_output_delay {*}$outside -min 0 [get_ports dq_*]
+set south_outputs [get_ports {dq_* scan_out*}]
+set_output_delay {*}$outside -max 600 $south_outputs
+set_output_delay {*}$outside -min 0 $south_outputs
 
 set_output_delay {*}$outside -max 450 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
-
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
