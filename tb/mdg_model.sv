@@ -52,6 +52,9 @@ package mdg_model_pkg;
     bit [63:0]  op_hold;
     bit [127:0] map0_hold;
     bit [127:0] map1_hold;
+    bit         op_hold_known;
+    bit         map0_hold_known;
+    bit         map1_hold_known;
     bit [7:0]   op_tag;
     bit [7:0]   map_tag;
     bit         op_tag_valid;
@@ -93,6 +96,9 @@ package mdg_model_pkg;
       op_hold = '0;
       map0_hold = '0;
       map1_hold = '0;
+      op_hold_known = 1'b1;
+      map0_hold_known = 1'b1;
+      map1_hold_known = 1'b1;
       op_tag = '0;
       map_tag = '0;
       op_tag_valid = 1'b0;
@@ -137,7 +143,8 @@ package mdg_model_pkg;
     endfunction
 
     // Front of the pipeline for a valid beat: scrambler, burst half and table
-    // lookup as seen at edge 2
+    // lookup as seen at edge 2. While BIST owns the SRAMs the hold words are used
+    // as they stand.
     function mdg_front_t front(bit [33:0] logical, bit [7:0] op);
       mdg_front_t beat;
       beat.phys = scramble(logical);
@@ -150,20 +157,23 @@ package mdg_model_pkg;
       if (!bist_owns) begin
         if (!op_tag_valid || op_tag != op) begin
           op_hold = optable[op];
+          op_hold_known = optable_known[op];
           op_tag = op;
           op_tag_valid = 1'b1;
         end
-        if (!map0_tag_valid || map_tag != beat.map_index)
+        if (!map0_tag_valid || map_tag != beat.map_index) begin
           map0_hold = map0[beat.map_index];
-        if (!map1_tag_valid || map_tag != beat.map_index)
+          map0_hold_known = map0_known[beat.map_index];
+        end
+        if (!map1_tag_valid || map_tag != beat.map_index) begin
           map1_hold = map1[beat.map_index];
+          map1_hold_known = map1_known[beat.map_index];
+        end
         map_tag = beat.map_index;
         map0_tag_valid = 1'b1;
         map1_tag_valid = 1'b1;
-        beat.known = optable_known[op] && map0_known[beat.map_index] && map1_known[beat.map_index];
-      end else begin
-        beat.known = 1'b0;
       end
+      beat.known = op_hold_known && map0_hold_known && map1_hold_known;
 
       beat.op_word = op_hold;
       beat.map_word = {map1_hold, map0_hold};
@@ -292,25 +302,6 @@ package mdg_model_pkg;
       end
       rdata = map1[row][32*addr[3:2] +: 32];
       return map1_known[row];
-    endfunction
-
-    // A whole row at once, for loading the model alongside bus writes
-    function void set_op_row(int row, bit [63:0] word);
-      optable[row] = word;
-      optable_known[row] = 1'b1;
-      if (op_tag == row[7:0])
-        op_tag_valid = 1'b0;
-    endfunction
-
-    function void set_map_row(int row, bit [255:0] word);
-      map0[row] = word[127:0];
-      map1[row] = word[255:128];
-      map0_known[row] = 1'b1;
-      map1_known[row] = 1'b1;
-      if (map_tag == row[7:0]) begin
-        map0_tag_valid = 1'b0;
-        map1_tag_valid = 1'b0;
-      end
     endfunction
 
     // End of a BIST run: SRAMs handed back with test patterns in them

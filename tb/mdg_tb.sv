@@ -1,0 +1,1982 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of minotaur_dg
+module mdg_tb;
+  import mdg_model_pkg::*;
+
+  // Clocks
+  real period_ns = 0.909;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic tck = 1'b0;
+
+  // axi_clk toggles in the same step as clk, so both domains sample the same values.
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #13.37;
+    forever begin
+      tck = 1'b1;
+      #20;
+      tck = 1'b0;
+      #20;
+    end
+  end
+
+  // Design under test
+  logic          rst_n = 1'b0;
+  logic          axi_rst_n = 1'b0;
+  logic          trst_n = 1'b0;
+  logic          pg_valid = 1'b0;
+  logic [33:0]   pg_addr = '0;
+  logic [7:0]    pg_op = '0;
+  logic [2047:0] dq_data;
+  logic [2047:0] dq_cmp_en;
+  logic [7:0]    dq_valid;
+  logic          s_axi_awvalid = 1'b0;
+  logic          s_axi_awready;
+  logic [15:0]   s_axi_awaddr = '0;
+  logic          s_axi_wvalid = 1'b0;
+  logic          s_axi_wready;
+  logic [31:0]   s_axi_wdata = '0;
+  logic [3:0]    s_axi_wstrb = '0;
+  logic          s_axi_bvalid;
+  logic          s_axi_bready = 1'b0;
+  logic [1:0]    s_axi_bresp;
+  logic          s_axi_arvalid = 1'b0;
+  logic          s_axi_arready;
+  logic [15:0]   s_axi_araddr = '0;
+  logic          s_axi_rvalid;
+  logic          s_axi_rready = 1'b0;
+  logic [31:0]   s_axi_rdata;
+  logic [1:0]    s_axi_rresp;
+  logic          tms = 1'b1;
+  logic          tdi = 1'b0;
+  logic          tdo;
+  logic          tdo_en;
+  logic          test_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [36:0]   scan_in = '0;
+  logic [36:0]   scan_out;
+
+  minotaur_dg dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .pg_valid      (pg_valid),
+    .pg_addr       (pg_addr),
+    .pg_op         (pg_op),
+    .dq_data       (dq_data),
+    .dq_cmp_en     (dq_cmp_en),
+    .dq_valid      (dq_valid),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .tdo_en        (tdo_en),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Reference model and scoreboard state
+  mdg_model model;
+  longint   edge_count = 0;
+  int       rst_high_edges = 0;
+  bit       checks_armed = 1'b0;
+  longint   valid_free_until = 0;
+  bit       data_free = 1'b1;
+  bit       beats_checked = 1'b1;
+  int       inject_mismatch = -1;
+  int       data_checks = 0;
+  bit       workload_bytes = 1'b0;
+
+  // Errors
+  int  errors = 0;
+  int  errors_shown = 25;
+  bit  finished = 1'b0;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= errors_shown)
+      $display("ERROR [%0t] edge %0d: %s", $time, edge_count, message);
+    else if (errors == errors_shown + 1)
+      $display("ERROR further errors not shown");
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] edge %0d: %s", $time, edge_count, message);
+  endfunction
+
+  typedef struct {
+    longint     edge0;
+    mdg_front_t front;
+    mdg_front_t alternate;
+    bit         has_alternate;
+    bit         checked;
+    bit [7:0]   enable_sure;
+    bit [7:0]   enable_maybe;
+    bit [7:0]   enable_target;
+  } beat_t;
+
+  beat_t in_flight [$];
+
+  // A CTRL write in progress: beats entering edge 4 meanwhile may see either enable
+  bit       enable_window = 1'b0;
+  longint   enable_window_end = -1;
+  bit [7:0] enable_old;
+  bit [7:0] enable_new;
+  bit [7:0] enable_switched;
+
+  // A table write to the held row in progress: beats may see either word
+  bit       table_window = 1'b0;
+  longint   table_window_end = -1;
+  int       table_window_kind;
+  int       table_window_row;
+  bit [255:0] table_window_word;
+  bit       alternate_switched;
+
+  // Figures
+  longint figure_from = -1;
+  longint figure_to = -1;
+  longint figure_first_in = -1;
+  longint figure_first_out = -1;
+  longint figure_last_out = -1;
+  longint figure_bits = 0;
+  int     beats_in = 0;
+  int     beats_out = 0;
+
+  // Coverage of the random run
+  bit [7:0] seen_alu_op;
+  bit [7:0] seen_function;
+  bit [7:0] seen_field_one;
+  bit [7:0] seen_field_zero;
+  bit [3:0] seen_alu_code;
+  bit [3:0] seen_out_code;
+
+  function automatic mdg_front_t alternate_of(mdg_front_t beat);
+    mdg_front_t other;
+    other = beat;
+    if (table_window_kind == 0 && beat.op_index == table_window_row[7:0])
+      other.op_word = table_window_word[63:0];
+    if (table_window_kind == 1 && beat.map_index == table_window_row[7:0])
+      other.map_word[127:0] = table_window_word[127:0];
+    if (table_window_kind == 2 && beat.map_index == table_window_row[7:0])
+      other.map_word[255:128] = table_window_word[127:0];
+    return other;
+  endfunction
+
+  // Input side: beats sampled at edge 0, enables applied at edge 4
+  always @(posedge clk) begin
+    edge_count = edge_count + 1;
+    if (!rst_n)
+      rst_high_edges = 0;
+    else if (rst_high_edges < 1000)
+      rst_high_edges++;
+
+    if (model != null && rst_n && rst_high_edges >= 3 && pg_valid === 1'b1) begin
+      beat_t beat;
+      beat.edge0 = edge_count;
+      beat.front = model.front(pg_addr, pg_op);
+      beat.checked = beats_checked;
+      beat.has_alternate = 1'b0;
+      beat.enable_sure = '0;
+      beat.enable_maybe = '0;
+      beat.enable_target = '0;
+      if (table_window || edge_count <= table_window_end) begin
+        beat.alternate = alternate_of(beat.front);
+        beat.has_alternate = 1'b1;
+      end
+      in_flight.push_back(beat);
+      beats_in++;
+      if (figure_first_in < 0 && figure_from >= 0 && edge_count >= figure_from)
+        figure_first_in = edge_count;
+    end
+
+    foreach (in_flight[i]) begin
+      if (in_flight[i].edge0 == edge_count - 4) begin
+        if (enable_window || edge_count <= enable_window_end) begin
+          in_flight[i].enable_sure = enable_old & enable_new;
+          in_flight[i].enable_maybe = enable_old ^ enable_new;
+          in_flight[i].enable_target = enable_new;
+        end else
+          in_flight[i].enable_sure = model.tile_enable;
+      end
+    end
+  end
+
+  function automatic string slice_diff(bit [255:0] expected, logic [255:0] actual);
+    for (int p = 0; p < TILE_PINS; p++)
+      if (actual[8*p +: 8] !== expected[8*p +: 8])
+        return $sformatf("pin %0d expected %02h got %02h", p, expected[8*p +: 8], actual[8*p +: 8]);
+    return "none";
+  endfunction
+
+  function automatic bit tile_matches(int tile, mdg_tile_out_t result);
+    return dq_data[256*tile +: 256] === result.data && dq_cmp_en[256*tile +: 256] === result.cmp_en;
+  endfunction
+
+  function automatic void note_coverage(mdg_front_t beat, int tile);
+    bit [7:0] field;
+    bit [24:0] entry;
+    field = beat.op_word[8*tile +: 8];
+    entry = model.optable_entry[tile][field[3:0]];
+    seen_field_one |= field;
+    seen_field_zero |= ~field;
+    seen_function[field[6:4]] = 1'b1;
+    seen_alu_op[entry[18:16]] = 1'b1;
+    seen_alu_code[entry[20:19]] = 1'b1;
+    seen_out_code[entry[22:21]] = 1'b1;
+  endfunction
+
+  // Output side: every cycle, every tile
+  task automatic check_outputs();
+    longint now;
+    beat_t beat;
+    bit have;
+    bit [7:0] expect_valid;
+
+    now = edge_count;
+    have = 1'b0;
+    while (in_flight.size() > 0 && in_flight[0].edge0 < now - 8) begin
+      fail($sformatf("scoreboard lost the beat of edge %0d", in_flight[0].edge0));
+      void'(in_flight.pop_front());
+    end
+    if (in_flight.size() > 0 && in_flight[0].edge0 == now - 8) begin
+      beat = in_flight.pop_front();
+      have = 1'b1;
+    end
+
+    expect_valid = '0;
+    if (have) begin
+      for (int k = 0; k < TILES; k++) begin
+        expect_valid[k] = beat.enable_sure[k];
+        if (beat.enable_maybe[k]) begin
+          if (enable_switched[k] || dq_valid[k] === beat.enable_target[k]) begin
+            enable_switched[k] = 1'b1;
+            expect_valid[k] = beat.enable_target[k];
+          end else
+            expect_valid[k] = ~beat.enable_target[k];
+        end
+      end
+    end
+
+    if (now > valid_free_until && dq_valid !== expect_valid)
+      fail($sformatf("dq_valid expected %02h got %02h%s", expect_valid, dq_valid,
+                     have ? $sformatf(" (beat of edge %0d)", beat.edge0) : " (no beat due)"));
+
+    if (have && expect_valid != 0)
+      beats_out++;
+
+    // Figures come from the design's own dq_valid
+    if (figure_first_in >= 0 && now > figure_first_in && (figure_to < 0 || now <= figure_to + 12) &&
+        dq_valid !== 8'h00) begin
+      if (figure_first_out < 0)
+        figure_first_out = now;
+      figure_last_out = now;
+      figure_bits += 256 * $countones(dq_valid);
+    end
+
+    if (have && beat.checked && beat.front.known) begin
+      mdg_front_t used;
+      bit primary_ok;
+      bit alternate_ok;
+      bit flip;
+
+      // A beat in a table-write window may carry the old or the new word, and
+      // once one beat has the new word every later one must have it too.
+      flip = (data_checks == inject_mismatch);
+      used = beat.front;
+      if (beat.has_alternate) begin
+        primary_ok = 1'b1;
+        alternate_ok = 1'b1;
+        for (int k = 0; k < TILES; k++) begin
+          if (expect_valid[k]) begin
+            primary_ok &= tile_matches(k, model.tile_from_front(k, beat.front, 1'b0));
+            alternate_ok &= tile_matches(k, model.tile_from_front(k, beat.alternate, 1'b0));
+          end
+        end
+        if (alternate_switched || (!primary_ok && alternate_ok)) begin
+          used = beat.alternate;
+          alternate_switched = 1'b1;
+        end
+      end
+
+      for (int k = 0; k < TILES; k++) begin
+        if (expect_valid[k]) begin
+          mdg_tile_out_t result;
+          result = model.tile_from_front(k, used, 1'b1);
+          if (flip)
+            result.data[0] = ~result.data[0];
+          note_coverage(used, k);
+          if (!data_free) begin
+            if (dq_data[256*k +: 256] !== result.data)
+              fail($sformatf("tile %0d beat of edge %0d (op %02h, map row %02h, half %0d): dq_data %s", k,
+                             beat.edge0, used.op_index, used.map_index, used.half,
+                             slice_diff(result.data, dq_data[256*k +: 256])));
+            else if (dq_cmp_en[256*k +: 256] !== result.cmp_en)
+              fail($sformatf("tile %0d beat of edge %0d (op %02h, map row %02h, half %0d): dq_cmp_en %s", k,
+                             beat.edge0, used.op_index, used.map_index, used.half,
+                             slice_diff(result.cmp_en, dq_cmp_en[256*k +: 256])));
+          end
+          if (workload_bytes)
+            for (int p = 0; p < TILE_PINS; p++)
+              if (!(dq_data[256*k + 8*p +: 8] inside {8'h55, 8'hAA}))
+                fail($sformatf("tile %0d pin %0d sends %02h, which does not toggle every UI", k, p,
+                               dq_data[256*k + 8*p +: 8]));
+        end
+      end
+      data_checks++;
+    end else if (have && expect_valid != 0) begin
+      if (beat.checked)
+        fail($sformatf("beat of edge %0d uses a table row that was never written", beat.edge0));
+      for (int k = 0; k < TILES; k++)
+        if (expect_valid[k])
+          model.held_known[k] = 1'b0;
+    end
+
+    if (!data_free) begin
+      for (int k = 0; k < TILES; k++) begin
+        if (!expect_valid[k] && model.held_known[k]) begin
+          if (dq_data[256*k +: 256] !== model.held_data[k])
+            fail($sformatf("tile %0d idle: dq_data does not hold, %s", k,
+                           slice_diff(model.held_data[k], dq_data[256*k +: 256])));
+          else if (dq_cmp_en[256*k +: 256] !== model.held_cmp_en[k])
+            fail($sformatf("tile %0d idle: dq_cmp_en does not hold, %s", k,
+                           slice_diff(model.held_cmp_en[k], dq_cmp_en[256*k +: 256])));
+        end
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (checks_armed) begin
+      if ($isunknown(dq_valid) || $isunknown(dq_data) || $isunknown(dq_cmp_en))
+        fail("unknown value on dq_valid, dq_data or dq_cmp_en");
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+        fail("unknown AXI valid or ready");
+      if ($isunknown(tdo_en))
+        fail("unknown tdo_en");
+      check_outputs();
+    end
+  end
+
+  // AXI monitor, at each axi_clk edge
+  int  axi_low_edges = 0;
+  int  axi_high_edges = 100;
+  int  core_low_axi_edges = 0;
+  int  writes_open = 0;
+  int  reads_open = 0;
+  bit  aw_taken = 1'b0;
+  bit  w_taken = 1'b0;
+  bit  prev_bvalid = 1'b0;
+  bit  prev_bready = 1'b0;
+  bit [1:0] prev_bresp;
+  bit  prev_rvalid = 1'b0;
+  bit  prev_rready = 1'b0;
+  bit [1:0] prev_rresp;
+  bit [31:0] prev_rdata;
+  longint aw_edge = 0;
+  longint ar_edge = 0;
+  longint b_edge = 0;
+  longint r_edge = 0;
+  longint bvalid_edge = 0;
+  longint rvalid_edge = 0;
+
+  always @(posedge axi_clk) begin
+    if (checks_armed) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+        fail("unknown AXI valid or ready at an axi_clk edge");
+
+      if (axi_low_edges > 0 && (s_axi_bvalid || s_axi_rvalid || s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("AXI valid or ready high after an axi_clk edge in AXI reset");
+
+      if (axi_rst_n && axi_high_edges < 2 &&
+          ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
+        fail("AXI transfer taken within 2 axi_clk edges of the AXI reset release");
+
+      if (core_low_axi_edges >= 2 && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("AXI READY high while the core is in reset");
+
+      if (axi_rst_n && axi_low_edges == 0) begin
+        if (prev_bvalid && !prev_bready && (!s_axi_bvalid || s_axi_bresp != prev_bresp))
+          fail("BVALID or BRESP changed before the response was taken");
+        if (prev_rvalid && !prev_rready && (!s_axi_rvalid || s_axi_rresp != prev_rresp || s_axi_rdata != prev_rdata))
+          fail("RVALID, RRESP or RDATA changed before the response was taken");
+      end
+
+      if (s_axi_bvalid && !prev_bvalid)
+        bvalid_edge = edge_count;
+      if (s_axi_rvalid && !prev_rvalid)
+        rvalid_edge = edge_count;
+
+      if (axi_rst_n) begin
+        if (s_axi_bvalid && writes_open == 0)
+          fail("BVALID with no write open");
+        if (s_axi_rvalid && reads_open == 0)
+          fail("RVALID with no read open");
+        if (s_axi_bvalid && s_axi_bready) begin
+          writes_open--;
+          b_edge = edge_count;
+        end
+        if (s_axi_rvalid && s_axi_rready) begin
+          reads_open--;
+          r_edge = edge_count;
+        end
+        if ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))
+          if (writes_open + reads_open > 0)
+            fail("AXI transfer taken before the previous one was answered");
+        if (s_axi_awvalid && s_axi_awready) begin
+          aw_taken = 1'b1;
+          aw_edge = edge_count;
+        end
+        if (s_axi_wvalid && s_axi_wready)
+          w_taken = 1'b1;
+        if (aw_taken && w_taken) begin
+          writes_open++;
+          aw_taken = 1'b0;
+          w_taken = 1'b0;
+        end
+        if (s_axi_arvalid && s_axi_arready) begin
+          reads_open++;
+          ar_edge = edge_count;
+        end
+        if (writes_open + reads_open > 1)
+          fail("more than one AXI transfer open");
+      end
+    end
+
+    prev_bvalid = s_axi_bvalid;
+    prev_bready = s_axi_bready;
+    prev_bresp = s_axi_bresp;
+    prev_rvalid = s_axi_rvalid;
+    prev_rready = s_axi_rready;
+    prev_rresp = s_axi_rresp;
+    prev_rdata = s_axi_rdata;
+
+    if (!axi_rst_n) begin
+      axi_low_edges++;
+      axi_high_edges = 0;
+      writes_open = 0;
+      reads_open = 0;
+      aw_taken = 1'b0;
+      w_taken = 1'b0;
+    end else begin
+      axi_low_edges = 0;
+      if (axi_high_edges < 100)
+        axi_high_edges++;
+    end
+    core_low_axi_edges = rst_n ? 0 : core_low_axi_edges + 1;
+  end
+
+  // Clock helpers
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // At a clk falling edge just before a rising edge of axi_clk
+  task automatic axi_slot();
+    do @(negedge clk); while (axi_clk !== 1'b0);
+  endtask
+
+  // AXI master
+  int  bready_delay = 0;
+  int  rready_delay = 0;
+  int  axi_timeout_slots = 1200;
+
+  task automatic axi_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb,
+                           output bit [1:0] resp, output bit answered);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    int slots;
+    int bvalid_slots;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+    slots = 0;
+    bvalid_slots = 0;
+    answered = 1'b0;
+    resp = '0;
+    axi_slot();
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = (bready_delay == 0);
+    while (!b_done) begin
+      if (!axi_rst_n) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        resp = s_axi_bresp;
+        b_done = 1'b1;
+      end
+      if (s_axi_awvalid && s_axi_awready)
+        aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)
+        w_done = 1'b1;
+      if (s_axi_bvalid)
+        bvalid_slots++;
+      @(negedge clk);
+      if (aw_done)
+        s_axi_awvalid = 1'b0;
+      if (w_done)
+        s_axi_wvalid = 1'b0;
+      s_axi_bready = !b_done && bvalid_slots >= bready_delay;
+      @(negedge clk);
+      if (++slots > axi_timeout_slots) begin
+        fail($sformatf("AXI write to %04h not answered", addr));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        return;
+      end
+    end
+    answered = 1'b1;
+  endtask
+
+  task automatic axi_read(input bit [15:0] addr, output bit [31:0] data, output bit [1:0] resp,
+                          output bit answered);
+    bit ar_done;
+    bit r_done;
+    int slots;
+    int rvalid_slots;
+    ar_done = 1'b0;
+    r_done = 1'b0;
+    slots = 0;
+    rvalid_slots = 0;
+    answered = 1'b0;
+    resp = '0;
+    data = '0;
+    axi_slot();
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = (rready_delay == 0);
+    while (!r_done) begin
+      if (!axi_rst_n) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        resp = s_axi_rresp;
+        data = s_axi_rdata;
+        r_done = 1'b1;
+      end
+      if (s_axi_arvalid && s_axi_arready)
+        ar_done = 1'b1;
+      if (s_axi_rvalid)
+        rvalid_slots++;
+      @(negedge clk);
+      if (ar_done)
+        s_axi_arvalid = 1'b0;
+      s_axi_rready = !r_done && rvalid_slots >= rready_delay;
+      @(negedge clk);
+      if (++slots > axi_timeout_slots) begin
+        fail($sformatf("AXI read of %04h not answered", addr));
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+    end
+    answered = 1'b1;
+  endtask
+
+  function automatic string resp_name(bit [1:0] resp);
+    case (resp)
+      2'd0: return "OKAY";
+      2'd1: return "EXOKAY";
+      2'd2: return "SLVERR";
+      default: return "DECERR";
+    endcase
+  endfunction
+
+  // Register access checked against the model; traffic must be stopped for tile registers
+  task automatic reg_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hF);
+    bit [1:0] expected;
+    bit [1:0] resp;
+    bit answered;
+    expected = model.write(addr, data, strb);
+    axi_write(addr, data, strb, resp, answered);
+    if (answered && resp != expected)
+      fail($sformatf("write %04h = %08h strb %h: %s, expected %s", addr, data, strb,
+                     resp_name(resp), resp_name(expected)));
+  endtask
+
+  task automatic reg_read(input bit [15:0] addr, output bit [31:0] data);
+    bit [1:0] expected;
+    bit [31:0] expected_data;
+    bit known;
+    bit [1:0] resp;
+    bit answered;
+    expected = model.read(addr, expected_data, known);
+    axi_read(addr, data, resp, answered);
+    if (!answered)
+      return;
+    if (resp != expected)
+      fail($sformatf("read %04h: %s, expected %s", addr, resp_name(resp), resp_name(expected)));
+    else if (known && resp != RESP_SLVERR && data != expected_data)
+      fail($sformatf("read %04h: %08h, expected %08h", addr, data, expected_data));
+  endtask
+
+  task automatic reg_check(input bit [15:0] addr);
+    bit [31:0] data;
+    reg_read(addr, data);
+  endtask
+
+  // Raw access with a given expected response
+  task automatic write_expect(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb,
+                              input bit [1:0] expected);
+    bit [1:0] resp;
+    bit answered;
+    axi_write(addr, data, strb, resp, answered);
+    if (answered && resp != expected)
+      fail($sformatf("write %04h: %s, expected %s", addr, resp_name(resp), resp_name(expected)));
+  endtask
+
+  task automatic read_expect(input bit [15:0] addr, input bit [1:0] expected, output bit [31:0] data);
+    bit [1:0] resp;
+    bit answered;
+    axi_read(addr, data, resp, answered);
+    if (answered && resp != expected)
+      fail($sformatf("read %04h: %s, expected %s", addr, resp_name(resp), resp_name(expected)));
+  endtask
+
+  function automatic bit [15:0] tile_address(int tile, int word_addr);
+    return 16'h8000 + 16'(tile * 16'h400) + 16'(4 * word_addr);
+  endfunction
+
+  // Configuration helpers
+  bit map_loaded [256];
+  bit op_loaded [256];
+  int map_rows [$];
+  int op_rows [$];
+
+  task automatic write_map_row(int row, bit [255:0] word);
+    for (int w = 0; w < 4; w++)
+      reg_write(16'h2000 + 16'(16 * row) + 16'(4 * w), word[32*w +: 32]);
+    for (int w = 0; w < 4; w++)
+      reg_write(16'h3000 + 16'(16 * row) + 16'(4 * w), word[128 + 32*w +: 32]);
+    if (!map_loaded[row])
+      map_rows.push_back(row);
+    map_loaded[row] = 1'b1;
+  endtask
+
+  task automatic write_op_row(int row, bit [63:0] word);
+    reg_write(16'h1000 + 16'(8 * row), word[31:0]);
+    reg_write(16'h1000 + 16'(8 * row) + 16'd4, word[63:32]);
+    if (!op_loaded[row])
+      op_rows.push_back(row);
+    op_loaded[row] = 1'b1;
+  endtask
+
+  task automatic write_bgmask(int tile, int function_sel, bit [37:0] mask);
+    reg_write(tile_address(tile, 8'h10 + 2 * function_sel), mask[31:0]);
+    reg_write(tile_address(tile, 8'h11 + 2 * function_sel), {26'd0, mask[37:32]});
+  endtask
+
+  function automatic bit [255:0] random_wide();
+    bit [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic bit [63:0] random_64();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic bit [24:0] make_entry(bit [2:0] alu_op, bit [15:0] imm, bit [1:0] alu_code,
+                                           bit [1:0] out_code, bit bg_en, bit map_en);
+    return {map_en, bg_en, out_code, alu_code, alu_op, imm};
+  endfunction
+
+  task automatic forget_tables();
+    map_rows.delete();
+    op_rows.delete();
+    foreach (map_loaded[j]) begin
+      map_loaded[j] = 1'b0;
+      op_loaded[j] = 1'b0;
+    end
+  endtask
+
+  task automatic load_random_maps(int count);
+    while (map_rows.size() < count) begin
+      int row;
+      row = $urandom_range(255);
+      if (!map_loaded[row])
+        write_map_row(row, random_wide());
+    end
+  endtask
+
+  // Traffic
+  typedef enum int {
+    TRAFFIC_CHANGE,
+    TRAFFIC_RANDOM,
+    TRAFFIC_REPEAT
+  } traffic_kind_t;
+
+  bit [7:0]  last_index = 0;
+  bit [7:0]  last_op = 0;
+  bit [33:0] repeat_addr = 0;
+  bit [7:0]  repeat_op = 0;
+  int        op_choice [$];
+  bit        traffic_running = 1'b0;
+  bit        traffic_stop = 1'b0;
+
+  function automatic bit [33:0] pick_address(bit must_change);
+    bit [33:0] address;
+    bit [7:0] index;
+    for (int tries = 0; tries < 4000; tries++) begin
+      address = {$urandom, $urandom};
+      index = mdg_model::map_index_of(model.scramble(address));
+      if (map_loaded[index] && (!must_change || index != last_index)) begin
+        last_index = index;
+        return address;
+      end
+    end
+    fail("no address reaches a loaded map row");
+    return address;
+  endfunction
+
+  function automatic bit [7:0] pick_op(bit must_change);
+    bit [7:0] op;
+    if (op_choice.size() == 0) begin
+      fail("no op rows to choose from");
+      return 0;
+    end
+    for (int tries = 0; tries < 100; tries++) begin
+      op = op_choice[$urandom_range(op_choice.size() - 1)];
+      if (!must_change || op != last_op || op_choice.size() == 1)
+        break;
+    end
+    last_op = op;
+    return op;
+  endfunction
+
+  task automatic drive_idle();
+    pg_valid = 1'b0;
+    pg_addr = {$urandom, $urandom};
+    pg_op = $urandom;
+  endtask
+
+  // Runs beats at the given load until count cycles have passed or traffic_stop is set
+  task automatic traffic(int count, traffic_kind_t kind, int load_percent = 100);
+    traffic_running = 1'b1;
+    for (int i = 0; i < count && !traffic_stop; i++) begin
+      @(negedge clk);
+      if ($urandom_range(99) < load_percent) begin
+        pg_valid = 1'b1;
+        case (kind)
+          TRAFFIC_CHANGE: begin
+            pg_addr = pick_address(1'b1);
+            pg_op = pick_op(1'b1);
+          end
+          TRAFFIC_RANDOM: begin
+            pg_addr = pick_address(1'b0);
+            pg_op = pick_op(1'b0);
+          end
+          default: begin
+            pg_addr = repeat_addr;
+            pg_op = repeat_op;
+          end
+        endcase
+      end else
+        drive_idle();
+    end
+    @(negedge clk);
+    drive_idle();
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic drain();
+    cycles(14);
+  endtask
+
+  // TAP driver
+  typedef enum int {
+    TLR, RTI, SEL_DR, CAP_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPD_DR,
+    SEL_IR, CAP_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPD_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TLR;
+
+  function automatic tap_state_t tap_next(tap_state_t state, bit mode);
+    case (state)
+      TLR:      return mode ? TLR : RTI;
+      RTI:      return mode ? SEL_DR : RTI;
+      SEL_DR:   return mode ? SEL_IR : CAP_DR;
+      CAP_DR:   return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return mode ? UPD_DR : PAUSE_DR;
+      PAUSE_DR: return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return mode ? UPD_DR : SHIFT_DR;
+      UPD_DR:   return mode ? SEL_DR : RTI;
+      SEL_IR:   return mode ? TLR : CAP_IR;
+      CAP_IR:   return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return mode ? UPD_IR : PAUSE_IR;
+      PAUSE_IR: return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return mode ? UPD_IR : SHIFT_IR;
+      default:  return mode ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  task automatic tap_step(input bit mode, input bit data_in, output bit data_out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+    if (trst_n && tdo_en !== (tap_state inside {SHIFT_DR, SHIFT_IR}))
+      fail($sformatf("tdo_en is %b in TAP state %s", tdo_en, tap_state.name()));
+    if (!trst_n)
+      tap_state = TLR;
+    else
+      tap_state = tap_next(tap_state, mode);
+  endtask
+
+  task automatic tap_move(input bit mode);
+    bit ignored;
+    tap_step(mode, 1'b0, ignored);
+  endtask
+
+  task automatic tap_reset();
+    repeat (5)
+      tap_move(1'b1);
+    if (tap_state != TLR)
+      fail("TAP model not in Test-Logic-Reset");
+  endtask
+
+  task automatic tap_shift(input bit [31:0] data_in, input int bits, output bit [31:0] data_out);
+    bit value;
+    data_out = '0;
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1, data_in[i], value);
+      data_out[i] = value;
+    end
+  endtask
+
+  // From Run-Test/Idle or an update state; ends in Update-IR, or in Run-Test/Idle with go_idle
+  task automatic tap_instruction(input bit [3:0] code, input bit go_idle, output bit [3:0] captured);
+    bit [31:0] shifted;
+    if (tap_state == TLR)
+      tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift({28'd0, code}, 4, shifted);
+    captured = shifted[3:0];
+    tap_move(1'b1);
+    if (go_idle)
+      tap_move(1'b0);
+  endtask
+
+  // From Run-Test/Idle or an update state; ends in Run-Test/Idle
+  task automatic tap_data(input bit [31:0] data_in, input int bits, output bit [31:0] captured);
+    if (tap_state == TLR)
+      tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift(data_in, bits, captured);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_idle(int tck_cycles);
+    repeat (tck_cycles)
+      tap_move(tap_state == TLR);
+  endtask
+
+  // Resets
+  longint rst_fall_edge = -1;
+
+  task automatic core_reset_assert();
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_fall_edge = edge_count;
+    in_flight.delete();
+    model.reset_core();
+    valid_free_until = edge_count + 3;
+    data_free = 1'b1;
+    enable_window = 1'b0;
+    enable_window_end = -1;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge clk);
+    rst_n = 1'b1;
+    data_free = 1'b0;
+  endtask
+
+  task automatic core_reset(int length = 16);
+    core_reset_assert();
+    cycles(length - 1);
+    core_reset_release();
+  endtask
+
+  // Waits for the first edge at which a beat may be offered after a core reset
+  task automatic wait_beat_allowed();
+    while (!(rst_n && rst_high_edges >= 2))
+      @(negedge clk);
+  endtask
+
+  // Session setup
+  int data_regs = 2;
+
+  task automatic read_data_regs();
+    bit [31:0] value;
+    bit [1:0] resp;
+    bit answered;
+    axi_read(tile_address(0, 8'h21), value, resp, answered);
+    if (!answered || resp != RESP_OKAY || !(value inside {1, 2, 3})) begin
+      fail($sformatf("tile 0 INFO read %08h %s; taking 2 data registers", value, resp_name(resp)));
+      value = 2;
+    end
+    data_regs = value;
+    model = new(data_regs);
+    note($sformatf("%0d data registers per pin", data_regs));
+    for (int k = 1; k < TILES; k++)
+      reg_check(tile_address(k, 8'h21));
+  endtask
+
+  // Standard configuration: workload patterns whose bytes stay 0x55 or 0xAA
+  task automatic configure_workload(int map_count = 12, int op_count = 10);
+    bit [15:0] patterns [3];
+    patterns = '{16'h55AA, 16'hAA55, 16'h5555};
+    load_random_maps(map_count);
+
+    for (int k = 0; k < TILES; k++) begin
+      for (int r = 0; r < 3; r++)
+        reg_write(tile_address(k, r), make_entry(3'd1, patterns[r], r[1:0], r[1:0], 1'b1, 1'b1));
+      reg_write(tile_address(k, 3), make_entry(3'd2, 16'($urandom), 2'($urandom), 2'($urandom), 1'b1, 1'b1));
+      reg_write(tile_address(k, 4), make_entry(3'd6, 16'hFFFF, 2'($urandom), 2'($urandom), 1'b1, 1'b0));
+      reg_write(tile_address(k, 5), make_entry(3'd6, 16'hFF00, 2'($urandom), 2'($urandom), 1'b0, 1'b1));
+      reg_write(tile_address(k, 6), make_entry(3'd3, 16'h0008, 2'($urandom), 2'($urandom), 1'b1, 1'b1));
+      reg_write(tile_address(k, 7), make_entry(3'd6, 16'h00FF, 2'($urandom), 2'($urandom), 1'b1, 1'b0));
+      for (int f = 0; f < 8; f++) begin
+        bit [37:0] mask;
+        mask = {1'($urandom), 3'b000, 2'($urandom), 32'($urandom)};
+        write_bgmask(k, f, mask);
+      end
+    end
+
+    // Rows 0 to 2 load the three registers; the rest change them every beat
+    for (int r = 0; r < 3; r++) begin
+      bit [63:0] word;
+      for (int k = 0; k < TILES; k++)
+        word[8*k +: 8] = {1'($urandom), 3'($urandom), 4'(r)};
+      write_op_row(r, word);
+    end
+    for (int r = 3; r < 3 + op_count; r++) begin
+      bit [63:0] word;
+      for (int k = 0; k < TILES; k++)
+        word[8*k +: 8] = {1'($urandom), 3'($urandom), 4'($urandom_range(3, 7))};
+      write_op_row(r, word);
+    end
+    op_choice.delete();
+    for (int r = 3; r < 3 + op_count; r++)
+      op_choice.push_back(r);
+  endtask
+
+  task automatic workload_start();
+    for (int r = 0; r < 3; r++) begin
+      @(negedge clk);
+      pg_valid = 1'b1;
+      pg_addr = pick_address(1'b1);
+      pg_op = r;
+    end
+  endtask
+
+  // Random configuration: any op, immediate, register code and mask
+  task automatic random_tile_config(int tile, int entries);
+    for (int e = 0; e < entries; e++)
+      reg_write(tile_address(tile, e), $urandom);
+    for (int f = 0; f < 8; f++)
+      write_bgmask(tile, f, {$urandom, $urandom});
+    reg_write(tile_address(tile, 8'h20), ($urandom_range(3) == 0) ? 32'hFFFFFFFF : $urandom);
+    for (int i = 0; i < 4; i++)
+      reg_write(tile_address(tile, 8'h80 + $urandom_range(127)), $urandom);
+  endtask
+
+  task automatic random_op_rows(int first, int count, int entries);
+    op_choice.delete();
+    for (int r = first; r < first + count; r++) begin
+      bit [63:0] word;
+      word = random_64();
+      for (int k = 0; k < TILES; k++)
+        word[8*k +: 4] = 4'($urandom_range(entries - 1));
+      write_op_row(r, word);
+      op_choice.push_back(r);
+    end
+  endtask
+
+  task automatic start_figures();
+    figure_from = edge_count + 1;
+    figure_to = -1;
+    figure_first_in = -1;
+    figure_first_out = -1;
+    figure_last_out = -1;
+    figure_bits = 0;
+  endtask
+
+  task automatic print_figures();
+    longint span;
+    if (figure_first_out < 0 || figure_first_in < 0) begin
+      fail("no output in the sustained run");
+      return;
+    end
+    span = figure_last_out - figure_first_out + 1;
+    $display("FIGURE data_bits_per_cycle %0d", figure_bits / span);
+    $display("FIGURE latency_cycles %0d", figure_first_out - figure_first_in);
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    configure_workload();
+    cycles(10);
+    workload_bytes = 1'b1;
+    start_figures();
+    workload_start();
+    traffic(2000, TRAFFIC_CHANGE);
+    figure_to = edge_count;
+    drain();
+    workload_bytes = 1'b0;
+    print_figures();
+  endtask
+
+  task automatic test_random_data();
+    load_random_maps(16);
+    for (int k = 0; k < TILES; k++)
+      random_tile_config(k, 16);
+    random_op_rows(0, 16, 16);
+    cycles(10);
+    start_figures();
+    traffic(2000, TRAFFIC_RANDOM);
+    figure_to = edge_count;
+    drain();
+    print_figures();
+  endtask
+
+  task automatic test_idle();
+    configure_workload(4, 4);
+    cycles(10);
+    workload_start();
+    traffic(20, TRAFFIC_CHANGE);
+    drain();
+    for (int i = 0; i < 20; i++) begin
+      cycles(100);
+      reg_check(16'h0000);
+    end
+    if (dq_valid !== 8'h00)
+      fail("dq_valid high while idle");
+  endtask
+
+  task automatic test_two_tiles();
+    configure_workload();
+    reg_write(16'h0000, 32'h03);
+    cycles(10);
+    start_figures();
+    workload_start();
+    traffic(2000, TRAFFIC_CHANGE);
+    figure_to = edge_count;
+    drain();
+    print_figures();
+  endtask
+
+  task automatic random_reconfigure(int burst);
+    int changes;
+    changes = $urandom_range(2, 6);
+    for (int c = 0; c < changes; c++) begin
+      case ($urandom_range(9))
+        0: begin
+          int row;
+          row = $urandom_range(33);
+          reg_write(16'h0100 + 16'(8 * row), $urandom);
+          reg_write(16'h0104 + 16'(8 * row), $urandom);
+        end
+        1: write_op_row(op_choice[$urandom_range(op_choice.size() - 1)], random_64());
+        2: write_map_row(map_rows[$urandom_range(map_rows.size() - 1)], random_wide());
+        3: write_bgmask($urandom_range(7), $urandom_range(7), {$urandom, $urandom});
+        4: reg_write(tile_address($urandom_range(7), 8'h20), $urandom);
+        5: reg_write(tile_address($urandom_range(7), 8'h80 + $urandom_range(127)), $urandom);
+        6: reg_write(16'h0000, {23'd0, 1'($urandom), 8'($urandom | 8'h01)});
+        7: reg_write(16'h0000, {23'd0, 1'b1, 8'hFF});
+        default: begin
+          int tile;
+          tile = $urandom_range(7);
+          reg_write(tile_address(tile, $urandom_range(15)), $urandom);
+        end
+      endcase
+    end
+    // Every ALU op and register code comes round on every tile
+    for (int k = 0; k < TILES; k++)
+      reg_write(tile_address(k, (burst + k) % 16),
+                {7'd0, 1'($urandom), 1'($urandom), 2'(burst + k), 2'(burst + 2 * k), 3'(burst + k), 16'($urandom)});
+    for (int i = 0; i < 3; i++) begin
+      int which;
+      which = $urandom_range(5);
+      case (which)
+        0: reg_check(16'h0000);
+        1: reg_check(16'h0100 + 16'(4 * $urandom_range(67)));
+        2: reg_check(tile_address($urandom_range(7), $urandom_range(255)));
+        3: reg_check(16'h1000 + 16'(8 * op_choice[$urandom_range(op_choice.size() - 1)]) + 16'(4 * $urandom_range(1)));
+        4: reg_check(16'h2000 + 16'(16 * map_rows[$urandom_range(map_rows.size() - 1)]) + 16'(4 * $urandom_range(3)));
+        default: reg_check(16'h3000 + 16'(16 * map_rows[$urandom_range(map_rows.size() - 1)]) + 16'(4 * $urandom_range(3)));
+      endcase
+    end
+  endtask
+
+  task automatic test_random();
+    load_random_maps(10);
+    for (int k = 0; k < TILES; k++)
+      random_tile_config(k, 16);
+    random_op_rows(0, 8, 16);
+    seen_alu_op = '0;
+    seen_function = '0;
+    seen_field_one = '0;
+    seen_field_zero = '0;
+    seen_alu_code = '0;
+    seen_out_code = '0;
+    for (int burst = 0; burst < 14; burst++) begin
+      random_reconfigure(burst);
+      cycles(8);
+      traffic($urandom_range(40, 160), TRAFFIC_RANDOM, $urandom_range(20, 100));
+      drain();
+    end
+    if (seen_alu_op != 8'hFF || seen_function != 8'hFF || seen_field_one != 8'hFF ||
+        seen_field_zero != 8'hFF || seen_alu_code != 4'hF || seen_out_code != 4'hF)
+      fail($sformatf("coverage: alu ops %02h functions %02h field ones %02h zeros %02h alu codes %h out codes %h",
+                     seen_alu_op, seen_function, seen_field_one, seen_field_zero, seen_alu_code, seen_out_code));
+  endtask
+
+  task automatic test_isolated();
+    bit [15:0] unmapped [8];
+
+    // Register access to tiles that have had no beat
+    for (int k = 0; k < TILES; k++) begin
+      reg_check(tile_address(k, 8'h20));
+      reg_write(tile_address(k, 8'h80 + 4 * k + k % data_regs), 32'hFFFF0000 | (16'h1234 + k));
+      reg_check(tile_address(k, 8'h80 + 4 * k + k % data_regs));
+      reg_write(tile_address(k, 8'h83), 32'h00005A5A);
+      reg_check(tile_address(k, 8'h83));
+      reg_check(tile_address(k, 8'h22));
+      reg_write(tile_address(k, 8'h7F), 32'hFFFFFFFF);
+      reg_check(tile_address(k, 8'h7F));
+      reg_write(tile_address(k, 8'h21), 32'h0);
+      reg_check(tile_address(k, 8'h21));
+      reg_write(tile_address(k, 8'h11), 32'hFFFFFFFF);
+      reg_check(tile_address(k, 8'h11));
+      reg_write(tile_address(k, 8'h0F), 32'hFFFFFFFF);
+      reg_check(tile_address(k, 8'h0F));
+    end
+
+    // Unmapped addresses, partial strobes, STATUS
+    unmapped = '{16'h0008, 16'h00FC, 16'h0210, 16'h1800, 16'h1FFC, 16'h4000, 16'h7FFC, 16'hA000};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], $urandom);
+      reg_check(unmapped[i]);
+    end
+    reg_write(16'hFFFE, $urandom);
+    reg_check(16'h0000);
+    reg_write(16'h0000, 32'h0000_00F0, 4'b1110);
+    reg_write(16'h0000, 32'h0000_0000, 4'b0001);
+    reg_check(16'h0003);
+    reg_write(tile_address(2, 8'h20), 32'h0, 4'b0111);
+    reg_check(tile_address(2, 8'h20));
+    reg_write(16'h0108, 32'hFFFF_FFFF, 4'b1000);
+    reg_check(16'h0108);
+    reg_write(16'h0004, 32'hFFFF_FFFF);
+    reg_check(16'h0004);
+    reg_write(16'h0002, 32'h0000_01FF);
+    reg_check(16'h0000);
+
+    // Single beats with long gaps
+    configure_workload(6, 6);
+    load_random_maps(8);
+    cycles(10);
+    workload_start();
+    drive_idle();
+    for (int i = 0; i < 24; i++) begin
+      cycles($urandom_range(30, 90));
+      traffic(1, TRAFFIC_RANDOM);
+      if (i % 6 == 5) begin
+        cycles(20);
+        reg_check(tile_address($urandom_range(7), 8'h80 + $urandom_range(127)));
+      end
+    end
+    drain();
+
+    // Partial strobes on tables are not performed
+    reg_write(16'h1000 + 16'(8 * op_rows[0]) + 16'd4, 32'h0, 4'b1011);
+    reg_check(16'h1000 + 16'(8 * op_rows[0]) + 16'd4);
+    reg_write(16'h2000 + 16'(16 * map_rows[0]) + 16'd12, 32'h0, 4'b1101);
+    reg_check(16'h2000 + 16'(16 * map_rows[0]) + 16'd12);
+    reg_check(16'h020C);
+    reg_check(16'h0104);
+  endtask
+
+  // Table write while the row is held and read at every beat
+  task automatic held_row_write(int kind, int row, bit [127:0] word, int lead);
+    bit [15:0] base;
+    base = (kind == 0) ? 16'h1000 + 16'(8 * row) : ((kind == 1) ? 16'h2000 : 16'h3000) + 16'(16 * row);
+    if (kind == 0)
+      reg_write(base, word[31:0]);
+    else
+      for (int w = 0; w < 3; w++)
+        reg_write(base + 16'(4 * w), word[32*w +: 32]);
+    fork
+      traffic(lead + 120, TRAFFIC_REPEAT);
+      begin
+        bit [1:0] resp;
+        bit answered;
+        cycles(lead);
+        table_window_kind = kind;
+        table_window_row = row;
+        table_window_word = '0;
+        table_window_word[127:0] = (kind == 0) ? {64'd0, word[63:0]} : word;
+        alternate_switched = 1'b0;
+        table_window = 1'b1;
+        foreach (in_flight[i]) begin
+          in_flight[i].alternate = alternate_of(in_flight[i].front);
+          in_flight[i].has_alternate = 1'b1;
+        end
+        axi_write(base + ((kind == 0) ? 16'd4 : 16'd12), (kind == 0) ? word[63:32] : word[127:96], 4'hF, resp, answered);
+        void'(model.write(base + ((kind == 0) ? 16'd4 : 16'd12), (kind == 0) ? word[63:32] : word[127:96]));
+        table_window_end = edge_count;
+        table_window = 1'b0;
+        if (!answered || resp != RESP_OKAY)
+          fail($sformatf("write to the held row %0d of table %0d: %s", row, kind, resp_name(resp)));
+      end
+    join
+    drain();
+  endtask
+
+  task automatic test_tables();
+    bit [31:0] data;
+    int row;
+    int other;
+    longint start;
+
+    configure_workload(8, 6);
+    cycles(10);
+
+    // Full load: no free cycle, so the access ends with SLVERR after 256 cycles
+    row = map_rows[1];
+    fork
+      begin
+        workload_start();
+        traffic(1500, TRAFFIC_CHANGE);
+      end
+      begin
+        bit [1:0] resp;
+        bit answered;
+        cycles(60);
+        write_expect(16'h3000 + 16'(16 * row), 32'hDEAD0001, 4'hF, RESP_OKAY);
+        start = edge_count;
+        axi_write(16'h3000 + 16'(16 * row) + 16'd12, 32'hDEAD0003, 4'hF, resp, answered);
+        if (resp != RESP_SLVERR || edge_count - start < 256 || edge_count - start > 400)
+          fail($sformatf("map write at full load: %s after %0d cycles", resp_name(resp), edge_count - start));
+        start = edge_count;
+        axi_read(16'h2000 + 16'(16 * row), data, resp, answered);
+        if (resp != RESP_SLVERR || edge_count - start < 256 || edge_count - start > 400)
+          fail($sformatf("map read at full load: %s after %0d cycles", resp_name(resp), edge_count - start));
+        start = edge_count;
+        write_expect(16'h1000 + 16'(8 * op_rows[4]), 32'hDEAD0005, 4'hF, RESP_OKAY);
+        axi_write(16'h1000 + 16'(8 * op_rows[4]) + 16'd4, 32'hDEAD0006, 4'hF, resp, answered);
+        if (resp != RESP_SLVERR || edge_count - start < 256)
+          fail($sformatf("op table write at full load: %s after %0d cycles", resp_name(resp), edge_count - start));
+      end
+    join
+    drain();
+    note("full-load table accesses done");
+    // The dropped writes changed nothing
+    for (int w = 0; w < 4; w++)
+      reg_check(16'h3000 + 16'(16 * row) + 16'(4 * w));
+    reg_check(16'h1000 + 16'(8 * op_rows[4]) + 16'd4);
+    reg_check(16'h1000 + 16'(8 * op_rows[4]));
+
+    // Writes to the held row: the next beats see the new word
+    repeat_op = op_rows[5];
+    repeat_addr = pick_address(1'b0);
+    traffic(4, TRAFFIC_REPEAT);
+    // The new op word keeps every tile's entry, so the ALU does the same either
+    // way, and flips every compare bit, so each beat shows which word it got.
+    begin
+      bit [63:0] op_word;
+      op_word = model.optable[repeat_op];
+      for (int k = 0; k < TILES; k++)
+        op_word[8*k + 4 +: 4] = {~op_word[8*k + 7], 3'($urandom)};
+      held_row_write(0, repeat_op, {64'd0, op_word}, 20);
+    end
+    for (int kind = 1; kind < 3; kind++)
+      held_row_write(kind, last_index, {random_64(), random_64()}, 20 + 7 * kind);
+    reg_write(16'h0000, 32'h1FF);
+    held_row_write(1, last_index, {random_64(), random_64()}, 40);
+
+    // The tag does not survive a core reset
+    write_map_row(last_index, random_wide() | 256'h1);
+    traffic(6, TRAFFIC_REPEAT);
+    drain();
+    core_reset(20);
+    wait_beat_allowed();
+    for (int k = 0; k < TILES; k++)
+      reg_write(tile_address(k, model.optable[repeat_op][8*k +: 4]),
+                make_entry(3'($urandom), 16'($urandom), 2'($urandom), 2'($urandom), 1'b1, 1'b1));
+    cycles(10);
+    traffic(3, TRAFFIC_REPEAT);
+    drain();
+
+    // Staging words: lower words wait for the last one, reads come from the SRAM
+    row = op_rows[0];
+    other = op_rows[1];
+    reg_write(16'h1000 + 16'(8 * row), 32'hA5A5_0001);
+    reg_check(16'h1000 + 16'(8 * row));
+    reg_write(16'h1000 + 16'(8 * row), 32'hA5A5_0002);
+    reg_write(16'h1000 + 16'(8 * other) + 16'd4, 32'hA5A5_0003);
+    reg_check(16'h1000 + 16'(8 * other));
+    reg_check(16'h1000 + 16'(8 * other) + 16'd4);
+    reg_check(16'h1000 + 16'(8 * row));
+    row = map_rows[2];
+    other = map_rows[3];
+    for (int w = 0; w < 3; w++) begin
+      reg_write(16'h2000 + 16'(16 * row) + 16'(4 * w), 32'hC0DE_0000 + w);
+      reg_write(16'h3000 + 16'(16 * other) + 16'(4 * w), 32'hBEEF_0000 + w);
+    end
+    for (int w = 0; w < 4; w++)
+      reg_check(16'h2000 + 16'(16 * row) + 16'(4 * w));
+    reg_write(16'h2000 + 16'(16 * other) + 16'd12, 32'hC0DE_0003);
+    reg_write(16'h3000 + 16'(16 * row) + 16'd12, 32'hBEEF_0003);
+    for (int w = 0; w < 4; w++) begin
+      reg_check(16'h2000 + 16'(16 * other) + 16'(4 * w));
+      reg_check(16'h3000 + 16'(16 * row) + 16'(4 * w));
+      reg_check(16'h2000 + 16'(16 * row) + 16'(4 * w));
+    end
+
+    // Traffic over the rows just written
+    cycles(10);
+    traffic(200, TRAFFIC_CHANGE);
+    drain();
+  endtask
+
+  // Core reset at a given number of cycles after a transfer to op-table word 1 is offered
+  task automatic core_reset_during(bit is_write, int offset, int row);
+    bit [1:0] resp;
+    bit answered;
+    bit [31:0] data;
+    bit [31:0] low_word;
+    bit [15:0] addr;
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] old_low;
+    addr = 16'h1000 + 16'(8 * row) + 16'd4;
+    old_value = model.optable[row][63:32];
+    old_low = model.optable[row][31:0];
+    value = 32'h600D_0000 + offset + 1;
+    if (is_write)
+      reg_write(addr - 16'd4, old_low);
+
+    bready_delay = 3;
+    rready_delay = 3;
+    fork
+      begin
+        if (is_write)
+          axi_write(addr, value, 4'hF, resp, answered);
+        else
+          axi_read(addr, data, resp, answered);
+      end
+      begin
+        // Beats offered during the reset must be ignored
+        cycles(offset);
+        core_reset_assert();
+        pg_valid = 1'b1;
+        pg_addr = {$urandom, $urandom};
+        cycles(14);
+        drive_idle();
+        cycles(1);
+        core_reset_release();
+      end
+    join
+    bready_delay = 0;
+    rready_delay = 0;
+
+    if (!answered)
+      fail($sformatf("%s with core reset at offset %0d not answered", is_write ? "write" : "read", offset));
+    else if (!(resp inside {RESP_OKAY, RESP_SLVERR}))
+      fail($sformatf("%s with core reset at offset %0d answered %s", is_write ? "write" : "read", offset,
+                     resp_name(resp)));
+    else if (!is_write && resp == RESP_OKAY && data != old_value)
+      fail($sformatf("read with core reset at offset %0d returned %08h, expected %08h", offset, data, old_value));
+
+    // The next access as soon as it is allowed
+    wait_beat_allowed();
+    if (is_write) begin
+      bit [1:0] write_resp;
+      write_resp = resp;
+      axi_read(addr, data, resp, answered);
+      if (!answered || resp != RESP_OKAY)
+        fail($sformatf("read after core reset at offset %0d: %s", offset, resp_name(resp)));
+      else if (write_resp == RESP_OKAY && data != value)
+        fail($sformatf("write answered OKAY at offset %0d but the word is %08h, not %08h", offset, data, value));
+      else if (data != value && data != old_value)
+        fail($sformatf("word after core reset at offset %0d: %08h, neither %08h nor %08h", offset, data,
+                       old_value, value));
+      axi_read(addr - 16'd4, low_word, resp, answered);
+      if (!answered || resp != RESP_OKAY || low_word != old_low)
+        fail($sformatf("word 0 after core reset at offset %0d: %s %08h, expected %08h", offset, resp_name(resp),
+                       low_word, old_low));
+      model.optable[row] = {data, old_low};
+    end else begin
+      axi_read(16'h0000, data, resp, answered);
+      if (!answered || resp != RESP_OKAY || data != 32'hFF)
+        fail($sformatf("CTRL read after core reset at offset %0d: %s %08h", offset, resp_name(resp), data));
+    end
+  endtask
+
+  task automatic core_reset_in_traffic();
+    core_reset_assert();
+    cycles(10);
+    traffic_stop = 1'b1;
+    cycles(5);
+    core_reset_release();
+  endtask
+
+  task automatic test_resets_core();
+    int row;
+    longint start;
+    int write_span;
+    int read_span;
+
+    configure_workload(6, 6);
+    cycles(10);
+
+    // Mid-traffic, exactly 16 cycles
+    fork
+      begin
+        workload_start();
+        traffic(300, TRAFFIC_CHANGE);
+      end
+      begin
+        cycles(150);
+        core_reset_in_traffic();
+      end
+    join
+    traffic_stop = 1'b0;
+
+    // A beat in the first cycle allowed
+    wait_beat_allowed();
+    pg_valid = 1'b1;
+    pg_addr = pick_address(1'b0);
+    pg_op = op_rows[3];
+    @(negedge clk);
+    drive_idle();
+    drain();
+
+    // Length of a write and of a read
+    row = op_rows[2];
+    start = edge_count;
+    reg_write(16'h1000 + 16'(8 * row) + 16'd4, 32'h600D_0000);
+    write_span = int'(edge_count - start);
+    start = edge_count;
+    reg_check(16'h1000 + 16'(8 * row) + 16'd4);
+    read_span = int'(edge_count - start);
+    note($sformatf("a write takes %0d cycles, a read %0d", write_span, read_span));
+
+    // Every cycle of a write and of a read, with the response held back
+    for (int offset = 0; offset < write_span + 10; offset++)
+      core_reset_during(1'b1, offset, row);
+    for (int offset = 0; offset < read_span + 10; offset++)
+      core_reset_during(1'b0, offset, row);
+
+    configure_workload(6, 6);
+    cycles(10);
+    workload_start();
+    traffic(200, TRAFFIC_CHANGE);
+    drain();
+  endtask
+
+  // At a clk falling edge in the middle of an axi_clk high phase
+  task automatic axi_mid();
+    do @(negedge clk); while (axi_clk !== 1'b1);
+  endtask
+
+  // Four axi_clk edges with the reset low
+  task automatic axi_reset_pulse();
+    axi_mid();
+    axi_rst_n = 1'b0;
+    repeat (4)
+      @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+  endtask
+
+  // AXI reset at a given number of cycles after a transfer was offered. The
+  // write goes to OPTABLE entry 15, which the traffic never selects.
+  task automatic axi_reset_during(bit is_write, int offset);
+    bit [1:0] resp;
+    bit answered;
+    bit [31:0] data;
+    bit [15:0] addr;
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit write_answered;
+    int tile;
+    tile = offset % TILES;
+    addr = tile_address(tile, 15);
+    value = {7'd0, 25'($urandom)};
+    old_value = model.tile_read(tile, 8'd15);
+    fork
+      begin
+        if (is_write)
+          axi_write(addr, value, 4'hF, resp, answered);
+        else
+          axi_read(16'h0000, data, resp, answered);
+      end
+      begin
+        cycles(offset);
+        axi_reset_pulse();
+      end
+    join
+    if (answered) begin
+      if (is_write && resp != RESP_OKAY)
+        fail($sformatf("write before the AXI reset at offset %0d: %s", offset, resp_name(resp)));
+      if (!is_write && (resp != RESP_OKAY || data != {24'd0, model.tile_enable}))
+        fail($sformatf("read before the AXI reset at offset %0d: %s %08h", offset, resp_name(resp), data));
+    end
+    write_answered = is_write && answered;
+
+    // The next transfer is offered in the first slot after the release
+    axi_read(addr, data, resp, answered);
+    if (!answered || resp != RESP_OKAY)
+      fail($sformatf("read after the AXI reset at offset %0d: %s", offset, resp_name(resp)));
+    else if (write_answered && data != value)
+      fail($sformatf("entry after an answered write at offset %0d: %08h, expected %08h", offset, data, value));
+    else if (is_write && data != value && data != old_value)
+      fail($sformatf("entry after the AXI reset at offset %0d: %08h, neither %08h nor %08h", offset, data,
+                     old_value, value));
+    else if (!is_write && data != old_value)
+      fail($sformatf("entry after the AXI reset at offset %0d: %08h, expected %08h", offset, data, old_value));
+    if (answered && resp == RESP_OKAY)
+      model.optable_entry[tile][15] = data[24:0];
+  endtask
+
+  task automatic trst_pulse();
+    @(negedge clk);
+    trst_n = 1'b0;
+    @(posedge tck);
+    @(posedge tck);
+    @(negedge tck);
+    trst_n = 1'b1;
+    tap_state = TLR;
+  endtask
+
+  task automatic test_resets_axi();
+    bit [3:0] captured;
+    configure_workload(6, 6);
+    cycles(10);
+
+    // Traffic on dq_* runs throughout and is checked
+    fork
+      begin
+        workload_start();
+        while (!traffic_stop)
+          traffic(50, TRAFFIC_CHANGE);
+      end
+      begin
+        for (int offset = 0; offset < 26; offset++)
+          axi_reset_during(1'b1, offset);
+        for (int offset = 0; offset < 22; offset++)
+          axi_reset_during(1'b0, offset);
+        traffic_stop = 1'b1;
+      end
+    join
+    traffic_stop = 1'b0;
+    drain();
+
+    // All three resets at minimum length, from mid-traffic
+    fork
+      begin
+        workload_start();
+        traffic(400, TRAFFIC_CHANGE);
+      end
+      begin
+        cycles(100);
+        fork
+          core_reset_in_traffic();
+          axi_reset_pulse();
+          trst_pulse();
+        join
+      end
+    join
+    traffic_stop = 1'b0;
+    drain();
+    reg_check(16'h0000);
+    reg_check(16'h0004);
+    configure_workload(6, 6);
+    cycles(10);
+    workload_start();
+    traffic(200, TRAFFIC_CHANGE);
+    drain();
+    tap_move(1'b0);
+    tap_instruction(4'b1111, 1'b1, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("IR captured %04b after the resets", captured));
+  endtask
+
+  // BIST through the TAP
+  task automatic bist_status_tap(output bit [3:0] status);
+    bit [31:0] captured;
+    tap_data(32'h0, 4, captured);
+    status = captured[3:0];
+  endtask
+
+  task automatic wait_bist_done(output int waited);
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit answered;
+    longint start;
+    start = edge_count;
+    waited = 0;
+    do begin
+      cycles(40);
+      axi_read(16'h0004, data, resp, answered);
+      if (!answered || resp != RESP_OKAY) begin
+        fail($sformatf("STATUS read: %s", resp_name(resp)));
+        return;
+      end
+      if (edge_count - start > 6000) begin
+        fail("BIST did not finish");
+        return;
+      end
+    end while (!data[0]);
+    waited = int'(edge_count - start);
+  endtask
+
+  task automatic expect_status(bit [31:0] expected);
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit answered;
+    axi_read(16'h0004, data, resp, answered);
+    if (!answered || resp != RESP_OKAY || data != expected)
+      fail($sformatf("STATUS %08h %s, expected %08h", data, resp_name(resp), expected));
+  endtask
+
+  task automatic reload_tables();
+    int maps [$];
+    int ops [$];
+    maps = map_rows;
+    ops = op_rows;
+    forget_tables();
+    foreach (maps[i])
+      write_map_row(maps[i], random_wide());
+    foreach (ops[i]) begin
+      bit [63:0] word;
+      for (int k = 0; k < TILES; k++)
+        word[8*k +: 8] = {1'($urandom), 3'($urandom), 4'(ops[i] < 3 ? ops[i] : $urandom_range(3, 7))};
+      write_op_row(ops[i], word);
+    end
+  endtask
+
+  task automatic run_bist(bit [3:0] expected_status, bit with_traffic);
+    bit [3:0] captured;
+    bit [3:0] status;
+    bit [31:0] data;
+    int waited;
+    longint start;
+    longint request;
+
+    tap_instruction(4'b1001, 1'b1, captured);
+    request = edge_count;
+    if (captured != 4'b0001)
+      fail($sformatf("IR captured %04b, expected 0001", captured));
+    cycles(100);
+    expect_status(32'h10);
+    model.bist_owns = 1'b1;
+
+    // Tables belong to BIST: SLVERR at once
+    start = edge_count;
+    write_expect(16'h2000 + 16'(16 * map_rows[0]) + 16'd12, 32'h0, 4'hF, RESP_SLVERR);
+    read_expect(16'h1000, RESP_SLVERR, data);
+    read_expect(16'h3004, RESP_SLVERR, data);
+    if (edge_count - start > 100)
+      fail($sformatf("table access during BIST took %0d cycles", edge_count - start));
+
+    // Beats during BIST reuse the hold words, so they repeat the last index
+    if (with_traffic) begin
+      traffic(300, TRAFFIC_REPEAT);
+      drain();
+    end
+
+    wait_bist_done(waited);
+    waited = int'(edge_count - request);
+    note($sformatf("BIST done within %0d cycles of the request", waited));
+    if (waited < 2400 || waited > 3400)
+      fail($sformatf("BIST took about %0d cycles", waited));
+    expect_status({27'd0, 1'b1, expected_status});
+    bist_status_tap(status);
+    if (status != expected_status)
+      fail($sformatf("BIST status on tdo %04b, expected %04b", status, expected_status));
+
+    // A new instruction gives the SRAMs back
+    tap_instruction(4'b1111, 1'b1, captured);
+    cycles(20);
+    expect_status({27'd0, 1'b0, expected_status});
+    model.bist_release();
+    model.bist_done = expected_status[0];
+    model.bist_fail = expected_status[3:1];
+  endtask
+
+  task automatic test_bist();
+    bit [3:0] captured;
+    bit [31:0] shifted;
+    bit [31:0] pattern;
+
+    tap_reset();
+    tap_move(1'b0);
+
+    // IR capture and BYPASS, also after Test-Logic-Reset
+    tap_instruction(4'b1111, 1'b1, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("IR captured %04b", captured));
+    pattern = $urandom;
+    tap_data(pattern, 16, shifted);
+    if (shifted[15:0] != {pattern[14:0], 1'b0})
+      fail($sformatf("BYPASS shifted %04h for %04h", shifted[15:0], pattern[15:0]));
+    tap_instruction(4'b0101, 1'b1, captured);
+    tap_data(pattern, 8, shifted);
+    if (shifted[7:0] != {pattern[6:0], 1'b0})
+      fail($sformatf("code 0101 is not BYPASS: %02h for %02h", shifted[7:0], pattern[7:0]));
+    tap_reset();
+    tap_data(~pattern, 8, shifted);
+    if (shifted[7:0] != {~pattern[6:0], 1'b0})
+      fail("Test-Logic-Reset does not select BYPASS");
+
+    // Traffic before BIST ends on the index that BIST traffic repeats
+    configure_workload(6, 6);
+    cycles(10);
+    workload_start();
+    traffic(100, TRAFFIC_CHANGE);
+    repeat_addr = pick_address(1'b0);
+    repeat_op = pick_op(1'b0);
+    traffic(5, TRAFFIC_REPEAT);
+    drain();
+
+    run_bist(4'b0001, 1'b1);
+
+    // trst_n in mid-BIST: stopped, not done
+    tap_instruction(4'b1001, 1'b1, captured);
+    cycles(1000);
+    expect_status(32'h10);
+    model.bist_owns = 1'b1;
+    trst_pulse();
+    cycles(20);
+    expect_status(32'h0);
+    tap_move(1'b0);
+    tap_instruction(4'b1001, 1'b0, captured);
+    begin
+      bit [3:0] status;
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      tap_shift(32'h0, 4, shifted);
+      status = shifted[3:0];
+      tap_move(1'b1);
+      if (status != 4'b0000)
+        fail($sformatf("status after trst_n in mid-BIST %04b, expected 0000", status));
+    end
+    tap_instruction(4'b1111, 1'b1, captured);
+    cycles(20);
+    expect_status(32'h0);
+    model.bist_release();
+
+    // Second full run, then tables loaded again and traffic checked
+    run_bist(4'b0001, 1'b0);
+    reload_tables();
+    cycles(10);
+    op_choice.delete();
+    foreach (op_rows[i])
+      if (op_rows[i] >= 3)
+        op_choice.push_back(op_rows[i]);
+    traffic(300, TRAFFIC_CHANGE);
+    drain();
+  endtask
+
+  task automatic test_bist_stuck();
+    bit [3:0] captured;
+    tap_reset();
+    tap_move(1'b0);
+    configure_workload(4, 4);
+    run_bist(4'b0101, 1'b0);
+    tap_instruction(4'b1001, 1'b0, captured);
+    begin
+      bit [31:0] shifted;
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      tap_shift(32'h0, 4, shifted);
+      tap_move(1'b1);
+      if (shifted[3:0] != 4'b0101)
+        fail($sformatf("kept status %04b, expected 0101", shifted[3:0]));
+    end
+    tap_instruction(4'b1111, 1'b1, captured);
+  endtask
+
+  // CTRL write while traffic runs; beats entering edge 4 meanwhile take either enable
+  task automatic live_enable(bit [7:0] value);
+    bit [1:0] resp;
+    bit answered;
+    enable_old = model.tile_enable;
+    enable_new = value;
+    enable_switched = '0;
+    enable_window = 1'b1;
+    axi_write(16'h0000, {24'd0, value}, 4'hF, resp, answered);
+    model.tile_enable = value;
+    enable_window_end = edge_count + 2;
+    enable_window = 1'b0;
+    if (!answered || resp != RESP_OKAY)
+      fail($sformatf("CTRL write in traffic: %s", resp_name(resp)));
+  endtask
+
+  task automatic test_tile_disable();
+    configure_workload();
+    cycles(10);
+    fork
+      begin
+        workload_start();
+        while (!traffic_stop)
+          traffic(50, TRAFFIC_CHANGE);
+      end
+      begin
+        cycles(200);
+        live_enable(8'hDF);
+        cycles(200);
+        if (dq_valid[5] !== 1'b0)
+          fail("tile 5 still delivers after its enable was cleared");
+        // Register access to the disabled tile, traffic running on the others
+        reg_write(tile_address(5, 8'h80 + 4 * 7), 32'h0000_3C3C);
+        reg_check(tile_address(5, 8'h80 + 4 * 7));
+        reg_write(tile_address(5, 8'h20), 32'h0F0F_F0F0);
+        reg_check(tile_address(5, 8'h20));
+        reg_check(tile_address(5, 8'h21));
+        cycles(100);
+        live_enable(8'hFF);
+        cycles(200);
+        live_enable(8'h5A);
+        cycles(150);
+        live_enable(8'hA5);
+        cycles(150);
+        live_enable(8'hFF);
+        cycles(150);
+        traffic_stop = 1'b1;
+      end
+    join
+    traffic_stop = 1'b0;
+    drain();
+  endtask
+
+  // Watchdog
+  longint watchdog_edges = 60000;
+
+  always @(negedge clk) begin
+    if (edge_count > watchdog_edges && !finished) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_edges));
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+  end
+
+  // Main sequence
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("inject_mismatch=%d", inject_mismatch));
+    void'($value$plusargs("errors_shown=%d", errors_shown));
+
+    // Power-on reset: all three held, rst_n for 40 cycles
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    trst_n = 1'b0;
+    drive_idle();
+    cycles(40);
+    trst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    model = new(2);
+    core_reset_release();
+    valid_free_until = edge_count;
+    checks_armed = 1'b1;
+    cycles(6);
+    read_data_regs();
+    valid_free_until = edge_count;
+
+    case (test_name)
+      "workload":     test_workload();
+      "random_data":  test_random_data();
+      "idle":         test_idle();
+      "two_tiles":    test_two_tiles();
+      "random":       test_random();
+      "isolated":     test_isolated();
+      "tables":       test_tables();
+      "resets_core":  test_resets_core();
+      "resets_axi":   test_resets_axi();
+      "bist":         test_bist();
+      "bist_stuck":   test_bist_stuck();
+      "tile_disable": test_tile_disable();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    cycles(20);
+    if (beats_in != beats_out && !(test_name inside {"resets_core", "tables", "resets_axi"}))
+      note($sformatf("%0d beats in, %0d delivered by some tile", beats_in, beats_out));
+    note($sformatf("%s: %0d beats, %0d checked, %0d cycles", test_name, beats_in, data_checks, edge_count));
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
