@@ -78,7 +78,7 @@ module mdg_regfile (
   logic         region_status;
   logic         region_matrix;
   logic         region_table;
-  logic         region_tile;
+  logic         tile_access;
   logic [ROWS-1:0] matrix_select;
   logic [12:0]  matrix_offset;
   logic [1:0]   table_word;
@@ -117,6 +117,7 @@ module mdg_regfile (
   end
 
   // Address decode, with the matrix row one-hot to keep the read mux shallow
+  assign tile_access = access_addr[15:13] == 3'b100;
   assign matrix_offset = access_addr[15:3] - 13'h20;
 
   always_ff @(posedge clk) begin
@@ -125,7 +126,6 @@ module mdg_regfile (
       region_status <= 1'b0;
       region_matrix <= 1'b0;
       region_table <= 1'b0;
-      region_tile <= 1'b0;
       matrix_select <= '0;
       tbl_sel <= OP_TABLE;
       tbl_row <= 8'd0;
@@ -138,7 +138,6 @@ module mdg_regfile (
       region_table <= access_addr[15:12] == 4'h1 && !access_addr[11]
                    || access_addr[15:12] == 4'h2
                    || access_addr[15:12] == 4'h3;
-      region_tile <= access_addr[15:13] == 3'b100;
       for (int row = 0; row < ROWS; row++) begin
         matrix_select[row] <= matrix_offset == 13'(row);
       end
@@ -180,8 +179,16 @@ module mdg_regfile (
           end
         end
 
+        // Tile accesses leave at once, so a register-bus write lands in the
+        // tile five cycles after req is taken, inside the specified 3 to 6.
         DECODE: begin
-          state <= SELECT;
+          if (tile_access) begin
+            cfg_req_valid <= 1'b1;
+            cfg_open <= 8'd1 << cfg_req_tile;
+            state <= TILE_WAIT;
+          end else begin
+            state <= SELECT;
+          end
         end
 
         SELECT: begin
@@ -202,13 +209,7 @@ module mdg_regfile (
             ack <= 1'b0;
             state <= TABLE_WAIT;
           end
-          if (region_tile) begin
-            cfg_req_valid <= 1'b1;
-            cfg_open <= 8'd1 << cfg_req_tile;
-            ack <= 1'b0;
-            state <= TILE_WAIT;
-          end
-          if (!(region_ctrl || region_status || region_matrix || region_table || region_tile)) begin
+          if (!(region_ctrl || region_status || region_matrix || region_table)) begin
             ack_resp <= RESP_DECERR;
           end
         end

@@ -39,7 +39,7 @@ build() {
   local log="$out/$name/build.log"
   mkdir -p "$out/$name"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-      --build-jobs "$jobs" -CFLAGS -O1 \
+      --build-jobs "$jobs" -CFLAGS -O0 \
       --top-module "$name" -Mdir "$out/$name" -o "$name" \
       "$repo/tests/units/$name.sv" ${sources[$name]} >"$log" 2>&1; then
     echo "build of $name failed, see $log"

@@ -130,7 +130,19 @@ module tb_mdg_regfile;
     end
   end
 
-  // Spine stand-in: one access at a time, answered after a few cycles
+  // Edge at which the register file takes req
+  int edge_count = 0;
+  int take_edge = 0;
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+    if (!rst && req && !busy && !ack) begin
+      take_edge <= edge_count;
+    end
+  end
+
+  // Spine stand-in: one access at a time, answered after a few cycles. The real
+  // spine head, branch and tile input registers add three edges before a write lands.
   int          spine_delay = 5;
   int          spine_wait = -1;
   logic [2:0]  spine_tile;
@@ -156,6 +168,11 @@ module tb_mdg_regfile;
         spine_wdata <= cfg_req_wdata;
         spine_wait <= spine_delay;
         spine_accesses <= spine_accesses + 1;
+        if (edge_count + 3 - take_edge > 6) begin
+          $display("ERROR at %0t: tile write lands %0d cycles after req was taken",
+                   $time, edge_count + 3 - take_edge);
+          errors++;
+        end
       end else if (spine_wait > 0) begin
         spine_wait <= spine_wait - 1;
       end else if (spine_wait == 0) begin
