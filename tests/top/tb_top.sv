@@ -119,6 +119,8 @@ module tb_top;
   logic [7:0]   enable_seen [0:127];
   logic [7:0]   cfg_open_seen [0:127];
   logic [7:0]   gate_edge = '0;
+  int           gate_total [0:7] = '{default: 0};
+  int           gate_edge_mark [0:7];
 
   logic [33:0]  last_spine_addr [0:7];
   logic [31:0]  last_spine_map [0:7];
@@ -147,14 +149,38 @@ module tb_top;
     return beat_at[edge_number % 128] && enable_seen[(edge_number + 3) % 128][tile];
   endfunction
 
-  always @(posedge u_dut.tile_clk[0]) gate_edge[0] = 1'b1;
-  always @(posedge u_dut.tile_clk[1]) gate_edge[1] = 1'b1;
-  always @(posedge u_dut.tile_clk[2]) gate_edge[2] = 1'b1;
-  always @(posedge u_dut.tile_clk[3]) gate_edge[3] = 1'b1;
-  always @(posedge u_dut.tile_clk[4]) gate_edge[4] = 1'b1;
-  always @(posedge u_dut.tile_clk[5]) gate_edge[5] = 1'b1;
-  always @(posedge u_dut.tile_clk[6]) gate_edge[6] = 1'b1;
-  always @(posedge u_dut.tile_clk[7]) gate_edge[7] = 1'b1;
+  always @(posedge u_dut.tile_clk[0]) begin
+    gate_edge[0] = 1'b1;
+    gate_total[0]++;
+  end
+  always @(posedge u_dut.tile_clk[1]) begin
+    gate_edge[1] = 1'b1;
+    gate_total[1]++;
+  end
+  always @(posedge u_dut.tile_clk[2]) begin
+    gate_edge[2] = 1'b1;
+    gate_total[2]++;
+  end
+  always @(posedge u_dut.tile_clk[3]) begin
+    gate_edge[3] = 1'b1;
+    gate_total[3]++;
+  end
+  always @(posedge u_dut.tile_clk[4]) begin
+    gate_edge[4] = 1'b1;
+    gate_total[4]++;
+  end
+  always @(posedge u_dut.tile_clk[5]) begin
+    gate_edge[5] = 1'b1;
+    gate_total[5]++;
+  end
+  always @(posedge u_dut.tile_clk[6]) begin
+    gate_edge[6] = 1'b1;
+    gate_total[6]++;
+  end
+  always @(posedge u_dut.tile_clk[7]) begin
+    gate_edge[7] = 1'b1;
+    gate_total[7]++;
+  end
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -675,6 +701,60 @@ module tb_top;
       send_beat(address_of(rows[3], i + 80), 8'h22);
     end
     send_idle(20);
+
+    // core reset in mid-traffic: dq_valid low from the fourth edge, gates open, pg_valid ignored
+    checking = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 40; i++) begin
+          send_beat(address_of(rows[i % 4], i + 200), 8'h11);
+        end
+        send_idle(10);
+      end
+      begin : reset_pulse
+        int start_count [0:7];
+        repeat (10) @(posedge clk);
+        #300;
+        rst_n = 1'b0;
+        repeat (4) @(posedge clk);
+        for (int k = 0; k < 8; k++) begin
+          start_count[k] = gate_total[k];
+        end
+        for (int i = 0; i < 16; i++) begin
+          @(negedge clk);
+          if (dq_valid != 8'd0 || $isunknown(dq_data) || $isunknown(dq_cmp_en)) begin
+            $display("ERROR: dq_valid %b or unknown dq_* during core reset", dq_valid);
+            errors++;
+          end
+        end
+        for (int k = 0; k < 8; k++) begin
+          if (gate_total[k] - start_count[k] != 16) begin
+            $display("ERROR: tile %0d gate passed %0d of 16 edges in reset", k, gate_total[k] - start_count[k]);
+            errors++;
+          end
+        end
+        @(posedge clk);
+        #100;
+        rst_n = 1'b1;
+      end
+    join
+    for (int i = 0; i < 30; i++) begin
+      @(negedge clk);
+      if (dq_valid != 8'd0) begin
+        $display("ERROR: dq_valid %b after a reset with pg_valid high throughout", dq_valid);
+        errors++;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      gate_edge_mark[k] = gate_total[k];
+    end
+    repeat (10) @(posedge clk);
+    for (int k = 0; k < 8; k++) begin
+      if (gate_total[k] != gate_edge_mark[k]) begin
+        $display("ERROR: tile %0d gate open while idle after reset", k);
+        errors++;
+      end
+    end
 
     if (cfg_round_trips != 16) begin
       $display("ERROR: %0d register-bus responses, expected 16", cfg_round_trips);
