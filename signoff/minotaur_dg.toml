@@ -1,0 +1,43 @@
+include = "signoff/minotaur_dg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/minotaur_dg/minotaur_dg.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/minotaur_dg.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/minotaur_dg.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/minotaur_dg.mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "minotaur_tile"
+lef = "build/tile/minotaur_tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/minotaur_tile_SS.lib", typical = "build/tile/minotaur_tile_TT.lib", fast = "build/tile/minotaur_tile_FF.lib" }
+
+# Scan flip-flops and the top's own chains come from the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches the top's five chains; the tiles' chains pass through"
+
+[power]
+workload = "test=workload"
