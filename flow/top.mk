@@ -1,0 +1,74 @@
+# Top layout through detailed placement
+
+TOP_DIR = $(BUILD)/top
+TOP_VT ?= RVT LVT SLVT
+TOP_TILE_VIEWS = $(TOP_DIR)/tile
+TOP_FLOW_FILES = flow/common/load.tcl flow/top/setup.tcl tools/flow.mk $(TOP_SDC_FILES)
+TOP_ENV = TOP_RESULTS=$(TOP_DIR) TOP_REPORTS=$(TOP_DIR)/reports TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FUNC_SDC) TOP_NETLIST=$(TOP_NETLIST)
+
+# Tile views
+#
+# The abstract and the timing views come from the tile's latest stage
+# database, one corner a session.
+TOP_TILE_DB = $(lastword $(sort $(wildcard $(BUILD)/tile/[0-9]_*.odb)))
+TOP_TILE_LEF = $(TOP_TILE_VIEWS)/minotaur_tile.lef
+TOP_TILE_SLOW = $(TOP_TILE_VIEWS)/minotaur_tile.slow.lib
+TOP_TILE_FAST = $(TOP_TILE_VIEWS)/minotaur_tile.fast.lib
+TOP_TILE_ENV = TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TILE_DB=$(TOP_TILE_DB) TILE_VT="$(TILE_VT)" TILE_SDC=$(TILE_FUNC_SDC)
+
+$(TOP_TILE_VIEWS)/inputs.stamp: FORCE
+	@test -n "$(TOP_TILE_DB)" || { echo "no tile database under $(BUILD)/tile: run make tile-place"; exit 1; }
+	@$(call input_stamp,$@,$(TOP_TILE_DB) flow/top/abstract.tcl flow/common/load.tcl $(TILE_SDC_FILES),$(TILE_VT))
+
+$(TOP_TILE_LEF) $(TOP_TILE_SLOW) &: $(TOP_TILE_VIEWS)/inputs.stamp
+	$(TOP_TILE_ENV) TOP_ABSTRACT_CORNER=slow $(PNR_TCL) flow/top/abstract.tcl > $(TOP_TILE_VIEWS)/slow.log 2>&1 \
+		|| { tail -40 $(TOP_TILE_VIEWS)/slow.log; exit 1; }
+
+$(TOP_TILE_FAST): $(TOP_TILE_VIEWS)/inputs.stamp
+	$(TOP_TILE_ENV) TOP_ABSTRACT_CORNER=fast $(PNR_TCL) flow/top/abstract.tcl > $(TOP_TILE_VIEWS)/fast.log 2>&1 \
+		|| { tail -40 $(TOP_TILE_VIEWS)/fast.log; exit 1; }
+
+TOP_TILE_VIEW_FILES = $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
+
+# Stages
+#
+# Each stage reads the previous one's database and writes its own, with a
+# log, a wall time and its reports under $(TOP_DIR)/reports.
+#   $(call top_stage,NAME,SCRIPT,INPUTS)
+define top_stage
+$(TOP_DIR)/$(1).stamp: $(3) FORCE
+	@$$(call input_stamp,$$@,$(3) flow/top/$(2).tcl $$(TOP_FLOW_FILES),$$(TOP_VT))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
+	@start=$$$$(date +%s); \
+	$$(TOP_ENV) $$(PNR_TCL) flow/top/$(2).tcl > $(TOP_DIR)/$(1).log 2>&1 \
+		|| { tail -40 $(TOP_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee $(TOP_DIR)/$(1).time
+endef
+
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_TILE_VIEW_FILES)))
+$(eval $(call top_stage,2_pdn,pdn,$(TOP_DIR)/1_floorplan.odb))
+$(eval $(call top_stage,3_scan,scan_swap,$(TOP_DIR)/2_pdn.odb))
+$(eval $(call top_stage,4_gpl,global_place,$(TOP_DIR)/3_scan.odb))
+$(eval $(call top_stage,5_stitch,scan_stitch,$(TOP_DIR)/4_gpl.odb))
+$(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_stitch.odb))
+
+$(TOP_DIR)/6_place.def $(TOP_DIR)/5_stitch.v: %: $(TOP_DIR)/6_place.odb
+
+# picture of the placed top, drawn by OpenROAD from the DEF
+$(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ TOP_VT="$(TOP_VT)" TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	$(OPENROAD_GUI) flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+.PHONY: top-abstract top-floorplan top-pdn top-scan top-gpl top-stitch top-place top-picture top-times
+top-abstract: $(TOP_TILE_VIEW_FILES)
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-pdn: $(TOP_DIR)/2_pdn.odb
+top-scan: $(TOP_DIR)/3_scan.odb
+top-gpl: $(TOP_DIR)/4_gpl.odb
+top-stitch: $(TOP_DIR)/5_stitch.odb
+top-place: $(TOP_DIR)/6_place.odb
+top-picture: $(TOP_DIR)/6_place.png
+top-times:
+	@cat $(TOP_DIR)/[1-6]_*.time

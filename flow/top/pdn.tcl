@@ -1,0 +1,199 @@
+# Top power grid: bump straps on M9 and M8, M7 over the tiles, rails with
+# M5 and M6 in the top's rows, and a macro grid over each SRAM
+
+source flow/top/setup.tcl
+
+open_top_stage 1_floorplan
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps
+#
+# VDD and VSS bumps alternate 25 um apart along rows 50 um apart, so each
+# net has a bump every 50 um both ways. The array is centred on the centre
+# channel and on the die's height.
+set tiles [tile_instances]
+set middle [expr {[llength $tiles] / 2}]
+set bump_x [expr {([[[lindex $tiles [expr {$middle - 1}]] getBBox] xMax] + [[[lindex $tiles $middle] getBBox] xMin]) / 2}]
+set bump_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set bump_pitch 50000
+set bump_size 16000
+
+set bumps {}
+for {set row -3} {$row <= 3} {incr row} {
+    set y [expr {$bump_y + $row * $bump_pitch}]
+    if {$y - $bump_size / 2 < [$die yMin] || $y + $bump_size / 2 > [$die yMax]} {
+        continue
+    }
+    for {set column -50} {$column <= 50} {incr column} {
+        set x [expr {$bump_x + $column * $bump_pitch / 2}]
+        if {$x - $bump_size / 2 < [$die xMin] || $x + $bump_size / 2 > [$die xMax]} {
+            continue
+        }
+        lappend bumps [list [expr {$column % 2 ? "VSS" : "VDD"}] $x $y]
+    }
+}
+
+# Core grid
+#
+# Every strap set is VDD, then VSS. pdngen counts an offset from the core's
+# lower left to the first strap's centre.
+#
+# M8 and M9 repeat every 10 um with VSS 5 um after VDD, so that a strap of
+# each bump's own net runs under it.
+#
+# M7 repeats every sixteenth of a tile pitch, in one run from the west
+# margin to the centre channel and another from the east margin back to it.
+# Every tile then has the same straps over it, and every channel and margin
+# has one VDD and one VSS strap. Those are the only M7 straps in the spine
+# band, where the output wires cross on M7.
+proc strap_offset {position origin pitch} {
+    return [microns [expr {($position - $origin) % $pitch}]]
+}
+
+set tile_boxes {}
+foreach tile $tiles {
+    lappend tile_boxes [$tile getBBox]
+}
+set gaps [list [list [$core xMin] [[lindex $tile_boxes 0] xMin]]]
+foreach west [lrange $tile_boxes 0 end-1] east [lrange $tile_boxes 1 end] {
+    lappend gaps [list [$west xMax] [$east xMin]]
+}
+lappend gaps [list [[lindex $tile_boxes end] xMax] [$core xMax]]
+set tile_pitch [expr {[[lindex $tile_boxes 1] xMin] - [[lindex $tile_boxes 0] xMin]}]
+set m7_pitch [expr {$tile_pitch / 16}]
+set m7_width 544
+set m7_spacing 1000
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.5
+set last_gap [expr {[llength $gaps] - 1}]
+foreach {anchor step} [list 0 0 $last_gap [expr {-16 * $middle}]] {
+    lassign [lindex $gaps $anchor] gap_west gap_east
+    set start [expr {($gap_west + $gap_east - $m7_pair + $m7_width) / 2 + $step * $m7_pitch}]
+    add_pdn_stripe -grid core -layer M7 -width [microns $m7_width] -spacing [microns $m7_spacing] \
+        -pitch [microns $m7_pitch] -offset [microns [expr {$start - [$core xMin]}]] \
+        -number_of_straps [expr {16 * $middle + 1}]
+}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 \
+    -offset [strap_offset $bump_y [$core yMin] 10000]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 \
+    -offset [strap_offset $bump_x [$core xMin] 10000]
+
+# Vias above M6 keep the deck's cut spacing only at these cut pitches.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grids
+#
+# The SRAMs' supply pins are horizontal M4 straps. M5 straps cross them and
+# reach M7 through M6, because M5 and M7 both run vertically.
+set sram_masters {}
+foreach sram [sram_instances] {
+    set name [[$sram getMaster] getName]
+    if {$name ni $sram_masters} {
+        lappend sram_masters $name
+    }
+}
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -halo 0.54 -grid_over_pg_pins
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -pitch 5.4 -offset 1.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+
+# Tile grids: the core's M7 straps land on each tile's M6 supply pins
+define_pdn_grid -name tile -macro -cells minotaur_tile -voltage_domains CORE -halo 0
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Spine band
+#
+# Below the tiles only the M7 straps in the channels and margins stay, with
+# their vias, so that the output wires can run straight down on M7. The
+# spine band's M6 straps reach M7 in every channel.
+set spine_top [[lindex $tile_boxes 0] yMin]
+proc in_gap {box} {
+    global gaps
+    foreach gap $gaps {
+        if {[$box xMin] >= [lindex $gap 0] && [$box xMax] <= [lindex $gap 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc via_layers {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+set trimmed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yMin] >= $spine_top || [in_gap $box]} {
+                continue
+            }
+            if {[$box isVia]} {
+                if {"M7" in [via_layers $box]} {
+                    odb::dbSBox_destroy $box
+                }
+                continue
+            }
+            if {[[$box getTechLayer] getName] ne "M7"} {
+                continue
+            }
+            if {[$box yMax] > $spine_top} {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $spine_top [$box xMax] [$box yMax] STRIPE
+            }
+            odb::dbSBox_destroy $box
+            incr trimmed
+        }
+    }
+}
+puts "M7 straps ended at the tiles' south edge: $trimmed"
+
+foreach gap $gaps {
+    foreach net {VDD VSS} {
+        set found 0
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box yMin] < $spine_top
+                    && [$box xMin] >= [lindex $gap 0] && [$box xMax] <= [lindex $gap 1]} {
+                    set found 1
+                }
+            }
+        }
+        if {!$found} {
+            error "no $net strap on M7 in the spine band between [microns [lindex $gap 0]] and [microns [lindex $gap 1]] um"
+        }
+    }
+}
+
+save_top_stage 2_pdn
+
+# Bump list, also for the sign-off's supply sources
+set report [open $reports_dir/bumps.rpt w]
+puts $report "# net x_um y_um, pads [microns $bump_size] um square on M9"
+foreach bump $bumps {
+    lassign $bump net x y
+    puts $report [format "%s %.3f %.3f" $net [microns $x] [microns $y]]
+}
+close $report

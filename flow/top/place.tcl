@@ -1,0 +1,51 @@
+# Top repair and detailed placement, with the placed top's reports
+
+source flow/top/setup.tcl
+
+open_top_stage 5_stitch
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# scan_en is held by case analysis, which keeps its net out of repair; the
+# constant is lifted for repair_design alone so that it gets a buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_top_stage 6_place
+write_def $results_dir/6_place.def
+
+# Reports
+estimate_parasitics -placement
+report_to_file 6_place_timing.rpt {
+    report_worst_slack -max
+    report_tns
+    report_checks -path_delay max -group_path_count 10 -format end
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+}
+report_to_file 6_place_area.rpt {
+    report_design_area
+    report_cell_usage
+}
+
+# The top's own cells: no macros and no taps
+set own 0
+set own_slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr own
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr own_slvt
+    }
+}
+set report [open $reports_dir/6_place_cells.rpt w]
+puts $report [format "own cells %d, SLVT %d (%.1f%%)" $own $own_slvt [expr {100.0 * $own_slvt / $own}]]
+close $report
