@@ -38,23 +38,46 @@ proc load_libraries {vts {macros {}}} {
     }
 }
 
-# Every query of the constraints must match something, so a name that the
-# netlist lost stops the stage instead of leaving a path unconstrained.
+# Every query of the constraints, and every pattern in it, must match
+# something, so a name that the netlist lost stops the stage instead of
+# leaving a path unconstrained.
+proc strict_query {query args} {
+    set options {}
+    set patterns {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        if {$word in {-filter -of_objects -hsc}} {
+            lappend options $word [lindex $args [incr i]]
+        } elseif {[string match -* $word]} {
+            lappend options $word
+        } else {
+            lappend patterns {*}$word
+        }
+    }
+    if {"-quiet" in $options} {
+        return [::loose_$query {*}$args]
+    }
+    foreach pattern $patterns {
+        if {![llength [::loose_$query -quiet {*}$options [list $pattern]]]} {
+            error "$query: $pattern matches nothing"
+        }
+    }
+    set found [::loose_$query {*}$args]
+    if {![llength $found]} {
+        error "$query $args matches nothing"
+    }
+    return $found
+}
+
 proc read_constraints {sdc} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename ::$query ::loose_$query
-        proc ::$query {args} [string map [list QUERY $query] {
-            set found [::loose_QUERY {*}$args]
-            if {[llength $found] == 0 && "-quiet" ni $args} {
-                error "QUERY $args matches nothing"
-            }
-            return $found
-        }]
+        interp alias {} ::$query {} strict_query $query
     }
     set failed [catch {read_sdc $sdc} message]
     foreach query $queries {
-        rename ::$query {}
+        interp alias {} ::$query {}
         rename ::loose_$query ::$query
     }
     if {$failed} {
@@ -121,4 +144,22 @@ proc check_macros {} {
         lappend macros $inst
     }
     puts "[llength $macros] macros checked"
+}
+
+# Stops the stage on a cell whose supply pins are not on VDD and VSS.
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are open, first [lrange $open 0 4]"
+    }
 }

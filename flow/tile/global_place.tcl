@@ -7,6 +7,7 @@ open_stage
 set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density $placement_density
+global_connect
 
 estimate_parasitics -placement
 report_to gpl_timing.rpt {

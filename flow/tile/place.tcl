@@ -17,6 +17,8 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_supply_pins
 
 estimate_parasitics -placement
 report_to place_timing.rpt {
@@ -29,6 +31,37 @@ report_to place_timing.rpt {
 report_to place_area.rpt {
     report_design_area
     report_cell_usage
+}
+
+# cell count and threshold mix
+set block [ord::get_db_block]
+set counts [dict create R 0 L 0 SL 0]
+set cells 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match TAPCELL* $name]} continue
+    incr cells
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} { dict incr counts $vt }
+}
+set scan_enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+report_to place_summary.rpt {
+    puts [format "cells %d without taps; RVT %d, LVT %d, SLVT %d (%.1f%%)" $cells \
+        [dict get $counts R] [dict get $counts L] [dict get $counts SL] \
+        [expr {100.0 * [dict get $counts SL] / $cells}]]
+    puts "scan_en port drives $scan_enable_loads pins"
+    puts "utilization [format %.1f [expr {100.0 * [rsz::utilization]}]]%"
+}
+
+# Static drop with every net toggling at the given rate, a load above the
+# full-load workload, fed from the M6 supply pins.
+set_power_activity -input -activity $toggle_rate
+set_power_activity -global -activity $toggle_rate
+set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+set_pdnsim_net_voltage -net VSS -voltage 0
+report_to place_ir.rpt {
+    report_power -corner slow
+    analyze_power_grid -net VDD -corner slow
+    analyze_power_grid -net VSS -corner slow
 }
 
 write_db $::env(FLOW_OUT)

@@ -117,6 +117,8 @@ while {$removed} {
     }
 }
 
+global_connect
+check_supply_pins
 check_constrained $::env(FLOW_REPORTS)/stitch_check_setup.rpt
 
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(FLOW_NETLIST_OUT)

@@ -53,4 +53,7 @@ if {[llength $refused]} {
 }
 puts "swapped $swapped flip-flops for SDFH"
 
+global_connect
+check_supply_pins
+
 write_db $::env(FLOW_OUT)

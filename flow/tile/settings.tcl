@@ -17,10 +17,12 @@ set middle_pins {spine_valid spine_half spine_op spine_addr cfg_valid cfg_write 
 
 # power grid
 set rail_pitch 0.54
-set strap_pitch 5.4
+set strap_pitch 2.7
 set strap_offset 0.3
-set south_strap_pitch 10.8
+set m6_strap_pitch 5.4
 set south_band 6.0
+set supply_voltage 0.63
+set toggle_rate 0.5
 set supply_pin_layer M6
 
 # scan
