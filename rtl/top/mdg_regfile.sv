@@ -57,14 +57,14 @@ module mdg_regfile (
   localparam logic [1:0] MAP0 = 2'd1;
   localparam logic [1:0] MAP1 = 2'd2;
 
-  typedef enum logic [2:0] {
-    IDLE,
-    DECODE,
-    SELECT,
-    EXECUTE,
-    TABLE_WAIT,
-    TILE_WAIT,
-    ACKNOWLEDGE
+  typedef enum logic [6:0] {
+    IDLE        = 7'b0000001,
+    DECODE      = 7'b0000010,
+    SELECT      = 7'b0000100,
+    EXECUTE     = 7'b0001000,
+    TABLE_WAIT  = 7'b0010000,
+    TILE_WAIT   = 7'b0100000,
+    ACKNOWLEDGE = 7'b1000000
   } state_t;
 
   state_t       state;
