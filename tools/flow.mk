@@ -1,5 +1,6 @@
 # Tool command lines and thread counts
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 SYNTH_THREADS ?= 6
