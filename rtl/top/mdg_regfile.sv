@@ -228,6 +228,7 @@ module mdg_regfile (
           if (cfg_rsp_valid) begin
             cfg_open <= 8'd0;
             ack <= 1'b1;
+            ack_resp <= RESP_OKAY;
             ack_rdata <= cfg_rsp_rdata;
             state <= ACKNOWLEDGE;
           end

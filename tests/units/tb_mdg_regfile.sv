@@ -449,7 +449,15 @@ module tb_mdg_regfile;
       check(spine_tile == 3'(tile) && !spine_write, $sformatf("tile %0d read fields wrong", tile));
     end
     expect_read(16'h9FFC, tile_memory[7][255]);
-    check(spine_accesses == spine_before + 17, "tile access count wrong");
+
+    // A tile access after an error response is OKAY
+    expect_read(16'hA000, 32'd0, 2'd3);
+    expect_write(16'h8004, 32'h0000_1234);
+    table_refuse = 1'b1;
+    expect_read(16'h1000, 32'd0, 2'd2);
+    table_refuse = 1'b0;
+    expect_read(16'h8004, 32'h0000_1234);
+    check(spine_accesses == spine_before + 19, "tile access count wrong");
 
     // Core reset in the middle of a table access
     table_delay = 200;
