@@ -1,4 +1,4 @@
-// Per-pin data-register ALU; its controls are decoded once per group of pins
+// Per-pin data-register ALU, with controls decoded once per group of pins
 module mdg_tile_alu (
   input  logic [15:0] operand,
   input  logic [15:0] immediate,

@@ -1,8 +1,9 @@
-// Pin-group tile: turns each spine beat into data and compare enables for 32 pins.
+// The pin-group tile turns each spine beat into data and compare enables for 32 pins.
 // Edge 6 registers the beat with its operation-table entry already looked up,
 // edge 7 updates the selected data register of every pin and registers the
 // background value, and edge 8 combines both into the dq output registers.
-// The register bus reaches the tables and data registers through mdg_tile_registers.
+// The pins sit in four groups of eight, and the register bus reaches the tables
+// and the data registers through mdg_tile_registers.
 module minotaur_tile #(
   parameter int DATA_REGS = 2
 ) (
