@@ -463,7 +463,13 @@ Address map
      -
      - Tile ``k`` (0 to 7), tile word address ``a`` (0 to 255)
 
-Writes to ``STATUS`` are ignored with OKAY.
+Writes to ``STATUS`` are ignored with OKAY. The fail bits of ``STATUS`` are
+meaningful once done is 1. During a run they may show failures found so far.
+
+A write to ``CTRL`` or to a matrix word takes effect at once for the beats
+that reach the register afterwards. A matrix row is written in two halves, so
+beats that pass between the two writes use a row with one half new. The
+matrix is therefore changed while traffic is stopped.
 
 Table access
 ~~~~~~~~~~~~
@@ -472,7 +478,9 @@ SRAM rows are wider than the bus. Each table has a staging register for all
 but its last word. A write to a lower word (``w`` below the last) only updates
 the staging register and completes with OKAY at once. A write to the last word
 (``w = 1`` for the op table, ``w = 3`` for the maps) writes the whole row, from
-the staging register and the written word, into the SRAM. A read of any word
+the staging register and the written word, into the SRAM. The staging
+registers keep their contents through a core reset, so a row must be written
+from its lowest word again after a reset. A read of any word
 reads the row from the SRAM and returns that word.
 
 The datapath reads first. An SRAM access from AXI is carried out in the first
@@ -675,6 +683,12 @@ synchronizer's 2 edges, that is from the third rising edge of ``clk`` with
 ``rst_n`` high. AXI transfers are taken from the third ``axi_clk`` edge after
 both ``axi_rst_n`` and the core side are out of reset. ``tms`` is sampled from
 the first ``tck`` edge after ``trst_n`` rises.
+
+A master may offer a beat or a transfer at any time, also in the first cycle
+after a reset ends. A beat offered before the third edge is ignored. A
+transfer offered early simply waits, because READY stays low until the slave
+can take it, which is at most 6 ``axi_clk`` edges after the later of the two
+resets ends.
 
 Scan
 ----
