@@ -41,3 +41,21 @@ reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches 
 
 [power]
 workload = "test=workload"
+
+# Drivers and loads at the top's ports
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "axi_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tck"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6

@@ -23,3 +23,30 @@ reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches 
 
 [power]
 workload = "test=workload"
+
+# Port budgets of the tile, as the top's floorplan shares them out
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_ack"
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "cfg_rdata*"
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "dq_*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
