@@ -54,14 +54,19 @@ $(eval $(call top_stage,4_gpl,global_place,$(TOP_DIR)/3_scan.odb))
 $(eval $(call top_stage,5_stitch,scan_stitch,$(TOP_DIR)/4_gpl.odb))
 $(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_stitch.odb))
 
-$(TOP_DIR)/6_place.def $(TOP_DIR)/5_stitch.v: %: $(TOP_DIR)/6_place.odb
+$(TOP_DIR)/5_stitch.v: $(TOP_DIR)/5_stitch.odb
+$(TOP_DIR)/6_place.def: $(TOP_DIR)/6_place.odb
+
+# static IR drop of the placed top
+$(TOP_DIR)/reports/6_place_ir.rpt: $(TOP_DIR)/6_place.odb flow/top/ir.tcl signoff/minotaur_dg.limits.toml
+	$(TOP_ENV) $(PNR_TCL) flow/top/ir.tcl > $(TOP_DIR)/ir.log 2>&1 || { tail -40 $(TOP_DIR)/ir.log; exit 1; }
 
 # picture of the placed top, drawn by OpenROAD from the DEF
 $(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ TOP_VT="$(TOP_VT)" TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	$(OPENROAD_GUI) flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
-.PHONY: top-abstract top-floorplan top-pdn top-scan top-gpl top-stitch top-place top-picture top-times
+.PHONY: top-abstract top-floorplan top-pdn top-scan top-gpl top-stitch top-place top-ir top-picture top-times
 top-abstract: $(TOP_TILE_VIEW_FILES)
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -69,6 +74,7 @@ top-scan: $(TOP_DIR)/3_scan.odb
 top-gpl: $(TOP_DIR)/4_gpl.odb
 top-stitch: $(TOP_DIR)/5_stitch.odb
 top-place: $(TOP_DIR)/6_place.odb
+top-ir: $(TOP_DIR)/reports/6_place_ir.rpt
 top-picture: $(TOP_DIR)/6_place.png
 top-times:
 	@cat $(TOP_DIR)/[1-6]_*.time

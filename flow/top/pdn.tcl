@@ -72,11 +72,13 @@ set m7_width 544
 set m7_spacing 1000
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]
 
-define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+# M5 every 2.7 um and M6 at 0.544 um are what the dense middle of the north
+# band needs to stay well under the top's share of the drop.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch 5.4 -offset 1.5
 set last_gap [expr {[llength $gaps] - 1}]
 foreach {anchor step} [list 0 0 $last_gap [expr {-16 * $middle}]] {
     lassign [lindex $gaps $anchor] gap_west gap_east
@@ -191,9 +193,9 @@ save_top_stage 2_pdn
 
 # Bump list, also for the sign-off's supply sources
 set report [open $reports_dir/bumps.rpt w]
-puts $report "# net x_um y_um, pads [microns $bump_size] um square on M9"
+puts $report "# net, centre x and y and the side of the square pad on M9, in um"
 foreach bump $bumps {
     lassign $bump net x y
-    puts $report [format "%s %.3f %.3f" $net [microns $x] [microns $y]]
+    puts $report [format "%s %.3f %.3f %.3f" $net [microns $x] [microns $y] [microns $bump_size]]
 }
 close $report
