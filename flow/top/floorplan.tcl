@@ -68,11 +68,12 @@ set centre_x [expr {([lindex $tile_x [expr {$middle - 1}]] + $tile_width + [lind
 #
 # The two maps face each other across a 40 um gap over the centre channel,
 # where the hold registers and the index logic go. The op table stands west
-# of map 0 with its pins facing east into a 16 um gap of its own; a narrower
-# gap would leave rows too short for taps. All three are upright and share
-# one bottom edge, centred in the north band on the 2.16 um grid.
+# of map 0 with its pins facing east into a gap of its own, 17.28 um so that
+# its rows stay over the 14 um that a row needs to keep its tap. All three
+# are upright and share one bottom edge, centred in the north band on the
+# 2.16 um grid.
 set map_gap 40000
-set optable_gap 16000
+set optable_gap 17280
 set maps {}
 set optable {}
 foreach sram [sram_instances] {

@@ -33,19 +33,34 @@ report_to_file 6_place_area.rpt {
     report_cell_usage
 }
 
-# The top's own cells: no macros and no taps
+# The top's own cells, without macros and taps, and their share of the rows
 set own 0
 set own_slvt 0
+set own_area 0
+set tap_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[$master isBlock]} {
+        continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match *WELLTAP [$master getType]] || [string match ENDCAP* [$master getType]]} {
+        set tap_area [expr {$tap_area + $area}]
         continue
     }
     incr own
+    set own_area [expr {$own_area + $area}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr own_slvt
     }
 }
+set row_area 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
 set report [open $reports_dir/6_place_cells.rpt w]
-puts $report [format "own cells %d, SLVT %d (%.1f%%)" $own $own_slvt [expr {100.0 * $own_slvt / $own}]]
+puts $report [format "own cells %d, %.1f um2, SLVT %d (%.1f%%)" $own $own_area $own_slvt [expr {100.0 * $own_slvt / $own}]]
+puts $report [format "taps and caps %.1f um2, rows %.1f um2, utilization %.1f%%" $tap_area $row_area \
+    [expr {100.0 * ($own_area + $tap_area) / $row_area}]]
 close $report
