@@ -1,0 +1,10 @@
+# Simulator command lines
+
+SIM_THREADS ?= 4
+
+# Four-state simulation with X on every uninitialised bit:
+#   $(SIM_FOUR_STATE) --top TOP -f FILELIST +PLUSARGS
+# compiles and runs at once; a BENCH PASS line in its output is the verdict.
+SIM_FOUR_STATE = poppy sim --build-threads $(SIM_THREADS) --threads 1 --seed 1
+
+export SIM_THREADS
