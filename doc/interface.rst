@@ -375,7 +375,7 @@ So the first beat of a burst (``H = 0``) sends bits 7 to 0 of the selected
 register and the second (``H = 1``) sends bits 15 to 8, UI 0 first.
 
 Example: with ``OPTABLE[1] = 0x1810001`` (load 0x0001 into register 0, read register
-0, background and map enabled), ``F = 0x81``, ``B[0] = 0``, and map bit 1, pin 0
+0, background and map enabled), ``F = 0x81``, ``B[0] = 0``, and a map bit of 1 for pin 0, that pin
 sends ``dq_data[7:0] = 0xFE`` for a beat with ``H = 0`` and ``0xFF`` for
 ``H = 1``, with all eight compare enables high.
 
@@ -547,7 +547,9 @@ of the slave takes them. A beat that reaches edge 6 (``OPTABLE``), edge 7
 either value, so software changes these while traffic is stopped, or accepts
 either outcome for the beats in flight. When a register-bus write to a data
 register and an ALU update of the same register fall in the same cycle, the
-write wins.
+write wins. A read of a data register returns either the value before or the
+value after an ALU update in the same window, so data registers are read
+while traffic is stopped.
 
 Tile register bus
 ~~~~~~~~~~~~~~~~~

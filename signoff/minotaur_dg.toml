@@ -42,6 +42,42 @@ reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches 
 [power]
 workload = "test=workload"
 
+# The scan shift clock also drives axi_clk's port in shift mode
+[[timing.clock]]
+name = "axi_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# Budgets of the ports that the specification leaves to the design
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tdo*"
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # Drivers and loads at the top's ports
 [[timing.port]]
 name = "clk"
