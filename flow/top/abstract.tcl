@@ -32,6 +32,7 @@ proc set_driving_cell {args} {
     }
     foreach port [lindex $args end] {
         if {[get_full_name $port] in $clock_ports} {
+            puts "no driving cell on clock port [get_full_name $port]"
             return
         }
     }

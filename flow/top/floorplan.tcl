@@ -55,6 +55,7 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list [microns $core_inset] [microns $core_inset] \
                     [microns [expr {$die_width - $core_inset}]] [microns [expr {$die_height - $core_inset}]]]
 source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Tiles, all R0 so that every tile keeps its DQ order from west to east
 foreach tile $tiles x $tile_x {

@@ -17,12 +17,14 @@ proc load_top_libraries {} {
     set_dont_use {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 }
 
+# Top signals route up to M7; M8 and M9 carry power only.
 proc open_top_stage {name} {
     global results_dir
     load_top_libraries
     read_db $results_dir/$name.odb
     read_constraints $::env(TOP_SDC)
     set_wire_values
+    set_routing_layers -signal M2-M7 -clock M2-M7
 }
 
 proc save_top_stage {name} {
