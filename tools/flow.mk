@@ -23,3 +23,6 @@ PYTHON ?= python3
 TOOL_VERSIONS = { gatesyn --version; laypnr -version; eqcheck --version; poppy --version; } 2>&1
 
 export PLATFORM_DIR SYNTH_THREADS PNR_THREADS EQUIV_THREADS
+
+# $(SYNTH_SUMMARY) LOG prints the synthesis log's one-line size and timing estimate
+SYNTH_SUMMARY = grep -h "FLOW-040"
