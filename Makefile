@@ -25,7 +25,8 @@ FORCE:
 include $(sort $(wildcard tools/*.mk))
 
 # Synthesis
-TILE_DATA_REGS ?= 2
+# The RTL default of DATA_REGS, which the top and sign-off use too
+TILE_DATA_REGS ?= 3
 SYNTH_VT ?= RVT LVT
 
 TILE_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
@@ -50,7 +51,7 @@ $(TILE_NETLIST): $(TILE_SYNTH_DIR)/inputs.stamp
 	SYNTH_MACROS="" SYNTH_BLACKBOXES="" SYNTH_PARAMETERS="DATA_REGS=$(TILE_DATA_REGS)" \
 	SYNTH_SOURCES="$(TILE_RTL)" SYNTH_SDC=$(TILE_FUNC_SDC) \
 	$(SYNTH_TCL) tools/synth.tcl > $(TILE_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(TILE_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(TILE_SYNTH_DIR)/synth.log
+	@$(SYNTH_SUMMARY) $(TILE_SYNTH_DIR)/synth.log
 
 $(TOP_SYNTH_DIR)/inputs.stamp: FORCE
 	@$(call input_stamp,$@,$(TOP_RTL) $(SYNTH_SCRIPT_FILES) $(TOP_SDC_FILES),VT=$(SYNTH_VT))
@@ -60,7 +61,7 @@ $(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.stamp
 	SYNTH_MACROS="fakeram_256x128 fakeram_256x64" SYNTH_BLACKBOXES=minotaur_tile SYNTH_PARAMETERS="" \
 	SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_FUNC_SDC) \
 	$(SYNTH_TCL) tools/synth.tcl > $(TOP_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(TOP_SYNTH_DIR)/synth.log
+	@$(SYNTH_SUMMARY) $(TOP_SYNTH_DIR)/synth.log
 
 .PHONY: synth-tile synth-top
 synth-tile: $(TILE_NETLIST)

@@ -5,7 +5,7 @@
 // The pins sit in four groups of eight, and the register bus reaches the tables
 // and the data registers through mdg_tile_registers.
 module minotaur_tile #(
-  parameter int DATA_REGS = 2
+  parameter int DATA_REGS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
