@@ -206,6 +206,7 @@ foreach name $east_names {
     place_pin -pin_name $name -layer M5 -location [list [microns $x] [microns $die_height]] -force_to_die_boundary
 }
 
+check_macros
 save_top_stage 1_floorplan
 
 # Report

@@ -189,6 +189,9 @@ foreach gap $gaps {
     }
 }
 
+check_power_grid -net VDD -error_file $reports_dir/2_pdn_VDD.rpt
+check_power_grid -net VSS -error_file $reports_dir/2_pdn_VSS.rpt
+
 save_top_stage 2_pdn
 
 # Bump list, also for the sign-off's supply sources
