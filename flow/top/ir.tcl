@@ -13,9 +13,9 @@ estimate_parasitics -placement
 
 # Full-load powers
 #
-# The SRAMs take the limits' macro_mw, and each tile 10 mW, the plan's
-# full-load estimate at SS, since its timing view carries no power. The
-# top's own cells are timed at the default activity.
+# The SRAMs take the limits' macro_mw, and each tile 10 mW, its expected
+# full load at SS, since its timing view carries no power. The top's own
+# cells are timed at the default activity.
 set tile_mw 10.0
 set limits [open signoff/minotaur_dg.limits.toml]
 set macro_mw {}
