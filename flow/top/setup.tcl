@@ -14,6 +14,7 @@ proc load_top_libraries {} {
     read_lef $tile_views/minotaur_tile.lef
     read_liberty -corner slow $tile_views/minotaur_tile.slow.lib
     read_liberty -corner fast $tile_views/minotaur_tile.fast.lib
+    # DFFHQx4 has no scan twin, and the weak xp cells stay out
     set_dont_use {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 }
 
