@@ -12,6 +12,15 @@ TILE_SCAN = $(TILE_DIR)/3_scan.odb
 TILE_GPL = $(TILE_DIR)/4_gpl.odb
 TILE_STITCH = $(TILE_DIR)/5_stitch.odb
 TILE_PLACE = $(TILE_DIR)/6_place.odb
+TILE_CTS = $(TILE_DIR)/7_cts.odb
+TILE_ROUTE = $(TILE_DIR)/8_route.odb
+TILE_FINISH = $(TILE_DIR)/9_finish.odb
+TILE_FINAL = $(TILE_DIR)/final.odb
+TILE_FINAL_DEF = $(TILE_DIR)/final.def
+TILE_FINAL_GDS = $(TILE_DIR)/final.gds
+TILE_LEF = $(TILE_DIR)/minotaur_tile.lef
+TILE_SIGNOFF_JOBS ?= 6
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TILE_STITCHED_NETLIST = $(TILE_DIR)/5_stitch.v
 TILE_PLACED_DEF = $(TILE_DIR)/6_place.def
 TILE_CHAINS = $(TILE_DIR)/scan_chains.txt
@@ -20,10 +29,10 @@ TILE_CHAINS = $(TILE_DIR)/scan_chains.txt
 #
 # Each stage reads the previous one's database and writes its own. Its stamp
 # holds the hashes of that database, its script and the shared settings.
-#   $(call tile_stage,NAME,SCRIPT,INPUT,OUTPUT,EXTRA ENVIRONMENT)
+#   $(call tile_stage,NAME,SCRIPT,INPUT,OUTPUT,EXTRA ENVIRONMENT,EXTRA FILES)
 define tile_stage
 $(TILE_DIR)/$(1).stamp: $(3) FORCE
-	@$$(call input_stamp,$$@,$(3) flow/tile/$(2).tcl $$(TILE_FLOW_FILES),$$(TILE_VT))
+	@$$(call input_stamp,$$@,$(3) flow/tile/$(2).tcl $(6) $$(TILE_FLOW_FILES),$$(TILE_VT))
 
 $(4): $(TILE_DIR)/$(1).stamp
 	@start=$$$$(date +%s); \
@@ -39,6 +48,43 @@ $(eval $(call tile_stage,4_gpl,global_place,$(TILE_SCAN),$(TILE_GPL)))
 $(eval $(call tile_stage,5_stitch,scan_stitch,$(TILE_GPL),$(TILE_STITCH),FLOW_NETLIST_OUT=$(TILE_STITCHED_NETLIST)))
 $(eval $(call tile_stage,6_place,place,$(TILE_STITCH),$(TILE_PLACE),FLOW_DEF_OUT=$(TILE_PLACED_DEF)))
 
+$(eval $(call tile_stage,7_cts,cts,$(TILE_PLACE),$(TILE_CTS),,flow/tile/report.tcl))
+$(eval $(call tile_stage,8_route,route,$(TILE_CTS),$(TILE_ROUTE),,flow/tile/report.tcl))
+$(eval $(call tile_stage,9_finish,finish,$(TILE_ROUTE),$(TILE_FINISH),,flow/tile/report.tcl))
+$(eval $(call tile_stage,eco,eco,$(TILE_FINISH),$(TILE_FINAL),FLOW_DEF_OUT=$(TILE_FINAL_DEF),flow/tile/report.tcl))
+
+$(TILE_FINAL_DEF): $(TILE_FINAL)
+
+# GDS, streamed by KLayout with the platform's cell layouts and layer map
+TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(TILE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+TILE_CELL_GDS = $(foreach vt,$(TILE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+$(TILE_FINAL_GDS): $(TILE_FINAL_DEF) flow/common/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/common/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(TILE_LEFS)) $(addprefix --gds ,$(TILE_CELL_GDS)) --out $@ \
+		> $(TILE_DIR)/stream.log 2>&1 || { tail -20 $(TILE_DIR)/stream.log; exit 1; }
+
+# Abstract and timing views for the top, one corner a session
+TILE_VIEW_ENV = FLOW_VT="$(TILE_VT)" FLOW_SDC=$(TILE_FUNC_SDC) FLOW_REPORTS=$(TILE_DIR) FLOW_IN=$(TILE_FINAL)
+TILE_VIEW_INPUTS = $(TILE_FINAL) flow/tile/abstract.tcl flow/common/load.tcl $(TILE_SDC_FILES)
+
+$(TILE_LEF) $(TILE_DIR)/minotaur_tile_SS.lib &: $(TILE_VIEW_INPUTS)
+	$(TILE_VIEW_ENV) FLOW_CORNER=SS FLOW_LIB_OUT=$(TILE_DIR)/minotaur_tile_SS.lib FLOW_LEF_OUT=$(TILE_LEF) \
+		$(PNR_TCL) flow/tile/abstract.tcl > $(TILE_DIR)/abstract_SS.log 2>&1 || { tail -40 $(TILE_DIR)/abstract_SS.log; exit 1; }
+
+$(TILE_DIR)/minotaur_tile_TT.lib $(TILE_DIR)/minotaur_tile_FF.lib: $(TILE_DIR)/minotaur_tile_%.lib: $(TILE_VIEW_INPUTS)
+	$(TILE_VIEW_ENV) FLOW_CORNER=$* FLOW_LIB_OUT=$@ \
+		$(PNR_TCL) flow/tile/abstract.tcl > $(TILE_DIR)/abstract_$*.log 2>&1 || { tail -40 $(TILE_DIR)/abstract_$*.log; exit 1; }
+
+TILE_VIEWS = $(TILE_LEF) $(foreach corner,SS TT FF,$(TILE_DIR)/minotaur_tile_$(corner).lib)
+
+# Sign-off of the final tile, the whole run
+TILE_SIGNOFF_DIR = $(BUILD)/signoff/minotaur_tile
+
+tile-signoff: $(TILE_FINAL) $(TILE_FINAL_DEF) $(TILE_FINAL_GDS)
+	signoff run signoff/minotaur_tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(TILE_SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff/minotaur_tile.log
+
 $(TILE_STITCHED_NETLIST) $(TILE_CHAINS): $(TILE_STITCH)
 $(TILE_PLACED_DEF): $(TILE_PLACE)
 
@@ -47,13 +93,18 @@ $(TILE_DIR)/6_place.png: $(TILE_PLACED_DEF) flow/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VT="$(TILE_VT)" \
 	$(OPENROAD_GUI) flow/tile/picture.tcl > $(TILE_DIR)/picture.log 2>&1
 
-.PHONY: tile-floorplan tile-pdn tile-scan tile-gpl tile-stitch tile-place tile-picture tile-times
+.PHONY: tile-floorplan tile-pdn tile-scan tile-gpl tile-stitch tile-place tile-picture tile-times tile-cts tile-route tile-final tile-eco tile-views tile-signoff
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-pdn: $(TILE_PDN)
 tile-scan: $(TILE_SCAN)
 tile-gpl: $(TILE_GPL)
 tile-stitch: $(TILE_STITCH)
 tile-place: $(TILE_PLACE) $(TILE_PLACED_DEF)
+tile-cts: $(TILE_CTS)
+tile-route: $(TILE_ROUTE)
+tile-eco: $(TILE_FINAL)
+tile-final: $(TILE_FINAL) $(TILE_FINAL_DEF) $(TILE_FINAL_GDS)
+tile-views: $(TILE_VIEWS)
 tile-picture: $(TILE_DIR)/6_place.png
 tile-times:
 	@cat $(TILE_DIR)/*.time

@@ -7,6 +7,10 @@ open_stage
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
+# Every switching port gets a buffer of its own, so that the top sees one
+# pin load and the outputs do not hang the top's wire on a register.
+buffer_ports -inputs -outputs
+
 # scan_en is held by case analysis, which keeps its net out of repair; the
 # constant is lifted for repair_design alone so that it gets a buffer tree.
 unset_case_analysis [get_ports scan_en]

@@ -32,3 +32,19 @@ set scan_chains 4
 # placement
 set placement_density 0.60
 set dont_use_cells {*DFFHQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_layers M4-M6
+set clock_max_skew 20
+set clock_sink_slew 45
+set setup_margin 10
+set hold_margin 12
+
+# routing and ECO
+set route_adjustment 0.25
+set fill_cells {DECAP* FILLER*}
+set eco_setup_margin 5
+set eco_hold_margin 5

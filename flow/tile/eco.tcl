@@ -1,0 +1,47 @@
+# Tile ECO on the routed database: the last setup, hold and limit misses
+
+source flow/common/load.tcl
+source flow/tile/settings.tcl
+source flow/tile/report.tcl
+set ::clock_tree_built 1
+open_stage
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+extract_for_timing $::env(FLOW_REPORTS)/eco_before.spef
+report_stage eco_before
+
+proc misses {} {
+    return [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0
+        || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
+        || [sta::max_fanout_violation_count]}]
+}
+
+if {[misses]} {
+    puts "ECO: setup [worst_slack -max] ps, hold [worst_slack -min] ps before the round"
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/eco_congestion.rpt
+    detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -verbose 1
+    check_antennas -report_file $::env(FLOW_REPORTS)/eco_antennas.rpt
+
+    filler_placement $fill_cells
+    global_connect
+    check_supply_pins
+    check_placement -verbose
+    detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/eco_fill_drc.rpt
+
+    extract_for_timing $::env(FLOW_REPORTS)/eco.spef
+    report_stage eco
+    puts "ECO: setup [worst_slack -max] ps, hold [worst_slack -min] ps after the round"
+} else {
+    puts "ECO: nothing to repair"
+}
+
+write_db $::env(FLOW_OUT)
+write_def $::env(FLOW_DEF_OUT)

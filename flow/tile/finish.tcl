@@ -1,0 +1,25 @@
+# Tile fill and final database
+
+source flow/common/load.tcl
+source flow/tile/settings.tcl
+source flow/tile/report.tcl
+set ::clock_tree_built 1
+open_stage
+set_propagated_clock [all_clocks]
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_supply_pins
+check_placement -verbose
+
+# The fill goes in after routing, so the router checks it against the wires.
+detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/finish_drc.rpt
+check_antennas -report_file $::env(FLOW_REPORTS)/finish_antennas.rpt
+check_power_grid -net VDD -error_file $::env(FLOW_REPORTS)/finish_VDD.rpt
+check_power_grid -net VSS -error_file $::env(FLOW_REPORTS)/finish_VSS.rpt
+
+extract_for_timing $::env(FLOW_REPORTS)/9_finish.spef
+report_stage finish
+
+write_db $::env(FLOW_OUT)

@@ -1,0 +1,42 @@
+# Tile global and detailed routing, with repair on the global routes
+
+source flow/common/load.tcl
+source flow/tile/settings.tcl
+source flow/tile/report.tcl
+set ::clock_tree_built 1
+open_stage
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# Global route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $::env(FLOW_REPORTS)/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/grt_congestion_repair.rpt
+global_connect
+check_supply_pins
+estimate_parasitics -global_routing
+report_stage grt
+
+# ASAP7's technology LEF has no antenna rules, so this repair and the check
+# after detailed routing are expected to find nothing.
+repair_antennas
+check_antennas -report_file $::env(FLOW_REPORTS)/grt_antennas.rpt
+
+# Detailed route
+detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt -verbose 1
+check_antennas -report_file $::env(FLOW_REPORTS)/route_antennas.rpt
+
+extract_for_timing $::env(FLOW_REPORTS)/8_route.spef
+report_stage route
+
+write_db $::env(FLOW_OUT)
