@@ -577,7 +577,7 @@ through the spine's registers. At the tile's ports:
      - Write data
    * - ``cfg_ack``
      - out
-     - One-cycle response strobe, exactly two edges after the edge that sampled ``cfg_valid``
+     - One-cycle response strobe, launched by the edge after the one that sampled ``cfg_valid``
    * - ``cfg_rdata[31:0]``
      - out
      - Read data with ``cfg_ack`` (0 for a write)
