@@ -79,6 +79,15 @@ $(TILE_DIR)/minotaur_tile_TT.lib $(TILE_DIR)/minotaur_tile_FF.lib: $(TILE_DIR)/m
 
 TILE_VIEWS = $(TILE_LEF) $(foreach corner,SS TT FF,$(TILE_DIR)/minotaur_tile_$(corner).lib)
 
+# pictures of the routed tile: the whole die, and the middle of the south edge
+$(TILE_DIR)/final.png: $(TILE_FINAL_DEF) flow/tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VT="$(TILE_VT)" FLOW_RESOLUTION=0.1 \
+	$(OPENROAD_GUI) flow/tile/picture.tcl > $(TILE_DIR)/picture_final.log 2>&1
+
+$(TILE_DIR)/final_south.png: $(TILE_FINAL_DEF) flow/tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VT="$(TILE_VT)" FLOW_RESOLUTION=0.02 \
+	FLOW_AREA="53 0 75 10" $(OPENROAD_GUI) flow/tile/picture.tcl > $(TILE_DIR)/picture_south.log 2>&1
+
 # Sign-off of the final tile, the whole run
 TILE_SIGNOFF_DIR = $(BUILD)/signoff/minotaur_tile
 
@@ -93,7 +102,7 @@ $(TILE_DIR)/6_place.png: $(TILE_PLACED_DEF) flow/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VT="$(TILE_VT)" \
 	$(OPENROAD_GUI) flow/tile/picture.tcl > $(TILE_DIR)/picture.log 2>&1
 
-.PHONY: tile-floorplan tile-pdn tile-scan tile-gpl tile-stitch tile-place tile-picture tile-times tile-cts tile-route tile-final tile-eco tile-views tile-signoff
+.PHONY: tile-floorplan tile-pdn tile-scan tile-gpl tile-stitch tile-place tile-picture tile-times tile-cts tile-route tile-final tile-eco tile-views tile-signoff tile-route-pictures
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-pdn: $(TILE_PDN)
 tile-scan: $(TILE_SCAN)
@@ -105,6 +114,7 @@ tile-route: $(TILE_ROUTE)
 tile-eco: $(TILE_FINAL)
 tile-final: $(TILE_FINAL) $(TILE_FINAL_DEF) $(TILE_FINAL_GDS)
 tile-views: $(TILE_VIEWS)
+tile-route-pictures: $(TILE_DIR)/final.png $(TILE_DIR)/final_south.png
 tile-picture: $(TILE_DIR)/6_place.png
 tile-times:
 	@cat $(TILE_DIR)/*.time

@@ -1,4 +1,4 @@
-# Picture of the placed tile
+# Picture of the placed or routed tile
 
 source flow/common/load.tcl
 foreach vt $::env(FLOW_VT) {
@@ -8,4 +8,9 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach lef $cell_lefs { read_lef $lef }
 read_def $::env(FLOW_DEF)
 
-save_image -resolution 0.05 [file normalize $::env(FLOW_IMAGE)]
+set resolution [expr {[info exists ::env(FLOW_RESOLUTION)] ? $::env(FLOW_RESOLUTION) : 0.05}]
+if {[info exists ::env(FLOW_AREA)]} {
+    save_image -resolution $resolution -area $::env(FLOW_AREA) [file normalize $::env(FLOW_IMAGE)]
+} else {
+    save_image -resolution $resolution [file normalize $::env(FLOW_IMAGE)]
+}

@@ -9,13 +9,24 @@ estimate_parasitics -placement
 
 # Every switching port gets a buffer of its own, so that the top sees one
 # pin load and the outputs do not hang the top's wire on a register.
+# buffer_ports leaves out scan_en, which case analysis holds.
 buffer_ports -inputs -outputs
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_port
 
 # scan_en is held by case analysis, which keeps its net out of repair; the
 # constant is lifted for repair_design alone so that it gets a buffer tree.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair takes a port buffer out where it counts it as a plain
+# repeater, so from here on every port net keeps the loads it has.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_pin} continue
+    $net setDoNotTouch 1
+}
 
 repair_timing -setup
 detailed_placement
@@ -38,7 +49,6 @@ report_to place_area.rpt {
 }
 
 # cell count and threshold mix
-set block [ord::get_db_block]
 set counts [dict create R 0 L 0 SL 0]
 set cells 0
 foreach inst [$block getInsts] {
