@@ -310,46 +310,49 @@ module mdg_tb;
     end
 
     if (have && beat.checked && beat.front.known) begin
-      mdg_front_t used;
+      mdg_tile_out_t primary [TILES];
+      mdg_tile_out_t alternate [TILES];
       bit primary_ok;
       bit alternate_ok;
-      bit flip;
+      bit use_alternate;
 
       // A beat in a table-write window may carry the old or the new word, and
       // once one beat has the new word every later one must have it too.
-      flip = (data_checks == inject_mismatch);
-      used = beat.front;
-      if (beat.has_alternate) begin
-        primary_ok = 1'b1;
-        alternate_ok = 1'b1;
-        for (int k = 0; k < TILES; k++) begin
-          if (expect_valid[k]) begin
-            primary_ok &= tile_matches(k, model.tile_from_front(k, beat.front, 1'b0));
-            alternate_ok &= tile_matches(k, model.tile_from_front(k, beat.alternate, 1'b0));
+      primary_ok = 1'b1;
+      alternate_ok = beat.has_alternate;
+      for (int k = 0; k < TILES; k++) begin
+        if (expect_valid[k]) begin
+          primary[k] = model.tile_from_front(k, beat.front, 1'b0);
+          if (data_checks == inject_mismatch)
+            primary[k].data[0] = ~primary[k].data[0];
+          if (!tile_matches(k, primary[k]))
+            primary_ok = 1'b0;
+          if (beat.has_alternate) begin
+            alternate[k] = model.tile_from_front(k, beat.alternate, 1'b0);
+            if (!tile_matches(k, alternate[k]))
+              alternate_ok = 1'b0;
           end
         end
-        if (alternate_switched || (!primary_ok && alternate_ok)) begin
-          used = beat.alternate;
-          alternate_switched = 1'b1;
-        end
       end
+      use_alternate = beat.has_alternate && (alternate_switched || (!primary_ok && alternate_ok));
+      if (use_alternate)
+        alternate_switched = 1'b1;
 
       for (int k = 0; k < TILES; k++) begin
         if (expect_valid[k]) begin
-          mdg_tile_out_t result;
-          result = model.tile_from_front(k, used, 1'b1);
-          if (flip)
-            result.data[0] = ~result.data[0];
-          note_coverage(used, k);
+          mdg_tile_out_t expected;
+          expected = use_alternate ? alternate[k] : primary[k];
+          note_coverage(use_alternate ? beat.alternate : beat.front, k);
+          void'(model.tile_from_front(k, use_alternate ? beat.alternate : beat.front, 1'b1));
           if (!data_free) begin
-            if (dq_data[256*k +: 256] !== result.data)
+            if (dq_data[256*k +: 256] !== expected.data)
               fail($sformatf("tile %0d beat of edge %0d (op %02h, map row %02h, half %0d): dq_data %s", k,
-                             beat.edge0, used.op_index, used.map_index, used.half,
-                             slice_diff(result.data, dq_data[256*k +: 256])));
-            else if (dq_cmp_en[256*k +: 256] !== result.cmp_en)
+                             beat.edge0, beat.front.op_index, beat.front.map_index, beat.front.half,
+                             slice_diff(expected.data, dq_data[256*k +: 256])));
+            else if (dq_cmp_en[256*k +: 256] !== expected.cmp_en)
               fail($sformatf("tile %0d beat of edge %0d (op %02h, map row %02h, half %0d): dq_cmp_en %s", k,
-                             beat.edge0, used.op_index, used.map_index, used.half,
-                             slice_diff(result.cmp_en, dq_cmp_en[256*k +: 256])));
+                             beat.edge0, beat.front.op_index, beat.front.map_index, beat.front.half,
+                             slice_diff(expected.cmp_en, dq_cmp_en[256*k +: 256])));
           end
           if (workload_bytes)
             for (int p = 0; p < TILE_PINS; p++)
@@ -737,7 +740,12 @@ module mdg_tb;
     end
   endtask
 
+  // Rows 0 and 255 first, then random ones
   task automatic load_random_maps(int count);
+    if (count > 0 && !map_loaded[0])
+      write_map_row(0, random_wide());
+    if (count > 1 && !map_loaded[255])
+      write_map_row(255, random_wide());
     while (map_rows.size() < count) begin
       int row;
       row = $urandom_range(255);
@@ -1329,7 +1337,6 @@ module mdg_tb;
       end
     join
     drain();
-    note("full-load table accesses done");
     // The dropped writes changed nothing
     for (int w = 0; w < 4; w++)
       reg_check(16'h3000 + 16'(16 * row) + 16'(4 * w));
