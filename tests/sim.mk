@@ -44,20 +44,29 @@ bench: $(TB_BUILD)/bench/Vmdg_tb
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
-# The bench must catch a wrong expectation and a stuck SRAM bit outside BIST
+# The bench must catch a wrong expectation, and a stuck SRAM bit outside BIST.
+# The stored bit is random, so the stuck bit is tried at 0 and at 1 and one of
+# the two must fail.
+TB_SELFTEST_STUCK = +test=random_data +stuck_sram=u_map0 +stuck_row=0 +stuck_bit=0
+
 bench-selftest: $(TB_BUILD)/bench/Vmdg_tb
-	@passed=0; failed=0; \
-	for args in "+test=workload +inject_mismatch=500" \
-	            "+test=random_data +stuck_sram=u_map0 +stuck_row=0 +stuck_bit=0 +stuck_value=1" \
-	            "+test=random_data +stuck_sram=u_map0 +stuck_row=0 +stuck_bit=0 +stuck_value=0"; do \
-	  log=$(TB_BUILD)/selftest.log; \
-	  $(TB_BUILD)/bench/Vmdg_tb $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 || true; \
-	  if grep -q 'BENCH FAIL' $$log; then \
-	    passed=$$((passed + 1)); echo "caught  $$args: $$(grep -m 1 ERROR $$log)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "missed  $$args"; \
-	  fi; \
+	@passed=0; failed=0; log=$(TB_BUILD)/selftest.log; \
+	$(TB_BUILD)/bench/Vmdg_tb +test=workload +inject_mismatch=500 +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 || true; \
+	if grep -q 'BENCH FAIL' $$log; then \
+	  passed=$$((passed + 1)); echo "caught  wrong expectation: $$(grep -m 1 ERROR $$log)"; \
+	else \
+	  failed=$$((failed + 1)); echo "missed  wrong expectation"; \
+	fi; \
+	for value in 0 1; do \
+	  $(TB_BUILD)/bench/Vmdg_tb $(TB_SELFTEST_STUCK) +stuck_value=$$value +period_ns=$(TB_PERIOD_NS) \
+	    > $(TB_BUILD)/selftest_stuck_$$value.log 2>&1 || true; \
 	done; \
+	if grep -q 'BENCH FAIL' $(TB_BUILD)/selftest_stuck_0.log $(TB_BUILD)/selftest_stuck_1.log; then \
+	  passed=$$((passed + 1)); \
+	  echo "caught  stuck map bit: $$(grep -h -m 1 ERROR $(TB_BUILD)/selftest_stuck_?.log | head -n 1)"; \
+	else \
+	  failed=$$((failed + 1)); echo "missed  stuck map bit"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
