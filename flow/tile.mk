@@ -88,11 +88,13 @@ $(TILE_DIR)/final_south.png: $(TILE_FINAL_DEF) flow/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VT="$(TILE_VT)" FLOW_RESOLUTION=0.02 \
 	FLOW_AREA="53 0 75 10" $(OPENROAD_GUI) flow/tile/picture.tcl > $(TILE_DIR)/picture_south.log 2>&1
 
-# Sign-off of the final tile, the whole run
+# Sign-off of the final tile, the whole run; TILE_SIGNOFF_ARGS=--record writes
+# its figures to runs/signoff.csv
 TILE_SIGNOFF_DIR = $(BUILD)/signoff/minotaur_tile
 
 tile-signoff: $(TILE_FINAL) $(TILE_FINAL_DEF) $(TILE_FINAL_GDS)
-	signoff run signoff/minotaur_tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(TILE_SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff/minotaur_tile.log
+	signoff run signoff/minotaur_tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(TILE_SIGNOFF_DIR) $(TILE_SIGNOFF_ARGS) \
+		2>&1 | tee $(BUILD)/signoff/minotaur_tile.log
 
 $(TILE_STITCHED_NETLIST) $(TILE_CHAINS): $(TILE_STITCH)
 $(TILE_PLACED_DEF): $(TILE_PLACE)
