@@ -1,20 +1,36 @@
-# Top layout through detailed placement
+# Top layout from the floorplan to the GDS
 
 TOP_DIR = $(BUILD)/top
 TOP_VT ?= RVT LVT SLVT
 TOP_TILE_VIEWS = $(TOP_DIR)/tile
-TOP_FLOW_FILES = flow/common/load.tcl flow/top/setup.tcl tools/flow.mk $(TOP_SDC_FILES)
+TOP_FLOW_FILES = flow/common/load.tcl flow/top/setup.tcl tools/flow.mk $(TOP_SDC_FILES) $(TOP_TILE_VIEW_FILES)
 TOP_ENV = TOP_RESULTS=$(TOP_DIR) TOP_REPORTS=$(TOP_DIR)/reports TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FUNC_SDC) TOP_NETLIST=$(TOP_NETLIST)
 
 # Tile views
 #
-# The abstract and the timing views come from the tile's latest stage
+# Once the tile's final views exist the top takes copies of them. Until then
+# the abstract and the timing views come from the tile's latest stage
 # database, one corner a session.
-TOP_TILE_DB = $(lastword $(sort $(wildcard $(BUILD)/tile/[0-9]_*.odb)))
+TOP_TILE_FINAL_VIEWS = $(BUILD)/tile/minotaur_tile.lef $(BUILD)/tile/minotaur_tile_SS.lib $(BUILD)/tile/minotaur_tile_FF.lib
 TOP_TILE_LEF = $(TOP_TILE_VIEWS)/minotaur_tile.lef
 TOP_TILE_SLOW = $(TOP_TILE_VIEWS)/minotaur_tile.slow.lib
 TOP_TILE_FAST = $(TOP_TILE_VIEWS)/minotaur_tile.fast.lib
+
+ifeq ($(words $(wildcard $(TOP_TILE_FINAL_VIEWS))),3)
+TOP_TILE_VIEWS = $(TOP_DIR)/tile_final
+
+$(TOP_TILE_LEF): $(BUILD)/tile/minotaur_tile.lef
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP_TILE_SLOW): $(BUILD)/tile/minotaur_tile_SS.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(TOP_TILE_FAST): $(BUILD)/tile/minotaur_tile_FF.lib
+	@mkdir -p $(@D)
+	cp $< $@
+else
+TOP_TILE_DB = $(lastword $(sort $(wildcard $(BUILD)/tile/[0-9]_*.odb)))
 TOP_TILE_ENV = TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TILE_DB=$(TOP_TILE_DB) TILE_VT="$(TILE_VT)" TILE_SDC=$(TILE_FUNC_SDC)
 
 $(TOP_TILE_VIEWS)/inputs.stamp: FORCE
@@ -28,6 +44,7 @@ $(TOP_TILE_LEF) $(TOP_TILE_SLOW) &: $(TOP_TILE_VIEWS)/inputs.stamp
 $(TOP_TILE_FAST): $(TOP_TILE_VIEWS)/inputs.stamp
 	$(TOP_TILE_ENV) TOP_ABSTRACT_CORNER=fast $(PNR_TCL) flow/top/abstract.tcl > $(TOP_TILE_VIEWS)/fast.log 2>&1 \
 		|| { tail -40 $(TOP_TILE_VIEWS)/fast.log; exit 1; }
+endif
 
 TOP_TILE_VIEW_FILES = $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
 
@@ -54,8 +71,14 @@ $(eval $(call top_stage,4_gpl,global_place,$(TOP_DIR)/3_scan.odb))
 $(eval $(call top_stage,5_stitch,scan_stitch,$(TOP_DIR)/4_gpl.odb))
 $(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_stitch.odb))
 
+$(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_place.odb flow/top/report.tcl))
+$(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb flow/top/report.tcl))
+$(eval $(call top_stage,9_finish,finish,$(TOP_DIR)/8_route.odb flow/top/report.tcl))
+$(eval $(call top_stage,final,eco,$(TOP_DIR)/9_finish.odb flow/top/report.tcl))
+
 $(TOP_DIR)/5_stitch.v: $(TOP_DIR)/5_stitch.odb
 $(TOP_DIR)/6_place.def: $(TOP_DIR)/6_place.odb
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
 
 # static IR drop of the placed top
 $(TOP_DIR)/reports/6_place_ir.rpt: $(TOP_DIR)/6_place.odb flow/top/ir.tcl signoff/minotaur_dg.limits.toml
@@ -67,6 +90,7 @@ $(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.def flow/top/picture.tcl
 	$(OPENROAD_GUI) flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
 .PHONY: top-abstract top-floorplan top-pdn top-scan top-gpl top-stitch top-place top-ir top-picture top-times
+.PHONY: top-cts top-route top-eco top-final
 top-abstract: $(TOP_TILE_VIEW_FILES)
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -76,5 +100,9 @@ top-stitch: $(TOP_DIR)/5_stitch.odb
 top-place: $(TOP_DIR)/6_place.odb
 top-ir: $(TOP_DIR)/reports/6_place_ir.rpt
 top-picture: $(TOP_DIR)/6_place.png
+top-cts: $(TOP_DIR)/7_cts.odb
+top-route: $(TOP_DIR)/8_route.odb
+top-eco: $(TOP_DIR)/final.odb
+top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 top-times:
-	@cat $(TOP_DIR)/[1-6]_*.time
+	@cat $(TOP_DIR)/[1-9]_*.time $(wildcard $(TOP_DIR)/final.time)

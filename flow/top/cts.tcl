@@ -1,0 +1,349 @@
+# Top clock trees, then repair against the trees' own latencies
+
+source flow/top/setup.tcl
+source flow/top/report.tcl
+
+open_top_stage 6_place
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+
+# The platform's clock wire values are those of the thin layers, while the
+# trees run mostly on M5.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Sinks kept off the tree builder
+#
+# Left to the builder, the SRAMs get a macro tree of their own and are
+# clocked well before their registers. Their clock pins come off the clock
+# net and join the register tree once it is built.
+#
+# The tile clock gates come off too. The builder would balance the top's
+# registers against the tiles' own trees with padding buffers below the
+# tree's first branch points, where the two sides of a register path no
+# longer share them, and hold then failed at a thousand endpoints. We build
+# the register tree alone, the tile branches after it, and put the
+# difference into the shared trunk.
+set free_registers {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend free_registers $inst
+    }
+}
+set sram_clock_pins {}
+foreach sram [sram_instances] {
+    set iterm [$sram findITerm clk]
+    $iterm disconnect
+    lappend sram_clock_pins $iterm
+}
+set tile_gates {}
+foreach tile [tile_instances] {
+    foreach iterm [[[$tile findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend tile_gates [$iterm getInst]
+        }
+    }
+}
+foreach gate $tile_gates {
+    [$gate findITerm CLK] disconnect
+}
+
+# Register trees of clk, axi_clk and tck, each from its own port
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
+    -max_skew 25 -max_sink_slew 45
+report_cts -out_file $reports_dir/7_cts_tree.rpt
+set register_root ""
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set register_root $iterm
+    }
+}
+if {[llength [$clock_net getITerms]] != 1} {
+    error "the clk port drives [llength [$clock_net getITerms]] pins after the tree, not its root buffer alone"
+}
+
+proc instance_name {instance} {
+    if {[catch {$instance getName} name]} {
+        set name [get_name $instance]
+    }
+    return $name
+}
+
+proc mean_arrival {clock corner pins} {
+    set arrivals [clock_arrivals $clock $corner $pins]
+    if {![llength $arrivals]} {
+        error "no $clock arrival at $corner"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Tile branches
+#
+# The gates stay beside the clock root and their enable registers, where
+# placement put them, and get a root buffer of their own on the port net.
+# Each gated wire then runs along the north band's south edge to its tile's
+# clock pin through BUFx12f buffers. Every branch gets the length of the
+# longest one and the same number of stages, with a detour away from its
+# tile and back for the nearer tiles. Padding with small buffers instead
+# balanced the tiles at the slow corner only, because wire delay does not
+# scale with the corner as cell delay does, and left 54 ps between them at
+# the fast one.
+set gate_x 0
+set gate_y 0
+foreach gate $tile_gates {
+    $gate setPlacementStatus FIRM
+    [$gate findITerm CLK] connect $clock_net
+    lassign [$gate getLocation] x y
+    incr gate_x $x
+    incr gate_y $y
+}
+set gate_x [microns [expr {$gate_x / [llength $tile_gates]}]]
+set gate_y [expr {[microns [expr {$gate_y / [llength $tile_gates]}]] + 2.0}]
+set tile_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
+    -load_pins [lmap gate $tile_gates {get_pins [$gate getName]/CLK}] \
+    -buffer_name tile_clock_root -net_name tile_clock_root -location [list $gate_x $gate_y]]
+
+set branches {}
+set branch_heads {}
+set longest 0
+foreach tile [tile_instances] gate $tile_gates {
+    set pin_box [[$tile findITerm clk] getBBox]
+    set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set chain_y [expr {[microns [$pin_box yMax]] + 1.5}]
+    lassign [lmap value [$gate getLocation] {microns $value}] start_x start_y
+    set length [expr {abs($pin_x - $start_x) + abs($start_y - $chain_y)}]
+    set longest [expr {max($longest, $length)}]
+    lappend branches [list $tile $pin_x $chain_y $start_x $start_y $length]
+}
+set stage_length 80.0
+set stages [expr {int(ceil($longest / $stage_length))}]
+
+# the point at a distance along gate, corner, turn and pin
+proc branch_point {distance start_x start_y chain_y turn_x pin_x} {
+    set rise [expr {abs($start_y - $chain_y)}]
+    if {$distance <= $rise} {
+        return [list $start_x [expr {$start_y + ($chain_y - $start_y) * $distance / max($rise, 1e-9)}]]
+    }
+    set distance [expr {$distance - $rise}]
+    set out [expr {abs($turn_x - $start_x)}]
+    if {$distance <= $out} {
+        return [list [expr {$start_x + ($turn_x > $start_x ? $distance : -$distance)}] $chain_y]
+    }
+    set distance [expr {$distance - $out}]
+    return [list [expr {$turn_x + ($pin_x > $turn_x ? $distance : -$distance)}] $chain_y]
+}
+
+foreach branch $branches {
+    lassign $branch tile pin_x chain_y start_x start_y length
+    set away [expr {$pin_x < $start_x ? 1 : -1}]
+    set turn_x [expr {$start_x + $away * ($longest - $length) / 2}]
+    set load [get_pins [$tile getName]/clk]
+    for {set stage $stages} {$stage >= 0} {incr stage -1} {
+        set point [branch_point [expr {$longest * $stage / $stages}] $start_x $start_y $chain_y $turn_x $pin_x]
+        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $load] \
+            -buffer_name [$tile getName]_clock -net_name [$tile getName]_clock -location $point]
+        set load [get_pins [instance_name $buffer]/A]
+    }
+    dict set branch_heads [$tile getName] [list $load $start_x $start_y]
+    puts [format "[$tile getName]: %d buffers over %.1f um, %.1f um of detour" [expr {$stages + 1}] $longest \
+        [expr {$longest - $length}]]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A stage that turns back is shorter than its buffers' distance along the
+# branch, so the branches still differ by some picoseconds. The earlier ones
+# get BUFx4 after their gate until they are within half a buffer of the
+# latest at the fast corner, where the tiles' hold is decided.
+set tile_pins [lmap tile [tile_instances] {get_pins [$tile getName]/clk}]
+set latest [tcl::mathfunc::max {*}[clock_arrivals clk fast $tile_pins]]
+foreach tile [tile_instances] pin $tile_pins {
+    lassign [dict get $branch_heads [$tile getName]] load x y
+    set step 0
+    set count 0
+    set gap [expr {$latest - [lindex [clock_arrivals clk fast [list $pin]] 0]}]
+    while {$gap > $step / 2} {
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $load] \
+            -buffer_name [$tile getName]_clock_delay -net_name [$tile getName]_clock_delay -location [list $x $y]]
+        set load [get_pins [instance_name $buffer]/A]
+        incr count
+        estimate_parasitics -placement
+        set new_gap [expr {$latest - [lindex [clock_arrivals clk fast [list $pin]] 0]}]
+        set step [expr {$gap - $new_gap}]
+        set gap $new_gap
+        if {$step <= 0} {
+            error "a delay buffer on [$tile getName]'s branch did not delay it"
+        }
+    }
+    puts [format "[$tile getName]: %d delay buffers, %.1f ps early at the fast corner" $count $gap]
+}
+
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the
+# ungated register nearest to it, on that buffer's input net. The SRAM is
+# then clocked with the registers around it, and its large clock pin does
+# not slow their edge.
+foreach iterm $sram_clock_pins {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach inst $free_registers {
+        lassign [$inst getLocation] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $inst
+            set best $distance
+        }
+    }
+    set leaf [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
+    set net [[$leaf findITerm A] getNet]
+    $iterm connect $net
+    set name [[$iterm getInst] getName]
+    insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [list [get_pins $name/clk]] \
+        -buffer_name sram_clock -net_name sram_clock -location [list [microns $x] [microns $y]]
+    puts [format "$name/clk hangs beside %s, the leaf of %s, %.1f um away" [$leaf getName] [$nearest getName] [microns $best]]
+}
+
+# Trunk delays
+#
+# The tiles' registers are clocked the tile's insertion delay after the
+# tile's clock pin, which is about 230 ps at the slow corner and 124 ps at
+# the fast one. The register tree alone is far earlier, so it gets buffers
+# in the trunk below the clk port. These stand near the port and so are
+# shared by every register path of the clock.
+#
+# The trunk delay is set by the tiles' outputs. Their hold at the dq_* ports
+# counts from the registers' mean arrival, and every one of the 4,096 has
+# about the same margin, while the tile inputs from the branch registers,
+# which lose what the outputs gain, are 123 a tile. Buffers go in until the
+# worst dq_* hold slack at the fast corner is within half a buffer of 12 ps.
+# If the registers come out too late even without them, the tiles' root
+# gets them instead.
+proc tile_insertion_delay {corner} {
+    global tile_views
+    set stream [open $tile_views/minotaur_tile.$corner.lib]
+    set text [read $stream]
+    close $stream
+    set delays {}
+    foreach kind {min max} {
+        set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\[^\"\]*\"(\[0-9.\]+)"
+        if {![regexp $pattern $text -> value]} {
+            error "the tile's $corner view has no ${kind}_clock_tree_path"
+        }
+        lappend delays $value
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+proc pad_trunk {name load_pin target_proc x y} {
+    set gap [$target_proc]
+    set step 0
+    set count 0
+    while {$gap > $step / 2} {
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $load_pin] \
+            -buffer_name ${name}_delay -net_name ${name}_delay -location [list $x $y]]
+        set load_pin [get_pins [instance_name $buffer]/A]
+        incr count
+        estimate_parasitics -placement
+        set new_gap [$target_proc]
+        set step [expr {$gap - $new_gap}]
+        set gap $new_gap
+        if {$step <= 0} {
+            error "a delay buffer in the $name trunk did not delay its tree"
+        }
+    }
+    puts [format "%s: %d delay buffers, %.1f ps left" $name $count $gap]
+}
+
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set dq_hold_target 12.0
+proc dq_hold_slack {} {
+    set path [find_timing_paths -path_delay min -to [get_ports dq_*] -group_path_count 1]
+    return [get_property $path slack]
+}
+proc register_gap {} {
+    global dq_hold_target
+    return [expr {[dq_hold_slack] - $dq_hold_target}]
+}
+proc tile_gap {} {
+    return [expr {-[register_gap]}]
+}
+proc axi_clk_gap {} {
+    set sum 0
+    foreach corner {slow fast} {
+        set sum [expr {$sum + [mean_arrival clk $corner [own_register_clock_pins clk]]
+            - [mean_arrival axi_clk $corner [own_register_clock_pins axi_clk]]}]
+    }
+    return [expr {$sum / 2}]
+}
+
+puts [format "worst dq hold slack %.1f ps before the trunk delay" [dq_hold_slack]]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set trunk_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set trunk_y [expr {[microns [[$block getCoreArea] yMax]] - 2.0}]
+if {[register_gap] > 0} {
+    pad_trunk clk_registers [get_pins [[$register_root getInst] getName]/[[$register_root getMTerm] getName]] \
+        register_gap $trunk_x $trunk_y
+} else {
+    pad_trunk clk_tiles [get_pins [instance_name $tile_root]/A] tile_gap $gate_x $gate_y
+}
+set tile_pins [lmap tile [tile_instances] {get_pins [$tile getName]/clk}]
+foreach corner {slow fast} {
+    puts [format "%s: tile registers %.1f ps after the top's registers" $corner [expr {[mean_arrival clk $corner $tile_pins]
+        + [tile_insertion_delay $corner] - [mean_arrival clk $corner [own_register_clock_pins clk]]}]]
+}
+
+# axi_clk is balanced against clk on the mean of the slow and fast corners.
+set axi_root ""
+foreach iterm [[$block findNet axi_clk] getITerms] {
+    set axi_root $iterm
+}
+set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+pad_trunk axi_clk [get_pins [[$axi_root getInst] getName]/[[$axi_root getMTerm] getName]] axi_clk_gap \
+    [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] $trunk_y
+
+global_connect
+detailed_placement
+
+# The port budgets count from the mean clock arrival at the registers, so
+# the constraints are read again once the trees stand.
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 7_cts_before_repair
+
+# Repair
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 10
+# The platform keeps its weak xp cells out. Hold repair may use its delay
+# cells, which give three to four times a small buffer's delay. Some of them
+# then drive more than their slew limit allows, which the second repair of
+# the limits mends, with a last hold repair behind it.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+set_dont_use $hold_cells
+repair_design
+repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+report_stage 7_cts
+
+save_top_stage 7_cts
