@@ -1406,6 +1406,8 @@ module mdg_tb;
     drain();
   endtask
 
+  string reset_trace;
+
   // Core reset at a given number of cycles after a transfer to op-table word 1 is offered
   task automatic core_reset_during(bit is_write, int offset, int row);
     bit [1:0] resp;
@@ -1416,6 +1418,11 @@ module mdg_tb;
     bit [31:0] value;
     bit [31:0] old_value;
     bit [31:0] old_low;
+    longint start;
+    longint fall;
+    longint taken;
+    longint valid_rise;
+    bit valid_at_fall;
     addr = 16'h1000 + 16'(8 * row) + 16'd4;
     old_value = model.optable[row][63:32];
     old_low = model.optable[row][31:0];
@@ -1425,6 +1432,7 @@ module mdg_tb;
 
     bready_delay = 3;
     rready_delay = 3;
+    start = edge_count;
     fork
       begin
         if (is_write)
@@ -1436,6 +1444,8 @@ module mdg_tb;
         // Beats offered during the reset must be ignored
         cycles(offset);
         core_reset_assert();
+        fall = edge_count;
+        valid_at_fall = is_write ? s_axi_bvalid : s_axi_rvalid;
         pg_valid = 1'b1;
         pg_addr = {$urandom, $urandom};
         cycles(14);
@@ -1454,6 +1464,22 @@ module mdg_tb;
                      resp_name(resp)));
     else if (!is_write && resp == RESP_OKAY && data != old_value)
       fail($sformatf("read with core reset at offset %0d returned %08h, expected %08h", offset, data, old_value));
+
+    // A transfer taken before the reset and not yet answered ends with SLVERR;
+    // one taken after it, or already answered, is OKAY. The AXI side sees the
+    // core reset two axi_clk edges late, so in that window either is accepted.
+    taken = is_write ? aw_edge : ar_edge;
+    valid_rise = is_write ? bvalid_edge : rvalid_edge;
+    if (answered) begin
+      reset_trace = {reset_trace, resp == RESP_OKAY ? "O" : "S"};
+      if ((taken <= start || taken > fall + 4 || valid_at_fall) && resp != RESP_OKAY)
+        fail($sformatf("%s with core reset at offset %0d: %s, expected OKAY (taken at %0d, reset at %0d, response valid %0d)",
+                       is_write ? "write" : "read", offset, resp_name(resp), taken - start, fall - start,
+                       valid_at_fall));
+      else if (taken > start && taken < fall - 1 && !valid_at_fall && valid_rise > fall + 4 && resp != RESP_SLVERR)
+        fail($sformatf("%s with core reset at offset %0d: %s, expected SLVERR (taken at %0d, reset at %0d)",
+                       is_write ? "write" : "read", offset, resp_name(resp), taken - start, fall - start));
+    end
 
     // The next access as soon as it is allowed
     wait_beat_allowed();
@@ -1530,10 +1556,14 @@ module mdg_tb;
     note($sformatf("a write takes %0d cycles, a read %0d", write_span, read_span));
 
     // Every cycle of a write and of a read, with the response held back
+    reset_trace = "";
     for (int offset = 0; offset < write_span + 10; offset++)
       core_reset_during(1'b1, offset, row);
+    note($sformatf("writes with core reset at offsets 0 to %0d: %s", write_span + 9, reset_trace));
+    reset_trace = "";
     for (int offset = 0; offset < read_span + 10; offset++)
       core_reset_during(1'b0, offset, row);
+    note($sformatf("reads with core reset at offsets 0 to %0d: %s", read_span + 9, reset_trace));
 
     configure_workload(6, 6);
     cycles(10);
@@ -1605,6 +1635,8 @@ module mdg_tb;
       fail($sformatf("entry after the AXI reset at offset %0d: %08h, expected %08h", offset, data, old_value));
     if (answered && resp == RESP_OKAY)
       model.optable_entry[tile][15] = data[24:0];
+    if (is_write)
+      reset_trace = {reset_trace, write_answered ? "a" : (data == value ? "n" : "o")};
   endtask
 
   task automatic trst_pulse();
@@ -1630,8 +1662,10 @@ module mdg_tb;
           traffic(50, TRAFFIC_CHANGE);
       end
       begin
+        reset_trace = "";
         for (int offset = 0; offset < 26; offset++)
           axi_reset_during(1'b1, offset);
+        note($sformatf("writes with AXI reset at offsets 0 to 25 (answered, new, old): %s", reset_trace));
         for (int offset = 0; offset < 22; offset++)
           axi_reset_during(1'b0, offset);
         traffic_stop = 1'b1;
