@@ -88,6 +88,10 @@ $(TILE_DIR)/final_south.png: $(TILE_FINAL_DEF) flow/tile/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_VT="$(TILE_VT)" FLOW_RESOLUTION=0.02 \
 	FLOW_AREA="53 0 75 10" $(OPENROAD_GUI) flow/tile/picture.tcl > $(TILE_DIR)/picture_south.log 2>&1
 
+# small copies of the pictures for the run records
+runs/pictures/tile_%.png: $(TILE_DIR)/%.png
+	convert $< -resize 800x -colors 32 $@
+
 # Sign-off of the final tile, the whole run; TILE_SIGNOFF_ARGS=--record writes
 # its figures to runs/signoff.csv
 TILE_SIGNOFF_DIR = $(BUILD)/signoff/minotaur_tile

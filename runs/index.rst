@@ -1,0 +1,39 @@
+Run records
+===========
+
+Each run that decided something about the layout has a record here, failed
+ones too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (SS)
+     - TNS (SS)
+     - Worst hold (FF)
+     - Overflow
+     - DRC count
+     - Area
+   * - `tile-01 <tile-01.rst>`_
+     - ``705e171``
+     - tile
+     - sign-off, FAIL
+     - +35.9 ps
+     - 0
+     - +11.7 ps
+     - 0
+     - 0
+     - 3,044 um2 cells, 60.9%
+   * - `tile-02 <tile-02.rst>`_
+     - ``d140b99``
+     - tile
+     - sign-off, FAIL (bench only)
+     - +43.9 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0
+     - 3,036 um2 cells, 60.8%
