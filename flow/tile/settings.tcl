@@ -39,6 +39,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_layers M4-M6
 set clock_max_skew 20
+# Aim at the sinks' slew at SS, which keeps well under the 60 ps that sign-off
+# allows at TT.
 set clock_sink_slew 45
 set setup_margin 10
 set hold_margin 12
