@@ -51,7 +51,10 @@ $(eval $(call tile_stage,6_place,place,$(TILE_STITCH),$(TILE_PLACE),FLOW_DEF_OUT
 $(eval $(call tile_stage,7_cts,cts,$(TILE_PLACE),$(TILE_CTS),,flow/tile/report.tcl))
 $(eval $(call tile_stage,8_route,route,$(TILE_CTS),$(TILE_ROUTE),,flow/tile/report.tcl))
 $(eval $(call tile_stage,9_finish,finish,$(TILE_ROUTE),$(TILE_FINISH),,flow/tile/report.tcl))
-$(eval $(call tile_stage,eco,eco,$(TILE_FINISH),$(TILE_FINAL),FLOW_DEF_OUT=$(TILE_FINAL_DEF),flow/tile/report.tcl))
+# TILE_ECO_SPEF=build/signoff/minotaur_tile/parasitics has the ECO round
+# work from sign-off's extraction.
+TILE_ECO_SPEF ?=
+$(eval $(call tile_stage,eco,eco,$(TILE_FINISH),$(TILE_FINAL),FLOW_DEF_OUT=$(TILE_FINAL_DEF) TILE_ECO_SPEF=$(TILE_ECO_SPEF),flow/tile/report.tcl $(if $(TILE_ECO_SPEF),$(TILE_ECO_SPEF)/SS.spef $(TILE_ECO_SPEF)/FF.spef)))
 
 $(TILE_FINAL_DEF): $(TILE_FINAL)
 

@@ -9,7 +9,16 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-extract_for_timing $::env(FLOW_REPORTS)/eco_before.spef
+# The finish stage's extraction, since a new one here would drop the
+# router's patches from a database that may be written unchanged. With
+# TILE_ECO_SPEF set to a sign-off run's parasitics folder, the round works
+# from sign-off's own extraction instead.
+if {[info exists ::env(TILE_ECO_SPEF)] && $::env(TILE_ECO_SPEF) ne ""} {
+    read_spef -corner slow $::env(TILE_ECO_SPEF)/SS.spef
+    read_spef -corner fast $::env(TILE_ECO_SPEF)/FF.spef
+} else {
+    read_spef [file rootname $::env(FLOW_IN)].spef
+}
 report_stage eco_before
 
 proc misses {} {
@@ -35,13 +44,17 @@ if {[misses]} {
     check_supply_pins
     check_placement -verbose
     detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/eco_fill_drc.rpt
-
-    extract_for_timing $::env(FLOW_REPORTS)/eco.spef
-    report_stage eco
-    puts "ECO: setup [worst_slack -max] ps, hold [worst_slack -min] ps after the round"
+    set repaired 1
 } else {
     puts "ECO: nothing to repair"
+    set repaired 0
 }
 
 write_db $::env(FLOW_OUT)
 write_def $::env(FLOW_DEF_OUT)
+
+if {$repaired} {
+    extract_for_timing [file rootname $::env(FLOW_OUT)].spef
+    report_stage eco
+    puts "ECO: setup [worst_slack -max] ps, hold [worst_slack -min] ps after the round"
+}

@@ -19,7 +19,7 @@ check_antennas -report_file $::env(FLOW_REPORTS)/finish_antennas.rpt
 check_power_grid -net VDD -error_file $::env(FLOW_REPORTS)/finish_VDD.rpt
 check_power_grid -net VSS -error_file $::env(FLOW_REPORTS)/finish_VSS.rpt
 
-extract_for_timing $::env(FLOW_REPORTS)/9_finish.spef
-report_stage finish
-
+# Extraction drops the router's patches, so the database is written first.
 write_db $::env(FLOW_OUT)
+extract_for_timing [file rootname $::env(FLOW_OUT)].spef
+report_stage finish

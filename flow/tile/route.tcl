@@ -36,7 +36,7 @@ check_antennas -report_file $::env(FLOW_REPORTS)/grt_antennas.rpt
 detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt -verbose 1
 check_antennas -report_file $::env(FLOW_REPORTS)/route_antennas.rpt
 
-extract_for_timing $::env(FLOW_REPORTS)/8_route.spef
-report_stage route
-
+# Extraction drops the router's patches, so the database is written first.
 write_db $::env(FLOW_OUT)
+extract_for_timing [file rootname $::env(FLOW_OUT)].spef
+report_stage route
