@@ -2,8 +2,9 @@
 //
 // Writes replace the word, and rd_out changes only on a selected cycle.
 // For BIST tests one bit can be held stuck: +stuck_sram=TEXT picks every
-// instance whose hierarchical name contains TEXT, with +stuck_row, +stuck_bit
-// and +stuck_value (default row 0, bit 0, value 1).
+// instance whose hierarchical name contains TEXT (or one of several texts
+// separated by commas), with +stuck_row, +stuck_bit and +stuck_value
+// (default row 0, bit 0, value 1).
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -20,6 +21,7 @@ module fakeram_256x128 (
   int           stuck_value;
   string        stuck_name;
   string        own_name;
+  string        pattern;
 
   initial begin
     stuck = 1'b0;
@@ -28,9 +30,18 @@ module fakeram_256x128 (
     stuck_value = 1;
     if ($value$plusargs("stuck_sram=%s", stuck_name)) begin
       own_name = $sformatf("%m");
-      for (int i = 0; i + stuck_name.len() <= own_name.len(); i++)
-        if (own_name.substr(i, i + stuck_name.len() - 1) == stuck_name)
-          stuck = 1'b1;
+      stuck_name = {stuck_name, ","};
+      pattern = "";
+      for (int c = 0; c < stuck_name.len(); c++) begin
+        if (stuck_name[c] == ",") begin
+          for (int i = 0; pattern.len() > 0 && i + pattern.len() <= own_name.len(); i++)
+            if (own_name.substr(i, i + pattern.len() - 1) == pattern)
+              stuck = 1'b1;
+          pattern = "";
+        end else begin
+          pattern = {pattern, stuck_name[c]};
+        end
+      end
       void'($value$plusargs("stuck_row=%d", stuck_row));
       void'($value$plusargs("stuck_bit=%d", stuck_bit));
       void'($value$plusargs("stuck_value=%d", stuck_value));
