@@ -654,8 +654,11 @@ stages (3) and the AXI side's view of it (2), with margin.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-All beats in flight are lost. Every ``dq_valid`` is 0 from the fourth rising
-edge after ``rst_n`` falls at the latest, until a new beat arrives. ``pg_valid`` is ignored while
+All beats in flight are lost. Every ``dq_valid`` is 0 from the third rising
+edge after ``rst_n`` falls until a new beat arrives: the top's logic is reset
+at the first edge and the tiles, behind the two spine stages of the reset, at
+the third. Beats that were in the tiles may still leave at the first and
+second edges. ``pg_valid`` is ignored while
 the core is in reset. The tile clock gates are open during reset, so every
 ``dq_*`` is known after reset. The AXI slave keeps its channel state: it holds
 ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while the core is in
