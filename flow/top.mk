@@ -71,10 +71,10 @@ $(eval $(call top_stage,4_gpl,global_place,$(TOP_DIR)/3_scan.odb))
 $(eval $(call top_stage,5_stitch,scan_stitch,$(TOP_DIR)/4_gpl.odb))
 $(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_stitch.odb))
 
-$(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_place.odb flow/top/report.tcl))
+$(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_place.odb flow/top/report.tcl flow/top/balance.tcl))
 $(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb flow/top/report.tcl))
 $(eval $(call top_stage,9_finish,finish,$(TOP_DIR)/8_route.odb flow/top/report.tcl))
-$(eval $(call top_stage,final,eco,$(TOP_DIR)/9_finish.odb flow/top/report.tcl))
+$(eval $(call top_stage,final,eco,$(TOP_DIR)/9_finish.odb flow/top/report.tcl flow/top/balance.tcl))
 
 $(TOP_DIR)/5_stitch.v: $(TOP_DIR)/5_stitch.odb
 $(TOP_DIR)/6_place.def: $(TOP_DIR)/6_place.odb
@@ -89,8 +89,36 @@ $(TOP_DIR)/6_place.png: $(TOP_DIR)/6_place.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ TOP_VT="$(TOP_VT)" TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	$(OPENROAD_GUI) flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
+# GDS, streamed by KLayout with the cells as instances of the platform's
+# layouts and the tiles as the tile's own GDS. The SRAMs have no layout in
+# the platform and stay empty cells, which the sign-off takes as black boxes.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_TILE_GDS = $(BUILD)/tile/final.gds
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_TILE_LEF)
+TOP_CELL_GDS = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_TILE_GDS) $(TOP_TILE_LEF) flow/top/merge_gds.py
+	$(KLAYOUT_PYTHON) flow/top/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(TOP_LEFS)) $(addprefix --cells ,$(TOP_CELL_GDS)) \
+		--block minotaur_tile=$(TOP_TILE_GDS) --empty 'fakeram_*' --out $@ \
+		> $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+
+# Supply sources of the sign-off at the bumps, from the placed top, checked
+# against the grid stage's own bump list
+signoff/minotaur_dg.sources.toml: $(TOP_DIR)/6_place.def flow/top/bump_sources.py
+	$(PYTHON) flow/top/bump_sources.py --def $< --tile-lef $(TOP_TILE_LEF) \
+		--check $(TOP_DIR)/reports/bumps.rpt --out $@
+
+# Sign-off of the final top, the whole run
+TOP_SIGNOFF_JOBS ?= 6
+top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/minotaur_dg.sources.toml
+	signoff run signoff/minotaur_dg.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/minotaur_dg 2>&1 \
+		| tee $(BUILD)/signoff/minotaur_dg.log
+
 .PHONY: top-abstract top-floorplan top-pdn top-scan top-gpl top-stitch top-place top-ir top-picture top-times
-.PHONY: top-cts top-route top-eco top-final
+.PHONY: top-cts top-route top-eco top-final top-sources top-signoff
 top-abstract: $(TOP_TILE_VIEW_FILES)
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -104,5 +132,6 @@ top-cts: $(TOP_DIR)/7_cts.odb
 top-route: $(TOP_DIR)/8_route.odb
 top-eco: $(TOP_DIR)/final.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+top-sources: signoff/minotaur_dg.sources.toml
 top-times:
 	@cat $(TOP_DIR)/[1-9]_*.time $(wildcard $(TOP_DIR)/final.time)

@@ -1,4 +1,4 @@
-include = "signoff/minotaur_dg.limits.toml"
+include = ["signoff/minotaur_dg.limits.toml", "signoff/minotaur_dg.sources.toml"]
 design = "design.json"
 
 [files]

@@ -2,14 +2,12 @@
 
 source flow/top/setup.tcl
 source flow/top/report.tcl
+source flow/top/balance.tcl
 
 open_top_stage 6_place
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
 
-# The platform's clock wire values are those of the thin layers, while the
-# trees run mostly on M5.
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Sinks kept off the tree builder
@@ -66,20 +64,7 @@ if {[llength [$clock_net getITerms]] != 1} {
     error "the clk port drives [llength [$clock_net getITerms]] pins after the tree, not its root buffer alone"
 }
 
-proc instance_name {instance} {
-    if {[catch {$instance getName} name]} {
-        set name [get_name $instance]
-    }
-    return $name
-}
 
-proc mean_arrival {clock corner pins} {
-    set arrivals [clock_arrivals $clock $corner $pins]
-    if {![llength $arrivals]} {
-        error "no $clock arrival at $corner"
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
 
 # Tile branches
 #
@@ -108,7 +93,6 @@ set tile_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
     -buffer_name tile_clock_root -net_name tile_clock_root -location [list $gate_x $gate_y]]
 
 set branches {}
-set branch_heads {}
 set longest 0
 foreach tile [tile_instances] gate $tile_gates {
     set pin_box [[$tile findITerm clk] getBBox]
@@ -148,7 +132,6 @@ foreach branch $branches {
             -buffer_name [$tile getName]_clock -net_name [$tile getName]_clock -location $point]
         set load [get_pins [instance_name $buffer]/A]
     }
-    dict set branch_heads [$tile getName] [list $load $start_x $start_y]
     puts [format "[$tile getName]: %d buffers over %.1f um, %.1f um of detour" [expr {$stages + 1}] $longest \
         [expr {$longest - $length}]]
 }
@@ -156,31 +139,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # A stage that turns back is shorter than its buffers' distance along the
-# branch, so the branches still differ by some picoseconds. The earlier ones
-# get BUFx4 after their gate until they are within half a buffer of the
-# latest at the fast corner, where the tiles' hold is decided.
-set tile_pins [lmap tile [tile_instances] {get_pins [$tile getName]/clk}]
-set latest [tcl::mathfunc::max {*}[clock_arrivals clk fast $tile_pins]]
-foreach tile [tile_instances] pin $tile_pins {
-    lassign [dict get $branch_heads [$tile getName]] load x y
-    set step 0
-    set count 0
-    set gap [expr {$latest - [lindex [clock_arrivals clk fast [list $pin]] 0]}]
-    while {$gap > $step / 2} {
-        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $load] \
-            -buffer_name [$tile getName]_clock_delay -net_name [$tile getName]_clock_delay -location [list $x $y]]
-        set load [get_pins [instance_name $buffer]/A]
-        incr count
-        estimate_parasitics -placement
-        set new_gap [expr {$latest - [lindex [clock_arrivals clk fast [list $pin]] 0]}]
-        set step [expr {$gap - $new_gap}]
-        set gap $new_gap
-        if {$step <= 0} {
-            error "a delay buffer on [$tile getName]'s branch did not delay it"
-        }
-    }
-    puts [format "[$tile getName]: %d delay buffers, %.1f ps early at the fast corner" $count $gap]
-}
+# branch, so the branches still differ by some picoseconds, which BUFx4
+# after the gates take up.
+balance_tiles
 
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the
 # ungated register nearest to it, on that buffer's input net. The SRAM is
@@ -214,102 +175,14 @@ foreach iterm $sram_clock_pins {
 # The tiles' registers are clocked the tile's insertion delay after the
 # tile's clock pin, which is about 230 ps at the slow corner and 124 ps at
 # the fast one. The register tree alone is far earlier, so it gets buffers
-# in the trunk below the clk port. These stand near the port and so are
-# shared by every register path of the clock.
-#
-# The trunk delay is set by the tiles' outputs. Their hold at the dq_* ports
-# counts from the registers' mean arrival, and every one of the 4,096 has
-# about the same margin, while the tile inputs from the branch registers,
-# which lose what the outputs gain, are 123 a tile. Buffers go in until the
-# worst dq_* hold slack at the fast corner is within half a buffer of 12 ps.
-# If the registers come out too late even without them, the tiles' root
-# gets them instead.
-proc tile_insertion_delay {corner} {
-    global tile_views
-    set stream [open $tile_views/minotaur_tile.$corner.lib]
-    set text [read $stream]
-    close $stream
-    set delays {}
-    foreach kind {min max} {
-        set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\[^\"\]*\"(\[0-9.\]+)"
-        if {![regexp $pattern $text -> value]} {
-            error "the tile's $corner view has no ${kind}_clock_tree_path"
-        }
-        lappend delays $value
-    }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
-}
-
-proc pad_trunk {name load_pin target_proc x y} {
-    set gap [$target_proc]
-    set step 0
-    set count 0
-    while {$gap > $step / 2} {
-        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $load_pin] \
-            -buffer_name ${name}_delay -net_name ${name}_delay -location [list $x $y]]
-        set load_pin [get_pins [instance_name $buffer]/A]
-        incr count
-        estimate_parasitics -placement
-        set new_gap [$target_proc]
-        set step [expr {$gap - $new_gap}]
-        set gap $new_gap
-        if {$step <= 0} {
-            error "a delay buffer in the $name trunk did not delay its tree"
-        }
-    }
-    puts [format "%s: %d delay buffers, %.1f ps left" $name $count $gap]
-}
-
+# in the trunk below the clk port, where every register path of the clock
+# shares them. The port budgets in the constraints follow the tree from
+# here on.
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-set dq_hold_target 12.0
-proc dq_hold_slack {} {
-    set path [find_timing_paths -path_delay min -to [get_ports dq_*] -group_path_count 1]
-    return [get_property $path slack]
-}
-proc register_gap {} {
-    global dq_hold_target
-    return [expr {[dq_hold_slack] - $dq_hold_target}]
-}
-proc tile_gap {} {
-    return [expr {-[register_gap]}]
-}
-proc axi_clk_gap {} {
-    set sum 0
-    foreach corner {slow fast} {
-        set sum [expr {$sum + [mean_arrival clk $corner [own_register_clock_pins clk]]
-            - [mean_arrival axi_clk $corner [own_register_clock_pins axi_clk]]}]
-    }
-    return [expr {$sum / 2}]
-}
-
-puts [format "worst dq hold slack %.1f ps before the trunk delay" [dq_hold_slack]]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set trunk_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
-set trunk_y [expr {[microns [[$block getCoreArea] yMax]] - 2.0}]
-if {[register_gap] > 0} {
-    pad_trunk clk_registers [get_pins [[$register_root getInst] getName]/[[$register_root getMTerm] getName]] \
-        register_gap $trunk_x $trunk_y
-} else {
-    pad_trunk clk_tiles [get_pins [instance_name $tile_root]/A] tile_gap $gate_x $gate_y
-}
-set tile_pins [lmap tile [tile_instances] {get_pins [$tile getName]/clk}]
-foreach corner {slow fast} {
-    puts [format "%s: tile registers %.1f ps after the top's registers" $corner [expr {[mean_arrival clk $corner $tile_pins]
-        + [tile_insertion_delay $corner] - [mean_arrival clk $corner [own_register_clock_pins clk]]}]]
-}
-
-# axi_clk is balanced against clk on the mean of the slow and fast corners.
-set axi_root ""
-foreach iterm [[$block findNet axi_clk] getITerms] {
-    set axi_root $iterm
-}
-set port_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
-pad_trunk axi_clk [get_pins [[$axi_root getInst] getName]/[[$axi_root getMTerm] getName]] axi_clk_gap \
-    [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] $trunk_y
+balance_trunks
 
 global_connect
 detailed_placement
