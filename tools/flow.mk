@@ -26,3 +26,12 @@ export PLATFORM_DIR SYNTH_THREADS PNR_THREADS EQUIV_THREADS
 
 # $(SYNTH_SUMMARY) LOG prints the synthesis log's one-line size and timing estimate
 SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# The four tools must be installed; CI checks this before anything else runs
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+.PHONY: tool-check
+tool-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
