@@ -17,6 +17,26 @@ ones too.
      - Overflow
      - DRC count
      - Area
+   * - `synth-01 <synth-01.rst>`_
+     - ``d405905``
+     - tile and top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tile 2,501 um2, top 5,269 um2 with SRAMs
+   * - `place-01 <place-01.rst>`_
+     - ``d405905``, ``d42c747``
+     - tile and top
+     - detailed placement
+     - tile +41.1 ps, top +99.0 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - tile 2,851 um2 (57%), top 49,374 um2 with tiles and SRAMs
    * - `tile-01 <tile-01.rst>`_
      - ``705e171``
      - tile
