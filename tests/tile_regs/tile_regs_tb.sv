@@ -75,7 +75,6 @@ module tile_regs_tb #(
   bit         cfg_was_write;
   bit [31:0]  cfg_expected;
   bit         acked = 1'b1;
-  int         ack_late_count = 0;
 
   always @(posedge clk) begin
     edge_count = edge_count + 1;
@@ -115,24 +114,23 @@ module tile_regs_tb #(
       end
 
       if (cfg_ack === 1'b1) begin
-        if (edge_count - cfg_edge != 2) begin
-          if (ack_late_count == 0)
-            fail($sformatf("cfg_ack launched %0d edges after the edge that sampled cfg_valid, expected 2",
-                           edge_count - cfg_edge));
-          ack_late_count++;
-        end
-        if (cfg_edge < 0 || edge_count - cfg_edge > 2 || acked)
+        if (cfg_edge < 0 || acked)
           fail("cfg_ack with no request open");
+        else if (edge_count - cfg_edge != 1)
+          fail($sformatf("cfg_ack launched %0d edges after the edge that sampled cfg_valid, expected 1",
+                         edge_count - cfg_edge));
         acked = 1'b1;
       end
-      if (cfg_edge >= 0 && edge_count - cfg_edge >= 2 && !acked)
+      if (cfg_edge >= 0 && edge_count - cfg_edge >= 1 && !acked) begin
         fail("cfg_ack missing");
+        acked = 1'b1;
+      end
       if (cfg_ack && cfg_rdata !== cfg_expected)
         fail($sformatf("cfg_rdata %08h, expected %08h", cfg_rdata, cfg_expected));
     end
   end
 
-  // Register bus: one request, then its acknowledge two edges later
+  // Register bus: one request, acknowledged by the next edge
   task automatic cfg_access(bit write, bit [7:0] addr, bit [31:0] wdata);
     @(negedge clk);
     cfg_valid = 1'b1;
@@ -208,10 +206,37 @@ module tile_regs_tb #(
       beats_burst(400, round == 0 ? 100 : 30 + 20 * round);
     end
 
+    // Reset with a write strobe at its last edge, then every register back at its reset value
+    @(negedge clk);
+    armed = 1'b0;
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    cfg_valid = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = 8'h0E;
+    cfg_wdata = 32'h01FF_FFFF;
+    @(negedge clk);
+    rst_n = 1'b1;
+    cfg_valid = 1'b0;
+    cfg_write = 1'b0;
+    model.reset_core();
+    pending.delete();
+    cfg_edge = -1;
+    acked = 1'b1;
+    repeat (4) begin
+      @(negedge clk);
+      if (cfg_ack !== 1'b0)
+        fail("cfg_ack for a request sampled in reset");
+    end
+    armed = 1'b1;
+    for (int a = 0; a < 'h22; a++)
+      cfg_access(1'b0, 8'(a), 0);
+    for (int a = 'h80; a < 'h100; a++)
+      cfg_access(1'b0, 8'(a), 0);
+    beats_burst(40, 100);
+
     repeat (10) @(negedge clk);
     $display("tile DATA_REGS=%0d: %0d beats checked, %0d cycles", DATA_REGS, beats, edge_count);
-    if (ack_late_count > 0)
-      $display("cfg_ack timing differed on %0d accesses", ack_late_count);
     if (errors == 0)
       $display("BENCH PASS");
     else
