@@ -238,20 +238,24 @@ def main():
     targets = [Target(def_path, scope, output, macros) for def_path, scope, output in args.target]
     results = count_toggles(args.vcd, targets, window)
 
+    # A tile behind a closed gate may not toggle at all, but the run as a
+    # whole always carries the clock.
     failed = False
+    all_toggles = 0
     for target in targets:
         summary, annotated, total = write_target(target, results, window)
         print(summary)
+        all_toggles += total
         if target.flops and annotated["flop"] < args.min_flop_share * target.flops:
             print("FAIL %s: %d of %d flip-flop outputs annotated, %.0f%% required"
                   % (target.scope, annotated["flop"], target.flops, 100 * args.min_flop_share))
             failed = True
-        if total == 0 and window["kind"] != "idle":
-            print("FAIL %s: no toggle in the window" % target.scope)
-            failed = True
         if not annotated["port"]:
             print("FAIL %s: no port annotated" % target.scope)
             failed = True
+    if not all_toggles:
+        print("FAIL no annotated signal toggles in the window")
+        failed = True
     sys.exit(1 if failed else 0)
 
 

@@ -2,7 +2,6 @@
 
 CHECKS_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 4
-CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_TILE_DEF = $(BUILD)/tile/6_place.def
 CHECK_TOP_DEF = $(BUILD)/top/6_place.def
 CHECK_TILE_LEF = $(BUILD)/top/tile/minotaur_tile.lef
@@ -68,21 +67,31 @@ $(POWER_DIR)/%.activity: $(CHECK_ACTIVITY_INPUTS)
 
 POWER_ACTIVITIES = $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).activity)
 
-$(POWER_DIR)/tile.done: $(POWER_ACTIVITIES) checks/power.tcl flow/common/load.tcl
-	POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=$(TILE_FUNC_SDC) POWER_MACROS="" POWER_ABSTRACTS="" \
-	POWER_OUT=$(POWER_DIR) POWER_RUNS="$(foreach run,$(POWER_RUNS),$(foreach tile,$(CHECK_TILES),\
-	  $(run)_tile_$(tile) $(POWER_DIR)/$(run)_tile_$(tile).act))" \
-	  $(CHECK_OPENROAD) checks/power.tcl > $(POWER_DIR)/tile.log 2>&1 || { tail -n 20 $(POWER_DIR)/tile.log; exit 1; }
-	touch $@
+# Four single-thread sessions side by side: three for the tiles, split by
+# run, and one for the top.
+POWER_TILE_GROUPS = workload random_data idle,two_tiles
+POWER_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 
-$(POWER_DIR)/top.done: $(POWER_ACTIVITIES) checks/power.tcl flow/common/load.tcl $(CHECK_TILE_LIB)
+$(POWER_DIR)/reports.done: $(POWER_ACTIVITIES) checks/power.tcl flow/common/load.tcl $(CHECK_TILE_LIB)
+	@rm -f $(POWER_DIR)/*.json $(POWER_DIR)/*.annotation; pids=""; \
+	for group in $(POWER_TILE_GROUPS); do \
+	  runs=""; \
+	  for run in $${group//,/ }; do \
+	    for tile in $(CHECK_TILES); do runs="$$runs $${run}_tile_$$tile $(POWER_DIR)/$${run}_tile_$$tile.act"; done; \
+	  done; \
+	  POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=$(TILE_FUNC_SDC) POWER_MACROS="" POWER_ABSTRACTS="" \
+	  POWER_OUT=$(POWER_DIR) POWER_RUNS="$$runs" \
+	    $(POWER_OPENROAD) checks/power.tcl > $(POWER_DIR)/tile_$${group//,/_}.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	POWER_DEF=$(CHECK_TOP_DEF) POWER_SDC=$(TOP_FUNC_SDC) POWER_MACROS="$(CHECK_SRAMS)" \
 	POWER_ABSTRACTS="$(CHECK_TILE_LEF) $(CHECK_TILE_LIB)" POWER_OUT=$(POWER_DIR) \
 	POWER_RUNS="$(foreach run,$(POWER_RUNS),$(run)_top $(POWER_DIR)/$(run)_top.act)" \
-	  $(CHECK_OPENROAD) checks/power.tcl > $(POWER_DIR)/top.log 2>&1 || { tail -n 20 $(POWER_DIR)/top.log; exit 1; }
+	  $(POWER_OPENROAD) checks/power.tcl > $(POWER_DIR)/top.log 2>&1 & pids="$$pids $$!"; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -n 5 $(POWER_DIR)/tile_*.log $(POWER_DIR)/top.log; exit 1; fi
 	touch $@
 
-power-estimate: $(POWER_DIR)/tile.done $(POWER_DIR)/top.done
+power-estimate: $(POWER_DIR)/reports.done
 	@$(call check_timed,power-estimate,$(PYTHON) checks/power_ratios.py --reports $(POWER_DIR) \
 	  --runs $(POWER_RUNS) --tiles $(words $(CHECK_TILES)) --top-def $(CHECK_TOP_DEF) \
 	  --sram-mw fakeram_256x128=4.0 fakeram_256x64=2.5 --table-out $(POWER_DIR)/power.csv \
@@ -113,13 +122,15 @@ checks-selftest:
 	  --top-def $(CASES)/slvt_top_heavy.def,^FAIL chip SLVT 40.00%) \
 	$(call check_case,gating_ungated,$(PYTHON) checks/gating_share.py --tile-def $(CASES)/gating_tile_80.def \
 	  --top-def $(CASES)/gating_top.def --lef $(CASE_LEF),^FAIL chip: 10 of 12) \
+	$(call check_case,gating_tied_gate,$(PYTHON) checks/gating_share.py --tile-def $(CASES)/gating_tile_80.def \
+	  --top-def $(CASES)/gating_top_tied.def --lef $(CASE_LEF),^FAIL chip: 10 of 12) \
 	$(call check_case,gating_no_nets,$(PYTHON) checks/gating_share.py --tile-def $(CASES)/slvt_tile_40.def \
 	  --top-def $(CASES)/gating_top.def --lef $(CASE_LEF),has no NETS section) \
 	$(call check_case,power_idle,$(PYTHON) checks/power_ratios.py --table $(CASES)/power_idle_20.csv,^FAIL idle at 20.0%) \
 	$(call check_case,power_unreadable,$(PYTHON) checks/power_ratios.py --reports $(CASES)/power_broken \
 	  --top-def $(CASES)/gating_top.def --table-out $(CHECKS_DIR)/selftest_power.csv,unreadable power report) \
 	$(call check_case,activity_unnamed,$(PYTHON) checks/activity.py --vcd $(CASES)/activity_unnamed.vcd \
-	  --log $(CASES)/activity_window.log --lef $(CASE_LEF) \
+	  --log $(CASES)/activity_window.txt --lef $(CASE_LEF) \
 	  --target $(CASES)/gating_tile_80.def tb.dut $(CHECKS_DIR)/selftest_activity.act,0 of 10 flip-flop outputs) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]

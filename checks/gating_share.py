@@ -47,10 +47,16 @@ class Netlist:
                 return "port %s" % output
             master = self.components[inst]
             if def_reader.CLOCK_GATE.match(master):
-                return "gate"
-            if not PASSING.match(master):
+                # A gate whose enable is tied high never closes, so it counts
+                # as a buffer.
+                enable = self.driver.get(self.net_of.get((inst, "ENA")))
+                if not (enable and enable[0] != "PIN" and self.components[enable[0]].startswith("TIEHI")):
+                    return "gate"
+                pin = "CLK"
+            elif PASSING.match(master):
+                pin = "A"
+            else:
                 return "cell %s" % master
-            pin = "A"
         return "loop"
 
     def flops(self):
