@@ -57,3 +57,13 @@ ones too.
      - 0
      - 0
      - 3,036 um2 cells, 60.8%
+   * - `tile-03 <tile-03.rst>`_
+     - ``30dda2c``
+     - tile
+     - sign-off, PASS
+     - +43.9 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0
+     - 3,036 um2 cells, 60.8%
