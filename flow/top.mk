@@ -117,8 +117,16 @@ top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/minotaur_dg.sourc
 	signoff run signoff/minotaur_dg.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/minotaur_dg 2>&1 \
 		| tee $(BUILD)/signoff/minotaur_dg.log
 
+# Flat timing of the tile interface from the sign-off runs of both levels
+TOP_FLAT_RUN ?= $(BUILD)/signoff/minotaur_dg
+TILE_FLAT_RUN ?= $(BUILD)/signoff/minotaur_tile
+top-flat: flow/top/flat_timing.tcl
+	FLAT_TOP_RUN=$(TOP_FLAT_RUN) FLAT_TILE_RUN=$(TILE_FLAT_RUN) $(TOP_ENV) \
+		$(PNR_TCL) flow/top/flat_timing.tcl > $(TOP_DIR)/flat.log 2>&1 || { tail -20 $(TOP_DIR)/flat.log; exit 1; }
+	@cat $(TOP_DIR)/reports/flat_interface.rpt
+
 .PHONY: top-abstract top-floorplan top-pdn top-scan top-gpl top-stitch top-place top-ir top-picture top-times
-.PHONY: top-cts top-route top-eco top-final top-sources top-signoff
+.PHONY: top-cts top-route top-eco top-final top-sources top-signoff top-flat
 top-abstract: $(TOP_TILE_VIEW_FILES)
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb

@@ -8,6 +8,15 @@ open_top_stage 6_place
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
 
+# Port buffers
+#
+# Every port that switches needs a buffer between it and the logic, and a
+# tile output is logic here. Clock ports get theirs from the trees, and the
+# held test ports from repair. They go in ahead of the trees, so that the
+# trunk delays count them.
+buffer_ports -inputs -outputs
+detailed_placement
+
 estimate_parasitics -placement
 
 # Sinks kept off the tree builder

@@ -36,15 +36,17 @@ set routed 1
 balance_tiles
 balance_trunks
 
-# Repair
+# Repair, with a tenth of each slew limit in hand, because two nets that
+# met their limits on the extracted wires before the round missed them by
+# 10% after it
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60
 set_dont_use $hold_cells
-repair_design
+repair_design -slew_margin 10
 
 # Only new and resized cells move.
 set held {}
