@@ -384,10 +384,44 @@ module mdg_tb;
     end
   endtask
 
+  // Outputs of the last beat each tile delivered, as seen on the ports
+  bit [255:0] delivered_data [TILES];
+  bit [255:0] delivered_cmp_en [TILES];
+  bit [7:0]   cleared_in_reset;
+  longint     rst_fall_edge = -1;
+
+  // From the third edge of a core reset the tiles are reset, so an idle tile
+  // shows its last delivered beat until its outputs clear, then zeros.
+  task automatic check_reset_outputs();
+    for (int k = 0; k < TILES; k++) begin
+      bit is_zero;
+      bit is_held;
+      is_zero = dq_data[256*k +: 256] === '0 && dq_cmp_en[256*k +: 256] === '0;
+      is_held = dq_data[256*k +: 256] === delivered_data[k] && dq_cmp_en[256*k +: 256] === delivered_cmp_en[k];
+      if (dq_valid[k] === 1'b1)
+        continue;
+      if (cleared_in_reset[k] && !is_zero)
+        fail($sformatf("tile %0d in core reset: outputs changed after clearing, %s", k,
+                       slice_diff('0, dq_data[256*k +: 256])));
+      else if (!is_zero && !is_held)
+        fail($sformatf("tile %0d in core reset: outputs neither held nor cleared, %s", k,
+                       slice_diff(delivered_data[k], dq_data[256*k +: 256])));
+      if (is_zero)
+        cleared_in_reset[k] = 1'b1;
+    end
+  endtask
+
   always @(negedge clk) begin
     if (checks_armed) begin
       if ($isunknown(dq_valid) || $isunknown(dq_data) || $isunknown(dq_cmp_en))
         fail("unknown value on dq_valid, dq_data or dq_cmp_en");
+      if (!rst_n && rst_fall_edge >= 0 && edge_count >= rst_fall_edge + 3)
+        check_reset_outputs();
+      for (int k = 0; k < TILES; k++)
+        if (dq_valid[k] === 1'b1) begin
+          delivered_data[k] = dq_data[256*k +: 256];
+          delivered_cmp_en[k] = dq_cmp_en[256*k +: 256];
+        end
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
         fail("unknown AXI valid or ready");
       if ($isunknown(tdo_en))
@@ -589,6 +623,9 @@ module mdg_tb;
     resp = '0;
     data = '0;
     axi_slot();
+    // W carries junk while no write is offered, so a read never depends on it
+    s_axi_wdata = $urandom;
+    s_axi_wstrb = 4'($urandom);
     s_axi_araddr = addr;
     s_axi_arvalid = 1'b1;
     s_axi_rready = (rready_delay == 0);
@@ -936,15 +973,14 @@ module mdg_tb;
   endtask
 
   // Resets
-  longint rst_fall_edge = -1;
-
   task automatic core_reset_assert();
     @(negedge clk);
     rst_n = 1'b0;
     rst_fall_edge = edge_count;
+    cleared_in_reset = '0;
     in_flight.delete();
     model.reset_core();
-    valid_free_until = edge_count + 3;
+    valid_free_until = edge_count + 2;
     data_free = 1'b1;
     enable_window = 1'b0;
     enable_window_end = -1;
@@ -1404,6 +1440,126 @@ module mdg_tb;
     cycles(10);
     traffic(200, TRAFFIC_CHANGE);
     drain();
+
+    tag_walks();
+    write_beside_held_rows();
+  endtask
+
+  function automatic bit [33:0] address_for_index(bit [7:0] index);
+    bit [33:0] address;
+    address = {$urandom, $urandom};
+    address[28:23] = index[7:2];
+    address[10:9] = index[1:0];
+    for (int tries = 0; tries < 20000; tries++) begin
+      if (mdg_model::map_index_of(model.scramble(address)) == index)
+        return address;
+      address = {$urandom, $urandom};
+    end
+    fail($sformatf("no address reaches map row %02h", index));
+    return address;
+  endfunction
+
+  // Entry 9 of every tile sends the map bit, so each beat shows the map word it got
+  task automatic map_entry_everywhere();
+    for (int k = 0; k < TILES; k++)
+      reg_write(tile_address(k, 9), make_entry(3'd6, 16'($urandom), 2'($urandom), 2'($urandom), 1'b0, 1'b1));
+  endtask
+
+  // Back-to-back beats whose table index changes in one bit at a time: up
+  // through every bit, down again and back to the start. Neighbouring rows
+  // hold different words, so a beat that reuses the previous word is seen.
+  task automatic tag_walks();
+    bit [7:0] path [17];
+    bit [7:0] map_op;
+    bit [33:0] address;
+    for (int i = 0; i < 8; i++) begin
+      path[i] = 8'((1 << i) - 1);
+      path[8 + i] = 8'(8'hFF << i);
+    end
+    path[16] = 8'h00;
+
+    map_entry_everywhere();
+    map_op = 8'hA5;
+    begin
+      bit [63:0] word;
+      for (int k = 0; k < TILES; k++)
+        word[8*k +: 8] = {1'($urandom), 3'($urandom), 4'd9};
+      write_op_row(map_op, word);
+    end
+    for (int i = 0; i < 16; i++)
+      write_map_row(path[i], random_wide());
+    cycles(10);
+    for (int i = 0; i < 17; i++) begin
+      @(negedge clk);
+      pg_valid = 1'b1;
+      pg_addr = address_for_index(path[i]);
+      pg_op = map_op;
+    end
+    @(negedge clk);
+    drive_idle();
+    drain();
+
+    // The compare bit of every tile flips between neighbouring op rows
+    for (int i = 0; i < 16; i++) begin
+      bit [63:0] word;
+      for (int k = 0; k < TILES; k++)
+        word[8*k +: 8] = {1'((i + k) % 2), 3'($urandom), 4'($urandom)};
+      write_op_row(path[i], word);
+    end
+    address = address_for_index(path[5]);
+    cycles(10);
+    for (int i = 0; i < 17; i++) begin
+      @(negedge clk);
+      pg_valid = 1'b1;
+      pg_addr = address;
+      pg_op = path[i];
+    end
+    @(negedge clk);
+    drive_idle();
+    drain();
+  endtask
+
+  // With one index repeated at full load every table hits, so a write to
+  // another row finds a free cycle at once. The new rows are used afterwards.
+  task automatic write_beside_held_rows();
+    bit [7:0] row;
+    bit [63:0] op_word;
+    row = 8'h5A;
+    for (int k = 0; k < TILES; k++)
+      op_word[8*k +: 8] = {1'($urandom), 3'($urandom), 4'd9};
+    repeat_addr = address_for_index(8'h0F);
+    repeat_op = 8'hA5;
+    fork
+      traffic(800, TRAFFIC_REPEAT);
+      begin
+        longint start;
+        cycles(40);
+        for (int kind = 0; kind < 3; kind++) begin
+          bit [255:0] word;
+          word = random_wide();
+          start = edge_count;
+          if (kind == 0)
+            write_op_row(row + 1, op_word);
+          else begin
+            for (int w = 0; w < 4; w++)
+              reg_write(((kind == 1) ? 16'h2000 : 16'h3000) + 16'(16 * row) + 16'(4 * w), word[32*w +: 32]);
+          end
+          if (!traffic_running || edge_count - start > 200)
+            fail($sformatf("row write to table %0d beside the held rows took %0d cycles%s", kind,
+                           edge_count - start, traffic_running ? "" : ", past the end of traffic"));
+        end
+      end
+    join
+    drain();
+    if (!map_loaded[row]) begin
+      map_rows.push_back(row);
+      map_loaded[row] = 1'b1;
+    end
+
+    repeat_addr = address_for_index(row);
+    repeat_op = row + 1;
+    traffic(6, TRAFFIC_REPEAT);
+    drain();
   endtask
 
   string reset_trace;
@@ -1514,6 +1670,57 @@ module mdg_tb;
     core_reset_release();
   endtask
 
+  // Every tile register away from its reset value; the high mask words read back all ones
+  task automatic fill_tile_registers();
+    for (int k = 0; k < TILES; k++) begin
+      for (int e = 8; e < 16; e++)
+        reg_write(tile_address(k, e), {7'd0, 25'($urandom) | 25'h1});
+      for (int f = 0; f < 8; f++) begin
+        reg_write(tile_address(k, 8'h11 + 2 * f), 32'h3F);
+        reg_check(tile_address(k, 8'h11 + 2 * f));
+        reg_check(tile_address(k, 8'h10 + 2 * f));
+      end
+      reg_write(tile_address(k, 8'h20), $urandom & 32'h7FFF_FFFF);
+    end
+  endtask
+
+  // After a core reset every tile register reads its reset value. Reads
+  // carry junk write data, and a second pass and beats that show every data
+  // register on both halves check that a read left the register alone.
+  task automatic check_tile_reset_values();
+    for (int k = 0; k < TILES; k++) begin
+      for (int a = 0; a < 8'h22; a++)
+        reg_check(tile_address(k, a));
+      for (int p = 0; p < TILE_PINS; p++)
+        for (int r = 0; r < data_regs; r++)
+          reg_check(tile_address(k, 8'h80 + 4 * p + r));
+    end
+    for (int k = 0; k < TILES; k++)
+      for (int a = 0; a < 8'h21; a++)
+        reg_check(tile_address(k, a));
+
+    for (int k = 0; k < TILES; k++) begin
+      reg_write(tile_address(k, 14), make_entry(3'd0, 16'($urandom), 2'($urandom), 2'd1, 1'b0, 1'b0));
+      reg_write(tile_address(k, 15), make_entry(3'd0, 16'($urandom), 2'($urandom), 2'd2, 1'b0, 1'b0));
+    end
+    for (int r = 0; r < 3; r++) begin
+      bit [63:0] word;
+      for (int k = 0; k < TILES; k++)
+        word[8*k +: 8] = {1'($urandom), 3'($urandom), (r == 0) ? 4'd0 : 4'(13 + r)};
+      write_op_row(8'hF0 + r, word);
+    end
+    cycles(10);
+    for (int i = 0; i < 6; i++) begin
+      @(negedge clk);
+      pg_valid = 1'b1;
+      pg_addr = pick_address(1'b0);
+      pg_op = 8'hF0 + i / 2;
+    end
+    @(negedge clk);
+    drive_idle();
+    drain();
+  endtask
+
   task automatic test_resets_core();
     int row;
     longint start;
@@ -1521,6 +1728,7 @@ module mdg_tb;
     int read_span;
 
     configure_workload(6, 6);
+    fill_tile_registers();
     cycles(10);
 
     // Mid-traffic, exactly 16 cycles
@@ -1544,6 +1752,7 @@ module mdg_tb;
     @(negedge clk);
     drive_idle();
     drain();
+    check_tile_reset_values();
 
     // Length of a write and of a read
     row = op_rows[2];
@@ -1882,12 +2091,37 @@ module mdg_tb;
     drain();
   endtask
 
+  function automatic bit name_has(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Status {op fail, map 1 fail, map 0 fail, done} for the SRAMs named in +stuck_sram
+  function automatic bit [3:0] stuck_status();
+    string names;
+    bit [3:0] status;
+    status = 4'b0001;
+    if (!$value$plusargs("stuck_sram=%s", names)) begin
+      fail("bist_stuck needs +stuck_sram");
+      return status;
+    end
+    status[1] = name_has(names, "u_map0");
+    status[2] = name_has(names, "u_map1");
+    status[3] = name_has(names, "u_optable");
+    return status;
+  endfunction
+
   task automatic test_bist_stuck();
     bit [3:0] captured;
+    bit [3:0] expected;
+    expected = stuck_status();
+    note($sformatf("stuck SRAM bits, expected BIST status %04b", expected));
     tap_reset();
     tap_move(1'b0);
     configure_workload(4, 4);
-    run_bist(4'b0101, 1'b0);
+    run_bist(expected, 1'b0);
     tap_instruction(4'b1001, 1'b0, captured);
     begin
       bit [31:0] shifted;
@@ -1896,8 +2130,8 @@ module mdg_tb;
       tap_move(1'b0);
       tap_shift(32'h0, 4, shifted);
       tap_move(1'b1);
-      if (shifted[3:0] != 4'b0101)
-        fail($sformatf("kept status %04b, expected 0101", shifted[3:0]));
+      if (shifted[3:0] != expected)
+        fail($sformatf("kept status %04b, expected %04b", shifted[3:0], expected));
     end
     tap_instruction(4'b1111, 1'b1, captured);
   endtask
