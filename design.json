@@ -79,7 +79,7 @@
       "+test=resets_core",
       "+test=resets_axi",
       "+test=bist",
-      "+test=bist_stuck +stuck_sram=u_map1 +stuck_row=5 +stuck_bit=9 +stuck_value=1",
+      "+test=bist_stuck +stuck_sram=u_map1,u_optable +stuck_row=5 +stuck_bit=9 +stuck_value=1",
       "+test=tile_disable"
     ]
   },
