@@ -63,25 +63,26 @@ proc read_mode {sdc} {
 }
 
 # Every net that has a load must carry parasitics, so a SPEF that missed a
-# level or an instance stops the run. Outputs left open, such as an adder's
-# unused carry, count as unannotated drivers and are passed over.
+# level or an instance stops the run. The report lists each driver with its
+# loads indented below it. Outputs left open, such as an adder's unused
+# carry, are drivers without loads and are passed over.
 proc check_annotation {} {
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-    if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    if {![regexp {Found (\d+) unannotated drivers} $text -> whole]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         fail "unreadable parasitic annotation report:\n$text"
     }
     set loaded {}
-    foreach line [lrange [split $text \n] 1 end] {
-        set name [string trim $line]
-        if {$name eq "" || [string match Found* $name]} {
-            continue
-        }
-        set net [get_nets -quiet -of_objects [get_pins $name]]
-        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-            lappend loaded $name
+    set driver ""
+    foreach line [split $text \n] {
+        if {[regexp {^  \S} $line] && $driver ne ""} {
+            lappend loaded $driver
+            set driver ""
+        } elseif {[regexp {^ (\S+)$} $line -> name]} {
+            set driver $name
         }
     }
-    puts "parasitics: $count drivers unannotated, [llength $loaded] of them with a load"
+    puts "parasitics: $whole drivers unannotated, $partial in part, [llength $loaded] of them with a load"
     if {[llength $loaded]} {
         fail "[llength $loaded] loaded nets without parasitics, first [lrange $loaded 0 4]"
     }

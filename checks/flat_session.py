@@ -2,6 +2,7 @@
 the tile's linked into every tile instance."""
 import os
 import shlex
+import shutil
 import subprocess
 import time
 from concurrent.futures import ThreadPoolExecutor
@@ -51,12 +52,39 @@ def top_spef(top_dir):
     return spef
 
 
+def snapshot(path, work):
+    """A copy of a layout file, so that a flow run that rewrites it during
+    the check cannot mix two layouts in one session."""
+    os.makedirs(work, exist_ok=True)
+    copy = os.path.join(work, os.path.basename(os.path.dirname(os.path.abspath(path))) + "_" + os.path.basename(path))
+    shutil.copyfile(path, copy)
+    return copy
+
+
 def flat_environment(args):
-    """FLAT_* variables of checks/flat_load.tcl"""
+    """FLAT_* variables of checks/flat_load.tcl
+
+    Each netlist must be newer than its level's final database, since it is
+    written from the DEF of that database. Parasitics given by name are
+    taken as they are."""
+    spefs = []
+    for netlist, folder, spef, pick in ((args.top_netlist, args.top_dir, args.top_spef, top_spef),
+                                        (args.tile_netlist, args.tile_dir, args.tile_spef, tile_spef)):
+        if spef:
+            spefs.append(need_file(spef))
+            continue
+        if not folder:
+            raise CheckError("give a layout folder or parasitics for %s" % netlist)
+        if not newer(need_file(netlist), need_file(os.path.join(folder, "final.odb"))):
+            raise CheckError("%s is older than %s/final.odb" % (netlist, folder))
+        spefs.append(pick(folder))
+    args.sources = [args.top_netlist, args.tile_netlist] + spefs
     return {
         "FLAT_TOP": args.top, "FLAT_TILE": args.tile, "FLAT_TILE_COUNT": str(args.tiles),
-        "FLAT_TOP_NETLIST": need_file(args.top_netlist), "FLAT_TILE_NETLIST": need_file(args.tile_netlist),
-        "FLAT_TOP_SPEF": top_spef(args.top_dir), "FLAT_TILE_SPEF": tile_spef(args.tile_dir),
+        "FLAT_TOP_NETLIST": snapshot(args.top_netlist, args.work),
+        "FLAT_TILE_NETLIST": snapshot(args.tile_netlist, args.work),
+        "FLAT_TOP_SPEF": snapshot(spefs[0], args.work),
+        "FLAT_TILE_SPEF": snapshot(spefs[1], args.work),
         "FLAT_VT": args.vt, "FLAT_MACROS": args.macros,
     }
 
@@ -69,8 +97,10 @@ def add_arguments(parser):
     parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--tile-netlist", required=True)
-    parser.add_argument("--top-dir", required=True, help="the top's layout folder, with final.odb and final.spef")
-    parser.add_argument("--tile-dir", required=True, help="the tile's layout folder")
+    parser.add_argument("--top-dir", help="the top's layout folder, with final.odb and final.spef")
+    parser.add_argument("--tile-dir", help="the tile's layout folder")
+    parser.add_argument("--top-spef", help="the top's parasitics, in place of the layout folder's")
+    parser.add_argument("--tile-spef", help="the tile's parasitics, in place of the layout folder's")
     parser.add_argument("--vt", default="RVT LVT SLVT")
     parser.add_argument("--macros", default="fakeram_256x128 fakeram_256x64")
     parser.add_argument("--work", required=True)

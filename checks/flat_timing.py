@@ -23,8 +23,8 @@ def main():
     try:
         environment = flat_session.flat_environment(args)
         lines.append("Flat timing of %s with %d x %s" % (args.top, args.tiles, args.tile))
-        for key in ("FLAT_TOP_NETLIST", "FLAT_TILE_NETLIST", "FLAT_TOP_SPEF", "FLAT_TILE_SPEF"):
-            lines.append("  %-18s %s" % (key[5:].lower(), environment[key]))
+        for label, path in zip(("top netlist", "tile netlist", "top parasitics", "tile parasitics"), args.sources):
+            lines.append("  %-16s %s" % (label, path))
         sessions = {}
         for mode in args.modes:
             sdc = flat_session.need_file(args.sdc_pattern % mode)

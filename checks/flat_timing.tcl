@@ -9,12 +9,16 @@ set tiles [load_flat $corner]
 check_annotation
 read_mode $::env(FLAT_SDC)
 
-foreach clock {clk axi_clk} {
-    set reference [lindex [at_mean_arrival $clock] end]
-    if {[catch {get_full_name $reference} name]} {
-        set name "none, the clock is ideal"
+# The register whose clock the port budgets count from, where the
+# constraints use the sign-off's helper
+if {[info commands at_mean_arrival] ne ""} {
+    foreach clock {clk axi_clk} {
+        set reference [lindex [at_mean_arrival $clock] end]
+        if {[catch {get_full_name $reference} name]} {
+            set name "none, the clock is ideal"
+        }
+        puts "port reference of $clock: $name"
     }
-    puts "port reference of $clock: $name"
 }
 
 # Totals
@@ -47,7 +51,7 @@ foreach {check side} {setup max hold min} {
         ${check}_boundary_from [get_full_name [get_property $worst startpoint]] \
         ${check}_boundary_to [get_full_name [get_property $worst endpoint]]
 }
-puts "summary $summary"
+puts "summary [join $summary]"
 
 puts "\nWorst paths across a tile boundary"
 report_checks -path_delay max -through $boundary -group_path_count 10 -format end
