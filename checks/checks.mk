@@ -134,3 +134,131 @@ checks-selftest:
 	  --target $(CASES)/gating_tile_80.def tb.dut $(CHECKS_DIR)/selftest_activity.act,0 of 10 flip-flop outputs) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# Own sign-off checks of the final layouts: scan shift, flat timing, clock
+# skew and slew, and the top's floorplan
+#
+# Netlists are written from the final DEFs by OpenROAD. The top's placed
+# layout stands in for scan shift and the floorplan until its final one
+# exists.
+
+OWN_DIR = $(BUILD)/owncheck
+OWN_THREADS = 4
+OWN_OPENROAD = openroad -no_init -no_splash -exit -threads $(OWN_THREADS)
+OWN_TILE_DIR = $(BUILD)/tile
+OWN_TOP_DIR = $(BUILD)/top
+OWN_TOP_DEF = $(firstword $(wildcard $(OWN_TOP_DIR)/final.def) $(OWN_TOP_DIR)/6_place.def)
+OWN_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+OWN_CELL_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+OWN_SRAM_LEF = $(foreach sram,$(CHECK_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+OWN_TILE_NETLIST = $(OWN_DIR)/minotaur_tile.v
+OWN_TOP_NETLIST = $(OWN_DIR)/minotaur_dg.v
+
+# $(call own_netlist,DEF,LEFS,NETLIST) writes the netlist unless it is newer than the DEF
+define own_netlist
+test -f $(1) || { echo "FAIL missing file $(1)"; exit 1; }; mkdir -p $(OWN_DIR); \
+[ $(3) -nt $(1) ] || NETLIST_LEFS="$(2)" NETLIST_DEF=$(1) NETLIST_OUT=$(3) \
+  $(OWN_OPENROAD) checks/write_netlist.tcl > $(3).log 2>&1 || { tail -n 20 $(3).log; exit 1; }
+endef
+
+OWN_TILE_NETLIST_STEP = $(call own_netlist,$(OWN_TILE_DIR)/final.def,$(OWN_TECH_LEF) $(OWN_CELL_LEF),$(OWN_TILE_NETLIST))
+OWN_TOP_NETLIST_STEP = $(call own_netlist,$(OWN_TOP_DEF),$(OWN_TECH_LEF) $(OWN_CELL_LEF) $(OWN_SRAM_LEF) \
+	$(TOP_TILE_LEF),$(OWN_TOP_NETLIST))
+
+.PHONY: scan-shift flat-timing clock-skew clock-slew top-check own-checks-selftest
+
+# Scan shift
+
+OWN_SCAN_MODELS = --platform-models $(PLATFORM_DIR)/verilog/stdcell --models checks/models/asap7_seq.v
+OWN_SRAM_MODELS = $(foreach sram,$(CHECK_SRAMS),models/$(sram).sv)
+
+scan-shift:
+	@$(OWN_TILE_NETLIST_STEP)
+	@$(OWN_TOP_NETLIST_STEP)
+	@$(call check_timed,scan-shift-tile,$(PYTHON) checks/scan_shift.py --top minotaur_tile \
+	  --netlist $(OWN_TILE_NETLIST) --chains $(OWN_TILE_DIR)/scan_chains.txt $(OWN_SCAN_MODELS) \
+	  --work $(OWN_DIR)/scan_tile --threads $(OWN_THREADS) --report $(OWN_DIR)/scan_tile.rpt)
+	@$(call check_timed,scan-shift-top,$(PYTHON) checks/scan_shift.py --top minotaur_dg \
+	  --netlist $(OWN_TOP_NETLIST) $(OWN_TILE_NETLIST) --chains $(OWN_TOP_DIR)/reports/scan_chains.txt \
+	  --block-chains $(OWN_TILE_DIR)/scan_chains.txt --blocks 8 $(OWN_SCAN_MODELS) --extra $(OWN_SRAM_MODELS) \
+	  --work $(OWN_DIR)/scan_top --threads $(OWN_THREADS) --report $(OWN_DIR)/scan_top.rpt)
+
+# Flat timing, clock skew and clock slew
+#
+# Two timer sessions run side by side with two threads each. A flat session
+# of the whole top took about 4 minutes and 3.7 GB.
+OWN_TIMER = sta -no_init -no_splash -exit -threads 2
+OWN_TIMER_JOBS = 2
+OWN_FLAT_ARGS = --timer "$(OWN_TIMER)" --jobs $(OWN_TIMER_JOBS) --top-netlist $(OWN_TOP_NETLIST) \
+	--tile-netlist $(OWN_TILE_NETLIST) --top-dir $(OWN_TOP_DIR) --tile-dir $(OWN_TILE_DIR)
+
+flat-timing:
+	@$(OWN_TILE_NETLIST_STEP)
+	@$(OWN_TOP_NETLIST_STEP)
+	@$(call check_timed,flat-timing,$(PYTHON) checks/flat_timing.py $(OWN_FLAT_ARGS) \
+	  --work $(OWN_DIR)/flat_timing --report $(OWN_DIR)/flat_timing.rpt)
+
+clock-skew:
+	@$(OWN_TILE_NETLIST_STEP)
+	@$(OWN_TOP_NETLIST_STEP)
+	@$(call check_timed,clock-skew,$(PYTHON) checks/clock_skew.py $(OWN_FLAT_ARGS) \
+	  --work $(OWN_DIR)/clock_skew --report $(OWN_DIR)/clock_skew.rpt)
+
+# Without a -clock_path limit in the constraints this only says so.
+clock-slew:
+	@mkdir -p $(OWN_DIR)
+	@$(call check_timed,clock-slew,$(PYTHON) checks/clock_slew.py $(OWN_FLAT_ARGS) \
+	  --work $(OWN_DIR)/clock_slew --report $(OWN_DIR)/clock_slew.rpt)
+
+# The top's floorplan
+
+OWN_TOP_CHECK = $(PYTHON) checks/check_top.py --tile-lef $(TOP_TILE_LEF) --lef $(OWN_CELL_LEF) $(OWN_SRAM_LEF) \
+	--chains $(OWN_TOP_DIR)/reports/scan_chains.txt
+
+top-check:
+	@mkdir -p $(OWN_DIR)
+	@$(call check_timed,top-check,$(OWN_TOP_CHECK) --def $(OWN_TOP_DEF) --report $(OWN_DIR)/top_check.rpt)
+
+# Self-test
+#
+# Every check must fail on its bad input, and for the reason expected. The
+# flat cases use a netlist of two small blocks, the second one clocked
+# eight buffers late.
+OWN_PAIR_ARGS = --timer "$(OWN_TIMER)" --jobs $(OWN_TIMER_JOBS) --top flat_pair --tile flat_leaf --tiles 2 \
+	--top-netlist $(CASES)/flat_pair.v --tile-netlist $(CASES)/flat_leaf.v --top-spef $(CASES)/flat_pair.spef \
+	--tile-spef $(CASES)/flat_leaf.spef --vt RVT --macros ""
+OWN_SELFTEST = $(OWN_DIR)/selftest
+
+define own_case
+log=$(OWN_SELFTEST)/$(1).log; \
+if $(2) > $$log 2>&1; then \
+  failed=$$((failed + 1)); echo "missed $(1): the check passed"; \
+elif grep -q -E '$(3)' $$log; then \
+  passed=$$((passed + 1)); echo "caught $(1): $$(grep -m 1 -E '$(3)' $$log)"; \
+else \
+  failed=$$((failed + 1)); echo "missed $(1): failed otherwise, $$(tail -n 1 $$log)"; \
+fi;
+endef
+
+own-checks-selftest:
+	@mkdir -p $(OWN_SELFTEST); passed=0; failed=0; \
+	$(call own_case,scan_inverted,$(PYTHON) checks/scan_shift.py --top scan_pair \
+	  --netlist $(CASES)/scan_inverted.v --chains $(CASES)/scan_inverted_chains.txt $(OWN_SCAN_MODELS) \
+	  --work $(OWN_SELFTEST)/scan_inverted --threads $(OWN_THREADS),^scan_in.1.*FAIL) \
+	$(call own_case,scan_no_chains,$(PYTHON) checks/scan_shift.py --top scan_pair \
+	  --netlist $(CASES)/scan_inverted.v --chains $(CASES)/scan_chains_absent.txt $(OWN_SCAN_MODELS) \
+	  --work $(OWN_SELFTEST)/scan_no_chains,^FAIL missing file) \
+	$(call own_case,flat_negative,$(PYTHON) checks/flat_timing.py $(OWN_PAIR_ARGS) \
+	  --sdc-pattern "$(CASES)/flat_pair.%s.sdc" --modes func --work $(OWN_SELFTEST)/flat_negative,^FAIL func_slow: setup slack) \
+	$(call own_case,flat_no_layout,$(PYTHON) checks/flat_timing.py --timer "$(OWN_TIMER)" \
+	  --top-netlist $(CASES)/flat_pair.v --tile-netlist $(CASES)/flat_leaf.v --top-dir $(CASES) \
+	  --tile-dir $(CASES) --work $(OWN_SELFTEST)/flat_no_layout,^FAIL missing file) \
+	$(call own_case,skew_late_block,$(PYTHON) checks/clock_skew.py $(OWN_PAIR_ARGS) \
+	  --sdc $(CASES)/flat_pair.func.sdc --work $(OWN_SELFTEST)/skew_late_block,^FAIL slow: a port register) \
+	$(call own_case,slew_clock_limit,$(PYTHON) checks/clock_slew.py $(OWN_PAIR_ARGS) \
+	  --sdc-glob $(CASES)/flat_pair.func.sdc --sdc-pattern "$(CASES)/flat_pair.%s.sdc" --modes func \
+	  --work $(OWN_SELFTEST)/slew_clock_limit,^FAIL func_slow: [0-9]+ clock pins over) \
+	$(call own_case,top_misplaced,$(OWN_TOP_CHECK) --def $(OWN_TOP_DEF) --override $(CASES)/top_misplaced.def,tiles not R0: u_tile_5 FN) \
+	$(call own_case,top_no_def,$(OWN_TOP_CHECK) --def $(CASES)/top_absent.def,missing file) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
