@@ -37,13 +37,17 @@ if {[misses]} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/eco_congestion.rpt
     detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -verbose 1
-    check_antennas -report_file $::env(FLOW_REPORTS)/eco_antennas.rpt
+    check_route_report $::env(FLOW_REPORTS)/eco_drc.rpt
+    if {[check_antennas -report_file $::env(FLOW_REPORTS)/eco_antennas.rpt]} {
+        error "antenna violations after the ECO route"
+    }
 
     filler_placement $fill_cells
     global_connect
     check_supply_pins
     check_placement -verbose
     detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/eco_fill_drc.rpt
+    check_route_report $::env(FLOW_REPORTS)/eco_fill_drc.rpt
     set repaired 1
 } else {
     puts "ECO: nothing to repair"

@@ -15,7 +15,10 @@ check_placement -verbose
 
 # The fill goes in after routing, so the router checks it against the wires.
 detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/finish_drc.rpt
-check_antennas -report_file $::env(FLOW_REPORTS)/finish_antennas.rpt
+check_route_report $::env(FLOW_REPORTS)/finish_drc.rpt
+if {[check_antennas -report_file $::env(FLOW_REPORTS)/finish_antennas.rpt]} {
+    error "antenna violations after fill"
+}
 check_power_grid -net VDD -error_file $::env(FLOW_REPORTS)/finish_VDD.rpt
 check_power_grid -net VSS -error_file $::env(FLOW_REPORTS)/finish_VSS.rpt
 

@@ -30,3 +30,16 @@ proc extract_for_timing {spef} {
     write_spef $spef
     read_spef $spef
 }
+
+# Stops the stage on any marker that the router's checker left in its report.
+proc check_route_report {report} {
+    if {![file exists $report]} {
+        error "no router report $report"
+    }
+    set stream [open $report]
+    set markers [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+    if {$markers} {
+        error "$markers routing violations, see $report"
+    }
+}

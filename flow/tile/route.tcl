@@ -34,7 +34,10 @@ check_antennas -report_file $::env(FLOW_REPORTS)/grt_antennas.rpt
 
 # Detailed route
 detailed_route -output_drc $::env(FLOW_REPORTS)/route_drc.rpt -verbose 1
-check_antennas -report_file $::env(FLOW_REPORTS)/route_antennas.rpt
+check_route_report $::env(FLOW_REPORTS)/route_drc.rpt
+if {[check_antennas -report_file $::env(FLOW_REPORTS)/route_antennas.rpt]} {
+    error "antenna violations after detailed routing"
+}
 
 # Extraction drops the router's patches, so the database is written first.
 write_db $::env(FLOW_OUT)
