@@ -117,6 +117,12 @@ top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/minotaur_dg.sourc
 	signoff run signoff/minotaur_dg.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/minotaur_dg 2>&1 \
 		| tee $(BUILD)/signoff/minotaur_dg.log
 
+# pictures of the routed top, drawn by OpenROAD from the DEF
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/top/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ TOP_VT="$(TOP_VT)" TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	$(OPENROAD_GUI) flow/top/picture_routed.tcl > $(TOP_DIR)/picture_final.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/picture_final.log; exit 1; }
+
 # Flat timing of the tile interface from the sign-off runs of both levels
 TOP_FLAT_RUN ?= $(BUILD)/signoff/minotaur_dg
 TILE_FLAT_RUN ?= $(BUILD)/signoff/minotaur_tile
@@ -126,7 +132,7 @@ top-flat: flow/top/flat_timing.tcl
 	@cat $(TOP_DIR)/reports/flat_interface.rpt
 
 .PHONY: top-abstract top-floorplan top-pdn top-scan top-gpl top-stitch top-place top-ir top-picture top-times
-.PHONY: top-cts top-route top-eco top-final top-sources top-signoff top-flat
+.PHONY: top-cts top-route top-eco top-final top-sources top-signoff top-flat top-route-picture
 top-abstract: $(TOP_TILE_VIEW_FILES)
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -141,5 +147,6 @@ top-route: $(TOP_DIR)/8_route.odb
 top-eco: $(TOP_DIR)/final.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 top-sources: signoff/minotaur_dg.sources.toml
+top-route-picture: $(TOP_DIR)/final.png
 top-times:
 	@cat $(TOP_DIR)/[1-9]_*.time $(wildcard $(TOP_DIR)/final.time)

@@ -161,10 +161,10 @@ proc estimate_if_placed {} {
 # of the 4,096 has about the same margin, while the tile inputs from the
 # branch registers, which lose what the outputs gain, are 123 a tile. The
 # registers' trunk is delayed until the worst dq_* hold slack is within
-# half a buffer of 12 ps, or the tiles' trunk if the registers are late
+# half a buffer of 20 ps, or the tiles' trunk if the registers are late
 # already. axi_clk is balanced against clk on the mean of the slow and fast
 # corners.
-set dq_hold_target 12.0
+set dq_hold_target 20.0
 
 proc dq_hold_slack {} {
     set path [find_timing_paths -path_delay min -to [get_ports dq_*] -group_path_count 1]

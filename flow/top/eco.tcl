@@ -10,87 +10,111 @@ open_top_stage 9_finish
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set routed 1
 
 # The port budgets follow the extracted clock arrivals, and a load that the
 # constraints set after the parasitics were read is timed wrongly until
 # they are read again.
-extract_for_timing $results_dir/eco_before.spef
-read_constraints $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-read_spef $results_dir/eco_before.spef
-report_stage eco_before
-
-# Cells as they stand, so that the nets of new, resized and moved ones can
-# be rerouted
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc time_extracted {spef} {
+    extract_for_timing $spef
+    read_constraints $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $spef
 }
 
-global_route -start_incremental
+proc misses {} {
+    return [expr {[worst_slack -max] < 0 || [worst_slack -min] < 5
+        || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+}
 
-# Clock delays on the extracted wires, where the estimates of the clock tree
-# stage were up to 90 ps off for the tile branches
-set routed 1
-balance_tiles
-balance_trunks
-
-# Repair, with a tenth of each slew limit in hand, because two nets that
-# met their limits on the extracted wires before the round missed them by
-# 10% after it
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 60
-set_dont_use $hold_cells
-repair_design -slew_margin 10
-
-# Only new and resized cells move.
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+# One round: edits, repair, legal places for new and resized cells, and the
+# router on every net that they touch. The sign-off picks its own reference
+# pins for the port budgets and read a port path's hold 10 ps worse than
+# this session, so hold repair keeps 10 ps in hand. Slew repair keeps a
+# tenth of each limit, because two nets that met their limits before a
+# round missed them by 10% after it.
+proc eco_round {name edits} {
+    global block hold_cells results_dir reports_dir
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+    set ::removed_delay_nets {}
+    global_route -start_incremental
+    uplevel #0 $edits
 
-# Nets of every cell that is new, resized or moved lose their wires, and
-# the router takes them again.
-set dirty {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-            && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set dirty [$net getName] $net
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 5
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+    set_dont_use $hold_cells
+    repair_design -slew_margin 10
+
+    # Only new and resized cells move.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
         }
     }
-}
-foreach net $removed_delay_nets {
-    dict set dirty [$net getName] $net
-}
-foreach net [dict values $dirty] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
     }
-}
-puts "ECO: [dict size $dirty] nets rerouted"
 
-global_route -end_incremental -congestion_report_file $reports_dir/eco_congestion.rpt
-detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
-check_antennas -report_file $reports_dir/eco_antennas.rpt
+    set dirty {}
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {[dict exists $before $inst_name]
+                && [dict get $before $inst_name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    foreach net $::removed_delay_nets {
+        dict set dirty [$net getName] $net
+    }
+    foreach net [dict values $dirty] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO $name: [dict size $dirty] nets rerouted"
+
+    global_route -end_incremental -congestion_report_file $reports_dir/${name}_congestion.rpt
+    detailed_route -output_drc $reports_dir/${name}_drc.rpt -verbose 1
+    check_antennas -report_file $reports_dir/${name}_antennas.rpt
+    time_extracted $results_dir/$name.spef
+    report_stage $name
+    puts [format "ECO %s: setup %.1f ps, hold %.1f ps after the round" $name [worst_slack -max] [worst_slack -min]]
+}
+
+time_extracted $results_dir/eco_before.spef
+report_stage eco_before
+remove_fillers
+
+# The first round sets the clock delays again on the extracted wires, where
+# the estimates of the clock tree stage were up to 90 ps off for the tile
+# branches. A second round repairs what the first left.
+eco_round eco_1 {
+    balance_tiles
+    balance_trunks
+    read_constraints $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $results_dir/eco_before.spef
+}
+if {[misses]} {
+    eco_round eco_2 {}
+}
 
 # Fill again
 unset_dont_use FILLERxp5_ASAP7_75t_R
