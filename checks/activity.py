@@ -39,7 +39,7 @@ class Target:
         self.output = output
         design = def_reader.read_def(def_path)
         self.pins = []
-        self.flops = self.flops_found = 0
+        self.flops = 0
         self.unmatched = []
         for port, direction in sorted(design["ports"].items()):
             if direction == "INPUT":
@@ -60,8 +60,7 @@ class Target:
                 # Clock gates, SRAMs and tiles are instantiated with RTL
                 # names, so their output pins are RTL signals of their own.
                 for pin in outputs:
-                    self.pins.append(("cell", inst + "/" + pin,
-                                      inst + "." + pin, False))
+                    self.pins.append(("cell", inst + "/" + pin, inst + "." + pin, False))
 
     def wanted(self):
         for _, _, signal, _ in self.pins:
@@ -114,12 +113,10 @@ def count_toggles(vcd_path, targets, window):
         for target in targets:
             for signal in target.wanted():
                 base, bit = split_bit(signal)
-                if signal in names and bit is None:
+                if signal in names:
                     bits[signal] = (names[signal], None)
-                elif base in names and bit is not None:
+                elif bit is not None and base in names:
                     bits[signal] = (names[base], bit)
-                elif signal in names:
-                    bits[signal] = (names[signal], None)
         codes = {code: (msb, lsb) for (code, msb, lsb), _ in bits.values()}
 
         start = window["start_ps"] / unit_ps

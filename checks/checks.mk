@@ -67,28 +67,29 @@ $(POWER_DIR)/%.activity: $(CHECK_ACTIVITY_INPUTS)
 
 POWER_ACTIVITIES = $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).activity)
 
-# Four single-thread sessions side by side: three for the tiles, split by
-# run, and one for the top.
-POWER_TILE_GROUPS = workload random_data idle,two_tiles
+# A tile report takes over a minute in one thread. Four sessions share the
+# 32 tile reports, two tiles each, and the top follows in one more.
+POWER_TILE_GROUPS = 0,1 2,3 4,5 6,7
 POWER_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 
 $(POWER_DIR)/reports.done: $(POWER_ACTIVITIES) checks/power.tcl flow/common/load.tcl $(CHECK_TILE_LIB)
-	@rm -f $(POWER_DIR)/*.json $(POWER_DIR)/*.annotation; pids=""; \
+	@rm -f $(POWER_DIR)/*.json $(POWER_DIR)/*.annotation; start=$$(date +%s); pids=""; \
 	for group in $(POWER_TILE_GROUPS); do \
 	  runs=""; \
-	  for run in $${group//,/ }; do \
-	    for tile in $(CHECK_TILES); do runs="$$runs $${run}_tile_$$tile $(POWER_DIR)/$${run}_tile_$$tile.act"; done; \
+	  for run in $(POWER_RUNS); do \
+	    for tile in $${group//,/ }; do runs="$$runs $${run}_tile_$$tile $(POWER_DIR)/$${run}_tile_$$tile.act"; done; \
 	  done; \
 	  POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=$(TILE_FUNC_SDC) POWER_MACROS="" POWER_ABSTRACTS="" \
 	  POWER_OUT=$(POWER_DIR) POWER_RUNS="$$runs" \
 	    $(POWER_OPENROAD) checks/power.tcl > $(POWER_DIR)/tile_$${group//,/_}.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -n 5 $(POWER_DIR)/tile_*.log; exit 1; fi; \
 	POWER_DEF=$(CHECK_TOP_DEF) POWER_SDC=$(TOP_FUNC_SDC) POWER_MACROS="$(CHECK_SRAMS)" \
 	POWER_ABSTRACTS="$(CHECK_TILE_LEF) $(CHECK_TILE_LIB)" POWER_OUT=$(POWER_DIR) \
 	POWER_RUNS="$(foreach run,$(POWER_RUNS),$(run)_top $(POWER_DIR)/$(run)_top.act)" \
-	  $(POWER_OPENROAD) checks/power.tcl > $(POWER_DIR)/top.log 2>&1 & pids="$$pids $$!"; \
-	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	if [ $$failed = 1 ]; then tail -n 5 $(POWER_DIR)/tile_*.log $(POWER_DIR)/top.log; exit 1; fi
+	  $(POWER_OPENROAD) checks/power.tcl > $(POWER_DIR)/top.log 2>&1 || { tail -n 5 $(POWER_DIR)/top.log; exit 1; }; \
+	echo "power reports $$(( $$(date +%s) - start )) s"
 	touch $@
 
 power-estimate: $(POWER_DIR)/reports.done

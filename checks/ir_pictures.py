@@ -2,6 +2,8 @@
 """Static IR drop of one supply net as a heat map, from a voltage file of the grid analysis."""
 import argparse
 import csv
+import hashlib
+import json
 import math
 import os
 import re
@@ -82,6 +84,18 @@ def read_layout(def_path, lef_paths):
     return (x0, y0, x1, y1), blocks
 
 
+def check_run(report, def_path):
+    """The sign-off run must have read this very DEF."""
+    inputs = json.load(open(report)).get("inputs", {})
+    recorded = [digest for name, digest in inputs.items() if os.path.basename(name) == os.path.basename(def_path)]
+    if not recorded:
+        raise PictureError("%s lists no %s among its inputs" % (report, os.path.basename(def_path)))
+    with open(def_path, "rb") as stream:
+        digest = hashlib.sha256(stream.read()).hexdigest()
+    if digest not in recorded:
+        raise PictureError("the sign-off run of %s read another layout than %s" % (report, def_path))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--voltages", required=True, help="CSV of Instance, Terminal, Layer, X, Y, Voltage")
@@ -89,18 +103,21 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="VDD in volts")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs of blocks drawn as outlines")
-    parser.add_argument("--scale-mv", type=float, required=True, help="drop at full colour")
+    parser.add_argument("--budget-mv", type=float, required=True, help="the level's share of the drop")
     parser.add_argument("--pixel-um", type=float, required=True)
     parser.add_argument("--dot-um", type=float, default=1.0, help="square that each cell paints")
     parser.add_argument("--title", required=True)
     parser.add_argument("--source", required=True, help="what the voltages came from, for the legend")
+    parser.add_argument("--signoff-report", help="report.json of the sign-off run that wrote the voltages")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
-        for path in [args.voltages, args.def_file] + args.lef:
+        for path in [args.voltages, args.def_file] + args.lef + ([args.signoff_report] if args.signoff_report else []):
             if not os.path.isfile(path):
                 raise PictureError("missing file %s" % path)
+        if args.signoff_report:
+            check_run(args.signoff_report, args.def_file)
         points = read_voltages(args.voltages, args.net)
         (x0, y0, x1, y1), blocks = read_layout(args.def_file, args.lef)
     except (PictureError, OSError) as error:
@@ -110,6 +127,9 @@ def main():
     drops = [(1000 * (args.supply - volts if args.net == "VDD" else volts), name, x, y)
              for name, x, y, volts in points]
     worst = max(drops)
+    # full colour at the worst drop, rounded up to 1, 2 or 5 in its decade
+    decade = 10 ** math.floor(math.log10(max(worst[0], 1e-3)))
+    scale = next(step * decade for step in (1, 2, 5, 10) if step * decade >= worst[0])
     mean = sum(drop for drop, _, _, _ in drops) / len(drops)
     outside = [name for _, name, x, y in drops if not (x0 <= x <= x1 and y0 <= y <= y1)]
     if outside:
@@ -134,7 +154,7 @@ def main():
                     grid[key] = drop
     for (column, row), drop in grid.items():
         if 0 <= column < width and 0 <= row < height:
-            canvas.set(column, row, colour(drop / args.scale_mv))
+            canvas.set(column, row, colour(drop / scale))
 
     # Blocks go over the cells, since a block's own supply pins count as a
     # cell at its centre.
@@ -148,18 +168,19 @@ def main():
     for x in range(bar):
         canvas.fill(8 + x, top, 9 + x, top + 12, colour(x / (bar - 1)))
     canvas.text(8, top + 16, "0", scale=1)
-    label = "%.1f MV AND ABOVE" % args.scale_mv
+    label = "%g MV" % scale
     canvas.text(8 + bar - 6 * len(label), top + 16, label, scale=1)
     canvas.text(8 + bar + 16, top, args.title, scale=2)
-    canvas.text(8 + bar + 16, top + 20, "WORST %.2f MV (%.2f%% OF %.2f V) MEAN %.2f MV, %d CELLS"
-                % (worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, mean, len(drops)), scale=1)
+    canvas.text(8 + bar + 16, top + 20, "WORST %.2f MV (%.2f%% OF %.2f V), BUDGET %.1f MV, MEAN %.2f MV, %d CELLS"
+                % (worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, args.budget_mv, mean, len(drops)),
+                scale=1)
     canvas.text(8 + bar + 16, top + 32, args.source, scale=1)
     canvas.text(8, top + 40, "GREY: NO CELL   DARK: BLOCKS", scale=1)
     canvas.write(args.out)
 
-    print("%s %s: worst %.2f mV (%.2f%% of %.2f V) at %s (%.2f, %.2f) um, mean %.2f mV over %d cells; %s"
-          % (args.title, args.net, worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, worst[1], worst[2],
-             worst[3], mean, len(drops), args.out))
+    print("%s: worst %.2f mV (%.2f%% of %.2f V, budget %.1f mV) at %s (%.2f, %.2f) um, mean %.2f mV over %d cells; %s"
+          % (args.title, worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, args.budget_mv, worst[1],
+             worst[2], worst[3], mean, len(drops), args.out))
     return 0
 
 

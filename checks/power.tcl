@@ -31,32 +31,10 @@ estimate_parasitics -placement
 delete_clock [all_clocks]
 
 # Activity files hold transitions per second; the commands take them per
-# library time unit. A report takes over a minute, and tiles behind a
-# closed gate have the same activity, so a repeated activity reuses the
-# report written for it first.
+# library time unit.
 set time_unit [sta::time_ui_sta 1.0]
 set previous {}
-set reported {}
 foreach {label file} $::env(POWER_RUNS) {
-    set stream [open $file]
-    set lines {}
-    foreach line [split [read $stream] \n] {
-        if {$line eq "" || [string index $line 0] eq "#"} continue
-        if {[llength $line] != 4} {
-            error "$file: unparsed line $line"
-        }
-        lappend lines $line
-    }
-    close $stream
-    set out $::env(POWER_OUT)/$label
-    if {[dict exists $reported $lines]} {
-        set first [dict get $reported $lines]
-        file copy -force $first.json $out.json
-        file copy -force $first.annotation $out.annotation
-        puts "$label: same activity as [file tail $first]"
-        continue
-    }
-
     foreach {kind name} $previous {
         if {$kind eq "port"} {
             unset_power_activity -input_ports [get_ports $name]
@@ -65,7 +43,12 @@ foreach {label file} $::env(POWER_RUNS) {
         }
     }
     set previous {}
-    foreach line $lines {
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[llength $line] != 4} {
+            error "$file: unparsed line $line"
+        }
         lassign $line kind name density duty
         set density [expr {$density * $time_unit}]
         if {$kind eq "port"} {
@@ -77,9 +60,9 @@ foreach {label file} $::env(POWER_RUNS) {
         }
         lappend previous $kind $name
     }
+    close $stream
 
-    report_power -format json -digits 6 > $out.json
-    report_activity_annotation > $out.annotation
-    dict set reported $lines $out
-    puts "$label: [llength $lines] pins and ports set"
+    report_power -format json -digits 6 > $::env(POWER_OUT)/$label.json
+    report_activity_annotation > $::env(POWER_OUT)/$label.annotation
+    puts "$label: [expr {[llength $previous] / 2}] pins and ports set"
 }
