@@ -67,3 +67,23 @@ ones too.
      - 0
      - 0
      - 3,036 um2 cells, 60.8%
+   * - `top-01 <top-01.rst>`_
+     - ``12acf19``
+     - top
+     - clock tree
+     - +24.7 ps
+     - 0
+     - +9.8 ps
+     - not run
+     - not run
+     - 3,529 hold buffers
+   * - `top-02 <top-02.rst>`_
+     - ``b9a3fe4``
+     - top
+     - ECO, sign-off of timing, layout and decks
+     - +28.7 ps
+     - 0
+     - +11.6 ps
+     - 0
+     - 0
+     - 3,176 um2 cells, 29.0% with tiles and SRAMs

@@ -33,6 +33,6 @@ proc draw {} {
 
     set middle [expr {$width / 2}]
     set area [list [expr {$middle - 60}] 0 [expr {$middle + 60}] [expr {$height / 2}]]
-    save_image -area $area -resolution 0.1 [file normalize [file rootname $::env(TOP_IMAGE)]_centre.png]
+    save_image -area $area -resolution 0.15 [file normalize [file rootname $::env(TOP_IMAGE)]_centre.png]
 }
 gui::show draw false
