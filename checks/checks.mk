@@ -20,14 +20,14 @@ endef
 
 .PHONY: slvt-share gating-share power-estimate checks-selftest
 
-slvt-share: $(CHECK_TILE_DEF) $(CHECK_TOP_DEF)
+slvt-share:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call check_timed,slvt-share,$(PYTHON) checks/slvt_share.py --tile-def $(CHECK_TILE_DEF) \
 	  --top-def $(CHECK_TOP_DEF) --report $(CHECKS_DIR)/slvt_share.rpt)
 
 # Clock gating share
 
-gating-share: $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CHECK_TILE_LEF)
+gating-share:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call check_timed,gating-share,$(PYTHON) checks/gating_share.py --tile-def $(CHECK_TILE_DEF) \
 	  --top-def $(CHECK_TOP_DEF) --lef $(CHECK_LEF) --report $(CHECKS_DIR)/gating_share.rpt)
@@ -51,16 +51,27 @@ $(TRACE_BINARY): $(TRACE_SOURCES)
 	  -Mdir $(CHECKS_DIR)/trace -o Vtrace_top $^ > $(CHECKS_DIR)/trace.build.log 2>&1 \
 	  || { tail -n 40 $(CHECKS_DIR)/trace.build.log; exit 1; }
 
-CHECK_ACTIVITY_INPUTS = $(TRACE_BINARY) $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CHECK_TILE_LEF) \
-	checks/activity.py checks/def_reader.py
+# The layouts are read as they stand and never rebuilt from here. They are
+# copied first, so that a stage rerun elsewhere during the reports cannot
+# mix two layouts, and a missing one stops the check.
+POWER_LAYOUT = $(POWER_DIR)/layout
+POWER_LEF = $(filter-out $(CHECK_TILE_LEF),$(CHECK_LEF)) $(POWER_LAYOUT)/minotaur_tile.lef
 
-$(POWER_DIR)/%.activity: $(CHECK_ACTIVITY_INPUTS)
+$(POWER_DIR)/layout.stamp: FORCE
+	@rm -rf $(POWER_LAYOUT).new; mkdir -p $(POWER_LAYOUT).new; \
+	cp $(CHECK_TILE_DEF) $(POWER_LAYOUT).new/tile.def; cp $(CHECK_TOP_DEF) $(POWER_LAYOUT).new/top.def; \
+	cp $(CHECK_TILE_LEF) $(CHECK_TILE_LIB) $(POWER_LAYOUT).new/; \
+	(cd $(POWER_LAYOUT).new && sha256sum *) > $@.new; \
+	if cmp -s $@.new $@; then rm -rf $@.new $(POWER_LAYOUT).new; \
+	else rm -rf $(POWER_LAYOUT); mv $(POWER_LAYOUT).new $(POWER_LAYOUT); mv $@.new $@; fi
+
+$(POWER_DIR)/%.activity: $(TRACE_BINARY) $(POWER_DIR)/layout.stamp checks/activity.py checks/def_reader.py
 	@mkdir -p $(POWER_DIR)
 	$(TRACE_BINARY) +test=$* +period_ns=$(POWER_PERIOD_NS) +window=$(if $(filter idle,$*),idle,sustained) \
 	  +vcd=$(POWER_DIR)/$*.vcd > $(POWER_DIR)/$*.sim.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*.sim.log; exit 1; }
-	$(PYTHON) checks/activity.py --vcd $(POWER_DIR)/$*.vcd --log $(POWER_DIR)/$*.sim.log --lef $(CHECK_LEF) \
-	  --target $(CHECK_TOP_DEF) trace_top.mdg_tb.dut $(POWER_DIR)/$*_top.act \
-	  $(foreach tile,$(CHECK_TILES),--target $(CHECK_TILE_DEF) trace_top.mdg_tb.dut.u_tile_$(tile) \
+	$(PYTHON) checks/activity.py --vcd $(POWER_DIR)/$*.vcd --log $(POWER_DIR)/$*.sim.log --lef $(POWER_LEF) \
+	  --target $(POWER_LAYOUT)/top.def trace_top.mdg_tb.dut $(POWER_DIR)/$*_top.act \
+	  $(foreach tile,$(CHECK_TILES),--target $(POWER_LAYOUT)/tile.def trace_top.mdg_tb.dut.u_tile_$(tile) \
 	    $(POWER_DIR)/$*_tile_$(tile).act) | tee $@.new
 	rm -f $(POWER_DIR)/$*.vcd
 	mv $@.new $@
@@ -72,21 +83,21 @@ POWER_ACTIVITIES = $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).activity)
 POWER_TILE_GROUPS = 0,1 2,3 4,5 6,7
 POWER_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 
-$(POWER_DIR)/reports.done: $(POWER_ACTIVITIES) checks/power.tcl flow/common/load.tcl $(CHECK_TILE_LIB)
+$(POWER_DIR)/reports.done: $(POWER_ACTIVITIES) $(POWER_DIR)/layout.stamp checks/power.tcl flow/common/load.tcl
 	@rm -f $(POWER_DIR)/*.json $(POWER_DIR)/*.annotation; start=$$(date +%s); pids=""; \
 	for group in $(POWER_TILE_GROUPS); do \
 	  runs=""; \
 	  for run in $(POWER_RUNS); do \
 	    for tile in $${group//,/ }; do runs="$$runs $${run}_tile_$$tile $(POWER_DIR)/$${run}_tile_$$tile.act"; done; \
 	  done; \
-	  POWER_DEF=$(CHECK_TILE_DEF) POWER_SDC=$(TILE_FUNC_SDC) POWER_MACROS="" POWER_ABSTRACTS="" \
+	  POWER_DEF=$(POWER_LAYOUT)/tile.def POWER_SDC=$(TILE_FUNC_SDC) POWER_MACROS="" POWER_ABSTRACTS="" \
 	  POWER_OUT=$(POWER_DIR) POWER_RUNS="$$runs" \
 	    $(POWER_OPENROAD) checks/power.tcl > $(POWER_DIR)/tile_$${group//,/_}.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed = 1 ]; then tail -n 5 $(POWER_DIR)/tile_*.log; exit 1; fi; \
-	POWER_DEF=$(CHECK_TOP_DEF) POWER_SDC=$(TOP_FUNC_SDC) POWER_MACROS="$(CHECK_SRAMS)" \
-	POWER_ABSTRACTS="$(CHECK_TILE_LEF) $(CHECK_TILE_LIB)" POWER_OUT=$(POWER_DIR) \
+	POWER_DEF=$(POWER_LAYOUT)/top.def POWER_SDC=$(TOP_FUNC_SDC) POWER_MACROS="$(CHECK_SRAMS)" \
+	POWER_ABSTRACTS="$(POWER_LAYOUT)/minotaur_tile.lef $(POWER_LAYOUT)/minotaur_tile.slow.lib" POWER_OUT=$(POWER_DIR) \
 	POWER_RUNS="$(foreach run,$(POWER_RUNS),$(run)_top $(POWER_DIR)/$(run)_top.act)" \
 	  $(POWER_OPENROAD) checks/power.tcl > $(POWER_DIR)/top.log 2>&1 || { tail -n 5 $(POWER_DIR)/top.log; exit 1; }; \
 	echo "power reports $$(( $$(date +%s) - start )) s"
@@ -94,7 +105,7 @@ $(POWER_DIR)/reports.done: $(POWER_ACTIVITIES) checks/power.tcl flow/common/load
 
 power-estimate: $(POWER_DIR)/reports.done
 	@$(call check_timed,power-estimate,$(PYTHON) checks/power_ratios.py --reports $(POWER_DIR) \
-	  --runs $(POWER_RUNS) --tiles $(words $(CHECK_TILES)) --top-def $(CHECK_TOP_DEF) \
+	  --runs $(POWER_RUNS) --tiles $(words $(CHECK_TILES)) --top-def $(POWER_LAYOUT)/top.def \
 	  --sram-mw fakeram_256x128=4.0 fakeram_256x64=2.5 --table-out $(POWER_DIR)/power.csv \
 	  --report $(CHECKS_DIR)/power.rpt)
 
@@ -121,6 +132,8 @@ checks-selftest:
 	  --top-def $(CASES)/slvt_top_light.def,^FAIL tile SLVT 40.00%) \
 	$(call check_case,slvt_chip,$(PYTHON) checks/slvt_share.py --tile-def $(CASES)/slvt_tile_clean.def \
 	  --top-def $(CASES)/slvt_top_heavy.def,^FAIL chip SLVT 40.00%) \
+	$(call check_case,slvt_missing_def,$(PYTHON) checks/slvt_share.py --tile-def $(CASES)/no_such_tile.def \
+	  --top-def $(CASES)/slvt_top_light.def,No such file) \
 	$(call check_case,gating_ungated,$(PYTHON) checks/gating_share.py --tile-def $(CASES)/gating_tile_80.def \
 	  --top-def $(CASES)/gating_top.def --lef $(CASE_LEF),^FAIL chip: 10 of 12) \
 	$(call check_case,gating_tied_gate,$(PYTHON) checks/gating_share.py --tile-def $(CASES)/gating_tile_80.def \
@@ -263,3 +276,45 @@ own-checks-selftest:
 	$(call own_case,top_no_def,$(OWN_TOP_CHECK) --def $(CASES)/top_absent.def,missing file) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# IR pictures
+#
+# The tile's drop comes from the sign-off run of its final layout, which must
+# have read the very DEF. The top's comes from its own sign-off run where one
+# exists, and otherwise from OpenROAD's grid analysis of the final layout
+# fed at the bumps.
+OWN_IR_DIR = $(OWN_DIR)/ir
+OWN_TILE_RUN = $(BUILD)/signoff/minotaur_tile
+OWN_TOP_RUN = $(BUILD)/signoff/minotaur_dg
+OWN_SUPPLY = 0.63
+OWN_PICTURES = runs/pictures
+OWN_IR_ENV = IR_VT="$(TOP_VT)" IR_TILE_LEF=$(TOP_TILE_LEF) IR_TILE_SLOW=$(TOP_TILE_SLOW) IR_TILE_FAST=$(TOP_TILE_FAST) \
+	IR_DEF=$(OWN_TOP_DIR)/final.def IR_SDC=$(TOP_FUNC_SDC) IR_SPEF=$(OWN_TOP_DIR)/final.spef \
+	IR_LIMITS=signoff/minotaur_dg.limits.toml IR_BUMPS=$(OWN_TOP_DIR)/reports/bumps.rpt IR_SUPPLY=$(OWN_SUPPLY) \
+	IR_OUT=$(OWN_IR_DIR)
+
+.PHONY: ir-pictures
+ir-pictures:
+	@mkdir -p $(OWN_IR_DIR)
+	@for net in VDD VSS; do \
+	  $(PYTHON) checks/ir_pictures.py --voltages $(OWN_TILE_RUN)/ir/$$net.voltage.csv --net $$net \
+	    --supply $(OWN_SUPPLY) --def $(OWN_TILE_DIR)/final.def --signoff-report $(OWN_TILE_RUN)/report.json \
+	    --budget-mv 5 --pixel-um 0.125 --dot-um 0.5 --title "MINOTAUR_TILE $$net STATIC IR DROP" \
+	    --source "SIGN-OFF RUN OF THE FINAL TILE AT SS" --out $(OWN_PICTURES)/ir_tile_$$net.png || exit 1; \
+	done
+	@if [ -f $(OWN_TOP_RUN)/ir/VDD.voltage.csv ]; then \
+	  voltages=$(OWN_TOP_RUN)/ir/NET.voltage.csv; source="SIGN-OFF RUN OF THE FINAL TOP AT SS"; \
+	  run="--signoff-report $(OWN_TOP_RUN)/report.json"; \
+	else \
+	  start=$$(date +%s); \
+	  $(OWN_IR_ENV) $(OWN_OPENROAD) checks/ir_top.tcl > $(OWN_IR_DIR)/top.log 2>&1 \
+	    || { tail -n 20 $(OWN_IR_DIR)/top.log; exit 1; }; \
+	  echo "grid analysis of the top $$(( $$(date +%s) - start )) s"; \
+	  voltages=$(OWN_IR_DIR)/top_NET.csv; source="OPENROAD GRID ANALYSIS OF THE FINAL TOP AT SS, FED AT THE BUMPS"; run=""; \
+	fi; \
+	for net in VDD VSS; do \
+	  $(PYTHON) checks/ir_pictures.py --voltages $${voltages/NET/$$net} --net $$net --supply $(OWN_SUPPLY) \
+	    --def $(OWN_TOP_DIR)/final.def --lef $(TOP_TILE_LEF) $(OWN_SRAM_LEF) $$run --budget-mv 10 \
+	    --pixel-um 0.5 --dot-um 2 --title "MINOTAUR_DG $$net STATIC IR DROP" --source "$$source" \
+	    --out $(OWN_PICTURES)/ir_top_$$net.png || exit 1; \
+	done
