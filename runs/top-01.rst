@@ -15,13 +15,8 @@ the gate enables crossed half the die in the cycle (setup -834 ps at
 it balanced the registers to the tiles with padding buffers below its first
 branch points. Register pairs then shared little of the tree, the derates
 worked on about 350 ps (FF) that was not common to both, and hold repair
-stopped at its buffer limit:
-
-.. code-block:: text
-
-   [INFO RSZ-0046] Found 1117 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 5025 hold buffers.
-   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 5025 buffers
+found 1,117 endpoints that missed and stopped at its buffer limit after
+5,025 buffers, with hold still 129 ps short.
 
 The register tree is now built alone, and the delay it lacks goes into a
 trunk of buffers below the ``clk`` port, where every register path shares
