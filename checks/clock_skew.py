@@ -70,6 +70,9 @@ def main():
         ports = found["clk_ports"]
         off = max(ports["max"] - ports["mean"], ports["mean"] - ports["min"])
         lines.append("port registers: furthest %.1f ps from their mean" % off)
+        if "clk_pg_inputs" in found and "clk_dq_outputs" in found:
+            lines.append("  of which the dq_* output registers' mean is %+.1f ps from the pg_* input registers'"
+                         % (found["clk_dq_outputs"]["mean"] - found["clk_pg_inputs"]["mean"]))
         if off > PORT_BOUND_PS:
             failures.append("%s: a port register is %.1f ps from the port registers' mean, over %.1f ps"
                             % (corner, off, PORT_BOUND_PS))

@@ -31,11 +31,6 @@ proc group {name pins} {
     return $values
 }
 
-proc clock_pin_of {pin} {
-    set cell [get_cells -of_objects $pin]
-    return [get_pins [get_full_name $cell]/CLK]
-}
-
 set own {}
 set in_tile {}
 foreach tile $tiles {
@@ -53,8 +48,21 @@ foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pin
 set axi [all_registers -clock axi_clk -rise_clock axi_clk -edge_triggered -clock_pins]
 
 # Registers at the ports: the input registers that pg_* reach and the tile
-# registers that drive dq_*
-set inputs [lmap pin [get_fanout -from [get_ports pg_*] -endpoints_only -flat] {clock_pin_of $pin}]
+# registers that drive dq_*. A clock gate that pg_valid enables is no
+# register, so an endpoint counts only when its cell's clock pin is a
+# register's.
+set register_clock {}
+foreach pin $own {
+    dict set register_clock [file dirname [get_full_name $pin]] $pin
+}
+set inputs {}
+foreach pin [get_fanout -from [get_ports pg_*] -endpoints_only -flat] {
+    set cell [file dirname [get_full_name $pin]]
+    if {[dict exists $register_clock $cell]} {
+        lappend inputs [dict get $register_clock $cell]
+    }
+}
+set inputs [lsort -unique $inputs]
 set outputs [get_fanin -to [get_ports dq_*] -startpoints_only -flat]
 
 group clk_own $own
