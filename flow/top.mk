@@ -112,9 +112,11 @@ signoff/minotaur_dg.sources.toml: $(TOP_DIR)/6_place.def flow/top/bump_sources.p
 		--check $(TOP_DIR)/reports/bumps.rpt --out $@
 
 # Sign-off of the final top, the whole run
+# (TOP_SIGNOFF_FLAGS=--record renews the top's rows of runs/signoff.csv)
 TOP_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_FLAGS ?=
 top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/minotaur_dg.sources.toml
-	signoff run signoff/minotaur_dg.toml -j $(TOP_SIGNOFF_JOBS) --out $(BUILD)/signoff/minotaur_dg 2>&1 \
+	signoff run signoff/minotaur_dg.toml -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_FLAGS) --out $(BUILD)/signoff/minotaur_dg 2>&1 \
 		| tee $(BUILD)/signoff/minotaur_dg.log
 
 # pictures of the routed top, drawn by OpenROAD from the DEF
