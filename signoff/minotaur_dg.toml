@@ -39,6 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches the top's five chains; the tiles' chains pass through"
 
+# The AXI addresses are byte addresses whose two low bits the register
+# file ignores (interface, section "Configuration (AXI4-Lite)").
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte addresses of 32-bit registers, bits 1:0 ignored as the interface specifies"
+
 [power]
 workload = "test=workload"
 
