@@ -69,6 +69,7 @@ synth-top: $(TOP_NETLIST)
 
 -include $(sort $(wildcard flow/*.mk))
 -include tests/sim.mk
+-include checks/checks.mk
 
 .PHONY: help
 help:
