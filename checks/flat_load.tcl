@@ -60,6 +60,29 @@ proc read_mode {sdc} {
     set ::clock_tree_built 1
     read_constraints [need_file $sdc]
     set_propagated_clock [all_clocks]
+    open_clock_gates
+}
+
+# The timer passes no rising edge through a clock gate whose SE is held at
+# 1, which in shift mode leaves every register behind a gate unclocked. So
+# where scan_en holds the gates' SE at 1, the constant is moved from the
+# scan_en port to the scan flip-flops' SE pins: the flip-flops still shift,
+# and the gates pass the clock as they do on the chip.
+proc open_clock_gates {} {
+    set held {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        set pin [get_pins [get_full_name $cell]/SE]
+        if {[sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend held $pin
+        }
+    }
+    if {![llength $held]} {
+        return
+    }
+    set flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+    puts "clock gates: SE held at 1 on [llength $held], moved to the SE pins of [llength $flops] scan flip-flops"
 }
 
 # Every net that has a load must carry parasitics, so a SPEF that missed a

@@ -9,6 +9,13 @@ set tiles [load_flat $corner]
 check_annotation
 read_mode $::env(FLAT_SDC)
 
+# The timer leaves a register without a clock untimed, so every register
+# must see one.
+with_output_to_variable unclocked {check_setup -verbose -no_clock}
+if {[string trim $unclocked] ne ""} {
+    fail "registers without a clock: [string range [string trim $unclocked] 0 400]"
+}
+
 # The register whose clock the port budgets count from, where the
 # constraints use the sign-off's helper
 if {[info commands at_mean_arrival] ne ""} {
