@@ -46,6 +46,39 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "byte addresses of 32-bit registers, bits 1:0 ignored as the interface specifies"
 
+# Crossings and resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request", "u_mbist.done", "u_mbist.fail"]
+modes = ["func", "mbist"]
+reason = "the RUNBIST request into clk and the BIST status into tck are levels that change far more slowly than either clock, each resampled by two stages (u_bist_request_sync, u_bist_status_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func", "mbist"]
+reason = "core reset synchronizer, asserted at once and released after two clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset.first_stage", "u_axi_reset.second_stage"]
+modes = ["func", "mbist"]
+reason = "AXI reset synchronizer, asserted at once and released after two edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n clears the synchronizer's second stage as it asserts, and that stage resets every register on clk synchronously from the next edge; the constraints bound the way to one clk period, and the release comes from the second stage alone"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+modes = ["func", "mbist"]
+reason = "trst_n clears the TAP at any time, as IEEE 1149.1 allows; the TAP then stays in Test-Logic-Reset while tms is high, so the release needs no synchronizer"
+
 [power]
 workload = "test=workload"
 
