@@ -87,3 +87,23 @@ ones too.
      - 0
      - 0
      - 3,176 um2 cells, 29.0% with tiles and SRAMs
+   * - `tile-04 <tile-04.rst>`_
+     - ``30dda2c``
+     - tile
+     - sign-off, FAIL (record, power)
+     - +43.9 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0
+     - 3,036 um2 cells, 60.8%
+   * - `tile-05 <tile-05.rst>`_
+     - ``562492c``
+     - tile
+     - sign-off, PASS, recorded
+     - +43.9 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0
+     - 3,036 um2 cells, 60.8%

@@ -8,7 +8,7 @@ minotaur_tile,excepted_endpoints,0
 minotaur_tile,exceptions,2
 minotaur_tile,hold_slack_ns,0.011347
 minotaur_tile,period_ns,0.909
-minotaur_tile,power_mw,2.87283
+minotaur_tile,power_mw,3.07674
 minotaur_tile,setup_slack_ns,0.043869
 minotaur_tile,synth_cells,17195
 minotaur_tile,timed_endpoints,13668
