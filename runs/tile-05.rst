@@ -66,5 +66,6 @@ repair and read the tile as follows.
      - +11.3 ps
      - +11.3 ps
 
-The flow's own figures are the more cautious ones, so a tile that meets them
-has met sign-off so far.
+The flow's own setup figure is the more cautious one by 8 ps. Its hold figure
+is 0.3 ps kinder than sign-off's, which the flow's hold margin of 12 ps
+covers.
