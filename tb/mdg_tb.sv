@@ -1670,35 +1670,9 @@ module mdg_tb;
     core_reset_release();
   endtask
 
-  // Every tile register away from its reset value; the high mask words read back all ones
-  task automatic fill_tile_registers();
-    for (int k = 0; k < TILES; k++) begin
-      for (int e = 8; e < 16; e++)
-        reg_write(tile_address(k, e), {7'd0, 25'($urandom) | 25'h1});
-      for (int f = 0; f < 8; f++) begin
-        reg_write(tile_address(k, 8'h11 + 2 * f), 32'h3F);
-        reg_check(tile_address(k, 8'h11 + 2 * f));
-        reg_check(tile_address(k, 8'h10 + 2 * f));
-      end
-      reg_write(tile_address(k, 8'h20), $urandom & 32'h7FFF_FFFF);
-    end
-  endtask
-
-  // After a core reset every tile register reads its reset value. Reads
-  // carry junk write data, and a second pass and beats that show every data
-  // register on both halves check that a read left the register alone.
-  task automatic check_tile_reset_values();
-    for (int k = 0; k < TILES; k++) begin
-      for (int a = 0; a < 8'h22; a++)
-        reg_check(tile_address(k, a));
-      for (int p = 0; p < TILE_PINS; p++)
-        for (int r = 0; r < data_regs; r++)
-          reg_check(tile_address(k, 8'h80 + 4 * p + r));
-    end
-    for (int k = 0; k < TILES; k++)
-      for (int a = 0; a < 8'h21; a++)
-        reg_check(tile_address(k, a));
-
+  // Beats that send data registers 0, 1 and 2 of every pin on both halves.
+  // Entry 0 must hold its reset value, entries 14 and 15 are written here.
+  task automatic show_data_registers();
     for (int k = 0; k < TILES; k++) begin
       reg_write(tile_address(k, 14), make_entry(3'd0, 16'($urandom), 2'($urandom), 2'd1, 1'b0, 1'b0));
       reg_write(tile_address(k, 15), make_entry(3'd0, 16'($urandom), 2'($urandom), 2'd2, 1'b0, 1'b0));
@@ -1719,6 +1693,48 @@ module mdg_tb;
     @(negedge clk);
     drive_idle();
     drain();
+  endtask
+
+  // Every tile register away from its reset value and read back, or shown in beats
+  task automatic fill_tile_registers();
+    for (int k = 0; k < TILES; k++) begin
+      for (int e = 8; e < 16; e++) begin
+        reg_write(tile_address(k, e), {7'd0, 25'($urandom) | 25'h1});
+        reg_check(tile_address(k, e));
+      end
+      for (int f = 0; f < 8; f++) begin
+        reg_write(tile_address(k, 8'h11 + 2 * f), 32'h3F);
+        reg_check(tile_address(k, 8'h11 + 2 * f));
+        reg_check(tile_address(k, 8'h10 + 2 * f));
+      end
+      reg_write(tile_address(k, 8'h20), $urandom & 32'h7FFF_FFFF);
+      reg_check(tile_address(k, 8'h20));
+      for (int p = 0; p < TILE_PINS; p++)
+        for (int r = 0; r < data_regs; r++)
+          reg_write(tile_address(k, 8'h80 + 4 * p + r), {16'($urandom), 16'($urandom) | 16'h1});
+    end
+
+    // Entry 0 back to zero (hold, register 0) for the beats
+    for (int k = 0; k < TILES; k++)
+      reg_write(tile_address(k, 0), 32'h0);
+    show_data_registers();
+  endtask
+
+  // After a core reset every tile register reads its reset value. Reads
+  // carry junk write data, and a second pass and beats that show every data
+  // register on both halves check that a read left the register alone.
+  task automatic check_tile_reset_values();
+    for (int k = 0; k < TILES; k++) begin
+      for (int a = 0; a < 8'h22; a++)
+        reg_check(tile_address(k, a));
+      for (int p = 0; p < TILE_PINS; p++)
+        for (int r = 0; r < data_regs; r++)
+          reg_check(tile_address(k, 8'h80 + 4 * p + r));
+    end
+    for (int k = 0; k < TILES; k++)
+      for (int a = 0; a < 8'h21; a++)
+        reg_check(tile_address(k, a));
+    show_data_registers();
   endtask
 
   task automatic test_resets_core();
@@ -2190,7 +2206,7 @@ module mdg_tb;
   endtask
 
   // Watchdog
-  longint watchdog_edges = 60000;
+  longint watchdog_edges = 100000;
 
   always @(negedge clk) begin
     if (edge_count > watchdog_edges && !finished) begin
