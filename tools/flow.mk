@@ -13,6 +13,9 @@ SYNTH_TCL = gatesyn
 # $(PNR_TCL) SCRIPT runs an OpenROAD script in batch
 PNR_TCL = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# Layout scripts source $(PNR_HOOKS) for what goes beyond OpenROAD's commands
+PNR_HOOKS = tools/pnr_hooks.tcl
+
 # $(EQUIV_RUN) runs an equivalence job described by EQUIV_* in the environment
 EQUIV_RUN = tools/equiv.sh
 
@@ -22,7 +25,7 @@ PYTHON ?= python3
 
 TOOL_VERSIONS = { gatesyn --version; laypnr -version; eqcheck --version; poppy --version; } 2>&1
 
-export PLATFORM_DIR SYNTH_THREADS PNR_THREADS EQUIV_THREADS
+export PLATFORM_DIR SYNTH_THREADS PNR_THREADS EQUIV_THREADS PNR_HOOKS
 
 # $(SYNTH_SUMMARY) LOG prints the synthesis log's one-line size and timing estimate
 SYNTH_SUMMARY = grep -h "FLOW-040"
