@@ -32,7 +32,8 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 # TAP: tdi and tms are sampled on the rising edge of tck and the board gets
 # a quarter of the period to drive them. tdo and tdo_en leave on the falling
 # edge, so the board's 10 ns leave half a period less that inside.
-set_input_delay -clock tck -max 10000 [get_ports {tdi tms}]
-set_input_delay -clock tck -min 0 [get_ports {tdi tms}]
-set_output_delay -clock tck -max 10000 [get_ports {tdo tdo_en}]
-set_output_delay -clock tck -min 0 [get_ports {tdo tdo_en}]
+set outside [at_mean_arrival tck]
+set_input_delay {*}$outside -max 10000 [get_ports {tdi tms}]
+set_input_delay {*}$outside -min 0 [get_ports {tdi tms}]
+set_output_delay {*}$outside -max 10000 [get_ports {tdo tdo_en}]
+set_output_delay {*}$outside -min 0 [get_ports {tdo tdo_en}]

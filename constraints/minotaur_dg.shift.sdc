@@ -45,9 +45,10 @@ set_input_delay {*}$outside -min 0 $axi_inputs
 set_output_delay {*}$outside -max 2500 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
-set_input_delay -clock tck -max 10000 [get_ports {tdi tms}]
-set_input_delay -clock tck -min 0 [get_ports {tdi tms}]
-set_output_delay -clock tck -max 10000 [get_ports {tdo tdo_en}]
-set_output_delay -clock tck -min 0 [get_ports {tdo tdo_en}]
+set outside [at_mean_arrival tck]
+set_input_delay {*}$outside -max 10000 [get_ports {tdi tms}]
+set_input_delay {*}$outside -min 0 [get_ports {tdi tms}]
+set_output_delay {*}$outside -max 10000 [get_ports {tdo tdo_en}]
+set_output_delay {*}$outside -min 0 [get_ports {tdo tdo_en}]
 
 source constraints/minotaur_dg.crossings.sdc
