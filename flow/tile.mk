@@ -48,13 +48,13 @@ $(eval $(call tile_stage,4_gpl,global_place,$(TILE_SCAN),$(TILE_GPL)))
 $(eval $(call tile_stage,5_stitch,scan_stitch,$(TILE_GPL),$(TILE_STITCH),FLOW_NETLIST_OUT=$(TILE_STITCHED_NETLIST)))
 $(eval $(call tile_stage,6_place,place,$(TILE_STITCH),$(TILE_PLACE),FLOW_DEF_OUT=$(TILE_PLACED_DEF)))
 
-$(eval $(call tile_stage,7_cts,cts,$(TILE_PLACE),$(TILE_CTS),,flow/tile/report.tcl))
+$(eval $(call tile_stage,7_cts,cts,$(TILE_PLACE),$(TILE_CTS),,flow/tile/report.tcl $(PNR_HOOKS)))
 $(eval $(call tile_stage,8_route,route,$(TILE_CTS),$(TILE_ROUTE),,flow/tile/report.tcl))
-$(eval $(call tile_stage,9_finish,finish,$(TILE_ROUTE),$(TILE_FINISH),,flow/tile/report.tcl))
+$(eval $(call tile_stage,9_finish,finish,$(TILE_ROUTE),$(TILE_FINISH),,flow/tile/report.tcl $(PNR_HOOKS)))
 # TILE_ECO_SPEF=build/signoff/minotaur_tile/parasitics has the ECO round
 # work from sign-off's extraction.
 TILE_ECO_SPEF ?=
-$(eval $(call tile_stage,eco,eco,$(TILE_FINISH),$(TILE_FINAL),FLOW_DEF_OUT=$(TILE_FINAL_DEF) TILE_ECO_SPEF=$(TILE_ECO_SPEF),flow/tile/report.tcl $(if $(TILE_ECO_SPEF),$(TILE_ECO_SPEF)/SS.spef $(TILE_ECO_SPEF)/FF.spef)))
+$(eval $(call tile_stage,eco,eco,$(TILE_FINISH),$(TILE_FINAL),FLOW_DEF_OUT=$(TILE_FINAL_DEF) TILE_ECO_SPEF=$(TILE_ECO_SPEF),flow/tile/report.tcl $(PNR_HOOKS) $(if $(TILE_ECO_SPEF),$(TILE_ECO_SPEF)/SS.spef $(TILE_ECO_SPEF)/FF.spef)))
 
 $(TILE_FINAL_DEF): $(TILE_FINAL)
 

@@ -49,7 +49,10 @@ def main():
     if empty:
         sys.exit(f"{len(empty)} cells have no layout, first {empty[:5]}")
 
-    layout.write(args.out)
+    # No time stamps, so that the same DEF always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: top {top.name}, {len(used)} cell masters")
 
 

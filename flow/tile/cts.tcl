@@ -3,6 +3,7 @@
 source flow/common/load.tcl
 source flow/tile/settings.tcl
 source flow/tile/report.tcl
+source $::env(PNR_HOOKS)
 open_stage
 
 set_dont_use $dont_use_cells
@@ -16,7 +17,7 @@ estimate_parasitics -placement
 # Tree
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+    {*}[pnr_clock_tree_bounds $clock_max_skew $clock_sink_slew]
 global_connect
 detailed_placement
 report_cts -out_file $::env(FLOW_REPORTS)/cts_tree.rpt

@@ -3,6 +3,7 @@
 source flow/common/load.tcl
 source flow/tile/settings.tcl
 source flow/tile/report.tcl
+source $::env(PNR_HOOKS)
 set ::clock_tree_built 1
 open_stage
 set_propagated_clock [all_clocks]
@@ -21,14 +22,18 @@ if {[info exists ::env(TILE_ECO_SPEF)] && $::env(TILE_ECO_SPEF) ne ""} {
 }
 report_stage eco_before
 
+proc worst {side} {
+    return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+}
+
 proc misses {} {
-    return [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0
+    return [expr {[worst max] < 0 || [worst min] < 0
         || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
         || [sta::max_fanout_violation_count]}]
 }
 
 if {[misses]} {
-    puts "ECO: setup [worst_slack -max] ps, hold [worst_slack -min] ps before the round"
+    puts "ECO: setup [worst max] ps, hold [worst min] ps before the round"
     remove_fillers
     global_route -start_incremental
     repair_design
@@ -46,7 +51,7 @@ if {[misses]} {
     global_connect
     check_supply_pins
     check_placement -verbose
-    detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/eco_fill_drc.rpt
+    pnr_check_routing $::env(FLOW_REPORTS)/eco_fill_drc.rpt
     check_route_report $::env(FLOW_REPORTS)/eco_fill_drc.rpt
     set repaired 1
 } else {
@@ -60,5 +65,5 @@ write_def $::env(FLOW_DEF_OUT)
 if {$repaired} {
     extract_for_timing [file rootname $::env(FLOW_OUT)].spef
     report_stage eco
-    puts "ECO: setup [worst_slack -max] ps, hold [worst_slack -min] ps after the round"
+    puts "ECO: setup [worst max] ps, hold [worst min] ps after the round"
 }

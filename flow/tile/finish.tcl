@@ -3,6 +3,7 @@
 source flow/common/load.tcl
 source flow/tile/settings.tcl
 source flow/tile/report.tcl
+source $::env(PNR_HOOKS)
 set ::clock_tree_built 1
 open_stage
 set_propagated_clock [all_clocks]
@@ -14,7 +15,7 @@ check_supply_pins
 check_placement -verbose
 
 # The fill goes in after routing, so the router checks it against the wires.
-detailed_route -check_only -output_drc $::env(FLOW_REPORTS)/finish_drc.rpt
+pnr_check_routing $::env(FLOW_REPORTS)/finish_drc.rpt
 check_route_report $::env(FLOW_REPORTS)/finish_drc.rpt
 if {[check_antennas -report_file $::env(FLOW_REPORTS)/finish_antennas.rpt]} {
     error "antenna violations after fill"
