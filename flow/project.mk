@@ -27,3 +27,36 @@ test:
 	$(call ci_step,top-early,signoff run signoff/minotaur_dg.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci-top-early -j $(SIGNOFF_JOBS))
 	@passed=$$(grep -c '^PASS' $(CI_LOG)/verdicts || true); failed=$$(grep -c '^FAIL' $(CI_LOG)/verdicts || true); \
 	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
+
+# Hand-off views
+#
+# The top's timing views come one corner a session from its final database,
+# with each corner's view of the tile. The GDS already holds the tiles and
+# SRAMs, and both levels' parasitics are the layout flow's own extraction.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_TOP_VT = RVT LVT SLVT
+HANDOFF_TILE_VT = RVT LVT
+
+.PHONY: handoff
+handoff:
+	$(MAKE) tile-final tile-views
+	$(MAKE) top-final
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VT="$(HANDOFF_TOP_VT)" \
+	  HANDOFF_DB=$(BUILD)/top/final.odb HANDOFF_SDC=constraints/minotaur_dg.func.sdc \
+	  HANDOFF_SPEF=$(BUILD)/top/final.spef HANDOFF_TILE_LEF=$(BUILD)/tile/minotaur_tile.lef \
+	  HANDOFF_TILE_LIB=$(BUILD)/tile/minotaur_tile_$$corner.lib \
+	  $(PNR_TCL) flow/handoff/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VT="$(HANDOFF_TILE_VT)" HANDOFF_DB=$(BUILD)/tile/final.odb \
+	  $(PNR_TCL) flow/handoff/tile_netlist.tcl > $(HANDOFF_DIR)/tile_netlist.log 2>&1 \
+	    || { tail -30 $(HANDOFF_DIR)/tile_netlist.log; exit 1; }
+	cp $(BUILD)/top/final.gds $(HANDOFF_DIR)/minotaur_dg.gds
+	cp $(BUILD)/top/final.spef $(HANDOFF_DIR)/minotaur_dg.spef
+	cp $(BUILD)/tile/abstract_SS.spef $(HANDOFF_DIR)/minotaur_tile.spef
+	cp $(BUILD)/tile/minotaur_tile.lef $(HANDOFF_DIR)/
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
