@@ -60,3 +60,33 @@ handoff:
 	cp $(BUILD)/tile/minotaur_tile.lef $(HANDOFF_DIR)/
 	cp constraints/*.sdc $(HANDOFF_DIR)/
 	@ls -l $(HANDOFF_DIR)
+
+# Sign-off
+#
+# Both levels are rebuilt to GDS (the ECO rounds included), the tile is
+# signed off before the top, whose levels check reads the tile's run, and
+# then the project's own checks run. Only SIGNOFF PASS counts for a level.
+SIGNOFF_LOG = $(BUILD)/signoff-all
+OWN_SIGNOFF_CHECKS = tile-check top-check scan-shift flat-timing clock-skew clock-slew \
+	slvt-share gating-share power-estimate ir-pictures bench-x tile-regs
+
+# $(call signoff_level,NAME,TARGET) runs a level's sign-off and passes only on SIGNOFF PASS
+define signoff_level
+	@mkdir -p $(SIGNOFF_LOG); $(MAKE) $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1 || true; \
+	if grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/$(1).log; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $(1): $$(grep '^SIGNOFF' $(SIGNOFF_LOG)/$(1).log | tail -n 1)" | tee -a $(SIGNOFF_LOG)/verdicts
+endef
+
+.PHONY: signoff
+signoff:
+	@rm -f $(SIGNOFF_LOG)/verdicts
+	$(MAKE) tile-final tile-views
+	$(call signoff_level,minotaur_tile,tile-signoff)
+	$(MAKE) top-final
+	$(call signoff_level,minotaur_dg,top-signoff)
+	@for check in $(OWN_SIGNOFF_CHECKS); do \
+	  if $(MAKE) $$check > $(SIGNOFF_LOG)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $$check" | tee -a $(SIGNOFF_LOG)/verdicts; \
+	done
+	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOG)/verdicts || true); failed=$$(grep -c '^FAIL' $(SIGNOFF_LOG)/verdicts || true); \
+	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
