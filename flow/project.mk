@@ -79,7 +79,7 @@ endef
 
 .PHONY: signoff
 signoff:
-	@rm -f $(SIGNOFF_LOG)/verdicts
+	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/verdicts
 	$(MAKE) tile-final tile-views
 	$(call signoff_level,minotaur_tile,tile-signoff)
 	$(MAKE) top-final
