@@ -107,3 +107,13 @@ ones too.
      - 0
      - 0
      - 3,036 um2 cells, 60.8%
+   * - `tile-06 <tile-06.rst>`_
+     - ``fc792f1``
+     - tile
+     - sign-off, PASS, recorded
+     - +43.9 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0
+     - 3,036 um2 cells, 60.8%
