@@ -9,8 +9,9 @@ same file, which matters because the top's ``levels`` check asks for a passing
 tile run on exactly this GDS.
 
 The tile was rebuilt from synthesis. The DEF, the LEF and the three timing
-views came out byte for byte as in run 05, and the GDS differed only in the
-time stamps of its header before the change. The whole sign-off, recorded,
+views came out byte for byte as in run 05. A copy of the GDS streamed with
+time stamps differs from the new one only in its BGNLIB and BGNSTR records,
+which hold them. The whole sign-off, recorded,
 took 18 minutes and ended:
 
 .. code-block:: text
