@@ -74,13 +74,13 @@ def read_layout(def_path, lef_paths):
     scale = float(units.group(1))
     x0, y0, x1, y1 = (int(value) / scale for value in die.groups())
     blocks = []
-    for master, x, y, orient in re.findall(r"^\s*-\s+\S+\s+(\S+)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)",
-                                           text, re.M):
+    for name, master, x, y, orient in re.findall(
+            r"^\s*-\s+(\S+)\s+(\S+)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", text, re.M):
         if master in sizes:
             width, height = sizes[master]
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
-            blocks.append((int(x) / scale, int(y) / scale, int(x) / scale + width, int(y) / scale + height))
+            blocks.append((name, int(x) / scale, int(y) / scale, int(x) / scale + width, int(y) / scale + height))
     return (x0, y0, x1, y1), blocks
 
 
@@ -156,11 +156,15 @@ def main():
         if 0 <= column < width and 0 <= row < height:
             canvas.set(column, row, colour(drop / scale))
 
-    # Blocks go over the cells, since a block's own supply pins count as a
-    # cell at its centre.
-    for bx0, by0, bx1, by1 in blocks:
-        canvas.fill(int((bx0 - x0) / args.pixel_um), int((y1 - by1) / args.pixel_um),
-                    int((bx1 - x0) / args.pixel_um), int((y1 - by0) / args.pixel_um), MACRO)
+    # A block's supply pins count as one cell at its centre, so the block is
+    # filled with the colour of its own drop.
+    block_drop = {name.replace("\\", ""): drop for drop, name, _, _ in drops}
+    for name, bx0, by0, bx1, by1 in blocks:
+        box = (int((bx0 - x0) / args.pixel_um), int((y1 - by1) / args.pixel_um),
+               int((bx1 - x0) / args.pixel_um), int((y1 - by0) / args.pixel_um))
+        drop = block_drop.get(name.replace("\\", ""))
+        canvas.fill(*box, MACRO if drop is None else colour(drop / scale))
+        canvas.outline(box[0], box[1], box[2] - 1, box[3] - 1, MACRO)
 
     # legend: colour bar with its scale, then the title and the figures
     top = height + 8
@@ -175,7 +179,7 @@ def main():
                 % (worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, args.budget_mv, mean, len(drops)),
                 scale=1)
     canvas.text(8 + bar + 16, top + 32, args.source, scale=1)
-    canvas.text(8, top + 40, "GREY: NO CELL   DARK: BLOCKS", scale=1)
+    canvas.text(8, top + 40, "GREY: NO CELL   OUTLINED: BLOCKS, FILLED BY THEIR OWN DROP", scale=1)
     canvas.write(args.out)
 
     print("%s: worst %.2f mV (%.2f%% of %.2f V, budget %.1f mV) at %s (%.2f, %.2f) um, mean %.2f mV over %d cells; %s"

@@ -19,8 +19,9 @@ read_def [need_file $::env(IR_DEF)]
 read_constraints [need_file $::env(IR_SDC)]
 read_spef [need_file $::env(IR_SPEF)]
 
-# M8 and M9 have no resistance in the platform; these are the extraction
-# rules' values, as in the flow's own IR step.
+# The platform's wire values give M8 and M9 no resistance; these are the
+# extraction rules' values, as in the flow's own IR step.
+set_wire_values
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
