@@ -168,11 +168,12 @@ OWN_SRAM_LEF = $(foreach sram,$(CHECK_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 OWN_TILE_NETLIST = $(OWN_DIR)/minotaur_tile.v
 OWN_TOP_NETLIST = $(OWN_DIR)/minotaur_dg.v
 
-# $(call own_netlist,DEF,LEFS,NETLIST) writes the netlist unless it is newer than the DEF
+# $(call own_netlist,DEF,LEFS,NETLIST) writes the netlist unless it is newer
+# than the DEF, and the DEF's hash beside it for the reports
 define own_netlist
 test -f $(1) || { echo "FAIL missing file $(1)"; exit 1; }; mkdir -p $(OWN_DIR); \
-[ $(3) -nt $(1) ] || NETLIST_LEFS="$(2)" NETLIST_DEF=$(1) NETLIST_OUT=$(3) \
-  $(OWN_OPENROAD) checks/write_netlist.tcl > $(3).log 2>&1 || { tail -n 20 $(3).log; exit 1; }
+[ $(3) -nt $(1) ] || { sha256sum $(1) > $(3).layout && NETLIST_LEFS="$(2)" NETLIST_DEF=$(1) NETLIST_OUT=$(3) \
+  $(OWN_OPENROAD) checks/write_netlist.tcl > $(3).log 2>&1; } || { rm -f $(3); tail -n 20 $(3).log; exit 1; }
 endef
 
 OWN_TILE_NETLIST_STEP = $(call own_netlist,$(OWN_TILE_DIR)/final.def,$(OWN_TECH_LEF) $(OWN_CELL_LEF),$(OWN_TILE_NETLIST))
@@ -321,6 +322,6 @@ ir-pictures:
 	for net in VDD VSS; do \
 	  $(PYTHON) checks/ir_pictures.py --voltages $${voltages/NET/$$net} --net $$net --supply $(OWN_SUPPLY) \
 	    --def $(OWN_TOP_DIR)/final.def --lef $(TOP_TILE_LEF) $(OWN_SRAM_LEF) $$run --budget-mv 10 \
-	    --pixel-um 0.5 --dot-um 2 --title "MINOTAUR_DG $$net STATIC IR DROP" --source "$$source" \
+	    --pixel-um 1 --dot-um 2 --title "MINOTAUR_DG $$net STATIC IR DROP" --source "$$source" \
 	    --out $(OWN_PICTURES)/ir_top_$$net.png || exit 1; \
 	done

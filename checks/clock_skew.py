@@ -50,6 +50,9 @@ def main():
     if results:
         lines.append("Clock insertion delay of %s with %d x %s, %s, ps midway between early and late"
                      % (args.top, args.tiles, args.tile, args.sdc))
+        for label, path in zip(("top netlist", "tile netlist", "top parasitics", "tile parasitics"), args.sources):
+            lines.append("  %-16s %s%s" % (label, path, ", " + flat_session.layout_of(path)
+                                            if path.endswith(".v") else ""))
         lines.append("Bounds: port registers within %.1f ps of their mean, axi_clk's mean within %.1f ps of clk's"
                      % (PORT_BOUND_PS, AXI_BOUND_PS))
     for corner in CORNERS if results else ():

@@ -52,6 +52,16 @@ def top_spef(top_dir):
     return spef
 
 
+def layout_of(netlist):
+    """The hash and name of the DEF that a netlist was written from, as
+    recorded beside it."""
+    record = netlist + ".layout"
+    if not os.path.isfile(record):
+        return "layout not recorded"
+    digest, name = open(record).read().split()[:2]
+    return "from %s, sha256 %s" % (name, digest[:16])
+
+
 def snapshot(path, work):
     """A copy of a layout file, so that a flow run that rewrites it during
     the check cannot mix two layouts in one session."""

@@ -24,7 +24,8 @@ def main():
         environment = flat_session.flat_environment(args)
         lines.append("Flat timing of %s with %d x %s" % (args.top, args.tiles, args.tile))
         for label, path in zip(("top netlist", "tile netlist", "top parasitics", "tile parasitics"), args.sources):
-            lines.append("  %-16s %s" % (label, path))
+            lines.append("  %-16s %s%s" % (label, path, ", " + flat_session.layout_of(path)
+                                            if path.endswith(".v") else ""))
         sessions = {}
         for mode in args.modes:
             sdc = flat_session.need_file(args.sdc_pattern % mode)

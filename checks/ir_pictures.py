@@ -175,14 +175,14 @@ def main():
     label = "%g MV" % scale
     canvas.text(8 + bar - 6 * len(label), top + 16, label, scale=1)
     canvas.text(8 + bar + 16, top, args.title, scale=2)
-    canvas.text(8 + bar + 16, top + 20, "WORST %.2f MV (%.2f%% OF %.2f V), BUDGET %.1f MV, MEAN %.2f MV, %d CELLS"
+    canvas.text(8 + bar + 16, top + 20, "WORST %.2f MV (%.2f%% OF %.2f V), BUDGET %.1f MV, MEAN %.2f MV, %d SUPPLY PINS"
                 % (worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, args.budget_mv, mean, len(drops)),
                 scale=1)
     canvas.text(8 + bar + 16, top + 32, args.source, scale=1)
     canvas.text(8, top + 40, "GREY: NO CELL   OUTLINED: BLOCKS, FILLED BY THEIR OWN DROP", scale=1)
     canvas.write(args.out)
 
-    print("%s: worst %.2f mV (%.2f%% of %.2f V, budget %.1f mV) at %s (%.2f, %.2f) um, mean %.2f mV over %d cells; %s"
+    print("%s: worst %.2f mV (%.2f%% of %.2f V, budget %.1f mV) at %s (%.2f, %.2f) um, mean %.2f mV over %d supply pins; %s"
           % (args.title, worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, args.budget_mv, worst[1],
              worst[2], worst[3], mean, len(drops), args.out))
     return 0

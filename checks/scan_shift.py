@@ -273,6 +273,11 @@ def main():
         failures = 0
         high = [port for port in TIED_HIGH if port in ports]
         lines.append("Scan shift of %s with %s high, %d chains" % (args.top, ", ".join(high), len(chains)))
+        for netlist in args.netlist:
+            record = netlist + ".layout"
+            if os.path.isfile(record):
+                digest, name = open(record).read().split()[:2]
+                lines.append("  %s from %s, sha256 %s" % (netlist, name, digest[:16]))
         lines.append("build %.0f s, run %.0f s" % (build_time, run_time))
         lines.append("%-14s %-15s %-28s %6s %6s %8s %6s" % ("scan_in", "scan_out", "chain", "length", "parity",
                                                           "compared", "wrong"))
