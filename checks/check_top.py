@@ -183,7 +183,8 @@ def check_pins(design, orientations, tiles, tile_size, tile_pins, units, check):
         return min(distances, key=distances.get)
 
     unplaced = sorted(name for name, pin in pins.items() if pin["x"] is None)
-    if not check.expect(not unplaced, "%d signal pins placed" % len(pins), "unplaced pins: %s" % " ".join(unplaced[:5])):
+    if not check.expect(not unplaced, "%d signal pins placed" % len(pins),
+                        "unplaced pins: %s" % " ".join(unplaced[:5])):
         return
     wrong_layer = ["%s on %s" % (name, pin["layer"]) for name, pin in sorted(pins.items())
                    if pin["layer"] not in SIGNAL_LAYERS]
@@ -303,7 +304,8 @@ def check_utilization(design, sizes, units, check):
                         "cells of unknown size: %s" % " ".join(sorted(unknown)[:5])):
         return
     check.expect(area / rows <= UTILIZATION_MAX,
-                 "utilization of the top's rows %.1f%% (%.0f um2 of cells in %.0f um2)" % (100 * area / rows, area, rows),
+                 "utilization of the top's rows %.1f%% (%.0f um2 of cells in %.0f um2)"
+                 % (100 * area / rows, area, rows),
                  "utilization of the top's rows %.1f%% is over %.0f%%" % (100 * area / rows, 100 * UTILIZATION_MAX))
 
 

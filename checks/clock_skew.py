@@ -83,7 +83,8 @@ def main():
         lines.append("axi_clk: mean %.1f ps against clk's %.1f ps at the top's registers, %+.1f ps"
                      % (found["axi_clk_own"]["mean"], found["clk_own"]["mean"], gap))
         if abs(gap) > AXI_BOUND_PS:
-            failures.append("%s: axi_clk's mean insertion is %+.1f ps from clk's, over %.1f ps" % (corner, gap, AXI_BOUND_PS))
+            failures.append("%s: axi_clk's mean insertion is %+.1f ps from clk's, over %.1f ps"
+                            % (corner, gap, AXI_BOUND_PS))
         lines.append("log: %s" % os.path.join(args.work, corner + ".log"))
 
     lines.append("")

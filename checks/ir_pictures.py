@@ -182,7 +182,8 @@ def main():
     canvas.text(8, top + 40, "GREY: NO CELL   OUTLINED: BLOCKS, FILLED BY THEIR OWN DROP", scale=1)
     canvas.write(args.out)
 
-    print("%s: worst %.2f mV (%.2f%% of %.2f V, budget %.1f mV) at %s (%.2f, %.2f) um, mean %.2f mV over %d supply pins; %s"
+    print("%s: worst %.2f mV (%.2f%% of %.2f V, budget %.1f mV) at %s (%.2f, %.2f) um, "
+          "mean %.2f mV over %d supply pins; %s"
           % (args.title, worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, args.budget_mv, worst[1],
              worst[2], worst[3], mean, len(drops), args.out))
     return 0
