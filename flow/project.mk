@@ -11,7 +11,8 @@ define ci_step
 	[ $$verdict = PASS ] || tail -n 25 $(CI_LOG)/$(1).log
 endef
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+# Coverage joins the function checks from the RTL freeze on
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test ci-tile-function ci-top-function ci-tile-early ci-top-early
 test:
