@@ -287,9 +287,9 @@ own-checks-selftest:
 # IR pictures
 #
 # The tile's drop comes from the sign-off run of its final layout, which must
-# have read the very DEF. The top's comes from its own sign-off run where one
-# exists, and otherwise from OpenROAD's grid analysis of the final layout
-# fed at the bumps.
+# have read the very DEF. The top's comes from its own sign-off run where a
+# finished one exists, and otherwise from OpenROAD's grid analysis of the
+# final layout fed at the bumps (about 16 minutes).
 OWN_IR_DIR = $(OWN_DIR)/ir
 OWN_TILE_RUN = $(BUILD)/signoff/minotaur_tile
 OWN_TOP_RUN = $(BUILD)/signoff/minotaur_dg
@@ -309,7 +309,7 @@ ir-pictures:
 	    --budget-mv 5 --pixel-um 0.125 --dot-um 0.5 --title "MINOTAUR_TILE $$net STATIC IR DROP" \
 	    --source "SIGN-OFF RUN OF THE FINAL TILE AT SS" --out $(OWN_PICTURES)/ir_tile_$$net.png || exit 1; \
 	done
-	@if [ -f $(OWN_TOP_RUN)/ir/VDD.voltage.csv ]; then \
+	@if [ $(OWN_TOP_RUN)/report.json -nt $(OWN_TOP_RUN)/ir/VSS.voltage.csv ]; then \
 	  voltages=$(OWN_TOP_RUN)/ir/NET.voltage.csv; source="SIGN-OFF RUN OF THE FINAL TOP AT SS"; \
 	  run="--signoff-report $(OWN_TOP_RUN)/report.json"; \
 	else \

@@ -84,8 +84,11 @@ def read_layout(def_path, lef_paths):
     return (x0, y0, x1, y1), blocks
 
 
-def check_run(report, def_path):
-    """The sign-off run must have read this very DEF."""
+def check_run(report, def_path, voltages):
+    """The sign-off run must have read this very DEF, and finished after it
+    wrote the voltages."""
+    if os.path.getmtime(report) < os.path.getmtime(voltages):
+        raise PictureError("%s is older than %s: the sign-off run has not finished" % (report, voltages))
     inputs = json.load(open(report)).get("inputs", {})
     recorded = [digest for name, digest in inputs.items() if os.path.basename(name) == os.path.basename(def_path)]
     if not recorded:
@@ -117,7 +120,7 @@ def main():
             if not os.path.isfile(path):
                 raise PictureError("missing file %s" % path)
         if args.signoff_report:
-            check_run(args.signoff_report, args.def_file)
+            check_run(args.signoff_report, args.def_file, args.voltages)
         points = read_voltages(args.voltages, args.net)
         (x0, y0, x1, y1), blocks = read_layout(args.def_file, args.lef)
     except (PictureError, OSError) as error:
