@@ -117,3 +117,13 @@ ones too.
      - 0
      - 0
      - 3,036 um2 cells, 60.8%
+   * - `top-03 <top-03.rst>`_
+     - ``030644f``
+     - top
+     - sign-off, PASS
+     - +92.5 ps
+     - 0
+     - +2.4 ps
+     - 0
+     - 0
+     - 3,294 um2 cells, 29.1% with tiles and SRAMs
