@@ -3,6 +3,7 @@
 source flow/top/setup.tcl
 source flow/top/report.tcl
 source flow/top/balance.tcl
+source $::env(PNR_HOOKS)
 
 open_top_stage 6_place
 set block [ord::get_db_block]
@@ -61,7 +62,7 @@ foreach gate $tile_gates {
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
-    -max_skew 25 -max_sink_slew 45
+    {*}[pnr_clock_tree_bounds 25 45]
 report_cts -out_file $reports_dir/7_cts_tree.rpt
 set register_root ""
 foreach iterm [$clock_net getITerms] {

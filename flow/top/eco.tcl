@@ -3,6 +3,7 @@
 
 source flow/top/setup.tcl
 source flow/top/report.tcl
+source $::env(PNR_HOOKS)
 source flow/top/balance.tcl
 
 set ::clock_tree_built 1
@@ -122,7 +123,7 @@ filler_placement {DECAP* FILLER*}
 global_connect
 check_supply_pins
 check_placement -verbose
-detailed_route -check_only -output_drc $reports_dir/final_drc.rpt
+pnr_check_routing $reports_dir/final_drc.rpt
 check_power_grid -net VDD -error_file $reports_dir/final_VDD.rpt
 check_power_grid -net VSS -error_file $reports_dir/final_VSS.rpt
 

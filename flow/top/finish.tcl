@@ -2,6 +2,7 @@
 
 source flow/top/setup.tcl
 source flow/top/report.tcl
+source $::env(PNR_HOOKS)
 
 set ::clock_tree_built 1
 open_top_stage 8_route
@@ -18,7 +19,7 @@ check_supply_pins
 check_placement -verbose
 
 # The fill goes in after routing, so the router checks it against the wires.
-detailed_route -check_only -output_drc $reports_dir/9_finish_drc.rpt
+pnr_check_routing $reports_dir/9_finish_drc.rpt
 check_antennas -report_file $reports_dir/9_finish_antennas.rpt
 check_power_grid -net VDD -error_file $reports_dir/9_finish_VDD.rpt
 check_power_grid -net VSS -error_file $reports_dir/9_finish_VSS.rpt
