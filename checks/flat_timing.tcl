@@ -17,7 +17,7 @@ if {[string trim $unclocked] ne ""} {
 }
 
 # The register whose clock the port budgets count from, where the
-# constraints use the sign-off's helper
+# constraints use the sign-off command's at_mean_arrival
 if {[info commands at_mean_arrival] ne ""} {
     foreach clock {clk axi_clk} {
         set reference [lindex [at_mean_arrival $clock] end]

@@ -538,7 +538,7 @@ module mdg_tb;
     core_low_axi_edges = rst_n ? 0 : core_low_axi_edges + 1;
   end
 
-  // Clock helpers
+  // Clock tasks
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -723,7 +723,7 @@ module mdg_tb;
     return 16'h8000 + 16'(tile * 16'h400) + 16'(4 * word_addr);
   endfunction
 
-  // Configuration helpers
+  // Configuration tasks
   bit map_loaded [256];
   bit op_loaded [256];
   int map_rows [$];
