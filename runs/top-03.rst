@@ -42,6 +42,7 @@ It was a ``--record`` run, so the ``record`` check is not applicable and the
 top's rows of ``runs/signoff.csv`` are new. All lines are in
 ``pictures/top-03-signoff.txt``. The DRC deck ran on 374 of the die's 1,870
 windows and found no marker beyond the 16 rules that stock blocks break too.
+The signed-off layout is in ``pictures/top-03.png``.
 
 .. list-table::
    :header-rows: 1
