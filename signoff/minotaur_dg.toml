@@ -1,10 +1,14 @@
 include = ["signoff/minotaur_dg.limits.toml", "signoff/minotaur_dg.sources.toml"]
 design = "design.json"
 
+# -D top=FOLDER signs off a layout built elsewhere (make TOP_DIR=FOLDER)
+[vars]
+top = "build/top"
+
 [files]
 synth = "build/synth/minotaur_dg/minotaur_dg.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
