@@ -36,8 +36,8 @@ stand in [signoff/pending](signoff/pending).
 | Top channels | at most 12 um | 8.05 um, 11.93 um at the centre | `make top-check`, top-03 layout |
 | Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | tile-06, top-03 (routing) |
 | Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.09%, top 1.04% (6.6 mV) | tile-06, top-03 |
-| SLVT share | at most 32% of cells | 0.36% of the chip, 0% in the tiles | `make slvt-share`, placed layouts at `ae37341` |
-| Flip-flops behind clock gates | at least 92% | 98.7% | `make gating-share`, placed layouts at `ae37341` |
+| SLVT share | at most 32% of cells | 0.64% of the chip, 0% in the tiles | `make slvt-share` on the tile-06 and top-03 layouts |
+| Flip-flops behind clock gates | at least 92% | 98.7% | `make gating-share` on the tile-06 and top-03 layouts |
 | Idle standard-cell power | at most 15% of full load | 1.2% (estimate) | `make power-estimate`, placed layouts at `ae37341` |
 | Two tiles active | at most 35% of full load | 28.6% (estimate) | same |
 | Random data against full load | reported; over 1.25 breaks the IR margin | 0.79 (estimate) | same |
@@ -77,7 +77,7 @@ and the early sign-off runs of both levels.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks, about 20 minutes |
+| `make test` | The CI checks; 9 minutes on a clean clone at commit `8d9d668` |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own checks at both levels |
 | `make handoff` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/` |
 | `make bench` | The twelve runs of the top-level testbench in Verilator |
