@@ -38,9 +38,9 @@ stand in [signoff/pending](signoff/pending).
 | Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.09%, top 1.04% (6.6 mV) | tile-06, top-03 |
 | SLVT share | at most 32% of cells | 0.64% of the chip, 0% in the tiles | `make slvt-share` on the tile-06 and top-03 layouts |
 | Flip-flops behind clock gates | at least 92% | 98.7% | `make gating-share` on the tile-06 and top-03 layouts |
-| Idle standard-cell power | at most 15% of full load | 1.2% (estimate) | `make power-estimate`, placed layouts at `ae37341` |
-| Two tiles active | at most 35% of full load | 28.6% (estimate) | same |
-| Random data against full load | reported; over 1.25 breaks the IR margin | 0.79 (estimate) | same |
+| Idle standard-cell power | at most 15% of full load | 2.6% (estimate) | `make power-estimate` on the tile-06 and top-03 layouts |
+| Two tiles active | at most 35% of full load | 29.1% (estimate) | same |
+| Random data against full load | reported; over 1.25 breaks the IR margin | 0.90 (estimate) | same |
 | Cells | tile 26,000 and top 14,000 planned | tile 17,195, top 10,920 synthesized | tile-06, top-03 |
 | Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift` on the final layouts |
 | Mutants | 85% and 70% | tile 100% and 95%, top 96.7% and 95% | tile-06, top-03 |
@@ -48,12 +48,13 @@ stand in [signoff/pending](signoff/pending).
 
 Power figures are estimates: the SRAMs are taken at 4 mW per 256x128 and
 2.5 mW per 256x64, and the ratios come from RTL activity of a 1,000-cycle
-sustained window on the placed netlists with placement parasitics, the logic's
-activity propagated by the timer. That method reads 15 to 18 mW a tile at full
-load, while the sign-off's gate-level power of the whole `workload` run, set-up
+sustained window on the signed-off netlists, with parasitics estimated from
+placement and the logic's activity propagated by the timer. That method reads
+about 17 mW a tile and 150 mW for the chip's standard cells at full load,
+while the sign-off's gate-level power of the whole `workload` run, set-up
 cycles included, is 3.1 mW a tile, so the two are not comparable and the
-ratios rest on the estimate. The ratios have not yet been measured on the
-routed layouts.
+ratios rest on the estimate. Gate-level activity has not been used for the
+ratios yet.
 
 RTL freeze: the RTL was frozen at commit `d405905` (three data registers a pin),
 once the bench, coverage and mutants passed. Later changes to `rtl/` need a
