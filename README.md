@@ -54,7 +54,10 @@ about 17 mW a tile and 150 mW for the chip's standard cells at full load,
 while the sign-off's gate-level power of the whole `workload` run, set-up
 cycles included, is 3.1 mW a tile, so the two are not comparable and the
 ratios rest on the estimate. Gate-level activity has not been used for the
-ratios yet.
+ratios yet. For the same reason the IR-drop figures above are at the sign-off's
+workload power, not at 1.25 times a measured full load: the project's own grid
+analysis of the top with 10 mW a tile read 9.8 mV (1.56%), so at the estimate's
+full load the top's 1.6% share is not shown to hold.
 
 RTL freeze: the RTL was frozen at commit `d405905` (three data registers a pin),
 once the bench, coverage and mutants passed. Later changes to `rtl/` need a
