@@ -18,7 +18,7 @@ All figures come from the runs named, at the commits given. Both levels
 gave **SIGNOFF PASS** in one whole sign-off run each: the tile in run
 [tile-06](runs/tile-06.rst) at commit `fc792f1`, and the top in run
 [top-03](runs/top-03.rst) at commit `030644f`. The RTL is frozen at commit
-`d405905` (see below). Two targets of the project's own checks stay open and
+`d405905` (see below). Three targets of the project's own checks stay open and
 stand in [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run, commit |
@@ -35,7 +35,7 @@ stand in [signoff/pending](signoff/pending).
 | Tile shape | 3:1 at 50% | 127.17 x 42.39 um, floorplanned at 50%; 60.8% placed, **open** | tile-06 |
 | Top channels | at most 12 um | 8.05 um, 11.93 um at the centre | `make top-check`, top-03 layout |
 | Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | tile-06, top-03 (routing) |
-| Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.09%, top 1.04% (6.6 mV) | tile-06, top-03 |
+| Static IR drop | 3% at 1.25 times full load (tile 0.8%, top 1.6%) | at the sign-off's workload power: tile 0.09%, top 1.04% (6.6 mV); at 1.25 times full load **open** | tile-06, top-03 |
 | SLVT share | at most 32% of cells | 0.64% of the chip, 0% in the tiles | `make slvt-share` on the tile-06 and top-03 layouts |
 | Flip-flops behind clock gates | at least 92% | 98.7% | `make gating-share` on the tile-06 and top-03 layouts |
 | Idle standard-cell power | at most 15% of full load | 2.6% (estimate) | `make power-estimate` on the tile-06 and top-03 layouts |
