@@ -15,6 +15,9 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
+# full load is the sustained window of the workload run, as the bench prints it
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.5
 
@@ -71,3 +74,9 @@ min = 2250
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# frozen outline: eight tiles at their 50% outline with 8 um channels and a
+# 12 um centre channel, over the north band that the upright SRAMs need
+[[goal]]
+figure = "die_area_um2"
+max = 201000

@@ -15,6 +15,9 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"
+# full load is the sustained window of the workload run, as the bench prints it
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"
 
 [[timing.clock]]
 name = "clk"
@@ -27,3 +30,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# frozen outline: 3:1 at 50% utilization of the signed-off cell area
+# (3,036 um2 placed at RTL freeze, 2% allowed for repair), 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 6700
