@@ -70,6 +70,7 @@ synth-top: $(TOP_NETLIST)
 -include $(sort $(wildcard flow/*.mk))
 -include tests/sim.mk
 -include checks/checks.mk
+-include tests/bist_gates/bist_gates.mk
 
 .PHONY: help
 help:

@@ -1,0 +1,164 @@
+# RUNBIST on the final netlists of the top and its eight tiles
+
+BIST_GATES_DIR = $(BUILD)/bist-work
+BIST_GATES_LAYOUT = $(BIST_GATES_DIR)/layout
+BIST_GATES_TILE_DEF = $(BUILD)/tile/final.def
+BIST_GATES_TOP_DEF = $(BUILD)/top/final.def
+BIST_GATES_OPENROAD = openroad -no_init -no_splash -exit -threads 2
+BIST_GATES_BENCH = tests/bist_gates/bist_gates_tb.sv
+BIST_GATES_SRAMS = models/fakeram_256x128.sv models/fakeram_256x64.sv
+
+# Layout
+#
+# The final DEFs and the tile abstract that the top was built with are copied
+# first, so that a layout rebuilt during the runs cannot mix into them. The
+# netlists are written again only when a copy's hash changes.
+$(BIST_GATES_DIR)/layout.stamp: FORCE
+	@for file in $(BIST_GATES_TILE_DEF) $(BIST_GATES_TOP_DEF) $(TOP_TILE_LEF); do \
+	  test -f $$file || { echo "FAIL missing file $$file"; exit 1; }; \
+	done
+	@rm -rf $(BIST_GATES_LAYOUT).new; mkdir -p $(BIST_GATES_LAYOUT).new
+	@cp $(BIST_GATES_TILE_DEF) $(BIST_GATES_LAYOUT).new/tile.def
+	@cp $(BIST_GATES_TOP_DEF) $(BIST_GATES_LAYOUT).new/top.def
+	@cp $(TOP_TILE_LEF) $(BIST_GATES_LAYOUT).new/minotaur_tile.lef
+	@(cd $(BIST_GATES_LAYOUT).new && sha256sum tile.def top.def minotaur_tile.lef) > $@.new
+	@if cmp -s $@.new $@; then rm -rf $@.new $(BIST_GATES_LAYOUT).new; \
+	else rm -rf $(BIST_GATES_LAYOUT); mv $(BIST_GATES_LAYOUT).new $(BIST_GATES_LAYOUT); mv $@.new $@; fi
+
+$(BIST_GATES_DIR)/minotaur_tile.v: $(BIST_GATES_DIR)/layout.stamp checks/write_netlist.tcl
+	NETLIST_LEFS="$(OWN_TECH_LEF) $(OWN_CELL_LEF)" NETLIST_DEF=$(BIST_GATES_LAYOUT)/tile.def NETLIST_OUT=$@ \
+	  $(BIST_GATES_OPENROAD) checks/write_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+$(BIST_GATES_DIR)/minotaur_dg.v: $(BIST_GATES_DIR)/layout.stamp checks/write_netlist.tcl
+	NETLIST_LEFS="$(OWN_TECH_LEF) $(OWN_CELL_LEF) $(OWN_SRAM_LEF) $(BIST_GATES_LAYOUT)/minotaur_tile.lef" \
+	  NETLIST_DEF=$(BIST_GATES_LAYOUT)/top.def NETLIST_OUT=$@ \
+	  $(BIST_GATES_OPENROAD) checks/write_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+# Cell models
+#
+# Combinational cells take the kit's models. Flip-flops, latches and clock
+# gates take either the project's zero-delay models, which update in the
+# nonblocking region and so stay free of races along the clock tree, or the
+# kit's own. The kit names its RVT cells only, so each file is copied for the
+# LVT and SLVT names.
+BIST_GATES_STDCELL = $(PLATFORM_DIR)/verilog/stdcell
+BIST_GATES_MODELS = $(BIST_GATES_DIR)/models
+
+$(BIST_GATES_DIR)/models.stamp: checks/models/asap7_seq.v
+	@rm -rf $(BIST_GATES_MODELS); mkdir -p $(BIST_GATES_MODELS)
+	@for group in AO INVBUF OA SIMPLE SEQ; do \
+	  found=$$(ls $(BIST_GATES_STDCELL)/asap7sc7p5t_$${group}_RVT_*.v 2> /dev/null || true); \
+	  [ $$(echo $$found | wc -w) = 1 ] || { echo "FAIL expected one $$group model under $(BIST_GATES_STDCELL)"; exit 1; }; \
+	  for vt in R L SL; do sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$found > $(BIST_GATES_MODELS)/kit_$${group}_$$vt.v; done; \
+	done
+	@for vt in R L SL; do \
+	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" checks/models/asap7_seq.v > $(BIST_GATES_MODELS)/own_SEQ_$$vt.v; \
+	done
+	@touch $@
+
+# File lists: the RTL as reference, and the netlists with either set of sequential models
+BIST_GATES_NETLISTS = $(BIST_GATES_DIR)/minotaur_dg.v $(BIST_GATES_DIR)/minotaur_tile.v
+
+$(BIST_GATES_DIR)/probe_gates.sv: $(BIST_GATES_DIR)/minotaur_dg.v tests/bist_gates/done_probe.py
+	$(PYTHON) tests/bist_gates/done_probe.py --netlist $< --out $@
+
+$(BIST_GATES_DIR)/probe_rtl.sv: tests/bist_gates/done_probe.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/bist_gates/done_probe.py --out $@
+
+$(BIST_GATES_DIR)/rtl.f: $(BIST_GATES_BENCH) $(BIST_GATES_DIR)/probe_rtl.sv $(TB_RTL) $(BIST_GATES_SRAMS) \
+		models/ICGx1_ASAP7_75t_R.sv
+	printf '%s\n' $^ > $@
+
+$(BIST_GATES_DIR)/gates_%.f: $(BIST_GATES_BENCH) $(BIST_GATES_DIR)/probe_gates.sv $(BIST_GATES_NETLISTS) \
+		$(BIST_GATES_DIR)/models.stamp
+	{ printf '%s\n' $(BIST_GATES_BENCH) $(BIST_GATES_DIR)/probe_gates.sv $(BIST_GATES_NETLISTS) $(BIST_GATES_SRAMS); \
+	  ls $(BIST_GATES_MODELS)/kit_{AO,INVBUF,OA,SIMPLE}_*.v $(BIST_GATES_MODELS)/$*_SEQ_*.v; } > $@
+
+# Runs
+#
+# Each case runs on the RTL first. Its done cycle is then asked of both
+# netlist runs, so the gates must finish on exactly the RTL's clk cycle.
+BIST_GATES_CASES = clean map0 map1 optable
+BIST_GATES_STUCK_clean =
+BIST_GATES_STUCK_map0 = +stuck_sram=u_map0 +stuck_row=17 +stuck_bit=100 +stuck_value=0
+BIST_GATES_STUCK_map1 = +stuck_sram=u_map1 +stuck_row=200 +stuck_bit=127 +stuck_value=1
+BIST_GATES_STUCK_optable = +stuck_sram=u_optable +stuck_row=255 +stuck_bit=63 +stuck_value=0
+BIST_GATES_EXPECT_clean = 0001
+BIST_GATES_EXPECT_map0 = 0011
+BIST_GATES_EXPECT_map1 = 0101
+BIST_GATES_EXPECT_optable = 1001
+BIST_GATES_PERIOD_NS = 0.909
+BIST_GATES_LISTS = $(BIST_GATES_DIR)/rtl.f $(BIST_GATES_DIR)/gates_own.f $(BIST_GATES_DIR)/gates_kit.f
+
+# $(call bist_gates_run,NAME,LIST,PLUSARGS) runs the bench once into NAME.log
+# and sets ok, result and seconds
+define bist_gates_run
+log=$(BIST_GATES_DIR)/$(1).log; start=$$(date +%s.%N); \
+$(SIM_FOUR_STATE) $(SIM_ZERO_DELAY) --top bist_gates_tb -f $(2) +period_ns=$(BIST_GATES_PERIOD_NS) $(3) \
+  > $$log 2>&1 && rc=0 || rc=$$?; \
+seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+result=$$(grep -m 1 '^result ' $$log || true); \
+if [ $$rc = 0 ] && [ -n "$$result" ] && $(call tb_verdict,$$log); then ok=1; else ok=0; fi
+endef
+
+# $(call bist_gates_line,NAME) prints the PASS or FAIL line of the last run
+define bist_gates_line
+if [ $$ok = 1 ]; then passed=$$((passed + 1)); verdict=PASS; else failed=$$((failed + 1)); verdict=FAIL; fi; \
+set -- $$result; \
+printf '%s %-20s status %-4s  done at clk %-5s  tdo at tck %-4s %5.1f s  %s\n' $$verdict $(1) "$${3:-?}" \
+  "$${7:-?}" "$${9:-?}" $$seconds "$$(grep -m 1 -E 'ERROR|BENCH FAIL|rror' $(BIST_GATES_DIR)/$(1).log || true)" \
+  | tee -a $(BIST_GATES_DIR)/bist_gates.rpt
+endef
+
+# $(call bist_gates_case,CASE) runs one case on the RTL and on both netlists
+define bist_gates_case
+$(call bist_gates_run,$(1)_rtl,$(BIST_GATES_DIR)/rtl.f,+expect=$(BIST_GATES_EXPECT_$(1)) $(BIST_GATES_STUCK_$(1))); \
+$(call bist_gates_line,$(1)_rtl); \
+done_clk=$$(set -- $$result; echo $${7:-unknown}); \
+$(foreach models,own kit,\
+  $(call bist_gates_run,$(1)_gates_$(models),$(BIST_GATES_DIR)/gates_$(models).f,+expect=$(BIST_GATES_EXPECT_$(1)) \
+    +expect_done_clk=$$done_clk $(BIST_GATES_STUCK_$(1))); \
+  $(call bist_gates_line,$(1)_gates_$(models));)
+endef
+
+.PHONY: bist-gates bist-gates-selftest
+bist-gates bist-gates-selftest: SIM_THREADS = 3
+
+bist-gates: $(BIST_GATES_LISTS)
+	@passed=0; failed=0; start_all=$$(date +%s); \
+	{ echo "RUNBIST through the TAP in zero delay (cell models without timing), clk $(BIST_GATES_PERIOD_NS) ns, tck 40 ns"; \
+	  sed 's/^/layout /' $(BIST_GATES_DIR)/layout.stamp; } | tee $(BIST_GATES_DIR)/bist_gates.rpt; \
+	$(foreach case,$(BIST_GATES_CASES),$(call bist_gates_case,$(case)) \
+	) \
+	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start_all )) s" | tee -a $(BIST_GATES_DIR)/bist_gates.rpt; \
+	[ $$failed = 0 ]
+
+# Self-test
+#
+# The target must fail on a wrong expectation, on a done cycle that differs
+# from the RTL's, and on a missing layout.
+define bist_gates_case_fails
+log=$(BIST_GATES_DIR)/selftest_$(1).log; \
+if $(2) > $$log 2>&1 && ! grep -q -E 'BENCH FAIL|^FAIL' $$log; then \
+  failed=$$((failed + 1)); echo "missed $(1): the run passed"; \
+elif grep -q -E '$(3)' $$log; then \
+  passed=$$((passed + 1)); echo "caught $(1): $$(grep -m 1 -E '$(3)' $$log)"; \
+else \
+  failed=$$((failed + 1)); echo "missed $(1): failed otherwise, $$(tail -n 1 $$log)"; \
+fi;
+endef
+
+BIST_GATES_SELFTEST_RUN = $(SIM_FOUR_STATE) $(SIM_ZERO_DELAY) --top bist_gates_tb -f $(BIST_GATES_DIR)/gates_own.f \
+	+period_ns=$(BIST_GATES_PERIOD_NS)
+
+bist-gates-selftest: $(BIST_GATES_DIR)/gates_own.f
+	@passed=0; failed=0; \
+	$(call bist_gates_case_fails,stuck_map0_expected_clean,$(BIST_GATES_SELFTEST_RUN) +expect=0001 \
+	  $(BIST_GATES_STUCK_map0),status on tdo 0011. expected 0001) \
+	$(call bist_gates_case_fails,done_one_cycle_early,$(BIST_GATES_SELFTEST_RUN) +expect=0001 \
+	  +expect_done_clk=2566,cycles after the request. expected 2566) \
+	$(call bist_gates_case_fails,missing_top_def,$(MAKE) --no-print-directory BIST_GATES_DIR=$(BIST_GATES_DIR)/selftest \
+	  BIST_GATES_TOP_DEF=$(BIST_GATES_DIR)/no_such_top.def $(BIST_GATES_DIR)/selftest/layout.stamp,^FAIL missing file) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
