@@ -14,15 +14,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Die size
 #
-# The core holds the synthesized cells at the target utilization. The die is
+# The core holds the finished cells at the target utilization. The die is
 # aspect times as wide as it is high, with the core margin on every side:
-# (aspect * h - 2m)(h - 2m) = cell area / utilization, solved for h.
+# (aspect * h - 2m)(h - 2m) = cell area * growth / utilization, solved for h.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_target [expr {$cell_area / $utilization}]
+set core_target [expr {$cell_area * $cell_growth / $utilization}]
 set m $core_margin
 set a $aspect
 set b [expr {-2.0 * $m * ($a + 1)}]

@@ -1,7 +1,12 @@
 # Tile layout settings, by stage
 
 # floorplan
+#
+# The utilization target holds for the finished tile, so the core is sized
+# for the synthesized cells times their growth to the signed-off layout
+# (scan, port buffers, clock tree and repair), derived in doc/plan.rst.
 set utilization 0.50
+set cell_growth 1.214
 set aspect 3.0
 set core_margin 1.08
 set site asap7sc7p5t
