@@ -90,6 +90,24 @@ proc set_wire_values {} {
     source $platform_dir/setRC.tcl
 }
 
+# The technology LEF gives the cuts no resistance, and extraction reads the
+# database's, so clock and data paths with many vias came out up to 7 ps
+# faster than in sign-off. The cuts take the platform's values (kOhm) here.
+proc set_cut_resistances {} {
+    global platform_dir
+    set stream [open $platform_dir/setRC.tcl]
+    set text [read $stream]
+    close $stream
+    set found 0
+    foreach {line layer value} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+        [[ord::get_db_tech] findLayer $layer] setResistance [expr {$value * 1000.0}]
+        incr found
+    }
+    if {!$found} {
+        error "no via resistance in $platform_dir/setRC.tcl"
+    }
+}
+
 # Stops the stage on any endpoint that no constraint reaches.
 proc check_constrained {report} {
     # the first timing update prints the library notes, which are not findings

@@ -34,6 +34,7 @@ rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 set_wire_values
+set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(FLOW_REPORTS)/abstract_$corner.spef
 read_spef $::env(FLOW_REPORTS)/abstract_$corner.spef

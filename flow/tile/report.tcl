@@ -26,6 +26,7 @@ proc report_stage {name} {
 # The timer takes extracted parasitics only through a SPEF file.
 proc extract_for_timing {spef} {
     global platform_dir
+    set_cut_resistances
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
