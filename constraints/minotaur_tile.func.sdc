@@ -34,9 +34,13 @@ set spine_inputs [get_ports {rst_n spine_* cfg_valid cfg_write cfg_addr* cfg_wda
 set_input_delay {*}$outside -max 300 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
+# The top clocks the tiles at the mean arrival of its own port registers,
+# and the 5% derates on the clock paths that the two do not share take some
+# 37 ps from the hold of dq_* at FF. The tile's outputs must therefore stay
+# 20 ps past its own mean arrival, which its clock-to-output covers today.
 set south_outputs [get_ports {dq_* scan_out*}]
 set_output_delay {*}$outside -max 600 $south_outputs
-set_output_delay {*}$outside -min 0 $south_outputs
+set_output_delay {*}$outside -min -20 $south_outputs
 
 set_output_delay {*}$outside -max 450 [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata*}]
