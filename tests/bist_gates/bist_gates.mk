@@ -162,3 +162,61 @@ bist-gates-selftest: $(BIST_GATES_DIR)/gates_own.f
 	  BIST_GATES_TOP_DEF=$(BIST_GATES_DIR)/no_such_top.def $(BIST_GATES_DIR)/selftest/layout.stamp,^FAIL missing file) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# Review case S5
+#
+# The BIST status is polled through the TAP on the RTL while RUNBIST stays
+# current, clean and with a stuck map-1 bit, which must stay set.
+REVIEW_BIST_DIR = $(BIST_GATES_DIR)/review_bist
+REVIEW_BIST_SOURCES = tests/review_bist/review_bist_tb.sv $(TB_RTL) $(TB_MODELS)
+REVIEW_BIST_CASES = clean map1
+
+$(REVIEW_BIST_DIR)/Vreview_bist: $(REVIEW_BIST_SOURCES)
+	@mkdir -p $(REVIEW_BIST_DIR)
+	$(VERILATOR_BINARY) --top-module review_bist_tb -Mdir $(REVIEW_BIST_DIR)/obj -o ../Vreview_bist $^ \
+	  > $(REVIEW_BIST_DIR)/build.log 2>&1 || { tail -n 40 $(REVIEW_BIST_DIR)/build.log; exit 1; }
+
+.PHONY: review-bist
+review-bist: SIM_THREADS = 3
+
+# $(call review_bist_run,CASE) runs the bench with the stuck bit and status of a case
+define review_bist_run
+log=$(REVIEW_BIST_DIR)/$(1).log; \
+$(REVIEW_BIST_DIR)/Vreview_bist +expect=$(BIST_GATES_EXPECT_$(1)) $(BIST_GATES_STUCK_$(1)) > $$log 2>&1 && rc=0 || rc=$$?; \
+if [ $$rc = 0 ] && $(call tb_verdict,$$log); then \
+  passed=$$((passed + 1)); echo "PASS S5 $(1): $$(grep -h '^first run' $$log)"; \
+else \
+  failed=$$((failed + 1)); echo "FAIL S5 $(1): $$(grep -m 1 -E 'ERROR|%Error' $$log)"; \
+fi;
+endef
+
+review-bist: $(REVIEW_BIST_DIR)/Vreview_bist
+	@passed=0; failed=0; \
+	$(foreach case,$(REVIEW_BIST_CASES),$(call review_bist_run,$(case))) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# The S5 bench must catch a TAP whose request falls in every Capture-DR, so
+# that each poll restarts the run. The mutant is a copy in the build folder.
+REVIEW_BIST_MUTANT = $(REVIEW_BIST_DIR)/mutant/mdg_tap.sv
+
+$(REVIEW_BIST_MUTANT): rtl/top/mdg_tap.sv
+	@mkdir -p $(@D)
+	sed 's/next_state == TEST_LOGIC_RESET || next_state == UPDATE_IR/& || next_state == CAPTURE_DR/' $< > $@
+	@! cmp -s $< $@ || { echo "FAIL the mutant of $< is unchanged"; rm -f $@; exit 1; }
+
+$(REVIEW_BIST_DIR)/Vreview_bist_mutant: $(filter-out rtl/top/mdg_tap.sv,$(REVIEW_BIST_SOURCES)) $(REVIEW_BIST_MUTANT)
+	$(VERILATOR_BINARY) --top-module review_bist_tb -Mdir $(REVIEW_BIST_DIR)/obj_mutant -o ../Vreview_bist_mutant $^ \
+	  > $(REVIEW_BIST_DIR)/build_mutant.log 2>&1 || { tail -n 40 $(REVIEW_BIST_DIR)/build_mutant.log; exit 1; }
+
+.PHONY: review-bist-selftest
+review-bist-selftest: SIM_THREADS = 3
+
+review-bist-selftest: $(REVIEW_BIST_DIR)/Vreview_bist_mutant
+	@log=$(REVIEW_BIST_DIR)/selftest_mutant.log; \
+	$< +expect=0001 > $$log 2>&1 || true; \
+	if grep -q 'BENCH FAIL' $$log && grep -q 'run starts' $$log; then \
+	  echo "caught request falling in Capture-DR: $$(grep -m 1 ERROR $$log)"; echo "1 passed, 0 failed"; \
+	else \
+	  echo "missed request falling in Capture-DR"; echo "0 passed, 1 failed"; exit 1; \
+	fi
