@@ -124,3 +124,16 @@ Bench runs are named by their ``+test=`` argument.
        constraints add it to the setup and hold uncertainty between the two
        clocks in both directions.
      - Sign-off timing in func and mbist (inter-clock uncertainty in the SDC)
+   * - S5
+     - Test software polls the BIST status through the TAP while RUNBIST stays
+       current. If a pass through Capture-DR and Shift-DR dropped the RUNBIST
+       request, every poll would restart the run, done would never be read,
+       and the fail bits of a finished run could be cleared.
+     - medium
+     - No change. The request falls only on a new instruction, in
+       Test-Logic-Reset and on ``trst_n``, and BIST clears the status only
+       when a new request rises, so done rises once and the status is kept
+       until another instruction is loaded.
+     - ``make review-bist`` (status polled for about three run lengths, clean
+       and with a stuck map-1 bit, then a second RUNBIST); its self-test
+       catches a TAP that drops the request in Capture-DR
