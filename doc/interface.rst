@@ -388,6 +388,65 @@ of ``dq_data`` or ``dq_cmp_en`` is block bit ``256k + b``. The tile's south-edge
 pins follow the same order from west to east: for each pin, its map bit, its
 eight data bits (UI 0 to 7) and its eight compare enables.
 
+Load cases
+----------
+
+Full load is the sustained traffic that sets the block's power and supply
+current. A valid beat is sampled at every edge and every pin toggles at every
+UI, sending 0x55 or 0xAA. Each beat uses a different map row from the beat
+before it, so the map is read every cycle, and its op changes the data
+registers and applies background functions over a changing address. Note that
+a pin sending 0x55 in every cycle leaves its output register steady, so it is
+the map words, the data registers and the background values that change from
+beat to beat.
+
+Power is taken over a window of a testbench run. The run prints the window's
+bounds in simulation time as two lines, ``FIGURE NAME_from_ns N`` and
+``FIGURE NAME_to_ns N``, in whole nanoseconds inside the window. A sustained
+window opens at the edge at which the first beat of the sustained traffic
+leaves on ``dq_*``, so every stage then holds a sustained beat, and it closes
+at the edge that samples the last one, while every enabled tile still delivers
+a beat each cycle. The power of the ``full_load`` window is the full-load
+power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Run
+     - Traffic
+     - ``dq_valid``
+     - Length
+   * - ``full_load``
+     - ``workload``
+     - Full load
+     - ``0xFF``
+     - at least 2,000 cycles
+   * - ``two_tiles``
+     - ``two_tiles``
+     - Full load with ``CTRL.tile_enable = 0x03`` (a x64 device)
+     - ``0x03``
+     - at least 2,000 cycles
+   * - ``random_data``
+     - ``random_data``
+     - A beat at every edge with random ops, masks, data and map rows
+     - ``0xFF``
+     - at least 2,000 cycles
+   * - ``idle``
+     - ``idle``
+     - Clocks running, no beat and no AXI transfer, from 20 cycles after the
+       last beat has left
+     - ``0x00``
+     - at least 1,000 cycles
+
+The testbench fails a run in which an edge inside a sustained window samples no
+beat or misses a delivered beat on an enabled tile, in which the ``full_load``
+or ``two_tiles`` window repeats a map row or a pin sends a byte other than 0x55
+or 0xAA, or in which the idle window sees a beat, a delivered beat or an AXI
+transfer. For example,
+at the 909 ps period the ``workload`` run prints ``FIGURE full_load_from_ns
+5540`` and ``FIGURE full_load_to_ns 7531``, a window of 2,191 cycles.
+
 Configuration (AXI4-Lite)
 -------------------------
 

@@ -178,6 +178,23 @@ module mdg_tb;
   int     beats_in = 0;
   int     beats_out = 0;
 
+  // Measurement windows, in clk edges. Every edge inside one is checked: in a
+  // sustained window each edge samples a beat and every expected tile
+  // delivers one, in an idle window nothing is offered or delivered.
+  localparam int LATENCY = 8;
+  string    window_name = "";
+  bit       window_pending = 1'b0;
+  longint   window_from = -1;
+  longint   window_to = -1;
+  int       window_min_cycles;
+  bit [7:0] window_tiles;
+  bit       window_new_index;
+  realtime  window_from_ns;
+  realtime  window_to_ns;
+  int       window_inputs;
+  int       window_outputs;
+  bit [7:0] previous_index;
+
   // Coverage of the random run
   bit [7:0] seen_alu_op;
   bit [7:0] seen_function;
@@ -196,6 +213,10 @@ module mdg_tb;
     if (table_window_kind == 2 && beat.map_index == table_window_row[7:0])
       other.map_word[255:128] = table_window_word[127:0];
     return other;
+  endfunction
+
+  function automatic bit in_window(longint at_edge);
+    return window_from >= 0 && at_edge >= window_from && at_edge <= window_to;
   endfunction
 
   // Input side: beats sampled at edge 0, enables applied at edge 4
@@ -223,6 +244,23 @@ module mdg_tb;
       beats_in++;
       if (figure_first_in < 0 && figure_from >= 0 && edge_count >= figure_from)
         figure_first_in = edge_count;
+      if (window_new_index && in_window(edge_count) && edge_count > window_from &&
+          beat.front.map_index == previous_index)
+        fail($sformatf("%s window: map row %02h repeated", window_name, previous_index));
+      previous_index = beat.front.map_index;
+    end
+
+    if (in_window(edge_count)) begin
+      if (edge_count == window_from)
+        window_from_ns = $realtime;
+      if (edge_count == window_to)
+        window_to_ns = $realtime;
+      if (window_tiles == 0 && pg_valid !== 1'b0)
+        fail($sformatf("%s window: pg_valid high", window_name));
+      else if (window_tiles != 0 && pg_valid !== 1'b1)
+        fail($sformatf("%s window: no beat offered", window_name));
+      else if (window_tiles != 0)
+        window_inputs++;
     end
 
     foreach (in_flight[i]) begin
@@ -299,6 +337,16 @@ module mdg_tb;
 
     if (have && expect_valid != 0)
       beats_out++;
+
+    if (in_window(now)) begin
+      if (dq_valid !== window_tiles)
+        fail($sformatf("%s window: dq_valid %02h, expected %02h every cycle", window_name, dq_valid,
+                       window_tiles));
+      else if (window_tiles != 0)
+        window_outputs++;
+      if (window_tiles == 0 && (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid))
+        fail($sformatf("%s window: AXI transfer offered", window_name));
+    end
 
     // Figures come from the design's own dq_valid
     if (figure_first_in >= 0 && now > figure_first_in && (figure_to < 0 || now <= figure_to + 12) &&
@@ -847,6 +895,11 @@ module mdg_tb;
     traffic_running = 1'b1;
     for (int i = 0; i < count && !traffic_stop; i++) begin
       @(negedge clk);
+      if (i == 0 && window_pending) begin
+        window_from = edge_count + 1 + LATENCY;
+        window_to = edge_count + count;
+        window_pending = 1'b0;
+      end
       if ($urandom_range(99) < load_percent) begin
         pg_valid = 1'b1;
         case (kind)
@@ -1103,6 +1156,54 @@ module mdg_tb;
     figure_bits = 0;
   endtask
 
+  // The next call of traffic() opens a sustained window: from the edge at which
+  // its first beat leaves (the pipeline then holds sustained beats only) to the
+  // edge that samples its last beat
+  task automatic sustained_window(string name, bit [7:0] tiles, bit new_index);
+    window_name = name;
+    window_tiles = tiles;
+    window_new_index = new_index;
+    window_min_cycles = 2000;
+    window_inputs = 0;
+    window_outputs = 0;
+    window_pending = 1'b1;
+  endtask
+
+  task automatic idle_window(string name, int settle, int length);
+    window_name = name;
+    window_tiles = '0;
+    window_new_index = 1'b0;
+    window_min_cycles = 1000;
+    window_from = edge_count + settle;
+    window_to = window_from + length;
+    cycles(settle + length + 1);
+  endtask
+
+  // The window's bounds go out as whole nanoseconds inside it
+  task automatic close_window();
+    longint span;
+    longint from_ns;
+    longint to_ns;
+    span = window_to - window_from;
+    if (window_from < 0 || edge_count <= window_to) begin
+      fail($sformatf("%s window not complete", window_name));
+      return;
+    end
+    if (span < window_min_cycles)
+      fail($sformatf("%s window of %0d cycles, %0d needed", window_name, span, window_min_cycles));
+    if (window_tiles != 0 && (window_inputs != span + 1 || window_outputs != span + 1))
+      fail($sformatf("%s window: %0d beats offered and %0d delivered in %0d edges", window_name,
+                     window_inputs, window_outputs, span + 1));
+    from_ns = longint'($ceil(window_from_ns));
+    to_ns = longint'($floor(window_to_ns));
+    note($sformatf("%s window: edges %0d to %0d, %0d cycles, %0d ns to %0d ns", window_name,
+                   window_from, window_to, span, from_ns, to_ns));
+    $display("FIGURE %s_from_ns %0d", window_name, from_ns);
+    $display("FIGURE %s_to_ns %0d", window_name, to_ns);
+    window_from = -1;
+    window_to = -1;
+  endtask
+
   task automatic print_figures();
     longint span;
     if (figure_first_out < 0 || figure_first_in < 0) begin
@@ -1122,11 +1223,13 @@ module mdg_tb;
     workload_bytes = 1'b1;
     start_figures();
     workload_start();
-    traffic(2000, TRAFFIC_CHANGE);
+    sustained_window("full_load", 8'hFF, 1'b1);
+    traffic(2200, TRAFFIC_CHANGE);
     figure_to = edge_count;
     drain();
     workload_bytes = 1'b0;
     print_figures();
+    close_window();
   endtask
 
   task automatic test_random_data();
@@ -1136,10 +1239,12 @@ module mdg_tb;
     random_op_rows(0, 16, 16);
     cycles(10);
     start_figures();
-    traffic(2000, TRAFFIC_RANDOM);
+    sustained_window("random_data", 8'hFF, 1'b0);
+    traffic(2200, TRAFFIC_RANDOM);
     figure_to = edge_count;
     drain();
     print_figures();
+    close_window();
   endtask
 
   task automatic test_idle();
@@ -1148,6 +1253,8 @@ module mdg_tb;
     workload_start();
     traffic(20, TRAFFIC_CHANGE);
     drain();
+    idle_window("idle", 20, 1200);
+    close_window();
     for (int i = 0; i < 20; i++) begin
       cycles(100);
       reg_check(16'h0000);
@@ -1160,12 +1267,16 @@ module mdg_tb;
     configure_workload();
     reg_write(16'h0000, 32'h03);
     cycles(10);
+    workload_bytes = 1'b1;
     start_figures();
     workload_start();
-    traffic(2000, TRAFFIC_CHANGE);
+    sustained_window("two_tiles", 8'h03, 1'b1);
+    traffic(2200, TRAFFIC_CHANGE);
     figure_to = edge_count;
     drain();
+    workload_bytes = 1'b0;
     print_figures();
+    close_window();
   endtask
 
   task automatic random_reconfigure(int burst);
