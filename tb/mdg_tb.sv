@@ -24,13 +24,15 @@ module mdg_tb;
     end
   end
 
+  localparam real TCK_PERIOD_NS = 40.0;
+
   initial begin
     #13.37;
     forever begin
       tck = 1'b1;
-      #20;
+      #(TCK_PERIOD_NS / 2);
       tck = 1'b0;
-      #20;
+      #(TCK_PERIOD_NS / 2);
     end
   end
 
@@ -194,6 +196,7 @@ module mdg_tb;
   int       window_inputs;
   int       window_outputs;
   bit [7:0] previous_index;
+  realtime  clk_rise_ns = 0;
 
   // Coverage of the random run
   bit [7:0] seen_alu_op;
@@ -222,6 +225,7 @@ module mdg_tb;
   // Input side: beats sampled at edge 0, enables applied at edge 4
   always @(posedge clk) begin
     edge_count = edge_count + 1;
+    clk_rise_ns = $realtime;
     if (!rst_n)
       rst_high_edges = 0;
     else if (rst_high_edges < 1000)
@@ -1975,8 +1979,11 @@ module mdg_tb;
       reset_trace = {reset_trace, write_answered ? "a" : (data == value ? "n" : "o")};
   endtask
 
-  task automatic trst_pulse();
-    @(negedge clk);
+  // trst_n falls at the first clk falling edge after edge after_edge
+  task automatic trst_pulse(longint after_edge = 0);
+    do @(negedge clk); while (edge_count < after_edge);
+    if (after_edge > 0 && edge_count != after_edge)
+      fail($sformatf("trst_n due after edge %0d, reached only after edge %0d", after_edge, edge_count));
     trst_n = 1'b0;
     @(posedge tck);
     @(posedge tck);
@@ -2143,6 +2150,67 @@ module mdg_tb;
     model.bist_fail = expected_status[3:1];
   endtask
 
+  // True when a clk rising edge falls within 2 ps of at_ns
+  function automatic bit clk_edge_near(realtime at_ns);
+    real past;
+    past = at_ns - clk_rise_ns;
+    past = past - period_ns * $floor(past / period_ns);
+    return past < 0.002 || past > period_ns - 0.002;
+  endfunction
+
+  // RUNBIST from Run-Test/Idle, entered at a tck edge clear of every clk edge.
+  // The request then rises between clk edges rise_edge and rise_edge + 1, and
+  // the synchronizer first samples it at rise_edge + 1.
+  task automatic runbist_timed(output longint rise_edge);
+    bit [3:0] captured;
+    if (tap_state != RTI)
+      tap_move(1'b0);
+    while (clk_edge_near($realtime + 10 * TCK_PERIOD_NS))
+      tap_move(1'b0);
+    tap_instruction(4'b1001, 1'b1, captured);
+    rise_edge = edge_count;
+    if (captured != 4'b0001)
+      fail($sformatf("IR captured %04b, expected 0001", captured));
+    if (clk_edge_near($realtime))
+      fail("RUNBIST entered on a clk edge");
+  endtask
+
+  // As built, done survives trst_n falling after edge BIST_DONE_EDGES from
+  // the request's rise, and a fall one edge earlier stops the run without done.
+  // That edge is two synchronizer edges, START, 2,560 operations and three
+  // drain edges after the rise, less the three edges trst_n takes to reach
+  // BIST. A shorter drain would set done before the last read is compared.
+  localparam int BIST_DONE_EDGES = 2564;
+
+  task automatic bist_stop_at_done();
+    for (int late = 0; late < 2; late++) begin
+      longint rise;
+      runbist_timed(rise);
+      model.bist_owns = 1'b1;
+      trst_pulse(rise + BIST_DONE_EDGES - 1 + late);
+      cycles(20);
+      expect_status({31'd0, late[0]});
+      model.bist_release();
+      model.bist_done = late[0];
+      model.bist_fail = '0;
+    end
+  endtask
+
+  // A request that BIST sees for one cycle. BIST clears the status and gives
+  // the SRAMs back at once, and as built it has not yet touched them.
+  task automatic bist_blip();
+    longint rise;
+    runbist_timed(rise);
+    trst_pulse(rise + 1);
+    cycles(20);
+    expect_status(32'h0);
+    model.bist_done = 1'b0;
+    model.bist_fail = '0;
+    model.op_tag_valid = 1'b0;
+    model.map0_tag_valid = 1'b0;
+    model.map1_tag_valid = 1'b0;
+  endtask
+
   task automatic test_bist();
     bit [3:0] captured;
     bit [31:0] shifted;
@@ -2178,7 +2246,19 @@ module mdg_tb;
     traffic(5, TRAFFIC_REPEAT);
     drain();
 
+    // A one-cycle request before any run leaves row 0 of every table alone
+    bist_blip();
+    reg_check(16'h1000);
+    reg_check(16'h1004);
+    for (int w = 0; w < 4; w++) begin
+      reg_check(16'h2000 + 16'(4 * w));
+      reg_check(16'h3000 + 16'(4 * w));
+    end
+
     run_bist(4'b0001, 1'b1);
+
+    // and after a run it clears done
+    bist_blip();
 
     // trst_n in mid-BIST: stopped, not done
     tap_instruction(4'b1001, 1'b1, captured);
@@ -2205,6 +2285,9 @@ module mdg_tb;
     cycles(20);
     expect_status(32'h0);
     model.bist_release();
+
+    // trst_n one edge before and at the last edge that keeps done
+    bist_stop_at_done();
 
     // Second full run, then tables loaded again and traffic checked
     run_bist(4'b0001, 1'b0);
