@@ -124,6 +124,21 @@ Bench runs are named by their ``+test=`` argument.
        constraints add it to the setup and hold uncertainty between the two
        clocks in both directions.
      - Sign-off timing in func and mbist (inter-clock uncertainty in the SDC)
+   * - S4
+     - The burst half ``H`` picks the byte of every data register that a pin
+       sends and, through mask bit 37, a background term. If ``H`` outlived a
+       core reset or ``CTRL.half_clear``, moved on idle cycles or only with
+       beats that a tile delivers, a burst after an odd count of beats would
+       start on the wrong half and every pin would send the wrong byte.
+     - medium
+     - No change. ``H`` is 0 after core reset and after ``CTRL.half_clear``,
+       is taken and toggled by every valid beat at edge 1, before the tile
+       enable applies, and holds over idle cycles.
+     - ``isolated``, checked against the model: background function 5 of
+       every tile is the burst half alone, a core reset and a ``half_clear``
+       each come with ``H`` at 1, tile 0 drops one beat, and three beats with
+       gaps are followed by bursts of 2, 7 and 2 beats. ``make
+       review-mutants`` shows the run failing when ``half_clear`` is ignored
    * - S5
      - Test software polls the BIST status through the TAP while RUNBIST stays
        current. If a pass through Capture-DR and Shift-DR dropped the RUNBIST

@@ -1413,6 +1413,82 @@ module mdg_tb;
     reg_check(16'h2000 + 16'(16 * map_rows[0]) + 16'd12);
     reg_check(16'h020C);
     reg_check(16'h0104);
+
+    burst_half_sequence();
+  endtask
+
+  // Burst half. Entry 12 of every tile loads 0x3CA5 into register 0 and entry
+  // 13 holds it. Both send register 0 with background function 5, whose mask
+  // is the burst half alone (bit 37), so every pin sends 0xA5 on H = 0 and
+  // 0xC3 on H = 1.
+  localparam bit [7:0] HALF_LOAD_OP = 8'hC0;
+  localparam bit [7:0] HALF_HOLD_OP = 8'hC1;
+
+  task automatic half_tiles();
+    for (int k = 0; k < TILES; k++) begin
+      reg_write(tile_address(k, 12), make_entry(3'd1, 16'h3CA5, 2'd0, 2'd0, 1'b1, 1'b0));
+      reg_write(tile_address(k, 13), make_entry(3'd0, 16'h0000, 2'd0, 2'd0, 1'b1, 1'b0));
+      write_bgmask(k, 5, 38'h20_0000_0000);
+    end
+  endtask
+
+  // Beats with gap idle cycles after each; H must alternate from first_half
+  task automatic half_beats(int count, bit [7:0] op, int gap, bit first_half);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      if (model.half != (first_half ^ i[0]))
+        fail($sformatf("burst half: beat %0d of %0d due with H = %0d", i, count, first_half ^ i[0]));
+      pg_valid = 1'b1;
+      pg_addr = pick_address(1'b0);
+      pg_op = op;
+      if (gap > 0) begin
+        @(negedge clk);
+        drive_idle();
+        cycles(gap - 1);
+      end
+    end
+    @(negedge clk);
+    drive_idle();
+  endtask
+
+  // H is 0 for the first beat after a core reset and after CTRL.half_clear,
+  // moves on for a beat that a disabled tile drops, holds over idle cycles, and
+  // an odd count of beats leaves the next burst starting on H = 1.
+  task automatic burst_half_sequence();
+    bit [63:0] word;
+    for (int k = 0; k < TILES; k++)
+      word[8*k +: 8] = {1'b1, 3'd5, 4'd12};
+    write_op_row(HALF_LOAD_OP, word);
+    for (int k = 0; k < TILES; k++)
+      word[8*k +: 8] = {1'b1, 3'd5, 4'd13};
+    write_op_row(HALF_HOLD_OP, word);
+    half_tiles();
+    cycles(10);
+    half_beats(model.half ? 2 : 1, HALF_LOAD_OP, 3, model.half);
+    drain();
+
+    // Core reset with H at 1
+    core_reset(16);
+    wait_beat_allowed();
+    half_tiles();
+    cycles(10);
+    half_beats(1, HALF_LOAD_OP, 0, 1'b0);
+    drain();
+    reg_write(16'h0000, 32'h0000_00FE);
+    half_beats(1, HALF_HOLD_OP, 0, 1'b1);
+    drain();
+    reg_write(16'h0000, 32'h0000_00FF);
+    half_beats(3, HALF_HOLD_OP, 5, 1'b0);
+    drain();
+
+    // CTRL.half_clear with H at 1, then an odd count of beats and bursts
+    reg_write(16'h0000, 32'h0000_01FF);
+    reg_check(16'h0000);
+    half_beats(3, HALF_HOLD_OP, 2, 1'b0);
+    half_beats(2, HALF_HOLD_OP, 0, 1'b1);
+    half_beats(7, HALF_HOLD_OP, 0, 1'b1);
+    half_beats(2, HALF_HOLD_OP, 0, 1'b0);
+    drain();
   endtask
 
   // Table write while the row is held and read at every beat
