@@ -434,8 +434,8 @@ power.
      - at least 2,000 cycles
    * - ``idle``
      - ``idle``
-     - Clocks running, no beat and no AXI transfer, from 20 cycles after the
-       last beat has left
+     - Clocks running, no beat and no AXI transfer, from at least 20 cycles
+       after the last beat has left
      - ``0x00``
      - at least 1,000 cycles
 
