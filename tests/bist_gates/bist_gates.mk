@@ -2,28 +2,22 @@
 
 BIST_GATES_DIR = $(BUILD)/bist-work
 BIST_GATES_LAYOUT = $(BIST_GATES_DIR)/layout
-BIST_GATES_TILE_DEF = $(BUILD)/tile/final.def
-BIST_GATES_TOP_DEF = $(BUILD)/top/final.def
+BIST_GATES_TILE_DIR = $(BUILD)/tile
+BIST_GATES_TOP_DIR = $(BUILD)/top
 BIST_GATES_OPENROAD = openroad -no_init -no_splash -exit -threads 2
 BIST_GATES_BENCH = tests/bist_gates/bist_gates_tb.sv
 BIST_GATES_SRAMS = models/fakeram_256x128.sv models/fakeram_256x64.sv
 
 # Layout
 #
-# The final DEFs and the tile abstract that the top was built with are copied
-# first, so that a layout rebuilt during the runs cannot mix into them. The
-# netlists are written again only when a copy's hash changes.
+# The final DEFs, their parasitics and the tile abstract that the top was
+# built with are copied first, so that a layout rebuilt during the runs cannot
+# mix into them. Netlists and SDF are written again only when a copy's hash
+# changes.
 $(BIST_GATES_DIR)/layout.stamp: FORCE
-	@for file in $(BIST_GATES_TILE_DEF) $(BIST_GATES_TOP_DEF) $(TOP_TILE_LEF); do \
-	  test -f $$file || { echo "FAIL missing file $$file"; exit 1; }; \
-	done
-	@rm -rf $(BIST_GATES_LAYOUT).new; mkdir -p $(BIST_GATES_LAYOUT).new
-	@cp $(BIST_GATES_TILE_DEF) $(BIST_GATES_LAYOUT).new/tile.def
-	@cp $(BIST_GATES_TOP_DEF) $(BIST_GATES_LAYOUT).new/top.def
-	@cp $(TOP_TILE_LEF) $(BIST_GATES_LAYOUT).new/minotaur_tile.lef
-	@(cd $(BIST_GATES_LAYOUT).new && sha256sum tile.def top.def minotaur_tile.lef) > $@.new
-	@if cmp -s $@.new $@; then rm -rf $@.new $(BIST_GATES_LAYOUT).new; \
-	else rm -rf $(BIST_GATES_LAYOUT); mv $(BIST_GATES_LAYOUT).new $(BIST_GATES_LAYOUT); mv $@.new $@; fi
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/bist_gates/snapshot.py --tile-dir $(BIST_GATES_TILE_DIR) --top-dir $(BIST_GATES_TOP_DIR) \
+	  --tile-lef $(TOP_TILE_LEF) --out $(BIST_GATES_LAYOUT) --stamp $@
 
 $(BIST_GATES_DIR)/minotaur_tile.v: $(BIST_GATES_DIR)/layout.stamp checks/write_netlist.tcl
 	NETLIST_LEFS="$(OWN_TECH_LEF) $(OWN_CELL_LEF)" NETLIST_DEF=$(BIST_GATES_LAYOUT)/tile.def NETLIST_OUT=$@ \
@@ -33,6 +27,31 @@ $(BIST_GATES_DIR)/minotaur_dg.v: $(BIST_GATES_DIR)/layout.stamp checks/write_net
 	NETLIST_LEFS="$(OWN_TECH_LEF) $(OWN_CELL_LEF) $(OWN_SRAM_LEF) $(BIST_GATES_LAYOUT)/minotaur_tile.lef" \
 	  NETLIST_DEF=$(BIST_GATES_LAYOUT)/top.def NETLIST_OUT=$@ \
 	  $(BIST_GATES_OPENROAD) checks/write_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+# SDF at SS and FF
+#
+# Each corner takes a timer session of about 4 minutes and 3.7 GB, with the
+# tile's parasitics read into every tile instance. The two run side by side.
+BIST_GATES_SDF = $(BIST_GATES_DIR)/sdf
+BIST_GATES_TIMER = sta -no_init -no_splash -exit -threads 1
+BIST_GATES_SDF_ENV = FLAT_TOP=minotaur_dg FLAT_TILE=minotaur_tile FLAT_TILE_COUNT=8 \
+	FLAT_TOP_NETLIST=$(BIST_GATES_DIR)/minotaur_dg.v FLAT_TILE_NETLIST=$(BIST_GATES_DIR)/minotaur_tile.v \
+	FLAT_TOP_SPEF=$(BIST_GATES_LAYOUT)/top.spef FLAT_TILE_SPEF=$(BIST_GATES_LAYOUT)/tile.spef \
+	FLAT_VT="RVT LVT SLVT" FLAT_MACROS="$(CHECK_SRAMS)" FLAT_SDC=constraints/minotaur_dg.mbist.sdc
+
+$(BIST_GATES_SDF)/slow.sdf $(BIST_GATES_SDF)/fast.sdf &: $(BIST_GATES_DIR)/minotaur_dg.v $(BIST_GATES_DIR)/minotaur_tile.v \
+		tests/bist_gates/write_sdf.tcl checks/flat_load.tcl flow/common/load.tcl $(TOP_SDC_FILES)
+	@mkdir -p $(BIST_GATES_SDF); rm -f $(BIST_GATES_SDF)/*.sdf; start=$$(date +%s); pids=""; \
+	for corner in slow fast; do \
+	  $(BIST_GATES_SDF_ENV) FLAT_CORNER=$$corner SDF_OUT=$(BIST_GATES_SDF)/$$corner.sdf \
+	    $(BIST_GATES_TIMER) tests/bist_gates/write_sdf.tcl > $(BIST_GATES_SDF)/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in slow fast; do \
+	  grep -q '^summary ' $(BIST_GATES_SDF)/$$corner.log || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then grep -h -m 1 -E '^FAIL|rror' $(BIST_GATES_SDF)/*.log; rm -f $(BIST_GATES_SDF)/*.sdf; exit 1; fi; \
+	echo "SDF at SS and FF $$(( $$(date +%s) - start )) s"
 
 # Cell models
 #
@@ -77,8 +96,12 @@ $(BIST_GATES_DIR)/gates_%.f: $(BIST_GATES_BENCH) $(BIST_GATES_DIR)/probe_gates.s
 
 # Runs
 #
-# Each case runs on the RTL first. Its done cycle is then asked of both
-# netlist runs, so the gates must finish on exactly the RTL's clk cycle.
+# Each case runs on the RTL first. Its done cycle is then asked of the
+# netlist runs: in zero delay they must finish on exactly the RTL's clk cycle,
+# and with SDF within one cycle of it, because the delays move the tck edge
+# against the clk edges at the request's synchronizer. The SDF runs take the
+# kit's sequential models, which carry the timing, the maximum delays at SS and
+# the minimum delays at FF.
 BIST_GATES_CASES = clean map0 map1 optable
 BIST_GATES_STUCK_clean =
 BIST_GATES_STUCK_map0 = +stuck_sram=u_map0 +stuck_row=17 +stuck_bit=100 +stuck_value=0
@@ -91,44 +114,63 @@ BIST_GATES_EXPECT_optable = 1001
 BIST_GATES_PERIOD_NS = 0.909
 BIST_GATES_LISTS = $(BIST_GATES_DIR)/rtl.f $(BIST_GATES_DIR)/gates_own.f $(BIST_GATES_DIR)/gates_kit.f
 
-# $(call bist_gates_run,NAME,LIST,PLUSARGS) runs the bench once into NAME.log
-# and sets ok, result and seconds
+# The asynchronous inputs of the synchronizers may see violations.
+BIST_GATES_ASYNC = u_bist_request_sync.first_stage u_bist_status_sync.first_stage u_core_reset. u_axi_reset.
+BIST_GATES_SCOPE = bist_gates_tb.dut
+BIST_GATES_TIMING_ss = $(call sim_sdf,max,$(BIST_GATES_SCOPE),$(BIST_GATES_SDF)/slow.sdf,$(BIST_GATES_DIR)/$(1).violations)
+BIST_GATES_TIMING_ff = $(call sim_sdf,min,$(BIST_GATES_SCOPE),$(BIST_GATES_SDF)/fast.sdf,$(BIST_GATES_DIR)/$(1).violations)
+
+# A run passes when the bench says BENCH PASS and nothing failed on the way.
+# The simulator's own summaries of SDF and timing checks may follow.
+define bist_gates_verdict
+! grep -q -E 'BENCH FAIL|^ERROR|%Error|Assertion failed' $(1) && grep -q '^BENCH PASS$$' $(1)
+endef
+
+# $(call bist_gates_run,NAME,LIST,PLUSARGS,TIMING) runs the bench once into
+# NAME.log, zero-delay without TIMING, and sets ok, result, note and seconds
 define bist_gates_run
-log=$(BIST_GATES_DIR)/$(1).log; start=$$(date +%s.%N); \
-$(SIM_FOUR_STATE) $(SIM_ZERO_DELAY) --top bist_gates_tb -f $(2) +period_ns=$(BIST_GATES_PERIOD_NS) $(3) \
+log=$(BIST_GATES_DIR)/$(1).log; start=$$(date +%s.%N); note=""; \
+$(SIM_FOUR_STATE) $(if $(4),$(4),$(SIM_ZERO_DELAY)) --top bist_gates_tb -f $(2) +period_ns=$(BIST_GATES_PERIOD_NS) $(3) \
   > $$log 2>&1 && rc=0 || rc=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 result=$$(grep -m 1 '^result ' $$log || true); \
-if [ $$rc = 0 ] && [ -n "$$result" ] && $(call tb_verdict,$$log); then ok=1; else ok=0; fi
+if [ $$rc = 0 ] && [ -n "$$result" ] && $(call bist_gates_verdict,$$log); then ok=1; else ok=0; fi; \
+$(if $(4),note=$$($(SIM_TIMING_VERDICT) --log $$log --report $(BIST_GATES_DIR)/$(1).violations \
+  --allow $(BIST_GATES_ASYNC)) || ok=0;) \
+[ $$ok = 1 ] || note="$$note $$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error|error:' $$log || true)"
 endef
 
 # $(call bist_gates_line,NAME) prints the PASS or FAIL line of the last run
 define bist_gates_line
 if [ $$ok = 1 ]; then passed=$$((passed + 1)); verdict=PASS; else failed=$$((failed + 1)); verdict=FAIL; fi; \
 set -- $$result; \
-printf '%s %-20s status %-4s  done at clk %-5s  tdo at tck %-4s %5.1f s  %s\n' $$verdict $(1) "$${3:-?}" \
-  "$${7:-?}" "$${9:-?}" $$seconds "$$(grep -m 1 -E 'ERROR|BENCH FAIL|rror' $(BIST_GATES_DIR)/$(1).log || true)" \
-  | tee -a $(BIST_GATES_DIR)/bist_gates.rpt
+printf '%s %-18s status %-4s  done at clk %-5s  tdo at tck %-3s %5.1f s  %s\n' $$verdict $(1) "$${3:-?}" \
+  "$${7:-?}" "$${9:-?}" $$seconds "$$note" | tee -a $(BIST_GATES_DIR)/bist_gates.rpt
 endef
 
-# $(call bist_gates_case,CASE) runs one case on the RTL and on both netlists
+# $(call bist_gates_case,CASE) runs one case on the RTL and on the netlists
 define bist_gates_case
 $(call bist_gates_run,$(1)_rtl,$(BIST_GATES_DIR)/rtl.f,+expect=$(BIST_GATES_EXPECT_$(1)) $(BIST_GATES_STUCK_$(1))); \
 $(call bist_gates_line,$(1)_rtl); \
 done_clk=$$(set -- $$result; echo $${7:-unknown}); \
 $(foreach models,own kit,\
-  $(call bist_gates_run,$(1)_gates_$(models),$(BIST_GATES_DIR)/gates_$(models).f,+expect=$(BIST_GATES_EXPECT_$(1)) \
+  $(call bist_gates_run,$(1)_zero_$(models),$(BIST_GATES_DIR)/gates_$(models).f,+expect=$(BIST_GATES_EXPECT_$(1)) \
     +expect_done_clk=$$done_clk $(BIST_GATES_STUCK_$(1))); \
-  $(call bist_gates_line,$(1)_gates_$(models));)
+  $(call bist_gates_line,$(1)_zero_$(models));) \
+$(foreach corner,ss ff,\
+  $(call bist_gates_run,$(1)_$(corner),$(BIST_GATES_DIR)/gates_kit.f,+expect=$(BIST_GATES_EXPECT_$(1)) \
+    +expect_done_clk=$$done_clk +done_clk_tolerance=1 $(BIST_GATES_STUCK_$(1)),$(call BIST_GATES_TIMING_$(corner),$(1)_$(corner))); \
+  $(call bist_gates_line,$(1)_$(corner));)
 endef
 
 .PHONY: bist-gates bist-gates-selftest
 bist-gates bist-gates-selftest: SIM_THREADS = 3
 
-bist-gates: $(BIST_GATES_LISTS)
+bist-gates: $(BIST_GATES_LISTS) $(BIST_GATES_SDF)/slow.sdf $(BIST_GATES_SDF)/fast.sdf
 	@passed=0; failed=0; start_all=$$(date +%s); \
-	{ echo "RUNBIST through the TAP in zero delay (cell models without timing), clk $(BIST_GATES_PERIOD_NS) ns, tck 40 ns"; \
-	  sed 's/^/layout /' $(BIST_GATES_DIR)/layout.stamp; } | tee $(BIST_GATES_DIR)/bist_gates.rpt; \
+	{ echo "RUNBIST through the TAP with clk at $(BIST_GATES_PERIOD_NS) ns and tck at 40 ns: RTL, netlists in zero delay"; \
+	  echo "(cell models without timing) with two sets of flip-flop models, and netlists with SDF at SS and FF"; \
+	  awk '{print "layout", $$1, $$3}' $(BIST_GATES_DIR)/layout.stamp; } | tee $(BIST_GATES_DIR)/bist_gates.rpt; \
 	$(foreach case,$(BIST_GATES_CASES),$(call bist_gates_case,$(case)) \
 	) \
 	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start_all )) s" | tee -a $(BIST_GATES_DIR)/bist_gates.rpt; \
@@ -137,7 +179,8 @@ bist-gates: $(BIST_GATES_LISTS)
 # Self-test
 #
 # The target must fail on a wrong expectation, on a done cycle that differs
-# from the RTL's, and on a missing layout.
+# from the RTL's, on a clock too fast for the SS corner, and on a missing
+# layout.
 define bist_gates_case_fails
 log=$(BIST_GATES_DIR)/selftest_$(1).log; \
 if $(2) > $$log 2>&1 && ! grep -q -E 'BENCH FAIL|^FAIL' $$log; then \
@@ -152,14 +195,23 @@ endef
 BIST_GATES_SELFTEST_RUN = $(SIM_FOUR_STATE) $(SIM_ZERO_DELAY) --top bist_gates_tb -f $(BIST_GATES_DIR)/gates_own.f \
 	+period_ns=$(BIST_GATES_PERIOD_NS)
 
-bist-gates-selftest: $(BIST_GATES_DIR)/gates_own.f
+# At SS the netlist cannot run with clk at 0.45 ns, and the timing checks must say so.
+BIST_GATES_FAST_CLOCK = $(BIST_GATES_DIR)/selftest_fast_clock
+BIST_GATES_SELFTEST_FAST = $(SIM_FOUR_STATE) \
+	$(call sim_sdf,max,$(BIST_GATES_SCOPE),$(BIST_GATES_SDF)/slow.sdf,$(BIST_GATES_FAST_CLOCK).violations) \
+	--top bist_gates_tb -f $(BIST_GATES_DIR)/gates_kit.f +period_ns=0.45 > $(BIST_GATES_FAST_CLOCK).sim.log 2>&1; \
+	$(SIM_TIMING_VERDICT) --log $(BIST_GATES_FAST_CLOCK).sim.log --report $(BIST_GATES_FAST_CLOCK).violations \
+	--allow $(BIST_GATES_ASYNC)
+
+bist-gates-selftest: $(BIST_GATES_LISTS) $(BIST_GATES_SDF)/slow.sdf
 	@passed=0; failed=0; \
 	$(call bist_gates_case_fails,stuck_map0_expected_clean,$(BIST_GATES_SELFTEST_RUN) +expect=0001 \
 	  $(BIST_GATES_STUCK_map0),status on tdo 0011. expected 0001) \
 	$(call bist_gates_case_fails,done_one_cycle_early,$(BIST_GATES_SELFTEST_RUN) +expect=0001 \
 	  +expect_done_clk=2566,cycles after the request. expected 2566) \
+	$(call bist_gates_case_fails,ss_clock_at_0.45_ns,$(BIST_GATES_SELFTEST_FAST),^FAIL .* [0-9]+ timing-check violations) \
 	$(call bist_gates_case_fails,missing_top_def,$(MAKE) --no-print-directory BIST_GATES_DIR=$(BIST_GATES_DIR)/selftest \
-	  BIST_GATES_TOP_DEF=$(BIST_GATES_DIR)/no_such_top.def $(BIST_GATES_DIR)/selftest/layout.stamp,^FAIL missing file) \
+	  BIST_GATES_TOP_DIR=$(BIST_GATES_DIR)/no_such_top $(BIST_GATES_DIR)/selftest/layout.stamp,^FAIL missing file) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 

@@ -11,10 +11,15 @@ module bist_gates_tb;
   longint clk_count = 0;
   longint tck_count = 0;
 
+  // Both clocks start once the netlist has settled from its unknown start,
+  // so that no timing check fires on the first edges.
+  localparam real SETTLE_NS = 20.0;
+
   initial begin
     real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0) / 1000.0;
+    #(SETTLE_NS);
     forever begin
       #(period_ns - high_ns);
       clk = 1'b1;
@@ -27,7 +32,7 @@ module bist_gates_tb;
 
   // tck runs at 25 MHz with no fixed phase to clk
   initial begin
-    #13.37;
+    #(SETTLE_NS + 13.37);
     forever begin
       tck = 1'b1;
       tck_count++;
@@ -164,6 +169,7 @@ module bist_gates_tb;
   bit [3:0] expected = 4'b0001;
   int timeout_clk = 6000;
   longint expect_done_clk = -1;
+  int done_clk_tolerance = 0;
   longint request_clk;
   longint request_tck;
   longint done_clk = -1;
@@ -182,6 +188,7 @@ module bist_gates_tb;
     void'($value$plusargs("expect=%b", expected));
     void'($value$plusargs("timeout_clk=%d", timeout_clk));
     void'($value$plusargs("expect_done_clk=%d", expect_done_clk));
+    void'($value$plusargs("done_clk_tolerance=%d", done_clk_tolerance));
     request_clk = 0;
 
     // Resets, longer than the 16 clk cycles and one tck cycle asked for
@@ -227,8 +234,10 @@ module bist_gates_tb;
       fail($sformatf("status on tdo %b, expected %b", status, expected));
     if (done_clk < 0)
       fail("the done register never rose");
-    else if (expect_done_clk >= 0 && done_clk != expect_done_clk)
-      fail($sformatf("done %0d clk cycles after the request, expected %0d", done_clk, expect_done_clk));
+    else if (expect_done_clk >= 0 && (done_clk < expect_done_clk - done_clk_tolerance
+                                      || done_clk > expect_done_clk + done_clk_tolerance))
+      fail($sformatf("done %0d clk cycles after the request, expected %0d within %0d", done_clk,
+                     expect_done_clk, done_clk_tolerance));
 
     // A new instruction stops BIST, and the status is kept
     load_instruction(BYPASS, 1'b1, captured);
