@@ -166,7 +166,7 @@ module review_bist_tb;
 
   // Polling
   //
-  // Polls follow each other with 0 to 3 cycles in Run-Test/Idle, so the
+  // Polls follow each other after 1 to 4 cycles in Run-Test/Idle, so the
   // status is captured at many phases of the run. Once done has been read
   // the status must stay exactly as read.
   task automatic poll(input longint until_clk, input bit [3:0] expected, output int polls,
