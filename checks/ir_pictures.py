@@ -18,6 +18,7 @@ EMPTY = (225, 225, 225)
 MACRO = (90, 90, 90)
 LEGEND_HEIGHT = 64
 MIN_WIDTH = 760
+LEGEND_LEFT = 324
 
 
 class PictureError(Exception):
@@ -84,11 +85,14 @@ def read_layout(def_path, lef_paths):
     return (x0, y0, x1, y1), blocks
 
 
-def check_run(report, def_path, voltages):
-    """The sign-off run must have read this very DEF, and finished after it
-    wrote the voltages."""
+def check_finished(report, voltages):
+    """The sign-off run must have finished after it wrote the voltages."""
     if os.path.getmtime(report) < os.path.getmtime(voltages):
         raise PictureError("%s is older than %s: the sign-off run has not finished" % (report, voltages))
+
+
+def check_layout(report, def_path):
+    """The sign-off run must have read this very DEF."""
     inputs = json.load(open(report)).get("inputs", {})
     recorded = [digest for name, digest in inputs.items() if os.path.basename(name) == os.path.basename(def_path)]
     if not recorded:
@@ -99,6 +103,11 @@ def check_run(report, def_path, voltages):
         raise PictureError("the sign-off run of %s read another layout than %s" % (report, def_path))
 
 
+def check_run(report, def_path, voltages):
+    check_finished(report, voltages)
+    check_layout(report, def_path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--voltages", required=True, help="CSV of Instance, Terminal, Layer, X, Y, Voltage")
@@ -106,7 +115,11 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="VDD in volts")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs of blocks drawn as outlines")
-    parser.add_argument("--budget-mv", type=float, required=True, help="the level's share of the drop")
+    budget = parser.add_mutually_exclusive_group(required=True)
+    budget.add_argument("--budget-mv", type=float, help="the level's share of the drop")
+    budget.add_argument("--budget-pct", type=float, help="the level's share of the supply at full load")
+    parser.add_argument("--load-scale", type=float, default=1.0,
+                        help="load against the run's, by which every drop is multiplied")
     parser.add_argument("--pixel-um", type=float, required=True)
     parser.add_argument("--dot-um", type=float, default=1.0, help="square that each cell paints")
     parser.add_argument("--title", required=True)
@@ -127,8 +140,12 @@ def main():
         print("FAIL %s" % error)
         return 1
 
-    drops = [(1000 * (args.supply - volts if args.net == "VDD" else volts), name, x, y)
+    # Static drop is linear in the load current, so a higher load scales the
+    # whole map.
+    drops = [(args.load_scale * 1000 * (args.supply - volts if args.net == "VDD" else volts), name, x, y)
              for name, x, y, volts in points]
+    if args.budget_mv is None:
+        args.budget_mv = args.load_scale * args.budget_pct / 100 * args.supply * 1000
     worst = max(drops)
     # full colour at the worst drop, rounded up to 1, 2 or 5 in its decade
     decade = 10 ** math.floor(math.log10(max(worst[0], 1e-3)))
@@ -139,9 +156,15 @@ def main():
         print("FAIL %d cells lie outside the die, first %s" % (len(outside), outside[0]))
         return 1
 
+    figures = "WORST %.2f MV (%.2f%% OF %.2f V), BUDGET %.2f MV, MEAN %.2f MV, %d SUPPLY PINS" % (
+        worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, args.budget_mv, mean, len(drops))
+    source = args.source
+    if args.load_scale != 1.0:
+        source += ", DROPS X %g" % args.load_scale
     width = int(math.ceil((x1 - x0) / args.pixel_um))
     height = int(math.ceil((y1 - y0) / args.pixel_um))
-    canvas = Canvas(max(width, MIN_WIDTH), height + LEGEND_HEIGHT)
+    legend_width = LEGEND_LEFT + max(12 * len(args.title), 6 * len(figures), 6 * len(source)) + 8
+    canvas = Canvas(max(width, MIN_WIDTH, legend_width), height + LEGEND_HEIGHT)
     canvas.fill(0, 0, width, height, EMPTY)
 
     # worst drop in each pixel, each cell painting a small square
@@ -171,24 +194,22 @@ def main():
 
     # legend: colour bar with its scale, then the title and the figures
     top = height + 8
-    bar = 300
+    bar = LEGEND_LEFT - 24
     for x in range(bar):
         canvas.fill(8 + x, top, 9 + x, top + 12, colour(x / (bar - 1)))
     canvas.text(8, top + 16, "0", scale=1)
     label = "%g MV" % scale
     canvas.text(8 + bar - 6 * len(label), top + 16, label, scale=1)
-    canvas.text(8 + bar + 16, top, args.title, scale=2)
-    canvas.text(8 + bar + 16, top + 20, "WORST %.2f MV (%.2f%% OF %.2f V), BUDGET %.1f MV, MEAN %.2f MV, %d SUPPLY PINS"
-                % (worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, args.budget_mv, mean, len(drops)),
-                scale=1)
-    canvas.text(8 + bar + 16, top + 32, args.source, scale=1)
+    canvas.text(LEGEND_LEFT, top, args.title, scale=2)
+    canvas.text(LEGEND_LEFT, top + 20, figures, scale=1)
+    canvas.text(LEGEND_LEFT, top + 32, source, scale=1)
     canvas.text(8, top + 40, "GREY: NO CELL   OUTLINED: BLOCKS, FILLED BY THEIR OWN DROP", scale=1)
     canvas.write(args.out)
 
-    print("%s: worst %.2f mV (%.2f%% of %.2f V, budget %.1f mV) at %s (%.2f, %.2f) um, "
-          "mean %.2f mV over %d supply pins; %s"
+    print("%s: worst %.2f mV (%.2f%% of %.2f V, budget %.2f mV) at %s (%.2f, %.2f) um, "
+          "mean %.2f mV over %d supply pins, drops x %g; %s"
           % (args.title, worst[0], 100 * worst[0] / 1000 / args.supply, args.supply, args.budget_mv, worst[1],
-             worst[2], worst[3], mean, len(drops), args.out))
+             worst[2], worst[3], mean, len(drops), args.load_scale, args.out))
     return 0
 
 
