@@ -281,47 +281,85 @@ own-checks-selftest:
 	$(call own_case,ir_cut_file,$(PYTHON) checks/ir_pictures.py --voltages $(CASES)/ir_voltages_cut.csv --net VDD \
 	  --supply $(OWN_SUPPLY) --def $(CASES)/ir_small.def --budget-mv 5 --pixel-um 0.05 --title CASE --source CASE \
 	  --out $(OWN_SELFTEST)/ir_cut_file.png,ir_voltages_cut.csv:3: unparsed line) \
+	$(call own_case,ir_report_over,$(PYTHON) checks/ir_report.py --tile-run $(CASES)/ir_tile_run \
+	  --tile-def $(CASES)/ir_tile.def --top-run $(CASES)/ir_top_run --top-def $(CASES)/ir_top.def $(OWN_IR_ARGS) \
+	  --report $(OWN_SELFTEST)/ir_report_over.rpt --table $(OWN_SELFTEST)/ir_report_over.csv,^FAIL VDD tile plus top 3.17%) \
+	$(call own_case,ir_report_stale,$(PYTHON) checks/ir_report.py --tile-run $(CASES)/ir_tile_run \
+	  --tile-def $(CASES)/ir_stale/ir_tile.def --top-run $(CASES)/ir_top_run --top-def $(CASES)/ir_top.def \
+	  $(OWN_IR_ARGS) --report $(OWN_SELFTEST)/ir_report_stale.rpt --table $(OWN_SELFTEST)/ir_report_stale.csv,read another layout) \
+	$(call own_case,ir_report_no_run,$(PYTHON) checks/ir_report.py --tile-run $(CASES)/ir_tile_run \
+	  --tile-def $(CASES)/ir_tile.def --top-run $(CASES)/ir_no_top_run --top-def $(CASES)/ir_top.def $(OWN_IR_ARGS) \
+	  --report $(OWN_SELFTEST)/ir_report_no_run.rpt --table $(OWN_SELFTEST)/ir_report_no_run.csv,^FAIL missing file) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
-# IR pictures
+# IR drop at 1.25 times full load
 #
-# The tile's drop comes from the sign-off run of its final layout, which must
-# have read the very DEF. The top's comes from its own sign-off run where a
-# finished one exists, and otherwise from OpenROAD's grid analysis of the
-# final layout fed at the bumps (about 16 minutes).
+# Both levels are read from their sign-off runs, each of which must have read
+# the final DEF. A run in another folder (such as one made with --only) can be
+# given as OWN_TILE_RUN or OWN_TOP_RUN. A missing run fails the report, which
+# never falls back to an estimate.
 OWN_IR_DIR = $(OWN_DIR)/ir
 OWN_TILE_RUN = $(BUILD)/signoff/minotaur_tile
 OWN_TOP_RUN = $(BUILD)/signoff/minotaur_dg
+OWN_IR_TILE_DEF = $(OWN_TILE_DIR)/final.def
+OWN_IR_TOP_DEF = $(OWN_TOP_DIR)/final.def
 OWN_SUPPLY = 0.63
+OWN_IR_LOAD = 1.25
+OWN_IR_LIMIT = 2.4
+OWN_IR_TILE_SHARE = 0.8
+OWN_IR_TOP_SHARE = 1.6
+OWN_IR_ARGS = --supply $(OWN_SUPPLY) --load $(OWN_IR_LOAD) --limit-pct $(OWN_IR_LIMIT) \
+	--tile-share-pct $(OWN_IR_TILE_SHARE) --top-share-pct $(OWN_IR_TOP_SHARE)
 OWN_PICTURES = runs/pictures
+OWN_IR_TITLE = STATIC IR DROP AT $(OWN_IR_LOAD) X FULL LOAD
+
+.PHONY: ir-report ir-pictures ir-top-estimate
+ir-pictures: ir-report
+
+# The pictures are drawn after a missed limit too, but not when the report
+# could not read a run (exit status 2).
+ir-report:
+	@mkdir -p $(OWN_IR_DIR) $(OWN_PICTURES)
+	@start=$$(date +%s); \
+	$(PYTHON) checks/ir_report.py --tile-run $(OWN_TILE_RUN) --tile-def $(OWN_IR_TILE_DEF) \
+	  --top-run $(OWN_TOP_RUN) --top-def $(OWN_IR_TOP_DEF) $(OWN_IR_ARGS) \
+	  --report $(OWN_IR_DIR)/ir_report.rpt --table $(OWN_IR_DIR)/ir_report.csv && rc=0 || rc=$$?; \
+	if [ $$rc -le 1 ]; then \
+	  for net in VDD VSS; do \
+	    $(PYTHON) checks/ir_pictures.py --voltages $(OWN_TILE_RUN)/ir/$$net.voltage.csv --net $$net \
+	      --supply $(OWN_SUPPLY) --def $(OWN_IR_TILE_DEF) --signoff-report $(OWN_TILE_RUN)/report.json \
+	      --budget-pct $(OWN_IR_TILE_SHARE) --load-scale $(OWN_IR_LOAD) --pixel-um 0.125 --dot-um 0.5 \
+	      --title "MINOTAUR_TILE $$net $(OWN_IR_TITLE)" --source "SIGN-OFF RUN $(OWN_TILE_RUN) AT SS" \
+	      --out $(OWN_PICTURES)/ir_tile_$$net.png || rc=1; \
+	    $(PYTHON) checks/ir_pictures.py --voltages $(OWN_TOP_RUN)/ir/$$net.voltage.csv --net $$net \
+	      --supply $(OWN_SUPPLY) --def $(OWN_IR_TOP_DEF) --lef $(TOP_TILE_LEF) $(OWN_SRAM_LEF) \
+	      --signoff-report $(OWN_TOP_RUN)/report.json --budget-pct $(OWN_IR_TOP_SHARE) \
+	      --load-scale $(OWN_IR_LOAD) --pixel-um 1 --dot-um 2 --title "MINOTAUR_DG $$net $(OWN_IR_TITLE)" \
+	      --source "SIGN-OFF RUN $(OWN_TOP_RUN) AT SS" --out $(OWN_PICTURES)/ir_top_$$net.png || rc=1; \
+	  done; \
+	fi; \
+	echo "ir-report $$(( $$(date +%s) - start )) s"; exit $$rc
+
+# The top's grid analysis with 10 mW a tile, fed at the bumps (about 16
+# minutes). It is an estimate for a top without a sign-off run, so it stays
+# out of ir-report and its pictures stay in the build folder.
+OWN_IR_ESTIMATE = $(OWN_IR_DIR)/estimate
 OWN_IR_ENV = IR_VT="$(TOP_VT)" IR_TILE_LEF=$(TOP_TILE_LEF) IR_TILE_SLOW=$(TOP_TILE_SLOW) IR_TILE_FAST=$(TOP_TILE_FAST) \
 	IR_DEF=$(OWN_TOP_DIR)/final.def IR_SDC=$(TOP_FUNC_SDC) IR_SPEF=$(OWN_TOP_DIR)/final.spef \
 	IR_LIMITS=signoff/minotaur_dg.limits.toml IR_BUMPS=$(OWN_TOP_DIR)/reports/bumps.rpt IR_SUPPLY=$(OWN_SUPPLY) \
-	IR_OUT=$(OWN_IR_DIR)
+	IR_OUT=$(OWN_IR_ESTIMATE)
 
-.PHONY: ir-pictures
-ir-pictures:
-	@mkdir -p $(OWN_IR_DIR)
+ir-top-estimate:
+	@mkdir -p $(OWN_IR_ESTIMATE)
+	@start=$$(date +%s); \
+	$(OWN_IR_ENV) $(OWN_OPENROAD) checks/ir_top.tcl > $(OWN_IR_ESTIMATE)/top.log 2>&1 \
+	  || { tail -n 20 $(OWN_IR_ESTIMATE)/top.log; exit 1; }; \
+	echo "grid analysis of the top $$(( $$(date +%s) - start )) s"
 	@for net in VDD VSS; do \
-	  $(PYTHON) checks/ir_pictures.py --voltages $(OWN_TILE_RUN)/ir/$$net.voltage.csv --net $$net \
-	    --supply $(OWN_SUPPLY) --def $(OWN_TILE_DIR)/final.def --signoff-report $(OWN_TILE_RUN)/report.json \
-	    --budget-mv 5 --pixel-um 0.125 --dot-um 0.5 --title "MINOTAUR_TILE $$net STATIC IR DROP" \
-	    --source "SIGN-OFF RUN OF THE FINAL TILE AT SS" --out $(OWN_PICTURES)/ir_tile_$$net.png || exit 1; \
-	done
-	@if [ $(OWN_TOP_RUN)/report.json -nt $(OWN_TOP_RUN)/ir/VSS.voltage.csv ]; then \
-	  voltages=$(OWN_TOP_RUN)/ir/NET.voltage.csv; source="SIGN-OFF RUN OF THE FINAL TOP AT SS"; \
-	  run="--signoff-report $(OWN_TOP_RUN)/report.json"; \
-	else \
-	  start=$$(date +%s); \
-	  $(OWN_IR_ENV) $(OWN_OPENROAD) checks/ir_top.tcl > $(OWN_IR_DIR)/top.log 2>&1 \
-	    || { tail -n 20 $(OWN_IR_DIR)/top.log; exit 1; }; \
-	  echo "grid analysis of the top $$(( $$(date +%s) - start )) s"; \
-	  voltages=$(OWN_IR_DIR)/top_NET.csv; source="OPENROAD GRID ANALYSIS OF THE FINAL TOP AT SS, FED AT THE BUMPS"; run=""; \
-	fi; \
-	for net in VDD VSS; do \
-	  $(PYTHON) checks/ir_pictures.py --voltages $${voltages/NET/$$net} --net $$net --supply $(OWN_SUPPLY) \
-	    --def $(OWN_TOP_DIR)/final.def --lef $(TOP_TILE_LEF) $(OWN_SRAM_LEF) $$run --budget-mv 10 \
-	    --pixel-um 1 --dot-um 2 --title "MINOTAUR_DG $$net STATIC IR DROP" --source "$$source" \
-	    --out $(OWN_PICTURES)/ir_top_$$net.png || exit 1; \
+	  $(PYTHON) checks/ir_pictures.py --voltages $(OWN_IR_ESTIMATE)/top_$$net.csv --net $$net --supply $(OWN_SUPPLY) \
+	    --def $(OWN_TOP_DIR)/final.def --lef $(TOP_TILE_LEF) $(OWN_SRAM_LEF) --budget-pct $(OWN_IR_TOP_SHARE) \
+	    --pixel-um 1 --dot-um 2 --title "MINOTAUR_DG $$net STATIC IR DROP, ESTIMATE" \
+	    --source "OPENROAD GRID ANALYSIS OF THE FINAL TOP AT SS WITH 0.01 W A TILE, FED AT THE BUMPS" \
+	    --out $(OWN_IR_ESTIMATE)/ir_top_$$net.png || exit 1; \
 	done
