@@ -127,20 +127,25 @@ proc remove_delay {iterm} {
 # within half a buffer of zero, and returns the number of buffers.
 proc pad {head_proc name gap_proc} {
     set gap [{*}$gap_proc]
-    set step 0
     set count 0
-    while {$gap > $step / 2} {
+    while {$gap > 0} {
         add_delay [{*}$head_proc] $name
         incr count
         estimate_if_placed
         set new_gap [{*}$gap_proc]
-        set step [expr {$gap - $new_gap}]
-        set gap $new_gap
-        if {$step <= 0} {
+        if {$new_gap >= $gap} {
             error "a delay buffer on $name did not delay it"
         }
+        # a buffer that overshoots by more than the gap it closed comes out again
+        if {-$new_gap > $gap} {
+            remove_delay [{*}$head_proc]
+            incr count -1
+            estimate_if_placed
+            break
+        }
+        set gap $new_gap
     }
-    puts [format "%s: %d delay buffers, %.1f ps left" $name $count $gap]
+    puts [format "%s: %d delay buffers, %.1f ps left" $name $count [{*}$gap_proc]]
     return $count
 }
 
@@ -155,25 +160,20 @@ proc estimate_if_placed {} {
 
 # Gaps
 #
-# The tiles are balanced among themselves at the fast corner, where their
-# hold is decided. The clk trunk is set by the tiles' outputs: their hold
-# at the dq_* ports counts from the registers' mean arrival and every one
-# of the 4,096 has about the same margin, while the tile inputs from the
-# branch registers, which lose what the outputs gain, are 123 a tile. The
-# registers' trunk is delayed until the worst dq_* hold slack is within
-# half a buffer of 20 ps, or the tiles' trunk if the registers are late
-# already. axi_clk is balanced against clk on the mean of the slow and fast
-# corners.
-set dq_hold_target 20.0
-
-proc dq_hold_slack {} {
-    set path [find_timing_paths -path_delay min -to [get_ports dq_*] -group_path_count 1]
-    return [get_property $path slack]
+# The tiles' registers are balanced against the top's own registers on the
+# mean of the slow and fast corners, so that every port register (pg_* in
+# the top, dq_* in the tiles) is clocked close to one mean. The tiles'
+# outputs take their hold from their own clock-to-output, which the tile's
+# constraints keep 20 ps past its mean arrival. The tiles are balanced among
+# themselves at the fast corner, where their hold is decided, and axi_clk is
+# balanced against clk on the mean of the two corners.
+proc tile_register_offset {corner} {
+    return [expr {[mean_arrival clk $corner [tile_clock_pins]] + [tile_insertion_delay $corner]
+        - [mean_arrival clk $corner [own_register_clock_pins clk]]}]
 }
 
 proc register_gap {} {
-    global dq_hold_target
-    return [expr {[dq_hold_slack] - $dq_hold_target}]
+    return [expr {([tile_register_offset slow] + [tile_register_offset fast]) / 2}]
 }
 
 proc tile_gap {} {
@@ -201,41 +201,53 @@ proc balance_tiles {} {
     }
 }
 
-proc balance_trunks {} {
-    puts [format "worst dq hold slack %.1f ps before the trunk delay" [dq_hold_slack]]
-    if {[register_gap] > 0} {
-        pad {apply {{} {clk_trunk_head registers}}} clk_registers register_gap
-    } else {
-        pad {apply {{} {clk_trunk_head tiles}}} clk_tiles tile_gap
-    }
-    foreach corner {slow fast} {
-        puts [format "%s: tile registers %.1f ps after the top's registers" $corner \
-            [expr {[mean_arrival clk $corner [tile_clock_pins]] + [tile_insertion_delay $corner]
-                - [mean_arrival clk $corner [own_register_clock_pins clk]]}]]
-    }
-
-    # axi_clk can come out late on a routed database, where its delays are
-    # taken out again one at a time.
+# Moves a trunk's delay until its gap is within half a buffer of zero: delay
+# buffers that an earlier pass put in come out first, then the other trunk
+# or this one gets more.
+proc settle {name head_proc gap_proc} {
     set removed 0
-    while {[axi_clk_gap] < 0} {
-        set head [axi_clk_trunk_head]
+    while {[{*}$gap_proc] < 0} {
+        set head [{*}$head_proc]
         if {![string match *_delay* [[$head getInst] getName]]} {
             break
         }
-        set before [axi_clk_gap]
+        set before [{*}$gap_proc]
         remove_delay $head
         incr removed
         estimate_if_placed
-        if {[axi_clk_gap] > -$before} {
-            add_delay [axi_clk_trunk_head] axi_clk
+        if {[{*}$gap_proc] > -$before} {
+            add_delay [{*}$head_proc] $name
             incr removed -1
             estimate_if_placed
             break
         }
     }
     if {$removed} {
-        puts [format "axi_clk: %d delay buffers out, %.1f ps left" $removed [axi_clk_gap]]
-    } else {
+        puts [format "%s: %d delay buffers out, %.1f ps left" $name $removed [{*}$gap_proc]]
+    }
+    return $removed
+}
+
+proc balance_trunks {} {
+    foreach corner {slow fast} {
+        puts [format "%s: tile registers %.1f ps after the top's registers before the trunk delay" $corner \
+            [tile_register_offset $corner]]
+    }
+    if {![settle clk_registers {apply {{} {clk_trunk_head registers}}} register_gap]
+            && ![settle clk_tiles {apply {{} {clk_trunk_head tiles}}} tile_gap]} {
+        if {[register_gap] > 0} {
+            pad {apply {{} {clk_trunk_head registers}}} clk_registers register_gap
+        } else {
+            pad {apply {{} {clk_trunk_head tiles}}} clk_tiles tile_gap
+        }
+    }
+    foreach corner {slow fast} {
+        puts [format "%s: tile registers %.1f ps after the top's registers" $corner [tile_register_offset $corner]]
+    }
+
+    # axi_clk can come out late on a routed database, where its delays are
+    # taken out again one at a time.
+    if {![settle axi_clk axi_clk_trunk_head axi_clk_gap]} {
         pad axi_clk_trunk_head axi_clk axi_clk_gap
     }
 }

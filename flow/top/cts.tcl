@@ -6,6 +6,7 @@ source flow/top/balance.tcl
 source $::env(PNR_HOOKS)
 
 open_top_stage 6_place
+pnr_repair_effort
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
 
@@ -76,81 +77,133 @@ if {[llength [$clock_net getITerms]] != 1} {
 
 
 
-# Tile branches
+# Branches
 #
-# The gates stay beside the clock root and their enable registers, where
-# placement put them, and get a root buffer of their own on the port net.
-# Each gated wire then runs along the north band's south edge to its tile's
-# clock pin through BUFx12f buffers. Every branch gets the length of the
-# longest one and the same number of stages, with a detour away from its
-# tile and back for the nearer tiles. Padding with small buffers instead
-# balanced the tiles at the slow corner only, because wire delay does not
-# scale with the corner as cell delay does, and left 54 ps between them at
+# The tiles' registers sit a tile's insertion delay behind the tile's clock
+# pin, and the tiles span 1.1 mm, so each tile gets a branch of BUFx12f
+# stages from a root buffer near the middle of the die. Every branch gets the
+# length of the longest one and the same number of stages, with a detour away
+# from its end and back for the nearer tiles. Padding with small buffers
+# instead balanced the tiles at the slow corner only, because wire delay does
+# not scale with the corner as cell delay does, and left 54 ps between them at
 # the fast one.
+#
+# The register trees of clk and axi_clk hang at the end of a branch of the
+# same length, so that the top's registers and the tiles' registers stay
+# together at every corner. With the trees fed straight from the ports, the
+# padding that matched them at one corner was 44 ps off at the other.
+#
+# Each tile's clock gate stands at the end of its branch, beside the tile's
+# clock pin. Its enable register is clocked with the top's registers, which
+# are a branch later than the branch's root, so a gate beside the root would
+# see its enable most of a branch late.
 set gate_x 0
 set gate_y 0
 foreach gate $tile_gates {
-    $gate setPlacementStatus FIRM
-    [$gate findITerm CLK] connect $clock_net
     lassign [$gate getLocation] x y
     incr gate_x $x
     incr gate_y $y
 }
-set gate_x [microns [expr {$gate_x / [llength $tile_gates]}]]
-set gate_y [expr {[microns [expr {$gate_y / [llength $tile_gates]}]] + 2.0}]
-set tile_root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
-    -load_pins [lmap gate $tile_gates {get_pins [$gate getName]/CLK}] \
-    -buffer_name tile_clock_root -net_name tile_clock_root -location [list $gate_x $gate_y]]
+set root_x [microns [expr {$gate_x / [llength $tile_gates]}]]
+set root_y [expr {[microns [expr {$gate_y / [llength $tile_gates]}]] + 2.0}]
 
-set branches {}
-set longest 0
+set ends {}
 foreach tile [tile_instances] gate $tile_gates {
     set pin_box [[$tile findITerm clk] getBBox]
     set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set chain_y [expr {[microns [$pin_box yMax]] + 1.5}]
-    lassign [lmap value [$gate getLocation] {microns $value}] start_x start_y
-    set length [expr {abs($pin_x - $start_x) + abs($start_y - $chain_y)}]
-    set longest [expr {max($longest, $length)}]
-    lappend branches [list $tile $pin_x $chain_y $start_x $start_y $length]
+    set gate_y [expr {[microns [$pin_box yMax]] + 1.5}]
+    $gate setLocation [dbu $pin_x] [dbu $gate_y]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $clock_net
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list [get_pins [$tile getName]/clk]] \
+        -buffer_name [$tile getName]_clock_pin -net_name [$tile getName]_clock_pin -location [list $pin_x $gate_y]
+    lappend ends [list [$tile getName] [get_pins [$gate getName]/CLK] $pin_x $gate_y]
+}
+set chain_y [lindex $ends 0 3]
+
+# The register trees' roots, on the port nets
+set axi_net [$block findNet axi_clk]
+if {[llength [$axi_net getITerms]] != 1} {
+    error "the axi_clk port drives [llength [$axi_net getITerms]] pins after the tree, not its root buffer alone"
+}
+foreach {name iterm} [list clk_registers $register_root axi_clk_registers [lindex [$axi_net getITerms] 0]] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ends [list $name [get_pins [pin_name $iterm]] [microns $x] [microns $y]]
+}
+
+# Path length along the rise from the root to the chain's row, the run along
+# it, and the rise to the end
+proc branch_length {end_x end_y turn_x} {
+    global root_x root_y chain_y
+    return [expr {abs($root_y - $chain_y) + abs($turn_x - $root_x) + abs($end_x - $turn_x) + abs($end_y - $chain_y)}]
+}
+
+proc branch_point {distance end_x end_y turn_x} {
+    global root_x root_y chain_y
+    set points [list [list $root_x $root_y] [list $root_x $chain_y] [list $turn_x $chain_y] \
+        [list $end_x $chain_y] [list $end_x $end_y]]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $step} {
+            set part [expr {$step > 0 ? $distance / $step : 0}]
+            return [list [expr {$x0 + ($x1 - $x0) * $part}] [expr {$y0 + ($y1 - $y0) * $part}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    return [lindex $points end]
+}
+
+set longest 0
+foreach end $ends {
+    lassign $end name load end_x end_y
+    set longest [expr {max($longest, [branch_length $end_x $end_y $root_x])}]
 }
 set stage_length 80.0
 set stages [expr {int(ceil($longest / $stage_length))}]
 
-# the point at a distance along gate, corner, turn and pin
-proc branch_point {distance start_x start_y chain_y turn_x pin_x} {
-    set rise [expr {abs($start_y - $chain_y)}]
-    if {$distance <= $rise} {
-        return [list $start_x [expr {$start_y + ($chain_y - $start_y) * $distance / max($rise, 1e-9)}]]
-    }
-    set distance [expr {$distance - $rise}]
-    set out [expr {abs($turn_x - $start_x)}]
-    if {$distance <= $out} {
-        return [list [expr {$start_x + ($turn_x > $start_x ? $distance : -$distance)}] $chain_y]
-    }
-    set distance [expr {$distance - $out}]
-    return [list [expr {$turn_x + ($pin_x > $turn_x ? $distance : -$distance)}] $chain_y]
-}
-
-foreach branch $branches {
-    lassign $branch tile pin_x chain_y start_x start_y length
-    set away [expr {$pin_x < $start_x ? 1 : -1}]
-    set turn_x [expr {$start_x + $away * ($longest - $length) / 2}]
-    set load [get_pins [$tile getName]/clk]
+set branch_roots {}
+foreach end $ends {
+    lassign $end name load end_x end_y
+    set direct [branch_length $end_x $end_y $root_x]
+    set away [expr {$end_x < $root_x ? 1 : -1}]
+    set turn_x [expr {$root_x + $away * ($longest - $direct) / 2}]
     for {set stage $stages} {$stage >= 0} {incr stage -1} {
-        set point [branch_point [expr {$longest * $stage / $stages}] $start_x $start_y $chain_y $turn_x $pin_x]
+        set point [branch_point [expr {$longest * $stage / $stages}] $end_x $end_y $turn_x]
         set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $load] \
-            -buffer_name [$tile getName]_clock -net_name [$tile getName]_clock -location $point]
+            -buffer_name ${name}_branch -net_name ${name}_branch -location $point]
         set load [get_pins [instance_name $buffer]/A]
     }
-    puts [format "[$tile getName]: %d buffers over %.1f um, %.1f um of detour" [expr {$stages + 1}] $longest \
-        [expr {$longest - $length}]]
+    lappend branch_roots $name $load
+    puts [format "%s: %d buffers over %.1f um, %.1f um of detour" $name [expr {$stages + 1}] $longest \
+        [expr {$longest - $direct}]]
 }
+
+# Root buffers on the port nets: one for the tiles' branches, and one for
+# each register branch, where the trunk delays go.
+set tile_heads {}
+foreach {name pin} $branch_roots {
+    if {$name eq "clk_registers"} {
+        set register_head $pin
+    } elseif {$name eq "axi_clk_registers"} {
+        set axi_head $pin
+    } else {
+        lappend tile_heads $pin
+    }
+}
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $tile_heads \
+    -buffer_name tile_clock_root -net_name tile_clock_root -location [list $root_x $root_y]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $register_head] \
+    -buffer_name register_clock_root -net_name register_clock_root -location [list $root_x $root_y]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $axi_head] \
+    -buffer_name axi_clock_root -net_name axi_clock_root -location [list $root_x $root_y]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # A stage that turns back is shorter than its buffers' distance along the
 # branch, so the branches still differ by some picoseconds, which BUFx4
-# after the gates take up.
+# behind the gates take up.
 balance_tiles
 
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the
@@ -182,12 +235,10 @@ foreach iterm $sram_clock_pins {
 
 # Trunk delays
 #
-# The tiles' registers are clocked the tile's insertion delay after the
-# tile's clock pin, which is about 230 ps at the slow corner and 124 ps at
-# the fast one. The register tree alone is far earlier, so it gets buffers
-# in the trunk below the clk port, where every register path of the clock
-# shares them. The port budgets in the constraints follow the tree from
-# here on.
+# With equal branches the two sides still differ by the tiles' insertion
+# delay against the depth of the register trees, so whichever side is early
+# gets BUFx4 buffers behind its root buffer. The port budgets in the
+# constraints follow the tree from here on.
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
