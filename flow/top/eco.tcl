@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 open_top_stage 9_finish
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+pnr_repair_effort
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set routed 1
 
@@ -114,7 +115,12 @@ eco_round eco_1 {
     read_spef $results_dir/eco_before.spef
 }
 if {[misses]} {
-    eco_round eco_2 {}
+    unset_dont_use $hold_cells
+    pnr_repair_routed 5 10 $platform_dir/rcx_patterns.rules
+    set_dont_use $hold_cells
+    time_extracted $results_dir/eco_2.spef
+    report_stage eco_2
+    puts [format "ECO eco_2: setup %.1f ps, hold %.1f ps after the rounds" [worst_slack -max] [worst_slack -min]]
 }
 
 # Fill again

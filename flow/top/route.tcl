@@ -2,10 +2,12 @@
 
 source flow/top/setup.tcl
 source flow/top/report.tcl
+source $::env(PNR_HOOKS)
 
 set ::clock_tree_built 1
 open_top_stage 7_cts
 set_propagated_clock [all_clocks]
+pnr_repair_effort
 
 # Global route
 global_route -congestion_report_file $reports_dir/8_grt_congestion.rpt -verbose
