@@ -45,11 +45,15 @@ for {set row -3} {$row <= 3} {incr row} {
 # Every strap set is VDD, then VSS. pdngen counts an offset from the core's
 # lower left to the first strap's centre.
 #
-# M8 and M9 repeat every 10 um with VSS 5 um after VDD, so that a strap of
-# each bump's own net runs under it.
+# M8 and M9 carry power alone, at their widest (2 um) and closest (1 um
+# apart for wide metal), so a pair repeats every 6 um. A 16 um bump then
+# covers two or three straps of its own net. At 1.6 um every 10 um these two
+# layers held half of the drop to the tiles at full load.
 #
-# M7 repeats every sixteenth of a tile pitch, in one run from the west
+# M7 repeats every 32nd of a tile pitch (4.6 um), in one run from the west
 # margin to the centre channel and another from the east margin back to it.
+# At half that density its straps held a third of the drop to the tiles at
+# full load, between the tiles' M6 pins and the nearest M8 strap.
 # Every tile then has the same straps over it, and every channel and margin
 # has one VDD and one VSS strap. Those are the only M7 straps in the spine
 # band, where the output wires cross on M7.
@@ -67,7 +71,8 @@ foreach west [lrange $tile_boxes 0 end-1] east [lrange $tile_boxes 1 end] {
 }
 lappend gaps [list [[lindex $tile_boxes end] xMax] [$core xMax]]
 set tile_pitch [expr {[[lindex $tile_boxes 1] xMin] - [[lindex $tile_boxes 0] xMin]}]
-set m7_pitch [expr {$tile_pitch / 16}]
+set m7_per_tile 32
+set m7_pitch [expr {$tile_pitch / $m7_per_tile}]
 set m7_width 544
 set m7_spacing 1000
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]
@@ -80,17 +85,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch 5.4 -offset 1.5
 set last_gap [expr {[llength $gaps] - 1}]
-foreach {anchor step} [list 0 0 $last_gap [expr {-16 * $middle}]] {
+foreach {anchor step} [list 0 0 $last_gap [expr {-$m7_per_tile * $middle}]] {
     lassign [lindex $gaps $anchor] gap_west gap_east
     set start [expr {($gap_west + $gap_east - $m7_pair + $m7_width) / 2 + $step * $m7_pitch}]
     add_pdn_stripe -grid core -layer M7 -width [microns $m7_width] -spacing [microns $m7_spacing] \
         -pitch [microns $m7_pitch] -offset [microns [expr {$start - [$core xMin]}]] \
-        -number_of_straps [expr {16 * $middle + 1}]
+        -number_of_straps [expr {$m7_per_tile * $middle + 1}]
 }
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 \
-    -offset [strap_offset $bump_y [$core yMin] 10000]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 \
-    -offset [strap_offset $bump_x [$core xMin] 10000]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6 \
+    -offset [strap_offset $bump_y [$core yMin] 6000]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6 \
+    -offset [strap_offset $bump_x [$core xMin] 6000]
 
 # Vias above M6 keep the deck's cut spacing only at these cut pitches.
 add_pdn_connect -grid core -layers {M1 M2}
