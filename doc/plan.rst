@@ -230,9 +230,32 @@ Floorplan
 The tile
 ~~~~~~~~
 
-The tile is a 3:1 rectangle at 50% utilization, routed on M1 to M6. From the
-estimated 3,300 um2 of cells it is about 141 x 47 um, and the first synthesis
-sets the final size. The 32 pins stand in columns of about 4.4 um from west to
+The tile is a 3:1 rectangle at 50% utilization of its finished cells, routed
+on M1 to M6. The floorplan is sized from synthesis, so it must allow for the
+cells that the layout adds. In the first signed-off tile (RTL freeze, 2,501
+um2 synthesized, 3,036 um2 signed off) they came to 21.4% of the synthesized
+area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Added
+     - Share of synthesis
+   * - Scan flip-flops, port buffers and repair at placement
+     - 383 um2
+     - 15.3%
+   * - Clock tree, and the repair against it
+     - 126 um2
+     - 5.0%
+   * - Repair after global routing
+     - 26 um2
+     - 1.0%
+
+The core is therefore the synthesized area times 1.214, over 0.50, and the
+die adds a 1.08 um margin on every side. At RTL freeze that is a core of
+137.16 x 44.28 um (6,073 um2) in a die of 139.32 x 46.44 um (6,470 um2), inside
+the 6,700 um2 outline of the limits. The 32 pins stand in columns of about 4.4 um from west to
 east. Each column holds its pin's data registers, ALU, combine and output
 registers, with the output registers along the south edge. Every wide pin is on
 the south edge, under each column its map bit and its 16 outputs, and the
@@ -249,7 +272,7 @@ so its congestion map is read at every global route.
 The top
 ~~~~~~~
 
-The top is about 1,204 x 165 um in three bands from north to south.
+The top is 1,190.6 x 164.7 um (196,091 um2) in three bands from north to south.
 
 .. list-table::
    :header-rows: 1
@@ -261,14 +284,15 @@ The top is about 1,204 x 165 um in three bands from north to south.
      - 92 um
      - ``pg_*``, AXI and TAP pins on the north edge; input registers, scrambler, tables, configuration, TAP and BIST; the three SRAMs upright, pins facing the logic between them
    * - Tiles
-     - 47 um
+     - 46.4 um
      - Eight tiles in a row, channels of 8 um and 12 um at the centre between ``u_tile_3`` and ``u_tile_4``
    * - Spine
      - 26 um
      - Spine registers, per-tile fan-out, and the 4,096 output wires crossing to the south edge
 
-The width follows from eight tiles of 141 um, six channels of 8 um and one of
-12 um, plus the margins at both ends. The SRAMs stand upright because their
+The width follows from eight tiles of 139.3 um, six channels of 8 um and one of
+12 um, plus 8 um margins at both ends, all on a 0.432 um grid. The frozen
+outline of the limits is 201,000 um2. The SRAMs stand upright because their
 supply straps are horizontal M4 and need M5 straps across them, and turned on
 their side they would not meet the grid. The table words cross the tile row
 through the centre channel and over ``u_tile_3`` and ``u_tile_4`` on M7. The
