@@ -213,11 +213,20 @@ flat-timing:
 	@$(call check_timed,flat-timing,$(PYTHON) checks/flat_timing.py $(OWN_FLAT_ARGS) \
 	  --work $(OWN_DIR)/flat_timing --report $(OWN_DIR)/flat_timing.rpt)
 
+# Case analysis on scan_en and test_mode differs by mode, so each mode's
+# constraints get a run of their own.
+OWN_SKEW_MODES = func shift mbist
+
 clock-skew:
 	@$(OWN_TILE_NETLIST_STEP)
 	@$(OWN_TOP_NETLIST_STEP)
-	@$(call check_timed,clock-skew,$(PYTHON) checks/clock_skew.py $(OWN_FLAT_ARGS) \
-	  --work $(OWN_DIR)/clock_skew --report $(OWN_DIR)/clock_skew.rpt)
+	@failed=0; for mode in $(OWN_SKEW_MODES); do \
+	  start=$$(date +%s); \
+	  $(PYTHON) checks/clock_skew.py $(OWN_FLAT_ARGS) --sdc constraints/minotaur_dg.$$mode.sdc \
+	    --work $(OWN_DIR)/clock_skew_$$mode --report $(OWN_DIR)/clock_skew_$$mode.rpt || failed=1; \
+	  echo "clock-skew $$mode $$(( $$(date +%s) - start )) s"; \
+	done; [ $$failed = 0 ]
+
 
 # Without a -clock_path limit in the constraints this only says so.
 clock-slew:
