@@ -156,6 +156,36 @@ Only the ``tck`` crossings are synchronized: the RUNBIST request into ``clk``
 and the BIST status into ``tck``, each through two stages. Both are levels that
 change far more slowly than either clock.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The tiles' registers sit one tile insertion delay (about 240 ps at SS and
+125 ps at FF) behind the tile's clock pin, and the tiles span 1.1 mm, so the
+pin of the farthest tile is some 520 um of wire from the middle of the die.
+Each tile therefore gets a branch of BUFx12f stages, about 80 um apart, from a
+root buffer near the clock port. Every branch has the length of the longest
+one, with a detour away from its tile and back for the nearer tiles, so the
+branches stay equal at every corner. Padding short branches with small
+buffers instead matched them at one corner and left 54 ps between them at the
+other, because wire delay does not scale with the corner as cell delay does.
+
+The port registers must be clocked together across the boundary: the top's
+``pg_*`` input registers and the tiles' ``dq_*`` output registers must lie
+within 5% of the period (45.5 ps) of their common mean, in every mode and at
+every corner. The register trees of ``clk`` and ``axi_clk`` therefore hang at
+the end of a branch of the same build, and a few BUFx4 at one root take up the
+difference between the tiles' insertion delay and the depth of the register
+tree, on the mean of the slow and fast corners. With the trees fed straight
+from the ports, the padding that matched the two sides at one corner left
+44 ps between them at the other. Each tile's clock gate stands at the end of
+its branch, beside the tile, so that it is clocked about when the enable
+register that drives it is.
+
+The 5% derates on the clock paths that the top's registers and a tile do not
+share take some 45 ps from the hold of the ``dq_*`` outputs at FF. That hold
+is made up by delay cells on the top's output wires below each tile, which
+the top's hold repair places, and not by delaying the tiles' clock.
+
 Clock gating and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
