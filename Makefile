@@ -71,6 +71,7 @@ synth-top: $(TOP_NETLIST)
 -include tests/sim.mk
 -include checks/checks.mk
 -include tests/bist_gates/bist_gates.mk
+-include tests/review/review.mk
 
 .PHONY: help
 help:
