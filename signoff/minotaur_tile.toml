@@ -50,3 +50,9 @@ name = "*"
 input_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
+
+# The tile's register interface alone: requests during and right after its
+# reset, which the top's spine never sends (tests/review/README.rst)
+[[extra_bench]]
+top = "tile_reset_tb"
+files = ["tests/review/tile_reset_tb.sv"]
