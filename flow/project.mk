@@ -42,26 +42,84 @@ HANDOFF_TILE_VT = RVT LVT
 
 .PHONY: handoff
 handoff:
-	$(MAKE) tile-final tile-views
-	$(MAKE) top-final
-	@mkdir -p $(HANDOFF_DIR)
-	@for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VT="$(HANDOFF_TOP_VT)" \
-	  HANDOFF_DB=$(BUILD)/top/final.odb HANDOFF_SDC=constraints/minotaur_dg.func.sdc \
-	  HANDOFF_SPEF=$(BUILD)/top/final.spef HANDOFF_TILE_LEF=$(BUILD)/tile/minotaur_tile.lef \
-	  HANDOFF_TILE_LIB=$(BUILD)/tile/minotaur_tile_$$corner.lib \
-	  $(PNR_TCL) flow/handoff/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -30 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	@for file in $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds $(TILE_DIR)/minotaur_tile.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/minotaur_tile_$(corner).lib $(TILE_DIR)/abstract_$(corner).spef) \
+	  $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds; do \
+	  [ -s $$file ] || { echo "missing $$file: the hand-off reads the final layouts and never builds them"; exit 1; }; \
 	done
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VT="$(HANDOFF_TILE_VT)" HANDOFF_DB=$(BUILD)/tile/final.odb \
-	  $(PNR_TCL) flow/handoff/tile_netlist.tcl > $(HANDOFF_DIR)/tile_netlist.log 2>&1 \
-	    || { tail -30 $(HANDOFF_DIR)/tile_netlist.log; exit 1; }
-	cp $(BUILD)/top/final.gds $(HANDOFF_DIR)/minotaur_dg.gds
-	cp $(BUILD)/top/final.spef $(HANDOFF_DIR)/minotaur_dg.spef
-	cp $(BUILD)/tile/abstract_SS.spef $(HANDOFF_DIR)/minotaur_tile.spef
-	cp $(BUILD)/tile/minotaur_tile.lef $(HANDOFF_DIR)/
-	cp constraints/*.sdc $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
+	@for view in $(TILE_DIR)/final.gds $(TILE_DIR)/minotaur_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/minotaur_tile_$(corner).lib); do \
+	  [ $$view -nt $(TILE_DIR)/final.odb ] || { echo "$$view is older than the tile's final database"; exit 1; }; \
+	done
+	@for view in $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds; do \
+	  [ $$view -nt $(TOP_DIR)/final.odb ] || { echo "$$view is older than the top's final database"; exit 1; }; \
+	done
+	cmp $(TOP_DIR)/tile_final/minotaur_tile.lef $(TILE_DIR)/minotaur_tile.lef
+	cmp $(TOP_DIR)/tile_final/minotaur_tile.slow.lib $(TILE_DIR)/minotaur_tile_SS.lib
+	cmp $(TOP_DIR)/tile_final/minotaur_tile.fast.lib $(TILE_DIR)/minotaur_tile_FF.lib
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
+	$(KLAYOUT_PYTHON) flow/handoff/check_gds.py --top $(TOP_DIR)/final.gds --tile $(TILE_DIR)/final.gds \
+	  | tee $(HANDOFF_DIR)/logs/check_gds.log
+	sha256sum $(TILE_DIR)/final.def $(TILE_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.odb \
+	  > $(HANDOFF_DIR)/logs/layouts.sha256
+
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "views of the top at $$corner"; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VT="$(HANDOFF_TOP_VT)" \
+	  HANDOFF_DB=$(TOP_DIR)/final.odb HANDOFF_SDC=constraints/minotaur_dg.func.sdc HANDOFF_SPEF=$(TOP_DIR)/final.spef \
+	  HANDOFF_TILE_LIB=$(TILE_DIR)/minotaur_tile_$$corner.lib HANDOFF_CLOCKS=$(HANDOFF_DIR)/logs/clocks_$$corner.rpt \
+	  $(PNR_TCL) flow/handoff/views.tcl > $(HANDOFF_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { tail -30 $(HANDOFF_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+	@for level in minotaur_dg:$(TOP_DIR) minotaur_tile:$(TILE_DIR); do \
+	  design=$${level%%:*}; \
+	  HANDOFF_DB=$${level#*:}/final.odb HANDOFF_NETLIST=$(HANDOFF_DIR)/$$design.v \
+	  $(PNR_TCL) flow/handoff/netlist.tcl > $(HANDOFF_DIR)/logs/netlist_$$design.log 2>&1 \
+	    || { tail -30 $(HANDOFF_DIR)/logs/netlist_$$design.log; exit 1; }; \
+	  grep 'instances written' $(HANDOFF_DIR)/logs/netlist_$$design.log; \
+	done
+
+# Each mode's constraints are written flat and read back, and both sessions
+# must give the same worst slacks.
+	@for mode in func shift mbist; do \
+	  log=$(HANDOFF_DIR)/logs/sdc_minotaur_dg_$$mode; \
+	  export HANDOFF_VT="$(HANDOFF_TOP_VT)" HANDOFF_DB=$(TOP_DIR)/final.odb HANDOFF_SPEF=$(TOP_DIR)/final.spef \
+	    HANDOFF_TILE_DIR=$(TILE_DIR); \
+	  HANDOFF_SDC=constraints/minotaur_dg.$$mode.sdc HANDOFF_SDC_OUT=$(HANDOFF_DIR)/minotaur_dg.$$mode.sdc \
+	  $(PNR_TCL) flow/handoff/sdc.tcl > $$log.log 2>&1 || { tail -30 $$log.log; exit 1; }; \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/minotaur_dg.$$mode.sdc HANDOFF_SLACK="$$(grep '^worst slack' $$log.log)" \
+	  $(PNR_TCL) flow/handoff/sdc.tcl > $${log}_read.log 2>&1 || { tail -30 $${log}_read.log; exit 1; }; \
+	  echo "minotaur_dg $$mode, $$(grep '^worst slack' $${log}_read.log)"; \
+	done
+	@for mode in func shift; do \
+	  log=$(HANDOFF_DIR)/logs/sdc_minotaur_tile_$$mode; \
+	  export HANDOFF_VT="$(HANDOFF_TILE_VT)" HANDOFF_DB=$(TILE_DIR)/final.odb HANDOFF_SPEF=$(TILE_DIR)/abstract_SS.spef; \
+	  HANDOFF_SDC=constraints/minotaur_tile.$$mode.sdc HANDOFF_SDC_OUT=$(HANDOFF_DIR)/minotaur_tile.$$mode.sdc \
+	  $(PNR_TCL) flow/handoff/sdc.tcl > $$log.log 2>&1 || { tail -30 $$log.log; exit 1; }; \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/minotaur_tile.$$mode.sdc HANDOFF_SLACK="$$(grep '^worst slack' $$log.log)" \
+	  $(PNR_TCL) flow/handoff/sdc.tcl > $${log}_read.log 2>&1 || { tail -30 $${log}_read.log; exit 1; }; \
+	  echo "minotaur_tile $$mode, $$(grep '^worst slack' $${log}_read.log)"; \
+	done
+
+# ASAP7 has one RC set, so every corner of a level takes the same extraction.
+	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/minotaur_dg.gds
+	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/minotaur_tile.gds
+	cp $(TILE_DIR)/minotaur_tile.lef $(HANDOFF_DIR)/minotaur_tile.lef
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TILE_DIR)/minotaur_tile_$$corner.lib $(HANDOFF_DIR)/minotaur_tile_$$corner.lib; \
+	  cp $(TILE_DIR)/abstract_$$corner.spef $(HANDOFF_DIR)/minotaur_tile_$$corner.spef; \
+	  cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/minotaur_dg_$$corner.spef; \
+	done
+
+	@cd $(HANDOFF_DIR) && missing=0; \
+	for file in minotaur_dg.gds minotaur_tile.gds minotaur_dg.lef minotaur_tile.lef minotaur_dg.v minotaur_tile.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),minotaur_dg_$(corner).lib minotaur_tile_$(corner).lib) \
+	  $(foreach corner,$(HANDOFF_CORNERS),minotaur_dg_$(corner).spef minotaur_tile_$(corner).spef) \
+	  $(foreach mode,func shift mbist,minotaur_dg.$(mode).sdc) $(foreach mode,func shift,minotaur_tile.$(mode).sdc); do \
+	  [ -s $$file ] || { echo "missing or empty: $$file"; missing=1; }; \
+	done; \
+	[ $$missing = 0 ] && sha256sum minotaur_* > SHA256SUMS && ls -l minotaur_*
 
 # Sign-off
 #
