@@ -1,54 +1,177 @@
 Integration notes
 =================
 
-These notes are for the team that places Minotaur-DG in the tester ASIC. The
-block is delivered as one hard macro, ``minotaur_dg``, which contains eight
-copies of the hardened tile ``minotaur_tile``. Ports and registers are
+Minotaur-DG reaches the tester ASIC as one hard macro, ``minotaur_dg``. It
+holds eight copies of the hardened tile ``minotaur_tile`` in a row, three
+SRAMs and the top's own logic, in ASAP7 at 1.1 GHz. The chip places only the
+block. The tiles are already placed inside it. Ports and registers are
 specified in :doc:`interface`, and the reasoning behind sizes and budgets is in
-:doc:`plan`.
+:doc:`plan`. These notes say what the chip must provide and what it may rely
+on.
 
-Views
------
+The figures come from the current layouts, the top's final DEF with sha256
+``faf4673d`` (layout 4 of top run 04) and the tile's with ``fe6fd894``. Their
+sign-off runs had not finished when these notes were written, so every figure
+names the report it was read from and may still move with the sign-off.
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``:
+Outline and placement
+---------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - Layout
-     - ``minotaur_dg.gds`` (tiles and SRAMs merged in)
-   * - Abstract
-     - ``minotaur_dg.lef``
-   * - Timing
-     - ``minotaur_dg_SS.lib``, ``minotaur_dg_TT.lib``, ``minotaur_dg_FF.lib``
-   * - Netlist
-     - ``minotaur_dg.v`` (the top, with the tile as a module of its own in ``minotaur_tile.v``)
-   * - Parasitics
-     - ``minotaur_dg_*.spef``, ``minotaur_tile_*.spef``
-   * - Constraints
-     - ``minotaur_dg.func.sdc``, ``minotaur_dg.shift.sdc``, ``minotaur_dg.mbist.sdc``
+   * - Level
+     - Width
+     - Height
+     - Placed by
+     - Orientation
+   * - ``minotaur_dg``
+     - 1,190.592 um
+     - 164.700 um
+     - the chip
+     - R0 or MX
+   * - ``minotaur_tile``
+     - 139.32 um
+     - 46.44 um
+     - the block, at y = 25.92 um
+     - R0 only
 
-The timing views are written one corner per session, from constraints
-without a driving cell on the clock ports, so that the fast view carries the
-fast clock-to-output delays.
+The block must be placed R0 or MX. A mirror about the y axis (MY or R180)
+reverses the west-to-east DQ order that the serializer stripe expects. MX
+keeps both the DQ order and the bump plan below, because the bump rows are
+symmetric about the block's middle height, and it turns the ``dq_*`` edge to
+the north.
+
+The ``dq_*`` ports, ``dq_valid`` and the scan ports of the tiles' chains are on
+the south edge on M7, each straight below the tile that drives it. The tiles
+start at x = 8.208, 155.520, 302.832 and 450.144 um west of the centre channel
+and at 601.344, 748.656, 895.968 and 1,043.280 um east of it. Clocks, resets,
+``pg_*``, AXI, TAP, ``test_mode`` and ``scan_en`` are on the north edge on M5,
+with ``clk`` at x = 595.4 um and ``axi_clk`` 1.7 um west of it. The abstract
+blocks M1 to M9 over the whole outline, so chip wires must go around the
+block, and the supply reaches it only from the bumps above M9.
 
 Clocks
 ------
 
-``clk`` and ``axi_clk`` must come from one source. ``axi_clk`` is ``clk``
-divided by two, rising with every other rising edge of ``clk``. The skew
-between the two ports must stay within 20 ps in either direction, measured at
-the block's pins, because paths between the two clocks have no synchronizer.
-The block's constraints already add those 20 ps to the uncertainty between the
-two clocks. The AXI master must be clocked by the same ``axi_clk``.
+``clk`` runs at 909 ps. ``axi_clk`` is ``clk`` divided by two outside the
+block, from the same source, and rises with every other rising edge of ``clk``.
+The AXI master must be clocked by the same ``axi_clk``. ``tck`` is asynchronous
+to both and may run up to 25 MHz. In shift mode ``clk`` and ``axi_clk`` both
+carry the 100 MHz scan clock, in phase.
 
-``tck`` is asynchronous to both and may run up to 25 MHz.
+The skew between the ``clk`` and ``axi_clk`` ports must stay within 20 ps in
+either direction, measured at the block's pins, because paths between the two
+clocks have no synchronizer. The block's constraints already add those 20 ps
+to the uncertainty between the two clocks (47 ps for setup, 28 ps for hold).
+The chip balances the two ports against each other. The offset between the
+block's own two trees (``axi_clk`` registers 24.4 ps after the ``clk`` registers
+at SS and 13.3 ps before them at FF, ``build/handoff/logs/clocks_*.rpt``) is
+part of the block's timing and must not be corrected outside. Note that the
+constraints declare ``axi_clk`` as generated from ``clk`` at the block's own
+port, so the chip's constraints must declare it at the divider.
 
-In shift mode ``clk`` and ``axi_clk`` are both driven by the 100 MHz scan
-clock.
+Every port budget counts from the mean clock arrival at the block's registers.
+The chip's registers that exchange data with the block must therefore be
+clocked at that mean, which is the insertion delay the chip's tree balances
+against. The tiles are balanced inside the block against the top's registers,
+so the chip sees one insertion delay per clock.
+
+.. list-table:: Clock insertion from the ports, without a driving cell, in ps
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Source
+   * - ``clk``, mean arrival at the top's registers
+     - 745.6
+     - 554.1
+     - 443.1
+     - ``build/handoff/logs/clocks_*.rpt``
+   * - ``axi_clk``, mean arrival at the top's registers
+     - 770.0
+     - 553.7
+     - 429.8
+     - same
+   * - ``clk``, mean arrival at the tile clock pins
+     - 506.1
+     - 373.1
+     - 296.6
+     - same
+   * - Tile clock pin to the tile's registers
+     - 229.0 to 263.6
+     - 164.1 to 188.0
+     - 126.4 to 145.2
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``minotaur_tile_*.lib``, at 20 ps input transition
+   * - ``clk`` port to the block's sinks
+     - 716.5 to 801.9
+     - 524.7 to 592.9
+     - 413.6 to 471.0
+     - the same arcs of ``minotaur_dg_*.lib``, at 20 ps input transition
+   * - ``axi_clk`` port to the block's sinks
+     - 762.5 to 791.0
+     - 550.1 to 569.8
+     - 426.3 to 442.9
+     - same
+
+The block's Liberty carries the clock tree paths of ``clk``, ``axi_clk`` and
+``tck`` over the whole input transition range, and the chip's clock tree
+builder can take them from there. With a BUFx8 driving the ports, as the
+block's constraints assume, the layout flow read a mean of 768.1 ps and
+450.5 ps for ``clk`` and 791.2 ps and 437.1 ps for ``axi_clk`` at SS and FF
+(``build/top/reports/final_clocks.rpt``, the 768 ps and 450 ps of layout 4 in
+``runs/top-04.rst``). The difference from the table is the delay of that
+buffer.
+
+Port budgets
+------------
+
+The block's timing holds when the chip meets these budgets. A maximum is the
+time that the chip's side of the path may take after the mean clock arrival
+at the block's registers. A minimum of 0 ps means that an input may change
+from that arrival on, and that the chip's capture of an output may need no
+hold time after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, max
+     - Outside the block, min
+   * - ``pg_valid``, ``pg_addr``, ``pg_op``
+     - ``clk``
+     - 360 ps
+     - 0 ps
+   * - ``dq_data``, ``dq_cmp_en``, ``dq_valid``
+     - ``clk``
+     - 410 ps
+     - 0 ps
+   * - ``s_axi_*``, inputs and outputs
+     - ``axi_clk``
+     - 900 ps
+     - 0 ps
+   * - ``tdi``, ``tms`` (rising ``tck``), ``tdo``, ``tdo_en`` (falling ``tck``)
+     - ``tck``
+     - 10 ns
+     - 0 ns
+   * - ``scan_in``, ``scan_out`` at speed
+     - ``clk``
+     - 250 ps in, 410 ps out
+     - 0 ps
+   * - ``pg_*``, ``dq_*``, ``scan_*``, ``s_axi_*`` in shift mode
+     - scan clock
+     - 2.5 ns
+     - 0 ns
+
+The resets are asserted asynchronously, and inside the block they reach every
+register within 909 ps of the port. Their release has no hold check, and
+``rst_n`` and ``axi_rst_n`` are released through synchronizers. The inputs were
+timed with a BUFx4 driving them and the clock ports with a BUFx8, and every
+output with 6 fF of load (about 30 um of M4 or M5 and one pin). The chip must
+not drive an input more weakly or load an output more heavily than that.
 
 Resets
 ------
@@ -56,43 +179,303 @@ Resets
 .. list-table::
    :header-rows: 1
 
-   * - Port
+   * - Reset
      - Minimum low time
+     - Acts on
    * - ``rst_n``
      - 16 cycles of ``clk``
+     - Everything on ``clk``, the tiles included. Table contents are kept.
    * - ``axi_rst_n``
      - 4 cycles of ``axi_clk``
+     - The AXI slave's channel state
    * - ``trst_n``
      - 1 cycle of ``tck``
+     - The TAP, its instruction (BYPASS) and the BIST request
 
-The clocks must run during ``rst_n`` and ``axi_rst_n``. Each reset may be
-asserted alone at any time. :doc:`interface` says what each does to the other
-domains.
+The clocks must run while ``rst_n`` and ``axi_rst_n`` are low, because both are
+released through synchronizers and the core reset reaches the tiles through a
+reset pipeline. At power-up all three are held low with the clocks running for
+at least these times. They may then be released in any order, and afterwards
+each may be asserted alone at any time. :doc:`interface` says what each does
+to the other domains.
 
-Placement
----------
+After ``rst_n`` rises, a beat is taken from the third rising edge of ``clk``,
+and earlier beats are ignored. AXI transfers are taken from the third
+``axi_clk`` edge after both ``axi_rst_n`` and the core are out of reset, and a
+master may offer one earlier, because READY stays low until then (at most 6
+``axi_clk`` edges after the later reset ends). ``tms`` is sampled from the first
+``tck`` edge after ``trst_n`` rises. With ``test_mode`` high the synchronizers
+are bypassed and ``rst_n`` and ``axi_rst_n`` act directly.
 
-The block must be placed R0 or MX. A mirror about the y axis (MY or R180)
-reverses the DQ order that the serializer stripe expects. The ``dq_*`` pins are
-on the south edge in the stripe's order, DQ-major with eight UIs per pin, pin 0
-at the west end. The ``pg_*``, AXI, TAP, clock, reset and test pins are on the
-north edge. Signals use M2 to M7. M8 and M9 carry the supply.
+Outputs to the serializer
+-------------------------
+
+Each of the 256 pins sends eight UIs a cycle. ``dq_data[8p+u]`` and
+``dq_cmp_en[8p+u]`` belong to pin ``p`` and UI ``u``, UI 0 first, and pin 0 is
+at the west end. Tile ``k`` drives bits ``256k`` to ``256k+255`` and
+``dq_valid[k]``, which qualifies pins ``32k`` to ``32k+31``. Along the south
+edge, from west to east, each pin's eight data bits (UI 0 to 7) are followed by
+its eight compare enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - UI
+     - Bit of ``dq_data`` and ``dq_cmp_en``
+     - Tile and valid
+   * - 0
+     - 0
+     - 0
+     - 0, ``dq_valid[0]``
+   * - 0
+     - 7
+     - 7
+     - 0, ``dq_valid[0]``
+   * - 37
+     - 5
+     - 301
+     - 1, ``dq_valid[1]``
+   * - 255
+     - 7
+     - 2047
+     - 7, ``dq_valid[7]``
+
+A beat offered at edge 0 leaves at edge 8 on every pin. ``dq_valid[k]`` is high
+for one cycle for each beat that tile ``k`` delivers. All outputs come straight
+from registers, and while ``dq_valid[k]`` is low the tile's outputs hold the
+last delivered beat (0 after reset).
 
 Supply
 ------
 
-VDD and VSS are brought in on M9, under bumps on a 50 um pitch for each net.
-The block's static IR drop at full load is held to 1.6% of the supply in the
-top's grid and 0.8% in each tile, which together is the 2.4% that leaves 3% at
-1.25 times full load. The package grid's own drop comes on top.
+The block has one supply, VDD, with VSS as ground, at 0.63 V at SS (the
+corner of the budgets), 0.70 V at TT and 0.77 V at FF. Both are pins on M9
+only, as straps 2 um wide that run from y = 1.071 um to 163.629 um. The VDD
+straps start at x = 0.404 um and repeat every 6 um, and each VSS strap lies
+3 um east of a VDD strap (``minotaur_dg.lef``, 199 VDD and 198 VSS straps).
+Below them the block's grid (``flow/top/pdn.tcl``) has M8 at the same width and
+pitch, M7 every 4.6 um down to each tile's M6 supply pins, and M5 and M6
+straps over the top's own rows and across the SRAMs.
+
+The chip must place a bump of the given net at every position of the bump plan
+(``build/top/reports/bumps.rpt``), as a square pad of 16 um that lands on the
+M9 straps of its own net beneath it, two or three of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - Position
+   * - Rows
+     - 3, at y = 32.350, 82.350 and 132.350 um, 50 um apart and centred on the block's height
+   * - Bumps in a row
+     - 47, 25 um apart from x = 20.404 um to 1,170.404 um, VSS and VDD alternating
+   * - Centre
+     - a VDD bump at x = 595.404 um, the middle of the centre channel
+   * - Count
+     - 69 VDD and 72 VSS
+
+Each net therefore has a bump every 50 um in both directions. The block's
+static IR drop is budgeted from the bumps inward, and the drop in the package
+and in the chip's distribution up to the bumps comes on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget at full load
+     - At 1.25 times full load
+   * - Top grid
+     - 1.6% of the supply (10 mV)
+     -
+   * - Each tile
+     - 0.8% (5 mV)
+     -
+   * - Both levels together
+     - 2.4% (15 mV)
+     - 3.0% (18.9 mV)
+
+The latest figure for these layouts is OpenROAD's grid analysis of layout 4,
+which read 7.66 mV (1.22%) in the top's grid with 15 mW a tile, about 1.25
+times the tile's full-load power of 11.94 mW in its sign-off
+(``runs/top-04.rst``). The sign-off's own IR figures and the project's 1.25
+times full-load report (``make ir-report``) need the sign-off runs of these
+layouts and are not available yet. The last sign-off figures are those of older
+layouts, 1.04% for the top (top-03) and 0.09% for the tile (tile-06), at the
+power of the ``workload`` run.
+
+Memory BIST
+-----------
+
+The SRAMs are tested through the TAP with RUNBIST (instruction ``1001``). The
+block is held in the mbist mode, with ``test_mode`` and ``scan_en`` low, ``clk``
+at speed and ``rst_n`` high. The run takes the three SRAMs away from the
+datapath, so valid beats use the held table words, and AXI table accesses end
+with SLVERR until the SRAMs are given back.
+
+#. Shift ``1001`` into the instruction register and pass Update-IR.
+#. Pass through Run-Test/Idle. This raises the request, which crosses to
+   ``clk`` through a two-stage synchronizer. BIST then clears its status and
+   runs March C- on all three SRAMs at once.
+#. Poll the status through Capture-DR and four bits of Shift-DR, going back to
+   Run-Test/Idle between polls. Done comes about 2,600 ``clk`` cycles after
+   the request.
+#. When done reads 1, take the fail bits, then load another instruction (or
+   go to Test-Logic-Reset). BIST stops within 4 cycles, gives the SRAMs back
+   and clears the table tags. The status is kept until the next run or a core
+   reset.
+#. Load the tables again over AXI, because they now hold test patterns.
+
+The status register captures ``{op fail, map 1 fail, map 0 fail, done}`` and
+shifts it out LSB first, so done is the first bit on ``tdo``. ``tdo`` changes on
+the falling edge of ``tck``. The same four bits are in the AXI register
+``STATUS`` (0x0004), whose bit 4 shows that BIST owns the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status ``{op, map 1, map 0, done}``
+     - Meaning
+   * - ``0001``
+     - Done, all three SRAMs pass
+   * - ``0011``
+     - Map 0 failed
+   * - ``0101``
+     - Map 1 failed
+   * - ``1001``
+     - Op table failed
+   * - ``xxx0``
+     - Not done yet, or stopped before done
+
+BIST run 01 (``runs/bist-01.rst``) ran this procedure on the final netlists of
+an earlier top layout, in zero delay and with SDF at SS and FF. Done came
+2,566 ``clk`` cycles after the request with SDF, and was read at the fourth
+poll, 68 ``tck`` cycles after it, with ``tck`` at 40 ns. Each stuck bit gave the
+status in the table.
 
 Scan
 ----
 
-Scan uses 37 chains. Chains 0 to 31 run through the tiles (tile ``k`` holds
-chains ``4k`` to ``4k+3``), chains 32 to 35 through the top's ``clk`` domain and
-chain 36 through its ``axi_clk`` domain. The scan flip-flop of the ASAP7
-library has only an inverting output, so each chain inverts. Shift with
-``test_mode`` = 1 and ``scan_en`` = 1. The chain lengths and the inversion
-parity of each chain are written by the layout flow to
-``build/tile/scan_chains.txt`` and ``build/top/scan_chains.txt``.
+Scan uses 37 chains of scan flip-flops. Shift with ``test_mode`` = 1,
+``scan_en`` = 1, ``rst_n`` and ``axi_rst_n`` high, and ``clk`` and ``axi_clk`` from
+the scan clock. Every clock gate then passes the clock. The ASAP7 scan
+flip-flop has only an inverting output, so a chain of parity 1 delivers
+``scan_in`` inverted at ``scan_out``. The TAP, the BIST status synchronizer on
+``tck`` and the two reset synchronizers (32 flip-flops in all) are in no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out``
+     - Domain
+     - Flip-flops
+     - Parity
+   * - ``[4k]``, ``[4k+1]``, ``[4k+2]`` (chains 0 to 2 of tile ``k``)
+     - ``clk``, tile ``k``
+     - 769 each
+     - 1
+   * - ``[4k+3]`` (chain 3 of tile ``k``)
+     - ``clk``, tile ``k``
+     - 768
+     - 0
+   * - ``[32]``, ``[33]``, ``[34]``
+     - ``clk``, top
+     - 962 each
+     - 0
+   * - ``[35]``
+     - ``clk``, top
+     - 960
+     - 0
+   * - ``[36]``
+     - ``axi_clk``, top
+     - 92
+     - 0
+
+The lengths and parities are those of ``build/tile/scan_chains.txt`` and
+``build/top/reports/scan_chains.txt`` of the current layouts. ``make scan-shift``
+shifted all 37 chains with these lengths and parities on the layouts of top
+run 03 (``build/owncheck/scan_top.rpt``), and has not been run on the current
+ones. The ports of chains 0 to 31, ``scan_in[32]`` and ``scan_out[32]`` to
+``scan_out[35]`` are on the south edge, and the others on the north edge.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+databases of both levels (``build/tile/final.odb`` and ``build/top/final.odb``)
+and never rebuilds a layout. It stops when a view is missing or older than its
+database, or when the top was built with another tile abstract or Liberty
+than the one handed off. It also compares the tile inside the top's GDS with
+the tile's own GDS, and at the end checks that every file below exists and is
+not empty. ``SHA256SUMS`` lists the files, and ``logs/layouts.sha256`` the
+layouts they came from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``minotaur_dg``
+     - ``minotaur_tile``
+   * - Layout
+     - ``minotaur_dg.gds``, the tiles merged in
+     - ``minotaur_tile.gds``
+   * - Abstract
+     - ``minotaur_dg.lef``
+     - ``minotaur_tile.lef``
+   * - Timing
+     - ``minotaur_dg_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``minotaur_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - Netlist
+     - ``minotaur_dg.v``, the eight tiles as black boxes
+     - ``minotaur_tile.v``
+   * - Parasitics
+     - ``minotaur_dg_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``minotaur_tile_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - Constraints
+     - ``minotaur_dg.func.sdc``, ``.shift.sdc``, ``.mbist.sdc``
+     - ``minotaur_tile.func.sdc``, ``.shift.sdc``
+
+Each timing view is written in a session of its own corner, from the func
+constraints without a driving cell on the clock ports, so that the fast view
+carries the fast clock-to-output delays. The SRAMs have a typical view only,
+which every corner uses with 10% on either side of its delays. The Liberty
+writer leaves out exceptions given with ``-to``, which here are only the bounds
+into the synchronizers inside the block.
+
+ASAP7 has one RC set, so the three SPEF files of a level hold the same
+extraction. The top's three are copies of one file. The tile's come from
+three runs of the same extraction and differ only in the rounding of about 60
+of 1.08 million lines.
+
+The netlists leave out filler, decap and tap cells, as the gate-level runs do
+(47,590 instances at the top and 20,317 in the tile). The SDC files are
+written flat from the project's constraints of each mode. Their port budgets
+name the register nearest the mean clock arrival at SS and FF as the
+reference pin, so they hold for these netlists only. Each file was read back,
+and the worst slacks on the flow's extraction matched those of the
+constraints it came from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst setup, SS and FF
+     - Worst hold, SS and FF
+   * - ``minotaur_dg`` func, mbist
+     - +3.86 ps
+     - +12.53 ps
+   * - ``minotaur_dg`` shift
+     - +183.81 ps
+     - +12.53 ps
+   * - ``minotaur_tile`` func
+     - +42.16 ps
+     - +11.78 ps
+   * - ``minotaur_tile`` shift
+     - +6,935.84 ps
+     - +11.78 ps
+
+The SRAMs (``fakeram_256x128`` twice and ``fakeram_256x64`` once) have no layout
+in the kit and stay empty cells in ``minotaur_dg.gds``. The chip must merge
+their layouts and takes their abstract and timing views from the kit, as the
+block did.
