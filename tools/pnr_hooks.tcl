@@ -16,14 +16,14 @@ proc pnr_check_routing {report} {
 # the long spine wires.
 proc pnr_repair_effort {} {
     set_effort high
-    set_opt_config -area_per_period 20 -close_reachable 1
+    set_opt_config -area_per_period 20
 }
 
 # Repair rounds on the routed database against extracted wires, with the
 # router on every net that a round touches and late long nets moved to
 # faster layers first; a round that loses is undone.
 proc pnr_repair_routed {setup_margin hold_margin rules} {
-    repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+    repair_routed_timing -rounds 6 -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] \
         -hold_args [list -max_buffer_percent 60] -design_args [list -slew_margin 10]
 }
