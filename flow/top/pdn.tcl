@@ -129,6 +129,46 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Tile clock pins
+#
+# A tile's clock pin is on M5 at the middle of its north edge. Where an M5
+# strap of the top ends right above it, as over u_tile_3 and u_tile_4, the
+# router cannot reach the pin without touching the strap's end, so such a
+# strap starts 3 um further north, and its vias below that go too.
+set pin_clearance 300
+set strap_setback 3000
+foreach tile $tiles {
+    set pin [[$tile findITerm clk] getBBox]
+    set bottom [$pin yMax]
+    set new_start [expr {$bottom + $strap_setback}]
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            set straps {}
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"
+                        && [$box xMax] >= [$pin xMin] - $pin_clearance && [$box xMin] <= [$pin xMax] + $pin_clearance
+                        && [$box yMin] < $new_start && [$box yMax] > $new_start} {
+                    lappend straps [list [$box xMin] [$box xMax]]
+                    odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $new_start [$box xMax] [$box yMax] STRIPE
+                    odb::dbSBox_destroy $box
+                    puts "M5 $net strap over [$tile getName]'s clock pin starts at [microns $new_start] um"
+                }
+            }
+            # the strap's vias and landing pads below its new start go too;
+            # the rails' own run the die's width and stay
+            foreach strap $straps {
+                lassign $strap strap_low strap_high
+                foreach box [$swire getWires] {
+                    if {[$box xMin] >= $strap_low && [$box xMax] <= $strap_high
+                            && [$box yMax] > $bottom && [$box yMin] < $new_start} {
+                        odb::dbSBox_destroy $box
+                    }
+                }
+            }
+        }
+    }
+}
+
 # Spine band
 #
 # Below the tiles only the M7 straps in the channels and margins stay, with
