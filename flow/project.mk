@@ -128,7 +128,11 @@ handoff:
 # then the project's own checks run. Only SIGNOFF PASS counts for a level.
 SIGNOFF_LOG = $(BUILD)/signoff-all
 OWN_SIGNOFF_CHECKS = tile-check top-check scan-shift flat-timing clock-skew clock-slew \
-	slvt-share gating-share power-estimate ir-pictures bench-x tile-regs
+	slvt-share gating-share ir-report bist-gates bench-x tile-regs review-tests review-bist
+
+# Both levels' runs write runs/signoff.csv; CI cannot record, so only this
+# target does.
+SIGNOFF_RECORD ?= --record
 
 # $(call signoff_level,NAME,TARGET) runs a level's sign-off and passes only on SIGNOFF PASS
 define signoff_level
@@ -141,9 +145,9 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/verdicts
 	$(MAKE) tile-final tile-views
-	$(call signoff_level,minotaur_tile,tile-signoff)
-	$(MAKE) top-final
-	$(call signoff_level,minotaur_dg,top-signoff)
+	$(call signoff_level,minotaur_tile,tile-signoff TILE_SIGNOFF_ARGS=$(SIGNOFF_RECORD))
+	$(MAKE) top-final top-sources
+	$(call signoff_level,minotaur_dg,top-signoff TOP_SIGNOFF_FLAGS=$(SIGNOFF_RECORD))
 	@for check in $(OWN_SIGNOFF_CHECKS); do \
 	  if $(MAKE) $$check > $(SIGNOFF_LOG)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $$check" | tee -a $(SIGNOFF_LOG)/verdicts; \
