@@ -127,3 +127,33 @@ ones too.
      - 0
      - 0
      - 3,294 um2 cells, 29.1% with tiles and SRAMs
+   * - `tile-07 <tile-07.rst>`_
+     - ``c2df325``
+     - tile
+     - sign-off, FAIL (record only)
+     - +45.6 ps
+     - 0
+     - +11.6 ps
+     - 0
+     - 0
+     - 3,048.7 um2 cells, 50.2%
+   * - `top-04 <top-04.rst>`_
+     - ``59d05da`` to ``6d0e61b``
+     - top
+     - six layouts; sign-off of timing on layout 4
+     - +18.8 ps (layout 4)
+     - 0
+     - +12.2 ps (layout 4)
+     - 0
+     - 2 markers (layout 4), 0 (layout 6)
+     - 196,091 um2 die
+   * - `bist-01 <bist-01.rst>`_
+     - ``ca5b35a``
+     - top with tiles
+     - RUNBIST and memory BIST on the final netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
