@@ -6,10 +6,12 @@ import os
 import re
 import sys
 
-# The floorplan is sized at the target from the synthesized cells. Scan
-# swap, taps and repair add area afterwards, so the placed utilization may
-# rise by up to 15 points but never fall below the target.
-UTILIZATION_RISE = 0.15
+# The floorplan is sized so that the finished cells fill the target share
+# of the core. The clock tree and the repairs after placement still add
+# about 5% of the synthesized area, so the placed utilization lies up to 5
+# points below the target and never above it by more than a point.
+UTILIZATION_BELOW = 0.05
+UTILIZATION_ABOVE = 0.01
 ASPECT_TOLERANCE = 0.03
 CLOCK_PIN_CENTRE_TOLERANCE = 0.05
 ROUTING_TOP_LAYER = 6
@@ -193,10 +195,11 @@ def check_floorplan(design, settings, sizes, check):
                  "%d cells in the keep-out between core and die, first %s" % (len(outside), outside[:3]))
     target = float(settings["utilization"])
     utilization = area / core_area if core_area else 0
-    check.expect(target <= utilization <= target + UTILIZATION_RISE,
-                 "utilization %.1f%% (target %.0f%%)" % (100 * utilization, 100 * target),
-                 "utilization %.1f%% is outside %.0f%% to %.0f%%"
-                 % (100 * utilization, 100 * target, 100 * (target + UTILIZATION_RISE)))
+    low = target - UTILIZATION_BELOW
+    high = target + UTILIZATION_ABOVE
+    check.expect(low <= utilization <= high,
+                 "utilization %.1f%% (target %.0f%% once finished)" % (100 * utilization, 100 * target),
+                 "utilization %.1f%% is outside %.0f%% to %.0f%%" % (100 * utilization, 100 * low, 100 * high))
 
     low, high = settings["signal_layers"].split("-")
     check.expect(int(low[1:]) >= 1 and int(high[1:]) <= ROUTING_TOP_LAYER,

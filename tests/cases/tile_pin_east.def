@@ -7,6 +7,6 @@ PINS 1 ;
     - dq_data[0] + NET dq_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -24 -12 ) ( 24 12 )
-      + FIXED ( 117480 20004 ) N ;
+      + FIXED ( 139320 20004 ) N ;
 END PINS
 END DESIGN
