@@ -23,8 +23,10 @@ CHANNEL_MAX_UM = 12.0
 SRAM_PIN_GAP_MIN_UM = 10.0
 # The tile's own ceiling, 50% and 15 points of growth through repair. The
 # top's rows are mostly empty, so its crowding shows in windows instead:
-# above 80% in a 10 um window, hold and repair buffers no longer fit near
-# the pins they serve.
+# above 80% in a 10 um window of the placed layout, the tree's, hold and
+# repair buffers no longer fit near the pins they serve. The window is
+# judged on the placed layout, before those buffers go in; on the final
+# layout its peak is only reported.
 UTILIZATION_MAX = 0.65
 WINDOW_UM = 10.0
 WINDOW_DENSITY_MAX = 0.80
@@ -270,7 +272,7 @@ def check_scan(design, chains_path, check):
     check.expect(not unconnected, "every scan port connected", "unconnected scan ports: %s" % " ".join(unconnected[:5]))
 
 
-def check_utilization(design, sizes, units, check):
+def check_utilization(design, sizes, units, check, judge_windows=True):
     rows = sum(width * 0.270 * units for _, _, width, _ in design["rows"]) / units / units
     area = 0.0
     unknown = set()
@@ -295,11 +297,16 @@ def check_utilization(design, sizes, units, check):
     full = WINDOW_UM * WINDOW_UM / 2
     densities = [(cell_area.get(key, 0.0) / free, key) for key, free in row_area.items() if free >= full]
     peak, (column, row) = max(densities) if densities else (0.0, (0, 0))
-    check.expect(peak <= WINDOW_DENSITY_MAX,
-                 "peak density %.1f%% in the %.0f um window at (%.0f, %.0f) um"
-                 % (100 * peak, WINDOW_UM, column * WINDOW_UM, row * WINDOW_UM),
-                 "density %.1f%% in the %.0f um window at (%.0f, %.0f) um is over %.0f%%"
-                 % (100 * peak, WINDOW_UM, column * WINDOW_UM, row * WINDOW_UM, 100 * WINDOW_DENSITY_MAX))
+    if not judge_windows:
+        check.passes.append("peak density %.1f%% in the %.0f um window at (%.0f, %.0f) um of the final layout, "
+                            "not judged (the placed layout's is)"
+                            % (100 * peak, WINDOW_UM, column * WINDOW_UM, row * WINDOW_UM))
+    else:
+        check.expect(peak <= WINDOW_DENSITY_MAX,
+                     "peak density %.1f%% in the %.0f um window at (%.0f, %.0f) um"
+                     % (100 * peak, WINDOW_UM, column * WINDOW_UM, row * WINDOW_UM),
+                     "density %.1f%% in the %.0f um window at (%.0f, %.0f) um is over %.0f%%"
+                     % (100 * peak, WINDOW_UM, column * WINDOW_UM, row * WINDOW_UM, 100 * WINDOW_DENSITY_MAX))
     if not check.expect(not unknown and rows > 0, "every cell of known size",
                         "cells of unknown size: %s" % " ".join(sorted(unknown)[:5])):
         return
@@ -316,6 +323,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and SRAM LEFs")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--override", help="DEF whose PINS and COMPONENTS replace those of the same name")
+    parser.add_argument("--placed-def", help="the placed layout, whose windows are judged in place of the final's")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -355,7 +363,15 @@ def main():
                 check_pins(design, orientations, tiles, tile_size, tile_pins, units, check)
             check_layers(text, design, check)
             check_scan(design, args.chains, check)
-            check_utilization(design, sizes, units, check)
+            check_utilization(design, sizes, units, check, judge_windows=not args.placed_def)
+            if args.placed_def:
+                placed = check_floorplan.read_def(args.placed_def)
+                placed_check = Check()
+                check_utilization(placed, sizes, placed["units"], placed_check)
+                for line in placed_check.passes:
+                    check.passes.append("placed layout: " + line)
+                for line in placed_check.failures:
+                    check.expect(False, "", "placed layout: " + line)
 
     lines = ["pass  %s" % line for line in check.passes] + ["FAIL  %s" % line for line in check.failures]
     lines.append("%d passed, %d failed" % (len(check.passes), len(check.failures)))
