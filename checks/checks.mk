@@ -241,7 +241,8 @@ OWN_TOP_CHECK = $(PYTHON) checks/check_top.py --tile-lef $(TOP_TILE_LEF) --lef $
 
 top-check:
 	@mkdir -p $(OWN_DIR)
-	@$(call check_timed,top-check,$(OWN_TOP_CHECK) --def $(OWN_TOP_DEF) --report $(OWN_DIR)/top_check.rpt)
+	@$(call check_timed,top-check,$(OWN_TOP_CHECK) --def $(OWN_TOP_DEF) \
+	  $(if $(wildcard $(OWN_TOP_DIR)/final.def),--placed-def $(OWN_TOP_DIR)/6_place.def) --report $(OWN_DIR)/top_check.rpt)
 
 # Self-test
 #
