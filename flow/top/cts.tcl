@@ -163,14 +163,23 @@ foreach end $ends {
 set stage_length 80.0
 set stages [expr {int(ceil($longest / $stage_length))}]
 
+# The first stages of the ten branches stand side by side, 2 um apart along
+# the root's row, since in one spot they packed the rows around the root to
+# 88%.
 set branch_roots {}
+set index 0
 foreach end $ends {
     lassign $end name load end_x end_y
     set direct [branch_length $end_x $end_y $root_x]
     set away [expr {$end_x < $root_x ? 1 : -1}]
     set turn_x [expr {$root_x + $away * ($longest - $direct) / 2}]
+    set first_x [expr {$root_x + 2.0 * ($index - ([llength $ends] - 1) / 2.0)}]
+    incr index
     for {set stage $stages} {$stage >= 0} {incr stage -1} {
         set point [branch_point [expr {$longest * $stage / $stages}] $end_x $end_y $turn_x]
+        if {$stage == 0} {
+            set point [list $first_x $root_y]
+        }
         set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $load] \
             -buffer_name ${name}_branch -net_name ${name}_branch -location $point]
         set load [get_pins [instance_name $buffer]/A]

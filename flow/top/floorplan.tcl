@@ -120,8 +120,9 @@ create_blockage -region [list [microns $core_inset] [microns $tile_y] \
 # Each SRAM input will need about 50 ps of hold, some five buffers, close to
 # its pin. A strip along each pin edge is kept at 40% so that they fit. It
 # starts 0.5 um into the rows, clear of the row-end caps, which may not lie
-# under a blockage.
-set hold_strip 4.0
+# under a blockage. At 4 um the repair buffers of the write data spilled
+# past it and packed the rows beside map 0 to 81%.
+set hold_strip 6.0
 set cap_clearance 0.5
 foreach sram [sram_instances] {
     set box [$sram getBBox]
