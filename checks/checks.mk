@@ -143,6 +143,14 @@ checks-selftest:
 	$(call check_case,power_idle,$(PYTHON) checks/power_ratios.py --table $(CASES)/power_idle_20.csv,^FAIL idle at 20.0%) \
 	$(call check_case,power_unreadable,$(PYTHON) checks/power_ratios.py --reports $(CASES)/power_broken \
 	  --top-def $(CASES)/gating_top.def --table-out $(CHECKS_DIR)/selftest_power.csv,unreadable power report) \
+	$(call check_case,gate_power_no_window,$(PYTHON) checks/gate_power.py window --run workload \
+	  --log $(CASES)/gate_power_no_window.log,no FIGURE full_load_from_ns) \
+	$(call check_case,gate_power_two_tiles,$(PYTHON) checks/gate_power.py report \
+	  --table $(CASES)/gate_power_two_tiles_40.csv,^FAIL two_tiles at 40.0%) \
+	$(call check_case,gate_power_start_dump,$(PYTHON) checks/gate_power.py activity --run workload \
+	  --log $(CASES)/gate_power_traced.log --figures $(CASES)/gate_power_traced.log \
+	  --start $(CASES)/gate_power_start.saif --window $(CASES)/gate_power_window.saif \
+	  --out $(CHECKS_DIR)/selftest_gate_power.saif,QN toggles 2 times in the start file) \
 	$(call check_case,activity_unnamed,$(PYTHON) checks/activity.py --vcd $(CASES)/activity_unnamed.vcd \
 	  --log $(CASES)/activity_window.txt --lef $(CASE_LEF) \
 	  --target $(CASES)/gating_tile_80.def tb.dut $(CHECKS_DIR)/selftest_activity.act,0 of 10 flip-flop outputs) \
@@ -373,3 +381,5 @@ ir-top-estimate:
 	    --source "OPENROAD GRID ANALYSIS OF THE FINAL TOP AT SS WITH 0.01 W A TILE, FED AT THE BUMPS" \
 	    --out $(OWN_IR_ESTIMATE)/ir_top_$$net.png || exit 1; \
 	done
+
+include checks/power.mk

@@ -1,0 +1,134 @@
+# Power from gate-level activity of the final netlists
+
+GATE_POWER_DIR = $(BUILD)/power-work
+GATE_POWER_RUNS = workload idle two_tiles random_data
+GATE_POWER_THREADS = 3
+GATE_POWER_LAYOUT = $(GATE_POWER_DIR)/layout
+GATE_POWER_NETLISTS = $(GATE_POWER_DIR)/minotaur_tile.v $(GATE_POWER_DIR)/minotaur_dg.v
+GATE_POWER_OPENROAD = openroad -no_init -no_splash -exit -threads $(GATE_POWER_THREADS)
+
+# Windows given by hand for trials, as RUN=FROM:TO in ns. The reports are
+# then written, but the check fails.
+GATE_POWER_GIVEN ?=
+
+# GATE_POWER_KEEP_LAYOUT=1 reports again on the copies of the last run,
+# while the flow rebuilds the layouts.
+GATE_POWER_KEEP_LAYOUT ?=
+
+$(GATE_POWER_LAYOUT)/layout.txt: FORCE
+	@mkdir -p $(GATE_POWER_DIR)
+	@if [ -n "$(GATE_POWER_KEEP_LAYOUT)" ] && [ -f $@ ]; then echo "layout kept"; else \
+	  $(PYTHON) checks/gate_power.py layout --tile-dir $(OWN_TILE_DIR) --top-dir $(OWN_TOP_DIR) \
+	    --tile-lef $(TOP_TILE_LEF) --out $(GATE_POWER_LAYOUT); \
+	fi
+
+# Netlists
+#
+# A netlist is written again only for a DEF of new content, so that new
+# parasitics alone never rebuild the model.
+#   $(call gate_power_netlist,DEF,LEFS)
+define gate_power_netlist
+hash=$$(sha256sum $(1) | cut -d ' ' -f 1); \
+if [ -f $@ ] && [ "$$(cat $@.layout 2>/dev/null)" = "$$hash" ]; then exit 0; fi; \
+rm -f $@ $@.layout; \
+NETLIST_LEFS="$(2)" NETLIST_DEF=$(1) NETLIST_OUT=$@ $(GATE_POWER_OPENROAD) checks/write_netlist.tcl > $@.log 2>&1 \
+  || { rm -f $@; tail -n 20 $@.log; exit 1; }; \
+echo $$hash > $@.layout
+endef
+
+$(GATE_POWER_DIR)/minotaur_tile.v: $(GATE_POWER_LAYOUT)/layout.txt checks/write_netlist.tcl
+	@$(call gate_power_netlist,$(GATE_POWER_LAYOUT)/tile.def,$(OWN_TECH_LEF) $(OWN_CELL_LEF))
+
+$(GATE_POWER_DIR)/minotaur_dg.v: $(GATE_POWER_LAYOUT)/layout.txt checks/write_netlist.tcl
+	@$(call gate_power_netlist,$(GATE_POWER_LAYOUT)/top.def,$(OWN_TECH_LEF) $(OWN_CELL_LEF) $(OWN_SRAM_LEF) \
+	  $(GATE_POWER_LAYOUT)/minotaur_tile.lef)
+
+# Gate-level model
+#
+# The kit's cell models and the own sequential models come in a copy for
+# each threshold flavour. The build takes most of the check's time, so the
+# file list carries a digest of every file and option, and the model is
+# rebuilt only when one of them changes.
+GATE_POWER_MODEL = $(GATE_POWER_DIR)/model/power_model
+GATE_POWER_SOURCES = tb/mdg_model.sv tb/mdg_tb.sv $(GATE_POWER_NETLISTS) $(OWN_SRAM_MODELS) \
+	tests/power_gates/window_saif.cpp
+GATE_POWER_VERILATOR = verilator --cc --exe --build -j $(GATE_POWER_THREADS) --timing --trace-saif --trace-underscore \
+	--prefix Vpower_model --top-module mdg_tb --x-initial unique --x-assign unique \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY
+
+$(GATE_POWER_DIR)/model.f: $(GATE_POWER_SOURCES) checks/models/asap7_seq.v checks/gate_power.py checks/scan_shift.py
+	@$(PYTHON) checks/gate_power.py models --platform-models $(PLATFORM_DIR)/verilog/stdcell \
+	  --models checks/models/asap7_seq.v --sources $(GATE_POWER_SOURCES) --settings "$(GATE_POWER_VERILATOR)" \
+	  --work $(GATE_POWER_DIR) --out $@
+
+$(GATE_POWER_MODEL): $(GATE_POWER_DIR)/model.f
+	@rm -rf $(GATE_POWER_DIR)/model; start=$$(date +%s); \
+	$(GATE_POWER_VERILATOR) -f $< -Mdir $(GATE_POWER_DIR)/model -o power_model > $(GATE_POWER_DIR)/model.log 2>&1 \
+	  || { tail -n 40 $(GATE_POWER_DIR)/model.log; exit 1; }; \
+	echo "gate-level model $$(( $$(date +%s) - start )) s"
+
+# Runs
+#
+# Each bench run goes twice, because its window is known only from its own
+# FIGURE lines: once plain, and once more with SAIF activity over the window.
+# Registers without a reset start from the same random values both times.
+GATE_POWER_PLUSARGS = +period_ns=$(POWER_PERIOD_NS) +verilator+rand+reset+2 +verilator+seed+7
+
+$(GATE_POWER_DIR)/%.bench.log: $(GATE_POWER_MODEL)
+	@$(GATE_POWER_MODEL) +test=$* $(GATE_POWER_PLUSARGS) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	@mv $@.new $@
+
+.SECONDARY: $(foreach run,$(GATE_POWER_RUNS),$(GATE_POWER_DIR)/$(run).bench.log)
+
+$(GATE_POWER_DIR)/given.stamp: FORCE
+	@mkdir -p $(GATE_POWER_DIR); echo "$(GATE_POWER_GIVEN)" > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GATE_POWER_DIR)/%.saif: $(GATE_POWER_DIR)/%.bench.log $(GATE_POWER_DIR)/given.stamp checks/gate_power.py
+	@given="$(patsubst $*=%,%,$(filter $*=%,$(GATE_POWER_GIVEN)))"; \
+	if [ -n "$$given" ]; then \
+	  window=$$($(PYTHON) checks/gate_power.py window --run $* --given $$given) || exit 1; figures=""; \
+	else \
+	  window=$$($(PYTHON) checks/gate_power.py window --run $* --log $<) || exit 1; \
+	  figures="--figures $<"; \
+	fi; \
+	start=$$(date +%s); \
+	$(GATE_POWER_MODEL) +test=$* $(GATE_POWER_PLUSARGS) $$window +power_saif=$(GATE_POWER_DIR)/$* \
+	  > $(GATE_POWER_DIR)/$*.traced.log 2>&1 || { tail -n 20 $(GATE_POWER_DIR)/$*.traced.log; exit 1; }; \
+	$(PYTHON) checks/gate_power.py activity --run $* --log $(GATE_POWER_DIR)/$*.traced.log $$figures \
+	  --start $(GATE_POWER_DIR)/$*.start.saif --window $(GATE_POWER_DIR)/$*.window.saif --out $@; \
+	rm -f $(GATE_POWER_DIR)/$*.start.saif $(GATE_POWER_DIR)/$*.window.saif; \
+	echo "$* $$window $$(( $$(date +%s) - start )) s"
+
+# Power
+
+GATE_POWER_ENV = FLAT_TOP=minotaur_dg FLAT_TILE=minotaur_tile FLAT_TILE_COUNT=$(words $(CHECK_TILES)) \
+	FLAT_TOP_NETLIST=$(GATE_POWER_DIR)/minotaur_dg.v FLAT_TILE_NETLIST=$(GATE_POWER_DIR)/minotaur_tile.v \
+	FLAT_TOP_SPEF=$(GATE_POWER_LAYOUT)/top.spef FLAT_TILE_SPEF=$(GATE_POWER_LAYOUT)/tile.spef \
+	FLAT_VT="$(TOP_VT)" FLAT_MACROS="$(CHECK_SRAMS)" GATE_POWER_SDC=$(TOP_FUNC_SDC) \
+	GATE_POWER_SCOPE=TOP/mdg_tb/dut GATE_POWER_UNANNOTATED=0.02 GATE_POWER_OUT=$(GATE_POWER_DIR)
+
+# The router's timer reads the flat design and reports in seconds, where sta
+# took six minutes for the first report.
+$(GATE_POWER_DIR)/levels.done: PNR_THREADS = $(GATE_POWER_THREADS)
+$(GATE_POWER_DIR)/levels.done: $(foreach run,$(GATE_POWER_RUNS),$(GATE_POWER_DIR)/$(run).saif) \
+		$(GATE_POWER_LAYOUT)/layout.txt checks/gate_power.tcl checks/flat_load.tcl
+	@rm -f $@; start=$$(date +%s); \
+	$(GATE_POWER_ENV) GATE_POWER_RUNS="$(foreach run,$(GATE_POWER_RUNS),$(run) $(GATE_POWER_DIR)/$(run).saif)" \
+	  $(PNR_TCL) checks/gate_power.tcl > $(GATE_POWER_DIR)/power.log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(GATE_POWER_DIR)/power.log || tail -n 20 $(GATE_POWER_DIR)/power.log; exit 1; }; \
+	echo "power session $$(( $$(date +%s) - start )) s"
+	@touch $@
+
+.PHONY: power-report
+power-report:
+	@start=$$(date +%s); $(MAKE) --no-print-directory $(GATE_POWER_DIR)/levels.done && rc=0 || rc=$$?; \
+	if [ $$rc = 0 ]; then \
+	  $(PYTHON) checks/gate_power.py report --runs $(GATE_POWER_RUNS) --tiles $(words $(CHECK_TILES)) \
+	    --levels $(GATE_POWER_DIR) --layout $(GATE_POWER_LAYOUT)/layout.txt --period-ns $(POWER_PERIOD_NS) \
+	    --sram-mw fakeram_256x128=4.0 fakeram_256x64=2.5 \
+	    --table-out $(GATE_POWER_DIR)/power.csv --report $(GATE_POWER_DIR)/power.rpt && rc=0 || rc=$$?; \
+	else \
+	  echo "FAIL the power reports were not made"; \
+	fi; \
+	echo "power-report $$(( $$(date +%s) - start )) s"; exit $$rc
