@@ -235,7 +235,6 @@ clock-skew:
 	  echo "clock-skew $$mode $$(( $$(date +%s) - start )) s"; \
 	done; [ $$failed = 0 ]
 
-
 # Without a -clock_path limit in the constraints this only says so.
 clock-slew:
 	@mkdir -p $(OWN_DIR)
