@@ -4,8 +4,8 @@ CHECKS_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TILE_DEF = $(BUILD)/tile/6_place.def
 CHECK_TOP_DEF = $(BUILD)/top/6_place.def
-CHECK_TILE_LEF = $(BUILD)/top/tile/minotaur_tile.lef
-CHECK_TILE_LIB = $(BUILD)/top/tile/minotaur_tile.slow.lib
+CHECK_TILE_LEF = $(TOP_TILE_LEF)
+CHECK_TILE_LIB = $(TOP_TILE_SLOW)
 CHECK_SRAMS = fakeram_256x128 fakeram_256x64
 CHECK_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach sram,$(CHECK_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(CHECK_TILE_LEF)
