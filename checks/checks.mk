@@ -4,6 +4,9 @@ CHECKS_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_TILE_DEF = $(BUILD)/tile/6_place.def
 CHECK_TOP_DEF = $(BUILD)/top/6_place.def
+# the shares are judged on the final layouts once they exist
+SHARE_TILE_DEF = $(firstword $(wildcard $(BUILD)/tile/final.def) $(CHECK_TILE_DEF))
+SHARE_TOP_DEF = $(firstword $(wildcard $(BUILD)/top/final.def) $(CHECK_TOP_DEF))
 CHECK_TILE_LEF = $(TOP_TILE_LEF)
 CHECK_TILE_LIB = $(TOP_TILE_SLOW)
 CHECK_SRAMS = fakeram_256x128 fakeram_256x64
@@ -22,15 +25,15 @@ endef
 
 slvt-share:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call check_timed,slvt-share,$(PYTHON) checks/slvt_share.py --tile-def $(CHECK_TILE_DEF) \
-	  --top-def $(CHECK_TOP_DEF) --report $(CHECKS_DIR)/slvt_share.rpt)
+	@$(call check_timed,slvt-share,$(PYTHON) checks/slvt_share.py --tile-def $(SHARE_TILE_DEF) \
+	  --top-def $(SHARE_TOP_DEF) --report $(CHECKS_DIR)/slvt_share.rpt)
 
 # Clock gating share
 
 gating-share:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call check_timed,gating-share,$(PYTHON) checks/gating_share.py --tile-def $(CHECK_TILE_DEF) \
-	  --top-def $(CHECK_TOP_DEF) --lef $(CHECK_LEF) --report $(CHECKS_DIR)/gating_share.rpt)
+	@$(call check_timed,gating-share,$(PYTHON) checks/gating_share.py --tile-def $(SHARE_TILE_DEF) \
+	  --top-def $(SHARE_TOP_DEF) --lef $(CHECK_LEF) --report $(CHECKS_DIR)/gating_share.rpt)
 
 # Power
 #
