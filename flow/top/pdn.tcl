@@ -85,9 +85,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch 5.4 -offset 1.5
 set last_gap [expr {[llength $gaps] - 1}]
+set m7_starts {}
 foreach {anchor step} [list 0 0 $last_gap [expr {-$m7_per_tile * $middle}]] {
     lassign [lindex $gaps $anchor] gap_west gap_east
     set start [expr {($gap_west + $gap_east - $m7_pair + $m7_width) / 2 + $step * $m7_pitch}]
+    lappend m7_starts $start
     add_pdn_stripe -grid core -layer M7 -width [microns $m7_width] -spacing [microns $m7_spacing] \
         -pitch [microns $m7_pitch] -offset [microns [expr {$start - [$core xMin]}]] \
         -number_of_straps [expr {$m7_per_tile * $middle + 1}]
@@ -171,10 +173,24 @@ foreach tile $tiles {
 
 # Spine band
 #
-# Below the tiles only the M7 straps in the channels and margins stay, with
-# their vias, so that the output wires can run straight down on M7. The
-# spine band's M6 straps reach M7 in every channel.
+# Below the tiles only the M7 straps in the channels and margins, and every
+# fourth pair under the tiles (18.4 um apart), stay with their vias, so that
+# the output wires can run straight down on M7 between them. With the
+# channels' straps alone, the spine band's M6 carried its current up to
+# 70 um sideways, and its VSS drop at full load was 1.96% in sign-off.
 set spine_top [[lindex $tile_boxes 0] yMin]
+set spine_keep 4
+set centre_channel [expr {([lindex $gaps $middle 0] + [lindex $gaps $middle 1]) / 2}]
+proc kept_under_tile {net box} {
+    global m7_starts m7_pitch m7_width m7_spacing spine_keep centre_channel
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$net eq "VSS"} {
+        set centre [expr {$centre - $m7_width - $m7_spacing}]
+    }
+    set start [lindex $m7_starts [expr {$centre < $centre_channel ? 0 : 1}]]
+    set index [expr {round(($centre - $start) / double($m7_pitch))}]
+    return [expr {$index % $spine_keep == 0}]
+}
 proc in_gap {box} {
     global gaps
     foreach gap $gaps {
@@ -195,7 +211,7 @@ set trimmed 0
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box yMin] >= $spine_top || [in_gap $box]} {
+            if {[$box yMin] >= $spine_top || [in_gap $box] || [kept_under_tile $net $box]} {
                 continue
             }
             if {[$box isVia]} {
