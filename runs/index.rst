@@ -157,3 +157,23 @@ ones too.
      - n/a
      - n/a
      - n/a
+   * - `top-05 <top-05.rst>`_
+     - ``8a5dee4``
+     - tile and top
+     - make signoff from a clean checkout; tile PASS, top FAIL (ir)
+     - tile +45.6 ps, top +11.4 ps
+     - 0
+     - tile +11.6 ps, top +10.8 ps
+     - 0
+     - 0
+     - tile 50.2%, top 196,091 um2 die
+   * - `top-06 <top-06.rst>`_
+     - ``21ae261``
+     - top
+     - sign-off, PASS, recorded
+     - +19.5 ps
+     - 0
+     - +11.2 ps
+     - 0
+     - 0
+     - 5,063 um2 cells, 196,091 um2 die

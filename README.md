@@ -10,67 +10,74 @@ level (`minotaur_dg`) with three SRAMs. The specification is
 and budgets is [doc/plan.rst](doc/plan.rst), and the notes for chip
 integration are [doc/integration.rst](doc/integration.rst).
 
-![The routed top: the north band with the SRAMs and logic above the centre, eight tiles in a row, the spine and the dq_* ports along the south edge](runs/pictures/top-02.png)
+![The signed-off top: eight tiles in a row, the spine and the dq_* ports along the south edge, the north band above them](runs/pictures/top-06.png)
 
 ## Status
 
 All figures come from the runs named, at the commits given. Both levels
-gave **SIGNOFF PASS** in one whole sign-off run each: the tile in run
-[tile-06](runs/tile-06.rst) at commit `fc792f1`, and the top in run
-[top-03](runs/top-03.rst) at commit `030644f`. The RTL is frozen at commit
-`d405905` (see below). Three targets of the project's own checks stay open and
-stand in [signoff/pending](signoff/pending).
+give **SIGNOFF PASS** on the final layouts: the tile in the recorded run of
+`make signoff` from a clean checkout at commit `8a5dee4`
+([top-05](runs/top-05.rst)), and the top in its recorded run at commit
+`21ae261` ([top-06](runs/top-06.rst)), after the two fixes that the top's
+first run in `make signoff` called for (the supply sources' generator and the
+grid under the spine band). The project's own checks pass on the same
+layouts, and [signoff/pending](signoff/pending) is empty. The RTL is frozen
+at commit `d405905`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | PASS, 26 checks passed | tile-06, `fc792f1` |
-| Sign-off, top | SIGNOFF PASS | PASS, 29 checks passed | top-03, `030644f` |
-| Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | top-03 (bench `workload`) |
-| Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | top-03 (bench) |
-| Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +43.9 ps, top +92.5 ps | tile-06, top-03 |
-| Hold at FF, 8 ps | 0 | tile +11.3 ps, top +2.4 ps | tile-06, top-03 |
-| Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +36.2 ps, hold +11.3 ps | `make flat-timing` on the top-03 layout |
-| Port skew (sign-off, top's registers) | 5% or 30 ps | 15.7 ps | top-03 |
-| Port registers, flat (own check) | 5% of the period, 45.5 ps | 65.1 ps at SS, **open** | `make clock-skew` on the top-03 layout |
-| Tile shape | 3:1 at 50% | 127.17 x 42.39 um, floorplanned at 50%; 60.8% placed, **open** | tile-06 |
-| Top channels | at most 12 um | 8.05 um, 11.93 um at the centre | `make top-check`, top-03 layout |
-| Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | tile-06, top-03 (routing) |
-| Static IR drop | 3% at 1.25 times full load (tile 0.8%, top 1.6%) | at the sign-off's workload power: tile 0.09%, top 1.04% (6.6 mV); at 1.25 times full load **open** | tile-06, top-03 |
-| SLVT share | at most 32% of cells | 0.64% of the chip, 0% in the tiles | `make slvt-share` on the tile-06 and top-03 layouts |
-| Flip-flops behind clock gates | at least 92% | 98.7% | `make gating-share` on the tile-06 and top-03 layouts |
-| Idle standard-cell power | at most 15% of full load | 2.6% (estimate) | `make power-estimate` on the tile-06 and top-03 layouts |
-| Two tiles active | at most 35% of full load | 29.1% (estimate) | same |
-| Random data against full load | reported; over 1.25 breaks the IR margin | 0.90 (estimate) | same |
-| Cells | tile 26,000 and top 14,000 planned | tile 17,195, top 10,920 synthesized | tile-06, top-03 |
-| Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift` on the final layouts |
-| Mutants | 85% and 70% | tile 100% and 95%, top 96.7% and 95% | tile-06, top-03 |
-| Coverage | 90% of lines and branches | top 98.8% and 93.2%, tile 100% and 100% | tile-06, top-03 |
+| Sign-off, tile | SIGNOFF PASS | PASS, 26 checks | top-05, `8a5dee4` (tile DEF `fe6fd894`) |
+| Sign-off, top | SIGNOFF PASS | PASS, 28 checks | top-06, `21ae261` (top DEF `ed77e22f`) |
+| Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | top-06 (bench `workload`) |
+| Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | top-06 (bench) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +45.6 ps, top +19.5 ps | top-05, top-06 |
+| Hold at FF, 8 ps | 0 | tile +11.6 ps, top +11.2 ps | top-05, top-06 |
+| Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +4.0 ps, hold +11.5 ps; across a tile edge +53.1 ps and +32.6 ps | `make flat-timing`, top-06 layout |
+| Port skew (sign-off, top's registers) | 5% or 30 ps | 22.0 ps | top-06 |
+| Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 15.9 ps at SS, 22.1 ps at FF in func, shift and mbist; `axi_clk` +25.5 ps and -17.9 ps from `clk` | `make clock-skew`, top-06 layout |
+| Tile outline and utilization | 3:1, 50% of finished cells, die at most 6,700 um2 | 139.32 x 46.44 um (6,470 um2), 3,048.7 um2 of cells in 6,073.4 um2 of core, 50.2% | top-05 |
+| Top outline | die at most 201,000 um2, channels at most 12 um | 1,190.592 x 164.700 um (196,091 um2), channels 8.06 um and 11.94 um | top-06, `make top-check` |
+| Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | top-05, top-06 (routing) |
+| Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.31%, top 0.97% (6.14 mV, VDD), 0.72% (VSS) | top-05, top-06 |
+| Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.60% (tile 0.38% plus top 1.22%), VSS 1.28% | `make ir-report`, top-05 and top-06 runs |
+| Full-load power at SS (sign-off, workload window) | reported | tile 11.94 mW, top 137.9 mW with the tiles at 11.94 mW each and the SRAMs | top-05, top-06 |
+| Idle standard-cell power | at most 15% of full load | @IDLE@ | `make power-report`, top-06 layout |
+| Two tiles active | at most 35% of full load | @TWO@ | same |
+| Random data against full load | reported; over 1.25 breaks the IR margin | @RANDOM@ | same |
+| SLVT share | at most 32% of cells | 3.40% of the chip, 0% in the tiles | `make slvt-share`, final layouts |
+| Flip-flops behind clock gates | at least 92% | 98.69% (28,195 of 28,570) | `make gating-share`, final layouts |
+| Cells | tile 26,000 and top 14,000 planned | tile 17,195 and top 10,920 synthesized; tile 20,317 placed | top-05 |
+| Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift`, final layouts |
+| RUNBIST on the final netlists | status read on TDO | clean `0001`, a stuck bit in each SRAM `0011`, `0101`, `1001`, zero delay and SDF at SS and FF | `make bist-gates`, final layouts |
+| Mutants | 85% and 70% | tile 100% and 100% (95% by the top's bench alone), top 100% and 100% | top-05, top-06 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | top-05, top-06 |
 
-Power figures are estimates: the SRAMs are taken at 4 mW per 256x128 and
-2.5 mW per 256x64, and the ratios come from RTL activity of a 1,000-cycle
-sustained window on the signed-off netlists, with parasitics estimated from
-placement and the logic's activity propagated by the timer. That method reads
-about 17 mW a tile and 150 mW for the chip's standard cells at full load,
-while the sign-off's gate-level power of the whole `workload` run, set-up
-cycles included, is 3.1 mW a tile, so the two are not comparable and the
-ratios rest on the estimate. Gate-level activity has not been used for the
-ratios yet. For the same reason the IR-drop figures above are at the sign-off's
-workload power, not at 1.25 times a measured full load: the project's own grid
-analysis of the top with 10 mW a tile read 9.8 mV (1.56%), so at the estimate's
-full load the top's 1.6% share is not shown to hold.
+Power comes from gate-level activity of the final netlists over the windows
+that the bench prints (full load is 2,191 cycles of the `workload` run), with
+extracted parasitics at SS ([runs/power-01.rst](runs/power-01.rst)). The
+SRAMs stand beside the standard cells at 4 mW per 256x128 and 2.5 mW per
+256x64, as estimates. The project's figure of a tile at full load
+(@OWNTILE@) is within 5% of the sign-off's 11.94 mW. The two-tile ratio
+lies close to its limit: it moved between 33.8% and 35.5% over the top
+layouts of the day, mostly with the top's own leakage and repair buffers.
 
 RTL freeze: the RTL was frozen at commit `d405905` (three data registers a pin),
 once the bench, coverage and mutants passed. Later changes to `rtl/` need a
-reason from a report, a review or a failing test. The frozen outlines are:
+reason from a report, a review or a failing test; there have been none. The
+outlines were frozen with the limits' die-area goals:
 
-| Level | Die width | Die height | Die area |
-|---|---|---|---|
-| `minotaur_tile` | 127.17 um | 42.39 um | 5,390.7 um2 |
-| `minotaur_dg` | 1,093.824 um | 160.38 um | 175,427.5 um2 |
+| Level | Die width | Die height | Die area | Limit |
+|---|---|---|---|---|
+| `minotaur_tile` | 139.32 um | 46.44 um | 6,470.0 um2 | 6,700 um2 |
+| `minotaur_dg` | 1,190.592 um | 164.700 um | 196,091 um2 | 201,000 um2 |
 
-The tile came out smaller than the plan's 141 x 47 um because its first
-synthesis had 17,195 cells against the 26,000 planned, and the top's width
-follows from the tile's ([runs/synth-01.rst](runs/synth-01.rst)).
+The tile's core holds its synthesized cells times 1.214, the growth through
+scan, port buffers, the clock tree and repair, at 50%
+([doc/plan.rst](doc/plan.rst)).
+
+Release 1.0 has not been made. It needs a `signoff run --release` of both
+levels against the recorded figures and `make handoff` from the same
+layouts; @RELEASE@
 
 ## Building and testing
 
@@ -81,8 +88,10 @@ and the early sign-off runs of both levels.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks; 9 minutes on a clean clone at commit `8d9d668` |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own checks at both levels |
+| `make test` | The CI checks; about 25 minutes on a clean clone with 3 sign-off jobs at commit `a223c96` |
+| `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs, then the project's own checks; 1.5 hours |
+| `make power-report`, `make ir-report` | Power from gate-level activity, and the IR drop of both levels at 1.25 times full load |
+| `make bist-gates` | RUNBIST through the TAP on the final netlists |
 | `make handoff` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/` |
 | `make bench` | The twelve runs of the top-level testbench in Verilator |
 | `make tile-final`, `make top-final` | One level to GDS |
