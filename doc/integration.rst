@@ -9,10 +9,9 @@ specified in :doc:`interface`, and the reasoning behind sizes and budgets is in
 :doc:`plan`. These notes say what the chip must provide and what it may rely
 on.
 
-The figures come from the current layouts, the top's final DEF with sha256
-``faf4673d`` (layout 4 of top run 04) and the tile's with ``fe6fd894``. Their
-sign-off runs had not finished when these notes were written, so every figure
-names the report it was read from and may still move with the sign-off.
+The figures come from the signed-off layouts, the top's final DEF with sha256
+``ed77e22f`` (top run 06) and the tile's with ``fe6fd894`` (``make signoff``
+in top run 05), and each names the report it was read from.
 
 Outline and placement
 ---------------------
@@ -65,8 +64,8 @@ either direction, measured at the block's pins, because paths between the two
 clocks have no synchronizer. The block's constraints already add those 20 ps
 to the uncertainty between the two clocks (47 ps for setup, 28 ps for hold).
 The chip balances the two ports against each other. The offset between the
-block's own two trees (``axi_clk`` registers 24.4 ps after the ``clk`` registers
-at SS and 13.3 ps before them at FF, ``build/handoff/logs/clocks_*.rpt``) is
+block's own two trees (``axi_clk`` registers 24.8 ps after the ``clk`` registers
+at SS and 18.6 ps before them at FF, ``build/handoff/logs/clocks_*.rpt``) is
 part of the block's timing and must not be corrected outside. Note that the
 constraints declare ``axi_clk`` as generated from ``clk`` at the block's own
 port, so the chip's constraints must declare it at the divider.
@@ -86,19 +85,19 @@ so the chip sees one insertion delay per clock.
      - FF
      - Source
    * - ``clk``, mean arrival at the top's registers
-     - 745.6
-     - 554.1
-     - 443.1
+     - 753.2
+     - 565.5
+     - 455.2
      - ``build/handoff/logs/clocks_*.rpt``
    * - ``axi_clk``, mean arrival at the top's registers
-     - 770.0
-     - 553.7
-     - 429.8
+     - 778.0
+     - 561.2
+     - 436.6
      - same
    * - ``clk``, mean arrival at the tile clock pins
-     - 506.1
-     - 373.1
-     - 296.6
+     - 517.3
+     - 383.3
+     - 305.6
      - same
    * - Tile clock pin to the tile's registers
      - 229.0 to 263.6
@@ -106,23 +105,22 @@ so the chip sees one insertion delay per clock.
      - 126.4 to 145.2
      - ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``minotaur_tile_*.lib``, at 20 ps input transition
    * - ``clk`` port to the block's sinks
-     - 716.5 to 801.9
-     - 524.7 to 592.9
-     - 413.6 to 471.0
+     - 715.4 to 826.6
+     - 535.5 to 614.2
+     - 423.6 to 489.5
      - the same arcs of ``minotaur_dg_*.lib``, at 20 ps input transition
    * - ``axi_clk`` port to the block's sinks
-     - 762.5 to 791.0
-     - 550.1 to 569.8
-     - 426.3 to 442.9
+     - 771.2 to 802.0
+     - 557.8 to 578.5
+     - 434.3 to 449.4
      - same
 
 The block's Liberty carries the clock tree paths of ``clk``, ``axi_clk`` and
 ``tck`` over the whole input transition range, and the chip's clock tree
 builder can take them from there. With a BUFx8 driving the ports, as the
-block's constraints assume, the layout flow read a mean of 768.1 ps and
-450.5 ps for ``clk`` and 791.2 ps and 437.1 ps for ``axi_clk`` at SS and FF
-(``build/top/reports/final_clocks.rpt``, the 768 ps and 450 ps of layout 4 in
-``runs/top-04.rst``). The difference from the table is the delay of that
+block's constraints assume, the layout flow read a mean of 774.7 ps and
+462.1 ps for ``clk`` and 800.1 ps and 444.2 ps for ``axi_clk`` at SS and FF
+(``build/top/reports/final_clocks.rpt`` of top run 06). The difference from the table is the delay of that
 buffer.
 
 Port budgets
@@ -296,14 +294,11 @@ and in the chip's distribution up to the bumps comes on top.
      - 2.4% (15 mV)
      - 3.0% (18.9 mV)
 
-The latest figure for these layouts is OpenROAD's grid analysis of layout 4,
-which read 7.66 mV (1.22%) in the top's grid with 15 mW a tile, about 1.25
-times the tile's full-load power of 11.94 mW in its sign-off
-(``runs/top-04.rst``). The sign-off's own IR figures and the project's 1.25
-times full-load report (``make ir-report``) need the sign-off runs of these
-layouts and are not available yet. The last sign-off figures are those of older
-layouts, 1.04% for the top (top-03) and 0.09% for the tile (tile-06), at the
-power of the ``workload`` run.
+At full load the sign-off reads 0.97% (VDD) and 0.72% (VSS) in the top
+(top run 06, 137.9 mW) and 0.31% and 0.30% in a tile (11.94 mW). At 1.25 times
+full load the two levels together come to 1.60% on VDD and 1.28% on VSS, the
+sum of each level's worst drop (``make ir-report``, pictures in
+``runs/pictures/ir_*.png``).
 
 Memory BIST
 -----------
