@@ -343,8 +343,9 @@ the falling edge of ``tck``. The same four bits are in the AXI register
    * - ``xxx0``
      - Not done yet, or stopped before done
 
-BIST run 01 (``runs/bist-01.rst``) ran this procedure on the final netlists of
-an earlier top layout, in zero delay and with SDF at SS and FF. Done came
+``make bist-gates`` ran this procedure on the final netlists of the signed-off
+layouts (top run 05 and 06), in zero delay and with SDF at SS and FF, and all
+20 runs passed; ``runs/bist-01.rst`` describes the method. Done came
 2,566 ``clk`` cycles after the request with SDF, and was read at the fourth
 poll, 68 ``tck`` cycles after it, with ``tck`` at 40 ns. Each stuck bit gave the
 status in the table.
@@ -389,9 +390,8 @@ flip-flop has only an inverting output, so a chain of parity 1 delivers
 
 The lengths and parities are those of ``build/tile/scan_chains.txt`` and
 ``build/top/reports/scan_chains.txt`` of the current layouts. ``make scan-shift``
-shifted all 37 chains with these lengths and parities on the layouts of top
-run 03 (``build/owncheck/scan_top.rpt``), and has not been run on the current
-ones. The ports of chains 0 to 31, ``scan_in[32]`` and ``scan_out[32]`` to
+shifted all 37 chains with these lengths and parities on the signed-off layouts
+(top run 06). The ports of chains 0 to 31, ``scan_in[32]`` and ``scan_out[32]`` to
 ``scan_out[35]`` are on the south edge, and the others on the north edge.
 
 Hand-off views
