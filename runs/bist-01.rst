@@ -95,3 +95,11 @@ What was not done or not shown:
   path was not exercised in these runs.
 * ``rst_n`` was released half a ``clk`` cycle before an edge only, and
   ``trst_n`` during a run was not tried on the netlists.
+
+On the signed-off layouts
+-------------------------
+
+``make bist-gates`` ran again among the own checks on the layouts of top run
+06 (tile DEF ``fe6fd894``, top DEF ``ed77e22f``): all 20 runs passed with the
+same status words, done 2,566 ``clk`` cycles after the request with SDF and
+read on TDO at ``tck`` cycle 68, and no timing-check violation at SS or FF.
