@@ -331,3 +331,45 @@ Not done
   SAIF reader was not tried on one.
 * The old ``make power-estimate`` still runs as it did and nothing new uses
   it. ``make signoff`` runs the old estimate and not this report.
+
+On the signed-off layouts
+-------------------------
+
+``make power-report`` ran again on the layouts of top run 06 (top DEF
+``ed77e22f``), whose grid keeps more M7 in the spine band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Chip
+     - Top
+     - Mean tile
+     - Ratio
+   * - full load
+     - 114.1 mW
+     - 22.9 mW
+     - 11.40 mW
+     -
+   * - idle
+     - 4.6 mW
+     -
+     -
+     - 4.0%
+   * - two tiles
+     - 38.4 mW
+     -
+     -
+     - 33.6%
+   * - random data
+     - 102.0 mW
+     -
+     -
+     - 0.89
+
+The sign-off's full-load figures on the same layouts are 11.94 mW for a tile
+(4.5% over this report's 11.40 mW) and 137.9 mW for the top, which counts the
+eight tiles at 11.94 mW, the SRAMs twice (by their Liberty files, about
+9.3 mW, and by the limits' 10.5 mW) and the top's own cells (about 22.9 mW
+here). Taken without the SRAMs, that is 118 mW against this report's 114.1 mW,
+3.5% apart. The excerpt is ``pictures/power-report-top-06.txt``.

@@ -41,9 +41,9 @@ at commit `d405905`.
 | Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.31%, top 0.97% (6.14 mV, VDD), 0.72% (VSS) | top-05, top-06 |
 | Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.60% (tile 0.38% plus top 1.22%), VSS 1.28% | `make ir-report`, top-05 and top-06 runs |
 | Full-load power at SS (sign-off, workload window) | reported | tile 11.94 mW, top 137.9 mW with the tiles at 11.94 mW each and the SRAMs | top-05, top-06 |
-| Idle standard-cell power | at most 15% of full load | @IDLE@ | `make power-report`, top-06 layout |
-| Two tiles active | at most 35% of full load | @TWO@ | same |
-| Random data against full load | reported; over 1.25 breaks the IR margin | @RANDOM@ | same |
+| Idle standard-cell power | at most 15% of full load | 4.0% (4.6 mW of 114.1 mW) | `make power-report`, top-06 layout |
+| Two tiles active | at most 35% of full load | 33.6% (38.4 mW) | same |
+| Random data against full load | reported; over 1.25 breaks the IR margin | 0.89 times | same |
 | SLVT share | at most 32% of cells | 3.40% of the chip, 0% in the tiles | `make slvt-share`, final layouts |
 | Flip-flops behind clock gates | at least 92% | 98.69% (28,195 of 28,570) | `make gating-share`, final layouts |
 | Cells | tile 26,000 and top 14,000 planned | tile 17,195 and top 10,920 synthesized; tile 20,317 placed | top-05 |
@@ -57,7 +57,7 @@ that the bench prints (full load is 2,191 cycles of the `workload` run), with
 extracted parasitics at SS ([runs/power-01.rst](runs/power-01.rst)). The
 SRAMs stand beside the standard cells at 4 mW per 256x128 and 2.5 mW per
 256x64, as estimates. The project's figure of a tile at full load
-(@OWNTILE@) is within 5% of the sign-off's 11.94 mW. The two-tile ratio
+(11.40 mW) is within 5% of the sign-off's 11.94 mW. The two-tile ratio
 lies close to its limit: it moved between 33.8% and 35.5% over the top
 layouts of the day, mostly with the top's own leakage and repair buffers.
 
