@@ -18,8 +18,8 @@ covers without a cell (the tile's repair added none).
 
 A trial asked for 55 ps instead, so that the tile's output stage would give
 ``dq_*`` all the hold that the top needs once the tiles are balanced against
-the top's registers. Hold repair put in 1,537 delay cells (747 before) and
-left ``dq_*`` setup at 1.7 ps in the flow's timing, against 42.2 ps. The
+the top's registers. Hold repair then left 2,284 hold cells in the tile
+(1,159 without that request, 747 in run 06) and left ``dq_*`` setup at 1.7 ps in the flow's timing, against 42.2 ps. The
 trial was not kept, and the top's output wires take that hold instead.
 
 The whole sign-off of the tile (not recorded, so ``record`` failed on the

@@ -124,8 +124,8 @@ are balanced, and the 5% derates on the clock paths that the tiles and the
 top's registers do not share (about 450 ps each at FF, sharing only the port
 net) take some 30 ps from each ``dq_*`` hold, which the top's hold repair
 makes up on the output wires below the tiles with 2.6 delay cells each. A
-trial that asked the tile for 55 ps of output hold instead put 1,537 delay
-cells into each tile (12,296 in all) and left the tile's ``dq_*`` setup at
+trial that asked the tile for 55 ps of output hold instead put 1,125 more
+delay cells into each tile (9,000 in all) and left the tile's ``dq_*`` setup at
 1.7 ps, so it was not kept. The setup repair buffers are the price of the
 higher repair effort, mostly repeaters on the long spine wires.
 
