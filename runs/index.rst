@@ -177,3 +177,13 @@ ones too.
      - 0
      - 0
      - 5,063 um2 cells, 196,091 um2 die
+   * - `release-1.0 <release-1.0.rst>`_
+     - ``8986519``
+     - tile and top
+     - sign-off --release, PASS; hand-off
+     - tile +45.6 ps, top +19.5 ps
+     - 0
+     - tile +11.6 ps, top +11.2 ps
+     - 0
+     - 0
+     - as top-05 and top-06

@@ -58,7 +58,7 @@ extracted parasitics at SS ([runs/power-01.rst](runs/power-01.rst)). The
 SRAMs stand beside the standard cells at 4 mW per 256x128 and 2.5 mW per
 256x64, as estimates. The project's figure of a tile at full load
 (11.40 mW) is within 5% of the sign-off's 11.94 mW. The two-tile ratio
-lies close to its limit: it moved between 33.8% and 35.5% over the top
+lies close to its limit: it moved between 33.6% and 35.5% over the top
 layouts of the day, mostly with the top's own leakage and repair buffers.
 
 RTL freeze: the RTL was frozen at commit `d405905` (three data registers a pin),
@@ -75,9 +75,15 @@ The tile's core holds its synthesized cells times 1.214, the growth through
 scan, port buffers, the clock tree and repair, at 50%
 ([doc/plan.rst](doc/plan.rst)).
 
-Release 1.0 has not been made. It needs a `signoff run --release` of both
-levels against the recorded figures and `make handoff` from the same
-layouts; @RELEASE@
+**Release 1.0** is commit `8986519`: `signoff run --release` passed on both
+levels against the recorded figures (tile 27 checks, top 29), and
+`make handoff` wrote the 23 hand-off files from the same layouts
+([runs/release-1.0.rst](runs/release-1.0.rst)). What remains open is plain
+in the records: the two-tile ratio sits 1.4 points under its limit, and the
+top carries about three times the repair cells of its first signed-off
+layout, which is where its power can be cut. `make signoff` itself did not
+pass in one invocation; the top's fixes and repeat run came after it in the
+same checkout ([runs/top-05.rst](runs/top-05.rst)).
 
 ## Building and testing
 
@@ -88,7 +94,7 @@ and the early sign-off runs of both levels.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks; about 25 minutes on a clean clone with 3 sign-off jobs at commit `a223c96` |
+| `make test` | The CI checks; 23 minutes on a clean clone with an empty HOME and 3 sign-off jobs at commit `3b3b15f` ("10 passed, 0 failed") |
 | `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs, then the project's own checks; 1.5 hours |
 | `make power-report`, `make ir-report` | Power from gate-level activity, and the IR drop of both levels at 1.25 times full load |
 | `make bist-gates` | RUNBIST through the TAP on the final netlists |
