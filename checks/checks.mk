@@ -154,6 +154,9 @@ checks-selftest:
 	  --log $(CASES)/gate_power_traced.log --figures $(CASES)/gate_power_traced.log \
 	  --start $(CASES)/gate_power_start.saif --window $(CASES)/gate_power_window.saif \
 	  --out $(CHECKS_DIR)/selftest_gate_power.saif,QN toggles 2 times in the start file) \
+	$(call check_case,power_breakdown_sums,$(PYTHON) checks/power_breakdown.py --runs workload \
+	  --work $(CASES)/power_breakdown --levels $(CASES)/power_breakdown --def $(CASES)/power_breakdown/top.def \
+	  --tile-lef $(CASES)/power_breakdown/tile.lef,^FAIL workload: own cells of the top sum to 0.0914 mW) \
 	$(call check_case,activity_unnamed,$(PYTHON) checks/activity.py --vcd $(CASES)/activity_unnamed.vcd \
 	  --log $(CASES)/activity_window.txt --lef $(CASE_LEF) \
 	  --target $(CASES)/gating_tile_80.def tb.dut $(CHECKS_DIR)/selftest_activity.act,0 of 10 flip-flop outputs) \

@@ -132,3 +132,25 @@ power-report:
 	  echo "FAIL the power reports were not made"; \
 	fi; \
 	echo "power-report $$(( $$(date +%s) - start )) s"; exit $$rc
+
+# Breakdown of the top's own cells
+#
+# It reads what power-report left and never remakes it, so a missing file
+# fails the breakdown instead of starting the simulations again.
+GATE_POWER_BREAKDOWN = $(GATE_POWER_DIR)/breakdown
+
+.PHONY: power-breakdown
+power-breakdown: PNR_THREADS = $(GATE_POWER_THREADS)
+power-breakdown:
+	@start=$$(date +%s); mkdir -p $(GATE_POWER_BREAKDOWN); \
+	rm -f $(GATE_POWER_BREAKDOWN)/cells.txt $(GATE_POWER_BREAKDOWN)/*.power $(GATE_POWER_DIR)/breakdown.rpt; \
+	$(GATE_POWER_ENV) POWER_BREAKDOWN_OUT=$(GATE_POWER_BREAKDOWN) \
+	  GATE_POWER_RUNS="$(foreach run,$(GATE_POWER_RUNS),$(run) $(GATE_POWER_DIR)/$(run).saif)" \
+	  $(PNR_TCL) checks/power_breakdown.tcl > $(GATE_POWER_BREAKDOWN)/session.log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(GATE_POWER_BREAKDOWN)/session.log || tail -n 20 $(GATE_POWER_BREAKDOWN)/session.log; \
+	    echo "FAIL the power session of the breakdown"; exit 1; }; \
+	$(PYTHON) checks/power_breakdown.py --runs $(GATE_POWER_RUNS) --work $(GATE_POWER_BREAKDOWN) \
+	  --levels $(GATE_POWER_DIR) --def $(GATE_POWER_LAYOUT)/top.def --tile-lef $(GATE_POWER_LAYOUT)/minotaur_tile.lef \
+	  --layout $(GATE_POWER_LAYOUT)/layout.txt --report $(GATE_POWER_DIR)/breakdown.rpt > /dev/null && rc=0 || rc=$$?; \
+	if [ -f $(GATE_POWER_DIR)/breakdown.rpt ]; then grep -E '^(FAIL|PASS)' $(GATE_POWER_DIR)/breakdown.rpt; fi; \
+	echo "power-breakdown $$(( $$(date +%s) - start )) s"; exit $$rc
