@@ -1,9 +1,10 @@
-// Spine: the head register at the centre of the tile row (edge 4) and one
-// branch set per tile (edge 5). The head applies the tile enable, so a beat
-// carries its own per-tile valid bits from here on, and each branch set only
-// clocks for beats that its tile accepted. The core reset and the tile
-// register bus ride the same two stages out, and responses come back through
-// a branch and a head return stage.
+// Spine: the head at the centre of the tile row (edge 4) and one branch set
+// per tile (edge 5). The head applies the tile enable, and it loads a tile's
+// map and op slice only for a beat that tile accepts and each of its two
+// address copies (tiles 0 to 3, tiles 4 to 7) only for a beat that a tile on
+// that side accepts. Each branch set clocks only for beats that its tile
+// accepted. The core reset and the tile register bus ride the same two stages
+// out, and responses come back through a branch and a head return stage.
 module mdg_spine (
   input  logic              clk,
   input  logic              rst,
@@ -45,9 +46,8 @@ module mdg_spine (
   input  logic [7:0][31:0]  cfg_rdata
 );
 
-  logic              head_clk;
-  logic [33:0]       head_address;
-  logic              head_half;
+  logic [1:0][33:0]  head_address;
+  logic [1:0]        head_half;
   logic [255:0]      head_map;
   logic [63:0]       head_op;
   logic              head_cfg_clk;
@@ -61,13 +61,6 @@ module mdg_spine (
   logic              response_clk;
 
   // Head
-  mdg_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (beat_valid && (|tile_enable)),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 8'd0;
@@ -76,15 +69,52 @@ module mdg_spine (
     end
   end
 
-  always_ff @(posedge head_clk) begin
-    head_address <= beat_address;
-    head_half <= beat_half;
-    head_map <= beat_map;
-    head_op <= beat_op;
-  end
-
   always_ff @(posedge clk) begin
     head_reset <= rst;
+  end
+
+  // Address copies, one per side of the centre channel
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    logic        side_clk;
+    logic [33:0] address;
+    logic        half;
+
+    mdg_clock_gate u_side_gate (
+      .clk         (clk),
+      .enable      (beat_valid && (|tile_enable[4*side +: 4])),
+      .test_enable (scan_en),
+      .gated_clk   (side_clk)
+    );
+
+    always_ff @(posedge side_clk) begin
+      address <= beat_address;
+      half <= beat_half;
+    end
+
+    assign head_address[side] = address;
+    assign head_half[side] = half;
+  end
+
+  // Map and op slices, one per tile
+  for (genvar tile = 0; tile < 8; tile++) begin : g_slice
+    logic        slice_clk;
+    logic [31:0] map;
+    logic [7:0]  op;
+
+    mdg_clock_gate u_slice_gate (
+      .clk         (clk),
+      .enable      (beat_valid && tile_enable[tile]),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      map <= beat_map[32*tile +: 32];
+      op <= beat_op[8*tile +: 8];
+    end
+
+    assign head_map[32*tile +: 32] = map;
+    assign head_op[8*tile +: 8] = op;
   end
 
   // Register bus head
@@ -118,8 +148,8 @@ module mdg_spine (
       .rst            (rst),
       .scan_en        (scan_en),
       .head_valid     (head_valid[tile]),
-      .head_address   (head_address),
-      .head_half      (head_half),
+      .head_address   (head_address[tile / 4]),
+      .head_half      (head_half[tile / 4]),
       .head_map       (head_map[32*tile +: 32]),
       .head_op        (head_op[8*tile +: 8]),
       .head_reset     (head_reset),
