@@ -98,10 +98,17 @@ runs/pictures/tile_%.png: $(TILE_DIR)/%.png
 # Sign-off of the final tile, the whole run; TILE_SIGNOFF_ARGS=--record writes
 # its figures to runs/signoff.csv
 TILE_SIGNOFF_DIR = $(BUILD)/signoff/minotaur_tile
+TILE_SIGNOFF_LOG = $(BUILD)/signoff/minotaur_tile.log
 
+# The target passes on the run's verdict line alone, whatever the exit status
+# of the pipe. The old log goes first so that a run that writes none cannot
+# pass on it.
 tile-signoff: $(TILE_FINAL) $(TILE_FINAL_DEF) $(TILE_FINAL_GDS)
+	@mkdir -p $(dir $(TILE_SIGNOFF_LOG)); rm -f $(TILE_SIGNOFF_LOG)
 	signoff run signoff/minotaur_tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(TILE_SIGNOFF_DIR) $(TILE_SIGNOFF_ARGS) \
-		2>&1 | tee $(BUILD)/signoff/minotaur_tile.log
+		2>&1 | tee $(TILE_SIGNOFF_LOG) || true
+	@grep '^SIGNOFF ' $(TILE_SIGNOFF_LOG) | tail -n 1 | grep -q '^SIGNOFF PASS ' \
+		|| { echo "no SIGNOFF PASS verdict in $(TILE_SIGNOFF_LOG)"; exit 1; }
 
 $(TILE_STITCHED_NETLIST) $(TILE_CHAINS): $(TILE_STITCH)
 $(TILE_PLACED_DEF): $(TILE_PLACE)

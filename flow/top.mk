@@ -115,15 +115,35 @@ signoff/minotaur_dg.sources.toml: $(TOP_DIR)/6_place.def flow/top/bump_sources.p
 # (TOP_SIGNOFF_FLAGS=--record renews the top's rows of runs/signoff.csv)
 TOP_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_FLAGS ?=
+TOP_SIGNOFF_LOG = $(BUILD)/signoff/minotaur_dg.log
+
+# The target passes on the run's verdict line alone, whatever the exit status
+# of the pipe. The old log goes first so that a run that writes none cannot
+# pass on it.
 top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds signoff/minotaur_dg.sources.toml
+	@mkdir -p $(dir $(TOP_SIGNOFF_LOG)); rm -f $(TOP_SIGNOFF_LOG)
 	signoff run signoff/minotaur_dg.toml -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_FLAGS) --out $(BUILD)/signoff/minotaur_dg 2>&1 \
-		| tee $(BUILD)/signoff/minotaur_dg.log
+		| tee $(TOP_SIGNOFF_LOG) || true
+	@grep '^SIGNOFF ' $(TOP_SIGNOFF_LOG) | tail -n 1 | grep -q '^SIGNOFF PASS ' \
+		|| { echo "no SIGNOFF PASS verdict in $(TOP_SIGNOFF_LOG)"; exit 1; }
 
 # pictures of the routed top, drawn by OpenROAD from the DEF
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/top/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ TOP_VT="$(TOP_VT)" TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	$(OPENROAD_GUI) flow/top/picture_routed.tcl > $(TOP_DIR)/picture_final.log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/picture_final.log; exit 1; }
+
+# pictures of the routed top for the README: the tiles and SRAMs outlined
+# over the dimmed layout, and the clock network with its buffers and gates
+$(TOP_DIR)/final_blocks.png: $(TOP_DIR)/final.def flow/top/picture_blocks.tcl flow/common/load.tcl
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ TOP_VT="$(TOP_VT)" TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	$(OPENROAD_GUI) flow/top/picture_blocks.tcl > $(TOP_DIR)/picture_blocks.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/picture_blocks.log; exit 1; }
+
+$(TOP_DIR)/final_clock.png: $(TOP_DIR)/final.def flow/top/picture_clock.tcl flow/common/load.tcl
+	QT_QPA_PLATFORM=offscreen TOP_DEF=$< TOP_IMAGE=$@ TOP_VT="$(TOP_VT)" TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	$(OPENROAD_GUI) flow/top/picture_clock.tcl > $(TOP_DIR)/picture_clock.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/picture_clock.log; exit 1; }
 
 # Flat timing of the tile interface from the sign-off runs of both levels
 TOP_FLAT_RUN ?= $(BUILD)/signoff/minotaur_dg
@@ -135,6 +155,7 @@ top-flat: flow/top/flat_timing.tcl
 
 .PHONY: top-abstract top-floorplan top-pdn top-scan top-gpl top-stitch top-place top-ir top-picture top-times
 .PHONY: top-cts top-route top-eco top-final top-sources top-signoff top-flat top-route-picture
+.PHONY: top-release-picture top-clock-picture
 top-abstract: $(TOP_TILE_VIEW_FILES)
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -150,5 +171,7 @@ top-eco: $(TOP_DIR)/final.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 top-sources: signoff/minotaur_dg.sources.toml
 top-route-picture: $(TOP_DIR)/final.png
+top-release-picture: $(TOP_DIR)/final_blocks.png
+top-clock-picture: $(TOP_DIR)/final_clock.png
 top-times:
 	@cat $(TOP_DIR)/[1-9]_*.time $(wildcard $(TOP_DIR)/final.time)
