@@ -114,6 +114,49 @@ foreach inst $head {
     }
 }
 
+# Logic between the head and the branch registers, mostly the inverters that
+# keep the scan flip-flops' polarity, joins the branch whose registers it
+# feeds, or the head where it feeds several branches. Left out of the groups,
+# the placer kept it out of the spine band's regions and put it in the north
+# band, and every spine net then climbed over the tile row and back.
+set spine_logic {}
+foreach members $branch_members {
+    set inputs {}
+    foreach inst $members {
+        if {[[$inst getMaster] isSequential]} {
+            lappend inputs {*}[get_pins -quiet [$inst getName]/D]
+        }
+    }
+    set found {}
+    foreach cell [get_fanin -to $inputs -only_cells -flat] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        if {![dict exists $branch_cells $name] && ![dict exists $head_cells $name] && ![dict exists $gate_cells $name]} {
+            lappend found $inst
+            dict incr spine_logic $name
+        }
+    }
+    lappend branch_logic $found
+}
+set shared_logic 0
+foreach members $branch_members found $branch_logic index [lsearch -all $branch_members *] {
+    set own {}
+    foreach inst $found {
+        if {[dict get $spine_logic [$inst getName]] == 1} {
+            lappend own $inst
+        } elseif {![dict exists $head_cells [$inst getName]]} {
+            lappend head $inst
+            dict set head_cells [$inst getName] 1
+            incr shared_logic
+        }
+    }
+    lset branch_members $index [concat $members $own]
+}
+puts "spine logic: [dict size $spine_logic] cells, $shared_logic of them shared by several branches"
+
 # Regions
 #
 # The head sits in the spine band under the centre channel, each branch
