@@ -3,6 +3,7 @@
 source flow/top/setup.tcl
 source flow/top/report.tcl
 source flow/top/balance.tcl
+source flow/top/hold.tcl
 source $::env(PNR_HOOKS)
 
 open_top_stage 6_place
@@ -160,7 +161,7 @@ foreach end $ends {
     lassign $end name load end_x end_y
     set longest [expr {max($longest, [branch_length $end_x $end_y $root_x])}]
 }
-set stage_length 80.0
+set stage_length 130.0
 set stages [expr {int(ceil($longest / $stage_length))}]
 
 # The first stages of the ten branches stand side by side, 2 um apart along
@@ -269,17 +270,17 @@ report_stage 7_cts_before_repair
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 # The platform keeps its weak xp cells out. Hold repair may use its delay
 # cells, which give three to four times a small buffer's delay. Some of them
 # then drive more than their slew limit allows, which the second repair of
 # the limits mends, with a last hold repair behind it.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+repair_hold 10 -max_buffer_percent 60
 set_dont_use $hold_cells
 repair_design
-repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+repair_hold 10 -max_buffer_percent 60
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,6 +5,7 @@ source flow/top/setup.tcl
 source flow/top/report.tcl
 source $::env(PNR_HOOKS)
 source flow/top/balance.tcl
+source flow/top/hold.tcl
 
 set ::clock_tree_built 1
 open_top_stage 9_finish
@@ -25,14 +26,15 @@ proc time_extracted {spef} {
 }
 
 proc misses {} {
-    return [expr {[worst_slack -max] < 0 || [worst_slack -min] < 5
+    return [expr {[worst_slack -max] < 15 || [worst_own_hold] < 5
         || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 }
 
 # One round: edits, repair, legal places for new and resized cells, and the
 # router on every net that they touch. The sign-off picks its own reference
-# pins for the port budgets and read a port path's hold 10 ps worse than
-# this session, so hold repair keeps 10 ps in hand. Slew repair keeps a
+# pins for the port budgets and read an AXI input's hold 10 ps worse than
+# this session, so hold repair keeps 10 ps in hand, the dq_* outputs aside
+# (flow/top/hold.tcl). Slew repair keeps a
 # tenth of each limit, because two nets that met their limits before a
 # round missed them by 10% after it.
 proc eco_round {name edits} {
@@ -48,9 +50,9 @@ proc eco_round {name edits} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 5
+    repair_timing -setup -setup_margin 20
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 60
+    repair_hold 10 -max_buffer_percent 60
     set_dont_use $hold_cells
     repair_design -slew_margin 10
 
@@ -116,7 +118,7 @@ eco_round eco_1 {
 }
 if {[misses]} {
     unset_dont_use $hold_cells
-    pnr_repair_routed 5 10 $platform_dir/rcx_patterns.rules
+    without_port_hold {pnr_repair_routed 20 10 $platform_dir/rcx_patterns.rules}
     set_dont_use $hold_cells
     time_extracted $results_dir/eco_2.spef
     report_stage eco_2
