@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, each looking for one kind of fault (ordinary
 operation; limits, errors and mode changes; budgets). A second reading of the
-plan later added S1 to S3. Each row gives the failing case, its severity, the
+plan later added S1 to S3, and the plan of release 1.1 (clock gates at the
+clock root, per-tile spine head, hold at the ``dq_*`` outputs) was read the
+same way, which added S6 to S16. Each row gives the failing case, its severity, the
 fix now in the plan and the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -152,3 +154,96 @@ Bench runs are named by their ``+test=`` argument.
      - ``make review-bist`` (status polled for about three run lengths, clean
        and with a stuck map-1 bit, then a second RUNBIST); its self-test
        catches a TAP that drops the request in Capture-DR
+   * - S6
+     - Scan shift through tile gate enable registers clocked at the root. In
+       shift mode (10 ns, gates open) a chain step from such a register into
+       a top register launches at the root edge and is captured by the same
+       edge 450 ps (FF) to 640 ps (SS) later, so hold misses by about 450 ps
+       at FF unless some 20 delay cells stand on each such step.
+     - high
+     - The gates and their enable registers stay at the ends of the
+       branches, clocked with the top's registers, as in release 1.0. The
+       trial layout of the root gates missed hold on the chain steps out of
+       them by 460 ps and was not kept.
+     - ``top-07`` (trial of the root gates); sign-off hold in ``shift``;
+       ``make scan-shift``
+   * - S7
+     - The budget of the path from the spine head into a root gate's enable
+       register is the period less the branch and the tile insertion delay
+       (909 - 640 ps at SS), not the period less the branch. About 50 ps would
+       be left, and a miss delays the first beat after an idle gap to a
+       latency of 9.
+     - medium
+     - As S6: the gates stay at the branch ends. The trial layout missed
+       setup into the enable registers by 200 ps.
+     - ``top-07``; ``isolated`` (latency 8 of single beats after idle gaps)
+   * - S8
+     - With the enable registers at the root under the core reset, an
+       assertion in mid-traffic would stop every tile clock while
+       ``dq_valid`` is high, and the tiles' own reset stages would not
+       complete.
+     - medium
+     - As S6. At the branch ends the enable register is set during core
+       reset, so every tile gets its reset edges (R1).
+     - ``resets_core``; four-state reset simulation (``make bench-x``)
+   * - S9
+     - A register-bus access to an idle tile needs the gate open from the
+       branch bus stage on. With root gates, the bus term is a further path
+       from the north band into the early enable register.
+     - medium
+     - As S6. The bus term stays a register of the top beside the gate.
+     - ``isolated`` (register access to idle tiles)
+   * - S10
+     - After RUNBIST a beat whose map index equals the hold register's tag
+       from before the run would skip the SRAM and send the pre-BIST word,
+       and the plan does not say what a table write gets while BIST owns the
+       SRAMs.
+     - medium
+     - No change. The tag-valid bits are cleared at the end of every BIST
+       run, and a table access waits for a free cycle or ends with SLVERR
+       (:doc:`interface`). The plan now says that the tables hold test
+       patterns after BIST.
+     - ``bist`` (beats after a run with the old index); ``tables``
+   * - S11
+     - The two-tile figure is taken with ``tile_enable`` at 0x03. Another pair
+       drives more of the spine: at 0x81 both address copies drive a full
+       half, by an estimate about 1.4 mW more than at 0x03.
+     - medium
+     - Not fixed. The testbench's ``two_tiles`` run (locked for this release)
+       enables tiles 0 and 1, as the specification's table of runs says. The power of
+       other pairs is not measured.
+     - ``make power-report`` (0x03 only); open in ``top-07``
+   * - S12
+     - The plan did not say which registers hold a gate open through stages 6
+       to 8 of a beat.
+     - low
+     - No change to the design. The enable register takes the head bit, the
+       branch valid bit and the gate module's three stage bits, as the plan's
+       section on gating now lists.
+     - ``isolated``; ``two_tiles``
+   * - S13
+     - If a branch set's valid bit sat behind the gate it controls, the last
+       beat would be replayed at the next opening of the gate.
+     - low
+     - No change. Valid bits are never gated (R1), and the head's slices are
+       the only new gated registers.
+     - ``isolated``; ``tile_disable``
+   * - S14
+     - A gate at the start of the tile branches but not of the register
+       branch would shift the tiles against the top's registers by the gate's
+       delay, differently at each corner.
+     - low
+     - As S6: the branches keep their release 1.0 build.
+     - Sign-off port skew; ``make clock-skew`` at SS and FF in every mode
+   * - S15
+     - The exception counts in the plan are those of release 1.0.
+     - low
+     - The counts are taken again from the sign-off of release 1.1 and
+       written into the plan's table.
+     - Sign-off ``exceptions`` of release 1.1
+   * - S16
+     - Not a fault. The ``dq_*`` timing is left to sign-off, which read their hold
+       60 to 90 ps better than the flow on every earlier layout.
+     - none
+     - The difference is measured again on the release 1.1 layout.
+     - Sign-off hold at FF on ``dq_*`` (``top-07``)

@@ -45,7 +45,7 @@ enables for its 32 pins.
      - Hold registers (320 bits), address pipeline
      - North band
    * - 4
-     - Spine head register, tile enable applied
+     - Spine head registers, tile enable applied
      - South end of the centre channel
    * - 5
      - Spine branch registers, one set per tile
@@ -70,7 +70,9 @@ from the tag, so a repeated index costs no SRAM power. At full load the map
 index changes every cycle and the map SRAMs are read every cycle. The op field
 is eight bits, and the tile uses four of them as an index into a 16-entry
 operation table. That leaves room for the function select and the compare bit
-however many data registers a pin has.
+however many data registers a pin has. A memory BIST run leaves its test
+patterns in the tables and clears the three tags when it ends, so the next
+beat reads the SRAM and software must load the tables again.
 
 Units
 -----
@@ -162,12 +164,13 @@ Clock distribution
 The tiles' registers sit one tile insertion delay (about 240 ps at SS and
 125 ps at FF) behind the tile's clock pin, and the tiles span 1.1 mm, so the
 pin of the farthest tile is some 520 um of wire from the middle of the die.
-Each tile therefore gets a branch of BUFx12f stages, about 80 um apart, from a
-root buffer near the clock port. Every branch has the length of the longest
-one, with a detour away from its tile and back for the nearer tiles, so the
-branches stay equal at every corner. Padding short branches with small
-buffers instead matched them at one corner and left 54 ps between them at the
-other, because wire delay does not scale with the corner as cell delay does.
+Each tile therefore gets a branch of BUFx12f stages, about 130 um apart, from
+the clock root near the middle of the die. Every branch has the length of the longest one and the
+same number of stages, with a detour away from its tile and back for the
+nearer tiles, so the branches stay equal at every corner. Padding short
+branches with small buffers instead matched them at one corner and left 54 ps
+between them at the other, because wire delay does not scale with the corner
+as cell delay does.
 
 The port registers must be clocked together across the boundary: the top's
 ``pg_*`` input registers and the tiles' ``dq_*`` output registers must lie
@@ -179,29 +182,72 @@ tree, on the mean of the slow and fast corners. With the trees fed straight
 from the ports, the padding that matched the two sides at one corner left
 44 ps between them at the other. Each tile's clock gate stands at the end of
 its branch, beside the tile, so that it is clocked about when the enable
-register that drives it is.
+register that drives it is. A gate beside the root would be clocked a branch
+(about 400 ps at SS) before its enable register, whose inputs come from the
+spine and from the gate module's own pipeline registers. We tried that for
+release 1.1, with copies of those registers at the root. Setup into the enable
+registers then missed by 200 ps, and each scan chain leaving one of them
+needed 460 ps of hold padding at FF, so the branches of idle tiles still
+toggle (``top-07``).
 
-The 5% derates on the clock paths that the top's registers and a tile do not
-share take some 45 ps from the hold of the ``dq_*`` outputs at FF. That hold
-is made up by delay cells on the top's output wires below each tile, which
-the top's hold repair places, and not by delaying the tiles' clock.
+The layout flow's session holds both corners, so the port budgets count
+there from one reference register for both, while sign-off, one corner a
+session, takes the register nearest the mean at each corner. At the ``dq_*``
+outputs sign-off has read hold 60 to 90 ps better than the flow on every
+layout. The flow therefore leaves the hold of these outputs to sign-off and
+keeps its 10 ps hold margin for the top's own paths
+(``flow/top/port_paths.tcl``). In release 1.0 the flow padded the outputs'
+hold with 8,062 delay cells, and sign-off then read it as +92 ps at worst.
 
 Clock gating and power
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Idle power must stay under 15% of full load and the two-tile case (a x64
 device) under 35%. Test heads pack many of these ASICs into one enclosure, so
-idle heat counts. We gate hierarchically. Each tile has a root clock gate near
-the clock root, and its enable register opens the gate only while the tile has
-work: a beat in stages 4 to 8 or one cycle after, core reset, or an open
-register-bus access. Inside the tile, gates per group of eight pins hold the
-data registers unless the op writes them, and the pipeline and configuration
+idle heat counts. We gate hierarchically. Each tile has a root clock gate at
+the end of its clock branch, and its enable register opens the gate only while
+the tile has work: a beat in stages 4 to 8 or one cycle after, core reset, or
+an open register-bus access. The enable register takes the head's valid bit of
+its tile, the branch set's valid bit, the gate module's own three stage bits
+that follow the beat through the tile, the reset pipeline and the bus window,
+so a single beat gets the four edges it needs. Inside the tile, gates per
+group of eight pins hold the data registers unless the op writes them, and the pipeline and configuration
 registers are gated by valid and by write. With no valid beat the eight tile
 gates are closed and only the top's clock root, its valid bits and the leakage
 are left.
 
 The tile enable is applied once, as the beat enters the spine head, and the
-resulting valid bit travels with the beat. A tile that is disabled in
+resulting valid bit travels with the beat. The head keeps each tile's part of
+the beat in registers of its own. A tile's map slice (32 bits) and op slice
+(8 bits) sit behind a clock gate that opens only for a valid beat while that
+tile is enabled, which is the condition that sets the tile's valid bit. The
+address and the burst half are held twice, once for the branch sets of tiles
+0 to 3 and once for tiles 4 to 7, and each copy loads only while a tile on its
+side of the centre channel is enabled. With ``tile_enable`` at 0x03 (a x64
+device) the slices of the six idle tiles and the address toward tiles 4 to 7
+hold still, and so do their wires along the spine. In release 1.0 the whole
+355-bit head loaded for every valid beat, and with two tiles enabled the spine's
+repeaters still drew 7.7 of their 10.1 mW (power-02).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head registers
+     - Bits
+     - Loaded for a valid beat while
+   * - Address and half, tiles 0 to 3
+     - 35
+     - any of tiles 0 to 3 is enabled
+   * - Address and half, tiles 4 to 7
+     - 35
+     - any of tiles 4 to 7 is enabled
+   * - Map and op slice of tile k
+     - 40 each
+     - tile k is enabled
+   * - Per-tile valid bits
+     - 8
+     - every cycle, cleared by the core reset
+ A tile that is disabled in
 mid-traffic therefore still delivers the beats it has accepted, its gate stays
 open until they have left, and ``dq_valid`` ends low. The spine's per-tile
 branch registers are gated by that bit, so a disabled tile's inputs do not
@@ -248,6 +294,49 @@ with SLVERR. A master that was not reset therefore never waits forever.
    * - ``mbist``
      - ``clk`` 909 ps, ``axi_clk``, ``tck``
      - ``test_mode`` = 0, ``scan_en`` = 0, BIST owns the SRAMs
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception stands in ``constraints/minotaur_dg.crossings.sdc`` with its
+reason, and the case analysis of each mode in the mode's own file. The case
+analysis excepts no endpoint of its own. The path exceptions cover these
+endpoints, as the sign-off of release 1.0 counted them (15 exceptions, 11,194
+excepted endpoints over the three modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Why
+     - ``func``
+     - ``shift``
+     - ``mbist``
+   * - RUNBIST request into ``clk``: one period, no hold check
+     - Synchronized level from ``tck``
+     - 1 and 1
+     - 1 and 1
+     - 1 and 1
+   * - BIST status into ``tck``: one ``clk`` period, no hold check
+     - Synchronized levels, settled before done rises
+     - 4 and 4
+     - 4 and 4
+     - 4 and 4
+   * - ``rst_n`` and ``axi_rst_n``: one period, no hold check
+     - Asynchronous assertion reaches every synchronous-reset register
+     - 1,830 and 1,830
+     - 1,861 and 1,861
+     - 1,831 and 1,831
+   * - ``trst_n``: one period, no hold check
+     - Asynchronous TAP reset
+     - 20 and 20
+     - 20 and 20
+     - 20 and 20
+
+The core reset's bound covers most of them. Its assertion is combinational
+from ``rst_n`` to the synchronous reset of every register on ``clk``, and the
+bound of one period keeps that net a buffered tree across the die, not a
+multicycle path.
 
 Scan uses four chains in each tile and four at the top on ``clk``, with one
 chain of its own for the ``axi_clk`` domain. The tile chains are brought out to
@@ -327,6 +416,12 @@ supply straps are horizontal M4 and need M5 straps across them, and turned on
 their side they would not meet the grid. The table words cross the tile row
 through the centre channel and over ``u_tile_3`` and ``u_tile_4`` on M7. The
 spine runs east to west on M4 and M6, and the outputs cross it on M5 and M7.
+Global placement keeps the head under the centre channel and each branch set
+under its tile, with the logic between them (mostly the inverters that keep
+the scan flip-flops' polarity) in the group of the branch that it feeds, or of
+the head where it feeds several. In release 1.0 that logic was left out of the
+groups, the placer put it in the north band, and every spine net climbed over
+the tile row and back, with a repeater every 23 um (power-02).
 The ``dq_*`` ports lie straight below their tile's output pins. Top signals route
 up to M7, and M8 and M9 carry power only.
 
