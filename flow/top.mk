@@ -71,10 +71,10 @@ $(eval $(call top_stage,4_gpl,global_place,$(TOP_DIR)/3_scan.odb))
 $(eval $(call top_stage,5_stitch,scan_stitch,$(TOP_DIR)/4_gpl.odb))
 $(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_stitch.odb))
 
-$(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_place.odb flow/top/report.tcl flow/top/balance.tcl flow/top/hold.tcl $(PNR_HOOKS)))
+$(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_place.odb flow/top/report.tcl flow/top/balance.tcl flow/top/port_paths.tcl $(PNR_HOOKS)))
 $(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb flow/top/report.tcl $(PNR_HOOKS)))
 $(eval $(call top_stage,9_finish,finish,$(TOP_DIR)/8_route.odb flow/top/report.tcl $(PNR_HOOKS)))
-$(eval $(call top_stage,final,eco,$(TOP_DIR)/9_finish.odb flow/top/report.tcl flow/top/balance.tcl flow/top/hold.tcl $(PNR_HOOKS)))
+$(eval $(call top_stage,final,eco,$(TOP_DIR)/9_finish.odb flow/top/report.tcl flow/top/balance.tcl flow/top/port_paths.tcl $(PNR_HOOKS)))
 
 $(TOP_DIR)/5_stitch.v: $(TOP_DIR)/5_stitch.odb
 $(TOP_DIR)/6_place.def: $(TOP_DIR)/6_place.odb

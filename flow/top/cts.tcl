@@ -3,7 +3,7 @@
 source flow/top/setup.tcl
 source flow/top/report.tcl
 source flow/top/balance.tcl
-source flow/top/hold.tcl
+source flow/top/port_paths.tcl
 source $::env(PNR_HOOKS)
 
 open_top_stage 6_place

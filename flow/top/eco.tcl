@@ -5,7 +5,7 @@ source flow/top/setup.tcl
 source flow/top/report.tcl
 source $::env(PNR_HOOKS)
 source flow/top/balance.tcl
-source flow/top/hold.tcl
+source flow/top/port_paths.tcl
 
 set ::clock_tree_built 1
 open_top_stage 9_finish
@@ -34,7 +34,7 @@ proc misses {} {
 # router on every net that they touch. The sign-off picks its own reference
 # pins for the port budgets and read an AXI input's hold 10 ps worse than
 # this session, so hold repair keeps 10 ps in hand, the dq_* outputs aside
-# (flow/top/hold.tcl). Slew repair keeps a
+# (flow/top/port_paths.tcl). Slew repair keeps a
 # tenth of each limit, because two nets that met their limits before a
 # round missed them by 10% after it.
 proc eco_round {name edits} {

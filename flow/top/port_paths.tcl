@@ -1,17 +1,19 @@
 # Hold repair of the top, the dq_* outputs left to sign-off
 
-# The flow's timer and sign-off agree on the top's own hold paths within a
-# few picoseconds, and the 10 ps margin covers that. At the dq_* outputs
-# sign-off reads hold 70 to 90 ps better than this timer (power-02, top-07),
-# which would pad them with four delay cells a wire. Their hold is therefore
-# not repaired here, and sign-off's hold check at FF judges it.
-set hold_ports {dq_*}
+# The flow's session holds both corners, so the port budgets in it count from
+# one reference register for both, while sign-off, one corner a session,
+# takes the register nearest the mean at each corner. At the dq_* outputs
+# sign-off has read hold 60 to 90 ps better than this timer on every layout
+# (power-02, top-07), and padding them to the flow's margin took four delay
+# cells a wire. Their hold is therefore not repaired here, and sign-off's
+# hold check at FF judges it. Their setup is repaired as every other path's.
+set signoff_ports {dq_*}
 
 proc without_port_hold {command} {
-    global hold_ports
-    set_false_path -hold -to [get_ports $hold_ports]
+    global signoff_ports
+    set_false_path -hold -to [get_ports $signoff_ports]
     uplevel 1 $command
-    unset_path_exceptions -hold -to [get_ports $hold_ports]
+    unset_path_exceptions -hold -to [get_ports $signoff_ports]
 }
 
 proc repair_hold {margin args} {
