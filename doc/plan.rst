@@ -301,7 +301,7 @@ Timing exceptions
 Every exception stands in ``constraints/minotaur_dg.crossings.sdc`` with its
 reason, and the case analysis of each mode in the mode's own file. The case
 analysis excepts no endpoint of its own. The path exceptions cover these
-endpoints, as the sign-off of release 1.0 counted them (15 exceptions, 11,194
+endpoints, as the sign-off of release 1.1 counted them (15 exceptions, 11,192
 excepted endpoints over the three modes):
 
 .. list-table::
@@ -326,7 +326,7 @@ excepted endpoints over the three modes):
      - Asynchronous assertion reaches every synchronous-reset register
      - 1,830 and 1,830
      - 1,861 and 1,861
-     - 1,831 and 1,831
+     - 1,830 and 1,830
    * - ``trst_n``: one period, no hold check
      - Asynchronous TAP reset
      - 20 and 20
