@@ -9,9 +9,10 @@ specified in :doc:`interface`, and the reasoning behind sizes and budgets is in
 :doc:`plan`. These notes say what the chip must provide and what it may rely
 on.
 
-The figures come from the signed-off layouts, the top's final DEF with sha256
-``ed77e22f`` (top run 06) and the tile's with ``fe6fd894`` (``make signoff``
-in top run 05), and each names the report it was read from.
+The figures come from the signed-off layouts of release 1.1, the top's final
+DEF with sha256 ``12e9c285`` and the tile's with ``fe6fd894``, both from the
+release's ``make signoff`` (``runs/release-1.1.rst``), and each names the
+report it was read from.
 
 Outline and placement
 ---------------------
@@ -64,8 +65,8 @@ either direction, measured at the block's pins, because paths between the two
 clocks have no synchronizer. The block's constraints already add those 20 ps
 to the uncertainty between the two clocks (47 ps for setup, 28 ps for hold).
 The chip balances the two ports against each other. The offset between the
-block's own two trees (``axi_clk`` registers 24.8 ps after the ``clk`` registers
-at SS and 18.6 ps before them at FF, ``build/handoff/logs/clocks_*.rpt``) is
+block's own two trees (``axi_clk`` registers 12.2 ps after the ``clk`` registers
+at SS and 11.3 ps before them at FF, ``build/handoff/logs/clocks_*.rpt``) is
 part of the block's timing and must not be corrected outside. Note that the
 constraints declare ``axi_clk`` as generated from ``clk`` at the block's own
 port, so the chip's constraints must declare it at the divider.
@@ -85,19 +86,19 @@ so the chip sees one insertion delay per clock.
      - FF
      - Source
    * - ``clk``, mean arrival at the top's registers
-     - 753.2
-     - 565.5
-     - 455.2
+     - 704.4
+     - 527.1
+     - 422.8
      - ``build/handoff/logs/clocks_*.rpt``
    * - ``axi_clk``, mean arrival at the top's registers
-     - 778.0
-     - 561.2
-     - 436.6
+     - 716.6
+     - 523.9
+     - 411.5
      - same
    * - ``clk``, mean arrival at the tile clock pins
-     - 517.3
-     - 383.3
-     - 305.6
+     - 469.5
+     - 351.1
+     - 280.9
      - same
    * - Tile clock pin to the tile's registers
      - 229.0 to 263.6
@@ -105,23 +106,23 @@ so the chip sees one insertion delay per clock.
      - 126.4 to 145.2
      - ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``minotaur_tile_*.lib``, at 20 ps input transition
    * - ``clk`` port to the block's sinks
-     - 715.4 to 826.6
-     - 535.5 to 614.2
-     - 423.6 to 489.5
+     - 662.9 to 781.1
+     - 500.7 to 575.9
+     - 400.5 to 455.0
      - the same arcs of ``minotaur_dg_*.lib``, at 20 ps input transition
    * - ``axi_clk`` port to the block's sinks
-     - 771.2 to 802.0
-     - 557.8 to 578.5
-     - 434.3 to 449.4
+     - 710.4 to 738.3
+     - 521.0 to 540.4
+     - 408.7 to 424.2
      - same
 
 The block's Liberty carries the clock tree paths of ``clk``, ``axi_clk`` and
 ``tck`` over the whole input transition range, and the chip's clock tree
 builder can take them from there. With a BUFx8 driving the ports, as the
-block's constraints assume, the layout flow read a mean of 774.7 ps and
-462.1 ps for ``clk`` and 800.1 ps and 444.2 ps for ``axi_clk`` at SS and FF
-(``build/top/reports/final_clocks.rpt`` of top run 06). The difference from the table is the delay of that
-buffer.
+block's constraints assume, the layout flow read a mean of 726.1 ps and
+429.8 ps for ``clk`` and 739.0 ps and 419.0 ps for ``axi_clk`` at SS and FF
+(``build/top/reports/final_clocks.rpt`` of release 1.1). The difference from
+the table is the delay of that buffer.
 
 Port budgets
 ------------
@@ -295,10 +296,17 @@ and in the chip's distribution up to the bumps comes on top.
      - 3.0% (18.9 mV)
 
 At full load the sign-off reads 0.97% (VDD) and 0.72% (VSS) in the top
-(top run 06, 137.9 mW) and 0.31% and 0.30% in a tile (11.94 mW). At 1.25 times
+(release 1.1, 136.5 mW) and 0.31% and 0.30% in a tile (11.94 mW). At 1.25 times
 full load the two levels together come to 1.60% on VDD and 1.28% on VSS, the
 sum of each level's worst drop (``make ir-report``, pictures in
 ``runs/pictures/ir_*.png``).
+
+The standard cells draw 112.9 mW at full load at SS (91.4 mW in the tiles,
+21.5 mW in the top), 5.0 mW idle and 35.1 mW with tiles 0 and 1 enabled and
+the others idle (``make power-report`` on the release 1.1 layouts). The
+SRAMs come on top, at 4 mW per 256x128 and 2.5 mW per 256x64 as estimates.
+Two tiles farther apart, or on both sides of the centre channel, drive more
+of the spine than tiles 0 and 1, and their power was not measured.
 
 Memory BIST
 -----------
@@ -344,7 +352,7 @@ the falling edge of ``tck``. The same four bits are in the AXI register
      - Not done yet, or stopped before done
 
 ``make bist-gates`` ran this procedure on the final netlists of the signed-off
-layouts (top run 05 and 06), in zero delay and with SDF at SS and FF, and all
+layouts of release 1.1, in zero delay and with SDF at SS and FF, and all
 20 runs passed; ``runs/bist-01.rst`` describes the method. Done came
 2,566 ``clk`` cycles after the request with SDF, and was read at the fourth
 poll, 68 ``tck`` cycles after it, with ``tck`` at 40 ns. Each stuck bit gave the
@@ -377,12 +385,12 @@ flip-flop has only an inverting output, so a chain of parity 1 delivers
      - 0
    * - ``[32]``, ``[33]``, ``[34]``
      - ``clk``, top
-     - 962 each
+     - 970 each
      - 0
    * - ``[35]``
      - ``clk``, top
-     - 960
-     - 0
+     - 971
+     - 1
    * - ``[36]``
      - ``axi_clk``, top
      - 92
@@ -391,7 +399,7 @@ flip-flop has only an inverting output, so a chain of parity 1 delivers
 The lengths and parities are those of ``build/tile/scan_chains.txt`` and
 ``build/top/reports/scan_chains.txt`` of the current layouts. ``make scan-shift``
 shifted all 37 chains with these lengths and parities on the signed-off layouts
-(top run 06). The ports of chains 0 to 31, ``scan_in[32]`` and ``scan_out[32]`` to
+of release 1.1. The ports of chains 0 to 31, ``scan_in[32]`` and ``scan_out[32]`` to
 ``scan_out[35]`` are on the south edge, and the others on the north edge.
 
 Hand-off views
@@ -444,7 +452,7 @@ three runs of the same extraction and differ only in the rounding of about 60
 of 1.08 million lines.
 
 The netlists leave out filler, decap and tap cells, as the gate-level runs do
-(47,590 instances at the top and 20,317 in the tile). The SDC files are
+(36,244 instances at the top and 20,317 in the tile). The SDC files are
 written flat from the project's constraints of each mode. Their port budgets
 name the register nearest the mean clock arrival at SS and FF as the
 reference pin, so they hold for these netlists only. Each file was read back,
@@ -458,17 +466,27 @@ constraints it came from:
      - Worst setup, SS and FF
      - Worst hold, SS and FF
    * - ``minotaur_dg`` func, mbist
-     - +3.86 ps
-     - +12.53 ps
+     - +21.15 ps
+     - -0.71 ps
    * - ``minotaur_dg`` shift
-     - +183.81 ps
-     - +12.53 ps
+     - +166.46 ps
+     - -0.71 ps
    * - ``minotaur_tile`` func
      - +42.16 ps
      - +11.78 ps
    * - ``minotaur_tile`` shift
      - +6,935.84 ps
      - +11.78 ps
+
+The worst hold of the top's files, -0.71 ps, is that of the ``dq_*``
+outputs in a session that holds both corners, as the hand-off's session does.
+There one reference register stands for both corners, while sign-off, one
+corner a session, takes the register nearest the mean at each corner and reads
+the same outputs' hold as +58.2 ps at worst at FF (``runs/top-07.rst``). The
+layout flow leaves these outputs' hold to sign-off for that reason. A chip
+that times the block in one session for both corners sees the same -0.71 ps,
+and should time it one corner at a time, or move the reference pin of the
+``dq_*`` budgets to the register nearest each corner's mean.
 
 The SRAMs (``fakeram_256x128`` twice and ``fakeram_256x64`` once) have no layout
 in the kit and stay empty cells in ``minotaur_dg.gds``. The chip must merge

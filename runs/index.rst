@@ -187,3 +187,33 @@ ones too.
      - 0
      - 0
      - as top-05 and top-06
+   * - `power-02 <power-02.rst>`_
+     - ``2e8f2be``
+     - top
+     - power and cells of release 1.0 by kind and cause
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 44,919 cells, 22.87 mW of the top's own at full load
+   * - `top-07 <top-07.rst>`_
+     - ``55550e5`` to ``6f830b0``
+     - top
+     - ten layouts; sign-off of timing on E, F and G
+     - +31.2 ps (F, sign-off)
+     - 0
+     - +11.5 ps (F, sign-off)
+     - 0
+     - not run
+     - 36,233 cells (F), 196,091 um2 die
+   * - `release-1.1 <release-1.1.rst>`_
+     - ``6f830b0``
+     - tile and top
+     - make signoff from a clean checkout, PASS; sign-off --release, PASS; hand-off
+     - tile +45.6 ps, top +31.2 ps
+     - 0
+     - tile +11.6 ps, top +11.5 ps
+     - 0
+     - 0
+     - top 4,584 um2 of cells, 196,091 um2 die

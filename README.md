@@ -10,61 +10,105 @@ level (`minotaur_dg`) with three SRAMs. The specification is
 and budgets is [doc/plan.rst](doc/plan.rst), and the notes for chip
 integration are [doc/integration.rst](doc/integration.rst).
 
-![The signed-off top: eight tiles in a row, the spine and the dq_* ports along the south edge, the north band above them](runs/pictures/top-06.png)
+![The top of release 1.1: eight tiles in a row with the north band and its three SRAMs above them, the spine band and the dq_* ports along the south edge](runs/pictures/top-07-blocks.png)
 
 ## Status
 
-All figures come from the runs named, at the commits given. Both levels
-give **SIGNOFF PASS** on the final layouts: the tile in the recorded run of
-`make signoff` from a clean checkout at commit `8a5dee4`
-([top-05](runs/top-05.rst)), and the top in its recorded run at commit
-`21ae261` ([top-06](runs/top-06.rst)), after the two fixes that the top's
-first run in `make signoff` called for (the supply sources' generator and the
-grid under the spine band). The project's own checks pass on the same
-layouts, and [signoff/pending](signoff/pending) is empty. The RTL is frozen
-at commit `d405905`.
+**Release 1.1** is the commit tagged `v1.1`. It cuts the top's power and cells at
+their causes with the function of release 1.0 unchanged
+([runs/power-02.rst](runs/power-02.rst), [runs/top-07.rst](runs/top-07.rst)).
+`make signoff` ran in one invocation from a clean checkout of commit
+`6f830b0` ([runs/release-1.1.rst](runs/release-1.1.rst)): both levels give
+**SIGNOFF PASS** and every own check passes. `signoff run --release` then passed on both levels,
+and `make handoff` wrote the hand-off views from the same layouts. Two
+targets that release 1.1 set itself are missed and stand in
+[signoff/pending](signoff/pending): two tiles at 31.1% of full load against
+30%, and the top's own cells at 21.5 mW against 18.0 mW. The specification's
+limit for two tiles (35%) is met, and it sets none on the top's own power.
 
-| Target | Limit | Measured | Run, commit |
+All figures come from the runs named. Release 1.1's layouts are tile DEF
+`fe6fd894` (unchanged since release 1.0) and top DEF `12e9c285`.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | PASS, 26 checks | top-05, `8a5dee4` (tile DEF `fe6fd894`) |
-| Sign-off, top | SIGNOFF PASS | PASS, 28 checks | top-06, `21ae261` (top DEF `ed77e22f`) |
-| Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | top-06 (bench `workload`) |
-| Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | top-06 (bench) |
-| Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +45.6 ps, top +19.5 ps | top-05, top-06 |
-| Hold at FF, 8 ps | 0 | tile +11.6 ps, top +11.2 ps | top-05, top-06 |
-| Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +4.0 ps, hold +11.5 ps; across a tile edge +53.1 ps and +32.6 ps | `make flat-timing`, top-06 layout |
-| Port skew (sign-off, top's registers) | 5% or 30 ps | 22.0 ps | top-06 |
-| Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 15.9 ps at SS, 22.1 ps at FF in func, shift and mbist; `axi_clk` +25.5 ps and -17.9 ps from `clk` | `make clock-skew`, top-06 layout |
-| Tile outline and utilization | 3:1, 50% of finished cells, die at most 6,700 um2 | 139.32 x 46.44 um (6,470 um2), 3,048.7 um2 of cells in 6,073.4 um2 of core, 50.2% | top-05 |
-| Top outline | die at most 201,000 um2, channels at most 12 um | 1,190.592 x 164.700 um (196,091 um2), channels 8.06 um and 11.94 um | top-06, `make top-check` |
-| Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | top-05, top-06 (routing) |
-| Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.31%, top 0.97% (6.14 mV, VDD), 0.72% (VSS) | top-05, top-06 |
-| Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.60% (tile 0.38% plus top 1.22%), VSS 1.28% | `make ir-report`, top-05 and top-06 runs |
-| Full-load power at SS (sign-off, workload window) | reported | tile 11.94 mW, top 137.9 mW with the tiles at 11.94 mW each and the SRAMs | top-05, top-06 |
-| Idle standard-cell power | at most 15% of full load | 4.0% (4.6 mW of 114.1 mW) | `make power-report`, top-06 layout |
-| Two tiles active | at most 35% of full load | 33.6% (38.4 mW) | same |
-| Random data against full load | reported; over 1.25 breaks the IR margin | 0.89 times | same |
-| SLVT share | at most 32% of cells | 3.40% of the chip, 0% in the tiles | `make slvt-share`, final layouts |
-| Flip-flops behind clock gates | at least 92% | 98.69% (28,195 of 28,570) | `make gating-share`, final layouts |
-| Cells | tile 26,000 and top 14,000 planned | tile 17,195 and top 10,920 synthesized; tile 20,317 placed | top-05 |
-| Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift`, final layouts |
-| RUNBIST on the final netlists | status read on TDO | clean `0001`, a stuck bit in each SRAM `0011`, `0101`, `1001`, zero delay and SDF at SS and FF | `make bist-gates`, final layouts |
-| Mutants | 85% and 70% | tile 100% and 100% (95% by the top's bench alone), top 100% and 100% | top-05, top-06 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | top-05, top-06 |
+| Sign-off, tile | SIGNOFF PASS | PASS, 26 checks (27 with `--release`) | release-1.1 |
+| Sign-off, top | SIGNOFF PASS | PASS, 28 checks (29 with `--release`) | release-1.1 |
+| Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | release-1.1 (bench `workload`) |
+| Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | release-1.1 (bench) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +45.6 ps, top +31.2 ps | release-1.1 |
+| Hold at FF, 8 ps | 0 | tile +11.6 ps, top +11.5 ps | release-1.1 |
+| Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +21.7 ps, hold +11.8 ps; across a tile edge +121.1 ps and +37.3 ps | `make flat-timing`, release-1.1 |
+| Port skew (sign-off, top's registers) | 5% or 30 ps | 17.1 ps | release-1.1 |
+| Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 29.8 ps at SS, 10.9 ps at FF in func, shift and mbist; `axi_clk` +13.0 ps and -10.8 ps from `clk` | `make clock-skew`, release-1.1 |
+| Tile outline and utilization | 3:1, 50% of finished cells, die at most 6,700 um2 | 139.32 x 46.44 um (6,470 um2), 3,048.7 um2 of cells in 6,073.4 um2 of core, 50.2% | release-1.1 (tile as in 1.0) |
+| Top outline | die at most 201,000 um2, channels at most 12 um | 1,190.592 x 164.700 um (196,091 um2), channels 8.06 um and 11.94 um | release-1.1, `make top-check` |
+| Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | release-1.1 (routing) |
+| Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.31%, top 0.97% (6.13 mV, VDD) and 0.72% (VSS) | release-1.1 |
+| Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.60% (tile 0.38% plus top 1.22%), VSS 1.28% | `make ir-report`, release-1.1 |
+| Idle standard-cell power | at most 15% of full load | 4.4% (5.0 mW of 112.9 mW) | `make power-report`, release-1.1 |
+| Two tiles active | at most 35% of full load | 31.1% (35.1 mW of 112.9 mW) | same |
+| Random data against full load | reported; over 1.25 breaks the IR margin | 0.90 times | same |
+| SLVT share | at most 32% of cells | 3.29% of the chip, 0% in the tiles | `make slvt-share`, release-1.1 |
+| Flip-flops behind clock gates | at least 92% | 98.69% (28,230 of 28,605) | `make gating-share`, release-1.1 |
+| Cells | tile 26,000 and top 14,000 planned | tile 17,195 and top 11,047 synthesized; tile 20,317 and top 36,233 placed | release-1.1 |
+| Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift`, release-1.1 |
+| RUNBIST on the final netlists | status read on TDO | BIST | `make bist-gates`, release-1.1 |
+| Mutants | 85% and 70% | tile 100% and 100%, top 100% and 100% | release-1.1 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | release-1.1 |
 
-Power comes from gate-level activity of the final netlists over the windows
-that the bench prints (full load is 2,191 cycles of the `workload` run), with
-extracted parasitics at SS ([runs/power-01.rst](runs/power-01.rst)). The
-SRAMs stand beside the standard cells at 4 mW per 256x128 and 2.5 mW per
-256x64, as estimates. The project's figure of a tile at full load
-(11.40 mW) is within 5% of the sign-off's 11.94 mW. The two-tile ratio
-lies close to its limit: it moved between 33.6% and 35.5% over the top
-layouts of the day, mostly with the top's own leakage and repair buffers.
+## Release 1.1 against release 1.0
 
-RTL freeze: the RTL was frozen at commit `d405905` (three data registers a pin),
-once the bench, coverage and mutants passed. Later changes to `rtl/` need a
-reason from a report, a review or a failing test; there have been none. The
-outlines were frozen with the limits' die-area goals:
+The targets of release 1.1 were measured by the project's own scripts on the
+final layouts of each release, with the tile unchanged.
+
+| Figure | Target of 1.1 | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Two tiles against full load | at most 30% | 33.6% | 31.1% (missed) |
+| Top's own standard cells at full load | at most 18.0 mW | 22.87 mW | 21.49 mW (missed) |
+| Idle against full load | at most 15% | 4.0% | 4.4% |
+| Flip-flops behind clock gates | at least 92% | 98.69% | 98.69% |
+| SLVT share of the chip | at most 32% | 3.40% | 3.29% |
+| IR at 1.25 times full load, VDD and VSS | at most 3% | 1.60%, 1.28% | 1.60%, 1.28% |
+| Port registers from their mean, flat, SS and FF | at most 45.5 ps | 15.9 ps, 22.1 ps | 29.8 ps, 10.9 ps |
+| Random data against full load | reported | 0.89 | 0.90 |
+| Top setup at SS, hold at FF (sign-off) | at least +19.5 ps, +10 ps | +19.5 ps, +11.2 ps | +31.2 ps, +11.5 ps |
+| Tile setup and hold (sign-off) | +40 ps and +10 ps if changed | +45.6 ps, +11.6 ps | unchanged |
+| Flat timing, setup and hold | pass | +4.0 ps, +11.5 ps | +21.7 ps, +11.8 ps |
+| Top's placed cells | reported | 44,919 | 36,233 |
+| Hold cells, of them on `dq_*` | reported | 11,977, 8,635 | 4,193, 303 |
+| Setup repair buffers | reported | 17,036 | 15,846 |
+| Clock insertion at SS and FF, top's registers (flow) | reported | 775 ps, 462 ps | 726 ps, 430 ps |
+| Top's power by group at full load: clock, registers, logic, leakage | reported | 3.22, 3.18, 16.29, 1.08 mW | 3.67, 3.29, 13.50, 1.02 mW |
+
+Two tiles draw 31.1% of full load and the top's own cells 21.49 mW at full load, so
+both targets of this release are missed after the attempts that
+[runs/top-07.rst](runs/top-07.rst) records: the spine head's per-tile
+registers, the spine logic placed with its branch and the outputs' hold left
+to sign-off cut the top by 3.3 mW with two tiles enabled and by 1.4 mW at
+full load; clock gates beside the clock root failed timing and scan hold, a
+top without SLVT fell 11 ps short of its setup margin, and leaving the
+outputs' setup to sign-off left three outputs short. What remains is the
+spine's repeaters (15,846 cells, 9.4 mW at full load) and the clock tree
+(2.6 mW), which is where the next release can look.
+
+## Release history
+
+| Release | Commit | What it brought | Record |
+|---|---|---|---|
+| 1.1 | tag `v1.1` | Spine head by tile, outputs' hold left to sign-off, shallower clock branches; two tiles 33.6% to 31.1%, top 22.9 to 21.5 mW, 44,919 to 36,233 placed cells | [runs/release-1.1.rst](runs/release-1.1.rst) |
+| 1.0 | `8986519` | First signed-off release: both levels SIGNOFF PASS, every own check | [runs/release-1.0.rst](runs/release-1.0.rst) |
+
+Release 1.0 builds from its tag `v1.0` as it did. Its `make signoff` did not
+pass in one invocation (the top's first run failed `ir`, and the fixes and
+repeat run came after it in the same checkout, [runs/top-05.rst](runs/top-05.rst)).
+Release 1.1's did, at the second attempt from a new clean checkout, after
+the first stopped on a file that a commit had renamed without its callers
+([runs/release-1.1.rst](runs/release-1.1.rst)).
+
+RTL freeze: the RTL was frozen at commit `d405905` (three data registers a
+pin). Release 1.1 changes it once, with its reason from a report: the spine
+head of commit `55550e5` (power-02). The outlines are frozen with the limits'
+die-area goals:
 
 | Level | Die width | Die height | Die area | Limit |
 |---|---|---|---|---|
@@ -73,17 +117,10 @@ outlines were frozen with the limits' die-area goals:
 
 The tile's core holds its synthesized cells times 1.214, the growth through
 scan, port buffers, the clock tree and repair, at 50%
-([doc/plan.rst](doc/plan.rst)).
-
-**Release 1.0** is commit `8986519`: `signoff run --release` passed on both
-levels against the recorded figures (tile 27 checks, top 29), and
-`make handoff` wrote the 23 hand-off files from the same layouts
-([runs/release-1.0.rst](runs/release-1.0.rst)). What remains open is plain
-in the records: the two-tile ratio sits 1.4 points under its limit, and the
-top carries about three times the repair cells of its first signed-off
-layout, which is where its power can be cut. `make signoff` itself did not
-pass in one invocation; the top's fixes and repeat run came after it in the
-same checkout ([runs/top-05.rst](runs/top-05.rst)).
+([doc/plan.rst](doc/plan.rst)). Power comes from gate-level activity of the
+final netlists over the windows that the bench prints, with extracted
+parasitics at SS; the SRAMs stand beside the standard cells at 4 mW per
+256x128 and 2.5 mW per 256x64, as estimates.
 
 ## Building and testing
 
@@ -94,9 +131,11 @@ and the early sign-off runs of both levels.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks; 23 minutes on a clean clone with an empty HOME and 3 sign-off jobs at commit `3b3b15f` ("10 passed, 0 failed") |
-| `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs, then the project's own checks; 1.5 hours |
+| `make test` | The CI checks; 21 minutes on a clean clone with an empty HOME and 4 sign-off jobs at commit `24ab47f` ("10 passed, 0 failed") |
+| `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs, then the project's own checks; 2 hours 4 minutes with `TILE_SIGNOFF_JOBS=10 TOP_SIGNOFF_JOBS=10 GATE_POWER_THREADS=8` at commit `6f830b0` ("17 passed, 0 failed") |
 | `make power-report`, `make ir-report` | Power from gate-level activity, and the IR drop of both levels at 1.25 times full load |
+| `make power-breakdown` | The top's own power by cell kind, band, unit and `dq_*` wire, from what `make power-report` left |
+| `make top-release-picture`, `make top-clock-picture` | Pictures of the routed top with its blocks outlined, and of its clock network |
 | `make bist-gates` | RUNBIST through the TAP on the final netlists |
 | `make handoff` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/` |
 | `make bench` | The twelve runs of the top-level testbench in Verilator |
