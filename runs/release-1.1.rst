@@ -98,6 +98,13 @@ Not done
   average with the SRAMs counted twice, as in release 1.0; the IR checks and
   ``make ir-report`` take that power, so the IR figures barely moved.
 * The tile was not changed; its run repeats release 1.0's figures.
+* A mutant that held the reset term of a tile gate's enable (``tile_reset``
+  into ``gate_enable`` in ``mdg_tile_gates``) at 0 was caught by neither the
+  testbench nor ``tests/top``, on the trial RTL of the root gates, whose
+  enable logic is the released one. Every event that needs the tile opens the
+  gate at least one edge early, so the missed edge after a tile reset never
+  shows at the ports. The mutant was run by hand outside the sign-off's draw,
+  it was not run on the released RTL, and no test was added for it.
 * CI's ``make test`` ran on a clean clone of ``24ab47f`` with an empty HOME
   and 4 sign-off jobs: "10 passed, 0 failed" in 21 minutes. The later commit
   ``6f830b0`` changed only the top's tree and ECO scripts, which CI does not
