@@ -131,7 +131,7 @@ and the early sign-off runs of both levels.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks; 21 minutes on a clean clone with an empty HOME and 4 sign-off jobs at commit `24ab47f` ("10 passed, 0 failed") |
+| `make test` | The CI checks; 7.5 minutes on a clean clone with an empty HOME and the 12 sign-off jobs of `.ci/run` at commit `cf11fec` ("10 passed, 0 failed") |
 | `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs, then the project's own checks; 2 hours 4 minutes with `TILE_SIGNOFF_JOBS=10 TOP_SIGNOFF_JOBS=10 GATE_POWER_THREADS=8` at commit `6f830b0` ("17 passed, 0 failed") |
 | `make power-report`, `make ir-report` | Power from gate-level activity, and the IR drop of both levels at 1.25 times full load |
 | `make power-breakdown` | The top's own power by cell kind, band, unit and `dq_*` wire, from what `make power-report` left |
