@@ -29,32 +29,32 @@ limit for two tiles (35%) is met, and it sets none on the top's own power.
 All figures come from the runs named. Release 1.1's layouts are tile DEF
 `fe6fd894` (unchanged since release 1.0) and top DEF `12e9c285`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | PASS, 26 checks (27 with `--release`) | release-1.1 |
-| Sign-off, top | SIGNOFF PASS | PASS, 28 checks (29 with `--release`) | release-1.1 |
-| Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | release-1.1 (bench `workload`) |
-| Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | release-1.1 (bench) |
-| Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +45.6 ps, top +31.2 ps | release-1.1 |
-| Hold at FF, 8 ps | 0 | tile +11.6 ps, top +11.5 ps | release-1.1 |
-| Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +21.7 ps, hold +11.8 ps; across a tile edge +121.1 ps and +37.3 ps | `make flat-timing`, release-1.1 |
-| Port skew (sign-off, top's registers) | 5% or 30 ps | 17.1 ps | release-1.1 |
-| Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 29.8 ps at SS, 10.9 ps at FF in func, shift and mbist; `axi_clk` +13.0 ps and -10.8 ps from `clk` | `make clock-skew`, release-1.1 |
-| Tile outline and utilization | 3:1, 50% of finished cells, die at most 6,700 um2 | 139.32 x 46.44 um (6,470 um2), 3,048.7 um2 of cells in 6,073.4 um2 of core, 50.2% | release-1.1 (tile as in 1.0) |
-| Top outline | die at most 201,000 um2, channels at most 12 um | 1,190.592 x 164.700 um (196,091 um2), channels 8.06 um and 11.94 um | release-1.1, `make top-check` |
-| Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | release-1.1 (routing) |
-| Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.31%, top 0.97% (6.13 mV, VDD) and 0.72% (VSS) | release-1.1 |
-| Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.60% (tile 0.38% plus top 1.22%), VSS 1.28% | `make ir-report`, release-1.1 |
-| Idle standard-cell power | at most 15% of full load | 4.4% (5.0 mW of 112.9 mW) | `make power-report`, release-1.1 |
-| Two tiles active | at most 35% of full load | 31.1% (35.1 mW of 112.9 mW) | same |
-| Random data against full load | reported; over 1.25 breaks the IR margin | 0.90 times | same |
-| SLVT share | at most 32% of cells | 3.29% of the chip, 0% in the tiles | `make slvt-share`, release-1.1 |
-| Flip-flops behind clock gates | at least 92% | 98.69% (28,230 of 28,605) | `make gating-share`, release-1.1 |
-| Cells | tile 26,000 and top 14,000 planned | tile 17,195 and top 11,047 synthesized; tile 20,317 and top 36,233 placed | release-1.1 |
-| Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift`, release-1.1 |
-| RUNBIST on the final netlists | status read on TDO | BIST | `make bist-gates`, release-1.1 |
-| Mutants | 85% and 70% | tile 100% and 100%, top 100% and 100% | release-1.1 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | release-1.1 |
+| Sign-off, tile | SIGNOFF PASS | PASS, 26 checks (27 with `--release`) | release-1.1, `6f830b0` |
+| Sign-off, top | SIGNOFF PASS | PASS, 28 checks (29 with `--release`) | release-1.1, `6f830b0` |
+| Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | release-1.1, `6f830b0` (bench `workload`) |
+| Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | release-1.1, `6f830b0` (bench) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +45.6 ps, top +31.2 ps | release-1.1, `6f830b0` |
+| Hold at FF, 8 ps | 0 | tile +11.6 ps, top +11.5 ps | release-1.1, `6f830b0` |
+| Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +21.7 ps, hold +11.8 ps; across a tile edge +121.1 ps and +37.3 ps | `make flat-timing`, release-1.1, `6f830b0` |
+| Port skew (sign-off, top's registers) | 5% or 30 ps | 17.1 ps | release-1.1, `6f830b0` |
+| Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 29.8 ps at SS, 10.9 ps at FF in func, shift and mbist; `axi_clk` +13.0 ps and -10.8 ps from `clk` | `make clock-skew`, release-1.1, `6f830b0` |
+| Tile outline and utilization | 3:1, 50% of finished cells, die at most 6,700 um2 | 139.32 x 46.44 um (6,470 um2), 3,048.7 um2 of cells in 6,073.4 um2 of core, 50.2% | release-1.1, `6f830b0` (tile as in 1.0) |
+| Top outline | die at most 201,000 um2, channels at most 12 um | 1,190.592 x 164.700 um (196,091 um2), channels 8.06 um and 11.94 um | release-1.1, `6f830b0`, `make top-check` |
+| Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | release-1.1, `6f830b0` (routing) |
+| Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.31%, top 0.97% (6.13 mV, VDD) and 0.72% (VSS) | release-1.1, `6f830b0` |
+| Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.60% (tile 0.38% plus top 1.22%), VSS 1.28% | `make ir-report`, release-1.1, `6f830b0` |
+| Idle standard-cell power | at most 15% of full load | 4.4% (5.0 mW of 112.9 mW) | `make power-report`, release-1.1, `6f830b0` |
+| Two tiles active | at most 35% of full load | 31.1% (35.1 mW of 112.9 mW) | same run |
+| Random data against full load | reported; over 1.25 breaks the IR margin | 0.90 times | same run |
+| SLVT share | at most 32% of cells | 3.29% of the chip, 0% in the tiles | `make slvt-share`, release-1.1, `6f830b0` |
+| Flip-flops behind clock gates | at least 92% | 98.69% (28,230 of 28,605) | `make gating-share`, release-1.1, `6f830b0` |
+| Cells | tile 26,000 and top 14,000 planned | tile 17,195 and top 11,047 synthesized; tile 20,317 and top 36,233 placed | release-1.1, `6f830b0` |
+| Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift`, release-1.1, `6f830b0` |
+| RUNBIST on the final netlists | status read on TDO | BIST | `make bist-gates`, release-1.1, `6f830b0` |
+| Mutants | 85% and 70% | tile 100% and 100%, top 100% and 100% | release-1.1, `6f830b0` |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | release-1.1, `6f830b0` |
 
 ## Release 1.1 against release 1.0
 
