@@ -59,7 +59,11 @@ All figures come from the runs named. Release 1.1's layouts are tile DEF
 ## Release 1.1 against release 1.0
 
 The targets of release 1.1 were measured by the project's own scripts on the
-final layouts of each release, with the tile unchanged.
+final layouts of each release, with the tile unchanged. Release 1.0's figures
+come from top-05 and top-06 (commits `8a5dee4` and `21ae261`) and from
+power-01 and power-02 on those layouts; release 1.1's from the release-1.1
+run at `6f830b0` and, for the cell counts, from top-07 (layout F, the same
+top DEF `12e9c285`).
 
 | Figure | Target of 1.1 | Release 1.0 | Release 1.1 |
 |---|---|---|---|
