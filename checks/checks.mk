@@ -388,3 +388,4 @@ ir-top-estimate:
 	done
 
 include checks/power.mk
+include checks/spine_wires.mk
