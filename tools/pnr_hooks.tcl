@@ -1,9 +1,14 @@
 # Options and checks of laypnr beyond OpenROAD's commands. The layout scripts
 # reach them through these procs, so another router needs only this file.
 
-# Bounds on the clock tree's skew and on the slew at its sinks
-proc pnr_clock_tree_bounds {max_skew sink_slew} {
-    return [list -max_skew $max_skew -max_sink_slew $sink_slew]
+# Bounds on the clock tree's skew and on the slew at its sinks, and the
+# slew that its leaves aim at where that is given
+proc pnr_clock_tree_bounds {max_skew sink_slew {slew_aim ""}} {
+    set bounds [list -max_skew $max_skew -max_sink_slew $sink_slew]
+    if {$slew_aim ne ""} {
+        lappend bounds -max_slew $slew_aim
+    }
+    return $bounds
 }
 
 # The router's checker on the wires as they stand, markers into the report
@@ -26,4 +31,41 @@ proc pnr_repair_routed {setup_margin hold_margin rules} {
     repair_routed_timing -rounds 6 -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] \
         -hold_args [list -max_buffer_percent 60] -design_args [list -slew_margin 10]
+}
+
+# Noise cures
+#
+# The router's repair buffers nets against crosstalk on its own, and without
+# the sign-off aim it does so on every net into or over a hardened block. On
+# the top that put repeaters every 25 to 35 um along the spine and on every
+# dq_* wire, for a noise check that no limit asks for. The cures stay off,
+# and are run once a stage on the nets where a glitch does harm.
+proc pnr_noise_cures_off {} {
+    set_signoff_parts -noise_cures 0
+}
+
+# Limits repair with the noise cures on the given database nets alone.
+# Every other signal net is held while it runs.
+proc pnr_cure_nets {nets} {
+    set block [ord::get_db_block]
+    set wanted {}
+    foreach net $nets {
+        dict set wanted [$net getName] 1
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+                || [dict exists $wanted [$net getName]]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    set_signoff_parts -noise_cures 1
+    repair_design
+    set_signoff_parts -noise_cures 0
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    puts "noise cures on [dict size $wanted] nets, [llength $held] held"
 }
