@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the commit tagged ``v1.1``, whose ``runs/signoff.csv`` holds the
+Release 1.1 is commit ``cf11fec``, whose ``runs/signoff.csv`` holds the
 figures that the two recorded runs of ``make signoff`` wrote. The layouts are
 those of `top-07 <top-07.rst>`_ (layout F): the tile of release 1.0 (DEF
 ``fe6fd894``) and the new top (DEF ``12e9c285``).

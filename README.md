@@ -14,7 +14,7 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.1** is the commit tagged `v1.1`. It cuts the top's power and cells at
+**Release 1.1** is commit `cf11fec`. It cuts the top's power and cells at
 their causes with the function of release 1.0 unchanged
 ([runs/power-02.rst](runs/power-02.rst), [runs/top-07.rst](runs/top-07.rst)).
 `make signoff` ran in one invocation from a clean checkout of commit
@@ -99,10 +99,11 @@ spine's repeaters (15,846 cells, 9.4 mW at full load) and the clock tree
 
 | Release | Commit | What it brought | Record |
 |---|---|---|---|
-| 1.1 | tag `v1.1` | Spine head by tile, outputs' hold left to sign-off, shallower clock branches; two tiles 33.6% to 31.1%, top 22.9 to 21.5 mW, 44,919 to 36,233 placed cells | [runs/release-1.1.rst](runs/release-1.1.rst) |
+| 1.1 | `cf11fec` | Spine head by tile, outputs' hold left to sign-off, shallower clock branches; two tiles 33.6% to 31.1%, top 22.9 to 21.5 mW, 44,919 to 36,233 placed cells | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.0 | `8986519` | First signed-off release: both levels SIGNOFF PASS, every own check | [runs/release-1.0.rst](runs/release-1.0.rst) |
 
-Release 1.0 builds from its tag `v1.0` as it did. Its `make signoff` did not
+Release 1.0 builds from its commit `8986519` as it did, and release 1.1 from
+`cf11fec`; a clone of main carries no tags. Its `make signoff` did not
 pass in one invocation (the top's first run failed `ir`, and the fixes and
 repeat run came after it in the same checkout, [runs/top-05.rst](runs/top-05.rst)).
 Release 1.1's did, at the second attempt from a new clean checkout, after
