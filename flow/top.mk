@@ -67,9 +67,9 @@ endef
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST) $(TOP_TILE_VIEW_FILES)))
 $(eval $(call top_stage,2_pdn,pdn,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan,scan_swap,$(TOP_DIR)/2_pdn.odb))
-$(eval $(call top_stage,4_gpl,global_place,$(TOP_DIR)/3_scan.odb))
+$(eval $(call top_stage,4_gpl,global_place,$(TOP_DIR)/3_scan.odb $(PNR_HOOKS)))
 $(eval $(call top_stage,5_stitch,scan_stitch,$(TOP_DIR)/4_gpl.odb))
-$(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_stitch.odb))
+$(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_stitch.odb $(PNR_HOOKS)))
 
 $(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_place.odb flow/top/report.tcl flow/top/balance.tcl flow/top/port_paths.tcl $(PNR_HOOKS)))
 $(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb flow/top/report.tcl $(PNR_HOOKS)))

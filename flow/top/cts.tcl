@@ -16,8 +16,9 @@ set clock_net [$block findNet clk]
 # Every port that switches needs a buffer between it and the logic, and a
 # tile output is logic here. Clock ports get theirs from the trees, and the
 # held test ports from repair. They go in ahead of the trees, so that the
-# trunk delays count them.
-buffer_ports -inputs -outputs
+# trunk delays count them. A BUFx2 of the regular threshold drives a port's
+# load; the default was a BUFx3 of the super-low one, which leaks more.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 detailed_placement
 
 estimate_parasitics -placement
@@ -61,10 +62,14 @@ foreach gate $tile_gates {
 }
 
 # Register trees of clk, axi_clk and tck, each from its own port
+#
+# The leaves aim at a slew of 45 ps at SS. The builder's own aim of 36 ps
+# gave 483 leaves for 3,883 registers, and 55 ps brought the clock pins to
+# 57.9 ps at the typical corner, against sign-off's limit of 60 ps.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
-    {*}[pnr_clock_tree_bounds 25 45]
+    {*}[pnr_clock_tree_bounds 25 70 45]
 report_cts -out_file $reports_dir/7_cts_tree.rpt
 set register_root ""
 foreach iterm [$clock_net getITerms] {
@@ -280,6 +285,7 @@ unset_dont_use $hold_cells
 repair_hold 10 -max_buffer_percent 60
 set_dont_use $hold_cells
 repair_design
+pnr_cure_nets [glitch_sensitive_nets]
 repair_hold 10 -max_buffer_percent 60
 detailed_placement
 optimize_mirroring

@@ -31,9 +31,9 @@ proc misses {} {
 }
 
 # One round: edits, repair, legal places for new and resized cells, and the
-# router on every net that they touch. The sign-off picks its own reference
-# pins for the port budgets and read an AXI input's hold 10 ps worse than
-# this session, so hold repair keeps 10 ps in hand, the dq_* outputs aside
+# router on every net that they touch. The sign-off read an AXI input's hold
+# 10 ps worse than this session, and a scan path's 0.5 ps under the margin,
+# so hold repair keeps 12 ps in hand, the dq_* outputs aside
 # (flow/top/port_paths.tcl). Slew repair keeps a
 # tenth of each limit, because two nets that met their limits before a
 # round missed them by 10% after it.
@@ -52,7 +52,7 @@ proc eco_round {name edits} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 20
     unset_dont_use $hold_cells
-    repair_hold 10 -max_buffer_percent 60
+    repair_hold 12 -max_buffer_percent 60
     set_dont_use $hold_cells
     repair_design -slew_margin 10
 
@@ -118,7 +118,7 @@ eco_round eco_1 {
 }
 if {[misses]} {
     unset_dont_use $hold_cells
-    without_port_hold {pnr_repair_routed 20 10 $platform_dir/rcx_patterns.rules}
+    without_port_hold {pnr_repair_routed 20 12 $platform_dir/rcx_patterns.rules}
     set_dont_use $hold_cells
     time_extracted $results_dir/eco_2.spef
     report_stage eco_2

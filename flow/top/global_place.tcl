@@ -2,8 +2,10 @@
 # tile clock gates
 
 source flow/top/setup.tcl
+source $::env(PNR_HOOKS)
 
 open_top_stage 3_scan
+pnr_noise_cures_off
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set tiles [tile_instances]

@@ -1,6 +1,7 @@
 # Top repair and detailed placement, with the placed top's reports
 
 source flow/top/setup.tcl
+source $::env(PNR_HOOKS)
 
 open_top_stage 5_stitch
 set block [ord::get_db_block]
@@ -11,6 +12,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+pnr_cure_nets [glitch_sensitive_nets]
 
 repair_timing -setup
 detailed_placement

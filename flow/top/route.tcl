@@ -24,6 +24,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+pnr_cure_nets [glitch_sensitive_nets]
 repair_timing -setup -setup_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/8_grt_congestion_repair.rpt

@@ -74,3 +74,66 @@ proc report_to_file {file command} {
     close $stream
     puts -nonewline $text
 }
+
+# Nets where a glitch does harm: the inputs of the reset synchronizers and of
+# the BIST request and status synchronizers, every net in the fan-in of the
+# TAP's registers (tck runs apart from clk), every asynchronous set or reset
+# pin, and the trees of scan_en and test_mode, which case analysis holds and
+# no timing window bounds. Every other net runs between registers of one
+# clock, or of clocks generated from it.
+proc glitch_sensitive_nets {} {
+    set block [ord::get_db_block]
+    set modules {u_core_reset.* u_axi_reset.* u_bist_request_sync.* u_bist_status_sync.*}
+    set nets {}
+    foreach inst [$block getInsts] {
+        set sensitive 0
+        foreach pattern $modules {
+            if {[string match $pattern [$inst getName]]} {
+                set sensitive 1
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || $pin eq "CLK" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {$sensitive || $pin in {SETN RESETN}} {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+
+    # TAP cones, up to their start points
+    set tap_inputs [get_pins -of_objects [get_cells u_tap.*] -filter "direction == input"]
+    foreach pin [get_fanin -to $tap_inputs -flat -pin_levels 1000] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+
+    # Trees of the held test ports, through their buffers
+    set pending {}
+    foreach port {scan_en test_mode} {
+        lappend pending [$block findNet $port]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
