@@ -436,8 +436,10 @@ layouts they came from.
      - ``minotaur_dg_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - ``minotaur_tile_SS.spef``, ``_TT.spef``, ``_FF.spef``
    * - Constraints
-     - ``minotaur_dg.func.sdc``, ``.shift.sdc``, ``.mbist.sdc``
-     - ``minotaur_tile.func.sdc``, ``.shift.sdc``
+     - ``minotaur_dg_SS.func.sdc`` and the like, one for each corner and mode
+       (func, shift, mbist)
+     - ``minotaur_tile_SS.func.sdc`` and the like, one for each corner and
+       mode (func, shift)
 
 Each timing view is written in a session of its own corner, from the func
 constraints without a driving cell on the clock ports, so that the fast view
@@ -452,43 +454,122 @@ three runs of the same extraction and differ only in the rounding of about 60
 of 1.08 million lines.
 
 The netlists leave out filler, decap and tap cells, as the gate-level runs do
-(36,244 instances at the top and 20,317 in the tile). The SDC files are
-written flat from the project's constraints of each mode. Their port budgets
-name the register nearest the mean clock arrival at SS and FF as the
-reference pin, so they hold for these netlists only. Each file was read back,
-and the worst slacks on the flow's extraction matched those of the
-constraints it came from:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Worst setup, SS and FF
-     - Worst hold, SS and FF
-   * - ``minotaur_dg`` func, mbist
-     - +21.15 ps
-     - -0.71 ps
-   * - ``minotaur_dg`` shift
-     - +166.46 ps
-     - -0.71 ps
-   * - ``minotaur_tile`` func
-     - +42.16 ps
-     - +11.78 ps
-   * - ``minotaur_tile`` shift
-     - +6,935.84 ps
-     - +11.78 ps
-
-The worst hold of the top's files, -0.71 ps, is that of the ``dq_*``
-outputs in a session that holds both corners, as the hand-off's session does.
-There one reference register stands for both corners, while sign-off, one
-corner a session, takes the register nearest the mean at each corner and reads
-the same outputs' hold as +58.2 ps at worst at FF (``runs/top-07.rst``). The
-layout flow leaves these outputs' hold to sign-off for that reason. A chip
-that times the block in one session for both corners sees the same -0.71 ps,
-and should time it one corner at a time, or move the reference pin of the
-``dq_*`` budgets to the register nearest each corner's mean.
+(36,244 instances at the top and 20,317 in the tile).
 
 The SRAMs (``fakeram_256x128`` twice and ``fakeram_256x64`` once) have no layout
 in the kit and stay empty cells in ``minotaur_dg.gds``. The chip must merge
 their layouts and takes their abstract and timing views from the kit, as the
 block did.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files are written flat from the project's constraints, one file for
+each mode and corner, so ``minotaur_dg_FF.func.sdc`` holds the top's
+functional mode at FF. Each file is written in a session of its own corner,
+as sign-off times the block, and holds for these netlists only.
+
+The project's port budgets count from the clock arrival at a reference
+register, the register nearest the mean arrival of the corner. In the written
+files that arrival is already added to every port delay, so the delays count
+from the clock edge at the port, differ by corner and name no reference pin.
+The arrival added is the one that sign-off takes, the late arrival for the
+maximum delays and the early arrival for the minimum delays. For example, the
+``dq_*`` outputs have a minimum output delay of 0 ps in the constraints. At FF
+the reference register's early arrival is 398.9 ps, so
+``minotaur_dg_FF.func.sdc`` gives every ``dq_*`` port a minimum output delay of
+-398.9 ps (``logs/sdc_minotaur_dg_func_FF.log``). Note that this is about
+31 ps before the mean arrival at FF (429.8 ps above), and it is what sign-off
+checked.
+
+We add the arrival to the delays because timers disagree on which arrival of
+a reference pin an output check takes. The router's timer takes the early
+arrival for an output's setup and the late one for its hold, the opposite of
+sign-off, and the two arrivals are 62 ps apart at FF and 100 ps at SS. The
+hand-off of release 1.1 kept the reference pins, and the router's timer read
+its ``dq_*`` hold at FF as -0.71 ps, where sign-off reads +58.2 ps
+(``runs/top-07.rst``). The session with both corners was not the cause. In
+sessions run by hand on the same layouts, the register that it picks for
+``clk`` lies within 0.1 ps of the mean arrival at both corners, and a session
+of FF alone read the same outputs at -1.1 ps. For inputs both timers take the
+same side.
+
+Because a port's delays differ by corner, a session that loads several
+corners must give each corner a constraint mode of its own and read that
+corner's file into it. A session of one corner reads that corner's file
+alone. One file read for both corners would time the other corner's ports
+against the wrong clock arrival. In OpenROAD, SS and FF are loaded like this,
+where ``$ss_libraries`` lists the SS libraries already read, the block's and
+the SRAMs' included:
+
+.. code-block:: tcl
+
+   read_sdc -mode func_SS minotaur_dg_SS.func.sdc
+   read_sdc -mode func_FF minotaur_dg_FF.func.sdc
+   read_spef -name SS minotaur_dg_SS.spef
+   read_spef -name FF minotaur_dg_FF.spef
+   define_scene SS -mode func_SS -liberty $ss_libraries -spef SS
+   define_scene FF -mode func_FF -liberty $ff_libraries -spef FF
+
+``make handoff`` prints, for the session that writes each file, the worst
+setup and hold slack over all paths, over the paths to the outputs and over
+the paths from the inputs. It then reads the three corners' files of each
+mode in one session with SS, TT and FF loaded, and stops unless every corner
+gives the same six figures as its own session, within 0.01 ps. ``make
+handoff-bad`` shows the check failing. It adds
+``tests/cases/handoff_shifted_reference.sdc`` to the FF mode, which sets the
+``dq_*`` outputs' minimum delay to -500 ps, and the read-back stops on FF
+(on the release 1.1 layouts with an output hold of -40.3 ps).
+
+The figures below come from ``make handoff`` on the release 1.1 layouts (top DEF ``12e9c285``), read back with all three corners
+loaded on the layout flow's extraction (``logs/sdc_*_corners.log``). Sign-off's
+rows are from ``build/signoff/minotaur_dg/timing/func/*/sta.tsv`` of the
+release's sign-off run.
+
+.. list-table:: Worst slack read back with SS, TT and FF loaded, setup and hold, in ps
+   :header-rows: 1
+
+   * - Files
+     - SS
+     - TT
+     - FF
+   * - ``minotaur_dg`` func
+     - +21.88, +27.87
+     - +211.81, +16.98
+     - +296.76, +11.92
+   * - ``minotaur_dg`` func, ``dq_*`` only
+     - +132.24, +159.02
+     - +256.37, +95.91
+     - +325.78, +60.72
+   * - ``minotaur_dg`` mbist
+     - +21.88, +30.05
+     - +211.81, +19.74
+     - +296.76, +12.28
+   * - ``minotaur_dg`` shift
+     - +166.46, +27.87
+     - +356.09, +16.98
+     - +453.82, +11.92
+   * - ``minotaur_tile`` func
+     - +42.16, +33.68
+     - +149.45, +19.18
+     - +185.23, +11.78
+   * - ``minotaur_tile`` shift
+     - +6,935.79, +33.68
+     - +7,105.75, +19.18
+     - +7,199.37, +11.78
+   * - Sign-off, ``minotaur_dg`` func
+     - +31.21, +27.64
+     - +214.47, +16.83
+     - +299.36, +11.52
+   * - Sign-off, ``minotaur_dg`` func, ``dq_*`` only
+     - +131.65, +156.86
+     - +256.03, +93.21
+     - +325.13, +58.17
+
+The hand-off reads the layout flow's extraction and sign-off its own, and
+most of the difference comes from there, 9.3 ps on the worst setup at SS.
+The two scripts were also run by hand with sign-off's extraction of the
+release run in place of the flow's. The top's func files then read within
+0.23 ps of sign-off's worst setup and hold at every corner, and the ``dq_*``
+outputs within 0.06 ps at TT and FF and 0.92 ps at SS. That run is not part
+of ``make handoff``.

@@ -80,26 +80,37 @@ handoff:
 	  grep 'instances written' $(HANDOFF_DIR)/logs/netlist_$$design.log; \
 	done
 
-# Each mode's constraints are written flat and read back, and both sessions
-# must give the same worst slacks.
+# Each mode's constraints are written one corner a session, with the port
+# budgets as plain delays, and read back with every corner loaded in one
+# session, which must give each corner the worst slacks of its own session.
 	@for mode in func shift mbist; do \
 	  log=$(HANDOFF_DIR)/logs/sdc_minotaur_dg_$$mode; \
-	  export HANDOFF_VT="$(HANDOFF_TOP_VT)" HANDOFF_DB=$(TOP_DIR)/final.odb HANDOFF_SPEF=$(TOP_DIR)/final.spef \
-	    HANDOFF_TILE_DIR=$(TILE_DIR); \
-	  HANDOFF_SDC=constraints/minotaur_dg.$$mode.sdc HANDOFF_SDC_OUT=$(HANDOFF_DIR)/minotaur_dg.$$mode.sdc \
-	  $(PNR_TCL) flow/handoff/sdc.tcl > $$log.log 2>&1 || { tail -30 $$log.log; exit 1; }; \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/minotaur_dg.$$mode.sdc HANDOFF_SLACK="$$(grep '^worst slack' $$log.log)" \
-	  $(PNR_TCL) flow/handoff/sdc.tcl > $${log}_read.log 2>&1 || { tail -30 $${log}_read.log; exit 1; }; \
-	  echo "minotaur_dg $$mode, $$(grep '^worst slack' $${log}_read.log)"; \
+	  export HANDOFF_VT="$(HANDOFF_TOP_VT)" HANDOFF_DB=$(TOP_DIR)/final.odb HANDOFF_TILE_DIR=$(TILE_DIR) \
+	    HANDOFF_SPEF=$(TOP_DIR)/final.spef HANDOFF_MODE=$$mode HANDOFF_CORNERS="$(HANDOFF_CORNERS)"; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=constraints/minotaur_dg.$$mode.sdc \
+	    HANDOFF_SDC_OUT=$(HANDOFF_DIR)/minotaur_dg_$$corner.$$mode.sdc \
+	    $(PNR_TCL) flow/handoff/sdc.tcl > $${log}_$$corner.log 2>&1 || { tail -30 $${log}_$$corner.log >&2; exit 1; }; \
+	    grep '^worst slack at' $${log}_$$corner.log; \
+	  done > $$log.slack || exit 1; \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/minotaur_dg_%s.$$mode.sdc HANDOFF_SLACK="$$(cat $$log.slack)" \
+	  $(PNR_TCL) flow/handoff/sdc_corners.tcl > $${log}_corners.log 2>&1 || { tail -30 $${log}_corners.log; exit 1; }; \
+	  echo "minotaur_dg $$mode, read back with $(HANDOFF_CORNERS) loaded:"; grep '^worst slack at\|^dq_' $${log}_corners.log; \
 	done
 	@for mode in func shift; do \
 	  log=$(HANDOFF_DIR)/logs/sdc_minotaur_tile_$$mode; \
-	  export HANDOFF_VT="$(HANDOFF_TILE_VT)" HANDOFF_DB=$(TILE_DIR)/final.odb HANDOFF_SPEF=$(TILE_DIR)/abstract_SS.spef; \
-	  HANDOFF_SDC=constraints/minotaur_tile.$$mode.sdc HANDOFF_SDC_OUT=$(HANDOFF_DIR)/minotaur_tile.$$mode.sdc \
-	  $(PNR_TCL) flow/handoff/sdc.tcl > $$log.log 2>&1 || { tail -30 $$log.log; exit 1; }; \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/minotaur_tile.$$mode.sdc HANDOFF_SLACK="$$(grep '^worst slack' $$log.log)" \
-	  $(PNR_TCL) flow/handoff/sdc.tcl > $${log}_read.log 2>&1 || { tail -30 $${log}_read.log; exit 1; }; \
-	  echo "minotaur_tile $$mode, $$(grep '^worst slack' $${log}_read.log)"; \
+	  export HANDOFF_VT="$(HANDOFF_TILE_VT)" HANDOFF_DB=$(TILE_DIR)/final.odb \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNERS="$(HANDOFF_CORNERS)"; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(TILE_DIR)/abstract_$$corner.spef HANDOFF_SDC=constraints/minotaur_tile.$$mode.sdc \
+	    HANDOFF_SDC_OUT=$(HANDOFF_DIR)/minotaur_tile_$$corner.$$mode.sdc \
+	    $(PNR_TCL) flow/handoff/sdc.tcl > $${log}_$$corner.log 2>&1 || { tail -30 $${log}_$$corner.log >&2; exit 1; }; \
+	    grep '^worst slack at' $${log}_$$corner.log; \
+	  done > $$log.slack || exit 1; \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/minotaur_tile_%s.$$mode.sdc HANDOFF_SPEF=$(TILE_DIR)/abstract_%s.spef \
+	  HANDOFF_SLACK="$$(cat $$log.slack)" \
+	  $(PNR_TCL) flow/handoff/sdc_corners.tcl > $${log}_corners.log 2>&1 || { tail -30 $${log}_corners.log; exit 1; }; \
+	  echo "minotaur_tile $$mode, read back with $(HANDOFF_CORNERS) loaded:"; grep '^worst slack at\|^dq_' $${log}_corners.log; \
 	done
 
 # ASAP7 has one RC set, so every corner of a level takes the same extraction.
@@ -116,10 +127,29 @@ handoff:
 	for file in minotaur_dg.gds minotaur_tile.gds minotaur_dg.lef minotaur_tile.lef minotaur_dg.v minotaur_tile.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),minotaur_dg_$(corner).lib minotaur_tile_$(corner).lib) \
 	  $(foreach corner,$(HANDOFF_CORNERS),minotaur_dg_$(corner).spef minotaur_tile_$(corner).spef) \
-	  $(foreach mode,func shift mbist,minotaur_dg.$(mode).sdc) $(foreach mode,func shift,minotaur_tile.$(mode).sdc); do \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift mbist,minotaur_dg_$(corner).$(mode).sdc)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,minotaur_tile_$(corner).$(mode).sdc)); do \
 	  [ -s $$file ] || { echo "missing or empty: $$file"; missing=1; }; \
 	done; \
 	[ $$missing = 0 ] && sha256sum minotaur_* > SHA256SUMS && ls -l minotaur_*
+
+# The read-back must fail when one corner's file times differently. The bad
+# input moves the FF file's dq_* hold budget, and needs the top's func files
+# of a finished hand-off.
+HANDOFF_BAD_SDC = tests/cases/handoff_shifted_reference.sdc
+
+.PHONY: handoff-bad
+handoff-bad:
+	@log=$(HANDOFF_DIR)/logs/sdc_bad; \
+	if HANDOFF_VT="$(HANDOFF_TOP_VT)" HANDOFF_DB=$(TOP_DIR)/final.odb HANDOFF_TILE_DIR=$(TILE_DIR) \
+	  HANDOFF_SPEF=$(TOP_DIR)/final.spef HANDOFF_MODE=func HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/minotaur_dg_%s.func.sdc HANDOFF_SDC_ADD="FF:$(HANDOFF_BAD_SDC)" \
+	  HANDOFF_SLACK="$$(cat $(HANDOFF_DIR)/logs/sdc_minotaur_dg_func.slack)" \
+	  $(PNR_TCL) flow/handoff/sdc_corners.tcl > $$log.log 2>&1; then \
+	  echo "missed: the read-back passed $(HANDOFF_BAD_SDC)"; exit 1; \
+	fi; \
+	grep -q 'FF times differently from the session that wrote its file' $$log.log || { echo "missed: the read-back failed otherwise"; tail -5 $$log.log; exit 1; }; \
+	echo "caught $(HANDOFF_BAD_SDC):"; grep '^worst slack at FF' $$log.log
 
 # Sign-off
 #
