@@ -6,7 +6,9 @@ requirements and the plan, each looking for one kind of fault (ordinary
 operation; limits, errors and mode changes; budgets). A second reading of the
 plan later added S1 to S3, and the plan of release 1.1 (clock gates at the
 clock root, per-tile spine head, hold at the ``dq_*`` outputs) was read the
-same way, which added S6 to S16. Each row gives the failing case, its severity, the
+same way, which added S6 to S16. The plan of release 1.2 (noise cures kept on
+glitch-sensitive nets only, the register tree's leaf slew, the reading of the
+``dq_*`` hold) added S17 to S23. Each row gives the failing case, its severity, the
 fix now in the plan and the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -247,3 +249,75 @@ Bench runs are named by their ``+test=`` argument.
      - none
      - The difference is measured again on the release 1.1 layout.
      - Sign-off hold at FF on ``dq_*`` (``top-07``)
+   * - S17
+     - Clock nets are not among the nets that keep the router's noise cures.
+       A pulse coupled onto an enabled tile's clock branch between edges would
+       act as an extra edge, and that tile's 32 pins would fall out of step.
+     - high
+     - No change in release 1.2. The cures never acted on clock nets, which
+       the tree builder makes and repair leaves alone, so turning them off
+       changed nothing there. The tree builder gives part of each register
+       tree its default non-default rule, and the leaf nets and the tile
+       branches have none. Noise on the clock nets was not analysed.
+     - Open. Sign-off clocks (slew and skew, without coupling)
+   * - S18
+     - Some nets that the cures no longer cover are not timed between
+       registers of one clock: the TAP's logic ahead of its registers, which
+       tck samples apart from clk, and the scan_en and test_mode trees, which
+       case analysis holds in func and no timing window bounds. The core
+       reset after its synchronizer was also named.
+     - high
+     - The cures now run on the whole fan-in of the TAP's registers and on
+       the scan_en and test_mode trees as well (392 to 436 nets a stage). The
+       core reset after its synchronizer is launched by the synchronizer's
+       second stage on clk and timed for setup and hold like any clk path, so
+       no change there.
+     - ``spine-02`` (layout J); the flow's "noise cures on" lines at each stage
+   * - S19
+     - Repeaters spaced for the 320 ps transition limit with coupling taken
+       as grounded capacitance. Neighbours on the same edge that switch the
+       other way raise a net's load by its coupling share (57% mean, 89% at
+       worst on the head's nets), and its edge past the limit.
+     - medium
+     - Not fixed in release 1.2. Sign-off and the flow read slews with the
+       coupling grounded, and no limit asks for a crosstalk check. The record
+       gives the spine's worst coupling share on the released layout.
+     - Open. ``make spine-wires`` (coupling shares); sign-off electrical
+   * - S20
+     - The leaves' 45 ps aim is set at SS while the clock-pin limit is read
+       at the typical corner. By the ratio of the insertion delays the pins
+       could read 62 to 66 ps at SS.
+     - medium
+     - No change. On layout J the flow read 46.8 ps at SS at the registers and
+       sign-off 34.5 ps at the typical corner. The constraints set no
+       clock-path limit, and the project's clock-slew check reports every
+       mode at SS and FF.
+     - Sign-off clocks; ``make clock-slew``
+   * - S21
+     - The ``dq_*`` hold is judged against the reference register's early
+       arrival. Against its late arrival, 62 ps later at FF on release 1.1,
+       an output that sign-off reads at +40 ps would read -22 ps, and the
+       flow no longer pads these outputs.
+     - high
+     - Not fixed in release 1.2. The budgets count from the mean arrival,
+       which lies between the two, and against the mean the worst ``dq_*``
+       hold at FF is still positive on the released layout (integration
+       notes). The hand-off constraints give the budgets as plain delays with
+       the arrival that sign-off takes, and the integration notes give both
+       arrivals at each corner, so the chip can time the serializer's hold
+       against the late one.
+     - Open. Sign-off hold at FF; ``make handoff``
+   * - S22
+     - Not a fault. A 550 um spine net needs repeaters at SS (about 1 ns of
+       edge unrepeated), and at 120 to 210 um spacing the path takes about
+       250 to 300 ps of the 909 ps period.
+     - none
+     - No change.
+     - ``make spine-wires``; sign-off setup at SS
+   * - S23
+     - Not a fault. The timing-window argument holds for nets sampled only at
+       an edge and timed for setup and hold, the clock gates' enables, the
+       SRAM inputs and the paths between ``clk`` and ``axi_clk`` among them.
+     - none
+     - The plan says "registers of one clock, or of clocks generated from it".
+     - Sign-off setup and hold in every mode at SS and FF

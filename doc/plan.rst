@@ -190,14 +190,23 @@ registers then missed by 200 ps, and each scan chain leaving one of them
 needed 460 ps of hold padding at FF, so the branches of idle tiles still
 toggle (``top-07``).
 
-The layout flow's session holds both corners, so the port budgets count
-there from one reference register for both, while sign-off, one corner a
-session, takes the register nearest the mean at each corner. At the ``dq_*``
-outputs sign-off has read hold 60 to 90 ps better than the flow on every
-layout. The flow therefore leaves the hold of these outputs to sign-off and
-keeps its 10 ps hold margin for the top's own paths
-(``flow/top/port_paths.tcl``). In release 1.0 the flow padded the outputs'
-hold with 8,062 delay cells, and sign-off then read it as +92 ps at worst.
+The port budgets count from the clock arrival at a reference register near
+the mean. For an output's hold check the router's timer takes that
+register's late arrival and the sign-off's timer its early one, which at FF
+came 62 ps sooner on release 1.1. At the ``dq_*`` outputs sign-off has
+therefore read hold 60 to 90 ps better than the flow on every layout. The flow
+leaves the hold of these outputs to sign-off and keeps its hold margin for the
+top's own paths (``flow/top/port_paths.tcl``). In release 1.0 the flow padded
+the outputs' hold with 8,062 delay cells, and sign-off then read it as +92 ps
+at worst. The hand-off constraints state each corner's port budgets as plain
+delays, so that every timer reads them alike (integration notes).
+
+The register tree of ``clk`` has about 3,900 sinks spread over the whole die,
+and its size is set by the slew that its leaves aim at. The tree builder's own
+aim of 36 ps at SS gave 483 leaf buffers, eight registers each. The leaves now
+aim at 45 ps, which the sign-off's clock-pin limit of 60 ps at the typical
+corner leaves room for. An aim of 55 ps halved the leaves, but the clock pins
+then read 57.9 ps at the typical corner (``spine-02``).
 
 Clock gating and power
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -424,6 +433,45 @@ groups, the placer put it in the north band, and every spine net climbed over
 the tile row and back, with a repeater every 23 um (power-02).
 The ``dq_*`` ports lie straight below their tile's output pins. Top signals route
 up to M7, and M8 and M9 carry power only.
+
+Spine wires
+~~~~~~~~~~~
+
+The head's nets run up to 550 um along the spine band to the branch sets,
+and the branch sets' return path runs as far back. They are routed east to
+west on M4 and M6, with some M2 near the head, where nearly all of them share
+the band. At SS a regular-threshold BUFx2 drives 214 to 240 um of this wire and a
+BUFx4 243 to 325 um before its edge reaches the library's 320 ps transition
+limit, and a chain of them is fastest with a repeater every 120 to 210 um
+(``make spine-wires``). The repair puts repeaters on these nets only where the
+timing at SS or that limit needs them, and the sign-off reads both with the
+coupling capacitance grounded. Keeping the long spine nets
+on M4 and above was tried and left more overflow at global route
+(``spine-02``).
+
+The router's noise cures are off except on the nets where a glitch does
+harm: the inputs of the reset synchronizers of ``rst_n`` and ``axi_rst_n`` and
+of the BIST request and status synchronizers, every net of the logic ahead of
+the TAP's registers (``trst_n``, ``tms`` and ``tdi`` among them), every
+asynchronous set or reset pin, and the ``scan_en`` and ``test_mode`` trees. A
+glitch there changes state at once, is sampled by a clock that the net is not
+timed against, or reaches registers through a net that case analysis holds
+and no timing window bounds. Every other net runs between registers of one
+clock, or of clocks generated from it. A glitch on it matters only if it
+reaches the capturing register within that register's setup and hold window,
+and a late edge only if it eats the path's slack. What keeps the spine safe
+is its timing: every path keeps 20 ps of setup and 10 ps of hold at sign-off
+beyond the 27 ps and 8 ps of uncertainty and the 5% derates, and the
+repeaters keep every edge within the transition limit as sign-off reads it
+(S19 in the design review). No spacing or shields
+were added. With the cures on, the repair had put a repeater every 25 to
+35 um on nearly every net into or beside the tiles, 11,700 buffers at global
+placement alone (``spine-01``).
+
+Noise was not analysed, and no limit of the specification asks for it. The
+sign-off extraction gives each spine net's coupling capacitance as a share of
+its total. On release 1.1 the head's nets had a mean share of 57% and a worst
+of 89% (``make spine-wires``).
 
 Power grid
 ~~~~~~~~~~
