@@ -158,7 +158,8 @@ handoff-bad:
 # then the project's own checks run. Only SIGNOFF PASS counts for a level.
 SIGNOFF_LOG = $(BUILD)/signoff-all
 OWN_SIGNOFF_CHECKS = tile-check top-check scan-shift flat-timing clock-skew clock-slew \
-	slvt-share gating-share power-report ir-report bist-gates bench-x tile-regs review-tests review-bist
+	slvt-share gating-share power-report power-breakdown ir-report bist-gates bench-x tile-regs review-tests \
+	review-bist spine-wires
 
 # Both levels' runs write runs/signoff.csv; CI cannot record, so only this
 # target does.
