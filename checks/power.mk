@@ -154,3 +154,103 @@ power-breakdown:
 	  --layout $(GATE_POWER_LAYOUT)/layout.txt --report $(GATE_POWER_DIR)/breakdown.rpt > /dev/null && rc=0 || rc=$$?; \
 	if [ -f $(GATE_POWER_DIR)/breakdown.rpt ]; then grep -E '^(FAIL|PASS)' $(GATE_POWER_DIR)/breakdown.rpt; fi; \
 	echo "power-breakdown $$(( $$(date +%s) - start )) s"; exit $$rc
+
+# Other pairs of tiles
+#
+# The two-tile workload on each pair of tests/pairs, from the bench derived
+# there. The pairs share one gate-level model of their own. Their power
+# session reads full load and two_tiles from power-report's activity, which
+# make takes as it stands and builds only when it is missing or stale.
+include tests/pairs/pairs.mk
+
+PAIR_POWER_DIR = $(GATE_POWER_DIR)/pairs
+PAIR_POWER_MODEL = $(PAIR_POWER_DIR)/model/power_model
+PAIR_POWER_SOURCES = $(patsubst tb/mdg_tb.sv,$(PAIR_BENCH),$(GATE_POWER_SOURCES))
+PAIR_POWER_RUNS = $(foreach pair,$(PAIR_TILES),pair_$(pair))
+PAIR_POWER_SAME = $(if $(filter 03,$(PAIR_TILES)),--same pair_03=two_tiles)
+
+$(PAIR_POWER_DIR)/model.f: $(PAIR_POWER_SOURCES) checks/models/asap7_seq.v checks/gate_power.py checks/scan_shift.py
+	@mkdir -p $(PAIR_POWER_DIR)
+	@$(PYTHON) checks/gate_power.py models --platform-models $(PLATFORM_DIR)/verilog/stdcell \
+	  --models checks/models/asap7_seq.v --sources $(PAIR_POWER_SOURCES) --settings "$(GATE_POWER_VERILATOR)" \
+	  --work $(PAIR_POWER_DIR) --out $@
+
+$(PAIR_POWER_MODEL): $(PAIR_POWER_DIR)/model.f
+	@rm -rf $(PAIR_POWER_DIR)/model; start=$$(date +%s); \
+	$(GATE_POWER_VERILATOR) -f $< -Mdir $(PAIR_POWER_DIR)/model -o power_model > $(PAIR_POWER_DIR)/model.log 2>&1 \
+	  || { tail -n 40 $(PAIR_POWER_DIR)/model.log; exit 1; }; \
+	echo "gate-level model of the pairs $$(( $$(date +%s) - start )) s"
+
+$(PAIR_POWER_DIR)/pair_%.bench.log: $(PAIR_POWER_MODEL)
+	@$(PAIR_POWER_MODEL) +test=two_tiles +pair_tiles=$* $(GATE_POWER_PLUSARGS) > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	@mv $@.new $@
+
+.SECONDARY: $(foreach run,$(PAIR_POWER_RUNS),$(PAIR_POWER_DIR)/$(run).bench.log)
+
+$(PAIR_POWER_DIR)/pair_%.saif: $(PAIR_POWER_DIR)/pair_%.bench.log checks/gate_power.py checks/power_pairs.py
+	@window=$$($(PYTHON) checks/power_pairs.py window --run pair_$* --log $<) || exit 1; \
+	start=$$(date +%s); \
+	$(PAIR_POWER_MODEL) +test=two_tiles +pair_tiles=$* $(GATE_POWER_PLUSARGS) $$window \
+	  +power_saif=$(PAIR_POWER_DIR)/pair_$* > $(PAIR_POWER_DIR)/pair_$*.traced.log 2>&1 \
+	  || { tail -n 20 $(PAIR_POWER_DIR)/pair_$*.traced.log; exit 1; }; \
+	$(PYTHON) checks/power_pairs.py activity --run pair_$* --log $(PAIR_POWER_DIR)/pair_$*.traced.log --figures $< \
+	  --start $(PAIR_POWER_DIR)/pair_$*.start.saif --window $(PAIR_POWER_DIR)/pair_$*.window.saif --out $@; \
+	rm -f $(PAIR_POWER_DIR)/pair_$*.start.saif $(PAIR_POWER_DIR)/pair_$*.window.saif; \
+	echo "pair_$* $$window $$(( $$(date +%s) - start )) s"
+
+# Full load and two_tiles come into the session as power-report left them.
+# The session stalled on a run whose activity repeated the run before it
+# (pair_03 after two_tiles, 26 minutes without a result where a run takes
+# seconds), so full load goes between them. A stalled session fails at the
+# time-out.
+PAIR_POWER_SESSION_RUNS = two_tiles $(GATE_POWER_DIR)/two_tiles.saif workload $(GATE_POWER_DIR)/workload.saif \
+	$(foreach run,$(PAIR_POWER_RUNS),$(run) $(PAIR_POWER_DIR)/$(run).saif)
+PAIR_POWER_TIMEOUT = 1800
+
+$(PAIR_POWER_DIR)/levels.done: PNR_THREADS = $(GATE_POWER_THREADS)
+$(PAIR_POWER_DIR)/levels.done: $(GATE_POWER_DIR)/workload.saif $(GATE_POWER_DIR)/two_tiles.saif \
+		$(foreach run,$(PAIR_POWER_RUNS),$(PAIR_POWER_DIR)/$(run).saif) \
+		$(GATE_POWER_LAYOUT)/layout.txt checks/gate_power.tcl checks/flat_load.tcl
+	@rm -f $@; start=$$(date +%s); \
+	$(GATE_POWER_ENV) GATE_POWER_OUT=$(PAIR_POWER_DIR) GATE_POWER_RUNS="$(PAIR_POWER_SESSION_RUNS)" \
+	  timeout $(PAIR_POWER_TIMEOUT) $(PNR_TCL) checks/gate_power.tcl > $(PAIR_POWER_DIR)/power.log 2>&1 && rc=0 || rc=$$?; \
+	if [ $$rc = 124 ]; then echo "FAIL the power session of the pairs ran past $(PAIR_POWER_TIMEOUT) s"; exit 1; fi; \
+	if [ $$rc != 0 ]; then \
+	  grep -E '^FAIL|Error' $(PAIR_POWER_DIR)/power.log || tail -n 20 $(PAIR_POWER_DIR)/power.log; exit 1; \
+	fi; \
+	echo "power session of the pairs $$(( $$(date +%s) - start )) s"
+	@touch $@
+
+PAIR_POWER_REPORT = $(PYTHON) checks/power_pairs.py report --full workload --tiles $(words $(CHECK_TILES)) \
+	--period-ns $(POWER_PERIOD_NS)
+
+.PHONY: power-pairs power-pairs-selftest
+power-pairs:
+	@start=$$(date +%s); $(MAKE) --no-print-directory $(PAIR_POWER_DIR)/levels.done && rc=0 || rc=$$?; \
+	if [ $$rc = 0 ]; then \
+	  $(PAIR_POWER_REPORT) --runs two_tiles $(PAIR_POWER_RUNS) --levels $(PAIR_POWER_DIR) \
+	    --activity $(GATE_POWER_DIR) $(PAIR_POWER_DIR) --layout $(GATE_POWER_LAYOUT)/layout.txt $(PAIR_POWER_SAME) \
+	    --report $(PAIR_POWER_DIR)/pairs.rpt && rc=0 || rc=$$?; \
+	else \
+	  echo "FAIL the power reports of the pairs were not made"; \
+	fi; \
+	echo "power-pairs $$(( $$(date +%s) - start )) s"; exit $$rc
+
+# Self-test of the pairs
+#
+# The report must fail a pair over the limit and a pair_03 whose activity is
+# not that of two_tiles, and the derivation a bench whose two-tile run sets
+# the tile enable twice.
+PAIR_CASES = $(CASES)/power_pairs
+PAIR_CASE_ARGS = --levels $(PAIR_CASES) --activity $(PAIR_CASES) --layout $(PAIR_CASES)/layout.txt
+
+power-pairs-selftest:
+	@mkdir -p $(CHECKS_DIR); passed=0; failed=0; \
+	$(call check_case,power_pairs_over,$(PAIR_POWER_REPORT) --runs pair_81 $(PAIR_CASE_ARGS),^FAIL pair_81 at 40.0%) \
+	$(call check_case,power_pairs_control,$(PAIR_POWER_REPORT) --runs two_tiles pair_03 --same pair_03=two_tiles \
+	  $(PAIR_CASE_ARGS),^FAIL pair_03 does not repeat two_tiles) \
+	$(call check_case,power_pairs_missing,$(PAIR_POWER_REPORT) --runs pair_18 $(PAIR_CASE_ARGS),^FAIL 0 window records of pair_18) \
+	$(call check_case,pairs_bench_twice,$(PYTHON) tests/pairs/derive_bench.py --bench $(CASES)/pairs_bench_twice.sv \
+	  --out $(CHECKS_DIR)/selftest_pairs_bench.sv,holds .reg_write.16.h0000. 32.h03.;. 2 times) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]

@@ -427,6 +427,11 @@ power.
      - Full load with ``CTRL.tile_enable = 0x03`` (a x64 device)
      - ``0x03``
      - at least 2,000 cycles
+   * - ``pair_HEX``
+     - ``two_tiles`` of the pair bench (``tests/pairs``), ``+pair_tiles=HEX``
+     - Full load with ``CTRL.tile_enable`` = HEX, two bits set
+     - HEX
+     - at least 2,000 cycles
    * - ``random_data``
      - ``random_data``
      - A beat at every edge with random ops, masks, data and map rows

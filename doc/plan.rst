@@ -268,6 +268,14 @@ about 12%, which leaves about 1% for the leakage of six idle tiles. At SS and
 power, so the tiles keep SLVT cells out (under 10% of a tile's cells, 0.15 mW
 of leakage a tile) and most of the 32% SLVT allowance goes to the top.
 
+The limit holds for any pair of tiles. The top draws most for tiles 0 and 7
+(0x81), which load both address copies of the head (0.86 mW for the second)
+and the two longest slices and branches. Each enabled tile draws its own
+full-load power, which differs by up to 1.6 mW between tiles with the
+workload's random configuration. On release 1.1 every one of the 28 pairs lay
+between 29.9% and 32.9% of full load, the worst being 0x84 (tiles 2 and 7,
+``power-03``).
+
 Full load is the sustained workload in which every pin toggles every UI and
 the map index changes every cycle. With eight UIs a cycle, a pin that sends
 0x55 or 0xAA every cycle leaves its output register steady, so the workload
