@@ -108,8 +108,10 @@ remove_fillers
 
 # The first round sets the clock delays again on the extracted wires, where
 # the estimates of the clock tree stage were up to 90 ps off for the tile
-# branches. A second round repairs what the first left.
+# branches, and pads the input ports' hold anew. A second round repairs what
+# the first left.
 eco_round eco_1 {
+    strip_input_hold
     balance_tiles
     balance_trunks
     read_constraints $::env(TOP_SDC)
