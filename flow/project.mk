@@ -24,6 +24,8 @@ test:
 	$(call ci_step,tile-check,$(MAKE) tile-check)
 	$(call ci_step,tile-check-bad,$(MAKE) tile-check-bad)
 	$(call ci_step,review-tests,$(MAKE) review-tests)
+	$(call ci_step,review-proof,$(MAKE) review-proof)
+	$(call ci_step,review-proof-selftest,$(MAKE) review-proof-selftest)
 	$(call ci_step,pair-bench,$(MAKE) pair-bench pair-bench-selftest power-pairs-selftest)
 	$(call ci_step,spine-wires-selftest,$(MAKE) spine-wires-selftest)
 	$(call ci_step,tile-early,signoff run signoff/minotaur_tile.toml --early $(TILE_PLACED_DEF) --out $(BUILD)/signoff/ci-tile-early -j $(SIGNOFF_JOBS))

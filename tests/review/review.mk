@@ -78,3 +78,71 @@ review-mutants: $(REVIEW_MUTANT_BENCHES)
 	done; \
 	echo "$$caught passed, $$missed failed"; \
 	[ $$missed = 0 ]
+
+# Proof that the root gates' tile_reset term changes no tile output
+#
+# The gates task is a prove run per tile on the top's control logic, both
+# gate copies and the original tile. The idle and resume tasks are one-edge
+# runs on two tiles, and their cover twins show that the start state they
+# assume exists. Any result but PASS fails the target.
+REVIEW_PROOF_EDIT = 43s/| tile_reset |/| 8'd0 |/
+REVIEW_PROOF_TILES = 0 1 2 3 4 5 6 7
+REVIEW_PROOF_STEPS = idle resume idle_cover resume_cover
+
+# $(call review_proof_setup,FOLDER,SED_ARGUMENTS) copies the gates with one
+# line changed into FOLDER, renamed for the miter
+define review_proof_setup
+rm -rf $(1); mkdir -p $(1); ln -s $(CURDIR) $(1)/root; \
+sed $(2) rtl/top/mdg_tile_gates.sv > $(1)/changed.sv; \
+changed=$$(diff rtl/top/mdg_tile_gates.sv $(1)/changed.sv | grep -c '^>' || true); \
+[ "$$changed" = 1 ] || { echo "FAIL the edit changes $$changed lines of rtl/top/mdg_tile_gates.sv, not one"; exit 1; }; \
+sed 's/^module mdg_tile_gates (/module mdg_tile_gates_mutant (/' $(1)/changed.sv > $(1)/mdg_tile_gates_mutant.sv; \
+grep -q '^module mdg_tile_gates_mutant (' $(1)/mdg_tile_gates_mutant.sv || { echo "FAIL module header of mdg_tile_gates not found"; exit 1; }
+endef
+
+REVIEW_PROOF_JOBS = $(foreach tile,$(REVIEW_PROOF_TILES),gates_tile$(tile):$(tile):gates) \
+  $(foreach step,$(REVIEW_PROOF_STEPS),$(step):0:$(step))
+
+# Each job is NAME:TILE:TASK. The jobs run SIM_THREADS at a time.
+review-proof:
+	@dir=$(REVIEW_BUILD)/proof; $(call review_proof_setup,$$dir,-e "$(REVIEW_PROOF_EDIT)"); \
+	run() { \
+	  sed "s/-G TILE=0 /-G TILE=$$2 /" tests/review/tile_gates_proof.sby > $$dir/$$1.sby; \
+	  start=$$(date +%s); \
+	  (cd $$dir && TMPDIR=/tmp sby -f $$1.sby $$3) > $$dir/$$1.log 2>&1 && rc=0 || rc=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$rc = 0 ] && grep -q 'DONE (PASS, rc=0)' $$dir/$$1.log; then \
+	    echo "PASS $$1 ($$seconds s)"; \
+	  else \
+	    echo "FAIL $$1 ($$seconds s): $$(grep -m 1 -E 'DONE|ERROR' $$dir/$$1.log)"; \
+	  fi > $$dir/$$1.verdict; \
+	}; \
+	running=0; \
+	for job in $(REVIEW_PROOF_JOBS); do \
+	  name=$${job%%:*}; rest=$${job#*:}; \
+	  run $$name $${rest%%:*} $${rest#*:} & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(SIM_THREADS) ]; then wait; running=0; fi; \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for job in $(REVIEW_PROOF_JOBS); do \
+	  verdict=$$dir/$${job%%:*}.verdict; \
+	  if [ -s $$verdict ]; then cat $$verdict; else echo "FAIL $${job%%:*}: no verdict"; fi; \
+	  if grep -q '^PASS' $$verdict 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# The bad input holds the cfg_open term at 0 instead, which loses a register
+# access to an idle tile. The gates task must find the counterexample.
+review-proof-selftest:
+	@dir=$(REVIEW_BUILD)/proof_selftest; $(call review_proof_setup,$$dir,-f tests/cases/gate_cfg_open.sed); \
+	cp tests/review/tile_gates_proof.sby $$dir/gates.sby; \
+	(cd $$dir && TMPDIR=/tmp sby -f gates.sby gates) > $$dir/gates.log 2>&1 && rc=0 || rc=$$?; \
+	if [ $$rc = 2 ] && grep -q 'DONE (FAIL, rc=2)' $$dir/gates.log; then \
+	  echo "caught  gate_cfg_open: $$(grep -m 1 'failed assertion' $$dir/gates.log | sed 's/.*summary: *//')"; \
+	  echo "1 passed, 0 failed"; \
+	else \
+	  echo "missed  gate_cfg_open: $$(grep -m 1 -E 'DONE|ERROR' $$dir/gates.log)"; echo "0 passed, 1 failed"; exit 1; \
+	fi
