@@ -211,10 +211,11 @@ Bench runs are named by their ``+test=`` argument.
        drives more of the spine: at 0x81 both address copies drive a full
        half, by an estimate about 1.4 mW more than at 0x03.
      - medium
-     - Not fixed. The testbench's ``two_tiles`` run (locked for this release)
-       enables tiles 0 and 1, as the specification's table of runs says. The power of
-       other pairs is not measured.
-     - ``make power-report`` (0x03 only); open in ``top-07``
+     - In release 1.2 a pair bench derived from the locked ``two_tiles`` run
+       takes any tile enable, and every pair is measured. At 0x81 the top
+       draws 1.7 mW more than at 0x03 on release 1.1 and 0.8 mW more on
+       release 1.2, and the worst pair, 0x84, stays at 31.5% of full load.
+     - ``make power-pairs``; ``power-03``, ``release-1.2``
    * - S12
      - The plan did not say which registers hold a gate open through stages 6
        to 8 of a beat.

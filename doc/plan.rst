@@ -272,9 +272,10 @@ The limit holds for any pair of tiles. The top draws most for tiles 0 and 7
 (0x81), which load both address copies of the head (0.86 mW for the second)
 and the two longest slices and branches. Each enabled tile draws its own
 full-load power, which differs by up to 1.6 mW between tiles with the
-workload's random configuration. On release 1.1 every one of the 28 pairs lay
-between 29.9% and 32.9% of full load, the worst being 0x84 (tiles 2 and 7,
-``power-03``).
+workload's random configuration. On release 1.2 every one of the 28 pairs lies
+between 28.6% and 31.5% of full load, the worst being 0x84 (tiles 2 and 7),
+and on release 1.1 they lay between 29.9% and 32.9% (``power-03``,
+``release-1.2``).
 
 Full load is the sustained workload in which every pin toggles every UI and
 the map index changes every cycle. With eight UIs a cycle, a pin that sends

@@ -217,3 +217,43 @@ ones too.
      - 0
      - 0
      - top 4,584 um2 of cells, 196,091 um2 die
+   * - `spine-01 <spine-01.rst>`_
+     - ``4f1a6b1``
+     - top
+     - causes of the top's repeaters on the layouts of release 1.1; global placement repeated with settings changed one at a time
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,606 buffers from global placement with the noise cures, 868 without
+   * - `power-03 <power-03.rst>`_
+     - ``4f1a6b1`` with the pair check
+     - tile and top
+     - power of all 28 pairs of tiles on the layouts of release 1.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - worst pair 0x84 at 32.9% of full load
+   * - `spine-02 <spine-02.rst>`_
+     - ``08b51da`` to ``fe15fdf``
+     - top
+     - eleven layouts A to K without the noise cures; sign-off of timing on eight of them
+     - +22.3 ps (J), +36.5 ps (K), sign-off
+     - 0
+     - +12.8 ps (J), +11.0 ps (K), sign-off
+     - 0
+     - not run
+     - 11,170 repair buffers and 2,261 inverters in the flow's report (J)
+   * - `release-1.2 <release-1.2.rst>`_
+     - ``6f33942`` (failed flat timing), ``fe15fdf``
+     - tile and top
+     - make signoff from a clean checkout, PASS at the second attempt; sign-off --release, PASS; hand-off
+     - tile +45.6 ps, top +36.5 ps
+     - 0
+     - tile +11.6 ps, top +11.0 ps
+     - 0
+     - 0
+     - top 3,388 um2 of cells, 25,124 placed, 196,091 um2 die

@@ -99,6 +99,13 @@ from ``make power-report``.
      - +22.3, +12.8 ps
      - 34.5 ps, 17.6 ps
      - 15.75 mW, 29.9%
+   * - K
+     - J with the input ports' hold buffers taken out and padded again in the ECO stage
+     - 11,329, 2,261
+     - 472, 373
+     - +36.5, +11.0 ps
+     - 34.5 ps, 17.6 ps
+     - 15.76 mW, 29.9%
 
 Noise cures (A, B, J)
 ---------------------
@@ -160,12 +167,16 @@ Neither was kept.
 Figures
 -------
 
-J is the flow that release 1.2 builds. At full load its top draws 15.75 mW
-(clock 3.39, registers 3.62, logic 8.48, leakage 0.26), two tiles 29.9% of
-full load and idle 3.5%. Its sign-off setup of +22.3 ps is an
-input path (``pg_addr[6]`` into ``u_scrambler.input_address[6]``) behind
-four hold delay cells, which its hold at FF needs. The release's own figures
-are in `release-1.2 <release-1.2.rst>`_.
+J is the flow of release 1.2's first ``make signoff``, and K, after that run
+failed flat timing on the inputs that J had padded for hold, the flow of the
+release (`release-1.2 <release-1.2.rst>`_). At full load J's top draws
+15.75 mW (clock 3.39, registers 3.62, logic 8.48, leakage 0.26), two tiles
+29.9% of full load and idle 3.5%. Its sign-off setup of +22.3 ps is an input
+path (``pg_addr[6]`` into ``u_scrambler.input_address[6]``) behind four
+delay cells that the tree stage put in for hold, and that the routed layout
+no longer needed. K takes 277 such buffers off the input ports and pads them
+again on the extracted wires, and its sign-off reads +36.5 ps of setup. The
+release's own figures are in that record.
 
 Not run
 -------
