@@ -300,13 +300,14 @@ Bench runs are named by their ``+test=`` argument.
        an output that sign-off reads at +40 ps would read -22 ps, and the
        flow no longer pads these outputs.
      - high
-     - Not fixed in release 1.2. The budgets count from the mean arrival,
-       which lies between the two, and against the mean the worst ``dq_*``
-       hold at FF is still positive on the released layout (integration
-       notes). The hand-off constraints give the budgets as plain delays with
-       the arrival that sign-off takes, and the integration notes give both
-       arrivals at each corner, so the chip can time the serializer's hold
-       against the late one.
+     - Not fixed in release 1.2. On its layout the reference register's
+       early and late arrivals at FF are 388.3 and 445.6 ps, and sign-off
+       reads the worst ``dq_*`` hold at FF as +57.8 ps against the early one.
+       That leaves about +29 ps against the midpoint of the two and about
+       +0.5 ps against the late one. The hand-off constraints give the
+       budgets as plain delays with the arrival that sign-off takes, and the
+       integration notes give both arrivals, so the chip can time the
+       serializer's hold against the late one.
      - Open. Sign-off hold at FF; ``make handoff``
    * - S22
      - Not a fault. A 550 um spine net needs repeaters at SS (about 1 ns of

@@ -12,7 +12,9 @@ on.
 The figures come from the signed-off layouts of release 1.1, the top's final
 DEF with sha256 ``12e9c285`` and the tile's with ``fe6fd894``, both from the
 release's ``make signoff`` (``runs/release-1.1.rst``), and each names the
-report it was read from.
+report it was read from. The section on the hand-off views gives those of
+release 1.2 (top DEF ``c9bc8eb0``, the same tile, ``runs/release-1.2.rst``),
+whose other figures are in its record and the README.
 
 Outline and placement
 ---------------------
@@ -454,7 +456,7 @@ three runs of the same extraction and differ only in the rounding of about 60
 of 1.08 million lines.
 
 The netlists leave out filler, decap and tap cells, as the gate-level runs do
-(36,244 instances at the top and 20,317 in the tile).
+(25,135 instances at the top and 20,317 in the tile in release 1.2).
 
 The SRAMs (``fakeram_256x128`` twice and ``fakeram_256x64`` once) have no layout
 in the kit and stay empty cells in ``minotaur_dg.gds``. The chip must merge
@@ -476,11 +478,12 @@ from the clock edge at the port, differ by corner and name no reference pin.
 The arrival added is the one that sign-off takes, the late arrival for the
 maximum delays and the early arrival for the minimum delays. For example, the
 ``dq_*`` outputs have a minimum output delay of 0 ps in the constraints. At FF
-the reference register's early arrival is 398.9 ps, so
+the reference register's early arrival is 388.3 ps on release 1.2, so
 ``minotaur_dg_FF.func.sdc`` gives every ``dq_*`` port a minimum output delay of
--398.9 ps (``logs/sdc_minotaur_dg_func_FF.log``). Note that this is about
-31 ps before the mean arrival at FF (429.8 ps above), and it is what sign-off
-checked.
+-388.3 ps (``logs/sdc_minotaur_dg_func_FF.log``). Note that this is about
+41 ps before the mean arrival at FF (429.8 ps in sign-off), and it is what
+sign-off checked. The late arrival is 445.6 ps, and against it the worst
+``dq_*`` hold at FF would read about 57 ps lower (design review S21).
 
 We add the arrival to the delays because timers disagree on which arrival of
 a reference pin an output check takes. The router's timer takes the early
@@ -519,12 +522,13 @@ gives the same six figures as its own session, within 0.01 ps. ``make
 handoff-bad`` shows the check failing. It adds
 ``tests/cases/handoff_shifted_reference.sdc`` to the FF mode, which sets the
 ``dq_*`` outputs' minimum delay to -500 ps, and the read-back stops on FF
-(on the release 1.1 layouts with an output hold of -40.3 ps).
+(on the release 1.2 layouts with an output hold of -47.1 ps).
 
-The figures below come from ``make handoff`` on the release 1.1 layouts (top DEF ``12e9c285``), read back with all three corners
-loaded on the layout flow's extraction (``logs/sdc_*_corners.log``). Sign-off's
-rows are from ``build/signoff/minotaur_dg/timing/func/*/sta.tsv`` of the
-release's sign-off run.
+The figures below come from ``make handoff`` on the release 1.2 layouts (top
+DEF ``c9bc8eb0``), read back with all three corners loaded on the layout
+flow's extraction (``logs/sdc_*_corners.log``). Sign-off's rows are from
+``build/signoff/minotaur_dg/timing/func/*/sta.tsv`` of the release's
+``signoff run --release``.
 
 .. list-table:: Worst slack read back with SS, TT and FF loaded, setup and hold, in ps
    :header-rows: 1
@@ -534,21 +538,21 @@ release's sign-off run.
      - TT
      - FF
    * - ``minotaur_dg`` func
-     - +21.88, +27.87
-     - +211.81, +16.98
-     - +296.76, +11.92
+     - +31.00, +34.71
+     - +201.47, +22.37
+     - +292.84, +12.27
    * - ``minotaur_dg`` func, ``dq_*`` only
-     - +132.24, +159.02
-     - +256.37, +95.91
-     - +325.78, +60.72
+     - +127.40, +166.39
+     - +252.31, +101.82
+     - +322.29, +64.60
    * - ``minotaur_dg`` mbist
-     - +21.88, +30.05
-     - +211.81, +19.74
-     - +296.76, +12.28
+     - +31.00, +34.71
+     - +201.47, +22.37
+     - +292.84, +12.27
    * - ``minotaur_dg`` shift
-     - +166.46, +27.87
-     - +356.09, +16.98
-     - +453.82, +11.92
+     - +32.73, +34.71
+     - +291.90, +22.37
+     - +431.62, +12.27
    * - ``minotaur_tile`` func
      - +42.16, +33.68
      - +149.45, +19.18
@@ -558,18 +562,18 @@ release's sign-off run.
      - +7,105.75, +19.18
      - +7,199.37, +11.78
    * - Sign-off, ``minotaur_dg`` func
-     - +31.21, +27.64
-     - +214.47, +16.83
-     - +299.36, +11.52
+     - +36.48, +33.25
+     - +202.52, +20.48
+     - +292.59, +10.97
    * - Sign-off, ``minotaur_dg`` func, ``dq_*`` only
-     - +131.65, +156.86
-     - +256.03, +93.21
-     - +325.13, +58.17
+     - +132.13, +152.77
+     - +259.20, +91.02
+     - +330.20, +57.80
 
 The hand-off reads the layout flow's extraction and sign-off its own, and
-most of the difference comes from there, 9.3 ps on the worst setup at SS.
-The two scripts were also run by hand with sign-off's extraction of the
-release run in place of the flow's. The top's func files then read within
+most of the difference comes from there, 5.5 ps on the worst setup at SS on
+release 1.2. On release 1.1 the two scripts were also run by hand with
+sign-off's extraction of the release run in place of the flow's. The top's func files then read within
 0.23 ps of sign-off's worst setup and hold at every corner, and the ``dq_*``
 outputs within 0.06 ps at TT and FF and 0.92 ps at SS. That run is not part
 of ``make handoff``.
