@@ -25,7 +25,8 @@ clean checkout of commit `fe15fdf` ([runs/release-1.2.rst](runs/release-1.2.rst)
 both levels give **SIGNOFF PASS** and every own check passes. `signoff run
 --release` then passed on both levels, and `make handoff` wrote the hand-off
 views from the same layouts. Every target of the specification and of the
-release is met, for every pair of tiles too.
+release is met, for every pair of tiles too. Noise was not analysed, and three
+rows of the design review stay open (S17, S19 and S21, below).
 
 All figures come from the runs named. Release 1.2's layouts are tile DEF
 `fe6fd894` (unchanged since release 1.0) and top DEF `c9bc8eb0`.
@@ -48,7 +49,7 @@ All figures come from the runs named. Release 1.2's layouts are tile DEF
 | Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.59% (tile 0.38% plus top 1.21%), VSS 1.28% | `make ir-report`, release-1.2, `fe15fdf` |
 | Idle standard-cell power | at most 15% of full load | 3.5% (3.8 mW of 108.0 mW) | `make power-report`, release-1.2, `fe15fdf` |
 | Two tiles active, tiles 0 and 1 | at most 35% of full load | 29.9% (32.3 mW of 108.0 mW) | same run |
-| Two tiles active, every pair | at most 35% of full load | 28.6% to 31.5%, the worst 0x84 (tiles 2 and 7, 34.1 mW) | `make power-pairs` on the same layouts ([runs/release-1.2.rst](runs/release-1.2.rst)) |
+| Two tiles active, every pair | at most 35% of full load | 28.6% to 31.5%, the worst 0x84 (tiles 2 and 7, 34.1 mW) | `make power-pairs` on the same layouts, built at `fe15fdf` outside the release checkout ([runs/release-1.2.rst](runs/release-1.2.rst)) |
 | Random data against full load | reported; over 1.25 breaks the IR margin | 0.89 times | `make power-report`, release-1.2, `fe15fdf` |
 | SLVT share | at most 32% of cells | 0.95% of the chip, 0% in the tiles | `make slvt-share`, release-1.2, `fe15fdf` |
 | Flip-flops behind clock gates | at least 92% | 98.69% (28,230 of 28,605) | `make gating-share`, release-1.2, `fe15fdf` |
