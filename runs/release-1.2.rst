@@ -203,6 +203,14 @@ bench's random configuration (12.2 mW), so 0x84 is the worst pair, at 31.5%
 against the specification's 35%. No other pair is worse, since all 28 were
 measured (`power-03 <power-03.rst>`_ explains the two terms).
 
+CI
+--
+
+CI's ``make test`` ran on a clean clone of ``f86f9ab`` (the release commit
+with the review proof and its CI lines) with an empty HOME and 4 sign-off
+jobs, beside the top's ``signoff run --release``: "14 passed, 0 failed" in 32
+minutes. The commits after it change records and documents only.
+
 Not done
 --------
 
