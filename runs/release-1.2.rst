@@ -206,8 +206,8 @@ measured (`power-03 <power-03.rst>`_ explains the two terms).
 CI
 --
 
-CI's ``make test`` ran on a clean clone of ``f86f9ab`` (the release commit
-with the review proof and its CI lines) with an empty HOME and 4 sign-off
+CI's ``make test`` ran on a clean clone of ``f86f9ab`` (the commit after the release
+commit, which adds the review proof and its CI lines) with an empty HOME and 4 sign-off
 jobs, beside the top's ``signoff run --release``: "14 passed, 0 failed" in 32
 minutes. The commits after it change records and documents only.
 
