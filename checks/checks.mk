@@ -389,3 +389,4 @@ ir-top-estimate:
 
 include checks/power.mk
 include checks/spine_wires.mk
+include checks/crosstalk.mk

@@ -482,6 +482,79 @@ sign-off extraction gives each spine net's coupling capacitance as a share of
 its total. On release 1.1 the head's nets had a mean share of 57% and a worst
 of 89% (``make spine-wires``).
 
+Crosstalk
+~~~~~~~~~
+
+Sign-off grounds every coupling capacitance once, as if each neighbour held
+still. The project bounds what switching neighbours can do to the timing
+with ``make crosstalk`` (``checks/crosstalk.py``), on the parasitics of each
+level's own sign-off run:
+
+* Setup at SS takes each net's coupling capacitance twice on the late
+  arrivals (the launch clock and the data), as if every neighbour switched
+  the other way, and not at all on the early arrivals (the capture clock).
+  Hold at FF takes it the other way round. OpenSTA reads the same SPEF twice
+  under on-chip variation, ``read_spef -max -keep_capacitive_coupling
+  -coupling_reduction_factor 2`` and ``read_spef -min
+  -keep_capacitive_coupling -coupling_reduction_factor 0``, and keeps common
+  clock path pessimism removal. Without ``-keep_capacitive_coupling`` the
+  timer reads any factor above 0 as 1: on the tile's net ``net1574`` (0.064
+  fF to ground and 0.105 fF of coupling) it gave 0.169 fF of wire at factors
+  0.5, 1, 2 and 3, and 0.273 fF at 2 with the option.
+* The same constraints as sign-off: 27 ps and 8 ps of uncertainty and 5%
+  derates, in every mode of the level (the tile's func and shift, the top's
+  func, shift and mbist), on the tile alone, the top alone with the tile's
+  timing views, and flat with the top's and each tile's parasitics. The
+  timer leaves ``read_spef -path`` out of a reading with ``-min`` or
+  ``-max`` (on release 1.2's layouts 172,568 drivers stayed unannotated,
+  against 2,442 in a plain reading), so the flat sessions read one SPEF
+  that ``checks/spef_flatten.py`` writes: the tile's parasitics in every
+  instance, with each net that crosses a tile's edge joined at the tile pin
+  into one network. In a plain reading that file leaves the same 2,442
+  drivers unannotated, all without a load, and none in part.
+* Slew and capacitance at SS under the late view, against the library's
+  and the constraints' limits (design review S19).
+* Each level, mode and corner is read a second time as sign-off reads it,
+  and the report gives, for each class of paths (tile inputs, tile
+  internals, tile outputs; ``pg_*`` inputs, table words into the spine
+  head, head to branch, branch to tile, tile to branch, ``dq_*`` outputs,
+  SRAM paths), the worst slack of both readings, the loss between them, and
+  the nets of the bound's worst path with their coupling shares and clock
+  arrivals.
+* It fails on a negative slack or a broken limit under the bound, on a
+  missing SPEF, timing view or corner, and on a session that gives no
+  summary. ``make crosstalk-selftest`` shows each of these failures.
+
+The bound ignores timing windows. A windowed reading, in which a neighbour
+that cannot switch in the victim's window (another clock's net, a net held
+by case analysis in that mode, a quiet net) counts once, may stand in for a
+path that misses the bound only through such neighbours; release 1.3 uses
+none.
+
+Input budgets count from the clock arrival at a reference register near
+the mean (Clock distribution). Under the bound that register's arrival takes
+the late view where it launches an input and the capturing register the
+early view, and the timer credits no common clock path between a reference
+pin and a register (its reports show a credit of 0.00 on every input path).
+The check adds the credit that the timer gives register paths: the late less
+the early arrival at the last clock pin that the reference register's and
+the capturing register's clock paths share. It walks the input paths from
+the worst by raw slack until one whose raw slack is not negative, beyond
+which no credit can matter, and fails if 2,000 paths do not reach one. The
+report gives the raw figure beside the credited one.
+
+Clock nets. ``make crosstalk`` lists the clock nets of each level in three
+classes (the top's trunks and tile branches, the rest of the trees above
+the leaves, the leaves) with their coupling shares. For each net it
+estimates the peak of a pulse that neighbours can couple onto it while its
+driver holds it: the lesser of the charge that the coupling shares,
+Cc / (Cc + Cg + pins), and Cc times the driver's holding resistance and the
+wire's, over a neighbour's edge of 10 ps (the ramp bound for a victim held
+through a resistance). The holding resistance is the largest slope of the
+driver's SS delay tables against load. The check fails if any estimate
+reaches half the supply, the switching threshold of the clock buffers and
+gates that the net drives.
+
 Power grid
 ~~~~~~~~~~
 

@@ -28,6 +28,7 @@ test:
 	$(call ci_step,review-proof-selftest,$(MAKE) review-proof-selftest)
 	$(call ci_step,pair-bench,$(MAKE) pair-bench pair-bench-selftest power-pairs-selftest)
 	$(call ci_step,spine-wires-selftest,$(MAKE) spine-wires-selftest)
+	$(call ci_step,spef-flatten-selftest,$(MAKE) spef-flatten-selftest)
 	$(call ci_step,tile-early,signoff run signoff/minotaur_tile.toml --early $(TILE_PLACED_DEF) --out $(BUILD)/signoff/ci-tile-early -j $(SIGNOFF_JOBS))
 	$(call ci_step,top-synth,$(MAKE) synth-top)
 	$(call ci_step,top-early,signoff run signoff/minotaur_dg.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci-top-early -j $(SIGNOFF_JOBS))
@@ -161,9 +162,9 @@ handoff-bad:
 # signed off before the top, whose levels check reads the tile's run, and
 # then the project's own checks run. Only SIGNOFF PASS counts for a level.
 SIGNOFF_LOG = $(BUILD)/signoff-all
-OWN_SIGNOFF_CHECKS = tile-check top-check scan-shift flat-timing clock-skew clock-slew \
-	slvt-share gating-share power-report power-breakdown ir-report bist-gates bench-x tile-regs review-tests \
-	review-bist spine-wires
+OWN_SIGNOFF_CHECKS = tile-check top-check scan-shift flat-timing crosstalk clock-skew clock-slew \
+	slvt-share gating-share power-report power-breakdown power-pairs ir-report bist-gates bench-x tile-regs \
+	review-tests review-bist spine-wires
 
 # Both levels' runs write runs/signoff.csv; CI cannot record, so only this
 # target does.

@@ -1,0 +1,68 @@
+# Crosstalk bound of the tile alone, the top alone and flat, in every mode
+#
+# Each level is read from the parasitics of its own sign-off run, once as
+# sign-off reads them and once with the coupling taken twice on the late
+# side and not at all on the early side (checks/crosstalk.py). Eight timer
+# sessions run side by side with two threads each; a flat session under the
+# bound holds about 6 GB.
+
+.PHONY: crosstalk crosstalk-selftest spef-flatten-selftest
+
+XT_DIR = $(OWN_DIR)/crosstalk
+XT_TIMER = sta -no_init -no_splash -exit -threads 2
+XT_JOBS ?= 6
+XT_LEVELS ?= tile top flat
+XT_TOP_PARASITICS ?= $(BUILD)/signoff/minotaur_dg/parasitics
+XT_TILE_PARASITICS ?= $(BUILD)/signoff/minotaur_tile/parasitics
+XT_TILE_LIB ?= $(TILE_DIR)/minotaur_tile_CORNER.lib
+XT_LATE ?= 2
+XT_EARLY ?= 0
+XT_ARGS = --timer "$(XT_TIMER)" --jobs $(XT_JOBS) --top-netlist $(OWN_TOP_NETLIST) \
+	--tile-netlist $(OWN_TILE_NETLIST) --tile-lib $(XT_TILE_LIB) --levels $(XT_LEVELS)
+
+crosstalk:
+	@$(OWN_TILE_NETLIST_STEP)
+	@$(if $(filter-out tile,$(XT_LEVELS)),$(OWN_TOP_NETLIST_STEP))
+	@$(call check_timed,crosstalk,$(PYTHON) checks/crosstalk.py $(XT_ARGS) \
+	  --top-parasitics $(XT_TOP_PARASITICS) --tile-parasitics $(XT_TILE_PARASITICS) \
+	  --late-factor $(XT_LATE) --early-factor $(XT_EARLY) --work $(XT_DIR) --report $(XT_DIR)/crosstalk.rpt)
+
+# Self-test on the built tile: the check must fail a factor that breaks the
+# tile's paths (coupling taken six times on the late side), a missing
+# parasitics folder, and a session log without its summary line.
+XT_CASE = $(PYTHON) checks/crosstalk.py --timer "$(XT_TIMER)" --jobs $(XT_JOBS) --levels tile \
+	--tile-netlist $(OWN_TILE_NETLIST) --tile-parasitics $(XT_TILE_PARASITICS)
+
+crosstalk-selftest:
+	@$(OWN_TILE_NETLIST_STEP)
+	@mkdir -p $(CHECKS_DIR) $(XT_DIR)-selftest/logs; passed=0; failed=0; \
+	$(call check_case,crosstalk_factor_6,$(XT_CASE) --late-factor 6 --work $(XT_DIR)-selftest/factor_6,^FAIL tile func SS: setup under the bound) \
+	$(call check_case,crosstalk_no_parasitics,$(PYTHON) checks/crosstalk.py --timer "$(XT_TIMER)" --levels tile \
+	  --tile-netlist $(OWN_TILE_NETLIST) --tile-parasitics $(XT_DIR)-selftest/no_such_folder \
+	  --work $(XT_DIR)-selftest/missing,missing file .*no_such_folder/SS.spef) \
+	rm -f $(XT_DIR)-selftest/logs/*; cp $(XT_DIR)-selftest/factor_6/*.log $(XT_DIR)-selftest/logs/; \
+	sed -i '/^summary /d' $(XT_DIR)-selftest/logs/tile_func_slow_bound.log; \
+	$(call check_case,crosstalk_no_summary,$(XT_CASE) --from-logs $(XT_DIR)-selftest/logs \
+	  --work $(XT_DIR)-selftest/unread,tile_func_slow_bound: no summary line) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# Self-test of the flat SPEF, on small hand-written files: a net that
+# crosses the tile's edge is joined into one network, and a tile net that
+# reaches two nets of the top stops it.
+SPEF_CASES = $(CASES)/spef_flatten
+
+spef-flatten-selftest:
+	@mkdir -p $(CHECKS_DIR); passed=0; failed=0; \
+	if $(PYTHON) checks/spef_flatten.py --top $(SPEF_CASES)/top.spef --block $(SPEF_CASES)/tile.spef \
+	  --instances u_tile_0 --out $(CHECKS_DIR)/selftest_flat.spef > $(CHECKS_DIR)/selftest_spef_join.log 2>&1 \
+	  && grep -q '1 joined at tile pins' $(CHECKS_DIR)/selftest_spef_join.log \
+	  && grep -q '^3 u_tile_0:a u_tile_0/i1:A 5$$' $(CHECKS_DIR)/selftest_flat.spef; then \
+	  passed=$$((passed + 1)); echo "passed spef_join"; \
+	else \
+	  failed=$$((failed + 1)); echo "missed spef_join: $$(tail -n 1 $(CHECKS_DIR)/selftest_spef_join.log)"; \
+	fi; \
+	$(call check_case,spef_two_nets,$(PYTHON) checks/spef_flatten.py --top $(SPEF_CASES)/top_two.spef \
+	  --block $(SPEF_CASES)/tile_two_ports.spef --instances u_tile_0 --out $(CHECKS_DIR)/selftest_flat_two.spef,^FAIL u_tile_0/a reaches 2 nets of the top) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
