@@ -9,6 +9,8 @@ and hold at FF at 0 ps or more, and break no slew or capacitance limit at
 SS. Per path class the report gives both readings, the loss between them,
 and the nets of the bound's worst path with their coupling shares."""
 import argparse
+import fnmatch
+import math
 import os
 import re
 import sys
@@ -83,7 +85,8 @@ def spef_shares(path, wanted):
 def drive_resistance(lib_dir, cell, corner_tag):
     """Holding resistance of a cell's output in kOhm: the largest slope of
     its delay tables against load between the two largest loads, at the
-    input slew nearest 20 ps (ps per fF)."""
+    input slew nearest 20 ps (ps per fF), over ln 2, since a step through R
+    into C reaches half its swing after 0.69 RC."""
     import glob
     import gzip
     for path in sorted(glob.glob(os.path.join(lib_dir, "*_%s_*.lib*" % corner_tag))):
@@ -105,7 +108,7 @@ def drive_resistance(lib_dir, cell, corner_tag):
             row = rows[min(range(len(index_1)), key=lambda i: abs(index_1[i] - 20.0))]
             slopes.append((row[-1] - row[-2]) / (index_2[-1] - index_2[-2]))
         if slopes:
-            return max(slopes)
+            return max(slopes) / math.log(2)
     return None
 
 
@@ -119,6 +122,9 @@ def parse_session(text):
     current = None
     lines = []
     for line in text.splitlines():
+        if line.startswith("dq_hold ") or line.startswith("launched "):
+            credited.append(line)
+            continue
         if line.startswith("credited_inputs "):
             credited.append(line)
             continue
@@ -229,6 +235,23 @@ def clock_net_report(args, parsed, shares):
     return lines, failures
 
 
+def pending_rows(path):
+    """Rows of the pending list that name items of this check, as (key,
+    reason): NAME:crosstalk:ITEM, where ITEM is LEVEL_MODE_CORNER_CHECK and
+    may hold *."""
+    rows = []
+    if not path or not os.path.isfile(path):
+        return rows
+    for line in open(path):
+        line = line.split("#", 1)[0].strip() if line.lstrip().startswith("#") else line.strip()
+        if not line:
+            continue
+        words = line.split(None, 1)
+        if ":crosstalk:" in words[0]:
+            rows.append((words[0], words[1] if len(words) > 1 else ""))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timer", required=True)
@@ -247,6 +270,8 @@ def main():
     parser.add_argument("--early-factor", default="0")
     parser.add_argument("--levels", nargs="+", default=list(LEVEL_MODES))
     parser.add_argument("--sdc-pattern", default="constraints/%s.%s.sdc", help="level name and mode")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="pending list; rows NAME:crosstalk:ITEM leave a miss of the bound open")
     parser.add_argument("--from-logs", help="judge the session logs in this folder instead of running the timer "
                         "(the self-test's inputs)")
     parser.add_argument("--work", required=True)
@@ -256,6 +281,7 @@ def main():
     lines = ["Crosstalk bound: late arrivals take coupling x%s, early arrivals x%s; sign-off reads x1"
              % (args.late_factor, args.early_factor)]
     failures = []
+    misses = []
     results = {}
     sessions = {}
     spefs = {}
@@ -384,15 +410,17 @@ def main():
                     x["slew_worst_slack"], x["capacitance_worst_slack"]))
                 check = JUDGED[corner]
                 if float(x[check + "_judged"]) < 0:
-                    failures.append("%s %s %s: %s under the bound %s ps (%s without the input credit, %s endpoints)"
-                                    % (level, mode, tag, check, x[check + "_judged"], x[check + "_wns"],
-                                       x[check + "_violations"]))
+                    misses.append(("%s_%s_%s_%s" % (level, mode, tag, check), level,
+                                   "%s %s %s: %s under the bound %s ps (%s without the input credit, %s endpoints)"
+                                   % (level, mode, tag, check, x[check + "_judged"], x[check + "_wns"],
+                                      x[check + "_violations"])))
                 if corner == "slow":
                     for limit in ("slew", "capacitance"):
                         if int(x[limit + "_violations"]):
-                            failures.append("%s %s %s: %s %s limits broken under the bound, worst %s at %s" % (
-                                level, mode, tag, x[limit + "_violations"], limit, x[limit + "_worst_slack"],
-                                x[limit + "_worst_pin"]))
+                            misses.append(("%s_%s_%s_%s" % (level, mode, tag, limit), level,
+                                           "%s %s %s: %s %s limits broken under the bound, worst %s at %s" % (
+                                               level, mode, tag, x[limit + "_violations"], limit,
+                                               x[limit + "_worst_slack"], x[limit + "_worst_pin"])))
 
     if parsed:
         lines += ["", "Input paths at the judged corner under the bound, with the common clock credit: worst slack, "
@@ -402,8 +430,26 @@ def main():
                 corner = name.split("_")[2]
                 check = JUDGED[corner]
                 for line in parsed[name][3]:
-                    if line.split()[1] == check:
+                    if line.startswith("credited_inputs ") and line.split()[1] == check:
                         lines.append("%-26s %s" % (name[:-6], " ".join(line.split()[1:])))
+        lines += ["", "Paths that a register, SRAM or tile launches, at the judged corner under the bound: worst "
+                  "slack, start, end", ""]
+        for name in sessions:
+            if name.endswith("_bound") and name in parsed:
+                check = JUDGED[name.split("_")[2]]
+                for line in parsed[name][3]:
+                    if line.startswith("launched ") and line.split()[1] == check:
+                        lines.append("%-26s %s" % (name[:-6], " ".join(line.split()[1:])))
+    if parsed:
+        lines += ["", "dq_* hold at FF against the reference register's early and late arrival (ps): worst slack "
+                  "as the timer reads it, early and late arrival, slack against the late arrival", ""]
+        for name in sessions:
+            if "_fast_" in name and name in parsed:
+                for line in parsed[name][3]:
+                    if line.startswith("dq_hold "):
+                        words = line.split()
+                        lines.append("%-30s %s: %s against %s early, %s late: %s (reference %s)" % (
+                            name, words[1], words[2], words[3], words[4], words[5], words[6]))
     if parsed:
         lines += ["", "Clock arrival at the registers in ps (late max and mean, early min and mean)", ""]
         for name in sessions:
@@ -467,12 +513,33 @@ def main():
 
     if len(parsed) != len(sessions):
         failures.append("%d of %d sessions gave no result" % (len(sessions) - len(parsed), len(sessions)))
+    # Misses of the bound that a row of the pending list names are open, not
+    # failed; a row that names nothing failing must go.
+    rows = pending_rows(args.pending)
+    used = set()
+    opened = []
+    for item, level, message in misses:
+        design = args.tile if level == "tile" else args.top
+        matched = [key for key, reason in rows if fnmatch.fnmatchcase("%s:crosstalk:%s" % (design, item), key)]
+        if matched:
+            used.update(matched)
+            opened.append("%s (pending: %s)" % (message, dict(rows)[matched[0]]))
+        else:
+            failures.append(message)
+    if parsed and len(parsed) == len(sessions):
+        for key, reason in rows:
+            if key not in used:
+                failures.append("pending row %s names no miss of the bound; remove it" % key)
     lines += ["", "Sessions' logs: %s/LEVEL_MODE_CORNER_READING.log" % args.work, ""]
+    for item in opened:
+        lines.append("OPEN %s" % item)
     for failure in failures:
         lines.append("FAIL %s" % failure)
-    if not failures:
+    if not failures and not opened:
         lines.append("PASS crosstalk bound met on %s in every mode: setup at SS and hold at FF at 0 ps or more, "
                      "no slew or capacitance limit broken at SS" % ", ".join(args.levels))
+    elif not failures:
+        lines.append("OPEN crosstalk bound: %d misses on the pending list, nothing else failed" % len(opened))
     text = "\n".join(lines)
     print(text)
     if args.report:

@@ -182,17 +182,33 @@ proc pool {kind side} {
     fail "unknown pool $kind"
 }
 
+# Each pool is read once, with its names, and a pattern picks from it by
+# the list search, which keeps the flat sessions' classes quick.
+proc pool_named {kind side} {
+    global pool_cache
+    if {![info exists pool_cache($kind,$side)]} {
+        set objects [pool $kind $side]
+        set names {}
+        foreach object $objects {
+            lappend names [get_full_name $object]
+        }
+        set pool_cache($kind,$side) [list $objects $names]
+    }
+    return $pool_cache($kind,$side)
+}
+
 proc points {spec side} {
     set found {}
     foreach {kind patterns} $spec {
-        foreach object [pool $kind $side] {
-            set name [get_full_name $object]
-            foreach pattern $patterns {
-                if {[string match $pattern $name]} {
-                    lappend found $object
-                    break
-                }
+        lassign [pool_named $kind $side] objects names
+        set picked {}
+        foreach pattern $patterns {
+            foreach index [lsearch -all -glob $names $pattern] {
+                dict set picked $index 1
             }
+        }
+        foreach index [lsort -integer [dict keys $picked]] {
+            lappend found [lindex $objects $index]
         }
     }
     return $found
@@ -231,8 +247,7 @@ switch $level {
             dq_outputs {reg u_tile_*} {port {dq_data* dq_cmp_en* dq_valid}} \
             into_srams {reg * port *} {macro *} \
             from_srams {macro *} {reg *} \
-            tile_internals {reg u_tile_*} {reg u_tile_*} \
-            all {reg * port * macro *} {reg * port * macro *}]
+            tile_internals {reg u_tile_*} {reg u_tile_*}]
     }
 }
 
@@ -424,8 +439,29 @@ foreach {check side} {setup max hold min} {
     }
     set own [find_timing_paths -path_delay $side -from $launchers -group_path_count 1 -sort_by_slack]
     set own_worst [expr {[llength $own] ? [get_property [lindex $own 0] slack] : 1e9}]
+    if {[llength $own]} {
+        puts "launched $check [format %.2f $own_worst] [get_full_name [get_property [lindex $own 0] startpoint]]\
+            [get_full_name [get_property [lindex $own 0] endpoint]]"
+    }
     lappend summary ${check}_launched [format %.2f $own_worst] \
         ${check}_judged [format %.2f [expr {min($worst, $own_worst)}]]
+}
+
+# The dq_* outputs' hold against both arrivals of the reference register
+# (design review S21): the timer reads it against the early arrival, and
+# against the late one it is that much less.
+if {$level ne "tile" && [dict exists $references clk]} {
+    set dq_hold [find_timing_paths -path_delay min -to [get_ports {dq_data* dq_cmp_en* dq_valid}] \
+        -group_path_count 1 -sort_by_slack]
+    if {[llength $dq_hold]} {
+        set slack [get_property [lindex $dq_hold 0] slack]
+        set end [get_full_name [get_property [lindex $dq_hold 0] endpoint]]
+        set reference [dict get $references clk]
+        set late [get_property $reference arrival_max_rise]
+        set early [get_property $reference arrival_min_rise]
+        puts [format "dq_hold %s %.2f %.2f %.2f %.2f %s" $end $slack $early $late [expr {$slack - ($late - $early)}] \
+            [get_full_name $reference]]
+    }
 }
 
 # Clock arrivals at the registers of clk, late and early

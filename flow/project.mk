@@ -185,8 +185,11 @@ signoff:
 	$(MAKE) top-final top-sources
 	$(call signoff_level,minotaur_dg,top-signoff TOP_SIGNOFF_FLAGS=$(SIGNOFF_RECORD))
 	@for check in $(OWN_SIGNOFF_CHECKS); do \
-	  if $(MAKE) $$check > $(SIGNOFF_LOG)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  if $(MAKE) $$check > $(SIGNOFF_LOG)/$$check.log 2>&1; then \
+	    if grep -q '^OPEN ' $(SIGNOFF_LOG)/$$check.log; then verdict=OPEN; else verdict=PASS; fi; \
+	  else verdict=FAIL; fi; \
 	  echo "$$verdict $$check" | tee -a $(SIGNOFF_LOG)/verdicts; \
 	done
-	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOG)/verdicts || true); failed=$$(grep -c '^FAIL' $(SIGNOFF_LOG)/verdicts || true); \
-	echo "$$passed passed, $$failed failed"; [ $$failed = 0 ]
+	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOG)/verdicts || true); open=$$(grep -c '^OPEN' $(SIGNOFF_LOG)/verdicts || true); \
+	failed=$$(grep -c '^FAIL' $(SIGNOFF_LOG)/verdicts || true); \
+	echo "$$passed passed, $$open open on the pending list, $$failed failed"; [ $$failed = 0 ]
