@@ -32,7 +32,7 @@ TILE_CHAINS = $(TILE_DIR)/scan_chains.txt
 #   $(call tile_stage,NAME,SCRIPT,INPUT,OUTPUT,EXTRA ENVIRONMENT,EXTRA FILES)
 define tile_stage
 $(TILE_DIR)/$(1).stamp: $(3) FORCE
-	@$$(call input_stamp,$$@,$(3) flow/tile/$(2).tcl $(6) $$(TILE_FLOW_FILES),$$(TILE_VT))
+	@$$(call input_stamp,$$@,$(3) flow/tile/$(2).tcl $(6) $$(TILE_FLOW_FILES),$$(TILE_VT) $(5))
 
 $(4): $(TILE_DIR)/$(1).stamp
 	@start=$$$$(date +%s); \
@@ -49,12 +49,13 @@ $(eval $(call tile_stage,5_stitch,scan_stitch,$(TILE_GPL),$(TILE_STITCH),FLOW_NE
 $(eval $(call tile_stage,6_place,place,$(TILE_STITCH),$(TILE_PLACE),FLOW_DEF_OUT=$(TILE_PLACED_DEF)))
 
 $(eval $(call tile_stage,7_cts,cts,$(TILE_PLACE),$(TILE_CTS),,flow/tile/report.tcl $(PNR_HOOKS)))
-$(eval $(call tile_stage,8_route,route,$(TILE_CTS),$(TILE_ROUTE),,flow/tile/report.tcl))
+$(eval $(call tile_stage,8_route,route,$(TILE_CTS),$(TILE_ROUTE),,flow/tile/report.tcl flow/common/clock_ndr.tcl))
 $(eval $(call tile_stage,9_finish,finish,$(TILE_ROUTE),$(TILE_FINISH),,flow/tile/report.tcl $(PNR_HOOKS)))
 # TILE_ECO_SPEF=build/signoff/minotaur_tile/parasitics has the ECO round
 # work from sign-off's extraction.
 TILE_ECO_SPEF ?=
-$(eval $(call tile_stage,eco,eco,$(TILE_FINISH),$(TILE_FINAL),FLOW_DEF_OUT=$(TILE_FINAL_DEF) TILE_ECO_SPEF=$(TILE_ECO_SPEF),flow/tile/report.tcl $(PNR_HOOKS) $(if $(TILE_ECO_SPEF),$(TILE_ECO_SPEF)/SS.spef $(TILE_ECO_SPEF)/FF.spef)))
+TILE_ECO_COUPLING ?= 2 0
+$(eval $(call tile_stage,eco,eco,$(TILE_FINISH),$(TILE_FINAL),FLOW_DEF_OUT=$(TILE_FINAL_DEF) TILE_ECO_SPEF=$(TILE_ECO_SPEF) TILE_ECO_COUPLING="$(TILE_ECO_COUPLING)",flow/tile/report.tcl flow/common/extract.tcl $(PNR_HOOKS) $(if $(TILE_ECO_SPEF),$(TILE_ECO_SPEF)/SS.spef $(TILE_ECO_SPEF)/FF.spef)))
 
 $(TILE_FINAL_DEF): $(TILE_FINAL)
 

@@ -181,3 +181,18 @@ proc check_supply_pins {} {
         error "[llength $open] supply pins are open, first [lrange $open 0 4]"
     }
 }
+
+# Extraction as sign-off makes it, by OpenROAD from a DEF of the design in
+# memory (flow/common/extract.tcl). The router's own extractor reads
+# coupling differently: on release 1.3's tile the crosstalk bound read
+# +6.3 ps of setup from it and -29.7 ps from sign-off's extraction.
+proc extract_as_signoff {def spef lefs} {
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_LEFS) $lefs
+    exec openroad -no_init -no_splash -exit -threads 4 flow/common/extract.tcl >& [file rootname $spef].log
+    if {![file exists $spef]} {
+        error "no parasitics in $spef, see [file rootname $spef].log"
+    }
+}

@@ -8,6 +8,12 @@ open_stage
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
+# Clock nets above the leaves keep twice the minimum spacing from their
+# neighbours (design review S17).
+source flow/common/clock_ndr.tcl
+create_ndr -name clock_spaced -spacing *2
+assign_clock_rules {clk} {} {* clock_spaced}
+
 # Global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment

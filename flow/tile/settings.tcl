@@ -53,5 +53,14 @@ set hold_margin 12
 # routing and ECO
 set route_adjustment 0.25
 set fill_cells {DECAP* FILLER*}
-set eco_setup_margin 5
-set eco_hold_margin 5
+# The ECO keeps the release's margins under sign-off's reading (setup
+# 40 ps, hold 10 ps) with a few picoseconds in hand, and a little under the
+# crosstalk bound.
+set eco_setup_margin 44
+set eco_hold_margin 12
+set eco_bound_setup_margin 4
+set eco_bound_hold_margin 3
+# One round: each reroute took back most of what the repair had gained
+# under the bound (-30.1, -37.3 and -15.9 ps before three rounds' repairs),
+# and sign-off's reading fell to 0.4 ps before the third (runs/xtalk-02.rst).
+set eco_rounds 1

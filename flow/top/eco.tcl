@@ -37,7 +37,7 @@ proc misses {} {
 # (flow/top/port_paths.tcl). Slew repair keeps a
 # tenth of each limit, because two nets that met their limits before a
 # round missed them by 10% after it.
-proc eco_round {name edits} {
+proc eco_round {name edits {setup_margin 20} {hold_margin 12}} {
     global block hold_cells results_dir reports_dir
     set before {}
     foreach inst [$block getInsts] {
@@ -50,10 +50,12 @@ proc eco_round {name edits} {
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 20
-    unset_dont_use $hold_cells
-    repair_hold 12 -max_buffer_percent 60
-    set_dont_use $hold_cells
+    repair_timing -setup -setup_margin $setup_margin
+    if {$hold_margin ne "none"} {
+        unset_dont_use $hold_cells
+        repair_hold $hold_margin -max_buffer_percent 60
+        set_dont_use $hold_cells
+    }
     repair_design -slew_margin 10
 
     # Only new and resized cells move.
@@ -110,6 +112,7 @@ remove_fillers
 # the estimates of the clock tree stage were up to 90 ps off for the tile
 # branches, and pads the input ports' hold anew. A second round repairs what
 # the first left.
+set latest $results_dir/eco_1.spef
 eco_round eco_1 {
     strip_input_hold
     balance_tiles
@@ -123,8 +126,42 @@ if {[misses]} {
     without_port_hold {pnr_repair_routed 20 12 $platform_dir/rcx_patterns.rules}
     set_dont_use $hold_cells
     time_extracted $results_dir/eco_2.spef
+    set latest $results_dir/eco_2.spef
     report_stage eco_2
     puts [format "ECO eco_2: setup %.1f ps, hold %.1f ps after the rounds" [worst_slack -max] [worst_slack -min]]
+}
+
+# Crosstalk bound
+#
+# A round on the bound's reading of the extracted wires (doc/plan.rst,
+# Crosstalk): the late arrivals take each coupling capacitance the first
+# factor of TOP_ECO_COUPLING times and the early arrivals the second's, so
+# that the repair sizes cells and repeaters for the coupled load and mends
+# the slews that coupling breaks. It repairs no hold: delay cells put in
+# against the bound's hold reading lengthened paths that only the shift
+# mode times (the reset's bound from axi_rst_n, -92.6 ps in trial x2). A
+# last round under sign-off's reading follows where the first left a miss.
+proc read_bound {spef} {
+    lassign $::env(TOP_ECO_COUPLING) late early
+    read_spef -max -keep_capacitive_coupling -coupling_reduction_factor $late $spef
+    read_spef -min -keep_capacitive_coupling -coupling_reduction_factor $early $spef
+}
+if {[info exists ::env(TOP_ECO_COUPLING)] && $::env(TOP_ECO_COUPLING) ne ""} {
+    # the wires as sign-off extracts them
+    set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
+    foreach vt $::env(TOP_VT) {
+        lappend lefs $lef_dir/asap7sc7p5t_28_[string map {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+    }
+    lappend lefs $lef_dir/fakeram_256x128.lef $lef_dir/fakeram_256x64.lef $::env(TOP_TILE_VIEWS)/minotaur_tile.lef
+    set latest $results_dir/eco_bound_in.spef
+    extract_as_signoff $results_dir/eco_bound_in.def $latest $lefs
+    read_bound $latest
+    report_stage eco_bound_before
+    puts [format "ECO bound: setup %.1f ps, hold %.1f ps before the round" [worst_slack -max] [worst_slack -min]]
+    eco_round eco_bound [list read_bound $latest] 4 none
+    if {[misses]} {
+        eco_round eco_3 {} 20 12
+    }
 }
 
 # Fill again

@@ -8,6 +8,49 @@ set ::clock_tree_built 1
 open_top_stage 7_cts
 set_propagated_clock [all_clocks]
 pnr_repair_effort
+set block [ord::get_db_block]
+
+# Clock nets above the leaves keep twice the minimum spacing from their
+# neighbours, and the long stages of the tile branches and trunks twice the
+# width too (design review S17).
+source flow/common/clock_ndr.tcl
+create_ndr -name clock_wide -spacing *2 -width *2
+create_ndr -name clock_spaced -spacing *2
+assign_clock_rules {clk axi_clk tck} {minotaur_tile} \
+    {*_branch* clock_wide *clock_root* clock_wide *_clock_pin clock_wide * clock_spaced}
+
+# Signal nets whose pins span more than 60 um, the spine's, the tile
+# branches' and the dq_* wires among them (2,517 nets on release 1.3's
+# layout), keep twice the minimum spacing from their neighbours. That takes
+# their coupling capacitance down where the crosstalk bound found the spine's
+# paths slowest (doc/plan.rst, Crosstalk; runs/xtalk-02.rst).
+set long_net_span 60
+create_ndr -name long_spaced -spacing *2
+set long_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    if {$span > $long_net_span} {
+        $net setNonDefaultRule [$block findNonDefaultRule long_spaced]
+        incr long_nets
+    }
+}
+puts "long_spaced on $long_nets nets over $long_net_span um"
 
 # Global route
 global_route -congestion_report_file $reports_dir/8_grt_congestion.rpt -verbose
