@@ -32,7 +32,7 @@ crosstalk:
 # parasitics folder, a session log without its summary line and a pending
 # row that names no miss, and leave a miss that a pending row names open.
 XT_CASE = $(PYTHON) checks/crosstalk.py --timer "$(XT_TIMER)" --jobs $(XT_JOBS) --levels tile \
-	--tile-netlist $(OWN_TILE_NETLIST) --tile-parasitics $(XT_TILE_PARASITICS)
+	--tile-netlist $(OWN_TILE_NETLIST) --tile-parasitics $(XT_TILE_PARASITICS) --pending /dev/null
 
 crosstalk-selftest:
 	@$(OWN_TILE_NETLIST_STEP)
@@ -45,7 +45,7 @@ crosstalk-selftest:
 	sed -i '/^summary /d' $(XT_DIR)-selftest/logs/tile_func_slow_bound.log; \
 	$(call check_case,crosstalk_no_summary,$(XT_CASE) --from-logs $(XT_DIR)-selftest/logs \
 	  --work $(XT_DIR)-selftest/unread,tile_func_slow_bound: no summary line) \
-	printf 'minotaur_tile:crosstalk:tile_*_SS_setup  self-test row\n' > $(XT_DIR)-selftest/pending_open; \
+	printf 'crosstalk:tile:*_SS_setup  self-test row\n' > $(XT_DIR)-selftest/pending_open; \
 	if $(XT_CASE) --from-logs $(XT_DIR)-selftest/factor_6 --pending $(XT_DIR)-selftest/pending_open \
 	  --work $(XT_DIR)-selftest/open > $(CHECKS_DIR)/selftest_crosstalk_open.log 2>&1 \
 	  && grep -q '^OPEN tile func SS: setup under the bound' $(CHECKS_DIR)/selftest_crosstalk_open.log; then \
@@ -53,9 +53,9 @@ crosstalk-selftest:
 	else \
 	  failed=$$((failed + 1)); echo "missed crosstalk_open: $$(tail -n 1 $(CHECKS_DIR)/selftest_crosstalk_open.log)"; \
 	fi; \
-	printf 'minotaur_tile:crosstalk:tile_*_FF_hold  self-test row that names no miss\n' > $(XT_DIR)-selftest/pending_stale; \
+	printf 'crosstalk:tile:mbist_*  self-test row that names no miss\n' > $(XT_DIR)-selftest/pending_stale; \
 	$(call check_case,crosstalk_stale_row,$(XT_CASE) --from-logs $(XT_DIR)-selftest/factor_6 --pending $(XT_DIR)-selftest/pending_stale \
-	  --work $(XT_DIR)-selftest/stale,pending row minotaur_tile:crosstalk:tile_.*_FF_hold names no miss) \
+	  --work $(XT_DIR)-selftest/stale,pending row crosstalk:tile:mbist_. names no miss) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 

@@ -237,8 +237,9 @@ def clock_net_report(args, parsed, shares):
 
 def pending_rows(path):
     """Rows of the pending list that name items of this check, as (key,
-    reason): NAME:crosstalk:ITEM, where ITEM is LEVEL_MODE_CORNER_CHECK and
-    may hold *."""
+    reason): crosstalk:LEVEL:MODE_CORNER_CHECK, which may hold *. The
+    sign-off command takes rows whose first part names none of its
+    configurations as the project's own."""
     rows = []
     if not path or not os.path.isfile(path):
         return rows
@@ -247,7 +248,7 @@ def pending_rows(path):
         if not line:
             continue
         words = line.split(None, 1)
-        if ":crosstalk:" in words[0]:
+        if words[0].startswith("crosstalk:"):
             rows.append((words[0], words[1] if len(words) > 1 else ""))
     return rows
 
@@ -271,7 +272,7 @@ def main():
     parser.add_argument("--levels", nargs="+", default=list(LEVEL_MODES))
     parser.add_argument("--sdc-pattern", default="constraints/%s.%s.sdc", help="level name and mode")
     parser.add_argument("--pending", default="signoff/pending",
-                        help="pending list; rows NAME:crosstalk:ITEM leave a miss of the bound open")
+                        help="pending list; rows crosstalk:LEVEL:ITEM leave a miss of the bound open")
     parser.add_argument("--from-logs", help="judge the session logs in this folder instead of running the timer "
                         "(the self-test's inputs)")
     parser.add_argument("--work", required=True)
@@ -410,14 +411,14 @@ def main():
                     x["slew_worst_slack"], x["capacitance_worst_slack"]))
                 check = JUDGED[corner]
                 if float(x[check + "_judged"]) < 0:
-                    misses.append(("%s_%s_%s_%s" % (level, mode, tag, check), level,
+                    misses.append(("crosstalk:%s:%s_%s_%s" % (level, mode, tag, check), level,
                                    "%s %s %s: %s under the bound %s ps (%s without the input credit, %s endpoints)"
                                    % (level, mode, tag, check, x[check + "_judged"], x[check + "_wns"],
                                       x[check + "_violations"])))
                 if corner == "slow":
                     for limit in ("slew", "capacitance"):
                         if int(x[limit + "_violations"]):
-                            misses.append(("%s_%s_%s_%s" % (level, mode, tag, limit), level,
+                            misses.append(("crosstalk:%s:%s_%s_%s" % (level, mode, tag, limit), level,
                                            "%s %s %s: %s %s limits broken under the bound, worst %s at %s" % (
                                                level, mode, tag, x[limit + "_violations"], limit,
                                                x[limit + "_worst_slack"], x[limit + "_worst_pin"])))
@@ -519,8 +520,7 @@ def main():
     used = set()
     opened = []
     for item, level, message in misses:
-        design = args.tile if level == "tile" else args.top
-        matched = [key for key, reason in rows if fnmatch.fnmatchcase("%s:crosstalk:%s" % (design, item), key)]
+        matched = [key for key, reason in rows if fnmatch.fnmatchcase(item, key)]
         if matched:
             used.update(matched)
             opened.append("%s (pending: %s)" % (message, dict(rows)[matched[0]]))

@@ -1,5 +1,6 @@
 # Pictures of the clock network of the routed top over the faint layout,
-# with its buffers and clock gates marked: the whole die, and its centre
+# its nets coloured by their routing rule and its buffers and clock gates
+# marked: the whole die, and its centre
 
 source flow/common/load.tcl
 
@@ -112,18 +113,26 @@ foreach net [$block getNets] {
     }
 }
 
-# Largest network first, in the brightest highlight colours. The GUI's
-# highlight groups have fixed colours, and the key names them.
-set roots [lsort -command {apply {{a b} {
-    global nets
-    expr {[llength $nets($b)] - [llength $nets($a)]}
-}}} $roots]
+# The nets are coloured by their routing rule: twice the width and
+# spacing, twice the spacing, or the default rule. The GUI's highlight
+# groups have fixed colours, and the key names them.
 set buffer_colour "#ff5050"
 set gate_colour white
-set highlight_groups {2 0 3 1}
+set rule_groups {clock_wide 2 clock_spaced 0 CTS_NDR_0 1 {} 3}
+set rule_texts {clock_wide "twice the width and spacing" clock_spaced "twice the spacing" CTS_NDR_0 "twice the spacing, the tree builder's rule" {} "default rule"}
 set highlight_colours {2 cyan 0 lime 3 magenta 1 yellow}
-if {[llength $roots] > [llength $highlight_groups]} {
-    error "[llength $roots] clock ports, more than the [llength $highlight_groups] highlight colours"
+foreach rule [dict keys $rule_groups] {
+    set ruled($rule) {}
+}
+foreach root $roots {
+    foreach net $nets($root) {
+        set rule [$net getNonDefaultRule]
+        set rule_name [expr {$rule eq "NULL" ? "" : [$rule getName]}]
+        if {![dict exists $rule_groups $rule_name]} {
+            error "clock net [$net getName] has the unknown rule $rule_name"
+        }
+        lappend ruled($rule_name) $net
+    }
 }
 
 # The centre: the two tiles nearest the middle of the die and every other
@@ -205,17 +214,20 @@ proc mark {insts colour size glyph} {
 
 # Key in the upper right corner of the picture
 proc key {area microns_per_pixel} {
-    global roots nets buffers gates highlight_groups highlight_colours margin buffer_colour gate_colour
+    global roots nets buffers gates highlight_colours margin buffer_colour gate_colour
     set x [expr {[lindex $area 2] - $margin - 10 * $microns_per_pixel}]
     set y [expr {[lindex $area 3] - $margin - 16 * $microns_per_pixel}]
     set step [expr {24 * $microns_per_pixel}]
     set buffer_count 0
     set gate_count 0
-    foreach root $roots group [lrange $highlight_groups 0 [llength $roots]-1] {
+    global ruled rule_groups rule_texts
+    dict for {rule group} $rule_groups {
         set colour [dict get $highlight_colours $group]
         add_label -position [list $x $y] -anchor "right center" -color $colour -size 16 \
-            "$root, [llength $nets($root)] nets"
+            "[dict get $rule_texts $rule], [llength $ruled($rule)] clock nets"
         set y [expr {$y - $step}]
+    }
+    foreach root $roots {
         incr buffer_count [llength $buffers($root)]
         incr gate_count [llength $gates($root)]
     }
@@ -240,7 +252,7 @@ proc save {area path} {
 }
 
 proc draw {} {
-    global tiles macros roots nets highlight_groups die_area centre_area
+    global tiles macros roots nets die_area centre_area
 
     # Cells and signal wires faint, the grid and the fill hidden. Layer
     # colours are read as #RRGGBBAA.
@@ -262,8 +274,9 @@ proc draw {} {
         gui::selection_add_inst [$inst getName]
     }
 
-    foreach root $roots group [lrange $highlight_groups 0 [llength $roots]-1] {
-        foreach net $nets($root) {
+    global ruled rule_groups
+    dict for {rule group} $rule_groups {
+        foreach net $ruled($rule) {
             gui::highlight_net [$net getName] $group
         }
     }
