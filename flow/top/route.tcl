@@ -25,7 +25,7 @@ assign_clock_rules {clk axi_clk tck} {minotaur_tile} \
 # their coupling capacitance down where the crosstalk bound found the spine's
 # paths slowest (doc/plan.rst, Crosstalk; runs/xtalk-02.rst).
 set long_net_span 60
-create_ndr -name long_spaced -spacing *2
+create_ndr -name long_spaced -spacing {M1:M6 *2 M7:M9 *1}
 set long_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
