@@ -45,7 +45,7 @@ crosstalk-selftest:
 	sed -i '/^summary /d' $(XT_DIR)-selftest/logs/tile_func_slow_bound.log; \
 	$(call check_case,crosstalk_no_summary,$(XT_CASE) --from-logs $(XT_DIR)-selftest/logs \
 	  --work $(XT_DIR)-selftest/unread,tile_func_slow_bound: no summary line) \
-	printf 'crosstalk:tile:*_SS_setup  self-test row\n' > $(XT_DIR)-selftest/pending_open; \
+	printf 'crosstalk:tile:*  self-test row\n' > $(XT_DIR)-selftest/pending_open; \
 	if $(XT_CASE) --from-logs $(XT_DIR)-selftest/factor_6 --pending $(XT_DIR)-selftest/pending_open \
 	  --work $(XT_DIR)-selftest/open > $(CHECKS_DIR)/selftest_crosstalk_open.log 2>&1 \
 	  && grep -q '^OPEN tile func SS: setup under the bound' $(CHECKS_DIR)/selftest_crosstalk_open.log; then \

@@ -260,7 +260,7 @@ def main():
     parser.add_argument("--top", default="minotaur_dg")
     parser.add_argument("--tile", default="minotaur_tile")
     parser.add_argument("--tiles", type=int, default=8)
-    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-netlist", default="", help="needed for the top and flat levels")
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--top-parasitics", help="folder of the top's SS.spef and FF.spef")
     parser.add_argument("--tile-parasitics", help="folder of the tile's SS.spef and FF.spef")
