@@ -528,6 +528,9 @@ def main():
             failures.append(message)
     if parsed and len(parsed) == len(sessions):
         for key, reason in rows:
+            level_part = key.split(":")[1] if key.count(":") >= 2 else "*"
+            if not any(fnmatch.fnmatchcase(level, level_part) for level in args.levels):
+                continue
             if key not in used:
                 failures.append("pending row %s names no miss of the bound; remove it" % key)
     lines += ["", "Sessions' logs: %s/LEVEL_MODE_CORNER_READING.log" % args.work, ""]
