@@ -8,7 +8,9 @@ plan later added S1 to S3, and the plan of release 1.1 (clock gates at the
 clock root, per-tile spine head, hold at the ``dq_*`` outputs) was read the
 same way, which added S6 to S16. The plan of release 1.2 (noise cures kept on
 glitch-sensitive nets only, the register tree's leaf slew, the reading of the
-``dq_*`` hold) added S17 to S23. Each row gives the failing case, its severity, the
+``dq_*`` hold) added S17 to S23, and that of release 1.3 (the crosstalk bound,
+the clock nets' routing rules and the spacing of long nets) S24 to S31. Each
+row gives the failing case, its severity, the
 fix now in the plan and the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -255,12 +257,18 @@ Bench runs are named by their ``+test=`` argument.
        A pulse coupled onto an enabled tile's clock branch between edges would
        act as an extra edge, and that tile's 32 pins would fall out of step.
      - high
-     - No change in release 1.2. The cures never acted on clock nets, which
-       the tree builder makes and repair leaves alone, so turning them off
-       changed nothing there. The tree builder gives part of each register
-       tree its default non-default rule, and the leaf nets and the tile
-       branches have none. Noise on the clock nets was not analysed.
-     - Open. Sign-off clocks (slew and skew, without coupling)
+     - Release 1.3 routes every clock net above the leaves with twice the
+       minimum spacing, and the top's trunks and tile branches with twice
+       the width too. ``make crosstalk`` estimates the peak of a pulse that
+       neighbours can couple onto each clock net, against half the supply.
+       On release 1.2 the top's leaves reached 52.1% and its trunks 49.0%;
+       on release 1.3 the worst are the top's trunks at 49.7%
+       (``axi_clk_registers_branch10431``), its leaves at 43.5% and the
+       tile's at 37.4%. The estimate takes every neighbour as switching at
+       once against a driver held through its table slope over ln 2, so the
+       trunks' margin of 0.3 points is that of a bound, not of a simulation.
+     - Closed by run: ``make crosstalk`` in the release run
+       (``release-1.3``)
    * - S18
      - Some nets that the cures no longer cover are not timed between
        registers of one clock: the TAP's logic ahead of its registers, which
@@ -280,10 +288,14 @@ Bench runs are named by their ``+test=`` argument.
        other way raise a net's load by its coupling share (57% mean, 89% at
        worst on the head's nets), and its edge past the limit.
      - medium
-     - Not fixed in release 1.2. Sign-off and the flow read slews with the
-       coupling grounded, and no limit asks for a crosstalk check. The record
-       gives the spine's worst coupling share on the released layout.
-     - Open. ``make spine-wires`` (coupling shares); sign-off electrical
+     - ``make crosstalk`` reads slew and capacitance at SS with every
+       coupling capacitance taken twice. On release 1.2 seventeen slew limits
+       broke at the top that way, the worst by 60.4 ps. On release 1.3 none
+       breaks on the tile alone (19.8 ps of slack left), the top alone
+       (31.7 ps) or flat (release run), with the long nets spaced and the
+       ECO's bound round repairing slews against the coupled load.
+     - Closed by run: ``make crosstalk`` in the release run
+       (``release-1.3``)
    * - S20
      - The leaves' 45 ps aim is set at SS while the clock-pin limit is read
        at the typical corner. By the ratio of the insertion delays the pins
@@ -323,3 +335,75 @@ Bench runs are named by their ``+test=`` argument.
      - none
      - The plan says "registers of one clock, or of clocks generated from it".
      - Sign-off setup and hold in every mode at SS and FF
+   * - S24
+     - The top repairs no hold under the bound, which reads hold at FF only.
+       Paths between branch registers and tiles cross two trees that share
+       no clock path below the port, over about 700 ps of insertion at SS.
+     - high
+     - Hold under the bound is reported at SS and FF for every level and
+       mode, and its misses at the top and flat stand on the pending list
+       with their figures. Repairing them in the flow broke the shift mode
+       twice (``xtalk-02``, x2 and x6); a trunk that the register tree and
+       the tile branches share would cut the spread at its cause and was not
+       tried in release 1.3.
+     - Open. ``make crosstalk``; signoff/pending
+   * - S25
+     - The bound moves edges only, so a glitch on a quiet data net is never
+       checked. A spine net held by a small buffer over 200 um, with most of
+       its capacitance coupled, can take a pulse past the threshold when
+       neighbours of the other tree switch near its capture edge.
+     - high
+     - Not fixed. The pulse estimate runs on clock nets only; data nets
+       between registers of one clock are covered by the timing-window
+       argument of the plan (Spine wires), which the bound does not check.
+     - Open. Not analysed
+   * - S26
+     - The credit for the common clock path includes the whole difference
+       between twice and none of the coupling on the shared trunk. For setup,
+       launch and capture are a cycle apart and their neighbours need not
+       switch alike.
+     - medium
+     - No change. The timer gives register paths the same credit, and the
+       check gives input paths no more than that.
+     - ``make crosstalk`` (raw and credited input figures side by side)
+   * - S27
+     - The external edge of an input does not follow coupling on the
+       reference register's clock path, and the walk reads one path per
+       endpoint, so a second path to a register with less credit could end
+       worse.
+     - medium
+     - No change. The raw figure, with no credit, is reported beside the
+       credited one for every input path class.
+     - ``make crosstalk``
+   * - S28
+     - Factors of two and zero bound the coupling only for edges of similar
+       slew. A spine net near the 320 ps limit beside a fast neighbour can
+       see more than twice its coupling.
+     - medium
+     - Not fixed. No circuit simulation of the spine's nets was run.
+     - Open. Not analysed
+   * - S29
+     - The table words cross ``u_tile_3`` and ``u_tile_4`` on M7 above the
+       tiles' M6 wires, and each level's parasitics come from its own
+       extraction, so neither holds the coupling between them.
+     - medium
+     - Not fixed. The flat SPEF joins the levels at the tile pins only.
+     - Open. Not analysed
+   * - S30
+     - The 10 ps neighbour edge of the pulse estimate is assumed, the table
+       slope understates a driver's holding resistance, and half the supply
+       leaves no margin for supply drop.
+     - medium
+     - The holding resistance is now the slope over ln 2, and the report
+       gives each class's worst estimate with its net. The 10 ps edge and
+       the 50% threshold stand as stated in the plan.
+     - ``make crosstalk`` (clock nets)
+   * - S31
+     - Twice the spacing on 2,517 nets in the crowded spine band comes with
+       no overflow figure, and the wider branches toggle at idle ahead of
+       the tile gates.
+     - medium
+     - Recorded: global routing ended with 6 tracks of overflow on 3 edges
+       (release 1.2: 12 on 12), and idle, two-tile and pair power come from
+       the release run.
+     - ``xtalk-02``; ``release-1.3``

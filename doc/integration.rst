@@ -404,6 +404,25 @@ shifted all 37 chains with these lengths and parities on the signed-off layouts
 of release 1.1. The ports of chains 0 to 31, ``scan_in[32]`` and ``scan_out[32]`` to
 ``scan_out[35]`` are on the south edge, and the others on the north edge.
 
+Crosstalk
+---------
+
+Sign-off times the block with every coupling capacitance grounded once. The
+project also bounds what switching neighbours can do (``make crosstalk``,
+method in the plan's section Crosstalk): setup at SS with each net's coupling
+capacitance taken twice on the late arrivals and not at all on the early
+ones, hold at FF the other way round, with the same constraints, derates and
+uncertainty, on the tile alone, the top alone and flat. The block's wires
+were extracted alone, so coupling to the chip's wires beside its edges is
+not in these figures.
+
+Every clock net above the leaves is routed with twice the minimum spacing,
+and the top's trunks and tile branches with twice the width too. Signal nets
+whose pins span more than 60 um are routed with twice the spacing on M1 to
+M6.
+
+CROSSTALK_FIGURES
+
 Hand-off views
 --------------
 

@@ -201,12 +201,65 @@ the outputs' hold with 8,062 delay cells, and sign-off then read it as +92 ps
 at worst. The hand-off constraints state each corner's port budgets as plain
 delays, so that every timer reads them alike (integration notes).
 
+Each check counts the port budgets from the register that
+``at_mean_arrival`` picks in its own session, the one nearest the mean
+arrival of the registers that the session times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Registers in the mean
+     - Reference on release 1.2's layout
+   * - Sign-off, the flow, the top alone under the crosstalk bound
+     - The top's own (the tiles are timing views)
+     - ``u_regfile.g_matrix[17].lo[6]``
+   * - Flat timing (``make flat-timing``), flat under the bound
+     - Every register of the top and the eight tiles, 86% of them in the tiles
+     - A tile's register, ``u_tile_3`` or ``u_tile_7``
+   * - The tile alone
+     - The tile's own
+     - A tile register near the tile's mean
+
+The chip sees the top's ports, so the sign-off's reference is the one that
+the hand-off constraints write into their plain delays (integration notes).
+Flat timing checks the paths across the tiles' edges, which no other check
+times as register paths. Its port figures count from a tile register, which
+sits behind a tile branch instead of the register tree, and they are reported
+but not compared with sign-off's. On release 1.2 flat timing read the
+``pg_addr`` inputs at +2.4 ps where sign-off read +36.5 ps for that reason.
+
 The register tree of ``clk`` has about 3,900 sinks spread over the whole die,
 and its size is set by the slew that its leaves aim at. The tree builder's own
 aim of 36 ps at SS gave 483 leaf buffers, eight registers each. The leaves now
 aim at 45 ps, which the sign-off's clock-pin limit of 60 ps at the typical
 corner leaves room for. An aim of 55 ps halved the leaves, but the clock pins
 then read 57.9 ps at the typical corner (``spine-02``).
+
+Every clock net above the leaves has a non-default routing rule (design
+review S17). The 63 nets of the top's trunks and tile branches, whose stages
+run about 130 um, get twice the minimum width and spacing, and the other
+nets above the leaves twice the spacing (270 at the top and 215 in each
+tile). That takes a neighbour's coupling off the clock where it reaches the
+most registers, and for the tile it was the larger part of closing the
+crosstalk bound (``xtalk-02``, x1). The leaves keep the default rule: spacing
+them as well (338 more nets at the top) bought 27 ps of the bound's setup
+and cost 12 ps of its hold (x4). The rules took the tile's nets above the
+leaves from a mean coupling share of 31.8% (83.3% at worst) to 25.9%
+(58.9%), and the top's from 20.9% to 19.6%. The top's trunks and branches
+kept theirs (26.8% before, 29.6% after): most of it is to wires that cross
+above and below, which spacing does not reach. Coupled pulses on the clock
+nets are estimated by ``make crosstalk`` (Crosstalk, below). The worst
+estimate is 49.7% of the supply, on a trunk of ``axi_clk``, against 52.1% on
+a leaf of release 1.2's top.
+
+Under the bound the register tree of ``clk`` and the tile branches share no
+clock path below the port, since each starts at its own root buffer beside
+the port. A path from a branch register into a tile, or from a tile back to
+a branch register, therefore takes one tree's late view and the other's
+early view over about 700 ps of insertion at SS, with no common path to
+credit. Those paths carry the largest misses of the bound at the flat level
+(Crosstalk).
 
 Clock gating and power
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -452,11 +505,36 @@ west on M4 and M6, with some M2 near the head, where nearly all of them share
 the band. At SS a regular-threshold BUFx2 drives 214 to 240 um of this wire and a
 BUFx4 243 to 325 um before its edge reaches the library's 320 ps transition
 limit, and a chain of them is fastest with a repeater every 120 to 210 um
-(``make spine-wires``). The repair puts repeaters on these nets only where the
-timing at SS or that limit needs them, and the sign-off reads both with the
-coupling capacitance grounded. Keeping the long spine nets
-on M4 and above was tried and left more overflow at global route
-(``spine-02``).
+(``make spine-wires``). Keeping the long spine nets on M4 and above was tried
+and left more overflow at global route (``spine-02``).
+
+Their spacing is set by crosstalk. On release 1.2 the head's nets coupled a
+mean 44.7% and up to 88.5% of their wire capacitance to their neighbours,
+and the crosstalk bound (Crosstalk, below) read the register bus from the
+head to the branches 371 ps worse than sign-off, at -241 ps of setup
+(``xtalk-01``). Three changes close the spine's paths at the cause
+(``xtalk-02``):
+
+* Every signal net whose pins span more than 60 um (2,744 nets on release
+  1.3's layout: the spine's, the tile branches', the ``dq_*`` wires and the
+  SRAM buses) is routed with twice the minimum spacing on M1 to M6. On its
+  own this took the top's worst setup under the bound before the ECO's
+  bound round from -171 ps to -76 ps, and after it the head-to-branch paths
+  from -76.5 ps to +56.9 ps (trials x3 and x5, on the router's extraction).
+  On M7 as well, the detailed router could not finish (x11).
+* Every clock net above the leaves keeps twice the minimum spacing (Clock
+  distribution).
+* The top's ECO stage has a round that reads the extracted wires under the
+  bound and repairs setup and the slew limits against it, so that cells and
+  repeaters are sized for the coupled load. It repairs no hold against the
+  bound. In a trial whose round did, its delay cells lengthened a path that
+  only the shift mode times (``axi_rst_n`` to ``u_axi_slave.response[0]``,
+  -92.6 ps), and in another, which repaired the hold of every register
+  path, sign-off's reading fell to -766 ps in shift (x2, x6). The tile's ECO
+  round repairs setup and hold under the bound, then under sign-off's
+  reading. Both ECOs read the wires as sign-off extracts them, by OpenROAD
+  from a DEF, since the router's own extraction read the tile's bound
+  36 ps better (x9).
 
 The router's noise cures are off except on the nets where a glitch does
 harm: the inputs of the reset synchronizers of ``rst_n`` and ``axi_rst_n`` and
@@ -468,19 +546,11 @@ timed against, or reaches registers through a net that case analysis holds
 and no timing window bounds. Every other net runs between registers of one
 clock, or of clocks generated from it. A glitch on it matters only if it
 reaches the capturing register within that register's setup and hold window,
-and a late edge only if it eats the path's slack. What keeps the spine safe
-is its timing: every path keeps 20 ps of setup and 10 ps of hold at sign-off
-beyond the 27 ps and 8 ps of uncertainty and the 5% derates, and the
-repeaters keep every edge within the transition limit as sign-off reads it
-(S19 in the design review). No spacing or shields
-were added. With the cures on, the repair had put a repeater every 25 to
-35 um on nearly every net into or beside the tiles, 11,700 buffers at global
-placement alone (``spine-01``).
-
-Noise was not analysed, and no limit of the specification asks for it. The
-sign-off extraction gives each spine net's coupling capacitance as a share of
-its total. On release 1.1 the head's nets had a mean share of 57% and a worst
-of 89% (``make spine-wires``).
+and a late or early edge only as far as the bound reads it. No failing path
+of the bound asked for a cure, and none was turned on again. With the cures
+on, the repair had put a repeater every 25 to 35 um on nearly every net into
+or beside the tiles, 11,700 buffers at global placement alone
+(``spine-01``).
 
 Crosstalk
 ~~~~~~~~~
@@ -526,10 +596,11 @@ level's own sign-off run:
   summary. ``make crosstalk-selftest`` shows each of these failures.
 
 The bound ignores timing windows. A windowed reading, in which a neighbour
-that cannot switch in the victim's window (another clock's net, a net held
-by case analysis in that mode, a quiet net) counts once, may stand in for a
-path that misses the bound only through such neighbours; release 1.3 uses
-none.
+that cannot switch in the victim's window (a net held by case analysis in
+that mode, a quiet net, or a net of a synchronous clock whose edges fall
+outside the window) counts once, may stand in for a path that misses the
+bound only through such neighbours. A net of ``tck`` can switch at any time
+against ``clk``. Release 1.3 uses no windowed reading.
 
 Input budgets count from the clock arrival at a reference register near
 the mean (Clock distribution). Under the bound that register's arrival takes
@@ -551,7 +622,8 @@ driver holds it: the lesser of the charge that the coupling shares,
 Cc / (Cc + Cg + pins), and Cc times the driver's holding resistance and the
 wire's, over a neighbour's edge of 10 ps (the ramp bound for a victim held
 through a resistance). The holding resistance is the largest slope of the
-driver's SS delay tables against load. The check fails if any estimate
+driver's SS delay tables against load over ln 2. The 10 ps edge is assumed,
+not measured. The check fails if any estimate
 reaches half the supply, the switching threshold of the clock buffers and
 gates that the net drives.
 

@@ -257,3 +257,23 @@ ones too.
      - 0
      - 0
      - top 3,388 um2 of cells, 25,124 placed, 196,091 um2 die
+   * - `xtalk-01 <xtalk-01.rst>`_
+     - ``27f1e39`` (check) on release 1.2's layouts
+     - tile, top and flat
+     - the crosstalk bound on sign-off's extraction, every mode
+     - bound: tile -41.4 ps, top -241.1 ps
+     - n/a
+     - bound: tile -2.5 ps, top -62.3 ps
+     - n/a
+     - n/a
+     - 17 slew limits broken at the top under the bound
+   * - `xtalk-02 <xtalk-02.rst>`_
+     - trial worktrees of ``71abc60`` to ``a245af4``
+     - tile and top
+     - trials x1 to x11 of the fixes, to GDS, read by the crosstalk bound
+     - bound at the top -241.1 ps (1.2) to -19.1 ps raw (x5)
+     - n/a
+     - see the record
+     - 6 tracks on 3 edges (x5, x11)
+     - 0 (x5); 556 (x11 before its fix)
+     - two tiles 30.1% of full load (x5, x7, x8)

@@ -7,10 +7,10 @@ at a time. Each trial is a worktree of the project with its own build
 folder, started from release 1.2's databases, with the tile and the top
 rebuilt from the first stage that the change touches, at six threads (the
 tile of x1 and x2 at four; the tile came out the same, DEF ``8de8059b``, at
-six). Each was read by ``make crosstalk`` on the flow's own extraction
-(``final.spef`` of each level, which is made with the same rules and cut
-resistances as sign-off's); the release's figures come from sign-off's
-extraction (``release-1.3``).
+six). Trials x1 to x6 read the flow's own extraction (``final.spef`` of each
+level, written by the router's extractor); x9 found that it differs from
+sign-off's. Each was read by ``make crosstalk``; the release's figures come from
+sign-off's extraction (``release-1.3``).
 
 Trials
 ------
@@ -72,6 +72,50 @@ The top's figures in the sign-off reading columns are those of the same
 inputs from its reference register as sign-off does. The bound's figures of
 x1 to x5 were read before the check credited the common clock path on
 input paths; x6's with it.
+
+Later trials
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+     - Kept
+   * - x7
+     - x5, and the top's bound round kept off super-low cells
+     - Two tiles 30.1% of full load, as x5 (``make power-report``: 32.83 of 109.10 mW)
+     - no
+   * - x8
+     - x7, and the trunks and tile branches at single width
+     - Two tiles 30.1% (32.85 of 109.19 mW)
+     - no
+   * - x9
+     - x5, and both ECOs reading the wires as sign-off extracts them (OpenROAD from a DEF) instead of the router's extraction
+     - Tile: sign-off's reading +45.9 / +12.1 ps, bound -22.4 / +4.4 ps (DEF ``7057510`` on sign-off's extraction)
+     - yes: release 1.3
+   * - x10
+     - x9 with three rounds of tile ECO, each extracted again
+     - Bound before each round's repair -30.1, -37.3 and -15.9 ps; sign-off's reading before the third 0.4 ps
+     - no
+   * - x11
+     - x9, long nets spaced on M1 to M6 only
+     - The top's detailed routing had stopped at 556 violations (549 shorts on M7) after 13 passes with the rule on M7 too; on M1 to M6 it routed clean
+     - yes: release 1.3
+
+x9 came from a finding of the release's own check: on the tile of x2, which
+the router's extraction read at +6.3 ps under the bound, sign-off's
+extraction read -29.7 ps. The router extracts coupling differently. OpenROAD
+run on a DEF of the design, with the platform's rules and cut resistances
+and one process corner, wrote SPEF files equal to sign-off's, line for line
+past the header, for both levels (12 s for the tile, 38 s for the top). Both
+ECOs now read those.
+
+With x9 the top's ECO read -138.6 ps of setup and -129.1 ps of hold under the
+bound before its bound round; after that round and a last round under
+sign-off's reading the flow read +58.8 ps of setup. Its figures under the
+bound and sign-off's are those of the release run (``release-1.3``).
 
 What each trial showed
 ----------------------
