@@ -292,7 +292,7 @@ Bench runs are named by their ``+test=`` argument.
        coupling capacitance taken twice. On release 1.2 seventeen slew limits
        broke at the top that way, the worst by 60.4 ps. On release 1.3 none
        breaks on the tile alone (19.8 ps of slack left), the top alone
-       (31.7 ps) or flat (release run), with the long nets spaced and the
+       (31.7 ps) or flat (19.8 ps), with the long nets spaced and the
        ECO's bound round repairing slews against the coupled load.
      - Closed by run: ``make crosstalk`` in the release run
        (``release-1.3``)

@@ -421,7 +421,38 @@ and the top's trunks and tile branches with twice the width too. Signal nets
 whose pins span more than 60 um are routed with twice the spacing on M1 to
 M6.
 
-CROSSTALK_FIGURES
+The ports' margins at the top, alone, on release 1.3's layout (``make
+crosstalk`` in the release run), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Sign-off's reading
+     - Under the bound
+   * - ``pg_*`` inputs, setup at SS
+     - +101.7
+     - -77.6
+   * - ``pg_*`` inputs, hold at FF
+     - +25.4
+     - -81.0
+   * - ``dq_*`` outputs, setup at SS
+     - +187.6
+     - +221.7
+   * - ``dq_*`` outputs, hold at FF, against the reference register's early arrival
+     - +63.4
+     - +75.2
+   * - ``dq_*`` outputs, hold at FF, against its late arrival
+     - -3.5
+     - -83.6
+
+The input figures are raw, without the credit for the clock path that the
+reference register shares with the capturing ones. The bound takes the
+reference register's clock late and the capturing register's early by every
+coupling capacitance on their trees, and the block's own register paths miss
+it too (signoff/pending). The ``dq_*`` hold against the late arrival is
+the figure that a serializer timed against the late edge would see
+(design review S21).
 
 Hand-off views
 --------------

@@ -277,3 +277,13 @@ ones too.
      - 6 tracks on 3 edges (x5, x11)
      - 0 (x5); 556 (x11 before its fix)
      - two tiles 30.1% of full load (x5, x7, x8)
+   * - `release-1.3 <release-1.3.rst>`_
+     - ``d79b828`` (stopped), ``a245af4``
+     - tile and top
+     - make signoff from a clean checkout, PASS with the crosstalk bound open; sign-off --release, PASS; hand-off
+     - tile +45.8 ps, top +35.2 ps; bound: tile -22.4 ps, top -86.3 ps, flat -93.7 ps
+     - 0
+     - tile +12.1 ps, top +11.8 ps; bound: tile +4.4 ps, top -64.8 ps, flat -91.7 ps
+     - 6 tracks on 3 edges
+     - 0
+     - top 3,583.7 um2 of cells, 26,079 placed, 196,091 um2 die

@@ -61,8 +61,8 @@ Input paths carry the common clock credit; the raw figure is beside it.
      - -62.27 (-90.88)
      - 17, -60.40 ps
 
-The flat reading of release 1.2 was made after the flow was changed, with
-the final check (Flat, below). No capacitance limit broke under the bound. The bound moved the clock too:
+The flat reading of release 1.2 was made after the flow was changed (Flat,
+below). No capacitance limit broke under the bound. The bound moved the clock too:
 the mean arrival at the top's registers at SS went from 768.6 ps (late) and
 668.3 ps (early) as sign-off reads them to 858.2 ps and 582.8 ps, and at the
 tile's from 277.9 and 231.4 ps to 295.9 and 214.7 ps.
@@ -128,7 +128,13 @@ the release's check.
 Flat
 ----
 
-Not yet read on these layouts when the flow was changed.
+The flat reading of release 1.2's layouts was made later, with the check of
+the release run (``make crosstalk``'s sessions at ``74fec13``, with the flat
+SPEF of ``checks/spef_flatten.py``), in func and mbist; the shift sessions
+had not ended when this record was written. At SS the bound read setup at
+-241.14 ps (sign-off's reading +15.97 ps) and broke the same 17 slew limits
+as the top alone, the worst by 60.4 ps; at FF it read hold at -89.61 ps
+(+10.97 ps).
 
 What it asked for
 -----------------
