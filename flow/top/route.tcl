@@ -20,7 +20,7 @@ assign_clock_rules {clk axi_clk tck} {minotaur_tile} \
     {*_branch* clock_wide *clock_root* clock_wide *_clock_pin clock_wide * clock_spaced}
 
 # Signal nets whose pins span more than 60 um, the spine's, the tile
-# branches' and the dq_* wires among them (2,517 nets on release 1.3's
+# branches' and the dq_* wires among them (2,744 nets on release 1.3's
 # layout), keep twice the minimum spacing from their neighbours. That takes
 # their coupling capacitance down where the crosstalk bound found the spine's
 # paths slowest (doc/plan.rst, Crosstalk; runs/xtalk-02.rst).
