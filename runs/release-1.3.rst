@@ -247,6 +247,15 @@ their own sessions. At FF the top's functional mode read setup +303.6 ps and
 hold +13.7 ps, the ``dq_*`` outputs' hold +56.8 ps. ``make handoff-bad``
 caught its bad input (FF hold with the shifted reference).
 
+CI
+--
+
+``make test``, the command that ``.ci/run`` calls, ran on a clean clone of
+``6884abf`` (the release commit with records, notes and one comment) with
+an empty HOME and 4 sign-off jobs, in 34 minutes: "15 passed, 0 failed",
+the flat SPEF's self-test among them. ``.ci/run`` itself, with its package
+installs, was not run here.
+
 What stays open
 ---------------
 
