@@ -7,8 +7,11 @@ TOP_FLOW_FILES = flow/common/load.tcl flow/top/setup.tcl tools/flow.mk $(TOP_SDC
 # The ECO's reading of the crosstalk bound: coupling factors of the late and
 # the early arrivals (doc/plan.rst, Crosstalk)
 TOP_ECO_COUPLING ?= 2 0
+# Setup margin in ps that the leakage recovery keeps through each cell that it
+# changes, under the bound's reading (empty: no recovery)
+TOP_RECOVER_MARGIN ?= 4
 TOP_ENV = TOP_RESULTS=$(TOP_DIR) TOP_REPORTS=$(TOP_DIR)/reports TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
-	TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FUNC_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_ECO_COUPLING="$(TOP_ECO_COUPLING)"
+	TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FUNC_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_ECO_COUPLING="$(TOP_ECO_COUPLING)" TOP_RECOVER_MARGIN="$(TOP_RECOVER_MARGIN)"
 
 # Tile views
 #
@@ -58,7 +61,7 @@ TOP_TILE_VIEW_FILES = $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
 #   $(call top_stage,NAME,SCRIPT,INPUTS)
 define top_stage
 $(TOP_DIR)/$(1).stamp: $(3) FORCE
-	@$$(call input_stamp,$$@,$(3) flow/top/$(2).tcl $$(TOP_FLOW_FILES),$$(TOP_VT) $(if $(filter eco,$(2)),TOP_ECO_COUPLING=$$(TOP_ECO_COUPLING)))
+	@$$(call input_stamp,$$@,$(3) flow/top/$(2).tcl $$(TOP_FLOW_FILES),$$(TOP_VT) $(if $(filter eco,$(2)),TOP_ECO_COUPLING=$$(TOP_ECO_COUPLING) TOP_RECOVER_MARGIN=$$(TOP_RECOVER_MARGIN)))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	@start=$$$$(date +%s); \
@@ -77,7 +80,7 @@ $(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_stitch.odb $(PNR_HOOKS)))
 $(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_place.odb flow/top/report.tcl flow/top/balance.tcl flow/top/port_paths.tcl $(PNR_HOOKS)))
 $(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb flow/top/report.tcl $(PNR_HOOKS) flow/common/clock_ndr.tcl))
 $(eval $(call top_stage,9_finish,finish,$(TOP_DIR)/8_route.odb flow/top/report.tcl $(PNR_HOOKS)))
-$(eval $(call top_stage,final,eco,$(TOP_DIR)/9_finish.odb flow/top/report.tcl flow/top/balance.tcl flow/top/port_paths.tcl flow/common/extract.tcl $(PNR_HOOKS)))
+$(eval $(call top_stage,final,eco,$(TOP_DIR)/9_finish.odb flow/top/report.tcl flow/top/balance.tcl flow/top/port_paths.tcl flow/top/recover.tcl flow/common/extract.tcl $(PNR_HOOKS)))
 
 $(TOP_DIR)/5_stitch.v: $(TOP_DIR)/5_stitch.odb
 $(TOP_DIR)/6_place.def: $(TOP_DIR)/6_place.odb

@@ -6,6 +6,7 @@ source flow/top/report.tcl
 source $::env(PNR_HOOKS)
 source flow/top/balance.tcl
 source flow/top/port_paths.tcl
+source flow/top/recover.tcl
 
 set ::clock_tree_built 1
 open_top_stage 9_finish
@@ -146,13 +147,14 @@ proc read_bound {spef} {
     read_spef -max -keep_capacitive_coupling -coupling_reduction_factor $late $spef
     read_spef -min -keep_capacitive_coupling -coupling_reduction_factor $early $spef
 }
+# the LEFs that sign-off's extraction reads
+set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
+foreach vt $::env(TOP_VT) {
+    lappend lefs $lef_dir/asap7sc7p5t_28_[string map {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+}
+lappend lefs $lef_dir/fakeram_256x128.lef $lef_dir/fakeram_256x64.lef $::env(TOP_TILE_VIEWS)/minotaur_tile.lef
 if {[info exists ::env(TOP_ECO_COUPLING)] && $::env(TOP_ECO_COUPLING) ne ""} {
     # the wires as sign-off extracts them
-    set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
-    foreach vt $::env(TOP_VT) {
-        lappend lefs $lef_dir/asap7sc7p5t_28_[string map {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
-    }
-    lappend lefs $lef_dir/fakeram_256x128.lef $lef_dir/fakeram_256x64.lef $::env(TOP_TILE_VIEWS)/minotaur_tile.lef
     set latest $results_dir/eco_bound_in.spef
     extract_as_signoff $results_dir/eco_bound_in.def $latest $lefs
     read_bound $latest
@@ -162,6 +164,34 @@ if {[info exists ::env(TOP_ECO_COUPLING)] && $::env(TOP_ECO_COUPLING) ne ""} {
     if {[misses]} {
         eco_round eco_3 {} 20 12
     }
+}
+
+# Leakage recovery
+#
+# The bound round sizes port and repair buffers for the coupled load with
+# super-low-threshold cells, and many of them end on paths with slack to
+# spare once the rounds are done (release 1.3: 6,278 super-low cells at the
+# top, whose own cells drew 18.18 mW against 15.76 mW on release 1.2).
+# Cells of the data paths go one threshold up, one at a time with the most
+# slack first, and back where the bound's reading of the final wires leaves
+# under TOP_RECOVER_MARGIN of setup through them (flow/top/recover.tcl).
+# The bound reads each path no faster than sign-off does; a slower data
+# cell only adds hold; the footprints stay, so no wire changes.
+if {[info exists ::env(TOP_RECOVER_MARGIN)] && $::env(TOP_RECOVER_MARGIN) ne ""} {
+    if {![info exists ::env(TOP_ECO_COUPLING)] || [llength $::env(TOP_ECO_COUPLING)] != 2} {
+        error "leakage recovery reads the bound: TOP_ECO_COUPLING must give two factors"
+    }
+    set latest $results_dir/eco_recover_in.spef
+    extract_as_signoff $results_dir/eco_recover_in.def $latest $lefs
+    read_bound $latest
+    puts [format "ECO recover: bound setup %.1f ps, hold %.1f ps, cells by threshold %s before" \
+        [worst_slack -max] [worst_slack -min] [vt_counts]]
+    set changed [recover_thresholds $::env(TOP_RECOVER_MARGIN)]
+    puts [format "ECO recover: bound setup %.1f ps, hold %.1f ps, %d changes of threshold, cells by threshold %s after" \
+        [worst_slack -max] [worst_slack -min] $changed [vt_counts]]
+    read_spef $latest
+    report_stage eco_recover
+    puts [format "ECO recover: setup %.1f ps, hold %.1f ps after recovery" [worst_slack -max] [worst_slack -min]]
 }
 
 # Fill again
