@@ -287,3 +287,23 @@ ones too.
      - 6 tracks on 3 edges
      - 0
      - top 3,583.7 um2 of cells, 26,079 placed, 196,091 um2 die
+   * - `power-04 <power-04.rst>`_
+     - trial worktree of ``31155de`` with ``a51d683``'s change
+     - top
+     - ECO with leakage recovery on release 1.3's layouts; top sign-off slack; power on release 1.3's activity
+     - top +35.4 ps (sign-off)
+     - 0
+     - top +13.3 ps (sign-off)
+     - n/a (no wire changed)
+     - n/a (no wire changed)
+     - top's own cells 17.31 mW, two tiles 29.9% (estimates)
+   * - `top-08 <top-08.rst>`_
+     - builds of release 1.2 and 1.3, read only
+     - top
+     - the clock tree stage of both releases, read
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - register tree 12 to 14 levels (1.3) against 8 to 11 (1.2), +106 ps
