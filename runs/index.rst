@@ -307,3 +307,13 @@ ones too.
      - n/a
      - n/a
      - register tree 12 to 14 levels (1.3) against 8 to 11 (1.2), +106 ps
+   * - `xtalk-03 <xtalk-03.rst>`_
+     - release 1.3's crosstalk report, read only
+     - top and flat
+     - analysis: which misses of the bound delay could mend
+     - branch to tile: top -38.4 ps, flat -93.7 ps under the bound
+     - n/a
+     - branch to tile: top -64.8 ps, flat -91.7 ps under the bound
+     - n/a
+     - n/a
+     - setup and hold both miss on one class; no delay mends both
