@@ -321,6 +321,21 @@ about 12%, which leaves about 1% for the leakage of six idle tiles. At SS and
 power, so the tiles keep SLVT cells out (under 10% of a tile's cells, 0.15 mW
 of leakage a tile) and most of the 32% SLVT allowance goes to the top.
 
+At the top the allowance is not spent where slack is spare. The ECO's round
+under the crosstalk bound sizes port and repair buffers for the coupled load
+and picks super-low cells for them (release 1.3: 6,278 SLVT cells at the top,
+its leakage 0.70 mW against 0.26 mW on release 1.2, and two tiles at 30.2%).
+After the rounds the ECO therefore recovers leakage
+(``flow/top/recover.tcl``): with the bound read on the wires as sign-off
+extracts them, each data-path cell below the regular threshold, most slack
+first, goes one threshold up and back again if the setup slack through it
+falls under 4 ps. The bound reads every path no faster than sign-off does,
+so sign-off keeps that margin too, and a slower data cell only adds hold.
+Clock cells and cells on no timed path stay. Threshold flavours share a
+footprint, so no wire changes. On release 1.3's layouts this halved the
+SLVT cells and took the top's own cells from 18.18 to about 17.3 mW and two
+tiles from 30.2% to 29.9% (``power-04``).
+
 The limit holds for any pair of tiles. The top draws most for tiles 0 and 7
 (0x81), which load both address copies of the head (0.86 mW for the second)
 and the two longest slices and branches. Each enabled tile draws its own

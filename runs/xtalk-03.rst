@@ -53,8 +53,9 @@ What would close it
 
 - Less coupling on the unshared clock paths. The trunks, branches and the
   tree above the leaves already have twice the minimum spacing and still
-  couple 29.6% of their capacitance on the mean (release 1.3), much of it
-  across layers, which spacing does not reduce.
+  couple 29.6% of their capacitance on the mean (release 1.3). Spacing
+  reduces only the coupling to neighbours on the same layer; how much of
+  that share lies across layers was not measured.
 - A shorter unshared clock path: the register tree alone grew 106 ps
   between releases 1.2 and 1.3 (``top-08``).
 - A windowed reading, which the plan allows where a neighbour cannot
