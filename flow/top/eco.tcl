@@ -176,7 +176,10 @@ if {[info exists ::env(TOP_ECO_COUPLING)] && $::env(TOP_ECO_COUPLING) ne ""} {
 # slack first, and back where the bound's reading of the final wires leaves
 # under TOP_RECOVER_MARGIN of setup through them (flow/top/recover.tcl).
 # The bound reads each path no faster than sign-off does; a slower data
-# cell only adds hold; the footprints stay, so no wire changes.
+# cell only adds hold; the footprints stay, so no wire changes. Drivers of
+# the glitch-sensitive nets keep the threshold that the noise cures gave
+# them (on release 1.3's layout 5 of their 13 drivers below RVT would have
+# changed otherwise).
 if {[info exists ::env(TOP_RECOVER_MARGIN)] && $::env(TOP_RECOVER_MARGIN) ne ""} {
     if {![info exists ::env(TOP_ECO_COUPLING)] || [llength $::env(TOP_ECO_COUPLING)] != 2} {
         error "leakage recovery reads the bound: TOP_ECO_COUPLING must give two factors"
@@ -186,7 +189,7 @@ if {[info exists ::env(TOP_RECOVER_MARGIN)] && $::env(TOP_RECOVER_MARGIN) ne ""}
     read_bound $latest
     puts [format "ECO recover: bound setup %.1f ps, hold %.1f ps, cells by threshold %s before" \
         [worst_slack -max] [worst_slack -min] [vt_counts]]
-    set changed [recover_thresholds $::env(TOP_RECOVER_MARGIN)]
+    set changed [recover_thresholds $::env(TOP_RECOVER_MARGIN) [glitch_sensitive_nets]]
     puts [format "ECO recover: bound setup %.1f ps, hold %.1f ps, %d changes of threshold, cells by threshold %s after" \
         [worst_slack -max] [worst_slack -min] $changed [vt_counts]]
     read_spef $latest

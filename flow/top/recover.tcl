@@ -43,9 +43,15 @@ proc slower_master {name} {
 # Cells of the data paths that run at a lower threshold than RVT, with the
 # slack through them. Clock tree cells, whose delay moves every capture
 # and launch, cells on no timed path (scan-only paths, which the loaded
-# mode leaves untimed), and cells held by dont_touch stay as they are.
-proc recovery_candidates {margin} {
+# mode leaves untimed), cells held by dont_touch, and the drivers of the
+# given nets (the glitch-sensitive nets, whose drivers the noise cures
+# sized) stay as they are.
+proc recovery_candidates {margin held_nets} {
     set db [ord::get_db]
+    set held {}
+    foreach net $held_nets {
+        dict set held [$net getName] 1
+    }
     set candidates {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
@@ -53,14 +59,18 @@ proc recovery_candidates {margin} {
         if {$higher eq "" || [$inst isDoNotTouch] || [$db findMaster $higher] eq "NULL"} {
             continue
         }
-        set clock 0
+        set kept 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                set clock 1
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK"
+                    || ([$iterm isOutputSignal] && [dict exists $held [$net getName]])} {
+                set kept 1
             }
         }
-        if {$clock} {
+        if {$kept} {
             continue
         }
         set name [$inst getName]
@@ -87,15 +97,15 @@ proc recovery_candidates {margin} {
 }
 
 # Each candidate, most slack first, goes one step up and back again when
-# the slack through it falls under the margin. Returns the count of cells
-# changed.
-proc recover_thresholds {margin} {
+# the slack through it falls under the margin. Returns the count of
+# changes.
+proc recover_thresholds {margin held_nets} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set changed 0
     set kept 0
     foreach step {1 2} {
-        foreach entry [recovery_candidates $margin] {
+        foreach entry [recovery_candidates $margin $held_nets] {
             lassign $entry name
             set inst [$block findInst $name]
             set old [$inst getMaster]
