@@ -13,11 +13,15 @@ proc vt_counts {} {
     return $counts
 }
 
-# Worst setup slack through an instance's output pins, in ps; empty where
-# no timed path runs through it.
-proc output_slack {inst_name} {
+# Worst setup slack at an instance's pins, in ps; empty where no timed
+# path runs through it. Its inputs count too: a register's setup time
+# changes with its threshold, and that shows only at its data pins.
+proc cell_slack {inst_name} {
     set worst ""
-    foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $inst_name]] {
+        if {[sta::is_clock $pin]} {
+            continue
+        }
         set slack [get_property $pin slack_max]
         if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} {
             continue
@@ -43,9 +47,10 @@ proc slower_master {name} {
 # Cells of the data paths that run at a lower threshold than RVT, with the
 # slack through them. Clock tree cells, whose delay moves every capture
 # and launch, cells on no timed path (scan-only paths, which the loaded
-# mode leaves untimed), cells held by dont_touch, and the drivers of the
-# given nets (the glitch-sensitive nets, whose drivers the noise cures
-# sized) stay as they are.
+# mode leaves untimed), cells held by dont_touch, and every cell with a
+# pin on one of the given nets stay as they are. The ECO gives the
+# glitch-sensitive nets: their drivers were sized by the noise cures, and
+# their loads are the synchronizers and the reset and TAP logic.
 proc recovery_candidates {margin held_nets} {
     set db [ord::get_db]
     set held {}
@@ -65,8 +70,7 @@ proc recovery_candidates {margin held_nets} {
             if {$net eq "NULL"} {
                 continue
             }
-            if {[$net getSigType] eq "CLOCK"
-                    || ([$iterm isOutputSignal] && [dict exists $held [$net getName]])} {
+            if {[$net getSigType] eq "CLOCK" || [dict exists $held [$net getName]]} {
                 set kept 1
             }
         }
@@ -87,7 +91,7 @@ proc recovery_candidates {margin held_nets} {
         if {$clocked} {
             continue
         }
-        set slack [output_slack $name]
+        set slack [cell_slack $name]
         if {$slack eq "" || $slack < $margin} {
             continue
         }
@@ -111,7 +115,7 @@ proc recover_thresholds {margin held_nets} {
             set old [$inst getMaster]
             set new [$db findMaster [slower_master [$old getName]]]
             replace_cell $name [$new getName]
-            set slack [output_slack $name]
+            set slack [cell_slack $name]
             if {$slack eq "" || $slack < $margin} {
                 replace_cell $name [$old getName]
                 incr kept
