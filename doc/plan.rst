@@ -328,13 +328,23 @@ its leakage 0.70 mW against 0.26 mW on release 1.2, and two tiles at 30.2%).
 After the rounds the ECO therefore recovers leakage
 (``flow/top/recover.tcl``): with the bound read on the wires as sign-off
 extracts them, each data-path cell below the regular threshold, most slack
-first, goes one threshold up and back again if the setup slack through it
-falls under 4 ps. The bound reads every path no faster than sign-off does,
-so sign-off keeps that margin too, and a slower data cell only adds hold.
-Clock cells and cells on no timed path stay. Threshold flavours share a
-footprint, so no wire changes. On release 1.3's layouts this halved the
-SLVT cells and took the top's own cells from 18.18 to about 17.3 mW and two
-tiles from 30.2% to 29.9% (``power-04``).
+first, goes one threshold up, and back again if the worst setup slack at its
+pins falls under 4 ps. The bound reads every path no faster than sign-off
+does, so sign-off keeps that margin on the paths that the ECO times; a
+register's own setup time shows at its data pins; a slower data cell only
+adds hold. Clock cells, cells on no timed path, and every cell with a pin on
+a glitch-sensitive net (the synchronizers, the reset, TAP and test-port
+logic, whose drivers the noise cures sized) stay. Threshold flavours share
+a footprint, so no wire changes. The ECO loads the func mode only, so the
+other modes, the flat level, the slews and the power are judged by the
+release run's sign-off and own checks, not by the recovery.
+
+On release 1.3's layouts, with release 1.3's activity at SS (``power-04``,
+an estimate), the recovery halved the SLVT cells and took the top's own cells
+from 18.18 to 17.31 mW: leakage 0.70 to 0.38 mW and the combinational
+cells' internal and switching power 10.37 to 9.81 mW, since a super-low
+cell also draws more internal power for each edge. Two tiles went from
+30.2% to 29.9% and idle from 4.3% to 3.9%.
 
 The limit holds for any pair of tiles. The top draws most for tiles 0 and 7
 (0x81), which load both address copies of the head (0.86 mW for the second)
