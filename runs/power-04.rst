@@ -119,6 +119,25 @@ Before and after
      - -94.3 / -108.7 ps
      - -94.3 / -103.6 ps
 
-The trial's figures are estimates made outside ``make signoff``; the
-release run that follows this change gives the figures that count
-(runs/release-1.3.1.rst).
+Changes after the trial
+-----------------------
+
+A review of the plan's paragraph on the recovery (doc/design_review.rst,
+S32 to S38) found that it weakened drivers of glitch-sensitive nets and
+judged a register by its outputs only. The flow now holds every cell with a
+pin on a glitch-sensitive net (5 of the 13 drivers below RVT on those nets
+had changed in x12) and takes the worst slack over every non-clock pin, so
+that a register's setup time counts at its data pins. Sessions on release
+1.3's final database with ``TOP_RECOVER_MARGIN`` 4 (the recovery alone, no
+ECO rounds before it):
+
+.. code-block:: text
+
+   x12's recovery           after: bound setup -97.5 hold -113.3 R 423425 L 7386 SL 31364 changed 5753 in 26 s
+   glitch nets' cells held  after: bound setup -97.5 hold -113.3 R 423420 L 7390 SL 31365 changed 5747 in 30 s
+   and every pin's slack    after: bound setup -97.5 hold -113.3 R 423422 L 7386 SL 31367 changed 5747 in 31 s
+                            signoff reading: setup 55.7 hold 4.4
+
+(Counts include fill and decap cells.) The trial's figures are estimates
+made outside ``make signoff``; the release run of the final flow gives the
+figures that count (runs/release-1.3.1.rst).
