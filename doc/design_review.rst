@@ -9,7 +9,8 @@ clock root, per-tile spine head, hold at the ``dq_*`` outputs) was read the
 same way, which added S6 to S16. The plan of release 1.2 (noise cures kept on
 glitch-sensitive nets only, the register tree's leaf slew, the reading of the
 ``dq_*`` hold) added S17 to S23, and that of release 1.3 (the crosstalk bound,
-the clock nets' routing rules and the spacing of long nets) S24 to S31. Each
+the clock nets' routing rules and the spacing of long nets) S24 to S31, and
+the paragraph of release 1.3.1 on the top's leakage recovery S32 to S38. Each
 row gives the failing case, its severity, the
 fix now in the plan and the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
@@ -345,8 +346,11 @@ Bench runs are named by their ``+test=`` argument.
        with their figures. Repairing them in the flow broke the shift mode
        twice (``xtalk-02``, x2 and x6); a trunk that the register tree and
        the tile branches share would cut the spread at its cause and was not
-       tried in release 1.3.
-     - Open. ``make crosstalk``; signoff/pending
+       tried in release 1.3. The branch-to-tile class misses setup and hold
+       under the bound at once, so no delay mends it, and hanging the branch
+       registers on the tile branches would move the spread to the
+       head-to-branch paths (``xtalk-03``); not tried in release 1.3.1.
+     - Open. ``make crosstalk``; signoff/pending; ``xtalk-03``
    * - S25
      - The bound moves edges only, so a glitch on a quiet data net is never
        checked. A spine net held by a small buffer over 200 um, with most of
@@ -407,3 +411,66 @@ Bench runs are named by their ``+test=`` argument.
        (release 1.2: 12 on 12), and idle, two-tile and pair power come from
        the release run.
      - ``xtalk-02``; ``release-1.3``
+   * - S32
+     - The leakage recovery judges cells at the top alone, with the tiles
+       as timing views, while the flat bound reads the paths between the
+       register tree and the tiles worse. A cell with 4 ps in hand at the
+       top can deepen a flat miss.
+     - high
+     - No change in the recovery. ``make crosstalk`` and ``make
+       flat-timing`` judge the flat level after it in the release run, and
+       the flat bound's misses stay on the pending list with that run's
+       figures.
+     - ``make crosstalk`` (flat); ``make flat-timing``; ``release-1.3.1``
+   * - S33
+     - A cell one threshold up drives a slower edge, and the recovery checks
+       setup slack only; a long spine, branch or ``dq_*`` net could break
+       its slew limit under the bound or at sign-off.
+     - high
+     - No change in the recovery. Sign-off's slew, capacitance and fanout
+       check and the bound's slew and capacitance check at SS judge the
+       recovered layout.
+     - Sign-off electrical; ``make crosstalk`` (slews and caps at SS);
+       ``power-04`` (x12 electrical passed); ``release-1.3.1``
+   * - S34
+     - The ECO's timer takes the port budgets' reference arrival
+       differently from sign-off's, so a swap kept at +4 ps in the ECO's
+       reading could leave a port path negative at sign-off.
+     - high
+     - No change in the recovery. Sign-off's setup at SS on the recovered
+       layout judges every port path.
+     - Sign-off setup at SS; ``release-1.3.1``
+   * - S35
+     - The recovery loads the func mode only; a cell with slack in func can
+       lie on a shift-only path (the reset's paths from ``axi_rst_n``).
+     - medium
+     - No change in the recovery. Sign-off times func, shift and mbist, and
+       ``make crosstalk`` reads the bound in every mode.
+     - Sign-off setup and hold, every mode; ``make crosstalk``;
+       ``release-1.3.1``
+   * - S36
+     - The power saving of 0.87 mW exceeds the top's leakage saving, so the
+       before and after figures could differ in activity or scope.
+     - medium
+     - Not a fault of the figures: both come from release 1.3's activity at
+       SS on the same scope; the rest of the saving is the combinational
+       cells' dynamic power (10.37 to 9.81 mW), since a super-low cell draws
+       more internal power for each edge. The plan now gives the split.
+     - ``power-04``; ``make power-report`` in ``release-1.3.1``
+   * - S37
+     - The recovery weakened drivers of glitch-sensitive nets (reset
+       synchronizers, BIST synchronizers, TAP logic), which the noise cures
+       had sized, and could slow synchronizer registers.
+     - medium
+     - Fixed: every cell with a pin on a glitch-sensitive net stays (5 of
+       the 13 drivers below RVT on those nets had changed in trial x12).
+     - ``power-04``; ``flow/top/recover.tcl``
+   * - S38
+     - A register's setup time changes with its threshold and shows only at
+       its data pins, which the per-cell check did not read; the check does
+       not re-time other fanout paths of the driver.
+     - low
+     - Fixed for the first part: the check takes the worst slack over every
+       non-clock pin. The second is left to the full re-time of sign-off
+       and the own checks after the ECO.
+     - Sign-off setup at SS; ``release-1.3.1``
