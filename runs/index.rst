@@ -317,3 +317,13 @@ ones too.
      - n/a
      - n/a
      - setup and hold both miss on one class; no delay mends both
+   * - `xtalk-04 <xtalk-04.rst>`_
+     - trial worktree of ``e024dec`` (x13)
+     - tile
+     - ECO with twice the spacing on the nets of the bound's critical paths; stopped in the second round's detailed routing
+     - bound -59.8 ps after the first round's reroute (x10: -37.3 ps)
+     - n/a
+     - bound +2.9 ps
+     - n/a
+     - 0 after round 1; 8,499 in round 2 (stopped)
+     - not kept
