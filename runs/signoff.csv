@@ -15,11 +15,11 @@ minotaur_dg,data_rate_gbps,2253.03
 minotaur_dg,die_area_um2,196091
 minotaur_dg,excepted_endpoints,11192
 minotaur_dg,exceptions,15
-minotaur_dg,hold_slack_ns,0.011798
+minotaur_dg,hold_slack_ns,0.013346
 minotaur_dg,max_delays_ns,0.909
 minotaur_dg,period_ns,0.909
-minotaur_dg,power_mw,134.729
-minotaur_dg,setup_slack_ns,0.035242
+minotaur_dg,power_mw,133.872
+minotaur_dg,setup_slack_ns,0.035407
 minotaur_dg,synth_cells,11036
 minotaur_dg,timed_endpoints,40946
 minotaur_dg,wire_length_um,583121
