@@ -297,18 +297,20 @@ and in the chip's distribution up to the bumps comes on top.
      - 2.4% (15 mV)
      - 3.0% (18.9 mV)
 
-At full load the sign-off reads 0.97% (VDD) and 0.72% (VSS) in the top
-(release 1.1, 136.5 mW) and 0.31% and 0.30% in a tile (11.94 mW). At 1.25 times
-full load the two levels together come to 1.60% on VDD and 1.28% on VSS, the
-sum of each level's worst drop (``make ir-report``, pictures in
+At full load the sign-off reads a worst drop of 0.99% (6.21 mV) in the top
+(release 1.3.1, 133.9 mW) and 0.31% in a tile (12.12 mW). At 1.25 times full
+load the two levels together come to 1.61% on VDD and 1.30% on VSS, the sum
+of each level's worst drop (``make ir-report``, pictures in
 ``runs/pictures/ir_*.png``).
 
-The standard cells draw 112.9 mW at full load at SS (91.4 mW in the tiles,
-21.5 mW in the top), 5.0 mW idle and 35.1 mW with tiles 0 and 1 enabled and
-the others idle (``make power-report`` on the release 1.1 layouts). The
+The standard cells draw 110.7 mW at full load at SS (93.4 mW in the tiles,
+17.3 mW in the top), 4.4 mW idle and 33.1 mW with tiles 0 and 1 enabled and
+the others idle (``make power-report`` on the release 1.3.1 layouts). The
 SRAMs come on top, at 4 mW per 256x128 and 2.5 mW per 256x64 as estimates.
 Two tiles farther apart, or on both sides of the centre channel, drive more
-of the spine than tiles 0 and 1, and their power was not measured.
+of the spine than tiles 0 and 1: every pair draws 28.9% to 31.7% of full
+load, the most tiles 2 and 7 (0x84, 35.1 mW; ``make power-pairs``, same
+layouts).
 
 Memory BIST
 -----------
@@ -421,7 +423,7 @@ and the top's trunks and tile branches with twice the width too. Signal nets
 whose pins span more than 60 um are routed with twice the spacing on M1 to
 M6.
 
-The ports' margins at the top, alone, on release 1.3's layout (``make
+The ports' margins at the top, alone, on release 1.3.1's layout (``make
 crosstalk`` in the release run), in ps:
 
 .. list-table::
@@ -440,10 +442,10 @@ crosstalk`` in the release run), in ps:
      - +187.6
      - +221.7
    * - ``dq_*`` outputs, hold at FF, against the reference register's early arrival
-     - +63.4
+     - +68.3
      - +75.2
    * - ``dq_*`` outputs, hold at FF, against its late arrival
-     - -3.5
+     - +1.5
      - -83.6
 
 The input figures are raw, without the credit for the clock path that the

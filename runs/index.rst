@@ -327,3 +327,13 @@ ones too.
      - n/a
      - 0 after round 1; 8,499 in round 2 (stopped)
      - not kept
+   * - `release-1.3.1 <release-1.3.1.rst>`_
+     - ``a51d683``, ``e4f2ba9`` (both stopped), ``7f67d2e``
+     - tile and top
+     - make signoff from a clean checkout, PASS with the crosstalk bound open; sign-off --release, PASS; hand-off
+     - tile +45.8 ps, top +35.4 ps; bound: tile -22.4 ps, top -86.3 ps, flat -93.7 ps
+     - 0
+     - tile +12.1 ps, top +13.3 ps; bound: tile +4.4 ps, top -64.8 ps, flat -91.7 ps
+     - 6 tracks on 3 edges (as 1.3)
+     - 0
+     - top's own cells 17.31 mW, two tiles 29.9%, SLVT 1.62%

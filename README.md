@@ -10,103 +10,109 @@ level (`minotaur_dg`) with three SRAMs. The specification is
 and budgets is [doc/plan.rst](doc/plan.rst), and the notes for chip
 integration are [doc/integration.rst](doc/integration.rst).
 
-![The top of release 1.3: eight tiles in a row with the north band and its three SRAMs above them, the spine band and the dq_* ports along the south edge](runs/pictures/top-09-blocks.png)
+![The top of release 1.3, whose placement and wires release 1.3.1 keeps: eight tiles in a row with the north band and its three SRAMs above them, the spine band and the dq_* ports along the south edge](runs/pictures/top-09-blocks.png)
 
 ![The clock network of release 1.3's top, its nets coloured by routing rule: trunks and tile branches at twice the width and spacing, the trees above the leaves at twice the spacing, the leaves at the default rule](runs/pictures/top-09-clock.png)
 
 ## Status
 
-**Release 1.3** is commit `0d33c58`. It measures the crosstalk of both
-levels and changes the layout where that measurement asked for it, with the
-RTL unchanged. Sign-off grounds every coupling capacitance once; the project
-now also times each level with every coupling capacitance taken twice on
-the late side and not at all on the early side (`make crosstalk`, method in
-[doc/plan.rst](doc/plan.rst), Crosstalk). On release 1.2 that bound read the
-top's spine 241 ps short of its setup ([runs/xtalk-01.rst](runs/xtalk-01.rst)).
-Every clock net above the leaves now has twice the minimum spacing, the
-top's long nets too, and both levels' ECO stages repair against the bound on
-wires extracted as sign-off extracts them ([runs/xtalk-02.rst](runs/xtalk-02.rst)).
-`make signoff` ran in one invocation from a clean checkout of commit `a245af4`
-([runs/release-1.3.rst](runs/release-1.3.rst)): both levels give **SIGNOFF
-PASS**, every own check passes or is open on the pending list, and `signoff
-run --release` passed on both levels before `make handoff` wrote the
+**Release 1.3.1** is commit `cca3739`. It is release 1.3 with one change to
+the top's ECO: after its repair rounds, data-path cells go one threshold up
+wherever the crosstalk bound still leaves 4 ps of setup through them, with
+the synchronizers and the other glitch-sensitive nets' cells held
+([doc/plan.rst](doc/plan.rst), Clock gating and power;
+[runs/power-04.rst](runs/power-04.rst)). The round of the ECO that repairs
+against the bound had put in super-low-threshold buffers where the finished
+layout does not need them; the recovery halves them, and the two power targets that release 1.3
+missed are met: the top's own cells draw 17.31 mW (target 18.0 mW) and two
+tiles 29.9% of full load (target 30%). The tile, the placement and every
+wire are release 1.3's. `make signoff` ran in one invocation from a clean
+checkout of commit `7f67d2e`
+([runs/release-1.3.1.rst](runs/release-1.3.1.rst)): both levels give
+**SIGNOFF PASS**, every own check passes or is open on the pending list, and
+`signoff run --release` passed on both levels before `make handoff` wrote the
 hand-off views.
 
-Three things stay open, on [signoff/pending](signoff/pending). The crosstalk
-bound is not met at any level: the tile misses setup by 22.4 ps, and the top
-and the flat chip miss setup and hold by up to 94 ps, mostly on paths
-between the register tree and the tiles, whose clock trees share nothing
-below the port. Two tiles draw 30.2% of full load against the release's
-target of 30%. And the top's own cells draw 18.18 mW against the release's
-18.0 mW: the ECO's round under the bound sized port and repair
-buffers, many of them super-low-threshold cells, for the coupled load.
+Release 1.3 measured the crosstalk of both levels: sign-off grounds every
+coupling capacitance once, and the project also times each level with every
+coupling capacitance taken twice on the late side and not at all on the
+early side (`make crosstalk`, method in [doc/plan.rst](doc/plan.rst),
+Crosstalk). That bound stays open on [signoff/pending](signoff/pending): the
+tile misses setup by 22.4 ps, and the top and the flat chip miss setup and
+hold by up to 94 ps, on paths between the register tree and the tiles, whose
+clock trees share nothing below the port. On the paths from the branch
+registers into the tiles the bound misses setup and hold at once, so no
+delay mends them
+([runs/xtalk-03.rst](runs/xtalk-03.rst)); spacing the tile's critical nets
+made its miss worse ([runs/xtalk-04.rst](runs/xtalk-04.rst)).
 
-All figures come from the runs named. Release 1.3's layouts are tile DEF
-`7057510` and top DEF `d54b2d0`.
+All figures come from the runs named. Release 1.3.1's layouts are tile DEF
+`7057510` and top DEF `456e6e82`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | PASS, 26 checks (27 with `--release`) | release-1.3, `a245af4` |
-| Sign-off, top | SIGNOFF PASS | PASS, 28 checks (29 with `--release`) | release-1.3, `a245af4` |
-| Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | release-1.3, `a245af4` (bench `workload`) |
-| Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | release-1.3, `a245af4` (bench) |
-| Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +45.8 ps, top +35.2 ps | release-1.3, `a245af4` |
-| Hold at FF, 8 ps | 0 | tile +12.1 ps, top +11.8 ps | release-1.3, `a245af4` |
-| Crosstalk bound, setup at SS, every mode | 0 (release target) | tile -22.4 ps, top -86.3 ps, flat -93.7 ps (open) | `make crosstalk`, release-1.3, `a245af4` |
+| Sign-off, tile | SIGNOFF PASS | PASS, 26 checks (27 with `--release`) | release-1.3.1, `7f67d2e` |
+| Sign-off, top | SIGNOFF PASS | PASS, 28 checks (29 with `--release`) | release-1.3.1, `7f67d2e` |
+| Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | release-1.3.1, `7f67d2e` (bench `workload`) |
+| Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | release-1.3.1, `7f67d2e` (bench) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +45.8 ps, top +35.4 ps | release-1.3.1, `7f67d2e` |
+| Hold at FF, 8 ps | 0 | tile +12.1 ps, top +13.3 ps | release-1.3.1, `7f67d2e` |
+| Crosstalk bound, setup at SS, every mode | 0 (release target) | tile -22.4 ps, top -86.3 ps, flat -93.7 ps (open) | `make crosstalk`, release-1.3.1, `7f67d2e` |
 | Crosstalk bound, hold at FF, every mode | 0 (release target) | tile +4.4 ps, top -64.8 ps, flat -91.7 ps (open) | same run |
-| Crosstalk bound, slew and capacitance at SS | no limit broken (release target) | none broken at any level (19.8 ps of slew slack on the tile and flat, 31.7 ps at the top) | same run |
-| Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +10.2 ps, hold +12.5 ps; across a tile edge +112.5 ps and +50.2 ps | `make flat-timing`, release-1.3, `a245af4` |
-| Port skew (sign-off, top's registers) | 5% or 30 ps | 21.6 ps | release-1.3, `a245af4` |
-| Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 26.1 ps at SS, 9.8 ps at FF in func, shift and mbist; `axi_clk` +13.5 ps and -4.7 ps from `clk` | `make clock-skew`, release-1.3, `a245af4` |
-| Tile outline and utilization | 3:1, 50% of finished cells, die at most 6,700 um2 | 139.32 x 46.44 um (6,470 um2), 3,100.6 um2 of cells in 6,073.4 um2 of core, 51.4% | release-1.3, `a245af4` |
-| Top outline | die at most 201,000 um2, channels at most 12 um | 1,190.592 x 164.700 um (196,091 um2), channels 8.06 um and 11.94 um | release-1.3, `a245af4`, `make top-check` |
-| Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | release-1.3, `a245af4` (routing) |
-| Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.31%, top 0.99% (6.21 mV) | release-1.3, `a245af4` |
-| Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.61% (tile 0.38% plus top 1.23%), VSS 1.30% | `make ir-report`, release-1.3, `a245af4` |
-| Idle standard-cell power | at most 15% of full load | 4.3% (4.8 mW of 111.5 mW) | `make power-report`, release-1.3, `a245af4` |
-| Two tiles active, tiles 0 and 1 | at most 35% of full load (30% for the release) | 30.2% (33.7 mW of 111.5 mW), over the release's 30% (pending) | same run |
-| Two tiles active, every pair | at most 35% of full load | 29.2% to 32.1%, the worst 0x84 (tiles 2 and 7, 35.8 mW) | `make power-pairs`, release-1.3, `a245af4` |
-| Random data against full load | reported; over 1.25 breaks the IR margin | 0.89 times | `make power-report`, release-1.3, `a245af4` |
-| SLVT share | at most 32% of cells | 3.23% of the chip, 0% in the tiles | `make slvt-share`, release-1.3, `a245af4` |
-| Flip-flops behind clock gates | at least 92% | 98.69% (28,230 of 28,605) | `make gating-share`, release-1.3, `a245af4` |
-| Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift`, release-1.3, `a245af4` |
-| RUNBIST on the final netlists | status read on TDO | status 0001 (done, no SRAM failing) on TDO, and each SRAM with a stuck bit reported alone, on RTL and the netlists at SS and FF | `make bist-gates`, release-1.3, `a245af4` |
-| Mutants | 85% and 70% | tile 100% and 100%, top 100% and 100% | release-1.3, `a245af4` |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | release-1.3, `a245af4` |
+| Crosstalk bound, slew and capacitance at SS | no limit broken (release target) | none broken at any level (19.8 ps of slew slack on the tile, 18.7 ps at the top and flat) | same run |
+| Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +10.4 ps, hold +12.5 ps; across a tile edge +112.5 ps and +50.2 ps | `make flat-timing`, release-1.3.1, `7f67d2e` |
+| Port skew (sign-off, top's registers) | 5% or 30 ps | 21.6 ps | release-1.3.1, `7f67d2e` |
+| Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 26.1 ps at SS, 9.8 ps at FF in func, shift and mbist; `axi_clk` +13.5 ps and -4.7 ps from `clk` | `make clock-skew`, release-1.3.1, `7f67d2e` |
+| Tile outline and utilization | 3:1, 50% of finished cells, die at most 6,700 um2 | 139.32 x 46.44 um (6,470 um2), 3,100.6 um2 of cells in 6,073.4 um2 of core, 51.4% | release-1.3.1, `7f67d2e` |
+| Top outline | die at most 201,000 um2, channels at most 12 um | 1,190.592 x 164.700 um (196,091 um2), channels 8.06 um and 11.94 um | release-1.3.1, `7f67d2e`, `make top-check` |
+| Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | release-1.3.1, `7f67d2e` (routing) |
+| Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.31%, top 0.99% (6.21 mV) | release-1.3.1, `7f67d2e` |
+| Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.61% (tile 0.38% plus top 1.23%), VSS 1.30% | `make ir-report`, release-1.3.1, `7f67d2e` |
+| Idle standard-cell power | at most 15% of full load | 3.9% (4.4 mW of 110.7 mW) | `make power-report`, release-1.3.1, `7f67d2e` |
+| Two tiles active, tiles 0 and 1 | at most 35% of full load (30% for the release) | 29.9% (33.1 mW of 110.7 mW) | same run |
+| Top's own standard cells at full load | 18.0 mW (release target) | 17.31 mW (leakage 0.38 mW) | same run |
+| Two tiles active, every pair | at most 35% of full load | 28.9% to 31.7%, the worst 0x84 (tiles 2 and 7, 35.1 mW) | `make power-pairs`, release-1.3.1, `7f67d2e` |
+| Random data against full load | reported; over 1.25 breaks the IR margin | 0.89 times | `make power-report`, release-1.3.1, `7f67d2e` |
+| SLVT share | at most 32% of cells | 1.62% of the chip (3,151 cells at the top), 0% in the tiles | `make slvt-share`, release-1.3.1, `7f67d2e` |
+| Flip-flops behind clock gates | at least 92% | 98.69% (28,230 of 28,605) | `make gating-share`, release-1.3.1, `7f67d2e` |
+| Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift`, release-1.3.1, `7f67d2e` |
+| RUNBIST on the final netlists | status read on TDO | status 0001 (done, no SRAM failing) on TDO, and each SRAM with a stuck bit reported alone, on RTL and the netlists at SS and FF | `make bist-gates`, release-1.3.1, `7f67d2e` |
+| Mutants | 85% and 70% | tile 100% and 100%, top 100% and 100% | release-1.3.1, `7f67d2e` |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | release-1.3.1, `7f67d2e` |
 
-## Release 1.3 against release 1.2
+## Releases 1.3 and 1.3.1 against release 1.2
 
 Release 1.2's figures come from its release run at `fe15fdf` and, for the
 crosstalk bound, from `make crosstalk` on its layouts (tile DEF `fe6fd894`,
 top DEF `c9bc8eb0`, xtalk-01); release 1.3's from the release-1.3 run at
-`a245af4`.
+`a245af4`, and release 1.3.1's from the release-1.3.1 run at `7f67d2e`.
 
-| Figure | Target of 1.3 | Release 1.2 | Release 1.3 |
-|---|---|---|---|
-| Crosstalk bound, tile: setup at SS, hold at FF | at least 0 | -41.4 ps, -2.5 ps | -22.4 ps, +4.4 ps (open) |
-| Crosstalk bound, top alone | at least 0 | -241.1 ps, -62.3 ps | -86.3 ps, -64.8 ps (open) |
-| Crosstalk bound, flat | at least 0 | -241.1 ps, -89.6 ps | -93.7 ps, -91.7 ps (open) |
-| Slew or capacitance limits broken at SS under the bound | none | 17 slew limits at the top and flat, worst -60.4 ps | none |
-| Top setup at SS, hold at FF (sign-off) | at least +20 ps, +10 ps | +36.5 ps, +11.0 ps | +35.2 ps, +11.8 ps |
-| Tile setup and hold (sign-off) | +40 ps and +10 ps if changed | +45.6 ps, +11.6 ps | +45.8 ps, +12.1 ps (changed) |
-| Flat timing, setup and hold | pass | +2.4 ps, +11.8 ps | +10.2 ps, +12.5 ps |
-| Top's own standard cells at full load | at most 18.0 mW | 15.76 mW | 18.18 mW (open) |
-| Two tiles (0x03) against full load | at most 30% | 29.9% | 30.2% (open) |
-| Two tiles, worst pair | at most 35% | 31.5% (0x84) | 32.1% (0x84) |
-| Idle against full load | at most 15% | 3.5% | 4.3% |
-| Flip-flops behind clock gates | at least 92% | 98.69% | 98.69% |
-| SLVT share of the chip | at most 32% | 0.95% | 3.23% |
-| IR at 1.25 times full load, VDD and VSS | at most 3% | 1.59%, 1.28% | 1.61%, 1.30% |
-| Port registers from their mean, flat, SS and FF | at most 45.5 ps | 34.5 ps, 10.5 ps | 26.1 ps, 9.8 ps |
-| `dq_*` hold at FF against the reference's early and late arrival, sign-off's reading | reported | +57.8 ps, about +0.5 ps | +63.4 ps, -3.5 ps |
-| The same under the bound | reported | not read | +75.2 ps, -83.6 ps |
-| Clock nets' coupling share (mean) and worst pulse estimate | reported | top trunks 26.8%, leaves 27.3%; 52.1% of the supply | top trunks 29.6%, leaves 29.7%; 49.7% |
-| Head-to-branch nets' coupling share, mean and worst (`make spine-wires`) | reported | 44.7%, 88.5% | 30.5%, 91.6% |
-| Top's placed cells | reported | 25,124 | 26,079 |
-| Repair buffers, port buffers, hold cells | reported | 4,034, 4,212, 5,307 | 3,793, 4,262, 6,486 |
-| Clock tree buffers of the top (tree and branches) | reported | 507 and 101 | 504 and 105 |
-| Top's power by group at full load: clock, registers, logic, leakage | reported | 3.39, 3.62, 8.49, 0.26 mW | 3.53, 3.58, 10.37, 0.70 mW |
-| Mean clock latency of the top (sign-off) | reported | 719 ps | 889 ps |
+| Figure | Target of 1.3 | Release 1.2 | Release 1.3 | Release 1.3.1 |
+|---|---|---|---|---|
+| Crosstalk bound, tile: setup at SS, hold at FF | at least 0 | -41.4 ps, -2.5 ps | -22.4 ps, +4.4 ps (open) | -22.4 ps, +4.4 ps (open) |
+| Crosstalk bound, top alone | at least 0 | -241.1 ps, -62.3 ps | -86.3 ps, -64.8 ps (open) | -86.3 ps, -64.8 ps (open) |
+| Crosstalk bound, flat | at least 0 | -241.1 ps, -89.6 ps | -93.7 ps, -91.7 ps (open) | -93.7 ps, -91.7 ps (open) |
+| Slew or capacitance limits broken at SS under the bound | none | 17 slew limits at the top and flat, worst -60.4 ps | none | none (slew slack 18.7 ps) |
+| Top setup at SS, hold at FF (sign-off) | at least +20 ps, +10 ps | +36.5 ps, +11.0 ps | +35.2 ps, +11.8 ps | +35.4 ps, +13.3 ps |
+| Tile setup and hold (sign-off) | +40 ps and +10 ps if changed | +45.6 ps, +11.6 ps | +45.8 ps, +12.1 ps (changed) | +45.8 ps, +12.1 ps (as 1.3) |
+| Flat timing, setup and hold | pass | +2.4 ps, +11.8 ps | +10.2 ps, +12.5 ps | +10.4 ps, +12.5 ps |
+| Top's own standard cells at full load | at most 18.0 mW | 15.76 mW | 18.18 mW (missed) | 17.31 mW |
+| Two tiles (0x03) against full load | at most 30% | 29.9% | 30.2% (missed) | 29.9% |
+| Two tiles, worst pair | at most 35% | 31.5% (0x84) | 32.1% (0x84) | 31.7% (0x84) |
+| Idle against full load | at most 15% | 3.5% | 4.3% | 3.9% |
+| Flip-flops behind clock gates | at least 92% | 98.69% | 98.69% | 98.69% |
+| SLVT share of the chip | at most 32% | 0.95% | 3.23% | 1.62% |
+| IR at 1.25 times full load, VDD and VSS | at most 3% | 1.59%, 1.28% | 1.61%, 1.30% | 1.61%, 1.30% |
+| Port registers from their mean, flat, SS and FF | at most 45.5 ps | 34.5 ps, 10.5 ps | 26.1 ps, 9.8 ps | 26.1 ps, 9.8 ps |
+| `dq_*` hold at FF against the reference's early and late arrival, sign-off's reading | reported | +57.8 ps, about +0.5 ps | +63.4 ps, -3.5 ps | +68.3 ps, +1.5 ps |
+| The same under the bound | reported | not read | +75.2 ps, -83.6 ps | +75.2 ps, -83.6 ps |
+| Clock nets' coupling share (mean) and worst pulse estimate | reported | top trunks 26.8%, leaves 27.3%; 52.1% of the supply | top trunks 29.6%, leaves 29.7%; 49.7% | as 1.3 (same wires) |
+| Head-to-branch nets' coupling share, mean and worst (`make spine-wires`) | reported | 44.7%, 88.5% | 30.5%, 91.6% | 30.5%, 91.6% (same wires) |
+| Top's placed cells | reported | 25,124 | 26,079 | 26,079 |
+| Repair buffers, port buffers, hold cells | reported | 4,034, 4,212, 5,307 | 3,793, 4,262, 6,486 | 3,793, 4,262, 6,486 |
+| Clock tree buffers of the top (tree and branches) | reported | 507 and 101 | 504 and 105 | 504 and 105 |
+| Top's power by group at full load: clock, registers, logic, leakage | reported | 3.39, 3.62, 8.49, 0.26 mW | 3.53, 3.58, 10.37, 0.70 mW | 3.53, 3.58, 9.81, 0.38 mW |
+| Mean clock latency of the top (sign-off) | reported | 719 ps | 889 ps | 889 ps |
 
 Release 1.3 closes none of the bound's levels. It takes the top's worst
 setup under the bound from -241 ps to -86 ps and the tile's from -41 ps to
@@ -114,14 +120,22 @@ setup under the bound from -241 ps to -86 ps and the tile's from -41 ps to
 is left sits on paths between the top's register tree and the tiles, whose
 trees share no clock path below the port (doc/plan.rst, Clock distribution),
 and on the tile's internal paths, where each reroute took back what a round
-of repair had gained. The repair under the bound costs power: the top's own
-cells rose from 15.76 to 18.18 mW, mostly in port and repair buffers and
-their leakage, and two tiles from 29.9% to 30.2% of full load.
+of repair had gained. Release 1.3's repair under the bound cost power: the
+top's own cells rose from 15.76 to 18.18 mW, mostly in port and repair
+buffers and their leakage, and two tiles from 29.9% to 30.2% of full load.
+Release 1.3.1 takes back 0.87 mW of it with other threshold flavours alone
+(leakage 0.70 to 0.38 mW, the logic's dynamic power 10.37 to 9.81 mW) and
+leaves every wire, every bound figure and the sign-off margins where they
+were; the top's slew slack under the bound fell from 31.7 to 18.7 ps. The
+top's clock latency rose in release 1.3 because the tree builder made the
+register tree three to four levels deeper on release 1.3's placement
+([runs/top-08.rst](runs/top-08.rst)).
 
 ## Release history
 
 | Release | Commit | What it brought | Record |
 |---|---|---|---|
+| 1.3.1 | `cca3739` | Leakage recovery at the end of the top's ECO; top 18.18 to 17.31 mW, two tiles 30.2% to 29.9%, SLVT cells at the top 6,278 to 3,151, wires and timing as 1.3; the crosstalk bound still open | [runs/release-1.3.1.rst](runs/release-1.3.1.rst) |
 | 1.3 | `0d33c58` | Crosstalk bound measured on every level; clock nets and long nets spaced, ECOs repairing against the bound on sign-off's extraction; the bound itself and two tiles at 30% still open | [runs/release-1.3.rst](runs/release-1.3.rst) |
 | 1.2 | `5ee1c8a` | Noise cures only on glitch-sensitive nets, register tree leaves at 45 ps, every pair of tiles measured; top 21.5 to 15.8 mW, two tiles 31.1% to 29.9%, 36,233 to 25,124 placed cells | [runs/release-1.2.rst](runs/release-1.2.rst) |
 | 1.1 | `cf11fec` | Spine head by tile, outputs' hold left to sign-off, shallower clock branches; two tiles 33.6% to 31.1%, top 22.9 to 21.5 mW, 44,919 to 36,233 placed cells | [runs/release-1.1.rst](runs/release-1.1.rst) |
@@ -140,10 +154,14 @@ inputs again ([runs/release-1.2.rst](runs/release-1.2.rst)). Release 1.3's
 ran whole at its second start: the first was stopped by hand in the tile's
 sign-off when a build of the same layouts beside it showed the top's
 detailed routing stopping on M7 ([runs/release-1.3.rst](runs/release-1.3.rst)).
+Release 1.3.1's ran whole at its third start: the first two were stopped by
+hand in the tile's flow and sign-off when a reading of the plan found two
+faults in the new recovery, which commit `7f67d2e` mends
+([runs/release-1.3.1.rst](runs/release-1.3.1.rst)).
 
 RTL freeze: the RTL was frozen at commit `d405905` (three data registers a
 pin). Release 1.1 changed it once, with its reason from a report: the spine
-head of commit `55550e5` (power-02). Releases 1.2 and 1.3 do not change it. The
+head of commit `55550e5` (power-02). Releases 1.2, 1.3 and 1.3.1 do not change it. The
 outlines are frozen with the limits' die-area goals:
 
 | Level | Die width | Die height | Die area | Limit |
