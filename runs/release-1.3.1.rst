@@ -207,6 +207,13 @@ The checkout's pending list still held release 1.3's two power rows; the
 release commit removes them, since the run's power report reads 17.31 mW
 and 29.9% against the release targets of 18.0 mW and 30%.
 
+CI
+--
+
+``.ci/run`` ran on a clean clone of ``b3dc829`` (this record's first
+commit, with the README) with an empty HOME and nothing else on the
+machine: "15 passed, 0 failed", exit status 0, in about 28 minutes.
+
 What stays open
 ---------------
 
