@@ -1,3 +1,4 @@
+# Self-test input written by hand (tests/cases/README.rst), not a build output
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
