@@ -298,8 +298,10 @@ own-checks-selftest:
 	  --work $(OWN_SELFTEST)/slew_clock_limit,^FAIL func_slow: [0-9]+ clock pins over) \
 	$(call own_case,top_misplaced,$(OWN_TOP_CHECK) --def $(OWN_TOP_DEF) --override $(CASES)/top_misplaced.def,tiles not R0: u_tile_5 FN) \
 	$(call own_case,top_no_def,$(OWN_TOP_CHECK) --def $(CASES)/top_absent.def,missing file) \
+	cp $(CASES)/ir_other_run.json $(OWN_SELFTEST)/ir_other_run.json; \
+	touch -d @$$(( $$(stat -c %Y $(CASES)/ir_voltages.csv) + 1 )) $(OWN_SELFTEST)/ir_other_run.json; \
 	$(call own_case,ir_other_run,$(PYTHON) checks/ir_pictures.py --voltages $(CASES)/ir_voltages.csv --net VDD \
-	  --supply $(OWN_SUPPLY) --def $(CASES)/ir_small.def --signoff-report $(CASES)/ir_other_run.json --budget-mv 5 \
+	  --supply $(OWN_SUPPLY) --def $(CASES)/ir_small.def --signoff-report $(OWN_SELFTEST)/ir_other_run.json --budget-mv 5 \
 	  --pixel-um 0.05 --title CASE --source CASE --out $(OWN_SELFTEST)/ir_other_run.png,read another layout) \
 	$(call own_case,ir_cut_file,$(PYTHON) checks/ir_pictures.py --voltages $(CASES)/ir_voltages_cut.csv --net VDD \
 	  --supply $(OWN_SUPPLY) --def $(CASES)/ir_small.def --budget-mv 5 --pixel-um 0.05 --title CASE --source CASE \
