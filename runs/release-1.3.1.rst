@@ -214,6 +214,13 @@ CI
 commit, with the README) with an empty HOME and nothing else on the
 machine: "15 passed, 0 failed", exit status 0, in about 28 minutes.
 
+Pictures
+--------
+
+No layout picture was drawn again: the top's placement and wires are
+release 1.3's (``runs/pictures/top-09-blocks.png``, ``top-09-clock.png``),
+and only threshold flavours differ, which those pictures do not show.
+
 What stays open
 ---------------
 
