@@ -46,9 +46,10 @@ delay mends them
 ([runs/xtalk-03.rst](runs/xtalk-03.rst)); spacing the tile's critical nets
 made its miss worse ([runs/xtalk-04.rst](runs/xtalk-04.rst)). Also open:
 design review rows S21 (the `dq_*` hold against the reference's late
-arrival, reported), S24, S25 (glitches on quiet data nets), S28 (the factor
-of two against slow edges), S29 (coupling across the tile edge) and S30
-(the pulse estimate's assumed edge), none analysed further in 1.3.1, and
+arrival, reported), S24 (hold under the bound, analysed in xtalk-03, not
+fixed), S25 (glitches on quiet data nets), S28 (the factor of two against
+slow edges), S29 (coupling across the tile edge) and S30 (the pulse
+estimate's assumed edge), the last four not analysed further in 1.3.1, and
 S32 to S36, which rest on the release run's checks
 ([doc/design_review.rst](doc/design_review.rst)).
 
