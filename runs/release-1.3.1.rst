@@ -212,7 +212,9 @@ CI
 
 ``.ci/run`` ran on a clean clone of ``b3dc829`` (this record's first
 commit, with the README) with an empty HOME and nothing else on the
-machine: "15 passed, 0 failed", exit status 0, in about 28 minutes.
+machine: "15 passed, 0 failed", exit status 0, in about 28 minutes; and
+again on a clean clone of ``1648509``, after the self-test inputs and the
+own checks' self-test changed: the same, in 29 minutes.
 
 Pictures
 --------
