@@ -392,3 +392,4 @@ ir-top-estimate:
 include checks/power.mk
 include checks/spine_wires.mk
 include checks/crosstalk.mk
+include checks/crosstalk_split.mk
