@@ -337,3 +337,13 @@ ones too.
      - 6 tracks on 3 edges (as 1.3)
      - 0
      - top's own cells 17.31 mW, two tiles 29.9%, SLVT 1.62%
+   * - `xtalk-05 <xtalk-05.rst>`_
+     - release 1.3.1's layouts, read only
+     - tile, top and flat
+     - analysis: the bound's loss split into clock and data parts, and coupling by layer
+     - clock part 63 to 99% of the loss at the top and flat (head to branch 33%); tile 12 and 35%
+     - n/a
+     - same classes at FF: clock part 42 to 97%
+     - n/a
+     - n/a
+     - extraction couples 99.7 to 100% on the own layer
