@@ -6,7 +6,7 @@
 # sessions run side by side with two threads each; a flat session under the
 # bound holds about 6 GB.
 
-.PHONY: crosstalk crosstalk-selftest spef-flatten-selftest
+.PHONY: crosstalk crosstalk-pulses crosstalk-selftest spef-flatten-selftest
 
 XT_DIR = $(OWN_DIR)/crosstalk
 XT_TIMER = sta -no_init -no_splash -exit -threads 2
@@ -27,12 +27,28 @@ crosstalk:
 	  --top-parasitics $(XT_TOP_PARASITICS) --tile-parasitics $(XT_TILE_PARASITICS) \
 	  --late-factor $(XT_LATE) --early-factor $(XT_EARLY) --work $(XT_DIR) --report $(XT_DIR)/crosstalk.rpt)
 
+# Coupled pulses alone on the clock and data nets of the tile and the top:
+# one func session at SS a level, as sign-off reads the parasitics
+crosstalk-pulses:
+	@$(OWN_TILE_NETLIST_STEP)
+	@$(OWN_TOP_NETLIST_STEP)
+	@$(call check_timed,crosstalk-pulses,$(PYTHON) checks/crosstalk.py $(XT_ARGS) --levels tile top --pulses-only \
+	  --top-parasitics $(XT_TOP_PARASITICS) --tile-parasitics $(XT_TILE_PARASITICS) \
+	  --work $(XT_DIR)-pulses --report $(XT_DIR)-pulses/crosstalk_pulses.rpt)
+
 # Self-test on the built tile: the check must fail a factor that breaks the
 # tile's paths (coupling taken six times on the late side), a missing
 # parasitics folder, a session log without its summary line and a pending
 # row that names no miss, and leave a miss that a pending row names open.
+# The pulse estimate must fail a hand-written data net whose coupling is most
+# of its capacitance, and leave it open under a glitch row. The open case
+# holds a glitch row for the tile too, since the built tile has data nets
+# over the threshold.
 XT_CASE = $(PYTHON) checks/crosstalk.py --timer "$(XT_TIMER)" --jobs $(XT_JOBS) --levels tile \
 	--tile-netlist $(OWN_TILE_NETLIST) --tile-parasitics $(XT_TILE_PARASITICS) --pending /dev/null
+
+XT_PULSE_CASE = $(PYTHON) checks/crosstalk.py --timer "$(XT_TIMER)" --levels tile --pulses-only \
+	--tile-netlist $(OWN_TILE_NETLIST) --tile-parasitics $(CASES)/crosstalk_pulses --from-logs $(CASES)/crosstalk_pulses
 
 crosstalk-selftest:
 	@$(OWN_TILE_NETLIST_STEP)
@@ -45,7 +61,7 @@ crosstalk-selftest:
 	sed -i '/^summary /d' $(XT_DIR)-selftest/logs/tile_func_slow_bound.log; \
 	$(call check_case,crosstalk_no_summary,$(XT_CASE) --from-logs $(XT_DIR)-selftest/logs \
 	  --work $(XT_DIR)-selftest/unread,tile_func_slow_bound: no summary line) \
-	printf 'crosstalk:tile:*  self-test row\n' > $(XT_DIR)-selftest/pending_open; \
+	printf 'crosstalk:tile:*  self-test row\nglitch:tile:*  self-test row\n' > $(XT_DIR)-selftest/pending_open; \
 	if $(XT_CASE) --from-logs $(XT_DIR)-selftest/factor_6 --pending $(XT_DIR)-selftest/pending_open \
 	  --work $(XT_DIR)-selftest/open > $(CHECKS_DIR)/selftest_crosstalk_open.log 2>&1 \
 	  && grep -q '^OPEN tile func SS: setup under the bound' $(CHECKS_DIR)/selftest_crosstalk_open.log; then \
@@ -56,6 +72,15 @@ crosstalk-selftest:
 	printf 'crosstalk:tile:mbist_*  self-test row that names no miss\n' > $(XT_DIR)-selftest/pending_stale; \
 	$(call check_case,crosstalk_stale_row,$(XT_CASE) --from-logs $(XT_DIR)-selftest/factor_6 --pending $(XT_DIR)-selftest/pending_stale \
 	  --work $(XT_DIR)-selftest/stale,pending row crosstalk:tile:mbist_. names no miss) \
+	$(call check_case,crosstalk_data_pulse,$(XT_PULSE_CASE) --pending /dev/null --work $(XT_DIR)-selftest/pulse,^FAIL tile data net d_over .* 76% of the supply) \
+	printf 'glitch:tile:d_over  self-test row\n' > $(XT_DIR)-selftest/pending_pulse; \
+	if $(XT_PULSE_CASE) --pending $(XT_DIR)-selftest/pending_pulse --work $(XT_DIR)-selftest/pulse_open \
+	  > $(CHECKS_DIR)/selftest_crosstalk_data_open.log 2>&1 \
+	  && grep -q '^OPEN tile data net d_over' $(CHECKS_DIR)/selftest_crosstalk_data_open.log; then \
+	  passed=$$((passed + 1)); echo "passed crosstalk_data_open: $$(grep -m 1 '^OPEN' $(CHECKS_DIR)/selftest_crosstalk_data_open.log)"; \
+	else \
+	  failed=$$((failed + 1)); echo "missed crosstalk_data_open: $$(tail -n 1 $(CHECKS_DIR)/selftest_crosstalk_data_open.log)"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 

@@ -10,12 +10,14 @@ SS. Per path class the report gives both readings, the loss between them,
 and the nets of the bound's worst path with their coupling shares."""
 import argparse
 import fnmatch
+import glob
 import math
 import os
 import re
 import sys
 
 import flat_session
+import liberty_drive
 import spef_flatten
 from flat_session import CheckError
 
@@ -26,10 +28,11 @@ READINGS = ("signoff", "bound")
 JUDGED = {"slow": "setup", "fast": "hold"}
 
 
-def spef_shares(path, wanted):
+def spef_shares(path, wanted, neighbours=None):
     """Coupling share of each wanted net of a SPEF: the sum of its coupling
     capacitances over its total wire capacitance, both as the file gives
-    them (the total counts each coupling once)."""
+    them (the total counts each coupling once). Where a dict is given for
+    neighbours, it takes each wanted net's coupling in pF by neighbour."""
     names = {}
     shares = {}
     wanted = set(wanted)
@@ -70,6 +73,12 @@ def spef_shares(path, wanted):
                 words = line.split()
                 if len(words) == 4:
                     coupled += float(words[3])
+                    if neighbours is not None and net in wanted:
+                        first, second = (names.get(node.split(":")[0], node.split(":")[0])
+                                         for node in words[1:3])
+                        other = second if first == net else first
+                        found = neighbours.setdefault(net, {})
+                        found[other] = found.get(other, 0.0) + float(words[3])
             elif section == "res":
                 words = line.split()
                 if len(words) == 4:
@@ -118,6 +127,8 @@ def parse_session(text):
     classes = {}
     paths = {}
     clock_nets = []
+    data_nets = []
+    data_count = None
     credited = []
     current = None
     lines = []
@@ -131,6 +142,14 @@ def parse_session(text):
         if line.startswith("clocknet "):
             words = line.split()
             clock_nets.append((words[1], words[2], words[3], float(words[4])))
+            continue
+        if line.startswith("datanet "):
+            words = line.split()
+            data_nets.append((words[1].split(","), words[2], words[3], words[4], float(words[5])))
+            continue
+        if line.startswith("datanets "):
+            words = line.split()
+            data_count = (int(words[1]), int(words[3]), words[4:])
             continue
         match = re.match(r"^class (\S+) (setup|hold) (-?[0-9.]+) (\S+) (\S+)$", line)
         if match:
@@ -147,7 +166,8 @@ def parse_session(text):
             continue
         if current:
             lines.append(line)
-    found = dict(found or {}, clock_nets=clock_nets) if found is not None else None
+    found = dict(found, clock_nets=clock_nets, data_nets=data_nets, data_count=data_count) \
+        if found is not None else None
     return found, classes, paths, credited
 
 
@@ -235,9 +255,160 @@ def clock_net_report(args, parsed, shares):
     return lines, failures
 
 
-def pending_rows(path):
+# The data ports' driver, as the constraints model it
+DATA_PORT_DRIVER = "BUFx4_ASAP7_75t_R"
+DATA_CLASSES = {"tile": ("register_data", "register_enable", "set_reset"),
+                "top": ("register_data", "register_enable", "set_reset", "sram_inputs", "tile_inputs")}
+# nets over the threshold that the report lists in full, per level
+LISTED_OVER = 25
+
+
+def pulse_peak(coupled_ff, ground_ff, pin_ff, ohms):
+    """Peak of a coupled pulse as a share of the supply: the charge share,
+    and below it the ramp bound where a holding resistance is known."""
+    if coupled_ff <= 0:
+        return 0.0, 0.0, None
+    shared = coupled_ff / (coupled_ff + ground_ff + pin_ff)
+    if ohms is None:
+        return shared, shared, None
+    ramp = ohms * coupled_ff * 1e-15 / (AGGRESSOR_EDGE_PS * 1e-12)
+    return min(shared, ramp), shared, ramp
+
+
+def data_net_report(args, parsed, shares, neighbours):
+    """Pulse estimate of every data net into a register, clock gate, SRAM
+    or tile, by the class of its loads. Returns the report's lines, the
+    failures, and the nets at or over half the supply as (level, net,
+    message)."""
+    lines = []
+    failures = []
+    over = []
+    lib_dir = os.path.join(os.environ.get("PLATFORM_DIR", ""), "lib", "NLDM")
+    for level in ("tile", "top"):
+        name = "%s_func_slow_signoff" % level
+        if level not in args.levels or name not in parsed:
+            continue
+        found = parsed[name][0]
+        nets = found.get("data_nets", [])
+        count = found.get("data_count")
+        if count is None or not nets:
+            failures.append("%s: no data net listed" % name)
+            continue
+        if count[0] != len(nets):
+            failures.append("%s: %d data nets listed of %d" % (name, len(nets), count[0]))
+        if count[1]:
+            failures.append("%s: %d register, SRAM or tile input pins on no net, first %s"
+                            % (name, count[1], " ".join(count[2])))
+
+        # Holding resistances, read once per driver pin. Tie cells have no
+        # delay tables and the SRAM models' tables do not grow with load, so
+        # their nets are taken at the charge share alone, which bounds the
+        # ramp estimate from above.
+        libraries = sorted(glob.glob(os.path.join(lib_dir, "*_SS_*.lib*")))
+        libraries += [os.path.join(lib_dir, macro + ".lib") for macro in args.macros.split()]
+        if level == "top":
+            libraries.append(args.tile_lib.replace("CORNER", "SS"))
+        drivers = set()
+        for classes, net, cell, pin, pin_cap in nets:
+            drivers.add((DATA_PORT_DRIVER, "Y") if cell == "port" else (cell, pin))
+        try:
+            resistances = liberty_drive.holding_resistances(
+                [flat_session.need_file(path) for path in libraries],
+                {driver for driver in drivers if not driver[0].startswith("TIE")})
+        except (CheckError, ValueError, OSError) as error:
+            failures.append("%s: Liberty tables unreadable: %s" % (level, error))
+            continue
+        charge_only = set()
+        for driver in sorted(drivers):
+            if driver[0].startswith("TIE") or (resistances.get(driver) == 0.0 and driver[0].startswith("fakeram")):
+                charge_only.add(driver)
+            elif resistances.get(driver) is None:
+                failures.append("%s: no delay table of %s/%s in %s" % (level, driver[0], driver[1], lib_dir))
+
+        by_class = {}
+        missing = []
+        for classes, net, cell, pin, pin_cap in nets:
+            driver = (DATA_PORT_DRIVER, "Y") if cell == "port" else (cell, pin)
+            wire = shares[level].get(net)
+            if not wire:
+                missing.append(net)
+                continue
+            if driver not in charge_only and resistances.get(driver) is None:
+                continue
+            share, total, coupled, wire_ohms = wire
+            coupled_ff = coupled * 1000.0
+            ground_ff = (total - coupled) * 1000.0
+            ohms = None if driver in charge_only else resistances[driver] + wire_ohms
+            peak, shared, ramp = pulse_peak(coupled_ff, ground_ff, pin_cap, ohms)
+            item = (peak, net, "port %s" % pin if cell == "port" else "%s/%s" % (cell, pin),
+                    coupled_ff, ground_ff, pin_cap, ohms, shared, ramp, classes, wire_ohms)
+            for cls in classes:
+                by_class.setdefault(cls, []).append(item)
+        if missing:
+            failures.append("%s: %d data nets have no parasitics in the SPEF, first %s"
+                            % (level, len(missing), " ".join(missing[:5])))
+
+        lines += ["", "Data nets of the %s (sign-off's extraction at SS) by the pins that they reach: the estimated "
+                  "peak of a coupled pulse against half the supply, as for the clock nets" % level,
+                  "(data ports driven by %s as the constraints model them; tie cells and SRAM outputs at the "
+                  "charge share alone)" % DATA_PORT_DRIVER, "",
+                  "%-16s %6s %7s %6s  %s" % ("class", "nets", "worst", "over", "worst peak on")]
+        for cls in DATA_CLASSES[level]:
+            items = by_class.get(cls, [])
+            if not items:
+                lines.append("%-16s %6d %7s %6s" % (cls, 0, "-", "-"))
+                continue
+            worst = max(items)
+            lines.append("%-16s %6d %6.1f%% %6d  %s (%s, Cc %.2f fF, Cg %.2f fF, pins %.2f fF, %s)" % (
+                cls, len(items), 100 * worst[0], sum(1 for item in items if item[0] >= 0.5), worst[1], worst[2],
+                worst[3], worst[4], worst[5], "charge share" if worst[6] is None else "%.0f ohms" % worst[6]))
+        for cls in sorted(set(by_class) - set(DATA_CLASSES[level])):
+            failures.append("%s: data nets of unexpected class %s" % (level, cls))
+
+        listed = {}
+        for items in by_class.values():
+            for item in items:
+                if item[0] >= 0.5:
+                    listed[item[1]] = item
+        if listed:
+            # The largest neighbour alone, against the same capacitance,
+            # tells a net that one aggressor can upset from one that needs
+            # all of its neighbours to switch together.
+            alone = 0
+            wire_only = 0
+            for item in listed.values():
+                if pulse_peak(item[3], item[4], item[5], item[10])[0] >= 0.5:
+                    wire_only += 1
+                coupling = neighbours[level].get(item[1], {})
+                largest = max(coupling.values()) * 1000.0 if coupling else 0.0
+                if largest / (item[3] + item[4] + item[5]) >= 0.5:
+                    alone += 1
+            lines += ["", "Data nets of the %s at or over half the supply, worst first, with the largest "
+                      "neighbour. Of %d nets, %d reach half the supply from their largest neighbour alone, and %d "
+                      "with no driver resistance" % (level, len(listed), alone, wire_only),
+                      "", "%6s %6s %6s %6s %6s %6s %6s %6s  %s" % ("peak", "share", "ramp", "Cc fF", "Cg fF",
+                                                                    "pins", "ohms", "wire",
+                                                                    "net, driver, classes, neighbour Cc fF")]
+            for item in sorted(listed.values(), reverse=True)[:LISTED_OVER]:
+                coupling = neighbours[level].get(item[1], {})
+                largest = max(coupling, key=coupling.get) if coupling else "none"
+                lines.append("%5.1f%% %5.1f%% %6s %6.2f %6.2f %6.2f %6s %6.0f  %s  %s  %s  %s %.2f" % (
+                    100 * item[0], 100 * item[7], "-" if item[8] is None else "%.0f%%" % (100 * item[8]),
+                    item[3], item[4], item[5], "-" if item[6] is None else "%.0f" % item[6], item[10], item[1],
+                    item[2], ",".join(item[9]), largest, 1000.0 * coupling.get(largest, 0.0)))
+            if len(listed) > LISTED_OVER:
+                lines.append("  and %d more" % (len(listed) - LISTED_OVER))
+        for net, item in sorted(listed.items(), key=lambda pair: -pair[1][0]):
+            over.append((level, net, "%s data net %s (%s, driven by %s): coupled pulse estimated at %.0f%% of "
+                         "the supply, at or over the switching threshold" % (level, net, ",".join(item[9]), item[2],
+                                                                             100 * item[0])))
+    return lines, failures, over
+
+
+def pending_rows(path, prefix="crosstalk:"):
     """Rows of the pending list that name items of this check, as (key,
-    reason): crosstalk:LEVEL:MODE_CORNER_CHECK, which may hold *. The
+    reason): crosstalk:LEVEL:MODE_CORNER_CHECK for the bound and
+    glitch:LEVEL:NET for a data net's pulse, either of which may hold *. The
     sign-off command takes rows whose first part names none of its
     configurations as the project's own."""
     rows = []
@@ -248,7 +419,7 @@ def pending_rows(path):
         if not line:
             continue
         words = line.split(None, 1)
-        if words[0].startswith("crosstalk:"):
+        if words[0].startswith(prefix):
             rows.append((words[0], words[1] if len(words) > 1 else ""))
     return rows
 
@@ -273,14 +444,19 @@ def main():
     parser.add_argument("--sdc-pattern", default="constraints/%s.%s.sdc", help="level name and mode")
     parser.add_argument("--pending", default="signoff/pending",
                         help="pending list; rows crosstalk:LEVEL:ITEM leave a miss of the bound open")
+    parser.add_argument("--pulses-only", action="store_true",
+                        help="run the func session at SS as sign-off reads it, for the pulse estimates alone")
     parser.add_argument("--from-logs", help="judge the session logs in this folder instead of running the timer "
                         "(the self-test's inputs)")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report")
     args = parser.parse_args()
 
-    lines = ["Crosstalk bound: late arrivals take coupling x%s, early arrivals x%s; sign-off reads x1"
-             % (args.late_factor, args.early_factor)]
+    if args.pulses_only:
+        lines = ["Coupled pulses on the clock and data nets, from the func session at SS as sign-off reads it"]
+    else:
+        lines = ["Crosstalk bound: late arrivals take coupling x%s, early arrivals x%s; sign-off reads x1"
+                 % (args.late_factor, args.early_factor)]
     failures = []
     misses = []
     results = {}
@@ -294,13 +470,15 @@ def main():
             if not needed[level_name]:
                 continue
             for corner, tag in CORNERS.items():
+                if args.pulses_only and corner != "slow":
+                    continue
                 spefs[(level_name, corner)] = flat_session.snapshot(
                     flat_session.need_file(os.path.join(folder, tag + ".spef")),
                     os.path.join(args.work, "inputs", level_name))
         # The flat sessions read one SPEF with the tile's parasitics in every
         # instance (checks/spef_flatten.py): the timer leaves 'read_spef
         # -path' out of a reading with -min or -max.
-        if "flat" in args.levels:
+        if "flat" in args.levels and not args.pulses_only:
             with open(flat_session.need_file(args.top_netlist)) as stream:
                 instances = sorted(set(re.findall(r"^\s*%s\s+(\S+)" % re.escape(args.tile), stream.read(), re.M)))
             if len(instances) != args.tiles:
@@ -323,6 +501,7 @@ def main():
                                                      os.path.join(args.work, "inputs")),
             "XT_VT": args.vt, "XT_MACROS": args.macros,
             "XT_LATE_FACTOR": args.late_factor, "XT_EARLY_FACTOR": args.early_factor,
+            "XT_PULSES_ONLY": "1" if args.pulses_only else "0",
         }
         if needed["top"]:
             lines.append("  top netlist      %s, %s" % (args.top_netlist, flat_session.layout_of(args.top_netlist)))
@@ -334,8 +513,12 @@ def main():
                 design = args.tile if level == "tile" else args.top
                 sdc = flat_session.need_file(args.sdc_pattern % (design, mode))
                 for corner, tag in CORNERS.items():
-                    tile_lib = flat_session.need_file(args.tile_lib.replace("CORNER", tag)) if level == "top" else ""
+                    tile_lib = flat_session.need_file(args.tile_lib.replace("CORNER", tag)) \
+                        if level == "top" and not (args.pulses_only and corner != "slow") else ""
                     for reading in READINGS:
+                        if args.pulses_only and (level == "flat" or mode != "func" or corner != "slow"
+                                                 or reading != "signoff"):
+                            continue
                         sessions["%s_%s_%s_%s" % (level, mode, corner, reading)] = {
                             "XT_LEVEL": level, "XT_MODE": mode, "XT_CORNER": corner, "XT_READING": reading,
                             "XT_SDC": sdc, "XT_TILE_LIB": tile_lib,
@@ -378,11 +561,15 @@ def main():
     for name, (found, classes, paths, _) in parsed.items():
         for cls, net, driver, pin_cap in found.get("clock_nets", []):
             wanted[found["level"]].add(net)
+        for classes, net, cell, pin, pin_cap in found.get("data_nets", []):
+            wanted[found["level"]].add(net)
     shares = {"top": {}, "tile": {}}
+    neighbours = {"top": {}, "tile": {}}
     if parsed:
         for level_name in ("top", "tile"):
             if (level_name, "slow") in spefs:
-                shares[level_name] = spef_shares(spefs[(level_name, "slow")], wanted[level_name])
+                shares[level_name] = spef_shares(spefs[(level_name, "slow")], wanted[level_name],
+                                                 neighbours[level_name])
 
     def share_of(level, net):
         if level == "tile":
@@ -391,7 +578,7 @@ def main():
             return shares["tile"].get(net.split("/", 1)[1])
         return shares["top"].get(net)
 
-    if parsed:
+    if parsed and not args.pulses_only:
         lines += ["", "Worst slack in ps by level, mode and corner: sign-off's reading, the bound, and the bound",
                   "without the common clock credit on input paths that the timer omits (raw)", "",
                   "%-5s %-6s %-4s %9s %9s %9s %9s %9s %9s %7s %7s %10s %10s" % (
@@ -423,7 +610,7 @@ def main():
                                                level, mode, tag, x[limit + "_violations"], limit,
                                                x[limit + "_worst_slack"], x[limit + "_worst_pin"])))
 
-    if parsed:
+    if parsed and not args.pulses_only:
         lines += ["", "Input paths at the judged corner under the bound, with the common clock credit: worst slack, "
                   "start, end, credit in ps", ""]
         for name in sessions:
@@ -441,7 +628,7 @@ def main():
                 for line in parsed[name][3]:
                     if line.startswith("launched ") and line.split()[1] == check:
                         lines.append("%-26s %s" % (name[:-6], " ".join(line.split()[1:])))
-    if parsed:
+    if parsed and not args.pulses_only:
         lines += ["", "dq_* hold at FF against the reference register's early and late arrival (ps): worst slack "
                   "as the timer reads it, early and late arrival, slack against the late arrival", ""]
         for name in sessions:
@@ -451,7 +638,7 @@ def main():
                         words = line.split()
                         lines.append("%-30s %s: %s against %s early, %s late: %s (reference %s)" % (
                             name, words[1], words[2], words[3], words[4], words[5], words[6]))
-    if parsed:
+    if parsed and not args.pulses_only:
         lines += ["", "Clock arrival at the registers in ps (late max and mean, early min and mean)", ""]
         for name in sessions:
             if name.endswith("_bound") and name in parsed and name.replace("_bound", "_signoff") in parsed:
@@ -461,7 +648,7 @@ def main():
                     name[:-6], b["clock_late_max"], x["clock_late_max"], b["clock_late_mean"], x["clock_late_mean"],
                     b["clock_early_min"], x["clock_early_min"], b["clock_early_mean"], x["clock_early_mean"]))
 
-    if parsed:
+    if parsed and not args.pulses_only:
         lines += ["", "Path classes at the judged corner: worst slack in ps, sign-off's reading, the bound, loss", ""]
         for level in args.levels:
             for mode in LEVEL_MODES[level]:
@@ -480,7 +667,7 @@ def main():
                         lines.append("%-5s %-6s %-3s %-5s %-24s %s %8.2f %s  %s -> %s" % (
                             level, mode, tag, check, cls, before_text, slack, loss, start, end))
 
-    if parsed:
+    if parsed and not args.pulses_only:
         lines += ["", "Nets of the bound's worst path of each class at the judged corner, func mode",
                   "(coupling share of the wire capacitance and total wire capacitance in fF at SS extraction;",
                   " launch and capture clock arrivals and the pessimism credit in ps)", ""]
@@ -512,6 +699,37 @@ def main():
     lines += clock_lines
     failures += clock_failures
 
+    # Data nets: the same estimate by the class of pins that they reach.
+    # A net at or over the threshold fails unless a glitch row of the
+    # pending list names it, and a glitch row that names no such net fails.
+    data_lines, data_failures, over = data_net_report(args, parsed, shares, neighbours)
+    lines += data_lines
+    failures += data_failures
+    glitch_opened = []
+    glitch_rows = pending_rows(args.pending, "glitch:")
+    glitch_used = set()
+    listed_failures = 0
+    for level, net, message in over:
+        item = "glitch:%s:%s" % (level, net)
+        matched = [key for key, reason in glitch_rows if key == item or fnmatch.fnmatchcase(item, key)]
+        if matched:
+            glitch_used.update(matched)
+            glitch_opened.append("%s (pending: %s)" % (message, dict(glitch_rows)[matched[0]]))
+        elif listed_failures < LISTED_OVER:
+            failures.append(message)
+            listed_failures += 1
+    unlisted = sum(1 for level, net, message in over
+                   if not any(key == "glitch:%s:%s" % (level, net) or fnmatch.fnmatchcase(
+                       "glitch:%s:%s" % (level, net), key) for key, reason in glitch_rows)) - listed_failures
+    if unlisted > 0:
+        failures.append("%d more data nets at or over the switching threshold" % unlisted)
+    for key, reason in glitch_rows:
+        level_part = key.split(":")[1] if key.count(":") >= 2 else "*"
+        read = [level for level in ("tile", "top") if fnmatch.fnmatchcase(level, level_part)
+                and "%s_func_slow_signoff" % level in parsed]
+        if read and key not in glitch_used:
+            failures.append("pending row %s names no data net at or over the threshold; remove it" % key)
+
     if len(parsed) != len(sessions):
         failures.append("%d of %d sessions gave no result" % (len(sessions) - len(parsed), len(sessions)))
     # Misses of the bound that a row of the pending list names are open, not
@@ -526,23 +744,28 @@ def main():
             opened.append("%s (pending: %s)" % (message, dict(rows)[matched[0]]))
         else:
             failures.append(message)
-    if parsed and len(parsed) == len(sessions):
+    if parsed and len(parsed) == len(sessions) and not args.pulses_only:
         for key, reason in rows:
             level_part = key.split(":")[1] if key.count(":") >= 2 else "*"
             if not any(fnmatch.fnmatchcase(level, level_part) for level in args.levels):
                 continue
             if key not in used:
                 failures.append("pending row %s names no miss of the bound; remove it" % key)
+    opened += glitch_opened
     lines += ["", "Sessions' logs: %s/LEVEL_MODE_CORNER_READING.log" % args.work, ""]
     for item in opened:
         lines.append("OPEN %s" % item)
     for failure in failures:
         lines.append("FAIL %s" % failure)
-    if not failures and not opened:
+    pulse_levels = ", ".join(level for level in args.levels if level != "flat")
+    if not failures and not opened and args.pulses_only:
+        lines.append("PASS coupled pulses on the clock and data nets of %s under half the supply" % pulse_levels)
+    elif not failures and not opened:
         lines.append("PASS crosstalk bound met on %s in every mode: setup at SS and hold at FF at 0 ps or more, "
-                     "no slew or capacitance limit broken at SS" % ", ".join(args.levels))
+                     "no slew or capacitance limit broken at SS; coupled pulses on the clock and data nets of %s "
+                     "under half the supply" % (", ".join(args.levels), pulse_levels))
     elif not failures:
-        lines.append("OPEN crosstalk bound: %d misses on the pending list, nothing else failed" % len(opened))
+        lines.append("OPEN crosstalk: %d items on the pending list, nothing else failed" % len(opened))
     text = "\n".join(lines)
     print(text)
     if args.report:

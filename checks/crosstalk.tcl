@@ -132,6 +132,13 @@ if {$level eq "flat"} {
 }
 read_mode [need_file $::env(XT_SDC)]
 
+# The pulse estimate alone needs the nets' listing only
+if {$::env(XT_PULSES_ONLY)} {
+    source checks/crosstalk_nets.tcl
+    puts "\nsummary level $level mode $mode corner $corner reading $reading"
+    exit
+}
+
 with_output_to_variable unclocked {check_setup -verbose -no_clock}
 if {[string trim $unclocked] ne ""} {
     fail "registers without a clock: [string range [string trim $unclocked] 0 400]"
@@ -503,77 +510,8 @@ foreach {limit option} {slew -max_slew capacitance -max_capacitance} {
     }
 }
 
-# Clock nets, for their coupling shares and the pulse that a neighbour can
-# couple onto them: traced from the clock ports through clock buffers and
-# inverters (pin A) and clock gates (pin CLK), each listed with its class,
-# its driver's cell and its loads' pin capacitance. Above the leaves a net
-# drives another clock buffer, inverter or gate, or a tile's clock pin.
-proc clock_net_class {name above} {
-    global level
-    if {!$above} {
-        return leaves
-    }
-    if {$level eq "top" && [regexp {_branch|clock_root|_clock_pin} $name]} {
-        return trunks_and_branches
-    }
-    return tree_above_leaves
-}
-
 if {$reading eq "signoff" && $corner eq "slow" && $mode eq "func" && $level ne "flat"} {
-    set pending {}
-    foreach port {clk axi_clk tck} {
-        if {[llength [get_ports -quiet $port]]} {
-            lappend pending [get_full_name [get_nets $port]]
-        }
-    }
-    set seen {}
-    while {[llength $pending]} {
-        set name [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen $name]} {
-            continue
-        }
-        dict set seen $name 1
-        set net [get_nets $name]
-        set above 0
-        set driver none
-        foreach pin [get_pins -quiet -of_objects $net] {
-            set cell [get_cells -of_objects $pin]
-            set ref [get_property $cell ref_name]
-            set pin_name [get_property $pin lib_pin_name]
-            if {[get_property $pin direction] eq "output"} {
-                set driver $ref
-                continue
-            }
-            if {$ref eq $::env(XT_TILE)} {
-                set above 1
-                continue
-            }
-            set out ""
-            if {[regexp {^(BUF|INV|HB)} $ref] && $pin_name eq "A"} {
-                set out [get_pins [get_full_name $cell]/Y]
-            } elseif {[string match ICG* $ref] && $pin_name eq "CLK"} {
-                set out [get_pins [get_full_name $cell]/GCLK]
-            }
-            if {$out ne ""} {
-                set above 1
-                set out_net [get_nets -quiet -of_objects $out]
-                if {[llength $out_net]} {
-                    lappend pending [get_full_name $out_net]
-                }
-            }
-        }
-        if {$driver eq "none"} {
-            set driver port
-        }
-        sta::redirect_string_begin
-        report_net -digits 5 $name
-        set text [sta::redirect_string_end]
-        if {![regexp {Pin capacitance: ([0-9.]+)} $text -> pin_cap]} {
-            fail "unreadable net report of $name"
-        }
-        puts "clocknet [clock_net_class $name $above] $name $driver $pin_cap"
-    }
+    source checks/crosstalk_nets.tcl
 }
 
 puts "\nsummary [join $summary]"
