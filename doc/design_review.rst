@@ -357,10 +357,15 @@ Bench runs are named by their ``+test=`` argument.
        its capacitance coupled, can take a pulse past the threshold when
        neighbours of the other tree switch near its capture edge.
      - high
-     - Not fixed. The pulse estimate runs on clock nets only; data nets
-       between registers of one clock are covered by the timing-window
-       argument of the plan (Spine wires), which the bound does not check.
-     - Open. Not analysed
+     - Not fixed. The pulse estimate now covers the data nets into
+       registers, clock gates, SRAMs and tiles (plan, Crosstalk). On
+       release 1.3.1 it reads 169 of the tile's data nets and 562 of the
+       top's at or over half the supply, nearly all spine buses whose bits
+       switch on one edge, which the timing-window argument of the plan
+       (Spine wires) covers but no check reads. Two are glitch-sensitive:
+       the core reset synchronizer's second-stage input (67.7%) and a
+       ``scan_en`` leaf (56.7%).
+     - ``make crosstalk-pulses``, ``xtalk-06``. Open
    * - S26
      - The credit for the common clock path includes the whole difference
        between twice and none of the coupling on the shared trunk. For setup,

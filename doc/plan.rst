@@ -652,6 +652,25 @@ not measured. The check fails if any estimate
 reaches half the supply, the switching threshold of the clock buffers and
 gates that the net drives.
 
+Data nets. The same estimate and threshold apply to every net that ends at
+a register's data, enable or reset pin, at an SRAM input or, at the top,
+at a tile input, on the tile alone and on the top alone. A scan flip-flop's
+SI counts as a data pin, because the flip-flop takes it in shift mode, and
+its SE as an enable, because it picks D or SI at every edge. A clock gate's
+ENA and SE count as enables, and a flip-flop's SETN and RESETN as set and
+reset pins. The driver's holding resistance comes from the tables of its
+own output pin. A data port is driven by the constraints' BUFx4, and a tie
+cell or an SRAM output (whose model's delay does not grow with load) is
+taken at the charge share alone. The timer lists each net once with its
+driver and its loads' pin capacitance, and the rest is read from the SPEF
+and the libraries, so ``make crosstalk-pulses`` runs in about a minute. A
+net at or over half the supply fails unless a row
+``glitch:LEVEL:NET`` of the pending list names it. The estimate ignores
+timing windows and takes all of a net's neighbours as one aggressor, so on
+a bus whose bits switch together it reads what the worst cycle can do,
+whether or not that cycle's pulse reaches the capturing register's window
+(Spine wires).
+
 Power grid
 ~~~~~~~~~~
 

@@ -347,3 +347,13 @@ ones too.
      - n/a
      - n/a
      - extraction couples 99.7 to 100% on the own layer
+   * - `xtalk-06 <xtalk-06.rst>`_
+     - ``2fff1da`` on release 1.3.1's layouts
+     - tile and top
+     - analysis: coupled pulses on the data nets (make crosstalk-pulses), FAIL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - worst pulse: tile 71.6%, top 82.1%; 169 and 562 nets at or over half the supply
