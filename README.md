@@ -47,9 +47,11 @@ delay mends them
 made its miss worse ([runs/xtalk-04.rst](runs/xtalk-04.rst)). Also open:
 design review rows S21 (the `dq_*` hold against the reference's late
 arrival, reported), S24 (hold under the bound, analysed in xtalk-03, not
-fixed), S25 (glitches on quiet data nets), S28 (the factor of two against
-slow edges), S29 (coupling across the tile edge) and S30 (the pulse
-estimate's assumed edge), the last four not analysed further in 1.3.1, and
+fixed), S25 (glitches on quiet data nets, estimated on release 1.3.1's
+layouts in [runs/xtalk-06.rst](runs/xtalk-06.rst) and not fixed), S28 (the
+factor of two against slow edges), S29 (coupling across the tile edge) and
+S30 (the pulse estimate's assumed edge), the last three not analysed
+further in 1.3.1, and
 S32 to S36, which rest on the release run's checks
 ([doc/design_review.rst](doc/design_review.rst)).
 
@@ -67,6 +69,7 @@ All figures come from the runs named. Release 1.3.1's layouts are tile DEF
 | Crosstalk bound, setup at SS, every mode | 0 (release target) | tile -22.4 ps, top -86.3 ps, flat -93.7 ps (open) | `make crosstalk`, release-1.3.1, `7f67d2e` |
 | Crosstalk bound, hold at FF, every mode | 0 (release target) | tile +4.4 ps, top -64.8 ps, flat -91.7 ps (open) | same run |
 | Crosstalk bound, slew and capacitance at SS | no limit broken (release target) | none broken at any level (19.8 ps of slew slack on the tile, 18.7 ps at the top and flat) | same run |
+| Coupled pulse on data nets into registers, clock gates, SRAMs and tiles (estimate without timing windows) | under half the supply | tile 71.6%, 169 nets over; top 82.1%, 562 nets over (FAIL, not on the pending list) | `make crosstalk-pulses`, xtalk-06, `2fff1da` on release 1.3.1's layouts |
 | Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +10.4 ps, hold +12.5 ps; across a tile edge +112.5 ps and +50.2 ps | `make flat-timing`, release-1.3.1, `7f67d2e` |
 | Port skew (sign-off, top's registers) | 5% or 30 ps | 21.6 ps | release-1.3.1, `7f67d2e` |
 | Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 26.1 ps at SS, 9.8 ps at FF in func, shift and mbist; `axi_clk` +13.5 ps and -4.7 ps from `clk` | `make clock-skew`, release-1.3.1, `7f67d2e` |
@@ -199,7 +202,8 @@ levels.
 | `make power-report`, `make ir-report` | Power from gate-level activity, and the IR drop of both levels at 1.25 times full load |
 | `make power-breakdown` | The top's own power by cell kind, band, unit and `dq_*` wire, from what `make power-report` left |
 | `make power-pairs`, `make pair-bench` | Power of the two-tile workload on every pair of tiles (`PAIR_TILES`) on the final netlists, and the pair bench at RTL |
-| `make crosstalk`, `make crosstalk-selftest` | The crosstalk bound of the tile alone, the top alone and flat in every mode, from each level's sign-off parasitics; its self-test on the built tile |
+| `make crosstalk`, `make crosstalk-selftest` | The crosstalk bound of the tile alone, the top alone and flat in every mode, from each level's sign-off parasitics, and the coupled pulses on clock and data nets; its self-test on the built tile and on a hand-written SPEF |
+| `make crosstalk-pulses` | The coupled pulses alone, on the clock and data nets of the tile and the top (about a minute) |
 | `make spine-wires` | The spine's wires on the final top: length by layer, extracted R and C a micron, coupling shares, repeaters by class, and how far a repeater can drive at SS |
 | `make top-release-picture`, `make top-clock-picture` | Pictures of the routed top with its blocks outlined, and of its clock network |
 | `make bist-gates` | RUNBIST through the TAP on the final netlists |
