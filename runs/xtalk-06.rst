@@ -236,7 +236,9 @@ Unchecked and weak points
   on both.
 * The full ``make crosstalk`` was not rerun on release 1.3.1. With this
   change it fails there on the 731 nets, where it was open before, because
-  the ``crosstalk:`` rows of the pending list do not cover glitch items. No
-  glitch rows were added.
+  the ``crosstalk:`` rows of the pending list do not cover glitch items, so
+  ``make signoff`` would count its own check ``crosstalk`` as failed. No
+  glitch rows were added, since accepting the nets is a decision for the
+  release.
 * The layers, lengths and load groups above were read from the DEFs and
   SPEFs by a separate script, not by the check.
