@@ -222,7 +222,7 @@ Unchecked and weak points
   register.
 * The wire's resistance is the sum of all of its resistors, which
   overstates it on branched nets. That only raises the ramp bound, which
-  limits no net here.
+  sets the peak of five of the 731 nets over the threshold.
 * Nets that cross a tile's edge are estimated on each side, never joined,
   since no flat session was run. At the tile level a data port is driven by
   the constraints' BUFx4, not by the top's real driver (often an INVx1).
