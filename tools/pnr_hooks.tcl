@@ -16,6 +16,13 @@ proc pnr_check_routing {report} {
     detailed_route -check_only -output_drc $report
 }
 
+# Hold repair that pads only the ends under the margin. Without the option
+# the repair also pads ends that meet it, to keep slack in hand: in the
+# tile's ECO it put 258 hold buffers on 4 failing ends.
+proc pnr_repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # Setup repair that goes on while area is cheap: the top's rows are mostly
 # empty, and the repair's default price of area stopped it 40 ps short on
 # the long spine wires.
