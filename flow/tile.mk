@@ -49,7 +49,7 @@ $(eval $(call tile_stage,5_stitch,scan_stitch,$(TILE_GPL),$(TILE_STITCH),FLOW_NE
 $(eval $(call tile_stage,6_place,place,$(TILE_STITCH),$(TILE_PLACE),FLOW_DEF_OUT=$(TILE_PLACED_DEF)))
 
 $(eval $(call tile_stage,7_cts,cts,$(TILE_PLACE),$(TILE_CTS),,flow/tile/report.tcl $(PNR_HOOKS)))
-$(eval $(call tile_stage,8_route,route,$(TILE_CTS),$(TILE_ROUTE),,flow/tile/report.tcl flow/common/clock_ndr.tcl))
+$(eval $(call tile_stage,8_route,route,$(TILE_CTS),$(TILE_ROUTE),,flow/tile/report.tcl flow/common/clock_ndr.tcl $(PNR_HOOKS)))
 $(eval $(call tile_stage,9_finish,finish,$(TILE_ROUTE),$(TILE_FINISH),,flow/tile/report.tcl $(PNR_HOOKS)))
 # TILE_ECO_SPEF=build/signoff/minotaur_tile/parasitics has the ECO round
 # work from sign-off's extraction.

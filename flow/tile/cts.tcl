@@ -33,7 +33,7 @@ report_stage cts_before_repair
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+pnr_repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -82,7 +82,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
         repair_design
         repair_timing -setup -setup_margin $setup_margin
-        repair_timing -hold -hold_margin $hold_margin
+        pnr_repair_hold $hold_margin
         puts "ECO $round $reading: setup [worst max] ps, hold [worst min] ps after the repair"
         set edited 1
     }

@@ -3,6 +3,7 @@
 source flow/common/load.tcl
 source flow/tile/settings.tcl
 source flow/tile/report.tcl
+source $::env(PNR_HOOKS)
 set ::clock_tree_built 1
 open_stage
 set_propagated_clock [all_clocks]
@@ -22,10 +23,28 @@ estimate_parasitics -global_routing
 report_stage grt_before_repair
 
 # Repair on the global routes
+#
+# Setup is repaired with the signal layers' capacitance raised to what the
+# crosstalk bound's late arrivals see, ground plus twice the coupling, so
+# that drivers are sized for the coupled load before the wires are laid.
+# Hold and the limits are repaired on the platform's values.
 global_route -start_incremental
 repair_design
+set stream [open $platform_dir/setRC.tcl]
+set wire_values [regexp -all -inline -line {^set_layer_rc -layer M(\d) -resistance (\S+) -capacitance (\S+)} [read $stream]]
+close $stream
+lassign [split [string map {M ""} $signal_layers] -] lowest highest
+foreach {line level resistance capacitance} $wire_values {
+    if {$level < $lowest || $level > $highest} continue
+    set_layer_rc -layer M$level -resistance $resistance -capacitance [expr {$capacitance * $bound_wire_scale}]
+}
+unset_dont_use $scan_cells_to_size
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set_dont_use $scan_cells_to_size
+set_wire_values
+estimate_parasitics -global_routing
+pnr_repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/grt_congestion_repair.rpt
 global_connect

@@ -52,6 +52,15 @@ set hold_margin 12
 
 # routing and ECO
 set route_adjustment 0.25
+# Setup repair on the global routes takes the signal wires' capacitance
+# this many times the platform's. The crosstalk bound's late view is about
+# 1.5 times sign-off's on the tile, where coupling is 52% of the wire
+# capacitance, but at 1.5 the repair's cells took the tile to 52.6% of its
+# core; at 1.3 the ECO's bound round closes the rest (runs/tile-08.rst).
+set bound_wire_scale 1.3
+# That repair may size scan flip-flops up, a site each, where a buffer
+# would take five.
+set scan_cells_to_size {SDFHx2_ASAP7* SDFHx3_ASAP7*}
 set fill_cells {DECAP* FILLER*}
 # The ECO keeps the release's margins under sign-off's reading (setup
 # 40 ps, hold 10 ps) with a few picoseconds in hand, and a little under the
