@@ -357,3 +357,13 @@ ones too.
      - n/a
      - n/a
      - worst pulse: tile 71.6%, top 82.1%; 169 and 562 nets at or over half the supply
+   * - `tile-08 <tile-08.rst>`_
+     - ``6d53704``
+     - tile
+     - sign-off, PASS; crosstalk bound on the tile, PASS
+     - +57.7 ps; bound +10.1 ps (release -22.4 ps)
+     - 0
+     - +12.4 ps; bound +3.1 ps
+     - none; 298 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 3,056.2 um2 cells, 50.7% with taps
