@@ -5,6 +5,56 @@ source $::env(PNR_HOOKS)
 
 open_top_stage 5_stitch
 set block [ord::get_db_block]
+
+# Reset synchronizers
+#
+# Each synchronizer's first stage, its tie cells and the cells between its
+# output and the second stage's D are put on the second stage before repair
+# and legalized beside it. Left where global placement put them, the core
+# synchronizer's stages were 58 um apart, and on the D net of its second
+# stage (47 um of M3 through a repeater) a neighbour could couple a pulse
+# of 68% of the supply (runs/xtalk-06.rst).
+proc sync_stage {prefix} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $prefix* [$inst getName]] && ![string match TIE* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    error "no register $prefix*"
+}
+foreach sync {u_core_reset u_axi_reset} {
+    set first [sync_stage $sync.first_stage]
+    set second [sync_stage $sync.second_stage]
+    lassign [$second getLocation] x y
+    set moved [list $first]
+    set net [[$second findITerm D] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            break
+        }
+        lappend moved $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    foreach iterm [$first getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
+                    lappend moved [$other getInst]
+                }
+            }
+        }
+    }
+    foreach inst $moved {
+        $inst setLocation $x $y
+    }
+    puts "[llength $moved] cells of $sync put beside [$second getName]"
+}
 estimate_parasitics -placement
 
 # scan_en is held by case analysis, which keeps its net out of repair; the
