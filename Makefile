@@ -41,6 +41,7 @@ TILE_SDC_FILES = $(wildcard constraints/minotaur_tile.*.sdc) constraints/derate.
 TOP_SYNTH_DIR = $(BUILD)/synth/minotaur_dg
 TOP_NETLIST = $(TOP_SYNTH_DIR)/minotaur_dg.v
 TOP_FUNC_SDC = constraints/minotaur_dg.func.sdc
+TOP_SHIFT_SDC = constraints/minotaur_dg.shift.sdc
 TOP_SDC_FILES = $(wildcard constraints/minotaur_dg.*.sdc) constraints/derate.sdc
 
 $(TILE_SYNTH_DIR)/inputs.stamp: FORCE

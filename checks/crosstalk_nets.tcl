@@ -11,7 +11,7 @@ proc clock_net_class {name above} {
     if {!$above} {
         return leaves
     }
-    if {$level eq "top" && [regexp {_branch|clock_root|_clock_pin} $name]} {
+    if {$level eq "top" && [regexp {_branch|clock_root|_clock_pin|clock_trunk|clock_tap} $name]} {
         return trunks_and_branches
     }
     return tree_above_leaves

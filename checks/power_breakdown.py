@@ -11,7 +11,7 @@ import sys
 KINDS = (
     ("clock gates", lambda cell: cell["master"].startswith("ICG")),
     ("registers", lambda cell: cell["register"]),
-    ("clock branches", lambda cell: named(cell, "*_branch*", "*_clock*", "*_delay*", "sram_clock*")),
+    ("clock branches", lambda cell: named(cell, "*_branch*", "*_clock*", "clock_*", "*_delay*", "sram_clock*")),
     ("clock tree", lambda cell: cell["clock"]),
     ("hold delay cells", lambda cell: cell["master"].startswith("HB")),
     ("hold buffers", lambda cell: named(cell, "hold*")),

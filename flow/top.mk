@@ -10,8 +10,15 @@ TOP_ECO_COUPLING ?= 2 0
 # Setup margin in ps that the leakage recovery keeps through each cell that it
 # changes, under the bound's reading (empty: no recovery)
 TOP_RECOVER_MARGIN ?= 4
-TOP_ENV = TOP_RESULTS=$(TOP_DIR) TOP_REPORTS=$(TOP_DIR)/reports TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
-	TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FUNC_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_ECO_COUPLING="$(TOP_ECO_COUPLING)" TOP_RECOVER_MARGIN="$(TOP_RECOVER_MARGIN)"
+# Sinks per leaf cluster and its largest span in um, for the register trees
+# below the column roots (doc/plan.rst, Clock distribution)
+TOP_CLUSTER_SIZE ?= 12
+TOP_CLUSTER_DIAMETER ?= 30
+# Signal wire capacitance for setup repair on the global routes, as the
+# crosstalk bound's late view sees the spine's nets (doc/plan.rst, Spine wires)
+TOP_BOUND_WIRE_SCALE ?= 1.45
+TOP_ENV = TOP_BOUND_WIRE_SCALE=$(TOP_BOUND_WIRE_SCALE) TOP_CLUSTER_SIZE=$(TOP_CLUSTER_SIZE) TOP_CLUSTER_DIAMETER=$(TOP_CLUSTER_DIAMETER) TOP_RESULTS=$(TOP_DIR) TOP_REPORTS=$(TOP_DIR)/reports TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_ECO_COUPLING="$(TOP_ECO_COUPLING)" TOP_RECOVER_MARGIN="$(TOP_RECOVER_MARGIN)"
 
 # Tile views
 #
@@ -61,7 +68,7 @@ TOP_TILE_VIEW_FILES = $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
 #   $(call top_stage,NAME,SCRIPT,INPUTS)
 define top_stage
 $(TOP_DIR)/$(1).stamp: $(3) FORCE
-	@$$(call input_stamp,$$@,$(3) flow/top/$(2).tcl $$(TOP_FLOW_FILES),$$(TOP_VT) $(if $(filter eco,$(2)),TOP_ECO_COUPLING=$$(TOP_ECO_COUPLING) TOP_RECOVER_MARGIN=$$(TOP_RECOVER_MARGIN)))
+	@$$(call input_stamp,$$@,$(3) flow/top/$(2).tcl $$(TOP_FLOW_FILES),$$(TOP_VT) TOP_CLUSTER_SIZE=$$(TOP_CLUSTER_SIZE) TOP_CLUSTER_DIAMETER=$$(TOP_CLUSTER_DIAMETER) TOP_BOUND_WIRE_SCALE=$$(TOP_BOUND_WIRE_SCALE) $(if $(filter eco,$(2)),TOP_ECO_COUPLING=$$(TOP_ECO_COUPLING) TOP_RECOVER_MARGIN=$$(TOP_RECOVER_MARGIN)))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	@start=$$$$(date +%s); \

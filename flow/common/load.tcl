@@ -90,6 +90,22 @@ proc set_wire_values {} {
     source $platform_dir/setRC.tcl
 }
 
+# The platform's wire values with the capacitance of the layers from lowest
+# to highest (M2-M6) scaled, for a repair against the crosstalk bound's late
+# view: ground plus twice the coupling
+proc set_coupled_wire_values {layers scale} {
+    global platform_dir
+    set stream [open $platform_dir/setRC.tcl]
+    set wire_values [regexp -all -inline -line {^set_layer_rc -layer M(\d) -resistance (\S+) -capacitance (\S+)} [read $stream]]
+    close $stream
+    lassign [split [string map {M ""} $layers] -] lowest highest
+    foreach {line level resistance capacitance} $wire_values {
+        if {$level >= $lowest && $level <= $highest} {
+            set_layer_rc -layer M$level -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+    }
+}
+
 # The technology LEF gives the cuts no resistance, and extraction reads the
 # database's, so clock and data paths with many vias came out up to 7 ps
 # faster than in sign-off. The cuts take the platform's values (kOhm) here.

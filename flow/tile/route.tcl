@@ -30,14 +30,7 @@ report_stage grt_before_repair
 # Hold and the limits are repaired on the platform's values.
 global_route -start_incremental
 repair_design
-set stream [open $platform_dir/setRC.tcl]
-set wire_values [regexp -all -inline -line {^set_layer_rc -layer M(\d) -resistance (\S+) -capacitance (\S+)} [read $stream]]
-close $stream
-lassign [split [string map {M ""} $signal_layers] -] lowest highest
-foreach {line level resistance capacitance} $wire_values {
-    if {$level < $lowest || $level > $highest} continue
-    set_layer_rc -layer M$level -resistance $resistance -capacitance [expr {$capacitance * $bound_wire_scale}]
-}
+set_coupled_wire_values $signal_layers $bound_wire_scale
 unset_dont_use $scan_cells_to_size
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin

@@ -1,5 +1,5 @@
-# Delays in the clock trunks and tile branches, set from the timer's own
-# arrivals, for the clock tree stage and the ECO stage
+# Delays below the clock taps and in axi_clk's branch, set from the timer's
+# own arrivals, for the clock tree stage and the ECO stage
 
 set removed_delay_nets {}
 
@@ -68,23 +68,6 @@ proc tile_branch_head {tile} {
         error "[$tile getName]'s clock gate drives [llength $loads] pins"
     }
     return [lindex $loads 0]
-}
-
-# The pins on the clk port net that lead to the registers and to the tiles
-proc clk_trunk_head {side} {
-    set block [ord::get_db_block]
-    set found {}
-    foreach iterm [loads_of [[$block findBTerm clk] getNet]] {
-        set name [[$iterm getInst] getName]
-        set tiles [expr {[string match tile_clock_root* $name] || [string match clk_tiles_delay* $name]}]
-        if {$tiles == ($side eq "tiles")} {
-            lappend found $iterm
-        }
-    }
-    if {[llength $found] != 1} {
-        error "the clk port net has [llength $found] loads on the $side side"
-    }
-    return [lindex $found 0]
 }
 
 proc axi_clk_trunk_head {} {
@@ -158,28 +141,7 @@ proc estimate_if_placed {} {
     }
 }
 
-# Gaps
-#
-# The tiles' registers are balanced against the top's own registers on the
-# mean of the slow and fast corners, so that every port register (pg_* in
-# the top, dq_* in the tiles) is clocked close to one mean. The tiles'
-# outputs take their hold from their own clock-to-output, which the tile's
-# constraints keep 20 ps past its mean arrival. The tiles are balanced among
-# themselves at the fast corner, where their hold is decided, and axi_clk is
-# balanced against clk on the mean of the two corners.
-proc tile_register_offset {corner} {
-    return [expr {[mean_arrival clk $corner [tile_clock_pins]] + [tile_insertion_delay $corner]
-        - [mean_arrival clk $corner [own_register_clock_pins clk]]}]
-}
-
-proc register_gap {} {
-    return [expr {([tile_register_offset slow] + [tile_register_offset fast]) / 2}]
-}
-
-proc tile_gap {} {
-    return [expr {-[register_gap]}]
-}
-
+# axi_clk against clk, on the mean of the slow and fast corners
 proc axi_clk_gap {} {
     set sum 0
     foreach corner {slow fast} {
@@ -189,6 +151,7 @@ proc axi_clk_gap {} {
     return [expr {$sum / 2}]
 }
 
+# The tiles among themselves, at the fast corner, where their hold is decided
 proc balance_tiles {} {
     set pins [tile_clock_pins]
     set latest [tcl::mathfunc::max {*}[clock_arrivals clk fast $pins]]
@@ -201,9 +164,8 @@ proc balance_tiles {} {
     }
 }
 
-# Moves a trunk's delay until its gap is within half a buffer of zero: delay
-# buffers that an earlier pass put in come out first, then the other trunk
-# or this one gets more.
+# Moves a branch's delay until its gap is within half a buffer of zero:
+# delay buffers that an earlier pass put in come out first.
 proc settle {name head_proc gap_proc} {
     set removed 0
     while {[{*}$gap_proc] < 0} {
@@ -228,25 +190,111 @@ proc settle {name head_proc gap_proc} {
     return $removed
 }
 
-proc balance_trunks {} {
-    foreach corner {slow fast} {
-        puts [format "%s: tile registers %.1f ps after the top's registers before the trunk delay" $corner \
-            [tile_register_offset $corner]]
-    }
-    if {![settle clk_registers {apply {{} {clk_trunk_head registers}}} register_gap]
-            && ![settle clk_tiles {apply {{} {clk_trunk_head tiles}}} tile_gap]} {
-        if {[register_gap] > 0} {
-            pad {apply {{} {clk_trunk_head registers}}} clk_registers register_gap
-        } else {
-            pad {apply {{} {clk_trunk_head tiles}}} clk_tiles tile_gap
+# Columns
+#
+# Each tap drives its tile's clock gate and its column's register root. The
+# tile side is the tile pin's arrival plus the tile's insertion delay, and
+# the column's registers are balanced against it on the mean of the slow and
+# fast corners. Delay goes in on the register side only, right below the
+# tap, so that the tiles stay together, and comes out again first where an
+# earlier pass put too much. The column trees are shallower than the tile's
+# own, so the register side is the early one.
+proc column_roots {} {
+    set roots {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_column_root* [$inst getName]]} {
+            lappend roots [list [lindex [$inst getLocation] 0] $inst]
         }
     }
-    foreach corner {slow fast} {
-        puts [format "%s: tile registers %.1f ps after the top's registers" $corner [tile_register_offset $corner]]
-    }
+    return [lmap entry [lsort -integer -index 0 $roots] {lindex $entry 1}]
+}
 
-    # axi_clk can come out late on a routed database, where its delays are
-    # taken out again one at a time.
+proc registers_below {inst} {
+    set found {}
+    set pending [list [[$inst findITerm Y] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [loads_of $net] {
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend pending [[$load findITerm Y] getNet]
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pending [[$load findITerm GCLK] getNet]
+            } elseif {[[$load getMaster] isSequential] && ![[$load getMaster] isBlock]} {
+                lappend found [get_pins [pin_name $iterm]]
+            }
+        }
+    }
+    return $found
+}
+
+# The column root's input pin, ahead of any delay buffers that sit below the tap
+proc column_head {root} {
+    set iterm [$root findITerm A]
+    while {1} {
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match *_delay* [$driver getName]]} {
+            return $iterm
+        }
+        set iterm [$driver findITerm A]
+    }
+}
+
+proc column_gap {} {
+    global column_tile column_registers
+    set sum 0
+    foreach corner {slow fast} {
+        set tile_side [expr {[mean_arrival clk $corner [list [get_pins [$column_tile getName]/clk]]]
+            + [tile_insertion_delay $corner]}]
+        set sum [expr {$sum + $tile_side - [mean_arrival clk $corner $column_registers]}]
+    }
+    return [expr {$sum / 2}]
+}
+
+proc balance_columns {} {
+    global column_tile column_registers column_root
+    foreach tile [tile_instances] root [column_roots] {
+        set column_tile $tile
+        set column_root $root
+        set column_registers [registers_below $root]
+        puts [format "%s: %d registers, %.1f ps from the tile side before the column delay" \
+            [$root getName] [llength $column_registers] [column_gap]]
+        set name [$tile getName]_column
+        if {![settle $name {apply {{} {column_head $::column_root}}} column_gap]} {
+            pad {apply {{} {column_head $::column_root}}} $name column_gap
+        }
+    }
+}
+
+# The centre's registers against the mean of the tiles' sides
+proc centre_gap {} {
+    global centre_registers
+    set sum 0
+    foreach corner {slow fast} {
+        set tile_side [expr {[mean_arrival clk $corner [tile_clock_pins]] + [tile_insertion_delay $corner]}]
+        set sum [expr {$sum + $tile_side - [mean_arrival clk $corner $centre_registers]}]
+    }
+    return [expr {$sum / 2}]
+}
+
+proc balance_centre {} {
+    global centre_registers centre_root
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_centre_root* [$inst getName]]} {
+            set centre_root $inst
+        }
+    }
+    set centre_registers [registers_below $centre_root]
+    puts [format "%s: %d registers, %.1f ps from the tiles' side before the centre delay" \
+        [$centre_root getName] [llength $centre_registers] [centre_gap]]
+    if {![settle clock_centre {apply {{} {column_head $::centre_root}}} centre_gap]} {
+        pad {apply {{} {column_head $::centre_root}}} clock_centre centre_gap
+    }
+}
+
+proc balance_axi_clk {} {
     if {![settle axi_clk axi_clk_trunk_head axi_clk_gap]} {
         pad axi_clk_trunk_head axi_clk axi_clk_gap
     }

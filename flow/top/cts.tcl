@@ -16,7 +16,7 @@ set clock_net [$block findNet clk]
 # Every port that switches needs a buffer between it and the logic, and a
 # tile output is logic here. Clock ports get theirs from the trees, and the
 # held test ports from repair. They go in ahead of the trees, so that the
-# trunk delays count them. A BUFx2 of the regular threshold drives a port's
+# column delays count them. A BUFx2 of the regular threshold drives a port's
 # load; the default was a BUFx3 of the super-low one, which leaks more.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 detailed_placement
@@ -29,12 +29,7 @@ estimate_parasitics -placement
 # clocked well before their registers. Their clock pins come off the clock
 # net and join the register tree once it is built.
 #
-# The tile clock gates come off too. The builder would balance the top's
-# registers against the tiles' own trees with padding buffers below the
-# tree's first branch points, where the two sides of a register path no
-# longer share them, and hold then failed at a thousand endpoints. We build
-# the register tree alone, the tile branches after it, and put the
-# difference into the shared trunk.
+# The tile clock gates come off too, and go onto the taps of the tree below.
 set free_registers {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -61,93 +56,98 @@ foreach gate $tile_gates {
     [$gate findITerm CLK] disconnect
 }
 
-# Register trees of clk, axi_clk and tck, each from its own port
+# Clock network of clk
 #
-# The leaves aim at a slew of 45 ps at SS. The builder's own aim of 36 ps
-# gave 483 leaves for 3,883 registers, and 55 ps brought the clock pins to
-# 57.9 ps at the typical corner, against sign-off's limit of 60 ps.
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
-    {*}[pnr_clock_tree_bounds 25 70 45]
-report_cts -out_file $reports_dir/7_cts_tree.rpt
-set register_root ""
+# One tree of BUFx12f stages carries clk from the port to a tap beside each
+# tile's clock pin (doc/plan.rst, Clock distribution). It pairs the taps by
+# neighbours, so every path from the root to a tap has the same stages, the
+# same wire and the same loads, and the taps stay together at every corner.
+# A tap drives its tile's clock gate and the root of its column, the spine's
+# branch under the tile. A path between a tile and its branch then shares
+# its clock down to the tap, and the crosstalk bound can only move what
+# lies below it. The rest of clk's registers, in the middle of the die,
+# hang from the tree's top node. The tree builder builds only below the
+# column and centre roots.
+set tile_pins {}
+foreach tile [tile_instances] {
+    set box [[$tile findITerm clk] getBBox]
+    lappend tile_pins [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMax]]]
+}
+set tap_y [expr {[lindex $tile_pins 0 1] + 1.5}]
+set stage_length 150.0
+set level_rise 4.0
+
+# Columns
+#
+# The spine's branch under a tile is that tile's column. Every other
+# register and gate of clk, in the middle of the die, goes to the centre
+# root at the top of the tree.
+set column_sinks [lrepeat [llength $tile_pins] {}]
+set centre_sinks {}
 foreach iterm [$clock_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        set register_root $iterm
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set pin [get_pins [pin_name $iterm]]
+    if {[regexp {^u_spine\.g_branch\\?\[(\d+)\\?\]\.} [[$iterm getInst] getName] -> column]} {
+        lset column_sinks $column [concat [lindex $column_sinks $column] [list $pin]]
+    } else {
+        lappend centre_sinks $pin
     }
 }
-if {[llength [$clock_net getITerms]] != 1} {
-    error "the clk port drives [llength [$clock_net getITerms]] pins after the tree, not its root buffer alone"
+
+# Register roots, one a column beside its tap, and one at the centre
+set register_roots {}
+foreach pin $tile_pins sinks $column_sinks {
+    set x [lindex $pin 0]
+    if {![llength $sinks]} {
+        error "no register of clk in the column at x $x"
+    }
+    set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $sinks \
+        -buffer_name clock_column_root -net_name clock_column -location [list $x [expr {$tap_y + 1.5}]]]
+    lappend register_roots [instance_name $root]
+    puts [format "column at x %.1f: %d clock pins" $x [llength $sinks]]
 }
+set centre_x [expr {([lindex $tile_pins 0 0] + [lindex $tile_pins end 0]) / 2.0}]
+set centre_root [instance_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $centre_sinks \
+    -buffer_name clock_centre_root -net_name clock_centre -location [list $centre_x [expr {$tap_y + 1.5}]]]]
+puts [format "centre at x %.1f: %d clock pins" $centre_x [llength $centre_sinks]]
 
-
-
-# Branches
-#
-# The tiles' registers sit a tile's insertion delay behind the tile's clock
-# pin, and the tiles span 1.1 mm, so each tile gets a branch of BUFx12f
-# stages from a root buffer near the middle of the die. Every branch gets the
-# length of the longest one and the same number of stages, with a detour away
-# from its end and back for the nearer tiles. Padding with small buffers
-# instead balanced the tiles at the slow corner only, because wire delay does
-# not scale with the corner as cell delay does, and left 54 ps between them at
-# the fast one.
-#
-# The register trees of clk and axi_clk hang at the end of a branch of the
-# same length, so that the top's registers and the tiles' registers stay
-# together at every corner. With the trees fed straight from the ports, the
-# padding that matched them at one corner was 44 ps off at the other.
-#
-# Each tile's clock gate stands at the end of its branch, beside the tile's
-# clock pin. Its enable register is clocked with the top's registers, which
-# are a branch later than the branch's root, so a gate beside the root would
-# see its enable most of a branch late.
-set gate_x 0
-set gate_y 0
-foreach gate $tile_gates {
-    lassign [$gate getLocation] x y
-    incr gate_x $x
-    incr gate_y $y
-}
-set root_x [microns [expr {$gate_x / [llength $tile_gates]}]]
-set root_y [expr {[microns [expr {$gate_y / [llength $tile_gates]}]] + 2.0}]
-
+# Tile gates beside the tile pins, on the clock net until the taps take them
 set ends {}
-foreach tile [tile_instances] gate $tile_gates {
-    set pin_box [[$tile findITerm clk] getBBox]
-    set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set gate_y [expr {[microns [$pin_box yMax]] + 1.5}]
-    $gate setLocation [dbu $pin_x] [dbu $gate_y]
+foreach tile [tile_instances] gate $tile_gates pin $tile_pins root $register_roots {
+    lassign $pin pin_x pin_y
+    $gate setLocation [dbu $pin_x] [dbu $tap_y]
     $gate setPlacementStatus PLACED
     [$gate findITerm CLK] connect $clock_net
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list [get_pins [$tile getName]/clk]] \
-        -buffer_name [$tile getName]_clock_pin -net_name [$tile getName]_clock_pin -location [list $pin_x $gate_y]
-    lappend ends [list [$tile getName] [get_pins [$gate getName]/CLK] $pin_x $gate_y]
-}
-set chain_y [lindex $ends 0 3]
-
-# The register trees' roots, on the port nets
-set axi_net [$block findNet axi_clk]
-if {[llength [$axi_net getITerms]] != 1} {
-    error "the axi_clk port drives [llength [$axi_net getITerms]] pins after the tree, not its root buffer alone"
-}
-foreach {name iterm} [list clk_registers $register_root axi_clk_registers [lindex [$axi_net getITerms] 0]] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend ends [list $name [get_pins [pin_name $iterm]] [microns $x] [microns $y]]
+        -buffer_name [$tile getName]_clock_pin -net_name [$tile getName]_clock_pin -location [list $pin_x $tap_y]
+    lappend ends [list $pin_x [list [get_pins [$gate getName]/CLK] [get_pins $root/A]]]
 }
 
-# Path length along the rise from the root to the chain's row, the run along
-# it, and the rise to the end
-proc branch_length {end_x end_y turn_x} {
-    global root_x root_y chain_y
-    return [expr {abs($root_y - $chain_y) + abs($turn_x - $root_x) + abs($end_x - $turn_x) + abs($end_y - $chain_y)}]
+# A stage that drives the loads from x, with repeaters where the way to a
+# load is longer than a stage
+proc tree_stage {name x y loads} {
+    global stage_length
+    set inputs {}
+    foreach {load_x pins} $loads {
+        set distance [expr {abs($load_x - $x)}]
+        set repeaters [expr {int(ceil($distance / $stage_length)) - 1}]
+        for {set step $repeaters} {$step >= 1} {incr step -1} {
+            set at [expr {$x + ($load_x - $x) * $step / ($repeaters + 1)}]
+            set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins \
+                -buffer_name ${name}_repeater -net_name ${name}_repeater -location [list $at $y]]
+            set pins [list [get_pins [instance_name $buffer]/A]]
+        }
+        lappend inputs {*}$pins
+    }
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $inputs \
+        -buffer_name $name -net_name $name -location [list $x $y]]
+    return [get_pins [instance_name $buffer]/A]
 }
 
-proc branch_point {distance end_x end_y turn_x} {
-    global root_x root_y chain_y
-    set points [list [list $root_x $root_y] [list $root_x $chain_y] [list $turn_x $chain_y] \
-        [list $end_x $chain_y] [list $end_x $end_y]]
+# A point at a distance along a polyline
+proc loop_point {points distance} {
     foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
         lassign $from x0 y0
         lassign $to x1 y1
@@ -161,65 +161,127 @@ proc branch_point {distance end_x end_y turn_x} {
     return [lindex $points end]
 }
 
-set longest 0
+# Taps, then pairs of neighbours up to the root. Each level runs in a row of
+# its own, 4 um above the one below: on one row the arms of three levels
+# ran side by side over 150 um and coupled 30 to 49% of their capacitance,
+# a third of it to each other.
+set level 0
+set nodes {}
 foreach end $ends {
-    lassign $end name load end_x end_y
-    set longest [expr {max($longest, [branch_length $end_x $end_y $root_x])}]
+    lassign $end x pins
+    lappend nodes $x [tree_stage clock_tap $x $tap_y [list $x $pins]]
 }
-set stage_length 130.0
-set stages [expr {int(ceil($longest / $stage_length))}]
-
-# The first stages of the ten branches stand side by side, 2 um apart along
-# the root's row, since in one spot they packed the rows around the root to
-# 88%.
-set branch_roots {}
-set index 0
-foreach end $ends {
-    lassign $end name load end_x end_y
-    set direct [branch_length $end_x $end_y $root_x]
-    set away [expr {$end_x < $root_x ? 1 : -1}]
-    set turn_x [expr {$root_x + $away * ($longest - $direct) / 2}]
-    set first_x [expr {$root_x + 2.0 * ($index - ([llength $ends] - 1) / 2.0)}]
-    incr index
-    for {set stage $stages} {$stage >= 0} {incr stage -1} {
-        set point [branch_point [expr {$longest * $stage / $stages}] $end_x $end_y $turn_x]
-        if {$stage == 0} {
-            set point [list $first_x $root_y]
+while {[llength $nodes] > 2} {
+    incr level
+    set y [expr {$tap_y + $level_rise * $level}]
+    set upper {}
+    foreach {x0 pin0 x1 pin1} $nodes {
+        set x [expr {($x0 + $x1) / 2.0}]
+        set loads [list $x0 [list $pin0] $x1 [list $pin1]]
+        if {[llength $nodes] == 4} {
+            [[ord::get_db_block] findInst $centre_root] setLocation [dbu $x] [dbu [expr {$y + 1.5}]]
+            lappend loads $x [list [get_pins $centre_root/A]]
         }
-        set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $load] \
-            -buffer_name ${name}_branch -net_name ${name}_branch -location $point]
-        set load [get_pins [instance_name $buffer]/A]
+        lappend upper $x [tree_stage clock_trunk_$level $x $y $loads]
     }
-    lappend branch_roots $name $load
-    puts [format "%s: %d buffers over %.1f um, %.1f um of detour" $name [expr {$stages + 1}] $longest \
-        [expr {$longest - $direct}]]
+    set nodes $upper
 }
+lassign $nodes root_x root_pin
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_y [expr {[microns [$port_box yMin]] - 2.0}]
+set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $root_pin] \
+    -buffer_name clock_trunk_root -net_name clock_trunk_root -location [list $root_x $port_y]]
+puts [format "clk tree: root at x %.1f, %d levels of pairs to %d taps" $root_x $level [llength $ends]]
 
-# Root buffers on the port nets: one for the tiles' branches, and one for
-# each register branch, where the trunk delays go.
-set tile_heads {}
-foreach {name pin} $branch_roots {
-    if {$name eq "clk_registers"} {
-        set register_head $pin
-    } elseif {$name eq "axi_clk_registers"} {
-        set axi_head $pin
-    } else {
-        lappend tile_heads $pin
+# The tree builder moves cells of the clock network toward their loads, the
+# taps and trunk stages too, which breaks the tree's symmetry. Held FIRM
+# they stay where the floorplan puts them, once legal.
+detailed_placement
+set held 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(clock_trunk|clock_tap|clock_column_root|clock_centre|u_tile_\d+_clock_pin)} [$inst getName]]
+            || [lsearch -exact $tile_gates $inst] >= 0} {
+        $inst setPlacementStatus FIRM
+        incr held
     }
 }
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $tile_heads \
-    -buffer_name tile_clock_root -net_name tile_clock_root -location [list $root_x $root_y]
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $register_head] \
-    -buffer_name register_clock_root -net_name register_clock_root -location [list $root_x $root_y]
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $axi_head] \
-    -buffer_name axi_clock_root -net_name axi_clock_root -location [list $root_x $root_y]
+puts "$held cells of the clk tree held in place"
+
+# Local trees below the register roots
+#
+# The builder sees each register root as the source of a clock of its own,
+# so that it builds nothing above the roots and balances the gated branches
+# below each one. The clocks of the constraints come back afterwards.
+delete_clock [all_clocks]
+set index 0
+foreach root [concat $register_roots [list $centre_root]] {
+    create_clock -name clock_column_$index -period 909 [get_pins $root/Y]
+    incr index
+}
+create_clock -name axi_clk -period 1818 [get_ports axi_clk]
+create_clock -name tck -period 40000 [get_ports tck]
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R \
+    -sink_clustering_size $::env(TOP_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(TOP_CLUSTER_DIAMETER) \
+    {*}[pnr_clock_tree_bounds 25 70 45]
+report_cts -out_file $reports_dir/7_cts_tree.rpt
+delete_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SDC)
+
+# The platform prices clock wires at four times M6's resistance, where the
+# tree's stages run, and the balancing below would pad the centre and
+# axi_clk for a trunk that routes twice as fast.
+set_wire_rc -clock -layer M6
+
+# The register tree of axi_clk hangs at the end of a branch with the stages
+# and the wire of the clk tree's way from the port to the centre root, laid
+# out as a loop along the north band, and gets the centre's delay buffers
+# too, so that it keeps with clk at every corner.
+set axi_net [$block findNet axi_clk]
+if {[llength [$axi_net getITerms]] != 1} {
+    error "the axi_clk port net has [llength [$axi_net getITerms]] pins after the tree, not its root buffer alone"
+}
+set axi_load [get_pins [pin_name [lindex [$axi_net getITerms] 0]]]
+set axi_box [[lindex [$axi_net getBTerms] 0] getBBox]
+set axi_x [microns [$axi_box xMin]]
+set axi_y [expr {[microns [$axi_box yMin]] - 2.0}]
+
+# The clk tree's way from the port to the centre root: stages and wire
+set stages 1
+set way 0
+set inst [[ord::get_db_block] findInst $centre_root]
+while {1} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        break
+    }
+    lassign [$inst getLocation] x0 y0
+    lassign [[$driver getInst] getLocation] x1 y1
+    set way [expr {$way + abs($x1 - $x0) + abs($y1 - $y0)}]
+    set inst [$driver getInst]
+    incr stages
+}
+set way [microns $way]
+
+# The loop runs west along the band and back a row lower, over rows that hold
+# no registers, to end beside the port.
+set loop_run [expr {($way - 10.0) / 2}]
+set loop [list [list $axi_x $axi_y] [list [expr {$axi_x - $loop_run}] $axi_y] \
+    [list [expr {$axi_x - $loop_run}] [expr {$axi_y - 10.0}]] [list $axi_x [expr {$axi_y - 10.0}]]]
+
+
+set load $axi_load
+for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+    set point [loop_point $loop [expr {$way * $stage / ($stages - 1)}]]
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $load] \
+        -buffer_name axi_clk_branch -net_name axi_clk_branch -location $point]
+    set load [get_pins [instance_name $buffer]/A]
+}
+puts [format "axi_clk branch: %d buffers over %.1f um, as the clk tree's way to the centre root" $stages $way]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# A stage that turns back is shorter than its buffers' distance along the
-# branch, so the branches still differ by some picoseconds, which BUFx4
-# behind the gates take up.
-balance_tiles
 
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer of the
 # ungated register nearest to it, on that buffer's input net. The SRAM is
@@ -248,17 +310,21 @@ foreach iterm $sram_clock_pins {
     puts [format "$name/clk hangs beside %s, the leaf of %s, %.1f um away" [$leaf getName] [$nearest getName] [microns $best]]
 }
 
-# Trunk delays
+# Column delays
 #
-# With equal branches the two sides still differ by the tiles' insertion
-# delay against the depth of the register trees, so whichever side is early
-# gets BUFx4 buffers behind its root buffer. The port budgets in the
-# constraints follow the tree from here on.
+# Below each tap the tile's side (its gate, pin buffer and own tree) and the
+# column's register tree differ, so whichever side is early gets BUFx4
+# buffers right below the tap. Those are cell delay on short wires, which the
+# crosstalk bound hardly moves. The port budgets in the constraints follow
+# the tree from here on.
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-balance_trunks
+balance_tiles
+balance_columns
+balance_centre
+balance_axi_clk
 
 global_connect
 detailed_placement

@@ -19,15 +19,18 @@ set routed 1
 # The port budgets follow the extracted clock arrivals, and a load that the
 # constraints set after the parasitics were read is timed wrongly until
 # they are read again.
+set eco_sdc $::env(TOP_SDC)
 proc time_extracted {spef} {
     extract_for_timing $spef
-    read_constraints $::env(TOP_SDC)
+    read_constraints $::eco_sdc
     set_propagated_clock [all_clocks]
     read_spef $spef
 }
 
-proc misses {} {
-    return [expr {[worst_slack -max] < 15 || [worst_own_hold] < 5
+# A round follows where the loaded mode is short of the sign-off targets
+# (setup 20 ps, hold 10 ps) or a limit is broken.
+proc misses {{setup 20} {hold 10}} {
+    return [expr {[worst_slack -max] < $setup || [worst_own_hold] < $hold
         || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 }
 
@@ -48,11 +51,21 @@ proc eco_round {name edits {setup_margin 20} {hold_margin 12}} {
     global_route -start_incremental
     uplevel #0 $edits
 
-    unset_case_analysis [get_ports scan_en]
+    # scan_en's own tree is repaired in the functional mode, where it is free
+    set functional [expr {$::eco_sdc eq $::env(TOP_SDC)}]
+    if {$functional} {
+        unset_case_analysis [get_ports scan_en]
+    }
     repair_design -slew_margin 10
-    set_case_analysis 0 [get_ports scan_en]
+    if {$functional} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
     repair_timing -setup -setup_margin $setup_margin
-    if {$hold_margin ne "none"} {
+    if {$hold_margin eq "missed"} {
+        unset_dont_use $hold_cells
+        without_port_hold {pnr_repair_hold 12}
+        set_dont_use $hold_cells
+    } elseif {$hold_margin ne "none"} {
         unset_dont_use $hold_cells
         repair_hold $hold_margin -max_buffer_percent 60
         set_dont_use $hold_cells
@@ -117,7 +130,9 @@ set latest $results_dir/eco_1.spef
 eco_round eco_1 {
     strip_input_hold
     balance_tiles
-    balance_trunks
+    balance_columns
+    balance_centre
+    balance_axi_clk
     read_constraints $::env(TOP_SDC)
     set_propagated_clock [all_clocks]
     read_spef $results_dir/eco_before.spef
@@ -192,9 +207,42 @@ if {[info exists ::env(TOP_RECOVER_MARGIN)] && $::env(TOP_RECOVER_MARGIN) ne ""}
     set changed [recover_thresholds $::env(TOP_RECOVER_MARGIN) [glitch_sensitive_nets]]
     puts [format "ECO recover: bound setup %.1f ps, hold %.1f ps, %d changes of threshold, cells by threshold %s after" \
         [worst_slack -max] [worst_slack -min] $changed [vt_counts]]
-    read_spef $latest
+    # The recovery keeps setup but can leave a slower driver over a slew
+    # limit under the bound (three tile inputs on trial t6), which a round
+    # on the bound's reading mends.
+    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+        eco_round eco_limits [list read_bound $latest] 4 none
+    } else {
+        read_spef $latest
+    }
     report_stage eco_recover
     puts [format "ECO recover: setup %.1f ps, hold %.1f ps after recovery" [worst_slack -max] [worst_slack -min]]
+}
+
+# Shift mode
+#
+# The scan inputs into the tiles and the resets' bound of 909 ps are timed
+# in shift mode alone, which the rounds above never load, and the repairs
+# and the recovery there can move both (release 1.3.1 held them by 35.4 ps
+# of setup and 13.4 ps of hold). A last round reads the shift constraints on
+# the final wires and repairs what misses the margins, and the functional
+# mode is read again after it.
+set eco_sdc $::env(TOP_SHIFT_SDC)
+time_extracted $results_dir/eco_shift_in.spef
+report_stage eco_shift_before
+puts [format "ECO shift: setup %.1f ps, hold %.1f ps before the round" [worst_slack -max] [worst_own_hold]]
+if {[misses 25 12]} {
+    # Setup and limits only: a hold repair here padded ends that the
+    # functional mode needs fast, and its setup fell from 49.8 to 11.3 ps.
+    eco_round eco_shift {} 25 none
+    puts [format "ECO shift: setup %.1f ps, hold %.1f ps after the round" [worst_slack -max] [worst_own_hold]]
+}
+set eco_sdc $::env(TOP_SDC)
+time_extracted $results_dir/eco_func.spef
+puts [format "ECO func: setup %.1f ps, hold %.1f ps after the shift round" [worst_slack -max] [worst_own_hold]]
+if {[misses]} {
+    eco_round eco_func {} 20 missed
+    puts [format "ECO func: setup %.1f ps, hold %.1f ps after its last round" [worst_slack -max] [worst_own_hold]]
 }
 
 # Fill again

@@ -77,10 +77,35 @@ proc clock_kind {iterm} {
     return $kinds($key)
 }
 
+# A clock port's own net is a plain signal net where the tree starts with
+# buffers that the flow placed, so a port is a root when its net is a clock
+# net or its buffers lead to one.
+proc reaches_clock {net} {
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [clock_kind $iterm] ne "buffer"} continue
+            set next [[$iterm getInst] findITerm Y]
+            if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+                lappend pending [$next getNet]
+            }
+        }
+    }
+    return 0
+}
+
 set roots {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || ![reaches_clock $net]} continue
     set root [$bterm getName]
     lappend roots $root
     set nets($root) [list $net]
@@ -112,6 +137,21 @@ foreach net [$block getNets] {
         error "clock net [$net getName] is not reached from a clock port"
     }
 }
+
+# The taps of clk's tree and the roots of the register trees below them
+set taps {}
+set tree_roots {}
+foreach inst [$block getInsts] {
+    if {[string match clock_tap* [$inst getName]]} {
+        lappend taps $inst
+    } elseif {[regexp {^clock_(column|centre)_root} [$inst getName]]} {
+        lappend tree_roots $inst
+    }
+}
+if {![llength $taps]} {
+    error "no tap of the clk tree in $::env(TOP_DEF)"
+}
+set tap_colour "#ffd700"
 
 # The nets are coloured by their routing rule: twice the width and
 # spacing, twice the spacing, or the default rule. The GUI's highlight
@@ -236,16 +276,22 @@ proc key {area microns_per_pixel} {
     set y [expr {$y - $step}]
     add_label -position [list $x $y] -anchor "right center" -color $gate_colour -size 16 \
         "\u25a0 $gate_count clock gates"
+    global taps tree_roots tap_colour
+    set y [expr {$y - $step}]
+    add_label -position [list $x $y] -anchor "right center" -color $tap_colour -size 16 \
+        "\u25bc [llength $taps] taps, \u25c6 [llength $tree_roots] roots of the register trees"
 }
 
 proc save {area path} {
-    global tiles macros roots buffers gates image_width buffer_colour gate_colour
+    global tiles macros roots buffers gates image_width buffer_colour gate_colour taps tree_roots tap_colour
     set scale [expr {([lindex $area 2] - [lindex $area 0]) / $image_width}]
     gui::clear_labels
     foreach root $roots {
         mark $buffers($root) $buffer_colour 6 "\u25cf"
         mark $gates($root) $gate_colour 9 "\u25a0"
     }
+    mark $taps $tap_colour 16 "\u25bc"
+    mark $tree_roots $tap_colour 14 "\u25c6"
     label_blocks [concat $tiles $macros] $scale
     key $area $scale
     save_image -area $area -width $image_width [file normalize $path]

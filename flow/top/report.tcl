@@ -78,6 +78,44 @@ proc report_clock_arrivals {} {
         puts [format "  %-8s tile pins   %s" clk [summary [clock_arrivals clk $corner $tile_pins]]]
         puts [format "  %-8s SRAM pins   %s" clk [summary [clock_arrivals clk $corner $sram_pins]]]
     }
+    report_clock_depths
+}
+
+# Stages from each clock port to its registers and tile pins: buffers,
+# inverters and clock gates on the way
+proc report_clock_depths {} {
+    set block [ord::get_db_block]
+    foreach port {clk axi_clk tck} {
+        set depths {}
+        set tile_depths {}
+        set pending [list [list [[$block findBTerm $port] getNet] 0]]
+        while {[llength $pending]} {
+            lassign [lindex $pending 0] net depth
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set name [$master getName]
+                if {[regexp {^(BUF|INV|HB)} $name]} {
+                    lappend pending [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+                } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pending [list [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+                } elseif {[$master isBlock] && [[$iterm getMTerm] getName] eq "clk"} {
+                    lappend tile_depths $depth
+                } elseif {[$master isSequential]} {
+                    lappend depths $depth
+                }
+            }
+        }
+        if {[llength $depths]} {
+            puts [format "  %-8s stages to the registers %d to %d, to the block clock pins %s" $port \
+                [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
+                [expr {[llength $tile_depths] ? "[tcl::mathfunc::min {*}$tile_depths] to [tcl::mathfunc::max {*}$tile_depths]" : "none"}]]
+        }
+    }
 }
 
 # The timer takes extracted parasitics only through a SPEF file.

@@ -17,7 +17,7 @@ source flow/common/clock_ndr.tcl
 create_ndr -name clock_wide -spacing *2 -width *2
 create_ndr -name clock_spaced -spacing *2
 assign_clock_rules {clk axi_clk tck} {minotaur_tile} \
-    {*_branch* clock_wide *clock_root* clock_wide *_clock_pin clock_wide * clock_spaced}
+    {*_branch* clock_wide *clock_root* clock_wide *_clock_pin clock_wide clock_trunk* clock_wide clock_tap* clock_wide * clock_spaced}
 
 # Signal nets whose pins span more than 60 um, the spine's, the tile
 # branches' and the dq_* wires among them (2,744 nets on release 1.3's
@@ -62,13 +62,21 @@ report_stage 8_grt_before_repair
 # Setup and limits only. The clock arrivals that the timer takes from the
 # global routes spread 150 ps wider than extraction shows, and a hold repair
 # here put in 16,000 buffers, so hold waits for the extracted wires of the
-# ECO stage.
+# ECO stage. Setup is repaired with the signal layers' capacitance at what
+# the crosstalk bound's late arrivals see on the spine's spaced nets, whose
+# coupling is about 45% of their capacitance, so that drivers and repeaters
+# are sized for the coupled load before the wires are laid. The ECO's bound
+# round alone gained setup that its reroute then took back.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 pnr_cure_nets [glitch_sensitive_nets]
+set_coupled_wire_values M2-M7 $::env(TOP_BOUND_WIRE_SCALE)
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20
+set_wire_values
+estimate_parasitics -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/8_grt_congestion_repair.rpt
 global_connect
