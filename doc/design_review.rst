@@ -10,7 +10,9 @@ same way, which added S6 to S16. The plan of release 1.2 (noise cures kept on
 glitch-sensitive nets only, the register tree's leaf slew, the reading of the
 ``dq_*`` hold) added S17 to S23, and that of release 1.3 (the crosstalk bound,
 the clock nets' routing rules and the spacing of long nets) S24 to S31, and
-the paragraph of release 1.3.1 on the top's leakage recovery S32 to S38. Each
+the paragraph of release 1.3.1 on the top's leakage recovery S32 to S38, and
+the section of release 1.4 on the clock tree with taps (Clock distribution)
+S39 to S50. Each
 row gives the failing case, its severity, the
 fix now in the plan and the specification, and the test or run that covers it.
 Bench runs are named by their ``+test=`` argument.
@@ -479,3 +481,123 @@ Bench runs are named by their ``+test=`` argument.
        non-clock pin. The second is left to the full re-time of sign-off
        and the own checks after the ECO.
      - Sign-off setup at SS; ``release-1.3.1``
+   * - S39
+     - Only the leaves' slew is budgeted. The top node drives two arms of
+       about 148 um to its repeaters and the centre root, and each half
+       node two arms of 147 um, about 60 fF on a BUFx12f, four times a
+       leaf's load. Scaled from the leaf's figure that is 70 to 110 ps at
+       SS before the arms' own RC, over the clock-path limit of 60 ps.
+     - high
+     - Not changed. The tree's nets have twice the minimum width, which
+       halves their resistance, and the builder's own report of the tree
+       stage gives at most 45.4 ps at a register. The limit is read at
+       every pin of the tree at each corner by sign-off's electrical check
+       and ``make clock-slew``; the crosstalk check reads every slew under
+       the bound at SS.
+     - ``make clock-slew``, sign-off; ``top-09`` (trial t8 bound check)
+   * - S40
+     - The taps sit north of the tiles and the columns south of them, so
+       the clock from a tap to its column's registers crosses the tile, at
+       least 46 um, below the tap and therefore unshared on every path
+       between a column and its tile. The section calls the column delays
+       short wires and leaves the crossing out of what the bound can move.
+     - high
+     - Accepted and stated: the crossing runs over the tile on M7 or through
+       the channels, in the column's tree below the tap, and the bound reads
+       it with the rest of that tree. Moving the tile's clock pin to the
+       south edge would change the frozen tile. The branch-to-tile and
+       tile-to-branch classes of the bound measure its cost.
+     - ``make crosstalk`` classes branch_to_tile and tile_to_branch (top
+       and flat); ``top-09``
+   * - S41
+     - The ``dq_*`` hold is read against the reference register's early
+       arrival, and the section does not say which arrival the hand-off's
+       minimum delays carry.
+     - medium
+     - As S21: the hand-off constraints carry the arrival that sign-off
+       takes, and the integration notes give both. Not changed by the tree.
+     - ``make crosstalk`` (dq hold against both arrivals); integration notes
+   * - S42
+     - The top's registers spread 50.4 ps at SS on trial t8 (622.6 to
+       673.0 ps), against a window of 45.5 ps about the ports' common mean;
+       the section gives no figure for the port registers themselves.
+     - medium
+     - The spread quoted is every register of the top, not the ``pg_*``
+       registers, which sit in the centre's tree. The port registers are
+       measured on the final layout, in every mode at both corners.
+     - ``make clock-skew`` (port registers, flat, every mode)
+   * - S43
+     - ``axi_clk`` shares no clock path with ``clk``, so every path between
+       the two takes the bound on both trees, and any offset between the
+       two ports' edges falls whole on them.
+     - medium
+     - Not changed. The two clocks enter on separate ports because the AXI
+       master needs a clock edge it can time against (Clocking), and the
+       integration notes limit their skew to 20 ps, which the constraints
+       add to the uncertainty of every crossing path. The bound reads these
+       paths among its classes.
+     - ``make crosstalk`` (top_other); sign-off setup and hold
+   * - S44
+     - If the AXI ports' budgets counted from a ``clk`` register, an AXI
+       input's delay would meet the ``clk`` edge 909 ps later instead of
+       the ``axi_clk`` edge 1,818 ps later.
+     - medium
+     - Not a fault: each clock's ports count from a reference register of
+       that clock (``at_mean_arrival`` per clock, ``axi_clk`` for the AXI
+       ports).
+     - Sign-off setup at SS on the AXI inputs
+   * - S45
+     - Twelve sinks within 30 um need 60 to 84 um of wire, 19 to 24 fF with
+       their pins, not the 15 fF that the section quotes, and the leaves
+       keep the default rule, so the bound's coupling adds more.
+     - medium
+     - The section now says the limits bound the load and quotes the
+       builder's measured slew (at most 45.4 ps at a register at SS on
+       trial t8). The slews under the bound are read at every pin.
+     - ``make clock-slew``; ``make crosstalk`` (slew at SS under the bound)
+   * - S46
+     - The section gives no clocking for scan shift. A chain hop between
+       ``clk`` and ``axi_clk`` registers shares no clock path, and hops
+       between a column and its tile take the corner residual.
+     - medium
+     - Shift mode is timed by sign-off and repaired by the ECO's shift
+       round (Spine wires). The gates open with ``scan_en`` (R1), and
+       ``make scan-shift`` shifts every chain on the final netlists.
+     - Sign-off hold at FF in shift; ``make scan-shift``
+   * - S47
+     - The requirements place the per-tile gate near the root, and the
+       section puts it at the tap, after six BUFx12f, which keep switching
+       in idle and with two tiles active. The gate is clocked well before
+       the registers that launch its enable.
+     - low
+     - The gate stands at the end of the tile's clock path since release
+       1.1, because a gate at the root was clocked about 400 ps before its
+       enable register (``top-07``, Clock distribution of release 1.3.1).
+       The ungated part is in the idle and two-tile power figures.
+     - ``make power-report`` (idle, two tiles); sign-off clock gating check
+   * - S48
+     - A column of 152 registers needs 13 leaves, about three stages, not
+       the seven that the section quotes, and branches of unequal depth in
+       one column split between the corners.
+     - low
+     - The depth quoted is the builder's path depth, which counts the clock
+       gates and the leaves; it balances each root's gated and free
+       branches (skew at most 12.3 ps at SS on trial t8).
+     - The tree stage's report per root
+   * - S49
+     - The arm lengths do not fit one tile pitch once each level is 4 um
+       higher than the one below.
+     - low
+     - Not a fault: the rows change the arms' height, not their length. The
+       tile pins are 147.3 um apart (151.2 um across the centre channel), so
+       the arms are 73.7, 147.3 and 296.6 um, and the way from the port to
+       a tap 607.6 um. The section now gives the pitch.
+     - ``flow/top/cts.tcl`` (positions from the tile pins)
+   * - S50
+     - If the tile and column gates close during reset, a reset of ``clk``
+       alone stops their clocks and synchronously reset registers behind
+       them keep their state.
+     - low
+     - Not a fault: each root gate's enable register is set during core
+       reset, and the inner gates open during reset (R1).
+     - Four-state reset simulation; ``isolated``

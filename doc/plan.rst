@@ -161,34 +161,114 @@ change far more slowly than either clock.
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-The tiles' registers sit one tile insertion delay (about 240 ps at SS and
-125 ps at FF) behind the tile's clock pin, and the tiles span 1.1 mm, so the
-pin of the farthest tile is some 520 um of wire from the middle of the die.
-Each tile therefore gets a branch of BUFx12f stages, about 130 um apart, from
-the clock root near the middle of the die. Every branch has the length of the longest one and the
-same number of stages, with a detour away from its tile and back for the
-nearer tiles, so the branches stay equal at every corner. Padding short
-branches with small buffers instead matched them at one corner and left 54 ps
-between them at the other, because wire delay does not scale with the corner
-as cell delay does.
+One tree carries ``clk`` from its port to eight taps, one beside each
+tile's clock pin, 1.5 um above the tile's north edge. Its stages are
+BUFx12f, placed by ``flow/top/cts.tcl`` from the tiles' pin positions. The
+tree pairs neighbouring taps level by level, so every path from the root to
+a tap has the same cells, the same wire and the same loads, and the taps
+stay together at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place
+     - Drives
+   * - Root
+     - below the ``clk`` port
+     - 90 um down to the top node
+   * - Top node
+     - the middle of the die, 12 um above the tap row
+     - two arms of 297 um, each with one repeater, and the centre root
+   * - Half nodes
+     - between tiles 1 and 2, and 5 and 6, 8 um above the tap row
+     - two arms of 147 um
+   * - Quarter nodes
+     - between tiles 0 and 1, 2 and 3, 4 and 5, 6 and 7, 4 um above the tap row
+     - two arms of 74 um
+   * - Taps
+     - beside each tile's clock pin
+     - the tile's clock gate and the column root
+
+The tile pins are 147.3 um apart (151.2 um across the centre channel), so
+six BUFx12f stand between the port and a tap over 607.6 um of wire.
+Each level runs in a row of its own. With all of them on the tap row, the
+arms of three levels ran side by side over 150 um and each coupled 30 to
+49% of its capacitance, a third of it to the others. The tree's cells are
+held in place once they are legal, because the tree builder otherwise
+moves them toward their loads (a tap by 29 um, a quarter node by 41 um),
+which spread the taps by 20 ps.
+
+A tap drives its tile's clock gate and the root of its column. The gate
+stands beside the tile's clock pin with a BUFx12f that drives the pin. A
+column is the spine's branch under the tile, 152 registers behind three
+clock gates. A path from the branch into the tile, or from the tile back,
+therefore shares its clock down to the tap, and the crosstalk bound can
+only move what lies below it: the tile's gate, pin buffer and own tree on
+one side, the column's delays and tree on the other. The column's tree
+crosses the tile from the tap on the north edge to the branch in the spine
+band, over the tile on M7 or through the channels, so that part of it is
+unshared too (design review S40). Release 1.3.1 fed the top's
+registers and the tiles from separate roots at the port, and those paths
+lost about 150 ps to the bound (``xtalk-03``, ``xtalk-05``).
+
+Everything else of ``clk`` in the middle of the die hangs from the top node
+through a centre root: the head, the tables and the clock pins of their
+SRAMs, the register file, the scrambler and the BIST, 2,667 registers.
+Paths among them share the clock down to the centre root, and paths from
+the head to a branch part at the top node. Splitting the centre between the
+taps of tiles 3 and 4 cut the tables and their SRAMs in two at the top node,
+and those paths lost up to 247 ps to the bound (``top-09``, trial t1).
+
+Below each column root and the centre root the tree builder builds the
+registers' tree. It takes each root as the source of a clock of its own, so
+that it builds nothing above the roots and balances the gated branches
+below them. A leaf drives at most 12 sinks within 30 um
+(``TOP_CLUSTER_SIZE``, ``TOP_CLUSTER_DIAMETER``), about 20 fF with its
+wire, and the builder sizes the leaves for the 45 ps that they aim at at SS
+(at most 45.4 ps at a register on trial t8), under the clock-pin limit of
+60 ps (``spine-02``). The tree's own nets have twice the minimum width,
+which halves their resistance. The depth then follows from
+the count: 3 to 7 stages below a column root, gates included, and 5 to 6
+below the centre root, where release 1.3 left the whole register tree to the
+placement and got 12 to 14 (``top-08``).
+
+Balance
+^^^^^^^
+
+A tile's registers sit one tile insertion delay behind its clock pin, the
+middle of the view's clock tree paths (239 ps at SS and 131 ps at FF). The
+column's registers must meet them, and the column's tree is shallower, so
+BUFx4 delay buffers go in between the tap and the column root. They are
+cell delay on short wires, which the crosstalk bound hardly moves. The
+centre root sits four stages higher and gets more of them. The ECO stage
+sets the delays again on the extracted wires, on the mean of the slow and
+fast corners, and matches the tiles among themselves at FF.
+
+Cell delay grows about 1.9 times from FF to SS and the tree's wire delay
+much less, so against the tiles the centre is later at SS than at FF. A
+centre branch with the tree's own stages and wire, laid as a loop through
+the empty west half of the north band, matched the centre to the tiles
+within 4 ps with no delay buffers. But its 517 um were unshared with every
+column, and the bound read setup 17 ps and hold 36 ps worse (``top-09``,
+trial t5). The delay buffers stay.
+
+``axi_clk`` enters on its own port, so it cannot share ``clk``'s tree. Its
+registers hang at the end of a branch with the stages and the wire of
+``clk``'s way from its port to the centre root, laid as a loop in the north
+band, then delay buffers and its own tree, and are balanced against the
+mean of ``clk``'s registers.
 
 The port registers must be clocked together across the boundary: the top's
-``pg_*`` input registers and the tiles' ``dq_*`` output registers must lie
-within 5% of the period (45.5 ps) of their common mean, in every mode and at
-every corner. The register trees of ``clk`` and ``axi_clk`` therefore hang at
-the end of a branch of the same build, and a few BUFx4 at one root take up the
-difference between the tiles' insertion delay and the depth of the register
-tree, on the mean of the slow and fast corners. With the trees fed straight
-from the ports, the padding that matched the two sides at one corner left
-44 ps between them at the other. Each tile's clock gate stands at the end of
-its branch, beside the tile, so that it is clocked about when the enable
-register that drives it is. A gate beside the root would be clocked a branch
-(about 400 ps at SS) before its enable register, whose inputs come from the
-spine and from the gate module's own pipeline registers. We tried that for
-release 1.1, with copies of those registers at the root. Setup into the enable
-registers then missed by 200 ps, and each scan chain leaving one of them
-needed 460 ps of hold padding at FF, so the branches of idle tiles still
-toggle (``top-07``).
+``pg_*`` input registers, in the centre, and the tiles' ``dq_*`` output
+registers must lie within 5% of the period (45.5 ps) of their common mean,
+in every mode and at both corners. The column and centre delays put the
+top's registers at the tiles' registers on the mean of the two corners, so
+what is left is the corner difference of the centre's delay buffers and the
+trees' own skew. On trial t8 the top's registers arrived at 622.6 to
+673.0 ps at SS and 341.7 to 372.5 ps at FF, and the tile pins within 11 ps
+of each other at SS and 7 ps at FF; ``make clock-skew`` measures the port
+registers on the final layout.
 
 The port budgets count from the clock arrival at a reference register near
 the mean. For an output's hold check the router's timer takes that
@@ -225,41 +305,20 @@ The chip sees the top's ports, so the sign-off's reference is the one that
 the hand-off constraints write into their plain delays (integration notes).
 Flat timing checks the paths across the tiles' edges, which no other check
 times as register paths. Its port figures count from a tile register, which
-sits behind a tile branch instead of the register tree, and they are reported
+sits behind a tile's gate and tree instead of a column or the centre, and they are reported
 but not compared with sign-off's. On release 1.2 flat timing read the
 ``pg_addr`` inputs at +2.4 ps where sign-off read +36.5 ps for that reason.
 
-The register tree of ``clk`` has about 3,900 sinks spread over the whole die,
-and its size is set by the slew that its leaves aim at. The tree builder's own
-aim of 36 ps at SS gave 483 leaf buffers, eight registers each. The leaves now
-aim at 45 ps, which the sign-off's clock-pin limit of 60 ps at the typical
-corner leaves room for. An aim of 55 ps halved the leaves, but the clock pins
-then read 57.9 ps at the typical corner (``spine-02``).
+Routing rules
+^^^^^^^^^^^^^
 
-Every clock net above the leaves has a non-default routing rule (design
-review S17). The 63 nets of the top's trunks and tile branches, whose stages
-run about 130 um, get twice the minimum width and spacing, and the other
-nets above the leaves twice the spacing (270 at the top and 215 in each
-tile). That takes a neighbour's coupling off the clock where it reaches the
-most registers, and for the tile it was the larger part of closing the
-crosstalk bound (``xtalk-02``, x1). The leaves keep the default rule: spacing
-them as well (338 more nets at the top) bought 27 ps of the bound's setup
-and cost 12 ps of its hold (x4). The rules took the tile's nets above the
-leaves from a mean coupling share of 31.8% (83.3% at worst) to 25.9%
-(58.9%), and the top's from 20.9% to 19.6%. The top's trunks and branches
-kept theirs (26.8% before, 29.6% after): most of it is to wires that cross
-above and below, which spacing does not reach. Coupled pulses on the clock
-nets are estimated by ``make crosstalk`` (Crosstalk, below). The worst
-estimate is 49.7% of the supply, on a trunk of ``axi_clk``, against 52.1% on
-a leaf of release 1.2's top.
-
-Under the bound the register tree of ``clk`` and the tile branches share no
-clock path below the port, since each starts at its own root buffer beside
-the port. A path from a branch register into a tile, or from a tile back to
-a branch register, therefore takes one tree's late view and the other's
-early view over about 700 ps of insertion at SS, with no common path to
-credit. Those paths carry the largest misses of the bound at the flat level
-(Crosstalk).
+The tree's nets, the taps' and the tile pin nets have twice the minimum
+width and spacing. Every other clock net above the leaves has twice the
+spacing, and the leaves keep the default rule (design review S17). The
+extraction puts 95 to 98% of the clock nets' coupling on their own layer
+(``xtalk-05``), so spacing and the separate rows reach it, and a move to
+another layer or wider wire would not. Coupled pulses on the clock nets are
+estimated by ``make crosstalk`` (Crosstalk, below).
 
 Clock gating and power
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +326,7 @@ Clock gating and power
 Idle power must stay under 15% of full load and the two-tile case (a x64
 device) under 35%. Test heads pack many of these ASICs into one enclosure, so
 idle heat counts. We gate hierarchically. Each tile has a root clock gate at
-the end of its clock branch, and its enable register opens the gate only while
+its tap of the clock tree, and its enable register opens the gate only while
 the tile has work: a beat in stages 4 to 8 or one cycle after, core reset, or
 an open register-bus access. The enable register takes the head's valid bit of
 its tile, the branch set's valid bit, the gate module's own three stage bits
@@ -549,6 +608,13 @@ head to the branches 371 ps worse than sign-off, at -241 ps of setup
   On M7 as well, the detailed router could not finish (x11).
 * Every clock net above the leaves keeps twice the minimum spacing (Clock
   distribution).
+* Setup repair on the global routes, at the tile and at the top, reads the
+  signal layers' capacitance raised to what the bound's late arrivals see:
+  1.45 times at the top, where the spaced spine nets couple about 45% of
+  their capacitance, and 1.3 times in the tile, where 1.5 filled too much of
+  its core (``tile-08``). Drivers and repeaters are then sized for the
+  coupled load before the wires are laid. The ECO's bound round alone gained
+  setup that its reroute took back (x9, x10).
 * The top's ECO stage has a round that reads the extracted wires under the
   bound and repairs setup and the slew limits against it, so that cells and
   repeaters are sized for the coupled load. It repairs no hold against the
@@ -560,6 +626,13 @@ head to the branches 371 ps worse than sign-off, at -241 ps of setup
   reading. Both ECOs read the wires as sign-off extracts them, by OpenROAD
   from a DEF, since the router's own extraction read the tile's bound
   36 ps better (x9).
+* The top's ECO ends with the shift mode's constraints loaded, because the
+  scan inputs into the tiles and the resets' bound of 909 ps are timed in
+  shift alone. Where shift has less than 25 ps of setup or 12 ps of hold, a
+  round repairs its setup and limits, and the functional mode is then read
+  again and repaired where it went under 20 ps of setup or 10 ps of hold,
+  its hold only at the ends that miss. A hold repair in the shift round
+  padded ends that the functional mode needs fast (``top-09``, trial t7).
 
 The router's noise cures are off except on the nets where a glitch does
 harm: the inputs of the reset synchronizers of ``rst_n`` and ``axi_rst_n`` and
@@ -640,8 +713,8 @@ which no credit can matter, and fails if 2,000 paths do not reach one. The
 report gives the raw figure beside the credited one.
 
 Clock nets. ``make crosstalk`` lists the clock nets of each level in three
-classes (the top's trunks and tile branches, the rest of the trees above
-the leaves, the leaves) with their coupling shares. For each net it
+classes (the top's tree from the port to the taps, the tile pin nets and
+``axi_clk``'s branch; the rest of the trees above the leaves; the leaves) with their coupling shares. For each net it
 estimates the peak of a pulse that neighbours can couple onto it while its
 driver holds it: the lesser of the charge that the coupling shares,
 Cc / (Cc + Cg + pins), and Cc times the driver's holding resistance and the
