@@ -61,9 +61,9 @@ proc eco_round {name edits {setup_margin 20} {hold_margin 12}} {
         set_case_analysis 0 [get_ports scan_en]
     }
     repair_timing -setup -setup_margin $setup_margin
-    if {$hold_margin eq "missed"} {
+    if {[regexp {^missed:(\S+)$} $hold_margin -> margin]} {
         unset_dont_use $hold_cells
-        without_port_hold {pnr_repair_hold 12}
+        without_port_hold [list pnr_repair_hold $margin]
         set_dont_use $hold_cells
     } elseif {$hold_margin ne "none"} {
         unset_dont_use $hold_cells
@@ -153,10 +153,11 @@ if {[misses]} {
 # Crosstalk): the late arrivals take each coupling capacitance the first
 # factor of TOP_ECO_COUPLING times and the early arrivals the second's, so
 # that the repair sizes cells and repeaters for the coupled load and mends
-# the slews that coupling breaks. It repairs no hold: delay cells put in
-# against the bound's hold reading lengthened paths that only the shift
-# mode times (the reset's bound from axi_rst_n, -92.6 ps in trial x2). A
-# last round under sign-off's reading follows where the first left a miss.
+# the slews that coupling breaks. It pads hold only at the ends that miss
+# 2 ps under the bound: a full hold repair there lengthened paths that only
+# the shift mode times (the reset's bound from axi_rst_n, -92.6 ps in trial
+# x2), and the shift round at the end now reads that mode. A last round
+# under sign-off's reading follows where the first left a miss.
 proc read_bound {spef} {
     lassign $::env(TOP_ECO_COUPLING) late early
     read_spef -max -keep_capacitive_coupling -coupling_reduction_factor $late $spef
@@ -175,7 +176,7 @@ if {[info exists ::env(TOP_ECO_COUPLING)] && $::env(TOP_ECO_COUPLING) ne ""} {
     read_bound $latest
     report_stage eco_bound_before
     puts [format "ECO bound: setup %.1f ps, hold %.1f ps before the round" [worst_slack -max] [worst_slack -min]]
-    eco_round eco_bound [list read_bound $latest] 4 none
+    eco_round eco_bound [list read_bound $latest] 4 missed:2
     if {[misses]} {
         eco_round eco_3 {} 20 12
     }
@@ -208,10 +209,12 @@ if {[info exists ::env(TOP_RECOVER_MARGIN)] && $::env(TOP_RECOVER_MARGIN) ne ""}
     puts [format "ECO recover: bound setup %.1f ps, hold %.1f ps, %d changes of threshold, cells by threshold %s after" \
         [worst_slack -max] [worst_slack -min] $changed [vt_counts]]
     # The recovery keeps setup but can leave a slower driver over a slew
-    # limit under the bound (three tile inputs on trial t6), which a round
-    # on the bound's reading mends.
-    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-        eco_round eco_limits [list read_bound $latest] 4 none
+    # limit under the bound (three tile inputs on trial t6), and the bound
+    # round's hold cells do not follow the later rounds' wires (six ends in
+    # the centre at -8.3 ps on trial t9). A round on the bound's reading of
+    # the recovered layout mends both, its hold at the ends that miss.
+    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [worst_own_hold] < 0} {
+        eco_round eco_limits [list read_bound $latest] 4 missed:2
     } else {
         read_spef $latest
     }
@@ -241,7 +244,7 @@ set eco_sdc $::env(TOP_SDC)
 time_extracted $results_dir/eco_func.spef
 puts [format "ECO func: setup %.1f ps, hold %.1f ps after the shift round" [worst_slack -max] [worst_own_hold]]
 if {[misses]} {
-    eco_round eco_func {} 20 missed
+    eco_round eco_func {} 20 missed:12
     puts [format "ECO func: setup %.1f ps, hold %.1f ps after its last round" [worst_slack -max] [worst_own_hold]]
 }
 
