@@ -367,3 +367,23 @@ ones too.
      - none; 298 edges over the adjusted capacity, all with free tracks
      - 0
      - 3,056.2 um2 cells, 50.7% with taps
+   * - `xtalk-07 <xtalk-07.rst>`_
+     - trial on ``6ec698e``, not kept
+     - tile and top
+     - ECO with data nets spaced; tile bound read
+     - tile +10.6 ps (ECO); bound -115.5 ps
+     - n/a
+     - tile +12.5 ps; bound +0.2 ps
+     - n/a
+     - 0 (tile, top pass 1); 7,235 on a second top pass
+     - nets over half the supply: tile 169 to 4, top 562 to 76
+   * - `top-09 <top-09.rst>`_
+     - trials t1 to t10 on ``4fb5cef`` and before
+     - top
+     - ECO; crosstalk bound on the top alone (t8 also flat)
+     - t8: +37.8 ps (ECO); bound +2.2 ps top and flat (release 1.3.1 -86.3 and -93.7 ps); t10: bound +0.5 ps top alone
+     - 0
+     - t8: +12.3 ps; bound -8.3 ps (release 1.3.1 -64.8 and -91.7 ps); t10: bound +2.8 ps top alone
+     - none
+     - 0
+     - 22,952 placed cells (release 1.3.1 26,079)

@@ -55,6 +55,26 @@ further in 1.3.1, and
 S32 to S36, which rest on the release run's checks
 ([doc/design_review.rst](doc/design_review.rst)).
 
+**Work toward release 1.4** is on main, and no release run has been made
+on it yet. The top's clock is now one tree of BUFx12f stages from the port
+to a tap beside each tile's clock pin. Each tile and the spine's branch
+under it hang from the same tap, so the paths between them share their
+clock down to the tap, and the rest of the top's registers hang from the
+tree's top node ([doc/plan.rst](doc/plan.rst), Clock distribution). The
+tile sizes its drivers for the coupled load before routing
+([runs/tile-08.rst](runs/tile-08.rst)), and so does the top. On the trial
+layouts ([runs/top-09.rst](runs/top-09.rst)) the crosstalk bound reads
+setup +0.5 ps and hold +2.8 ps on the top alone (trial t10) and +2.2 ps and
+-8.3 ps flat (trial t8, before the last hold round), against -86.3 and
+-64.8 ps (top) and -93.7 and -91.7 ps (flat) on release 1.3.1. The tile
+alone reads +10.1 ps and +3.1 ps, with sign-off PASS at +57.7 and +12.4 ps.
+Still open are the flat bound on the final layout, a release run, and the
+coupled pulses on 531 of the top's data nets and on the tile's
+([runs/xtalk-06.rst](runs/xtalk-06.rst)); spacing those nets was tried once
+and not kept ([runs/xtalk-07.rst](runs/xtalk-07.rst)). The bound's loss on
+release 1.3.1 is split into its clock and data parts in
+[runs/xtalk-05.rst](runs/xtalk-05.rst).
+
 All figures come from the runs named. Release 1.3.1's layouts are tile DEF
 `7057510` and top DEF `456e6e82`.
 
@@ -89,6 +109,13 @@ All figures come from the runs named. Release 1.3.1's layouts are tile DEF
 | RUNBIST on the final netlists | status read on TDO | status 0001 (done, no SRAM failing) on TDO, and each SRAM with a stuck bit reported alone, on RTL and the netlists at SS and FF | `make bist-gates`, release-1.3.1, `7f67d2e` |
 | Mutants | 85% and 70% | tile 100% and 100%, top 100% and 100% | release-1.3.1, `7f67d2e` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | release-1.3.1, `7f67d2e` |
+
+The tile's utilization counts its 743 tap cells (21.7 um2) with the
+3,100.6 um2 of logic cells, as sign-off's utilization figure and the
+floorplan check (`flow/check_floorplan.py`, which sums every cell of the
+placed DEF) both do: 3,122.3 um2 of the 6,073.4 um2 core is 51.4%. The
+logic cells alone are 51.05% of the core. Neither figure counts fill or
+decap cells.
 
 ## Releases 1.3 and 1.3.1 against release 1.2
 
