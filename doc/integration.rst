@@ -73,6 +73,15 @@ part of the block's timing and must not be corrected outside. Note that the
 constraints declare ``axi_clk`` as generated from ``clk`` at the block's own
 port, so the chip's constraints must declare it at the divider.
 
+Inside the block ``clk`` runs through one tree of buffers from its port to
+a tap beside each tile's clock pin, and each tile and the top's registers
+that exchange data with it hang from the same tap (plan, Clock
+distribution). The insertion table below comes from release 1.3.1's
+hand-off, whose separate trees were about 250 ps deeper. On trial t8 of the
+new tree (``runs/top-09.rst``) the top's ``clk`` registers arrived at a mean
+of 651.9 ps at SS and 353.8 ps at FF and the tile clock pins at 400.2 ps and
+234.7 ps; the release's hand-off will give the figures of its own layout.
+
 Every port budget counts from the mean clock arrival at the block's registers.
 The chip's registers that exchange data with the block must therefore be
 clocked at that mean, which is the insertion delay the chip's tree balances
@@ -419,7 +428,7 @@ were extracted alone, so coupling to the chip's wires beside its edges is
 not in these figures.
 
 Every clock net above the leaves is routed with twice the minimum spacing,
-and the top's trunks and tile branches with twice the width too. Signal nets
+and the top's tree to the taps with twice the width too. Signal nets
 whose pins span more than 60 um are routed with twice the spacing on M1 to
 M6.
 
