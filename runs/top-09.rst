@@ -242,6 +242,32 @@ the centre (``u_spine.g_branch[0].u_branch.return_rdata[31]`` to
 (+3.2 ps), which part at the top node. Coupled pulses on the data nets stay
 as in ``xtalk-06``: 531 of the top's nets at or over half the supply.
 
+Unshared clock
+--------------
+
+The clock delay past the last pin that launch and capture share, on each
+class's worst path at SS under sign-off's reading of trial t10
+(``checks/clock_unshared.py`` on the check's session logs), in ps. At the
+top alone a tile is its timing view, so its side ends at its clock pin.
+
+.. code-block:: text
+
+   class                 check  parts at                       launch  capture
+   branch_to_tile        setup  a tap                           330.8     56.0
+   tile_to_branch        hold   a tap                            57.4    316.8
+   spine_head_to_branch  setup  the top node                    617.9    501.7
+   spine_head_to_branch  hold   the top node                    537.0    597.7
+   table_words           setup  the centre root's first stage   181.8    156.3
+   table_words           hold   a third stage of the centre     109.4    132.2
+   into_srams, from_srams       the centre root's first stage   152-204  158-204
+   pg_inputs             setup  a fourth stage of the centre     92.8     80.4
+   dq_outputs            setup  the top node                    338.6    604.2
+
+The column's side of a tap holds the column's delay buffers, 4 to 6 BUFx4
+on t10, which the bound hardly moves. The head's paths to the branches part
+at the top node and carry the tree's arm on one side and the centre's delay
+buffers on the other.
+
 Not done
 --------
 
