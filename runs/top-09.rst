@@ -263,8 +263,8 @@ top alone a tile is its timing view, so its side ends at its clock pin.
    pg_inputs             setup  a fourth stage of the centre     92.8     80.4
    dq_outputs            setup  the top node                    338.6    604.2
 
-The column's side of a tap holds the column's delay buffers, 4 to 6 BUFx4
-on t10, which the bound hardly moves. The head's paths to the branches part
+The column's side of a tap holds the column's delay buffers, 2 to 5 BUFx4
+on t10 (the centre 10, ``axi_clk`` 14), which the bound hardly moves. The head's paths to the branches part
 at the top node and carry the tree's arm on one side and the centre's delay
 buffers on the other.
 
