@@ -164,7 +164,12 @@ parting at the top node) and +2.8 ps of hold at FF
 (``u_table_reader.map0_hold[31]`` into ``u_spine.g_slice[0].map[31]``).
 Setup in shift reads +55.7 ps with the input credit and -11.1 ps without
 it (``rst_n``). Sign-off's reading of the same extraction is +71.1 ps and
-+11.3 ps in func, +66.0 ps and +11.3 ps in shift. Top DEF ``118190db``.
++11.3 ps in func, +66.0 ps and +11.3 ps in shift. Top DEF ``118190db``. The ``dq_*``
+outputs' hold at FF against the reference register's late arrival reads
++33.6 ps under sign-off's reading and +14.9 ps under the bound (release
+1.3.1: +1.5 and -83.6 ps; design review S21), since the reference now sits
+in the spine head, whose clock shares the tree with the tiles' down to the
+top node.
 
 Trial t8
 --------
