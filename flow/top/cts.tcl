@@ -230,15 +230,10 @@ delete_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 
-# The platform prices clock wires at four times M6's resistance, where the
-# tree's stages run, and the balancing below would pad the centre and
-# axi_clk for a trunk that routes twice as fast.
-set_wire_rc -clock -layer M6
-
 # The register tree of axi_clk hangs at the end of a branch with the stages
 # and the wire of the clk tree's way from the port to the centre root, laid
-# out as a loop along the north band, and gets the centre's delay buffers
-# too, so that it keeps with clk at every corner.
+# out as a loop along the north band, and delay buffers of its own, so that
+# it keeps with clk at both corners.
 set axi_net [$block findNet axi_clk]
 if {[llength [$axi_net getITerms]] != 1} {
     error "the axi_clk port net has [llength [$axi_net getITerms]] pins after the tree, not its root buffer alone"
@@ -270,8 +265,6 @@ set way [microns $way]
 set loop_run [expr {($way - 10.0) / 2}]
 set loop [list [list $axi_x $axi_y] [list [expr {$axi_x - $loop_run}] $axi_y] \
     [list [expr {$axi_x - $loop_run}] [expr {$axi_y - 10.0}]] [list $axi_x [expr {$axi_y - 10.0}]]]
-
-
 set load $axi_load
 for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
     set point [loop_point $loop [expr {$way * $stage / ($stages - 1)}]]
@@ -312,11 +305,13 @@ foreach iterm $sram_clock_pins {
 
 # Column delays
 #
-# Below each tap the tile's side (its gate, pin buffer and own tree) and the
-# column's register tree differ, so whichever side is early gets BUFx4
-# buffers right below the tap. Those are cell delay on short wires, which the
-# crosstalk bound hardly moves. The port budgets in the constraints follow
-# the tree from here on.
+# Below each tap the column's register tree is shallower than the tile's
+# side (its gate, pin buffer and own tree), so the column gets BUFx4 buffers
+# right below the tap, and the centre more of them below the top node. Those
+# are cell delay on short wires, which the crosstalk bound hardly moves. The
+# port budgets in the constraints follow the tree from here on. The tree
+# builder's estimate of the tree's wire is about three times slow, so the
+# ECO sets these delays again on the extracted wires.
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
