@@ -123,8 +123,8 @@ report_stage eco_before
 remove_fillers
 
 # The first round sets the clock delays again on the extracted wires, where
-# the estimates of the clock tree stage were up to 90 ps off for the tile
-# branches, and pads the input ports' hold anew. A second round repairs what
+# the centre's registers came out 166 ps later than the clock tree stage
+# estimated (trial t8), and pads the input ports' hold anew. A second round repairs what
 # the first left.
 set latest $results_dir/eco_1.spef
 eco_round eco_1 {
