@@ -247,6 +247,20 @@ the centre (``u_spine.g_branch[0].u_branch.return_rdata[31]`` to
 (+3.2 ps), which part at the top node. Coupled pulses on the data nets stay
 as in ``xtalk-06``: 531 of the top's nets at or over half the supply.
 
+Pictures
+--------
+
+Trial t10's top, drawn by ``flow/top/picture_clock.tcl`` and
+``flow/top/picture_blocks.tcl`` from its DEF (``118190db``): the clock
+network with its nets coloured by routing rule, the taps and the roots of
+the register trees marked, over the whole die and the centre.
+
+.. image:: pictures/top-10-clock.png
+
+.. image:: pictures/top-10-clock-centre.png
+
+.. image:: pictures/top-10-blocks.png
+
 Unshared clock
 --------------
 

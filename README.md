@@ -37,12 +37,12 @@ Release 1.3 measured the crosstalk of both levels: sign-off grounds every
 coupling capacitance once, and the project also times each level with every
 coupling capacitance taken twice on the late side and not at all on the
 early side (`make crosstalk`, method in [doc/plan.rst](doc/plan.rst),
-Crosstalk). That bound stays open on [signoff/pending](signoff/pending): the
-tile misses setup by 22.4 ps, and the top and the flat chip miss setup and
+Crosstalk). In release 1.3.1 that bound stayed open on its pending list: the
+tile missed setup by 22.4 ps, and the top and the flat chip missed setup and
 hold by up to 94 ps, on paths between the register tree and the tiles, whose
 clock trees share nothing below the port. On the paths from the branch
-registers into the tiles the bound misses setup and hold at once, so no
-delay mends them
+registers into the tiles the bound missed setup and hold at once, so no
+delay could mend them
 ([runs/xtalk-03.rst](runs/xtalk-03.rst)); spacing the tile's critical nets
 made its miss worse ([runs/xtalk-04.rst](runs/xtalk-04.rst)). Also open:
 design review rows S21 (the `dq_*` hold against the reference's late
@@ -74,6 +74,8 @@ coupled pulses on 531 of the top's data nets and on the tile's
 and not kept ([runs/xtalk-07.rst](runs/xtalk-07.rst)). The bound's loss on
 release 1.3.1 is split into its clock and data parts in
 [runs/xtalk-05.rst](runs/xtalk-05.rst).
+
+![The clock network of trial t10: the tree to the taps at twice the width and spacing in cyan, a row a level above the tiles, the taps and the roots of the register trees marked in yellow](runs/pictures/top-10-clock.png)
 
 All figures come from the runs named. Release 1.3.1's layouts are tile DEF
 `7057510` and top DEF `456e6e82`.
