@@ -352,7 +352,13 @@ Bench runs are named by their ``+test=`` argument.
        under the bound at once, so no delay mends it, and hanging the branch
        registers on the tile branches would move the spread to the
        head-to-branch paths (``xtalk-03``); not tried in release 1.3.1.
-     - Open. ``make crosstalk``; signoff/pending; ``xtalk-03``
+       For release 1.4 the tiles and the branches hang from one tree with a
+       tap per tile (plan, Clock distribution), and the ECO pads hold under
+       the bound at the ends that miss, then reads the shift mode. On trial
+       t10 the top alone holds +2.8 ps under the bound at FF in every mode,
+       branch to tile +56.8 ps on t8 (``top-09``).
+     - Open until a release run reads the top and flat. ``make crosstalk``;
+       ``top-09``
    * - S25
      - The bound moves edges only, so a glitch on a quiet data net is never
        checked. A spine net held by a small buffer over 200 um, with most of
