@@ -599,13 +599,16 @@ head to the branches 371 ps worse than sign-off, at -241 ps of setup
 (``xtalk-01``). Three changes close the spine's paths at the cause
 (``xtalk-02``):
 
-* Every signal net whose pins span more than 60 um (2,744 nets on release
-  1.3's layout: the spine's, the tile branches', the ``dq_*`` wires and the
-  SRAM buses) is routed with twice the minimum spacing on M1 to M6. On its
-  own this took the top's worst setup under the bound before the ECO's
-  bound round from -171 ps to -76 ps, and after it the head-to-branch paths
-  from -76.5 ps to +56.9 ps (trials x3 and x5, on the router's extraction).
-  On M7 as well, the detailed router could not finish (x11).
+* Every signal net whose pins span more than 30 um (4,613 nets: the
+  spine's, the tile branches', the ``dq_*`` wires, the SRAM buses and the
+  buses into the spine head and the tiles) is routed with twice the minimum
+  spacing on M1 to M6. From 60 um (2,744 nets on release 1.3's layout) this
+  took the top's worst setup under the bound before the ECO's bound round
+  from -171 ps to -76 ps, and after it the head-to-branch paths from
+  -76.5 ps to +56.9 ps (trials x3 and x5, on the router's extraction). From
+  30 um it also took the top's data nets with coupled pulses over half the
+  supply from 522 to 198 (``xtalk-08``). On M7 as well, the detailed router
+  could not finish (x11).
 * Every clock net above the leaves keeps twice the minimum spacing (Clock
   distribution).
 * Setup repair on the global routes, at the tile and at the top, reads the
@@ -617,11 +620,13 @@ head to the branches 371 ps worse than sign-off, at -241 ps of setup
   setup that its reroute took back (x9, x10).
 * The top's ECO stage has a round that reads the extracted wires under the
   bound and repairs setup and the slew limits against it, so that cells and
-  repeaters are sized for the coupled load. It repairs no hold against the
-  bound. In a trial whose round did, its delay cells lengthened a path that
-  only the shift mode times (``axi_rst_n`` to ``u_axi_slave.response[0]``,
-  -92.6 ps), and in another, which repaired the hold of every register
-  path, sign-off's reading fell to -766 ps in shift (x2, x6). The tile's ECO
+  repeaters are sized for the coupled load, with 10 ps of setup in hand for
+  what the reroute takes back. It pads hold under the bound only at the ends
+  that miss by 2 ps, and a round on the recovered layout does so again. A
+  full hold repair under the bound lengthened a path that only the shift
+  mode times (``axi_rst_n`` to ``u_axi_slave.response[0]``, -92.6 ps), and
+  another, which repaired the hold of every register path, took sign-off's
+  reading to -766 ps in shift (x2, x6). The tile's ECO
   round repairs setup and hold under the bound, then under sign-off's
   reading. Both ECOs read the wires as sign-off extracts them, by OpenROAD
   from a DEF, since the router's own extraction read the tile's bound

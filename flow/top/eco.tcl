@@ -153,7 +153,8 @@ if {[misses]} {
 # Crosstalk): the late arrivals take each coupling capacitance the first
 # factor of TOP_ECO_COUPLING times and the early arrivals the second's, so
 # that the repair sizes cells and repeaters for the coupled load and mends
-# the slews that coupling breaks. It pads hold only at the ends that miss
+# the slews that coupling breaks. It keeps 10 ps of setup in hand, since the
+# reroute after it took back about 5 ps on the spine (runs/xtalk-08.rst). It pads hold only at the ends that miss
 # 2 ps under the bound: a full hold repair there lengthened paths that only
 # the shift mode times (the reset's bound from axi_rst_n, -92.6 ps in trial
 # x2), and the shift round at the end now reads that mode. A last round
@@ -176,7 +177,7 @@ if {[info exists ::env(TOP_ECO_COUPLING)] && $::env(TOP_ECO_COUPLING) ne ""} {
     read_bound $latest
     report_stage eco_bound_before
     puts [format "ECO bound: setup %.1f ps, hold %.1f ps before the round" [worst_slack -max] [worst_slack -min]]
-    eco_round eco_bound [list read_bound $latest] 4 missed:2
+    eco_round eco_bound [list read_bound $latest] 10 missed:2
     if {[misses]} {
         eco_round eco_3 {} 20 12
     }

@@ -19,12 +19,14 @@ create_ndr -name clock_spaced -spacing *2
 assign_clock_rules {clk axi_clk tck} {minotaur_tile} \
     {*_branch* clock_wide *clock_root* clock_wide *_clock_pin clock_wide clock_trunk* clock_wide clock_tap* clock_wide * clock_spaced}
 
-# Signal nets whose pins span more than 60 um, the spine's, the tile
-# branches' and the dq_* wires among them (2,744 nets on release 1.3's
-# layout), keep twice the minimum spacing from their neighbours. That takes
-# their coupling capacitance down where the crosstalk bound found the spine's
-# paths slowest (doc/plan.rst, Crosstalk; runs/xtalk-02.rst).
-set long_net_span 60
+# Signal nets whose pins span more than 30 um, the spine's, the tile
+# branches' and the dq_* wires among them (4,613 nets), keep twice the
+# minimum spacing from their neighbours. That takes their coupling
+# capacitance down where the crosstalk bound found the spine's paths
+# slowest (runs/xtalk-02.rst), and below 60 um the bits of the buses into
+# the spine head and the tiles, 40 to 50 um long and side by side, took
+# coupled pulses over half the supply (runs/xtalk-08.rst).
+set long_net_span 30
 create_ndr -name long_spaced -spacing {M1:M6 *2 M7:M9 *1}
 set long_nets 0
 foreach net [$block getNets] {
