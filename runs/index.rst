@@ -387,3 +387,13 @@ ones too.
      - none
      - 0
      - 22,952 placed cells (release 1.3.1 26,079)
+   * - `xtalk-08 <xtalk-08.rst>`_
+     - trials p2, p3 on ``90085b2``; ``577fbf5``
+     - top
+     - ECO; pulses and the bound on the top alone
+     - p3: +62.6 ps; bound +1.3 ps
+     - 0
+     - p3: +11.9 ps; bound +2.1 ps
+     - 6 tracks on 3 gcell edges at global route
+     - 0
+     - data nets over half the supply 522 to 198
