@@ -93,7 +93,7 @@ All figures come from the runs named. Release 1.3.1's layouts are tile DEF
 | Crosstalk bound, setup at SS, every mode | 0 (release target) | tile -22.4 ps, top -86.3 ps, flat -93.7 ps (open) | `make crosstalk`, release-1.3.1, `7f67d2e` |
 | Crosstalk bound, hold at FF, every mode | 0 (release target) | tile +4.4 ps, top -64.8 ps, flat -91.7 ps (open) | same run |
 | Crosstalk bound, slew and capacitance at SS | no limit broken (release target) | none broken at any level (19.8 ps of slew slack on the tile, 18.7 ps at the top and flat) | same run |
-| Coupled pulse on data nets into registers, clock gates, SRAMs and tiles (estimate without timing windows) | under half the supply | tile 71.6%, 169 nets over; top 82.1%, 562 nets over (FAIL, not on the pending list) | `make crosstalk-pulses`, xtalk-06, `2fff1da` on release 1.3.1's layouts |
+| Coupled pulse on data nets into registers, clock gates, SRAMs and tiles (estimate without timing windows) | under half the supply | tile 71.6%, 169 nets over; top 82.1%, 562 nets over (not met; on main's flow 245 and 198, open on the pending list, xtalk-08) | `make crosstalk-pulses`, xtalk-06, `2fff1da` on release 1.3.1's layouts |
 | Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +10.4 ps, hold +12.5 ps; across a tile edge +112.5 ps and +50.2 ps | `make flat-timing`, release-1.3.1, `7f67d2e` |
 | Port skew (sign-off, top's registers) | 5% or 30 ps | 21.6 ps | release-1.3.1, `7f67d2e` |
 | Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 26.1 ps at SS, 9.8 ps at FF in func, shift and mbist; `axi_clk` +13.5 ps and -4.7 ps from `clk` | `make clock-skew`, release-1.3.1, `7f67d2e` |
@@ -235,6 +235,8 @@ levels.
 | `make power-pairs`, `make pair-bench` | Power of the two-tile workload on every pair of tiles (`PAIR_TILES`) on the final netlists, and the pair bench at RTL |
 | `make crosstalk`, `make crosstalk-selftest` | The crosstalk bound of the tile alone, the top alone and flat in every mode, from each level's sign-off parasitics, and the coupled pulses on clock and data nets; its self-test on the built tile and on a hand-written SPEF |
 | `make crosstalk-pulses` | The coupled pulses alone, on the clock and data nets of the tile and the top (about a minute) |
+| `make crosstalk-split`, `make coupling-layers` | The crosstalk bound's loss on the worst paths of each missing class split into its clock and data parts by net, and the coupling of clock and named data nets split by layer (`XS_*` variables name the inputs) |
+| `checks/clock_unshared.py LOGS` | Each class's clock delay past the last pin that launch and capture share, from the session logs of `make crosstalk` |
 | `make spine-wires` | The spine's wires on the final top: length by layer, extracted R and C a micron, coupling shares, repeaters by class, and how far a repeater can drive at SS |
 | `make top-release-picture`, `make top-clock-picture` | Pictures of the routed top with its blocks outlined, and of its clock network |
 | `make bist-gates` | RUNBIST through the TAP on the final netlists |
