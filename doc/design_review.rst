@@ -596,8 +596,8 @@ Bench runs are named by their ``+test=`` argument.
      - low
      - Not a fault: the rows change the arms' height, not their length. The
        tile pins are 147.3 um apart (151.2 um across the centre channel), so
-       the arms are 73.7, 147.3 and 296.6 um, and the way from the port to
-       a tap 607.6 um. The section now gives the pitch.
+       the arms are 73.7, 147.3 and 296.6 um, and with the rows and the 77 um
+       from the port the way to a tap is about 606 um. The section now gives the pitch.
      - ``flow/top/cts.tcl`` (positions from the tile pins)
    * - S50
      - If the tile and column gates close during reset, a reset of ``clk``

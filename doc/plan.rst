@@ -176,7 +176,7 @@ stay together at every corner:
      - Drives
    * - Root
      - below the ``clk`` port
-     - 90 um down to the top node
+     - 77 um down to the top node
    * - Top node
      - the middle of the die, 12 um above the tap row
      - two arms of 297 um, each with one repeater, and the centre root
@@ -191,7 +191,7 @@ stay together at every corner:
      - the tile's clock gate and the column root
 
 The tile pins are 147.3 um apart (151.2 um across the centre channel), so
-six BUFx12f stand between the port and a tap over 607.6 um of wire.
+six BUFx12f stand between the port and a tap over about 606 um of wire.
 Each level runs in a row of its own. With all of them on the tap row, the
 arms of three levels ran side by side over 150 um and each coupled 30 to
 49% of its capacitance, a third of it to the others. The tree's cells are
