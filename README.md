@@ -65,12 +65,13 @@ tile sizes its drivers for the coupled load before routing
 ([runs/tile-08.rst](runs/tile-08.rst)), and so does the top. On the trial
 layouts ([runs/top-09.rst](runs/top-09.rst),
 [runs/xtalk-08.rst](runs/xtalk-08.rst)) the crosstalk bound reads setup
-+1.3 ps and hold +2.1 ps on the top alone (trial p3, main's flow) and
-+2.2 ps and -8.3 ps flat (trial t8, before the last hold round), against
--86.3 and -64.8 ps (top) and -93.7 and -91.7 ps (flat) on release 1.3.1.
++1.3 ps and hold +2.1 ps on the top alone (trial p3, main's flow), against
+-86.3 and -64.8 ps on release 1.3.1. Flat it reads setup +1.3 ps and hold
+-0.56 ps (-12.7 ps in shift) on one input from `scan_in` into a tile, where
+the check credits no shared clock, against -93.7 and -91.7 ps.
 The tile alone reads +10.1 ps and +3.1 ps, with sign-off PASS at +57.7 and
-+12.4 ps. Still open are the flat bound on the final layout, a release run,
-and the coupled pulses on 198 of the top's data nets and 245 of the tile's
++12.4 ps. Still open are that input's flat hold, a release run, and the coupled
+pulses on 198 of the top's data nets and 245 of the tile's
 ([runs/xtalk-06.rst](runs/xtalk-06.rst)). Twice the spacing from 30 um of
 span took the top's from 522 to 198, and spacing in the ECO was tried and
 not kept ([runs/xtalk-07.rst](runs/xtalk-07.rst)). The bound's loss on
