@@ -174,7 +174,9 @@ top node.
 Trial t8
 --------
 
-Top DEF ``d4272690``, on tile DEF ``e55ad425`` (``tile-08``). The
+Top DEF ``d4272690``, on tile DEF ``e55ad425`` (``tile-08``). Excerpts of
+the check's reports for t8 and t10 are in
+``runs/pictures/crosstalk-1.4-trials.txt``. The
 crosstalk check read the top alone and flat in every mode; its sign-off
 reading of the same extraction gave setup +68.4 ps and hold +11.3 ps in
 func, +71.4 ps and +11.3 ps in shift.

@@ -63,7 +63,8 @@ the reroute after the round took back about 5 ps, and meets the bound.
      - 0
      - 0
 
-Top DEF of p3: ``5f55f426``.
+Top DEF of p3: ``5f55f426``. Excerpts of the reports are in
+``runs/pictures/crosstalk-1.4-trials.txt``.
 
 What remains
 ------------

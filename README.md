@@ -94,7 +94,9 @@ All figures come from the runs named. Release 1.3.1's layouts are tile DEF
 | Crosstalk bound, setup at SS, every mode | 0 (release target) | tile -22.4 ps, top -86.3 ps, flat -93.7 ps (open) | `make crosstalk`, release-1.3.1, `7f67d2e` |
 | Crosstalk bound, hold at FF, every mode | 0 (release target) | tile +4.4 ps, top -64.8 ps, flat -91.7 ps (open) | same run |
 | Crosstalk bound, slew and capacitance at SS | no limit broken (release target) | none broken at any level (19.8 ps of slew slack on the tile, 18.7 ps at the top and flat) | same run |
-| Coupled pulse on data nets into registers, clock gates, SRAMs and tiles (estimate without timing windows) | under half the supply | tile 71.6%, 169 nets over; top 82.1%, 562 nets over (not met; on main's flow 245 and 198, open on the pending list, xtalk-08) | `make crosstalk-pulses`, xtalk-06, `2fff1da` on release 1.3.1's layouts |
+| Coupled pulse on data nets into registers, clock gates, SRAMs and tiles (estimate without timing windows) | under half the supply | tile 71.6%, 169 nets over; top 82.1%, 562 nets over (not met, open on the pending list) | `make crosstalk-pulses`, xtalk-06, `2fff1da` on release 1.3.1's layouts |
+| Same, on main's flow (trial, no release run) | under half the supply | tile 70.2%, 245 nets over; top 77.1%, 198 nets over (open) | `make crosstalk-pulses`, xtalk-08 trial p3, `577fbf5` |
+| Crosstalk bound on main's flow (trial, no release run): setup at SS, hold at FF | at least 0 | tile +10.1 ps, +3.1 ps; top +1.3 ps, +2.1 ps; flat +1.3 ps, -0.56 ps (-12.7 ps in shift, one input, open) | `make crosstalk`: tile-08 `6d53704`; top and flat xtalk-08 trial p3 `577fbf5` |
 | Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +10.4 ps, hold +12.5 ps; across a tile edge +112.5 ps and +50.2 ps | `make flat-timing`, release-1.3.1, `7f67d2e` |
 | Port skew (sign-off, top's registers) | 5% or 30 ps | 21.6 ps | release-1.3.1, `7f67d2e` |
 | Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 26.1 ps at SS, 9.8 ps at FF in func, shift and mbist; `axi_clk` +13.5 ps and -4.7 ps from `clk` | `make clock-skew`, release-1.3.1, `7f67d2e` |
