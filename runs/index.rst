@@ -397,3 +397,13 @@ ones too.
      - 6 tracks on 3 gcell edges at global route
      - 0
      - data nets over half the supply 522 to 198
+   * - `release-1.4 <release-1.4.rst>`_
+     - ``9be8539``
+     - tile and top
+     - make signoff from a clean checkout, both levels PASS, crosstalk check failed on flat time-outs and run again; sign-off --release; hand-off
+     - tile +57.7 ps, top +52.3 ps; bound: tile +10.1 ps, top +1.3 ps
+     - 0
+     - tile +12.4 ps, top +11.9 ps; bound: tile +3.1 ps, top +2.1 ps
+     - as trial p3 (xtalk-08)
+     - 0
+     - top's own cells 15.33 mW, two tiles 29.6%, SLVT 0.09%
