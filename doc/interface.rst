@@ -41,7 +41,7 @@ Top-level ports (``minotaur_dg``)
      - in
      - 1
      - async
-     - Core reset, active low, asserted asynchronously, released through a synchronizer
+     - Core reset, active low, asynchronous; both its fall and its rise pass a two-stage synchronizer on ``clk``
    * - ``axi_rst_n``
      - in
      - 1
@@ -678,6 +678,9 @@ RUNBIST
 
 The RUNBIST request is high while RUNBIST is the current instruction and the
 TAP has passed through Run-Test/Idle since the instruction was updated. It
+rises at the falling edge of ``tck`` in Run-Test/Idle, and it falls at the
+falling edge of ``tck`` in Update-IR, at which IEEE 1149.1 makes a new
+instruction current, or in Test-Logic-Reset, and at once on ``trst_n``. It
 crosses to ``clk`` through a two-stage synchronizer. When the synchronized
 request rises, BIST clears the status, takes the three SRAMs and runs a March
 C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all three at
@@ -711,23 +714,27 @@ Resets
      - 1 ``tck`` cycle
      - The TAP, its instruction register (BYPASS) and the BIST request
 
-The 16 cycles of ``rst_n`` cover its synchronizer (2), the reset pipeline to the
-tiles (3), the tile clock gate's enable register and gate (2), the tile's own
-stages (3) and the AXI side's view of it (2), with margin.
+The core is in reset from the second rising edge of ``clk`` after ``rst_n``
+falls to the second after it rises, as long as ``rst_n`` was low. The 16 cycles
+cover the reset pipeline to the tiles (3), the tile clock gate's enable
+register and gate (2), the tile's own stages (3) and the AXI side's view of it
+(2), with margin.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-All beats in flight are lost. Every ``dq_valid`` is 0 from the third rising
+All beats in flight are lost. Every ``dq_valid`` is 0 from the fifth rising
 edge after ``rst_n`` falls until a new beat arrives: the top's logic is reset
-at the first edge and the tiles, behind the two spine stages of the reset, at
-the third. Beats that were in the tiles may still leave at the first and
-second edges. ``pg_valid`` is ignored while
-the core is in reset. The tile clock gates are open during reset, so every
-``dq_*`` is known after reset. The AXI slave keeps its channel state: it holds
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while the core is in
-reset, keeps a response that is already valid until it is taken, and completes
-a transfer that was taken but not answered with SLVERR after the reset ends.
+at the third edge and the tiles, behind the two spine stages of the reset, at
+the fifth. Beats that were in the tiles may still leave at the first to fourth
+edges. ``pg_valid`` is ignored from the third edge while the core is in reset,
+and a beat offered at the first or second edge is lost with the others. The
+tile clock gates are open during reset, so every ``dq_*`` is known after
+reset. The AXI slave keeps its channel state: it holds ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` low from the second ``axi_clk`` edge at
+which ``rst_n`` is low until the reset ends, keeps a response that is
+already valid until it is taken, and completes a transfer that was taken but
+not answered with SLVERR after the reset ends.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~

@@ -2,6 +2,8 @@
 // the register file with a four-phase req/ack handshake and returns the
 // response. Only axi_rst clears the channel state. A core reset drops req, and
 // the transfer it interrupted is answered with SLVERR once the core side is back.
+// core_rst comes from a register on clk and changes only at a clk edge, so every
+// register here reads the same value of it.
 module mdg_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst,

@@ -1,7 +1,8 @@
 // IEEE 1149.1 TAP with BYPASS and RUNBIST. RUNBIST selects the 4-bit BIST
-// status register, and its request level rises once the controller has entered
-// Run-Test/Idle with RUNBIST current. The request falls on Update-IR, in
-// Test-Logic-Reset and on trst_n.
+// status register. Its request level rises at the falling edge of tck in
+// Run-Test/Idle with RUNBIST current, and falls at the falling edge of tck in
+// Update-IR (where IEEE 1149.1 makes a new instruction current) or in
+// Test-Logic-Reset, and at once on trst_n.
 module mdg_tap (
   input  logic       tck,
   input  logic       trst_n,
@@ -117,13 +118,14 @@ module mdg_tap (
     end
   end
 
-  // BIST request
-  always_ff @(posedge tck or negedge trst_n) begin
+  // BIST request, on the falling edge like IEEE 1149.1's instruction update,
+  // so that it stays high for as long as RUNBIST is current
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
-    end else if (next_state == TEST_LOGIC_RESET || next_state == UPDATE_IR) begin
+    end else if (state == TEST_LOGIC_RESET || state == UPDATE_IR) begin
       bist_request <= 1'b0;
-    end else if (next_state == RUN_TEST_IDLE && next_instruction == RUNBIST) begin
+    end else if (state == RUN_TEST_IDLE && runbist) begin
       bist_request <= 1'b1;
     end
   end

@@ -120,12 +120,22 @@ module minotaur_dg (
   logic [7:0][31:0]  cfg_rdata;
 
   // Resets
-  mdg_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst       (rst)
+  //
+  // Both edges of the core reset pass the two stages of u_core_reset, so the
+  // core reset changes only at a clk edge and every register on clk and
+  // axi_clk that reads it sees the same value. Scan test drives it straight
+  // from the port, so capture cycles can reset.
+  logic core_reset_n;
+
+  mdg_sync #(
+    .WIDTH (1)
+  ) u_core_reset (
+    .clk      (clk),
+    .async_in (rst_n),
+    .sync_out (core_reset_n)
   );
+
+  assign rst = test_mode ? !rst_n : !core_reset_n;
 
   mdg_reset_sync u_axi_reset (
     .clk       (axi_clk),
