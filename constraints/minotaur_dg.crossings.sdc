@@ -15,11 +15,13 @@ set bist_status_sync [get_pins u_bist_status_sync.first_stage*/D]
 set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to $bist_status_sync
 set_false_path -hold -from [get_clocks clk] -to $bist_status_sync
 
-# rst_n and axi_rst_n assert asynchronously and are released through their
-# reset synchronizers, and trst_n resets the TAP at any time. Each is bounded
+# rst_n is resampled on both edges by the two stages of u_core_reset, and we
+# bound its way to the first stage to one clk period as for any synchronizer.
+# axi_rst_n asserts the AXI slave's reset at once and is released through
+# u_axi_reset, and trst_n resets the TAP at any time. Each of these is bounded
 # to one period of the fastest clock it reaches, so that every register sees
-# the assertion within a cycle. Their release is synchronous to nothing, so
-# there is no hold check. The zero input delays only give the ports a clock
+# the assertion within a cycle. None is synchronous to a clock, so there is no
+# hold check. In test mode rst_n and axi_rst_n reach every register directly. The zero input delays only give the ports a clock
 # for the timer, and the bounds below replace the checks they would bring.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]

@@ -62,7 +62,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 modes = ["func", "mbist"]
-reason = "core reset synchronizer, asserted at once and released after two clk edges"
+reason = "core reset synchronizer: both edges of rst_n pass its two stages on clk, so the core reset changes only at a clk edge"
 
 [[crossing]]
 scheme = "reset"
@@ -70,12 +70,6 @@ from = ["axi_rst_n"]
 to = ["u_axi_reset.first_stage", "u_axi_reset.second_stage"]
 modes = ["func", "mbist"]
 reason = "AXI reset synchronizer, asserted at once and released after two edges"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "rst_n clears the synchronizer's second stage as it asserts, and that stage resets every register on clk synchronously from the next edge; the constraints bound the way to one clk period, and the release comes from the second stage alone"
 
 [[crossing]]
 scheme = "other"
