@@ -60,7 +60,7 @@ reason = "the RUNBIST request into clk and the BIST status into tck are levels t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+to = ["u_core_reset.first_stage"]
 modes = ["func", "mbist"]
 reason = "core reset synchronizer: both edges of rst_n pass its two stages on clk, so the core reset changes only at a clk edge"
 

@@ -124,8 +124,11 @@ module minotaur_dg (
   // Both edges of the core reset pass the two stages of u_core_reset, so the
   // core reset changes only at a clk edge and every register on clk and
   // axi_clk that reads it sees the same value. Scan test drives it straight
-  // from the port, so capture cycles can reset.
+  // from the port, so capture cycles can reset. The bypass is kept as a net of
+  // its own, so that test_mode at 0 makes it a constant and the timer and the
+  // crossing search see no way from rst_n past the synchronizer.
   logic core_reset_n;
+  (* keep *) logic core_reset_bypass;
 
   mdg_sync #(
     .WIDTH (1)
@@ -135,7 +138,8 @@ module minotaur_dg (
     .sync_out (core_reset_n)
   );
 
-  assign rst = test_mode ? !rst_n : !core_reset_n;
+  assign core_reset_bypass = test_mode && !rst_n;
+  assign rst = core_reset_bypass || (!test_mode && !core_reset_n);
 
   mdg_reset_sync u_axi_reset (
     .clk       (axi_clk),
