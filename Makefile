@@ -73,6 +73,7 @@ synth-top: $(TOP_NETLIST)
 -include checks/checks.mk
 -include tests/bist_gates/bist_gates.mk
 -include tests/review/review.mk
+-include tests/faults/faults.mk
 
 .PHONY: help
 help:

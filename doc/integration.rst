@@ -176,9 +176,11 @@ hold time after it.
      - 2.5 ns
      - 0 ns
 
-The resets are asserted asynchronously, and inside the block they reach every
-register within 909 ps of the port. Their release has no hold check, and
-``rst_n`` and ``axi_rst_n`` are released through synchronizers. The inputs were
+The resets are asynchronous. ``rst_n`` passes a two-stage synchronizer on
+``clk`` as it falls and as it rises, so the core is reset from the third
+``clk`` edge after it falls. ``axi_rst_n`` and ``trst_n`` reach every register
+that they clear within 909 ps of the port, and ``axi_rst_n`` is released
+through a synchronizer. No reset has a hold check. The inputs were
 timed with a BUFx4 driving them and the clock ports with a BUFx8, and every
 output with 6 fF of load (about 30 um of M4 or M5 and one pin). The chip must
 not drive an input more weakly or load an output more heavily than that.
@@ -202,9 +204,9 @@ Resets
      - 1 cycle of ``tck``
      - The TAP, its instruction (BYPASS) and the BIST request
 
-The clocks must run while ``rst_n`` and ``axi_rst_n`` are low, because both are
-released through synchronizers and the core reset reaches the tiles through a
-reset pipeline. At power-up all three are held low with the clocks running for
+The clocks must run while ``rst_n`` and ``axi_rst_n`` are low, because both
+pass synchronizers and the core reset reaches the tiles through a reset
+pipeline. At power-up all three are held low with the clocks running for
 at least these times. They may then be released in any order, and afterwards
 each may be asserted alone at any time. :doc:`interface` says what each does
 to the other domains.

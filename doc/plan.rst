@@ -426,8 +426,11 @@ Resets and modes
 ----------------
 
 Each of the three resets acts on its own domain, with the scope and minimum
-length given in :doc:`interface`. The core reset is asserted asynchronously
-and released through a synchronizer. Every flip-flop on ``clk`` and ``axi_clk``
+length given in :doc:`interface`. Both edges of the core reset pass a
+two-stage synchronizer on ``clk``, so the core reset changes only at a ``clk``
+edge, and every register that reads it sees one value, the AXI slave's on
+``axi_clk`` included. The AXI reset asserts at once and is released through a
+synchronizer, and every register that reads it is cleared by it. Every flip-flop on ``clk`` and ``axi_clk``
 is a scan flip-flop with a synchronous reset or none, because the kit's scan
 cells have no asynchronous reset. The AXI slave's channel state is cleared only
 by ``axi_rst_n``. During a core reset it holds its READY outputs low and keeps
@@ -488,10 +491,12 @@ excepted endpoints over the three modes):
      - 20 and 20
      - 20 and 20
 
-The core reset's bound covers most of them. Its assertion is combinational
-from ``rst_n`` to the synchronous reset of every register on ``clk``, and the
-bound of one period keeps that net a buffered tree across the die, not a
-multicycle path.
+In ``shift`` the core reset's bound covers most of them, because with
+``test_mode`` at 1 ``rst_n`` reaches the synchronous reset of every register on
+``clk`` directly. In ``func`` and ``mbist`` the test-mode bypass is a gate of
+its own (``core_reset_bypass``) whose output case analysis holds at 0, so the
+bound covers only the synchronizer's first stage, and the core reset from its
+second stage is timed as an ordinary path on ``clk`` and ``axi_clk``.
 
 Scan uses four chains in each tile and four at the top on ``clk``, with one
 chain of its own for the ``axi_clk`` domain. The tile chains are brought out to

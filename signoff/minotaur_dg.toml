@@ -77,6 +77,12 @@ from = ["trst_n"]
 modes = ["func", "mbist"]
 reason = "trst_n clears the TAP at any time, as IEEE 1149.1 allows; the TAP then stays in Test-Logic-Reset while tms is high, so the release needs no synchronizer"
 
+# Planted faults
+[[fault]]
+patch = "tests/faults/core_reset_unsynchronized.patch"
+build = "make synth-top fault-netlist-def"
+fails = "crossings:unlisted/func"
+
 [power]
 workload = "test=workload"
 
