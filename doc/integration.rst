@@ -340,8 +340,9 @@ with SLVERR until the SRAMs are given back.
    Run-Test/Idle between polls. Done comes about 2,600 ``clk`` cycles after
    the request.
 #. When done reads 1, take the fail bits, then load another instruction (or
-   go to Test-Logic-Reset). BIST stops within 4 cycles, gives the SRAMs back
-   and clears the table tags. The status is kept until the next run or a core
+   go to Test-Logic-Reset). The request falls at the falling edge of ``tck``
+   in Update-IR or Test-Logic-Reset, and once it has crossed, BIST stops
+   within 4 cycles, gives the SRAMs back and clears the table tags. The status is kept until the next run or a core
    reset.
 #. Load the tables again over AXI, because they now hold test patterns.
 
