@@ -458,9 +458,10 @@ Timing exceptions
 
 Every exception stands in ``constraints/minotaur_dg.crossings.sdc`` with its
 reason, and the case analysis of each mode in the mode's own file. The case
-analysis excepts no endpoint of its own. The path exceptions cover these
-endpoints, as the sign-off of release 1.1 counted them (15 exceptions, 11,192
-excepted endpoints over the three modes):
+analysis excepts no endpoint of its own. There are 15 path exceptions. The
+counts below are release 1.1's, except for the resets, whose bound changed
+with the core reset's synchronizer. Sign-off counted 3,894 excepted endpoints
+over the three modes on the trial layout of ``runs/reset-01.rst``:
 
 .. list-table::
    :header-rows: 1
@@ -481,10 +482,10 @@ excepted endpoints over the three modes):
      - 4 and 4
      - 4 and 4
    * - ``rst_n`` and ``axi_rst_n``: one period, no hold check
-     - Asynchronous assertion reaches every synchronous-reset register
-     - 1,830 and 1,830
-     - 1,861 and 1,861
-     - 1,830 and 1,830
+     - Asynchronous inputs
+     - ``u_core_reset``'s first stage, the AXI reset's synchronizer and the registers that it clears
+     - every register with a synchronous reset
+     - as ``func``
    * - ``trst_n``: one period, no hold check
      - Asynchronous TAP reset
      - 20 and 20
