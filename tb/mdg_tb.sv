@@ -124,6 +124,11 @@ module mdg_tb;
   int       data_checks = 0;
   bit       workload_bytes = 1'b0;
 
+  // Core reset: rst_n fell after edge rst_fall_edge, and the tiles are reset at
+  // the fifth edge after that
+  longint   rst_fall_edge = -1;
+  localparam int TILE_RESET_EDGE = 5;
+
   // Errors
   int  errors = 0;
   int  errors_shown = 25;
@@ -222,10 +227,20 @@ module mdg_tb;
     return window_from >= 0 && at_edge >= window_from && at_edge <= window_to;
   endfunction
 
+  // The core is in reset from the second edge after rst_n falls to the second
+  // after it rises. core_in_reset changes at the falling edge of clk, so the
+  // AXI monitor reads it as the slave does.
+  bit [1:0] core_reset_sync = '0;
+  bit       core_in_reset = 1'b1;
+
+  always @(negedge clk)
+    core_in_reset = !core_reset_sync[1];
+
   // Input side: beats sampled at edge 0, enables applied at edge 4
   always @(posedge clk) begin
     edge_count = edge_count + 1;
     clk_rise_ns = $realtime;
+    core_reset_sync = {core_reset_sync[0], rst_n};
     if (!rst_n)
       rst_high_edges = 0;
     else if (rst_high_edges < 1000)
@@ -335,6 +350,10 @@ module mdg_tb;
       end
     end
 
+    // A beat that was in the tiles when rst_n fell may still leave, tile by tile
+    if (have && rst_fall_edge >= 0 && now > rst_fall_edge && now < rst_fall_edge + TILE_RESET_EDGE)
+      expect_valid &= dq_valid;
+
     if (now > valid_free_until && dq_valid !== expect_valid)
       fail($sformatf("dq_valid expected %02h got %02h%s", expect_valid, dq_valid,
                      have ? $sformatf(" (beat of edge %0d)", beat.edge0) : " (no beat due)"));
@@ -440,9 +459,8 @@ module mdg_tb;
   bit [255:0] delivered_data [TILES];
   bit [255:0] delivered_cmp_en [TILES];
   bit [7:0]   cleared_in_reset;
-  longint     rst_fall_edge = -1;
 
-  // From the third edge of a core reset the tiles are reset, so an idle tile
+  // From the fifth edge of a core reset the tiles are reset, so an idle tile
   // shows its last delivered beat until its outputs clear, then zeros.
   task automatic check_reset_outputs();
     for (int k = 0; k < TILES; k++) begin
@@ -467,7 +485,7 @@ module mdg_tb;
     if (checks_armed) begin
       if ($isunknown(dq_valid) || $isunknown(dq_data) || $isunknown(dq_cmp_en))
         fail("unknown value on dq_valid, dq_data or dq_cmp_en");
-      if (!rst_n && rst_fall_edge >= 0 && edge_count >= rst_fall_edge + 3)
+      if (!rst_n && rst_fall_edge >= 0 && edge_count >= rst_fall_edge + TILE_RESET_EDGE)
         check_reset_outputs();
       for (int k = 0; k < TILES; k++)
         if (dq_valid[k] === 1'b1) begin
@@ -479,6 +497,12 @@ module mdg_tb;
       if ($isunknown(tdo_en))
         fail("unknown tdo_en");
       check_outputs();
+
+      // The model is reset with the tiles, after the beats that may still leave
+      if (rst_fall_edge >= 0 && edge_count == rst_fall_edge + TILE_RESET_EDGE - 1) begin
+        model.reset_core();
+        data_free = 1'b1;
+      end
     end
   end
 
@@ -486,6 +510,8 @@ module mdg_tb;
   int  axi_low_edges = 0;
   int  axi_high_edges = 100;
   int  core_low_axi_edges = 0;
+  bit  core_reset_at_last_axi_edge = 1'b1;
+  int  core_out_axi_edges = 0;
   int  writes_open = 0;
   int  reads_open = 0;
   bit  aw_taken = 1'b0;
@@ -505,6 +531,9 @@ module mdg_tb;
   longint rvalid_edge = 0;
 
   always @(posedge axi_clk) begin
+    // clk's own process may not have counted this edge yet
+    longint axi_edge;
+    axi_edge = clk_rise_ns == $realtime ? edge_count : edge_count + 1;
     if (checks_armed) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
         fail("unknown AXI valid or ready at an axi_clk edge");
@@ -516,8 +545,14 @@ module mdg_tb;
           ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
         fail("AXI transfer taken within 2 axi_clk edges of the AXI reset release");
 
-      if (core_low_axi_edges >= 2 && (s_axi_awready || s_axi_wready || s_axi_arready))
+      // READY is low from the second axi_clk edge at which rst_n is low until the
+      // core is out of reset, and the first transfer after that is taken at the
+      // third axi_clk edge
+      if ((core_low_axi_edges >= 2 || core_reset_at_last_axi_edge) && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail("AXI READY high while the core is in reset");
+      if (core_out_axi_edges < 2 &&
+          ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
+        fail("AXI transfer taken within 2 axi_clk edges of the core reset's end");
 
       if (axi_rst_n && axi_low_edges == 0) begin
         if (prev_bvalid && !prev_bready && (!s_axi_bvalid || s_axi_bresp != prev_bresp))
@@ -527,9 +562,9 @@ module mdg_tb;
       end
 
       if (s_axi_bvalid && !prev_bvalid)
-        bvalid_edge = edge_count;
+        bvalid_edge = axi_edge;
       if (s_axi_rvalid && !prev_rvalid)
-        rvalid_edge = edge_count;
+        rvalid_edge = axi_edge;
 
       if (axi_rst_n) begin
         if (s_axi_bvalid && writes_open == 0)
@@ -538,18 +573,18 @@ module mdg_tb;
           fail("RVALID with no read open");
         if (s_axi_bvalid && s_axi_bready) begin
           writes_open--;
-          b_edge = edge_count;
+          b_edge = axi_edge;
         end
         if (s_axi_rvalid && s_axi_rready) begin
           reads_open--;
-          r_edge = edge_count;
+          r_edge = axi_edge;
         end
         if ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))
           if (writes_open + reads_open > 0)
             fail("AXI transfer taken before the previous one was answered");
         if (s_axi_awvalid && s_axi_awready) begin
           aw_taken = 1'b1;
-          aw_edge = edge_count;
+          aw_edge = axi_edge;
         end
         if (s_axi_wvalid && s_axi_wready)
           w_taken = 1'b1;
@@ -560,7 +595,7 @@ module mdg_tb;
         end
         if (s_axi_arvalid && s_axi_arready) begin
           reads_open++;
-          ar_edge = edge_count;
+          ar_edge = axi_edge;
         end
         if (writes_open + reads_open > 1)
           fail("more than one AXI transfer open");
@@ -588,6 +623,11 @@ module mdg_tb;
         axi_high_edges++;
     end
     core_low_axi_edges = rst_n ? 0 : core_low_axi_edges + 1;
+    core_reset_at_last_axi_edge = core_in_reset;
+    if (core_in_reset)
+      core_out_axi_edges = 0;
+    else if (core_out_axi_edges < 100)
+      core_out_axi_edges++;
   end
 
   // Clock tasks
@@ -1035,10 +1075,9 @@ module mdg_tb;
     rst_n = 1'b0;
     rst_fall_edge = edge_count;
     cleared_in_reset = '0;
-    in_flight.delete();
-    model.reset_core();
-    valid_free_until = edge_count + 2;
-    data_free = 1'b1;
+    // Beats due from the fifth edge on are lost
+    while (in_flight.size() > 0 && in_flight[$].edge0 + LATENCY >= rst_fall_edge + TILE_RESET_EDGE)
+      void'(in_flight.pop_back());
     enable_window = 1'b0;
     enable_window_end = -1;
   endtask
@@ -1755,7 +1794,9 @@ module mdg_tb;
 
   string reset_trace;
 
-  // Core reset at a given number of cycles after a transfer to op-table word 1 is offered
+  // Core reset at a given number of cycles after a transfer to op-table word 1
+  // is offered, or with a negative offset the transfer offered that many cycles
+  // into the reset
   task automatic core_reset_during(bit is_write, int offset, int row);
     bit [1:0] resp;
     bit answered;
@@ -1765,11 +1806,10 @@ module mdg_tb;
     bit [31:0] value;
     bit [31:0] old_value;
     bit [31:0] old_low;
-    longint start;
     longint fall;
+    longint release_edge;
     longint taken;
     longint valid_rise;
-    bit valid_at_fall;
     addr = 16'h1000 + 16'(8 * row) + 16'd4;
     old_value = model.optable[row][63:32];
     old_low = model.optable[row][31:0];
@@ -1779,26 +1819,34 @@ module mdg_tb;
 
     bready_delay = 3;
     rready_delay = 3;
-    start = edge_count;
     fork
       begin
+        if (offset < 0) begin
+          @(negedge rst_n);
+          cycles((-offset - 1) / 2 * 2);
+        end
         if (is_write)
           axi_write(addr, value, 4'hF, resp, answered);
         else
           axi_read(addr, data, resp, answered);
       end
       begin
-        // Beats offered during the reset must be ignored
-        cycles(offset);
+        // Odd and even negative offsets take the reset at either phase of
+        // axi_clk, so that the transfer meets every axi_clk edge of the reset.
+        // Beats offered until the core is out of reset must be ignored.
+        if (offset > 0)
+          cycles(offset);
+        if (offset < 0)
+          do @(negedge clk); while (axi_clk !== offset[0]);
         core_reset_assert();
         fall = edge_count;
-        valid_at_fall = is_write ? s_axi_bvalid : s_axi_rvalid;
         pg_valid = 1'b1;
         pg_addr = {$urandom, $urandom};
-        cycles(14);
-        drive_idle();
-        cycles(1);
+        cycles(15);
         core_reset_release();
+        release_edge = edge_count;
+        cycles(2);
+        drive_idle();
       end
     join
     bready_delay = 0;
@@ -1812,20 +1860,25 @@ module mdg_tb;
     else if (!is_write && resp == RESP_OKAY && data != old_value)
       fail($sformatf("read with core reset at offset %0d returned %08h, expected %08h", offset, data, old_value));
 
-    // A transfer taken before the reset and not yet answered ends with SLVERR;
-    // one taken after it, or already answered, is OKAY. The AXI side sees the
-    // core reset two axi_clk edges late, so in that window either is accepted.
+    // The AXI side sees the core reset from the second axi_clk edge at which
+    // rst_n is low, edge fall + 3 or fall + 4. A transfer taken up to then is
+    // answered OKAY if its response rose before that edge, which the monitor
+    // sees one axi_clk edge later, and SLVERR after the reset otherwise. The
+    // slave takes no transfer after that edge until the reset ends.
     taken = is_write ? aw_edge : ar_edge;
     valid_rise = is_write ? bvalid_edge : rvalid_edge;
     if (answered) begin
+      bit [1:0] expected;
       reset_trace = {reset_trace, resp == RESP_OKAY ? "O" : "S"};
-      if ((taken <= start || taken > fall + 4 || valid_at_fall) && resp != RESP_OKAY)
-        fail($sformatf("%s with core reset at offset %0d: %s, expected OKAY (taken at %0d, reset at %0d, response valid %0d)",
-                       is_write ? "write" : "read", offset, resp_name(resp), taken - start, fall - start,
-                       valid_at_fall));
-      else if (taken > start && taken < fall - 1 && !valid_at_fall && valid_rise > fall + 4 && resp != RESP_SLVERR)
-        fail($sformatf("%s with core reset at offset %0d: %s, expected SLVERR (taken at %0d, reset at %0d)",
-                       is_write ? "write" : "read", offset, resp_name(resp), taken - start, fall - start));
+      expected = (taken > fall + 4 || (valid_rise > taken && valid_rise <= fall + 4)) ? RESP_OKAY : RESP_SLVERR;
+      if (resp != expected)
+        fail($sformatf("%s with core reset at offset %0d: %s, expected %s (taken %0d edges and response seen %0d edges after the fall)",
+                       is_write ? "write" : "read", offset, resp_name(resp), resp_name(expected), taken - fall,
+                       valid_rise - fall));
+      // A transfer that waited is taken within 6 axi_clk edges of the reset's end
+      if (taken > fall + 4 && taken > release_edge + 2 + 12)
+        fail($sformatf("%s with core reset at offset %0d taken %0d edges after the core reset ended",
+                       is_write ? "write" : "read", offset, taken - release_edge - 2));
     end
 
     // The next access as soon as it is allowed
@@ -1971,15 +2024,16 @@ module mdg_tb;
     read_span = int'(edge_count - start);
     note($sformatf("a write takes %0d cycles, a read %0d", write_span, read_span));
 
-    // Every cycle of a write and of a read, with the response held back
+    // Every cycle of a write and of a read, with the response held back, and
+    // every cycle of the reset for a transfer offered in it
     reset_trace = "";
-    for (int offset = 0; offset < write_span + 10; offset++)
+    for (int offset = -18; offset < write_span + 10; offset++)
       core_reset_during(1'b1, offset, row);
-    note($sformatf("writes with core reset at offsets 0 to %0d: %s", write_span + 9, reset_trace));
+    note($sformatf("writes with core reset at offsets -18 to %0d: %s", write_span + 9, reset_trace));
     reset_trace = "";
-    for (int offset = 0; offset < read_span + 10; offset++)
+    for (int offset = -18; offset < read_span + 10; offset++)
       core_reset_during(1'b0, offset, row);
-    note($sformatf("reads with core reset at offsets 0 to %0d: %s", read_span + 9, reset_trace));
+    note($sformatf("reads with core reset at offsets -18 to %0d: %s", read_span + 9, reset_trace));
 
     configure_workload(6, 6);
     cycles(10);

@@ -702,7 +702,7 @@ module tb_top;
     end
     send_idle(20);
 
-    // core reset in mid-traffic: dq_valid low from the fourth edge, gates open, pg_valid ignored
+    // core reset in mid-traffic: dq_valid low from the fifth edge, gates open, pg_valid ignored
     checking = 1'b0;
     fork
       begin
@@ -716,7 +716,7 @@ module tb_top;
         repeat (10) @(posedge clk);
         #300;
         rst_n = 1'b0;
-        repeat (4) @(posedge clk);
+        repeat (5) @(posedge clk);
         for (int k = 0; k < 8; k++) begin
           start_count[k] = gate_total[k];
         end
