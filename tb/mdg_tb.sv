@@ -2240,6 +2240,7 @@ module mdg_tb;
     longint request;
 
     tap_instruction(4'b1001, 1'b1, captured);
+    @(negedge tck);
     request = edge_count;
     if (captured != 4'b0001)
       fail($sformatf("IR captured %04b, expected 0001", captured));
@@ -2288,21 +2289,23 @@ module mdg_tb;
     return past < 0.002 || past > period_ns - 0.002;
   endfunction
 
-  // RUNBIST from Run-Test/Idle, entered at a tck edge clear of every clk edge.
-  // The request then rises between clk edges rise_edge and rise_edge + 1, and
-  // the synchronizer first samples it at rise_edge + 1.
+  // RUNBIST from Run-Test/Idle. The request rises at the falling edge of tck in
+  // Run-Test/Idle, which is kept clear of every clk edge, so it rises between
+  // clk edges rise_edge and rise_edge + 1 and the synchronizer first samples it
+  // at rise_edge + 1.
   task automatic runbist_timed(output longint rise_edge);
     bit [3:0] captured;
     if (tap_state != RTI)
       tap_move(1'b0);
-    while (clk_edge_near($realtime + 10 * TCK_PERIOD_NS))
+    while (clk_edge_near($realtime + 10.5 * TCK_PERIOD_NS))
       tap_move(1'b0);
     tap_instruction(4'b1001, 1'b1, captured);
+    @(negedge tck);
     rise_edge = edge_count;
     if (captured != 4'b0001)
       fail($sformatf("IR captured %04b, expected 0001", captured));
     if (clk_edge_near($realtime))
-      fail("RUNBIST entered on a clk edge");
+      fail("RUNBIST request raised on a clk edge");
   endtask
 
   // As built, done survives trst_n falling after edge BIST_DONE_EDGES from

@@ -254,7 +254,7 @@ REVIEW_BIST_MUTANT = $(REVIEW_BIST_DIR)/mutant/mdg_tap.sv
 
 $(REVIEW_BIST_MUTANT): rtl/top/mdg_tap.sv
 	@mkdir -p $(@D)
-	sed 's/next_state == TEST_LOGIC_RESET || next_state == UPDATE_IR/& || next_state == CAPTURE_DR/' $< > $@
+	sed 's/state == TEST_LOGIC_RESET || state == UPDATE_IR/& || state == CAPTURE_DR/' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL the mutant of $< is unchanged"; rm -f $@; exit 1; }
 
 $(REVIEW_BIST_DIR)/Vreview_bist_mutant: $(filter-out rtl/top/mdg_tap.sv,$(REVIEW_BIST_SOURCES)) $(REVIEW_BIST_MUTANT)

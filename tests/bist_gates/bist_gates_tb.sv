@@ -206,8 +206,9 @@ module bist_gates_tb;
       fail($sformatf("BIST done is %b after reset", bist_done));
     check_outputs("after reset");
 
-    // RUNBIST; the request rises as the TAP enters Run-Test/Idle
+    // RUNBIST; the request rises at the falling edge of tck in Run-Test/Idle
     load_instruction(RUNBIST, 1'b1, captured);
+    @(negedge tck);
     request_clk = clk_count;
     request_tck = tck_count;
     if (captured !== 4'b0001)

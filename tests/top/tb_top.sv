@@ -641,6 +641,8 @@ module tb_top;
       end
       tap_step(1'b1, 1'b0, out);
       tap_step(1'b0, 1'b0, out);
+      // The request rises at the falling edge of tck in Run-Test/Idle
+      @(negedge tck);
       repeat (20) @(posedge clk);
       if (!u_dut.bist_own) begin
         $display("ERROR: BIST does not own the SRAMs after RUNBIST");

@@ -1,4 +1,4 @@
-// Unit test of the TAP: IR and DR shifts, BYPASS, RUNBIST and its request level
+// Unit test of the TAP: IR and DR shifts, BYPASS, RUNBIST and the edges of its request
 `timescale 1ns / 1ps
 
 module tb_mdg_tap;
@@ -52,6 +52,9 @@ module tb_mdg_tap;
     end
   endtask
 
+  // The request as it stood in the high half of the last tck cycle
+  logic request_high_half;
+
   // One tck cycle: tdo is read before the rising edge, tdo_en checked after the falling edge
   task automatic clock(input logic mode, input logic data, output logic out);
     tms = mode;
@@ -59,10 +62,18 @@ module tb_mdg_tap;
     out = tdo;
     #10 tck = 1'b1;
     reference = next(reference, mode);
-    #10 tck = 1'b0;
+    #9 request_high_half = bist_request;
+    #1 tck = 1'b0;
     #1;
     check(tdo_en == (reference == SHIFT_IR || reference == SHIFT_DR), "tdo_en outside the shift states");
     #9;
+  endtask
+
+  // The request changes only at the falling edge of tck
+  task automatic check_request_edge(input logic high_half, input logic low_half, input string state);
+    check(request_high_half === high_half && bist_request === low_half,
+          $sformatf("request %b before and %b after the falling edge of tck in %s, expected %b and %b",
+                    request_high_half, bist_request, state, high_half, low_half));
   endtask
 
   task automatic move(input logic mode);
@@ -136,7 +147,7 @@ module tb_mdg_tap;
     check(data[3:0] == 4'b1010, $sformatf("status shifted %b", data[3:0]));
     check(!bist_request, "request before Run-Test/Idle after a DR scan");
     move(1'b0);
-    check(bist_request, "request not raised in Run-Test/Idle");
+    check_request_edge(1'b0, 1'b1, "Run-Test/Idle");
     repeat (3) move(1'b0);
 
     // The request stays through DR scans
@@ -148,11 +159,11 @@ module tb_mdg_tap;
 
     // Update-IR drops it, even with RUNBIST again
     shift(1'b1, 4, 32'h9, data);
-    check(!bist_request, "request kept through Update-IR");
+    check_request_edge(1'b1, 1'b0, "Update-IR");
     move(1'b0);
-    check(bist_request, "request not raised again");
+    check_request_edge(1'b0, 1'b1, "Run-Test/Idle after Update-IR");
     shift(1'b1, 4, 32'hF, data);
-    check(!bist_request, "request kept after BYPASS");
+    check_request_edge(1'b1, 1'b0, "Update-IR with BYPASS");
     move(1'b0);
     check(!bist_request, "request with BYPASS");
 
@@ -164,7 +175,7 @@ module tb_mdg_tap;
     move(1'b1);
     check(bist_request, "request dropped before Test-Logic-Reset");
     move(1'b1);
-    check(!bist_request, "request kept in Test-Logic-Reset");
+    check_request_edge(1'b1, 1'b0, "Test-Logic-Reset");
     move(1'b0);
     check(!bist_request, "request after Test-Logic-Reset");
     shift(1'b0, 4, 32'h6, data);
