@@ -24,15 +24,16 @@ module mdg_tb;
     end
   end
 
-  localparam real TCK_PERIOD_NS = 40.0;
+  // A run may slow tck down; the next half period takes the new value
+  real tck_period_ns = 40.0;
 
   initial begin
     #13.37;
     forever begin
       tck = 1'b1;
-      #(TCK_PERIOD_NS / 2);
+      #(tck_period_ns / 2);
       tck = 1'b0;
-      #(TCK_PERIOD_NS / 2);
+      #(tck_period_ns / 2);
     end
   end
 
@@ -644,6 +645,7 @@ module mdg_tb;
   int  bready_delay = 0;
   int  rready_delay = 0;
   int  axi_timeout_slots = 1200;
+  longint read_offered_edge = 0;
 
   task automatic axi_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb,
                            output bit [1:0] resp, output bit answered);
@@ -720,6 +722,7 @@ module mdg_tb;
     s_axi_wstrb = 4'($urandom);
     s_axi_araddr = addr;
     s_axi_arvalid = 1'b1;
+    read_offered_edge = edge_count + 1;
     s_axi_rready = (rready_delay == 0);
     while (!r_done) begin
       if (!axi_rst_n) begin
@@ -2297,7 +2300,7 @@ module mdg_tb;
     bit [3:0] captured;
     if (tap_state != RTI)
       tap_move(1'b0);
-    while (clk_edge_near($realtime + 10.5 * TCK_PERIOD_NS))
+    while (clk_edge_near($realtime + 10.5 * tck_period_ns))
       tap_move(1'b0);
     tap_instruction(4'b1001, 1'b1, captured);
     @(negedge tck);
@@ -2479,6 +2482,115 @@ module mdg_tb;
     tap_instruction(4'b1111, 1'b1, captured);
   endtask
 
+  // RUNBIST replaced by BYPASS with tck at 1 MHz, so that Update-IR lasts 500 ns.
+  // BIST keeps the SRAMs until the request falls at the falling edge of tck in
+  // Update-IR, and gives them back within the synchronizer's two edges and its
+  // own stop of 4 cycles after that edge.
+  localparam int BIST_RELEASE_EDGES = 6;
+
+  task automatic test_bist_update_ir();
+    bit [3:0] captured;
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit answered;
+    longint start;
+    longint fall_edge;
+    bit fallen;
+    bit released;
+    int held_reads;
+    int held_table_reads;
+    int released_reads;
+    int first_released;
+
+    tck_period_ns = 1000.0;
+    tap_reset();
+    tap_move(1'b0);
+
+    // RUNBIST until done, with BIST owning the SRAMs
+    tap_instruction(4'b1001, 1'b1, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("IR captured %04b, expected 0001", captured));
+    model.bist_owns = 1'b1;
+    start = edge_count;
+    do begin
+      axi_read(16'h0004, data, resp, answered);
+      if (!answered || resp != RESP_OKAY || !(data inside {32'h00, 32'h10, 32'h11})) begin
+        fail($sformatf("STATUS %08h %s while BIST runs", data, resp_name(resp)));
+        return;
+      end
+      if (edge_count - start > 7000) begin
+        fail("BIST did not finish");
+        return;
+      end
+    end while (data != 32'h11);
+
+    // The falling edge in Update-IR must be clear of every clk edge
+    do
+      tap_move(1'b0);
+    while (clk_edge_near($realtime + 9.5 * tck_period_ns));
+
+    // BYPASS up to the rising edge into Update-IR, then STATUS and op-table
+    // reads back to back until 4 of them were offered after the release
+    tap_instruction(4'b1111, 1'b0, captured);
+    fallen = 1'b0;
+    fall_edge = -1;
+    released = 1'b0;
+    held_reads = 0;
+    held_table_reads = 0;
+    released_reads = 0;
+    first_released = -1;
+    fork
+      begin
+        @(negedge tck);
+        fall_edge = edge_count;
+        fallen = 1'b1;
+      end
+      tap_move(1'b0);
+      for (int i = 0; released_reads < 4 && i < 200; i++) begin
+        bit table_access;
+        bit answered_early;
+        bit offered_late;
+        bit is_held;
+        bit is_released;
+        string what;
+        table_access = i % 4 == 3;
+        what = table_access ? $sformatf("OPWORD[%0d] read", i) : "STATUS";
+        axi_read(table_access ? 16'h1000 + 16'(8 * i) : 16'h0004, data, resp, answered);
+        if (!answered)
+          break;
+        answered_early = !fallen || r_edge <= fall_edge;
+        offered_late = fallen && read_offered_edge >= fall_edge + BIST_RELEASE_EDGES;
+        is_held = table_access ? resp == RESP_SLVERR : resp == RESP_OKAY && data == 32'h11;
+        is_released = table_access ? resp == RESP_OKAY : resp == RESP_OKAY && data == 32'h01;
+        if (!is_held && !is_released)
+          fail($sformatf("%s %08h %s in Update-IR", what, data, resp_name(resp)));
+        else if (is_released && answered_early)
+          fail($sformatf("%s %08h %s before the falling edge of tck in Update-IR", what, data, resp_name(resp)));
+        else if (is_held && (offered_late || released))
+          fail($sformatf("%s %08h %s, offered %0d cycles after the falling edge of tck in Update-IR", what, data,
+                         resp_name(resp), read_offered_edge - fall_edge));
+        if (is_released && !released)
+          first_released = int'(read_offered_edge - fall_edge);
+        released |= is_released;
+        held_reads += int'(answered_early && is_held);
+        held_table_reads += int'(answered_early && is_held && table_access);
+        released_reads += int'(offered_late && is_released);
+      end
+    join
+    note($sformatf("Update-IR: %0d reads (%0d of the op table) before the falling edge of tck found BIST owning the SRAMs, the first to find them released was offered %0d cycles after it",
+                   held_reads, held_table_reads, first_released));
+    if (held_reads < 8 || held_table_reads < 1 || released_reads < 4)
+      fail($sformatf("Update-IR: %0d reads and %0d table reads before the falling edge of tck, %0d after the release, expected 8, 1 and 4",
+                     held_reads, held_table_reads, released_reads));
+
+    // BYPASS is current, so Run-Test/Idle raises no request
+    model.bist_release();
+    model.bist_done = 1'b1;
+    model.bist_fail = '0;
+    tap_idle(2);
+    expect_status(32'h01);
+  endtask
+
   // CTRL write while traffic runs; beats entering edge 4 meanwhile take either enable
   task automatic live_enable(bit [7:0] value);
     bit [1:0] resp;
@@ -2581,6 +2693,7 @@ module mdg_tb;
       "resets_axi":   test_resets_axi();
       "bist":         test_bist();
       "bist_stuck":   test_bist_stuck();
+      "bist_update_ir": test_bist_update_ir();
       "tile_disable": test_tile_disable();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
