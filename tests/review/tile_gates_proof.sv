@@ -103,12 +103,18 @@ module tile_gates_proof #(
   logic [7:0][7:0]   cfg_addr;
   logic [7:0][31:0]  cfg_wdata;
 
-  mdg_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst       (rst)
+  // Core reset path of minotaur_dg: two stages on both edges, bypassed in scan test
+  logic              core_reset_n;
+
+  mdg_sync #(
+    .WIDTH (1)
+  ) u_core_reset (
+    .clk      (clk),
+    .async_in (rst_n),
+    .sync_out (core_reset_n)
   );
+
+  assign rst = test_mode ? !rst_n : !core_reset_n;
 
   mdg_regfile u_regfile (
     .clk           (clk),
@@ -237,7 +243,8 @@ module tile_gates_proof #(
     .scan_out    (tile_scan_out)
   );
 
-  // Both gates start from the same state
+  // Both gates start from the same state, with rst_n low long enough that
+  // both stages of the core reset synchronizer hold it
   logic first = 1'b1;
   logic gates_equal;
 
@@ -252,6 +259,7 @@ module tile_gates_proof #(
   always_comb begin
     if (first) begin
       assume (gates_equal && u_mutant_gates.gate_enable == u_original_gates.gate_enable);
+      assume (!u_core_reset.first_stage && !u_core_reset.second_stage);
     end
   end
 
@@ -287,8 +295,8 @@ module tile_gates_proof #(
       if (test_mode && !head_reset) begin
         assert (low_edges == 5'd0);
       end
-      if (!test_mode && u_core_reset.second_stage) begin
-        assert (u_core_reset.first_stage);
+      if (u_core_reset.second_stage && !u_core_reset.first_stage) begin
+        assert (!rst_n);
       end
       if (head_reset && !rst) begin
         assert (tile_reset[TILE]);
