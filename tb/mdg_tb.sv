@@ -2435,6 +2435,9 @@ module mdg_tb;
         op_choice.push_back(op_rows[i]);
     traffic(300, TRAFFIC_CHANGE);
     drain();
+
+    // RUNBIST replaced by BYPASS in a slow Update-IR
+    test_bist_update_ir();
   endtask
 
   function automatic bit name_has(string text, string part);
@@ -2497,6 +2500,7 @@ module mdg_tb;
     longint fall_edge;
     bit fallen;
     bit released;
+    bit started;
     int held_reads;
     int held_table_reads;
     int released_reads;
@@ -2512,12 +2516,16 @@ module mdg_tb;
       fail($sformatf("IR captured %04b, expected 0001", captured));
     model.bist_owns = 1'b1;
     start = edge_count;
+    started = 1'b0;
     do begin
       axi_read(16'h0004, data, resp, answered);
-      if (!answered || resp != RESP_OKAY || !(data inside {32'h00, 32'h10, 32'h11})) begin
+      // an earlier run's done stands until this run takes the SRAMs
+      if (!answered || resp != RESP_OKAY
+          || !(data inside {32'h00, 32'h10, 32'h11} || (!started && data == 32'h01))) begin
         fail($sformatf("STATUS %08h %s while BIST runs", data, resp_name(resp)));
         return;
       end
+      started |= data[4];
       if (edge_count - start > 7000) begin
         fail("BIST did not finish");
         return;

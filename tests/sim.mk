@@ -5,7 +5,7 @@ TB_SOURCES = tb/mdg_model.sv tb/mdg_tb.sv
 TB_RTL = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TB_MODELS = models/fakeram_256x128.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_R.sv
 TB_PERIOD_NS = 0.909
-TB_RUNS = workload random_data idle two_tiles random isolated tables resets_core resets_axi bist bist_stuck bist_update_ir \
+TB_RUNS = workload random_data idle two_tiles random isolated tables resets_core resets_axi bist bist_stuck \
   tile_disable
 TB_STUCK = +stuck_sram=u_map1,u_optable +stuck_row=5 +stuck_bit=9 +stuck_value=1
 TB_X_RUNS = isolated resets_core

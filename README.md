@@ -244,7 +244,7 @@ levels.
 | `make top-release-picture`, `make top-clock-picture` | Pictures of the routed top with its blocks outlined, and of its clock network |
 | `make bist-gates` | RUNBIST through the TAP on the final netlists |
 | `make handoff`, `make handoff-bad` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, and SDC for each corner and mode) in `build/handoff/`, and the read-back of the constraints failing on a bad input |
-| `make bench` | The thirteen runs of the top-level testbench in Verilator |
+| `make bench` | The twelve runs of the top-level testbench in Verilator (the `bist` run ends with RUNBIST replaced in a slow Update-IR) |
 | `make tile-final`, `make top-final` | One level to GDS |
 
 `build/` holds every result and is never committed. Make redoes a stage when
