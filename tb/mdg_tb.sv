@@ -24,15 +24,16 @@ module mdg_tb;
     end
   end
 
-  localparam real TCK_PERIOD_NS = 40.0;
+  // A run may slow tck down; the next half period takes the new value
+  real tck_period_ns = 40.0;
 
   initial begin
     #13.37;
     forever begin
       tck = 1'b1;
-      #(TCK_PERIOD_NS / 2);
+      #(tck_period_ns / 2);
       tck = 1'b0;
-      #(TCK_PERIOD_NS / 2);
+      #(tck_period_ns / 2);
     end
   end
 
@@ -123,6 +124,11 @@ module mdg_tb;
   int       inject_mismatch = -1;
   int       data_checks = 0;
   bit       workload_bytes = 1'b0;
+
+  // Core reset: rst_n fell after edge rst_fall_edge, and the tiles are reset at
+  // the fifth edge after that
+  longint   rst_fall_edge = -1;
+  localparam int TILE_RESET_EDGE = 5;
 
   // Errors
   int  errors = 0;
@@ -222,10 +228,20 @@ module mdg_tb;
     return window_from >= 0 && at_edge >= window_from && at_edge <= window_to;
   endfunction
 
+  // The core is in reset from the second edge after rst_n falls to the second
+  // after it rises. core_in_reset changes at the falling edge of clk, so the
+  // AXI monitor reads it as the slave does.
+  bit [1:0] core_reset_sync = '0;
+  bit       core_in_reset = 1'b1;
+
+  always @(negedge clk)
+    core_in_reset = !core_reset_sync[1];
+
   // Input side: beats sampled at edge 0, enables applied at edge 4
   always @(posedge clk) begin
     edge_count = edge_count + 1;
     clk_rise_ns = $realtime;
+    core_reset_sync = {core_reset_sync[0], rst_n};
     if (!rst_n)
       rst_high_edges = 0;
     else if (rst_high_edges < 1000)
@@ -335,6 +351,10 @@ module mdg_tb;
       end
     end
 
+    // A beat that was in the tiles when rst_n fell may still leave, tile by tile
+    if (have && rst_fall_edge >= 0 && now > rst_fall_edge && now < rst_fall_edge + TILE_RESET_EDGE)
+      expect_valid &= dq_valid;
+
     if (now > valid_free_until && dq_valid !== expect_valid)
       fail($sformatf("dq_valid expected %02h got %02h%s", expect_valid, dq_valid,
                      have ? $sformatf(" (beat of edge %0d)", beat.edge0) : " (no beat due)"));
@@ -440,9 +460,8 @@ module mdg_tb;
   bit [255:0] delivered_data [TILES];
   bit [255:0] delivered_cmp_en [TILES];
   bit [7:0]   cleared_in_reset;
-  longint     rst_fall_edge = -1;
 
-  // From the third edge of a core reset the tiles are reset, so an idle tile
+  // From the fifth edge of a core reset the tiles are reset, so an idle tile
   // shows its last delivered beat until its outputs clear, then zeros.
   task automatic check_reset_outputs();
     for (int k = 0; k < TILES; k++) begin
@@ -467,7 +486,7 @@ module mdg_tb;
     if (checks_armed) begin
       if ($isunknown(dq_valid) || $isunknown(dq_data) || $isunknown(dq_cmp_en))
         fail("unknown value on dq_valid, dq_data or dq_cmp_en");
-      if (!rst_n && rst_fall_edge >= 0 && edge_count >= rst_fall_edge + 3)
+      if (!rst_n && rst_fall_edge >= 0 && edge_count >= rst_fall_edge + TILE_RESET_EDGE)
         check_reset_outputs();
       for (int k = 0; k < TILES; k++)
         if (dq_valid[k] === 1'b1) begin
@@ -479,6 +498,12 @@ module mdg_tb;
       if ($isunknown(tdo_en))
         fail("unknown tdo_en");
       check_outputs();
+
+      // The model is reset with the tiles, after the beats that may still leave
+      if (rst_fall_edge >= 0 && edge_count == rst_fall_edge + TILE_RESET_EDGE - 1) begin
+        model.reset_core();
+        data_free = 1'b1;
+      end
     end
   end
 
@@ -486,6 +511,8 @@ module mdg_tb;
   int  axi_low_edges = 0;
   int  axi_high_edges = 100;
   int  core_low_axi_edges = 0;
+  bit  core_reset_at_last_axi_edge = 1'b1;
+  int  core_out_axi_edges = 0;
   int  writes_open = 0;
   int  reads_open = 0;
   bit  aw_taken = 1'b0;
@@ -505,6 +532,9 @@ module mdg_tb;
   longint rvalid_edge = 0;
 
   always @(posedge axi_clk) begin
+    // clk's own process may not have counted this edge yet
+    longint axi_edge;
+    axi_edge = clk_rise_ns == $realtime ? edge_count : edge_count + 1;
     if (checks_armed) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
         fail("unknown AXI valid or ready at an axi_clk edge");
@@ -516,8 +546,14 @@ module mdg_tb;
           ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
         fail("AXI transfer taken within 2 axi_clk edges of the AXI reset release");
 
-      if (core_low_axi_edges >= 2 && (s_axi_awready || s_axi_wready || s_axi_arready))
+      // READY is low from the second axi_clk edge at which rst_n is low until the
+      // core is out of reset, and the first transfer after that is taken at the
+      // third axi_clk edge
+      if ((core_low_axi_edges >= 2 || core_reset_at_last_axi_edge) && (s_axi_awready || s_axi_wready || s_axi_arready))
         fail("AXI READY high while the core is in reset");
+      if (core_out_axi_edges < 2 &&
+          ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready)))
+        fail("AXI transfer taken within 2 axi_clk edges of the core reset's end");
 
       if (axi_rst_n && axi_low_edges == 0) begin
         if (prev_bvalid && !prev_bready && (!s_axi_bvalid || s_axi_bresp != prev_bresp))
@@ -527,9 +563,9 @@ module mdg_tb;
       end
 
       if (s_axi_bvalid && !prev_bvalid)
-        bvalid_edge = edge_count;
+        bvalid_edge = axi_edge;
       if (s_axi_rvalid && !prev_rvalid)
-        rvalid_edge = edge_count;
+        rvalid_edge = axi_edge;
 
       if (axi_rst_n) begin
         if (s_axi_bvalid && writes_open == 0)
@@ -538,18 +574,18 @@ module mdg_tb;
           fail("RVALID with no read open");
         if (s_axi_bvalid && s_axi_bready) begin
           writes_open--;
-          b_edge = edge_count;
+          b_edge = axi_edge;
         end
         if (s_axi_rvalid && s_axi_rready) begin
           reads_open--;
-          r_edge = edge_count;
+          r_edge = axi_edge;
         end
         if ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))
           if (writes_open + reads_open > 0)
             fail("AXI transfer taken before the previous one was answered");
         if (s_axi_awvalid && s_axi_awready) begin
           aw_taken = 1'b1;
-          aw_edge = edge_count;
+          aw_edge = axi_edge;
         end
         if (s_axi_wvalid && s_axi_wready)
           w_taken = 1'b1;
@@ -560,7 +596,7 @@ module mdg_tb;
         end
         if (s_axi_arvalid && s_axi_arready) begin
           reads_open++;
-          ar_edge = edge_count;
+          ar_edge = axi_edge;
         end
         if (writes_open + reads_open > 1)
           fail("more than one AXI transfer open");
@@ -588,6 +624,11 @@ module mdg_tb;
         axi_high_edges++;
     end
     core_low_axi_edges = rst_n ? 0 : core_low_axi_edges + 1;
+    core_reset_at_last_axi_edge = core_in_reset;
+    if (core_in_reset)
+      core_out_axi_edges = 0;
+    else if (core_out_axi_edges < 100)
+      core_out_axi_edges++;
   end
 
   // Clock tasks
@@ -604,6 +645,7 @@ module mdg_tb;
   int  bready_delay = 0;
   int  rready_delay = 0;
   int  axi_timeout_slots = 1200;
+  longint read_offered_edge = 0;
 
   task automatic axi_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb,
                            output bit [1:0] resp, output bit answered);
@@ -680,6 +722,7 @@ module mdg_tb;
     s_axi_wstrb = 4'($urandom);
     s_axi_araddr = addr;
     s_axi_arvalid = 1'b1;
+    read_offered_edge = edge_count + 1;
     s_axi_rready = (rready_delay == 0);
     while (!r_done) begin
       if (!axi_rst_n) begin
@@ -1035,10 +1078,9 @@ module mdg_tb;
     rst_n = 1'b0;
     rst_fall_edge = edge_count;
     cleared_in_reset = '0;
-    in_flight.delete();
-    model.reset_core();
-    valid_free_until = edge_count + 2;
-    data_free = 1'b1;
+    // Beats due from the fifth edge on are lost
+    while (in_flight.size() > 0 && in_flight[$].edge0 + LATENCY >= rst_fall_edge + TILE_RESET_EDGE)
+      void'(in_flight.pop_back());
     enable_window = 1'b0;
     enable_window_end = -1;
   endtask
@@ -1755,7 +1797,9 @@ module mdg_tb;
 
   string reset_trace;
 
-  // Core reset at a given number of cycles after a transfer to op-table word 1 is offered
+  // Core reset at a given number of cycles after a transfer to op-table word 1
+  // is offered, or with a negative offset the transfer offered that many cycles
+  // into the reset
   task automatic core_reset_during(bit is_write, int offset, int row);
     bit [1:0] resp;
     bit answered;
@@ -1765,11 +1809,10 @@ module mdg_tb;
     bit [31:0] value;
     bit [31:0] old_value;
     bit [31:0] old_low;
-    longint start;
     longint fall;
+    longint release_edge;
     longint taken;
     longint valid_rise;
-    bit valid_at_fall;
     addr = 16'h1000 + 16'(8 * row) + 16'd4;
     old_value = model.optable[row][63:32];
     old_low = model.optable[row][31:0];
@@ -1779,26 +1822,34 @@ module mdg_tb;
 
     bready_delay = 3;
     rready_delay = 3;
-    start = edge_count;
     fork
       begin
+        if (offset < 0) begin
+          @(negedge rst_n);
+          cycles((-offset - 1) / 2 * 2);
+        end
         if (is_write)
           axi_write(addr, value, 4'hF, resp, answered);
         else
           axi_read(addr, data, resp, answered);
       end
       begin
-        // Beats offered during the reset must be ignored
-        cycles(offset);
+        // Odd and even negative offsets take the reset at either phase of
+        // axi_clk, so that the transfer meets every axi_clk edge of the reset.
+        // Beats offered until the core is out of reset must be ignored.
+        if (offset > 0)
+          cycles(offset);
+        if (offset < 0)
+          do @(negedge clk); while (axi_clk !== offset[0]);
         core_reset_assert();
         fall = edge_count;
-        valid_at_fall = is_write ? s_axi_bvalid : s_axi_rvalid;
         pg_valid = 1'b1;
         pg_addr = {$urandom, $urandom};
-        cycles(14);
-        drive_idle();
-        cycles(1);
+        cycles(15);
         core_reset_release();
+        release_edge = edge_count;
+        cycles(2);
+        drive_idle();
       end
     join
     bready_delay = 0;
@@ -1812,20 +1863,25 @@ module mdg_tb;
     else if (!is_write && resp == RESP_OKAY && data != old_value)
       fail($sformatf("read with core reset at offset %0d returned %08h, expected %08h", offset, data, old_value));
 
-    // A transfer taken before the reset and not yet answered ends with SLVERR;
-    // one taken after it, or already answered, is OKAY. The AXI side sees the
-    // core reset two axi_clk edges late, so in that window either is accepted.
+    // The AXI side sees the core reset from the second axi_clk edge at which
+    // rst_n is low, edge fall + 3 or fall + 4. A transfer taken up to then is
+    // answered OKAY if its response rose before that edge, which the monitor
+    // sees one axi_clk edge later, and SLVERR after the reset otherwise. The
+    // slave takes no transfer after that edge until the reset ends.
     taken = is_write ? aw_edge : ar_edge;
     valid_rise = is_write ? bvalid_edge : rvalid_edge;
     if (answered) begin
+      bit [1:0] expected;
       reset_trace = {reset_trace, resp == RESP_OKAY ? "O" : "S"};
-      if ((taken <= start || taken > fall + 4 || valid_at_fall) && resp != RESP_OKAY)
-        fail($sformatf("%s with core reset at offset %0d: %s, expected OKAY (taken at %0d, reset at %0d, response valid %0d)",
-                       is_write ? "write" : "read", offset, resp_name(resp), taken - start, fall - start,
-                       valid_at_fall));
-      else if (taken > start && taken < fall - 1 && !valid_at_fall && valid_rise > fall + 4 && resp != RESP_SLVERR)
-        fail($sformatf("%s with core reset at offset %0d: %s, expected SLVERR (taken at %0d, reset at %0d)",
-                       is_write ? "write" : "read", offset, resp_name(resp), taken - start, fall - start));
+      expected = (taken > fall + 4 || (valid_rise > taken && valid_rise <= fall + 4)) ? RESP_OKAY : RESP_SLVERR;
+      if (resp != expected)
+        fail($sformatf("%s with core reset at offset %0d: %s, expected %s (taken %0d edges and response seen %0d edges after the fall)",
+                       is_write ? "write" : "read", offset, resp_name(resp), resp_name(expected), taken - fall,
+                       valid_rise - fall));
+      // A transfer that waited is taken within 6 axi_clk edges of the reset's end
+      if (taken > fall + 4 && taken > release_edge + 2 + 12)
+        fail($sformatf("%s with core reset at offset %0d taken %0d edges after the core reset ended",
+                       is_write ? "write" : "read", offset, taken - release_edge - 2));
     end
 
     // The next access as soon as it is allowed
@@ -1971,15 +2027,16 @@ module mdg_tb;
     read_span = int'(edge_count - start);
     note($sformatf("a write takes %0d cycles, a read %0d", write_span, read_span));
 
-    // Every cycle of a write and of a read, with the response held back
+    // Every cycle of a write and of a read, with the response held back, and
+    // every cycle of the reset for a transfer offered in it
     reset_trace = "";
-    for (int offset = 0; offset < write_span + 10; offset++)
+    for (int offset = -18; offset < write_span + 10; offset++)
       core_reset_during(1'b1, offset, row);
-    note($sformatf("writes with core reset at offsets 0 to %0d: %s", write_span + 9, reset_trace));
+    note($sformatf("writes with core reset at offsets -18 to %0d: %s", write_span + 9, reset_trace));
     reset_trace = "";
-    for (int offset = 0; offset < read_span + 10; offset++)
+    for (int offset = -18; offset < read_span + 10; offset++)
       core_reset_during(1'b0, offset, row);
-    note($sformatf("reads with core reset at offsets 0 to %0d: %s", read_span + 9, reset_trace));
+    note($sformatf("reads with core reset at offsets -18 to %0d: %s", read_span + 9, reset_trace));
 
     configure_workload(6, 6);
     cycles(10);
@@ -2186,6 +2243,7 @@ module mdg_tb;
     longint request;
 
     tap_instruction(4'b1001, 1'b1, captured);
+    @(negedge tck);
     request = edge_count;
     if (captured != 4'b0001)
       fail($sformatf("IR captured %04b, expected 0001", captured));
@@ -2234,21 +2292,23 @@ module mdg_tb;
     return past < 0.002 || past > period_ns - 0.002;
   endfunction
 
-  // RUNBIST from Run-Test/Idle, entered at a tck edge clear of every clk edge.
-  // The request then rises between clk edges rise_edge and rise_edge + 1, and
-  // the synchronizer first samples it at rise_edge + 1.
+  // RUNBIST from Run-Test/Idle. The request rises at the falling edge of tck in
+  // Run-Test/Idle, which is kept clear of every clk edge, so it rises between
+  // clk edges rise_edge and rise_edge + 1 and the synchronizer first samples it
+  // at rise_edge + 1.
   task automatic runbist_timed(output longint rise_edge);
     bit [3:0] captured;
     if (tap_state != RTI)
       tap_move(1'b0);
-    while (clk_edge_near($realtime + 10 * TCK_PERIOD_NS))
+    while (clk_edge_near($realtime + 10.5 * tck_period_ns))
       tap_move(1'b0);
     tap_instruction(4'b1001, 1'b1, captured);
+    @(negedge tck);
     rise_edge = edge_count;
     if (captured != 4'b0001)
       fail($sformatf("IR captured %04b, expected 0001", captured));
     if (clk_edge_near($realtime))
-      fail("RUNBIST entered on a clk edge");
+      fail("RUNBIST request raised on a clk edge");
   endtask
 
   // As built, done survives trst_n falling after edge BIST_DONE_EDGES from
@@ -2375,6 +2435,9 @@ module mdg_tb;
         op_choice.push_back(op_rows[i]);
     traffic(300, TRAFFIC_CHANGE);
     drain();
+
+    // RUNBIST replaced by BYPASS in a slow Update-IR
+    test_bist_update_ir();
   endtask
 
   function automatic bit name_has(string text, string part);
@@ -2420,6 +2483,120 @@ module mdg_tb;
         fail($sformatf("kept status %04b, expected %04b", shifted[3:0], expected));
     end
     tap_instruction(4'b1111, 1'b1, captured);
+  endtask
+
+  // RUNBIST replaced by BYPASS with tck at 1 MHz, so that Update-IR lasts 500 ns.
+  // BIST keeps the SRAMs until the request falls at the falling edge of tck in
+  // Update-IR, and gives them back within the synchronizer's two edges and its
+  // own stop of 4 cycles after that edge.
+  localparam int BIST_RELEASE_EDGES = 6;
+
+  task automatic test_bist_update_ir();
+    bit [3:0] captured;
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit answered;
+    longint start;
+    longint fall_edge;
+    bit fallen;
+    bit released;
+    bit started;
+    int held_reads;
+    int held_table_reads;
+    int released_reads;
+    int first_released;
+
+    tck_period_ns = 1000.0;
+    tap_reset();
+    tap_move(1'b0);
+
+    // RUNBIST until done, with BIST owning the SRAMs
+    tap_instruction(4'b1001, 1'b1, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("IR captured %04b, expected 0001", captured));
+    model.bist_owns = 1'b1;
+    start = edge_count;
+    started = 1'b0;
+    do begin
+      axi_read(16'h0004, data, resp, answered);
+      // an earlier run's done stands until this run takes the SRAMs
+      if (!answered || resp != RESP_OKAY
+          || !(data inside {32'h00, 32'h10, 32'h11} || (!started && data == 32'h01))) begin
+        fail($sformatf("STATUS %08h %s while BIST runs", data, resp_name(resp)));
+        return;
+      end
+      started |= data[4];
+      if (edge_count - start > 7000) begin
+        fail("BIST did not finish");
+        return;
+      end
+    end while (data != 32'h11);
+
+    // The falling edge in Update-IR must be clear of every clk edge
+    do
+      tap_move(1'b0);
+    while (clk_edge_near($realtime + 9.5 * tck_period_ns));
+
+    // BYPASS up to the rising edge into Update-IR, then STATUS and op-table
+    // reads back to back until 4 of them were offered after the release
+    tap_instruction(4'b1111, 1'b0, captured);
+    fallen = 1'b0;
+    fall_edge = -1;
+    released = 1'b0;
+    held_reads = 0;
+    held_table_reads = 0;
+    released_reads = 0;
+    first_released = -1;
+    fork
+      begin
+        @(negedge tck);
+        fall_edge = edge_count;
+        fallen = 1'b1;
+      end
+      tap_move(1'b0);
+      for (int i = 0; released_reads < 4 && i < 200; i++) begin
+        bit table_access;
+        bit answered_early;
+        bit offered_late;
+        bit is_held;
+        bit is_released;
+        string what;
+        table_access = i % 4 == 3;
+        what = table_access ? $sformatf("OPWORD[%0d] read", i) : "STATUS";
+        axi_read(table_access ? 16'h1000 + 16'(8 * i) : 16'h0004, data, resp, answered);
+        if (!answered)
+          break;
+        answered_early = !fallen || r_edge <= fall_edge;
+        offered_late = fallen && read_offered_edge >= fall_edge + BIST_RELEASE_EDGES;
+        is_held = table_access ? resp == RESP_SLVERR : resp == RESP_OKAY && data == 32'h11;
+        is_released = table_access ? resp == RESP_OKAY : resp == RESP_OKAY && data == 32'h01;
+        if (!is_held && !is_released)
+          fail($sformatf("%s %08h %s in Update-IR", what, data, resp_name(resp)));
+        else if (is_released && answered_early)
+          fail($sformatf("%s %08h %s before the falling edge of tck in Update-IR", what, data, resp_name(resp)));
+        else if (is_held && (offered_late || released))
+          fail($sformatf("%s %08h %s, offered %0d cycles after the falling edge of tck in Update-IR", what, data,
+                         resp_name(resp), read_offered_edge - fall_edge));
+        if (is_released && !released)
+          first_released = int'(read_offered_edge - fall_edge);
+        released |= is_released;
+        held_reads += int'(answered_early && is_held);
+        held_table_reads += int'(answered_early && is_held && table_access);
+        released_reads += int'(offered_late && is_released);
+      end
+    join
+    note($sformatf("Update-IR: %0d reads (%0d of the op table) before the falling edge of tck found BIST owning the SRAMs, the first to find them released was offered %0d cycles after it",
+                   held_reads, held_table_reads, first_released));
+    if (held_reads < 8 || held_table_reads < 1 || released_reads < 4)
+      fail($sformatf("Update-IR: %0d reads and %0d table reads before the falling edge of tck, %0d after the release, expected 8, 1 and 4",
+                     held_reads, held_table_reads, released_reads));
+
+    // BYPASS is current, so Run-Test/Idle raises no request
+    model.bist_release();
+    model.bist_done = 1'b1;
+    model.bist_fail = '0;
+    tap_idle(2);
+    expect_status(32'h01);
   endtask
 
   // CTRL write while traffic runs; beats entering edge 4 meanwhile take either enable
@@ -2524,6 +2701,7 @@ module mdg_tb;
       "resets_axi":   test_resets_axi();
       "bist":         test_bist();
       "bist_stuck":   test_bist_stuck();
+      "bist_update_ir": test_bist_update_ir();
       "tile_disable": test_tile_disable();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

@@ -641,6 +641,8 @@ module tb_top;
       end
       tap_step(1'b1, 1'b0, out);
       tap_step(1'b0, 1'b0, out);
+      // The request rises at the falling edge of tck in Run-Test/Idle
+      @(negedge tck);
       repeat (20) @(posedge clk);
       if (!u_dut.bist_own) begin
         $display("ERROR: BIST does not own the SRAMs after RUNBIST");
@@ -702,7 +704,7 @@ module tb_top;
     end
     send_idle(20);
 
-    // core reset in mid-traffic: dq_valid low from the fourth edge, gates open, pg_valid ignored
+    // core reset in mid-traffic: dq_valid low from the fifth edge, gates open, pg_valid ignored
     checking = 1'b0;
     fork
       begin
@@ -716,7 +718,7 @@ module tb_top;
         repeat (10) @(posedge clk);
         #300;
         rst_n = 1'b0;
-        repeat (4) @(posedge clk);
+        repeat (5) @(posedge clk);
         for (int k = 0; k < 8; k++) begin
           start_count[k] = gate_total[k];
         end
