@@ -315,6 +315,9 @@ own-checks-selftest:
 	$(call own_case,ir_report_no_run,$(PYTHON) checks/ir_report.py --tile-run $(CASES)/ir_tile_run \
 	  --tile-def $(CASES)/ir_tile.def --top-run $(CASES)/ir_no_top_run --top-def $(CASES)/ir_top.def $(OWN_IR_ARGS) \
 	  --report $(OWN_SELFTEST)/ir_report_no_run.rpt --table $(OWN_SELFTEST)/ir_report_no_run.csv,^FAIL missing file) \
+	$(call own_case,bumps_under_pitch,$(PYTHON) flow/top/bump_sources.py --def $(CASES)/ir_top.def \
+	  --tile-lef $(CASES)/gating_tile.lef --check $(CASES)/bumps_25um.rpt \
+	  --out $(OWN_SELFTEST)/bumps_under_pitch.toml,are 25.000 um apart) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 

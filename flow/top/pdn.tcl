@@ -15,9 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps
 #
-# VDD and VSS bumps alternate 25 um apart along rows 50 um apart, so each
-# net has a bump every 50 um both ways. The array is centred on the centre
-# channel and on the die's height.
+# A square array at the 50 um bump pitch with VDD and VSS in a checkerboard,
+# so that a bump's four nearest neighbours are of the other net. The columns
+# stand symmetrically about the centre channel and the rows about the die's
+# middle height.
 set tiles [tile_instances]
 set middle [expr {[llength $tiles] / 2}]
 set bump_x [expr {([[[lindex $tiles [expr {$middle - 1}]] getBBox] xMax] + [[[lindex $tiles $middle] getBBox] xMin]) / 2}]
@@ -31,12 +32,12 @@ for {set row -3} {$row <= 3} {incr row} {
     if {$y - $bump_size / 2 < [$die yMin] || $y + $bump_size / 2 > [$die yMax]} {
         continue
     }
-    for {set column -50} {$column <= 50} {incr column} {
-        set x [expr {$bump_x + $column * $bump_pitch / 2}]
+    for {set column -25} {$column < 25} {incr column} {
+        set x [expr {$bump_x + $column * $bump_pitch + $bump_pitch / 2}]
         if {$x - $bump_size / 2 < [$die xMin] || $x + $bump_size / 2 > [$die xMax]} {
             continue
         }
-        lappend bumps [list [expr {$column % 2 ? "VSS" : "VDD"}] $x $y]
+        lappend bumps [list [expr {($row + $column) % 2 ? "VSS" : "VDD"}] $x $y]
     }
 }
 
