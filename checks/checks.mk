@@ -362,8 +362,9 @@ ir-report:
 	      --out $(OWN_PICTURES)/ir_tile_$$net.png || rc=1; \
 	    $(PYTHON) checks/ir_pictures.py --voltages $(OWN_TOP_RUN)/ir/$$net.voltage.csv --net $$net \
 	      --supply $(OWN_SUPPLY) --def $(OWN_IR_TOP_DEF) --lef $(TOP_TILE_LEF) $(OWN_SRAM_LEF) \
-	      --signoff-report $(OWN_TOP_RUN)/report.json --budget-pct $(OWN_IR_TOP_SHARE) \
-	      --load-scale $(OWN_IR_LOAD) --pixel-um 1 --dot-um 2 --title "MINOTAUR_DG $$net $(OWN_IR_TITLE)" \
+	      --signoff-report $(OWN_TOP_RUN)/report.json --bumps $(OWN_TOP_DIR)/reports/bumps.rpt \
+	      --budget-pct $(OWN_IR_TOP_SHARE) --load-scale $(OWN_IR_LOAD) --pixel-um 1 --dot-um 2 \
+	      --title "MINOTAUR_DG $$net $(OWN_IR_TITLE)" \
 	      --source "SIGN-OFF RUN $(OWN_TOP_RUN) AT SS" --out $(OWN_PICTURES)/ir_top_$$net.png || rc=1; \
 	  done; \
 	fi; \

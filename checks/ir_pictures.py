@@ -16,6 +16,7 @@ RAMP = [(0.0, (20, 30, 150)), (0.25, (0, 170, 230)), (0.5, (40, 180, 60)), (0.75
         (1.0, (210, 20, 20))]
 EMPTY = (225, 225, 225)
 MACRO = (90, 90, 90)
+BUMP = (255, 255, 255)
 LEGEND_HEIGHT = 64
 MIN_WIDTH = 760
 LEGEND_LEFT = 324
@@ -85,6 +86,24 @@ def read_layout(def_path, lef_paths):
     return (x0, y0, x1, y1), blocks
 
 
+def read_bumps(path, net):
+    """Pads of one net from the grid stage's bump list: centre x and y and the side, in um."""
+    pads = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            pad_net, x, y, size = words[0], float(words[1]), float(words[2]), float(words[3])
+        except (IndexError, ValueError):
+            raise PictureError("%s:%d: unparsed line" % (path, number))
+        if pad_net == net:
+            pads.append((x, y, size))
+    if not pads:
+        raise PictureError("%s lists no %s bump" % (path, net))
+    return pads
+
+
 def check_finished(report, voltages):
     """The sign-off run must have finished after it wrote the voltages."""
     if os.path.getmtime(report) < os.path.getmtime(voltages):
@@ -125,17 +144,19 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--source", required=True, help="what the voltages came from, for the legend")
     parser.add_argument("--signoff-report", help="report.json of the sign-off run that wrote the voltages")
+    parser.add_argument("--bumps", help="bump list of the grid stage, whose pads of the net are outlined")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
-        for path in [args.voltages, args.def_file] + args.lef + ([args.signoff_report] if args.signoff_report else []):
+        for path in [args.voltages, args.def_file] + args.lef + [path for path in (args.signoff_report, args.bumps) if path]:
             if not os.path.isfile(path):
                 raise PictureError("missing file %s" % path)
         if args.signoff_report:
             check_run(args.signoff_report, args.def_file, args.voltages)
         points = read_voltages(args.voltages, args.net)
         (x0, y0, x1, y1), blocks = read_layout(args.def_file, args.lef)
+        pads = read_bumps(args.bumps, args.net) if args.bumps else []
     except (PictureError, OSError) as error:
         print("FAIL %s" % error)
         return 1
@@ -192,6 +213,10 @@ def main():
         canvas.fill(*box, MACRO if drop is None else colour(drop / scale))
         canvas.outline(box[0], box[1], box[2] - 1, box[3] - 1, MACRO)
 
+    for x, y, size in pads:
+        canvas.outline(int((x - size / 2 - x0) / args.pixel_um), int((y1 - y - size / 2) / args.pixel_um),
+                       int((x + size / 2 - x0) / args.pixel_um), int((y1 - y + size / 2) / args.pixel_um), BUMP)
+
     # legend: colour bar with its scale, then the title and the figures
     top = height + 8
     bar = LEGEND_LEFT - 24
@@ -203,7 +228,10 @@ def main():
     canvas.text(LEGEND_LEFT, top, args.title, scale=2)
     canvas.text(LEGEND_LEFT, top + 20, figures, scale=1)
     canvas.text(LEGEND_LEFT, top + 32, source, scale=1)
-    canvas.text(8, top + 40, "GREY: NO CELL   OUTLINED: BLOCKS, FILLED BY THEIR OWN DROP", scale=1)
+    key = "GREY: NO CELL   OUTLINED: BLOCKS, FILLED BY THEIR OWN DROP"
+    if pads:
+        key += "   WHITE SQUARES: %d %s BUMPS" % (len(pads), args.net)
+    canvas.text(8, top + 40, key, scale=1)
     canvas.write(args.out)
 
     print("%s: worst %.2f mV (%.2f%% of %.2f V, budget %.2f mV) at %s (%.2f, %.2f) um, "
