@@ -318,6 +318,9 @@ own-checks-selftest:
 	$(call own_case,bumps_under_pitch,$(PYTHON) flow/top/bump_sources.py --def $(CASES)/ir_top.def \
 	  --tile-lef $(CASES)/gating_tile.lef --check $(CASES)/bumps_25um.rpt \
 	  --out $(OWN_SELFTEST)/bumps_under_pitch.toml,are 25.000 um apart) \
+	$(call own_case,ir_layers_cut,$(PYTHON) checks/ir_layers.py --maps $(CASES)/ir_layers --net VSS \
+	  --def $(CASES)/ir_top.def --tile-lef $(CASES)/gating_tile.lef --source CASE \
+	  --report $(OWN_SELFTEST)/ir_layers_cut.rpt,VSS_M9.csv:3: unparsed line) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 
@@ -391,6 +394,29 @@ ir-top-estimate:
 	    --pixel-um 1 --dot-um 2 --title "MINOTAUR_DG $$net STATIC IR DROP, ESTIMATE" \
 	    --source "OPENROAD GRID ANALYSIS OF THE FINAL TOP AT SS WITH 0.01 W A TILE, FED AT THE BUMPS" \
 	    --out $(OWN_IR_ESTIMATE)/ir_top_$$net.png || exit 1; \
+	done
+
+# The top's drop on each layer, for finding where it lies: the final top fed
+# at the bumps with the sign-off run's powers, about 12 minutes a net. The
+# heat maps fill only in a GUI session, which runs offscreen here.
+OWN_IR_LAYERS = $(OWN_IR_DIR)/layers
+OWN_IR_LAYERS_NETS = VDD VSS
+OWN_IR_LAYERS_BUMPS = $(OWN_TOP_DIR)/reports/bumps.rpt
+OWN_IR_LAYERS_ENV = IR_TILE_LEF=$(TOP_TILE_LEF) IR_DEF=$(OWN_IR_TOP_DEF) IR_POWER=$(OWN_TOP_RUN)/power/instances.tsv \
+	IR_TILE_REPORT=$(OWN_TILE_RUN)/report.json IR_LIMITS=signoff/minotaur_dg.limits.toml IR_BUMPS=$(OWN_IR_LAYERS_BUMPS) \
+	IR_SUPPLY=$(OWN_SUPPLY) IR_BIN_UM=2 IR_OUT=$(OWN_IR_LAYERS)
+
+.PHONY: ir-layers
+ir-layers:
+	@mkdir -p $(OWN_IR_LAYERS)
+	@for net in $(OWN_IR_LAYERS_NETS); do \
+	  rm -f $(OWN_IR_LAYERS)/$${net}_*.csv; start=$$(date +%s); \
+	  $(OWN_IR_LAYERS_ENV) IR_NET=$$net QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -threads $(OWN_THREADS) checks/ir_layers.tcl > $(OWN_IR_LAYERS)/$$net.log 2>&1; \
+	  grep -h '^FAIL\|^power\|Worstcase IR drop' $(OWN_IR_LAYERS)/$$net.log; \
+	  echo "grid analysis of $$net $$(( $$(date +%s) - start )) s"; \
+	  $(PYTHON) checks/ir_layers.py --maps $(OWN_IR_LAYERS) --net $$net --def $(OWN_IR_TOP_DEF) --tile-lef $(TOP_TILE_LEF) \
+	    --source "powers of $(OWN_TOP_RUN), bumps of $(OWN_IR_LAYERS_BUMPS)" --report $(OWN_IR_LAYERS)/$$net.rpt || exit 1; \
 	done
 
 include checks/power.mk
