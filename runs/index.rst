@@ -397,3 +397,13 @@ ones too.
      - 6 tracks on 3 gcell edges at global route
      - 0
      - data nets over half the supply 522 to 198
+   * - `ir-01 <ir-01.rst>`_
+     - ``140e9dd`` on release run layouts of ``9be8539``
+     - top
+     - sign-off ir with the new bump array (no new layout)
+     - n/a (layout unchanged)
+     - n/a
+     - n/a
+     - n/a (layout unchanged)
+     - n/a (layout unchanged)
+     - IR at 1.25 times, both levels: VDD 1.55% to 1.68%, VSS 1.21% to 1.69%
