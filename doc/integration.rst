@@ -270,7 +270,10 @@ straps over the top's own rows and across the SRAMs.
 
 The chip must place a bump of the given net at every position of the bump plan
 (``build/top/reports/bumps.rpt``), as a square pad of 16 um that lands on the
-M9 straps of its own net beneath it, two or three of them.
+M9 straps of its own net beneath it, two or three of them. The bumps stand on
+a square grid at the required 50 um bump pitch, so no two bumps of either net
+are closer than 50 um, and the nets alternate along every row and every
+column like a checkerboard.
 
 .. list-table::
    :header-rows: 1
@@ -280,15 +283,21 @@ M9 straps of its own net beneath it, two or three of them.
    * - Rows
      - 3, at y = 32.350, 82.350 and 132.350 um, 50 um apart and centred on the block's height
    * - Bumps in a row
-     - 47, 25 um apart from x = 20.404 um to 1,170.404 um, VSS and VDD alternating
+     - 24, 50 um apart from x = 20.404 um to 1,170.404 um, VDD and VSS alternating
+   * - Nets
+     - the middle row starts with VDD at x = 20.404 um, the outer rows with VSS
    * - Centre
-     - a VDD bump at x = 595.404 um, the middle of the centre channel
+     - the middle of the centre channel (x = 595.404 um) lies halfway between a VSS
+       bump at 570.404 um and a VDD bump at 620.404 um in the middle row
    * - Count
-     - 69 VDD and 72 VSS
+     - 36 VDD and 36 VSS
 
-Each net therefore has a bump every 50 um in both directions. The block's
-static IR drop is budgeted from the bumps inward, and the drop in the package
-and in the chip's distribution up to the bumps comes on top.
+A bump's four nearest neighbours, 50 um away, are of the other net. The
+nearest bump of its own net is 70.7 um away on the diagonal, and the same net
+repeats every 100 um along a row or a column. At full load each bump carries
+about 6 mA. The block's static IR drop is budgeted from the bumps inward, and
+the drop in the package and in the chip's distribution up to the bumps comes
+on top.
 
 .. list-table::
    :header-rows: 1
@@ -306,11 +315,32 @@ and in the chip's distribution up to the bumps comes on top.
      - 2.4% (15 mV)
      - 3.0% (18.9 mV)
 
-At full load the sign-off reads a worst drop of 0.99% (6.21 mV) in the top
-(release 1.3.1, 133.9 mW) and 0.31% in a tile (12.12 mW). At 1.25 times full
-load the two levels together come to 1.61% on VDD and 1.30% on VSS, the sum
-of each level's worst drop (``make ir-report``, pictures in
-``runs/pictures/ir_*.png``).
+The figures below are the sign-off's on top DEF ``5f55f426`` with this bump
+plan and on tile DEF ``e55ad425``, at 130 mW in the top and 11.9 mW a tile
+(``runs/ir-01.rst``). The lower row of bumps crosses the tiles, and the net
+of its bump nearest a tile's middle alternates from tile to tile, because the
+tiles are 147.3 um apart, about three bump pitches. That net drops least at
+the tile, so VSS drops more in tiles 0, 2, 4 and 6 than in their neighbours,
+and VDD in tiles 1, 3, 5 and 7.
+
+.. list-table:: Worst static IR drop on each rail
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+   * - Top grid, full load
+     - 1.06% (6.70 mV, ``u_tile_7``)
+     - 1.10% (6.96 mV, ``u_tile_0``)
+   * - Tile, full load
+     - 0.28% (1.74 mV)
+     - 0.25% (1.55 mV)
+   * - Both levels, 1.25 times full load
+     - 1.68% (10.55 mV)
+     - 1.69% (10.64 mV)
+
+The last row adds each level's worst drop and scales the sum by 1.25
+(``make ir-report``, pictures in ``runs/pictures/ir_*.png``).
 
 The standard cells draw 110.7 mW at full load at SS (93.4 mW in the tiles,
 17.3 mW in the top), 4.4 mW idle and 33.1 mW with tiles 0 and 1 enabled and

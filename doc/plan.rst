@@ -752,13 +752,33 @@ whether or not that cycle's pulse reaches the capturing register's window
 Power grid
 ~~~~~~~~~~
 
-The top grid has M9 and M8 straps under the bumps, with VDD and VSS bumps each
-on a 50 um pitch, M7 straps joined to each tile's M6 supply pins, and rails
-with M5 and M6 straps in the top's own rows. The SRAMs' supply pins are
-horizontal M4 straps, so each SRAM gets a macro grid of M5 straps across it,
-joined through M6 to M7, because M5 and M7 run the same way and never meet.
-The tile grid has M1 and M2 rails with M5 and M6 straps. The strap pitch near
-a tile's south edge leaves room for its edge pins.
+The supply comes in through package bumps at a 50 um pitch. The pitch is the
+centre distance between neighbouring bumps of either net, so no two bumps may
+stand closer than 50 um, and the bumps stand on a square 50 um grid of 16 um
+pads. Three rows fit the die's 164.7 um height, at y = 32.35, 82.35 and
+132.35 um (a fourth would need 166 um), and 24 columns fit its width,
+symmetric about the centre channel from x = 20.404 to 1,170.404 um. That
+gives 72 bumps.
+
+The nets alternate along every row and every column, like a checkerboard.
+A bump's four nearest neighbours, 50 um away, are of the other net, and the
+nearest bump of its own net is on the diagonal, 70.7 um away (50 um times
+the square root of 2). Each net has 36 bumps and one in every row and
+column. Within the array no point lies more than 50 um from a bump of either
+net, and the farthest points are the centres of the other net's bumps, each
+with four bumps of the net around it. Columns of one net would leave points
+56 um from their nearest bumps (the hypotenuse of 50 and 25 um), and three
+rows cannot be shared evenly between two nets. The outer rows hold the same
+nets, so the plan survives the MX placement. At full load each bump carries
+about 6 mA (0.21 A over 36 bumps at SS).
+
+The top grid has M9 and M8 straps under the bumps, M7 straps joined to each
+tile's M6 supply pins, and rails with M5 and M6 straps in the top's own rows.
+The SRAMs' supply pins are horizontal M4 straps, so each SRAM gets a macro
+grid of M5 straps across it, joined through M6 to M7, because M5 and M7 run
+the same way and never meet. The tile grid has M1 and M2 rails with M5 and
+M6 straps. The strap pitch near a tile's south edge leaves room for its edge
+pins.
 
 Budgets
 -------
