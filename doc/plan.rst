@@ -368,7 +368,8 @@ repeaters still drew 7.7 of their 10.1 mW (power-02).
    * - Per-tile valid bits
      - 8
      - every cycle, cleared by the core reset
- A tile that is disabled in
+
+A tile that is disabled in
 mid-traffic therefore still delivers the beats it has accepted, its gate stays
 open until they have left, and ``dq_valid`` ends low. The spine's per-tile
 branch registers are gated by that bit, so a disabled tile's inputs do not
