@@ -368,7 +368,8 @@ repeaters still drew 7.7 of their 10.1 mW (power-02).
    * - Per-tile valid bits
      - 8
      - every cycle, cleared by the core reset
- A tile that is disabled in
+
+A tile that is disabled in
 mid-traffic therefore still delivers the beats it has accepted, its gate stays
 open until they have left, and ``dq_valid`` ends low. The spine's per-tile
 branch registers are gated by that bit, so a disabled tile's inputs do not
@@ -426,8 +427,11 @@ Resets and modes
 ----------------
 
 Each of the three resets acts on its own domain, with the scope and minimum
-length given in :doc:`interface`. The core reset is asserted asynchronously
-and released through a synchronizer. Every flip-flop on ``clk`` and ``axi_clk``
+length given in :doc:`interface`. Both edges of the core reset pass a
+two-stage synchronizer on ``clk``, so the core reset changes only at a ``clk``
+edge, and every register that reads it sees one value, the AXI slave's on
+``axi_clk`` included. The AXI reset asserts at once and is released through a
+synchronizer, and every register that reads it is cleared by it. Every flip-flop on ``clk`` and ``axi_clk``
 is a scan flip-flop with a synchronous reset or none, because the kit's scan
 cells have no asynchronous reset. The AXI slave's channel state is cleared only
 by ``axi_rst_n``. During a core reset it holds its READY outputs low and keeps
@@ -455,9 +459,10 @@ Timing exceptions
 
 Every exception stands in ``constraints/minotaur_dg.crossings.sdc`` with its
 reason, and the case analysis of each mode in the mode's own file. The case
-analysis excepts no endpoint of its own. The path exceptions cover these
-endpoints, as the sign-off of release 1.1 counted them (15 exceptions, 11,192
-excepted endpoints over the three modes):
+analysis excepts no endpoint of its own. There are 15 path exceptions. The
+counts below are release 1.1's, except for the resets, whose bound changed
+with the core reset's synchronizer. Sign-off counted 3,894 excepted endpoints
+over the three modes on the trial layout of ``runs/reset-01.rst``:
 
 .. list-table::
    :header-rows: 1
@@ -478,20 +483,22 @@ excepted endpoints over the three modes):
      - 4 and 4
      - 4 and 4
    * - ``rst_n`` and ``axi_rst_n``: one period, no hold check
-     - Asynchronous assertion reaches every synchronous-reset register
-     - 1,830 and 1,830
-     - 1,861 and 1,861
-     - 1,830 and 1,830
+     - Asynchronous inputs
+     - ``u_core_reset``'s first stage, the AXI reset's synchronizer and the registers that it clears
+     - every register with a synchronous reset
+     - as ``func``
    * - ``trst_n``: one period, no hold check
      - Asynchronous TAP reset
      - 20 and 20
      - 20 and 20
      - 20 and 20
 
-The core reset's bound covers most of them. Its assertion is combinational
-from ``rst_n`` to the synchronous reset of every register on ``clk``, and the
-bound of one period keeps that net a buffered tree across the die, not a
-multicycle path.
+In ``shift`` the core reset's bound covers most of them, because with
+``test_mode`` at 1 ``rst_n`` reaches the synchronous reset of every register on
+``clk`` directly. In ``func`` and ``mbist`` the test-mode bypass is a gate of
+its own (``core_reset_bypass``) whose output case analysis holds at 0, so the
+bound covers only the synchronizer's first stage, and the core reset from its
+second stage is timed as an ordinary path on ``clk`` and ``axi_clk``.
 
 Scan uses four chains in each tile and four at the top on ``clk``, with one
 chain of its own for the ``axi_clk`` domain. The tile chains are brought out to
@@ -752,13 +759,33 @@ whether or not that cycle's pulse reaches the capturing register's window
 Power grid
 ~~~~~~~~~~
 
-The top grid has M9 and M8 straps under the bumps, with VDD and VSS bumps each
-on a 50 um pitch, M7 straps joined to each tile's M6 supply pins, and rails
-with M5 and M6 straps in the top's own rows. The SRAMs' supply pins are
-horizontal M4 straps, so each SRAM gets a macro grid of M5 straps across it,
-joined through M6 to M7, because M5 and M7 run the same way and never meet.
-The tile grid has M1 and M2 rails with M5 and M6 straps. The strap pitch near
-a tile's south edge leaves room for its edge pins.
+The supply comes in through package bumps at a 50 um pitch. The pitch is the
+centre distance between neighbouring bumps of either net, so no two bumps may
+stand closer than 50 um, and the bumps stand on a square 50 um grid of 16 um
+pads. Three rows fit the die's 164.7 um height, at y = 32.35, 82.35 and
+132.35 um (a fourth would need 166 um), and 24 columns fit its width,
+symmetric about the centre channel from x = 20.404 to 1,170.404 um. That
+gives 72 bumps.
+
+The nets alternate along every row and every column, like a checkerboard.
+A bump's four nearest neighbours, 50 um away, are of the other net, and the
+nearest bump of its own net is on the diagonal, 70.7 um away (50 um times
+the square root of 2). Each net has 36 bumps and one in every row and
+column. Within the array no point lies more than 50 um from a bump of either
+net, and the farthest points are the centres of the other net's bumps, each
+with four bumps of the net around it. Columns of one net would leave points
+56 um from their nearest bumps (the hypotenuse of 50 and 25 um), and three
+rows cannot be shared evenly between two nets. The outer rows hold the same
+nets, so the plan survives the MX placement. At full load each bump carries
+about 6 mA (0.21 A over 36 bumps at SS).
+
+The top grid has M9 and M8 straps under the bumps, M7 straps joined to each
+tile's M6 supply pins, and rails with M5 and M6 straps in the top's own rows.
+The SRAMs' supply pins are horizontal M4 straps, so each SRAM gets a macro
+grid of M5 straps across it, joined through M6 to M7, because M5 and M7 run
+the same way and never meet. The tile grid has M1 and M2 rails with M5 and
+M6 straps. The strap pitch near a tile's south edge leaves room for its edge
+pins.
 
 Budgets
 -------

@@ -407,3 +407,23 @@ ones too.
      - as trial p3 (xtalk-08)
      - 0
      - top's own cells 15.33 mW, two tiles 29.6%, SLVT 0.09%
+   * - `ir-01 <ir-01.rst>`_
+     - ``140e9dd`` on release run layouts of ``9be8539``
+     - top
+     - sign-off ir with the new bump array (no new layout)
+     - n/a (layout unchanged)
+     - n/a
+     - n/a
+     - n/a (layout unchanged)
+     - n/a (layout unchanged)
+     - IR at 1.25 times, both levels: VDD 1.55% to 1.68%, VSS 1.21% to 1.69%
+   * - `reset-01 <reset-01.rst>`_
+     - ``97bda1c`` (trial, not a release)
+     - top
+     - core reset through its synchronizer on both edges; crossing search and planted fault; ECO report
+     - +49.7 ps (ECO)
+     - 0
+     - +14.6 ps (ECO)
+     - n/a
+     - n/a
+     - crossings PASS (before the fix: 1,824 unlisted, the AXI slave's registers among them)

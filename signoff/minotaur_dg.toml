@@ -60,9 +60,9 @@ reason = "the RUNBIST request into clk and the BIST status into tck are levels t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+to = ["u_core_reset.first_stage"]
 modes = ["func", "mbist"]
-reason = "core reset synchronizer, asserted at once and released after two clk edges"
+reason = "core reset synchronizer: both edges of rst_n pass its two stages on clk, so the core reset changes only at a clk edge"
 
 [[crossing]]
 scheme = "reset"
@@ -73,15 +73,15 @@ reason = "AXI reset synchronizer, asserted at once and released after two edges"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "rst_n clears the synchronizer's second stage as it asserts, and that stage resets every register on clk synchronously from the next edge; the constraints bound the way to one clk period, and the release comes from the second stage alone"
-
-[[crossing]]
-scheme = "other"
 from = ["trst_n"]
 modes = ["func", "mbist"]
 reason = "trst_n clears the TAP at any time, as IEEE 1149.1 allows; the TAP then stays in Test-Logic-Reset while tms is high, so the release needs no synchronizer"
+
+# Planted faults
+[[fault]]
+patch = "tests/faults/core_reset_unsynchronized.patch"
+build = "make synth-top fault-netlist-def"
+fails = "crossings:unlisted/func"
 
 [power]
 workload = "test=workload"
