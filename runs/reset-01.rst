@@ -62,5 +62,15 @@ The trial's flow report (ECO stage) read setup +49.7 ps and hold +14.6 ps
 (release 1.4's top: +27.3 and +12.2 ps), and the bound on ``rst_n`` now
 covers the synchronizer's first stage alone in ``func`` (634.7 ps to spare).
 
+Sign-off's function checks on the fixed RTL (``--only
+lock,design,bench,coverage,mutants``, commit ``e7d37b9``) passed, with one
+surviving control mutant: ``u_spine.g_branch[0].u_branch.rst`` held at 0 as
+the condition that clears ``spine_valid``. The core reset now reaches the
+spine at the third edge and the tiles at the fifth, so a beat that the
+mutant keeps in a branch enters its tile at the fourth edge and is cleared
+there by the tile's reset at the fifth, before it can reach ``dq_*``. We
+found no port at which the mutant differs, and no test kills it yet. The
+early sign-off of the synthesized top (``--early``) passed too.
+
 Not run here: the full sign-off, the project's own checks and the hand-off
 on this layout. They come with the release that carries the fix.
