@@ -16,7 +16,7 @@ make signoff
 ``make signoff`` ran whole from a clean checkout of ``9be8539``, with 10
 sign-off jobs a level and 8 threads for the gate-level power model
 (``make signoff TILE_SIGNOFF_JOBS=10 TOP_SIGNOFF_JOBS=10
-GATE_POWER_THREADS=8``), from 21:12 to past 02:40, when this record was written (the own checks were still running):
+GATE_POWER_THREADS=8``), from 21:12 to 02:55, 5 hours 43 minutes, with exit status 2:
 
 .. code-block:: text
 
@@ -33,7 +33,15 @@ GATE_POWER_THREADS=8``), from 21:12 to past 02:40, when this record was written 
    PASS gating-share
    PASS power-report
    PASS power-breakdown
-   (power-pairs, ir-report, bist-gates, bench-x, tile-regs, review-tests, review-bist and spine-wires still running or to come)
+   PASS power-pairs
+   PASS ir-report
+   PASS bist-gates
+   PASS bench-x
+   PASS tile-regs
+   PASS review-tests
+   PASS review-bist
+   PASS spine-wires
+   20 passed, 0 open on the pending list, 1 failed
 
 Both levels give SIGNOFF PASS (excerpts:
 `pictures/release-1.4-tile.txt <pictures/release-1.4-tile.txt>`_,
@@ -155,13 +163,13 @@ Own checks
      - 0.10 mW
    * - Every pair of tiles
      - 28.9% to 31.7%, worst 0x84 (35.1 mW)
-     - not read when this record was written
+     - 28.4% to 31.2%, worst 0x84 (33.3 mW)
    * - IR at 1.25 times full load, VDD and VSS
      - 1.61% (tile 0.38% plus top 1.23%), 1.30%
-     - not read when this record was written
+     - 1.55% (tile 0.35% plus top 1.21%), 1.21%, on release 1.4's bumps 25 um apart
    * - RUNBIST on the final netlists, scan shift, four-state runs, tile registers, review tests
      - pass
-     - scan shift passed; the others had not run when this record was written
+     - pass (RUNBIST status 0001 and each stuck SRAM alone, done at clk 2,566 to 2,567, on RTL and the netlists at SS and FF)
 
 The top's power by kind at full load (``make power-breakdown``): port
 buffers 3.93 mW (5.02 on release 1.3.1), repair buffers 2.79 mW (2.65),
@@ -206,7 +214,7 @@ centres in ``top-11-blocks-centre.png`` and ``top-11-clock-centre.png``.
 What stays open
 ---------------
 
-* The flat crosstalk bound of this release (the rerun), the top's ``--release`` run and the last own checks had not ended when this record was written.
+* The flat crosstalk bound of this release (the rerun) and the top's ``--release`` run had not ended when this record was written.
 * Coupled pulses over half the supply on data nets: 245 tile nets and 198 top nets (rows ``glitch:tile:*`` and ``glitch:top:*``; one attempt at the tile and two at the top).
 * The flat bound's input from ``scan_in[25]`` into ``u_tile_6`` (row ``crosstalk:flat:*``), and the project's own check, which traces no common clock from a tile's reference register into another tile in the flat reading.
 * Design review rows S21, S24, S25, S28 to S30 and S39 to S50 (doc/design_review.rst).

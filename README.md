@@ -79,16 +79,16 @@ All figures come from the runs named. Release 1.4's layouts are tile DEF
 | Top outline | die at most 201,000 um2, channels at most 12 um | 1,190.592 x 164.700 um (196,091 um2), channels 8.06 um and 11.94 um | release-1.4, `9be8539`, `make top-check` |
 | Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | release-1.4, `9be8539` (routing) |
 | Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.28%, top 0.97% (6.08 mV) | release-1.4, `9be8539` |
-| Static IR drop at 1.25 times full load, both levels | 3% a rail | not yet read in the run | `make ir-report`, release-1.4, `9be8539` |
+| Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.55% (tile 0.35% plus top 1.21%), VSS 1.21% (0.31% plus 0.90%), on the bumps 25 um apart that release 1.4 had (with bumps on the 50 um pitch: 1.68% and 1.69%, [runs/ir-01.rst](runs/ir-01.rst)) | `make ir-report`, release-1.4, `9be8539` |
 | Idle standard-cell power | at most 15% of full load | 3.1% (3.3 mW of 106.9 mW) | `make power-report`, release-1.4, `9be8539` |
 | Two tiles active, tiles 0 and 1 | at most 35% of full load (30% for the release) | 29.6% (31.6 mW of 106.9 mW) | same run |
 | Top's own standard cells at full load | 18.0 mW (release target) | 15.33 mW (leakage 0.10 mW) | same run |
-| Two tiles active, every pair | at most 35% of full load | not yet read in the run | `make power-pairs`, release-1.4, `9be8539` |
+| Two tiles active, every pair | at most 35% of full load | 28.4% to 31.2%, the worst 0x84 (tiles 2 and 7, 33.3 mW) | `make power-pairs`, release-1.4, `9be8539` |
 | Random data against full load | reported; over 1.25 breaks the IR margin | 0.89 times | `make power-report`, release-1.4, `9be8539` |
 | SLVT share | at most 32% of cells | 0.09% of the chip, 0% in the tiles | `make slvt-share`, release-1.4, `9be8539` |
 | Flip-flops behind clock gates | at least 92% | 98.69% (28,230 of 28,605) | `make gating-share`, release-1.4, `9be8539` |
 | Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift`, release-1.4, `9be8539` |
-| RUNBIST on the final netlists | status read on TDO | not yet read in the run | `make bist-gates`, release-1.4, `9be8539` |
+| RUNBIST on the final netlists | status read on TDO | status 0001 (done, no SRAM failing) on TDO, and each SRAM with a stuck bit reported alone, on RTL and the netlists at SS and FF | `make bist-gates`, release-1.4, `9be8539` |
 | Mutants | 85% and 70% | tile 100% and 100%, top 100% and 100% | release-1.4, `9be8539` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | release-1.4, `9be8539` |
 
@@ -116,11 +116,11 @@ Release 1.3.1's figures come from its release run at `7f67d2e` (tile DEF
 | Flat timing, setup and hold | pass | +10.4 ps, +12.5 ps | +25.7 ps, +12.1 ps |
 | Top's own standard cells at full load | at most 18.0 mW | 17.31 mW | 15.33 mW |
 | Two tiles (0x03) against full load | at most 30% | 29.9% | 29.6% |
-| Two tiles, worst pair | at most 35% | 31.7% (0x84) | not yet read |
+| Two tiles, worst pair | at most 35% | 31.7% (0x84) | 31.2% (0x84) |
 | Idle against full load | at most 15% | 3.9% | 3.1% |
 | Flip-flops behind clock gates | at least 92% | 98.69% | 98.69% |
 | SLVT share of the chip | at most 32% | 1.62% | 0.09% |
-| IR at 1.25 times full load, VDD and VSS | at most 3% | 1.61%, 1.30% | not yet read |
+| IR at 1.25 times full load, VDD and VSS | at most 3% | 1.61%, 1.30% | 1.55%, 1.21% (old bumps; 1.68%, 1.69% on the 50 um pitch) |
 | Port registers from their mean, flat, SS and FF | at most 45.5 ps | 26.1 ps, 9.8 ps | 14.3 ps, 28.4 ps |
 | `dq_*` hold at FF against the reference's late arrival: sign-off's reading flat, the bound at the top alone | reported | +1.5 ps, -83.6 ps | +15.4 ps, +0.75 ps |
 | Clock nets' coupling share (mean) and worst pulse estimate, top trunks and tree | reported | 29.6%; 49.7% of the supply | 14.4% and 17.5%; 37.3% |
@@ -195,7 +195,7 @@ levels.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks; 34 minutes on a clean clone of commit `6884abf` with an empty HOME and 4 sign-off jobs ("15 passed, 0 failed") |
-| `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs, then the project's own checks; 3 hours 56 minutes with `TILE_SIGNOFF_JOBS=10 TOP_SIGNOFF_JOBS=10 GATE_POWER_THREADS=8` at commit `a245af4`, beside other runs ("20 passed, 1 open on the pending list, 0 failed") |
+| `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs, then the project's own checks; 5 hours 43 minutes with `TILE_SIGNOFF_JOBS=10 TOP_SIGNOFF_JOBS=10 GATE_POWER_THREADS=8` at commit `9be8539`, beside other runs ("20 passed, 0 open on the pending list, 1 failed": the crosstalk check's flat sessions ran past their limit, [runs/release-1.4.rst](runs/release-1.4.rst)) |
 | `make power-report`, `make ir-report` | Power from gate-level activity, and the IR drop of both levels at 1.25 times full load |
 | `make power-breakdown` | The top's own power by cell kind, band, unit and `dq_*` wire, from what `make power-report` left |
 | `make power-pairs`, `make pair-bench` | Power of the two-tile workload on every pair of tiles (`PAIR_TILES`) on the final netlists, and the pair bench at RTL |
