@@ -7,7 +7,9 @@ import subprocess
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-SESSION_LIMIT_S = 1800
+# A flat bound session took just over 30 minutes at two threads on a
+# shared machine (release 1.4), and ended a run that had read everything else
+SESSION_LIMIT_S = 3600
 
 
 class CheckError(Exception):
