@@ -61,7 +61,18 @@ same checkout on the same layouts, with 4 jobs instead of 6:
 
 .. code-block:: text
 
-   (not ended when this record was written)
+   make crosstalk XT_JOBS=4
+   FAIL flat_func_fast_bound: the timer exited with time-out: ...
+   FAIL flat_func_slow_bound: the timer exited with time-out: ...
+   FAIL 2 of 32 sessions gave no result
+   crosstalk 5459 s
+
+The rerun read every session but the flat bound's in func, which ran past
+the limit again (the top's ``--release`` run was still going beside it). It
+read the same tile and top figures as the run, and flat in shift and mbist.
+Every miss it found lies under a row of ``signoff/pending``. The session
+limit of the flat checks is now an hour (``checks/flat_session.py``,
+``14665af``), so the next release run can read the flat bound in func.
 
 The rerun is not part of the one invocation. Release 1.4's ``make signoff``
 therefore did not pass in one invocation, as release 1.0's did not.
@@ -119,11 +130,11 @@ the tile and the top alone from the run, flat from the rerun):
      - -64.8 / +2.1
      - 18.7 / 33.2 ps
    * - Flat
-     - -93.7 / not read (time-outs)
-     - -91.7 / not read
-     - 18.7 / not read
+     - -93.7 / +1.27 in mbist, +0.04 in shift with the input credit; func not read (trial p3: +1.3)
+     - -91.7 / -0.56 in mbist, -12.68 in shift (one input, open); func not read (trial p3: -0.56)
+     - 18.7 / 33.2 ps
 
-On trial p3 of ``xtalk-08``, which has the same layouts, the flat bound read setup +1.3 ps (shift +0.04 ps with the input credit) and every register path's hold +2.1 ps or more, with one input (``scan_in[25]`` into a scan input of ``u_tile_6``) missing hold by 0.56 ps in func and mbist and 12.7 ps in shift, where the check credits no shared clock into a tile (row ``crosstalk:flat:*`` of ``signoff/pending``). The release run's flat bound sessions that ended before the limit print the same figures.
+The flat misses are trial p3's: one input, ``scan_in[25]`` into a scan input of ``u_tile_6``, misses hold at FF by 0.56 ps in mbist and 12.7 ps in shift (26 endpoints in shift, 2 in mbist), where the check credits no shared clock into a tile (row ``crosstalk:flat:*`` of ``signoff/pending``). Every register path meets the bound flat. The flat bound in func was not read by either run; on trial p3, the same layouts bit for bit, it read setup +1.3 ps and hold -0.56 ps on the same input, and mbist, whose clocks and paths are func's with BIST holding the SRAMs, reads the same here.
 
 The ``dq_*`` hold at FF against the reference register's late arrival reads
 +15.4 ps in sign-off's reading flat (``dq_cmp_en[51]``) and +0.75 ps under
@@ -214,7 +225,8 @@ centres in ``top-11-blocks-centre.png`` and ``top-11-clock-centre.png``.
 What stays open
 ---------------
 
-* The flat crosstalk bound of this release (the rerun) and the top's ``--release`` run had not ended when this record was written.
+* The top's ``--release`` run had not ended when this record was written.
+* The flat bound in func, which neither run read within the session limit.
 * Coupled pulses over half the supply on data nets: 245 tile nets and 198 top nets (rows ``glitch:tile:*`` and ``glitch:top:*``; one attempt at the tile and two at the top).
 * The flat bound's input from ``scan_in[25]`` into ``u_tile_6`` (row ``crosstalk:flat:*``), and the project's own check, which traces no common clock from a tile's reference register into another tile in the flat reading.
 * Design review rows S21, S24, S25, S28 to S30 and S39 to S50 (doc/design_review.rst).

@@ -28,7 +28,7 @@ The crosstalk bound (`make crosstalk`, every coupling capacitance taken
 twice on the late side and not at all on the early side; method in
 [doc/plan.rst](doc/plan.rst), Crosstalk) is met by the tile alone (setup
 +10.1 ps, hold +3.1 ps) and the top alone (+1.3 ps, +2.1 ps), where release
-1.3.1 missed by up to 86 ps. The flat chip's bound could not be read in the release run (below); on trial p3, the same layouts, it read setup +1.3 ps and hold -0.56 ps on one input into a tile, where the check credits no shared clock. The top's clock latency fell
+1.3.1 missed by up to 86 ps. Flat, the bound reads setup +1.27 ps (mbist) and hold -0.56 ps (mbist) and -12.7 ps (shift) on one input from `scan_in` into a tile, where the check credits no shared clock (open on its pending row); its func sessions ran past the check's time limit, and on trial p3, the same layouts, func read +1.3 ps and -0.56 ps. The top's clock latency fell
 from 889 to 678 ps, its placed cells from 26,079 to 23,129 and its own power
 at full load from 17.31 to 15.33 mW.
 
@@ -37,14 +37,14 @@ at full load from 17.31 to 15.33 mW.
 PASS**, and every own check passed or is open on the pending list except
 the crosstalk check, six of whose flat timer sessions ran past their
 30-minute limit while the machine was shared with other runs. The check
-was run again on the same layouts (that rerun had not ended when this was written), so release
+was run again on the same layouts (where every session but the flat bound's two in func gave its result), so release
 1.4's `make signoff` did not pass in one invocation. `signoff run --release` passed on the tile; the top's first `--release` run was killed when the machine ran out of memory, and its second had not ended when this was written. `make handoff` wrote the hand-off views.
 
 Still open: coupled pulses over half the supply on 198 of the top's data
 nets and 245 of the tile's (pending rows `glitch:top:*` after two attempts
 and `glitch:tile:*` after one; [runs/xtalk-06.rst](runs/xtalk-06.rst),
 [runs/xtalk-07.rst](runs/xtalk-07.rst), [runs/xtalk-08.rst](runs/xtalk-08.rst)),
-the flat bound and the top's `--release` run of this release (above), and design review rows S21, S24, S25, S28 to S30 and S39 to S50
+the flat bound's hold on one `scan_in` input (`crosstalk:flat:*`), the flat bound in func, which neither run read, and design review rows S21, S24, S25, S28 to S30 and S39 to S50
 as [doc/design_review.rst](doc/design_review.rst) lists them.
 
 **Work after release 1.4** is on main and has no release run yet: the
@@ -68,9 +68,9 @@ All figures come from the runs named. Release 1.4's layouts are tile DEF
 | Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | release-1.4, `9be8539` (bench) |
 | Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +57.7 ps, top +52.3 ps | release-1.4, `9be8539` |
 | Hold at FF, 8 ps | 0 | tile +12.4 ps, top +11.9 ps | release-1.4, `9be8539` |
-| Crosstalk bound, setup at SS, every mode | 0 (release target) | tile +10.1 ps, top +1.3 ps (shift +0.04 ps with the input credit), flat not read in the run (time-outs); trial p3 +1.3 ps | `make crosstalk`, release-1.4, `9be8539` (flat: trial p3 of xtalk-08, `577fbf5`, on the same layouts) |
-| Crosstalk bound, hold at FF, every mode | 0 (release target) | tile +3.1 ps, top +2.1 ps, flat not read in the run; trial p3 -0.56 ps (-12.7 ps in shift, one input, open) | same runs |
-| Crosstalk bound, slew and capacitance at SS | no limit broken (release target) | none broken at the tile and the top (83.9 and 33.2 ps of slew slack); flat not read | same runs |
+| Crosstalk bound, setup at SS, every mode | 0 (release target) | tile +10.1 ps, top +1.3 ps (shift +0.04 ps with the input credit), flat +1.27 ps in mbist, +0.04 ps in shift with the input credit (func not read: time-outs; trial p3 +1.3 ps) | `make crosstalk`, release-1.4, `9be8539` (flat: its rerun in the same checkout) |
+| Crosstalk bound, hold at FF, every mode | 0 (release target) | tile +3.1 ps, top +2.1 ps, flat -0.56 ps in mbist, -12.7 ps in shift, one `scan_in` input into a tile (open); func not read (trial p3 -0.56 ps) | same runs |
+| Crosstalk bound, slew and capacitance at SS | no limit broken (release target) | none broken at the tile and the top (83.9 and 33.2 ps of slew slack), none flat | same runs |
 | Coupled pulse on data nets into registers, clock gates, SRAMs and tiles (estimate without timing windows) | under half the supply | tile 70.2%, 245 nets over; top 77.1%, 198 nets over (not met, open on the pending list) | `make crosstalk`, release-1.4, `9be8539` |
 | Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +25.7 ps, hold +12.1 ps; across a tile edge +118.8 ps and +36.1 ps | `make flat-timing`, release-1.4, `9be8539` |
 | Port skew (sign-off, top's registers) | 5% or 30 ps | 21.0 ps | release-1.4, `9be8539` |
@@ -108,7 +108,7 @@ Release 1.3.1's figures come from its release run at `7f67d2e` (tile DEF
 |---|---|---|---|
 | Crosstalk bound, tile: setup at SS, hold at FF | at least 0 | -22.4 ps, +4.4 ps | +10.1 ps, +3.1 ps |
 | Crosstalk bound, top alone | at least 0 | -86.3 ps, -64.8 ps | +1.3 ps, +2.1 ps |
-| Crosstalk bound, flat | at least 0 | -93.7 ps, -91.7 ps | not read in the run (trial p3: +1.3 ps, -0.56 ps) |
+| Crosstalk bound, flat | at least 0 | -93.7 ps, -91.7 ps | +1.27 ps, -0.56 ps in mbist; -12.7 ps hold in shift, one input (open); func not read |
 | Slew or capacitance limits broken at SS under the bound | none | none (slew slack 18.7 ps) | none (slew slack 33.2 ps at the top) |
 | Coupled pulses over half the supply on data nets, tile and top | none | 169 and 562 nets (xtalk-06) | 245 and 198 nets (open) |
 | Top setup at SS, hold at FF (sign-off) | at least +20 ps, +10 ps | +35.4 ps, +13.3 ps | +52.3 ps, +11.9 ps |
@@ -164,7 +164,7 @@ detailed routing stopping on M7 ([runs/release-1.3.rst](runs/release-1.3.rst)).
 Release 1.3.1's ran whole at its third start: the first two were stopped by
 hand in the tile's flow and sign-off when a reading of the plan found two
 faults in the new recovery, which commit `7f67d2e` mends
-([runs/release-1.3.1.rst](runs/release-1.3.1.rst)). Release 1.4's ran whole at its first start, but its crosstalk check failed on six timer sessions that ran past their limit while the machine was shared, and the check was run again after it (that rerun had not ended when this was written) ([runs/release-1.4.rst](runs/release-1.4.rst)).
+([runs/release-1.3.1.rst](runs/release-1.3.1.rst)). Release 1.4's ran whole at its first start, but its crosstalk check failed on six timer sessions that ran past their limit while the machine was shared, and the check was run again after it with 4 jobs, where the flat bound's two func sessions ran past the limit again ([runs/release-1.4.rst](runs/release-1.4.rst)).
 
 RTL freeze: the RTL was frozen at commit `d405905` (three data registers a
 pin). Release 1.1 changed it once, with its reason from a report: the spine
