@@ -194,7 +194,7 @@ levels.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks; 34 minutes on a clean clone of commit `6884abf` with an empty HOME and 4 sign-off jobs ("15 passed, 0 failed") |
+| `make test` | The CI checks; `.ci/run` took about 30 minutes on a clean clone of commit `14665af` with an empty HOME and 12 sign-off jobs, beside a sign-off run ("15 passed, 0 failed") |
 | `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs, then the project's own checks; 5 hours 43 minutes with `TILE_SIGNOFF_JOBS=10 TOP_SIGNOFF_JOBS=10 GATE_POWER_THREADS=8` at commit `9be8539`, beside other runs ("20 passed, 0 open on the pending list, 1 failed": the crosstalk check's flat sessions ran past their limit, [runs/release-1.4.rst](runs/release-1.4.rst)) |
 | `make power-report`, `make ir-report` | Power from gate-level activity, and the IR drop of both levels at 1.25 times full load |
 | `make power-breakdown` | The top's own power by cell kind, band, unit and `dq_*` wire, from what `make power-report` left |
