@@ -195,7 +195,8 @@ checks. The top's first ``--release`` run, started at the same time with 5
 jobs, was killed at its routing check when the machine ran out of memory
 (the kernel ended one of its routing sessions and then the run itself, at
 8.8 GB each, while the crosstalk check's flat sessions were running). It
-was started again with 3 jobs once the crosstalk check had ended (excerpt:
+was started again with 3 jobs once the crosstalk check had ended, and ran
+from 01:12 to 04:26, its DRC alone 3 hours 12 minutes (excerpt:
 `pictures/release-1.4-release.txt <pictures/release-1.4-release.txt>`_):
 
 .. code-block:: text
@@ -203,9 +204,10 @@ was started again with 3 jobs once the crosstalk check had ended (excerpt:
    signoff run signoff/minotaur_tile.toml --release -j 3 --out build/signoff/release-tile
    SIGNOFF PASS minotaur_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
    signoff run signoff/minotaur_dg.toml --release -j 3 --out build/signoff/release-top
-   (not ended when this record was written)
+   SIGNOFF PASS minotaur_dg: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-``make handoff`` wrote the 33 hand-off files (sha256 in
+``make handoff`` ran at 00:36, from the same layouts, before the top's
+second ``--release`` run. It wrote the 33 hand-off files (sha256 in
 `pictures/release-1.4-handoff.sha256 <pictures/release-1.4-handoff.sha256>`_):
 the tile inside the top's GDS equals its own (165 cells compared), and
 every mode's per-corner constraints read back with SS, TT and FF loaded.
@@ -225,7 +227,6 @@ centres in ``top-11-blocks-centre.png`` and ``top-11-clock-centre.png``.
 What stays open
 ---------------
 
-* The top's ``--release`` run had not ended when this record was written.
 * The flat bound in func, which neither run read within the session limit.
 * Coupled pulses over half the supply on data nets: 245 tile nets and 198 top nets (rows ``glitch:tile:*`` and ``glitch:top:*``; one attempt at the tile and two at the top).
 * The flat bound's input from ``scan_in[25]`` into ``u_tile_6`` (row ``crosstalk:flat:*``), and the project's own check, which traces no common clock from a tile's reference register into another tile in the flat reading.

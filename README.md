@@ -38,7 +38,7 @@ PASS**, and every own check passed or is open on the pending list except
 the crosstalk check, six of whose flat timer sessions ran past their
 30-minute limit while the machine was shared with other runs. The check
 was run again on the same layouts (where every session but the flat bound's two in func gave its result), so release
-1.4's `make signoff` did not pass in one invocation. `signoff run --release` passed on the tile; the top's first `--release` run was killed when the machine ran out of memory, and its second had not ended when this was written. `make handoff` wrote the hand-off views.
+1.4's `make signoff` did not pass in one invocation. `signoff run --release` passed on both levels (the top's at its second start, after the first was killed when the machine ran out of memory), and `make handoff` wrote the hand-off views.
 
 Still open: coupled pulses over half the supply on 198 of the top's data
 nets and 245 of the tile's (pending rows `glitch:top:*` after two attempts
@@ -63,7 +63,7 @@ All figures come from the runs named. Release 1.4's layouts are tile DEF
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | PASS, 26 checks (27 with `--release`) | release-1.4, `9be8539` |
-| Sign-off, top | SIGNOFF PASS | PASS, 28 checks (the `--release` run had not ended when this was written) | release-1.4, `9be8539` |
+| Sign-off, top | SIGNOFF PASS | PASS, 28 checks (29 with `--release`) | release-1.4, `9be8539` |
 | Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | release-1.4, `9be8539` (bench `workload`) |
 | Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | release-1.4, `9be8539` (bench) |
 | Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +57.7 ps, top +52.3 ps | release-1.4, `9be8539` |
