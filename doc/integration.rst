@@ -256,7 +256,8 @@ its eight compare enables.
 A beat offered at edge 0 leaves at edge 8 on every pin. ``dq_valid[k]`` is high
 for one cycle for each beat that tile ``k`` delivers. All outputs come straight
 from registers, and while ``dq_valid[k]`` is low the tile's outputs hold the
-last delivered beat (0 after reset).
+last delivered beat (0 after reset). In a core reset they may hold it at the
+fifth ``clk`` edge after ``rst_n`` falls and are 0 from the sixth.
 
 Supply
 ------
@@ -359,21 +360,23 @@ Memory BIST
 The SRAMs are tested through the TAP with RUNBIST (instruction ``1001``). The
 block is held in the mbist mode, with ``test_mode`` and ``scan_en`` low, ``clk``
 at speed and ``rst_n`` high. The run takes the three SRAMs away from the
-datapath, so valid beats use the held table words, and AXI table accesses end
-with SLVERR until the SRAMs are given back.
+datapath, so valid beats use the held table words, and AXI table reads and
+last-word writes end with SLVERR until the SRAMs are given back (lower-word
+writes are staged with OKAY).
 
 #. Shift ``1001`` into the instruction register and pass Update-IR.
-#. Pass through Run-Test/Idle. This raises the request, which crosses to
-   ``clk`` through a two-stage synchronizer. BIST then clears its status and
-   runs March C- on all three SRAMs at once.
+#. Pass through Run-Test/Idle. The request rises at the falling edge of
+   ``tck`` there and crosses to ``clk`` through a two-stage synchronizer.
+   BIST then clears its status and runs March C- on all three SRAMs at once.
 #. Poll the status through Capture-DR and four bits of Shift-DR, going back to
-   Run-Test/Idle between polls. Done comes about 2,600 ``clk`` cycles after
-   the request.
+   Run-Test/Idle between polls. Done comes 2,565 ``clk`` cycles after the
+   synchronized request rises.
 #. When done reads 1, take the fail bits, then load another instruction (or
    go to Test-Logic-Reset). The request falls at the falling edge of ``tck``
    in Update-IR or Test-Logic-Reset, and once it has crossed, BIST stops
-   within 4 cycles, gives the SRAMs back and clears the table tags. The status is kept until the next run or a core
-   reset.
+   within 4 cycles, gives the SRAMs back and clears the table tags. The
+   status is kept until the next run or a core reset. If the request is still
+   high when a core reset ends, BIST starts a new run.
 #. Load the tables again over AXI, because they now hold test patterns.
 
 The status register captures ``{op fail, map 1 fail, map 0 fail, done}`` and

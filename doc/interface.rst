@@ -253,13 +253,15 @@ data registers are not updated. A disabled tile's spine inputs do not toggle.
 After the last accepted beat, ``dq_valid[k]`` returns to 0 and stays there.
 
 While ``dq_valid[k]`` is 0, ``dq_data`` and ``dq_cmp_en`` of tile ``k`` hold the
-values of the last delivered beat (0 after reset).
+values of the last delivered beat (0 after reset; "Core reset alone" gives the
+edge).
 
 Tile data path
 --------------
 
 Each tile serves 32 pins. The tile-local pin ``p`` (0 to 31) of tile ``k`` is
-block pin ``32k + p``. The tile computes, for the beat in its stage 6 to 8:
+block pin ``32k + p``. The tile samples its spine inputs at edge 6 and drives
+``dq_*`` at edge 8. It computes, for the beat in its stage 6 to 8:
 
 Op field and operation table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,6 +463,14 @@ The slave handles one transfer at a time. It takes a write when both
 cycle, the write is taken first. A transfer's response is given before the
 next transfer is taken. Addresses are byte addresses; bits 1:0 are ignored.
 
+A transfer's handshake is the ``axi_clk`` edge at which its address (and, for a
+write, its data) is taken. The register file takes the transfer at the third
+``clk`` edge after its handshake (the edge at which it has reached the core
+side) and writes ``CTRL`` or the matrix three edges later, clearing ``H`` one
+edge after the tile enable. A table access uses the first free SRAM cycle from
+the edge after that. Any other transfer that no core reset interrupts is
+answered within 12 ``clk`` edges of its handshake.
+
 .. list-table:: Responses
    :header-rows: 1
 
@@ -469,9 +479,10 @@ next transfer is taken. Addresses are byte addresses; bits 1:0 are ignored.
    * - OKAY (0)
      - The access was performed
    * - SLVERR (2)
-     - A write with any ``s_axi_wstrb`` bit low (not performed); a table access
-       that found no free SRAM cycle within 256 cycles, or found BIST owning
-       the SRAMs (not performed); a transfer interrupted by core reset
+     - A write with any ``s_axi_wstrb`` bit low, at every address (not
+       performed); a table access that found no free SRAM cycle within 256
+       cycles, or found BIST owning the SRAMs (not performed); a transfer
+       interrupted by core reset (a write may or may not have taken effect)
    * - DECERR (3)
      - An address in no region below (writes ignored, reads return 0)
 
@@ -527,7 +538,8 @@ Address map
      -
      - Tile ``k`` (0 to 7), tile word address ``a`` (0 to 255)
 
-Writes to ``STATUS`` are ignored with OKAY. The fail bits of ``STATUS`` are
+In every register, bits above its fields read 0. Writes to ``STATUS`` with
+every strobe bit high are ignored with OKAY. The fail bits of ``STATUS`` are
 meaningful once done is 1. During a run they may show failures found so far.
 
 A write to ``CTRL`` or to a matrix word takes effect at once for the beats
@@ -550,7 +562,9 @@ reads the row from the SRAM and returns that word.
 The datapath reads first. An SRAM access from AXI is carried out in the first
 cycle in which the datapath does not select that SRAM. If no such cycle comes
 within 256 cycles, the access is dropped and completes with SLVERR. While BIST
-owns the SRAMs, a table access completes with SLVERR at once. A write to the
+owns the SRAMs, a read or a last-word write completes with SLVERR at once. A
+lower-word write needs no SRAM, so it is staged with OKAY also while BIST owns
+the SRAMs. A write to the
 row whose index is held by that table's tag clears the tag-valid bit in the
 same cycle, so the next valid beat reads the new word. Beats whose edge 2 lies
 at or before the write's SRAM cycle use the old word; later ones use the new.
@@ -602,8 +616,7 @@ Each tile has 256 word addresses ``a``:
      - Data register ``r`` of pin ``p``, bits 15:0; ``r`` at or above
        ``DATA_REGS`` reads 0 and ignores writes
 
-Other addresses read 0 and ignore writes, with OKAY. Bits above a register's
-width read 0.
+Other addresses read 0 and ignore writes, with OKAY.
 
 Register-bus writes take effect in the tile 3 to 6 cycles after the core side
 of the slave takes them. A beat that reaches edge 6 (``OPTABLE``), edge 7
@@ -646,7 +659,9 @@ through the spine's registers. At the tile's ports:
      - out
      - Read data with ``cfg_ack`` (0 for a write)
 
-The top keeps at most one access open on the bus at a time.
+A write takes effect at the edge that launches ``cfg_ack``; a read returns the
+value before that edge. The top keeps at most one access open on the bus at a
+time.
 
 Test access
 -----------
@@ -684,7 +699,8 @@ instruction current, or in Test-Logic-Reset, and at once on ``trst_n``. It
 crosses to ``clk`` through a two-stage synchronizer. When the synchronized
 request rises, BIST clears the status, takes the three SRAMs and runs a March
 C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on all three at
-once at core speed. It sets done after about 2,600 cycles, with a fail bit for
+once at core speed. It sets done 2,565 cycles after the synchronized request
+rises, with a fail bit for
 each SRAM that returned a wrong bit, and keeps the SRAMs until the request
 falls. When the request falls (a new instruction, Test-Logic-Reset or
 ``trst_n``), BIST stops within 4 cycles, gives the SRAMs back and clears the
@@ -727,14 +743,16 @@ All beats in flight are lost. Every ``dq_valid`` is 0 from the fifth rising
 edge after ``rst_n`` falls until a new beat arrives: the top's logic is reset
 at the third edge and the tiles, behind the two spine stages of the reset, at
 the fifth. Beats that were in the tiles may still leave at the first to fourth
-edges. ``pg_valid`` is ignored from the third edge while the core is in reset,
-and a beat offered at the first or second edge is lost with the others. The
-tile clock gates are open during reset, so every ``dq_*`` is known after
-reset. The AXI slave keeps its channel state: it holds ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` low from the second ``axi_clk`` edge at
-which ``rst_n`` is low until the reset ends, keeps a response that is
-already valid until it is taken, and completes a transfer that was taken but
-not answered with SLVERR after the reset ends.
+edges. ``dq_data`` and ``dq_cmp_en`` may hold the last beat at the fifth edge
+and are 0 from the sixth. ``pg_valid`` is ignored from the third edge while the
+core is in reset, and a beat offered at the first or second edge is lost with
+the others. The tile clock gates are open during reset, so every ``dq_*`` is
+known after reset. If the RUNBIST request is still high when the core reset
+ends, BIST starts a new run. The AXI slave keeps its channel state: it holds
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the second
+``axi_clk`` edge at which ``rst_n`` is low until the reset ends, keeps a
+response that is already valid until it is taken, and completes a transfer
+that was taken but not answered with SLVERR after the reset ends.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
