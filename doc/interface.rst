@@ -468,8 +468,8 @@ write, its data) is taken. The register file takes the transfer at the third
 ``clk`` edge after its handshake (the edge at which it has reached the core
 side) and writes ``CTRL`` or the matrix three edges later, clearing ``H`` one
 edge after the tile enable. A table access uses the first free SRAM cycle from
-the edge after that. Any other transfer that no core reset interrupts is
-answered within 12 ``clk`` edges of its handshake.
+the seventh ``clk`` edge after its handshake. Any other transfer that no core
+reset interrupts is answered within 12 ``clk`` edges of its handshake.
 
 .. list-table:: Responses
    :header-rows: 1
