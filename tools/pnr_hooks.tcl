@@ -31,6 +31,13 @@ proc pnr_repair_effort {} {
     set_opt_config -area_per_period 20
 }
 
+# Options of setup repair that keep every cell that it does not resize or
+# add where it stands: the repair otherwise moves cells along late paths,
+# which changes the wires of the paths that another mode needs.
+proc pnr_setup_keeps_places {} {
+    return {-skip_cell_moves}
+}
+
 # Repair rounds on the routed database against extracted wires, with the
 # router on every net that a round touches and late long nets moved to
 # faster layers first; a round that loses is undone.
