@@ -638,13 +638,25 @@ head to the branches 371 ps worse than sign-off, at -241 ps of setup
   reading. Both ECOs read the wires as sign-off extracts them, by OpenROAD
   from a DEF, since the router's own extraction read the tile's bound
   36 ps better (x9).
-* The top's ECO ends with the shift mode's constraints loaded, because the
-  scan inputs into the tiles and the resets' bound of 909 ps are timed in
-  shift alone. Where shift has less than 25 ps of setup or 12 ps of hold, a
-  round repairs its setup and limits, and the functional mode is then read
-  again and repaired where it went under 20 ps of setup or 10 ps of hold,
-  its hold only at the ends that miss. A hold repair in the shift round
-  padded ends that the functional mode needs fast (``top-09``, trial t7).
+* The top's ECO times the functional mode with ``test_mode`` left free. It
+  selects nothing but the two reset bypasses, so the bounds of 909 ps from
+  ``rst_n`` and ``axi_rst_n`` through the bypasses join the functional paths
+  in every round, the bound's and the recovery's included. The bypass from
+  ``rst_n`` runs through the same reset tree and register file logic as the
+  functional paths. Repaired in shift rounds of its own, it was mended only
+  by slowing those paths: under the 10 ns shift clock every functional path
+  has nine nanoseconds to give (``release-1.5-01``, ``xtalk-09``).
+* The top's ECO then reads shift mode, because the scan inputs into the
+  tiles are timed there alone. It reads the bound first: where its setup is
+  under 0 ps (no credit for the common clock on input paths), a round
+  repairs it by larger or faster cells and by buffers alone, and the
+  functional bound is read and repaired again after it, for at most two
+  turns. Then it reads sign-off's reading: where shift has less than 25 ps
+  of setup or 12 ps of hold, a round of the same kind repairs its setup and
+  limits, and the functional mode is read again and repaired where it went
+  under 20 ps of setup or 10 ps of hold, its hold only at the ends that
+  miss. A hold repair in the shift round padded ends that the functional
+  mode needs fast (``top-09``, trial t7).
 
 The router's noise cures are off except on the nets where a glitch does
 harm: the inputs of the reset synchronizers of ``rst_n`` and ``axi_rst_n`` and

@@ -16,13 +16,29 @@ pnr_repair_effort
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set routed 1
 
+# The functional sessions of the ECO leave test_mode free. It selects
+# nothing but the two reset bypasses, so the functional paths stay as they
+# are and the bounds of 909 ps from rst_n and axi_rst_n through the bypasses,
+# which only shift mode times, join them: the bypass from rst_n runs through
+# the same reset tree and register file logic as the functional paths, and a
+# round in shift mode that mended it alone (shift bound -238.5 to +174.9 ps)
+# left the functional bound at -136.7 ps (runs/xtalk-09.rst). test_mode has
+# no input delay, so no path starts there.
+proc read_eco_constraints {sdc} {
+    read_constraints $sdc
+    if {$sdc eq $::env(TOP_SDC)} {
+        unset_case_analysis [get_ports test_mode]
+    }
+}
+unset_case_analysis [get_ports test_mode]
+
 # The port budgets follow the extracted clock arrivals, and a load that the
 # constraints set after the parasitics were read is timed wrongly until
 # they are read again.
 set eco_sdc $::env(TOP_SDC)
 proc time_extracted {spef} {
     extract_for_timing $spef
-    read_constraints $::eco_sdc
+    read_eco_constraints $::eco_sdc
     set_propagated_clock [all_clocks]
     read_spef $spef
 }
@@ -41,7 +57,7 @@ proc misses {{setup 20} {hold 10}} {
 # (flow/top/port_paths.tcl). Slew repair keeps a
 # tenth of each limit, because two nets that met their limits before a
 # round missed them by 10% after it.
-proc eco_round {name edits {setup_margin 20} {hold_margin 12}} {
+proc eco_round {name edits {setup_margin 20} {hold_margin 12} {setup_options {}}} {
     global block hold_cells results_dir reports_dir
     set before {}
     foreach inst [$block getInsts] {
@@ -60,7 +76,7 @@ proc eco_round {name edits {setup_margin 20} {hold_margin 12}} {
     if {$functional} {
         set_case_analysis 0 [get_ports scan_en]
     }
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_options
     if {[regexp {^missed:(\S+)$} $hold_margin -> margin]} {
         unset_dont_use $hold_cells
         without_port_hold [list pnr_repair_hold $margin]
@@ -133,7 +149,7 @@ eco_round eco_1 {
     balance_columns
     balance_centre
     balance_axi_clk
-    read_constraints $::env(TOP_SDC)
+    read_eco_constraints $::env(TOP_SDC)
     set_propagated_clock [all_clocks]
     read_spef $results_dir/eco_before.spef
 }
@@ -225,12 +241,53 @@ if {[info exists ::env(TOP_RECOVER_MARGIN)] && $::env(TOP_RECOVER_MARGIN) ne ""}
 
 # Shift mode
 #
-# The scan inputs into the tiles and the resets' bound of 909 ps are timed
-# in shift mode alone, which the rounds above never load, and the repairs
-# and the recovery there can move both (release 1.3.1 held them by 35.4 ps
-# of setup and 13.4 ps of hold). A last round reads the shift constraints on
-# the final wires and repairs what misses the margins, and the functional
-# mode is read again after it.
+# The scan inputs into the tiles and the resets' bounds are timed in shift
+# mode, which the rounds above do not load, and their repairs and the
+# recovery can move them. The shift rounds read the bound, keep no credit
+# for the common clock that the timer omits on input paths (about 30 ps on
+# the path from rst_n), and repair only by larger or faster cells and by
+# buffers: under the 10 ns shift clock every functional path has nine
+# nanoseconds to give, and swapped pins, smaller cells, rebuilt logic, moved
+# cells and a changed clock tree would take them. A round in one mode can
+# still take what the other needs, so the functional bound is read after
+# each shift round, and the shift bound after each functional one, for at
+# most two turns.
+proc read_mode_bound {name sdc} {
+    global results_dir lefs
+    set ::eco_sdc $sdc
+    set spef $results_dir/${name}_in.spef
+    extract_as_signoff $results_dir/${name}_in.def $spef $lefs
+    read_eco_constraints $sdc
+    set_propagated_clock [all_clocks]
+    read_bound $spef
+    return $spef
+}
+set shift_options [concat {-skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_last_gasp} [pnr_setup_keeps_places]]
+if {[info exists ::env(TOP_ECO_COUPLING)] && $::env(TOP_ECO_COUPLING) ne ""} {
+    for {set turn 1} {$turn <= 2} {incr turn} {
+        set spef [read_mode_bound eco_shift_bound_$turn $::env(TOP_SHIFT_SDC)]
+        puts [format "ECO shift bound %d: setup %.1f ps before the round" $turn [worst_slack -max]]
+        if {[worst_slack -max] >= 0 && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]} {
+            break
+        }
+        eco_round eco_shift_bound_$turn [list read_bound $spef] 0 none $shift_options
+        set spef [read_mode_bound eco_func_bound_$turn $::env(TOP_SDC)]
+        puts [format "ECO func bound %d: setup %.1f ps, hold %.1f ps after the shift round" $turn [worst_slack -max] [worst_own_hold]]
+        if {[worst_slack -max] >= 2 && [worst_own_hold] >= 0} {
+            continue
+        }
+        eco_round eco_func_bound_$turn [list read_bound $spef] 10 missed:2
+    }
+    if {[info exists spef] && $::eco_sdc eq $::env(TOP_SHIFT_SDC)} {
+        set spef [read_mode_bound eco_func_bound_last $::env(TOP_SDC)]
+        puts [format "ECO func bound: setup %.1f ps, hold %.1f ps after the shift rounds" [worst_slack -max] [worst_own_hold]]
+        if {[worst_slack -max] < 0 || [worst_own_hold] < 0} {
+            eco_round eco_func_bound_last [list read_bound $spef] 10 missed:2
+        }
+    }
+}
+
+# Then sign-off's reading of both modes, with the margins of the rounds above.
 set eco_sdc $::env(TOP_SHIFT_SDC)
 time_extracted $results_dir/eco_shift_in.spef
 report_stage eco_shift_before
@@ -238,7 +295,7 @@ puts [format "ECO shift: setup %.1f ps, hold %.1f ps before the round" [worst_sl
 if {[misses 25 12]} {
     # Setup and limits only: a hold repair here padded ends that the
     # functional mode needs fast, and its setup fell from 49.8 to 11.3 ps.
-    eco_round eco_shift {} 25 none
+    eco_round eco_shift {} 25 none $shift_options
     puts [format "ECO shift: setup %.1f ps, hold %.1f ps after the round" [worst_slack -max] [worst_own_hold]]
 }
 set eco_sdc $::env(TOP_SDC)
@@ -261,5 +318,7 @@ check_power_grid -net VSS -error_file $reports_dir/final_VSS.rpt
 
 save_top_stage final
 write_def $results_dir/final.def
+# the final report reads the functional mode as sign-off does
+set_case_analysis 0 [get_ports test_mode]
 extract_for_timing $results_dir/final.spef
 report_stage final
