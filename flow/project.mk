@@ -159,9 +159,23 @@ handoff-bad:
 # Sign-off
 #
 # Both levels are rebuilt to GDS (the ECO rounds included), the tile is
-# signed off before the top, whose levels check reads the tile's run, and
-# then the project's own checks run. Only SIGNOFF PASS counts for a level.
+# signed off while the top is laid out, the top is signed off once both are
+# done, since its levels check reads the tile's run, and then the project's
+# own checks run. Only SIGNOFF PASS counts for a level.
+#
+# The own checks run in three groups side by side, each group in its order:
+# the crosstalk check, the power reports with the IR report, and the rest.
+# The groups share no files but the own netlists of the final layouts, which
+# are written once before them. Each check leaves its verdict in a file, and
+# the verdicts are listed in the order of OWN_SIGNOFF_CHECKS; a check that
+# left none, or that no group holds, fails. One after another the checks
+# took 4 hours 35 minutes on the first release run of d3900ce
+# (runs/release-1.5-01.rst), the crosstalk check 1 hour 38 minutes of it.
 SIGNOFF_LOG = $(BUILD)/signoff-all
+OWN_CHECKS_CROSSTALK = crosstalk
+OWN_CHECKS_POWER = power-report power-breakdown power-pairs ir-report
+OWN_CHECKS_REST = tile-check top-check scan-shift flat-timing clock-skew clock-slew slvt-share gating-share \
+	bist-gates bench-x tile-regs review-tests review-bist spine-wires
 OWN_SIGNOFF_CHECKS = tile-check top-check scan-shift flat-timing crosstalk clock-skew clock-slew \
 	slvt-share gating-share power-report power-breakdown power-pairs ir-report bist-gates bench-x tile-regs \
 	review-tests review-bist spine-wires
@@ -170,26 +184,54 @@ OWN_SIGNOFF_CHECKS = tile-check top-check scan-shift flat-timing crosstalk clock
 # target does.
 SIGNOFF_RECORD ?= --record
 
-# $(call signoff_level,NAME,TARGET) runs a level's sign-off and passes only on SIGNOFF PASS
+# $(call signoff_level,NAME,TARGET) runs a level's sign-off and passes only
+# on SIGNOFF PASS; the verdict goes to NAME.verdict
 define signoff_level
-	@mkdir -p $(SIGNOFF_LOG); $(MAKE) $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1 || true; \
-	if grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/$(1).log; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "$$verdict $(1): $$(grep '^SIGNOFF' $(SIGNOFF_LOG)/$(1).log | tail -n 1)" | tee -a $(SIGNOFF_LOG)/verdicts
+mkdir -p $(SIGNOFF_LOG); $(MAKE) $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1 || true; \
+if grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/$(1).log; then verdict=PASS; else verdict=FAIL; fi; \
+echo "$$verdict $(1): $$(grep '^SIGNOFF' $(SIGNOFF_LOG)/$(1).log | tail -n 1)" > $(SIGNOFF_LOG)/$(1).verdict
 endef
 
-.PHONY: signoff
+# $(call own_check_group,CHECKS) runs own checks one after another, each
+# with its log and its verdict file
+define own_check_group
+for check in $(1); do \
+  if $(MAKE) $$check > $(SIGNOFF_LOG)/$$check.log 2>&1; then \
+    if grep -q '^OPEN ' $(SIGNOFF_LOG)/$$check.log; then verdict=OPEN; else verdict=PASS; fi; \
+  else verdict=FAIL; fi; \
+  echo "$$verdict $$check" | tee $(SIGNOFF_LOG)/$$check.verdict; \
+done
+endef
+
+.PHONY: signoff own-netlists own-signoff-checks
 signoff:
-	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/verdicts
+	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/verdicts $(SIGNOFF_LOG)/*.verdict
 	$(MAKE) tile-final tile-views
-	$(call signoff_level,minotaur_tile,tile-signoff TILE_SIGNOFF_ARGS=$(SIGNOFF_RECORD))
-	$(MAKE) top-final top-sources
-	$(call signoff_level,minotaur_dg,top-signoff TOP_SIGNOFF_FLAGS=$(SIGNOFF_RECORD))
-	@for check in $(OWN_SIGNOFF_CHECKS); do \
-	  if $(MAKE) $$check > $(SIGNOFF_LOG)/$$check.log 2>&1; then \
-	    if grep -q '^OPEN ' $(SIGNOFF_LOG)/$$check.log; then verdict=OPEN; else verdict=PASS; fi; \
-	  else verdict=FAIL; fi; \
-	  echo "$$verdict $$check" | tee -a $(SIGNOFF_LOG)/verdicts; \
-	done
+	@{ $(call signoff_level,minotaur_tile,tile-signoff TILE_SIGNOFF_ARGS=$(SIGNOFF_RECORD)); } & tile=$$!; \
+	$(MAKE) top-final top-sources && rc=0 || rc=$$?; wait $$tile; \
+	cat $(SIGNOFF_LOG)/minotaur_tile.verdict | tee -a $(SIGNOFF_LOG)/verdicts; exit $$rc
+	@$(call signoff_level,minotaur_dg,top-signoff TOP_SIGNOFF_FLAGS=$(SIGNOFF_RECORD)); \
+	cat $(SIGNOFF_LOG)/minotaur_dg.verdict | tee -a $(SIGNOFF_LOG)/verdicts
+	$(MAKE) own-signoff-checks
 	@passed=$$(grep -c '^PASS' $(SIGNOFF_LOG)/verdicts || true); open=$$(grep -c '^OPEN' $(SIGNOFF_LOG)/verdicts || true); \
 	failed=$$(grep -c '^FAIL' $(SIGNOFF_LOG)/verdicts || true); \
 	echo "$$passed passed, $$open open on the pending list, $$failed failed"; [ $$failed = 0 ]
+
+# The own netlists of the final layouts, written once for the checks that
+# share them
+own-netlists:
+	@$(OWN_TILE_NETLIST_STEP)
+	@$(OWN_TOP_NETLIST_STEP)
+
+own-signoff-checks: own-netlists
+	@mkdir -p $(SIGNOFF_LOG); rm -f $(addprefix $(SIGNOFF_LOG)/,$(addsuffix .verdict,$(OWN_SIGNOFF_CHECKS)))
+	@{ $(call own_check_group,$(OWN_CHECKS_CROSSTALK)); } & crosstalk=$$!; \
+	{ $(call own_check_group,$(OWN_CHECKS_POWER)); } & power=$$!; \
+	{ $(call own_check_group,$(OWN_CHECKS_REST)); } & rest=$$!; \
+	wait $$crosstalk $$power $$rest; \
+	groups=" $(OWN_CHECKS_CROSSTALK) $(OWN_CHECKS_POWER) $(OWN_CHECKS_REST) "; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	  case "$$groups" in *" $$check "*) ;; *) echo "FAIL $$check: in no group"; continue;; esac; \
+	  if [ -s $(SIGNOFF_LOG)/$$check.verdict ]; then cat $(SIGNOFF_LOG)/$$check.verdict; \
+	  else echo "FAIL $$check: no verdict"; fi; \
+	done >> $(SIGNOFF_LOG)/verdicts
