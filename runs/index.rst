@@ -427,3 +427,23 @@ ones too.
      - n/a
      - n/a
      - crossings PASS (before the fix: 1,824 unlisted, the AXI slave's registers among them)
+   * - `release-1.5-01 <release-1.5-01.rst>`_
+     - ``d3900ce``
+     - tile and top
+     - make signoff from a clean checkout, both levels PASS, crosstalk check failed at the top alone; tile --release PASS, top --release killed; no hand-off
+     - tile +57.7 ps, top +46.6 ps; bound: tile +10.1 ps, top -9.27 ps (func), -24.72 ps (shift, with the input credit)
+     - 0
+     - tile +12.4 ps, top +13.8 ps; bound: tile +3.1 ps, top +2.0 ps
+     - n/a
+     - 0
+     - top's own cells 14.99 mW, two tiles 29.2%, IR at 1.25x VDD 1.68%, VSS 1.69%
+   * - `xtalk-09 <xtalk-09.rst>`_
+     - trials t15fix, t27a to t27d on ``d3900ce``; ``843c31d``
+     - top
+     - ECO alone (final stage) on the release run's routed database
+     - t27c: +31.2 ps; bound func +4.1 ps, shift +7.0 ps without the input credit (ECO readings)
+     - 0
+     - t27c: +14.9 ps; bound +2.1 ps
+     - n/a
+     - 0
+     - the reset bypass timed in the functional rounds
