@@ -318,9 +318,9 @@ on top.
      - 2.4% (15 mV)
      - 3.0% (18.9 mV)
 
-The figures below are the sign-off's on top DEF ``5f55f426`` with this bump
-plan and on tile DEF ``e55ad425``, at 130 mW in the top and 11.9 mW a tile
-(``runs/ir-01.rst``). The lower row of bumps crosses the tiles, and the net
+The figures below are the sign-off's on release 1.5's layouts, top DEF
+``1f80fd1c`` with this bump plan and tile DEF ``e55ad425``, at 130 mW in the
+top and 11.9 mW a tile (``runs/release-1.5.rst``). The lower row of bumps crosses the tiles, and the net
 of its bump nearest a tile's middle alternates from tile to tile, because the
 tiles are 147.3 um apart, about three bump pitches. That net drops least at
 the tile, so VSS drops more in tiles 0, 2, 4 and 6 than in their neighbours,
@@ -333,25 +333,25 @@ and VDD in tiles 1, 3, 5 and 7.
      - VDD
      - VSS
    * - Top grid, full load
-     - 1.06% (6.70 mV, ``u_tile_7``)
-     - 1.10% (6.96 mV, ``u_tile_0``)
+     - 1.06% (6.71 mV, ``u_tile_7``)
+     - 1.11% (6.96 mV, ``u_tile_0``)
    * - Tile, full load
      - 0.28% (1.74 mV)
      - 0.25% (1.55 mV)
    * - Both levels, 1.25 times full load
-     - 1.68% (10.55 mV)
-     - 1.69% (10.64 mV)
+     - 1.68% (10.56 mV)
+     - 1.69% (10.65 mV)
 
 The last row adds each level's worst drop and scales the sum by 1.25
 (``make ir-report``, pictures in ``runs/pictures/ir_*.png``).
 
-The standard cells draw 110.7 mW at full load at SS (93.4 mW in the tiles,
-17.3 mW in the top), 4.4 mW idle and 33.1 mW with tiles 0 and 1 enabled and
-the others idle (``make power-report`` on the release 1.3.1 layouts). The
+The standard cells draw 106.7 mW at full load at SS (91.8 mW in the tiles,
+15.0 mW in the top), 3.1 mW idle and 31.2 mW with tiles 0 and 1 enabled and
+the others idle (``make power-report`` on the release 1.5 layouts). The
 SRAMs come on top, at 4 mW per 256x128 and 2.5 mW per 256x64 as estimates.
 Two tiles farther apart, or on both sides of the centre channel, drive more
-of the spine than tiles 0 and 1: every pair draws 28.9% to 31.7% of full
-load, the most tiles 2 and 7 (0x84, 35.1 mW; ``make power-pairs``, same
+of the spine than tiles 0 and 1: every pair draws 28.1% to 31.0% of full
+load, the most tiles 2 and 7 (0x84, 33.1 mW; ``make power-pairs``, same
 layouts).
 
 Memory BIST

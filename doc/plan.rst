@@ -462,7 +462,7 @@ reason, and the case analysis of each mode in the mode's own file. The case
 analysis excepts no endpoint of its own. There are 15 path exceptions. The
 counts below are release 1.1's, except for the resets, whose bound changed
 with the core reset's synchronizer. Sign-off counted 3,894 excepted endpoints
-over the three modes on the trial layout of ``runs/reset-01.rst``:
+over the three modes on release 1.5's layout (``runs/release-1.5.rst``):
 
 .. list-table::
    :header-rows: 1

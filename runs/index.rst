@@ -447,3 +447,13 @@ ones too.
      - n/a
      - 0
      - the reset bypass timed in the functional rounds
+   * - `release-1.5 <release-1.5.rst>`_
+     - ``d510a7c``
+     - tile and top
+     - make signoff from a clean checkout in one invocation: both levels PASS, every own check passed, crosstalk open on pending rows only; tile --release PASS
+     - tile +57.7 ps, top +47.2 ps; bound: tile +10.05 ps, top +4.26 ps, flat +4.26 ps
+     - 0
+     - tile +12.4 ps, top +14.0 ps; bound: tile +3.07 ps, top +1.78 ps, flat -7.43 ps on scan_in inputs (open)
+     - n/a (as xtalk-09 t27c)
+     - 0
+     - top's own cells 14.99 mW, two tiles 29.2%, IR at 1.25x VDD 1.68%, VSS 1.69% on the 50 um grid

@@ -9,20 +9,20 @@ minotaur_dg,bench_random_data_from_ns,8001
 minotaur_dg,bench_random_data_to_ns,9992
 minotaur_dg,bench_two_tiles_from_ns,5555
 minotaur_dg,bench_two_tiles_to_ns,7546
-minotaur_dg,cell_area_um2,3313.04
+minotaur_dg,cell_area_um2,3298.65
 minotaur_dg,core_area_um2,193168
 minotaur_dg,data_rate_gbps,2253.03
 minotaur_dg,die_area_um2,196091
-minotaur_dg,excepted_endpoints,11192
+minotaur_dg,excepted_endpoints,3894
 minotaur_dg,exceptions,15
-minotaur_dg,hold_slack_ns,0.011943
+minotaur_dg,hold_slack_ns,0.013975
 minotaur_dg,max_delays_ns,0.909
 minotaur_dg,period_ns,0.909
-minotaur_dg,power_mw,130.169
-minotaur_dg,setup_slack_ns,0.052289
-minotaur_dg,synth_cells,11036
-minotaur_dg,timed_endpoints,40946
-minotaur_dg,wire_length_um,598803
+minotaur_dg,power_mw,129.878
+minotaur_dg,setup_slack_ns,0.047214
+minotaur_dg,synth_cells,10867
+minotaur_dg,timed_endpoints,40949
+minotaur_dg,wire_length_um,601421
 minotaur_tile,bench_data_bits_per_cycle,2048
 minotaur_tile,bench_full_load_from_ns,5540
 minotaur_tile,bench_full_load_to_ns,7531

@@ -10,87 +10,88 @@ level (`minotaur_dg`) with three SRAMs. The specification is
 and budgets is [doc/plan.rst](doc/plan.rst), and the notes for chip
 integration are [doc/integration.rst](doc/integration.rst).
 
-![The top of release 1.4: eight tiles in a row with the north band and its three SRAMs above them, the spine band and the dq_* ports along the south edge](runs/pictures/top-11-blocks.png)
+![The top of release 1.5: eight tiles in a row with the north band and its three SRAMs above them, the spine band and the dq_* ports along the south edge](runs/pictures/top-12-blocks.png)
 
-![The clock network of release 1.4's top: the tree from the port to a tap beside each tile's clock pin at twice the width and spacing, the taps and the roots of the register trees marked in yellow, the leaves at the default rule](runs/pictures/top-11-clock.png)
+![The clock network of release 1.5's top: the tree from the port to a tap beside each tile's clock pin at twice the width and spacing, the taps and the roots of the register trees marked in yellow, the leaves at the default rule](runs/pictures/top-12-clock.png)
 
 ## Status
 
-**Release 1.4** is commit `9be8539`. The top now has one clock tree of
-BUFx12f stages from the `clk` port to a tap beside each tile's clock pin.
-Each tile and the spine branch under it hang from the same tap, so the paths
-between them share their clock down to the tap, and the rest of the top's
-registers hang from the tree's top node ([doc/plan.rst](doc/plan.rst), Clock
-distribution; [runs/top-09.rst](runs/top-09.rst)). Both levels size their
-drivers for the coupled load before routing
-([runs/tile-08.rst](runs/tile-08.rst), [runs/xtalk-08.rst](runs/xtalk-08.rst)).
-The crosstalk bound (`make crosstalk`, every coupling capacitance taken
-twice on the late side and not at all on the early side; method in
-[doc/plan.rst](doc/plan.rst), Crosstalk) is met by the tile alone (setup
-+10.1 ps, hold +3.1 ps) and the top alone (+1.3 ps, +2.1 ps), where release
-1.3.1 missed by up to 86 ps. Flat, the bound reads setup +1.27 ps (mbist) and hold -0.56 ps (mbist) and -12.7 ps (shift) on one input from `scan_in` into a tile, where the check credits no shared clock (open on its pending row); its func sessions ran past the check's time limit, and on trial p3, the same layouts, func read +1.3 ps and -0.56 ps. The top's clock latency fell
-from 889 to 678 ps, its placed cells from 26,079 to 23,129 and its own power
-at full load from 17.31 to 15.33 mW.
+**Release 1.5** is commit `d510a7c`. It brings three repairs: the RUNBIST
+request falls at the falling edge of `tck` in Update-IR, when the new
+instruction becomes current; the core reset passes its synchronizer on both
+edges, so that the AXI slave and every other register see it only at a
+`clk` edge ([runs/reset-01.rst](runs/reset-01.rst)); and the supply bumps
+stand on a square 50 um grid, 36 VDD and 36 VSS in a checkerboard
+([runs/ir-01.rst](runs/ir-01.rst)). The top's ECO now times the reset
+bypasses from `rst_n` and `axi_rst_n` in its functional rounds
+([runs/xtalk-09.rst](runs/xtalk-09.rst)): the first release run of the
+repairs, at `d3900ce`, failed the crosstalk bound at the top alone, where a
+shift-mode round had mended the bypass by slowing functional paths
+([runs/release-1.5-01.rst](runs/release-1.5-01.rst)). The tile is release
+1.4's, bit for bit.
 
-`make signoff` ran from a clean checkout of `9be8539`
-([runs/release-1.4.rst](runs/release-1.4.rst)): both levels give **SIGNOFF
-PASS**, and every own check passed or is open on the pending list except
-the crosstalk check, six of whose flat timer sessions ran past their
-30-minute limit while the machine was shared with other runs. The check
-was run again on the same layouts (where every session but the flat bound's two in func gave its result), so release
-1.4's `make signoff` did not pass in one invocation. `signoff run --release` passed on both levels (the top's at its second start, after the first was killed when the machine ran out of memory), and `make handoff` wrote the hand-off views.
+`make signoff` ran whole from a clean checkout of `d510a7c` in one
+invocation, 3 hours 11 minutes ([runs/release-1.5.rst](runs/release-1.5.rst)):
+both levels give **SIGNOFF PASS** and every own check passed, the crosstalk
+check open only on rows of the pending list ("20 passed, 1 open on the
+pending list, 0 failed"). The crosstalk bound (`make crosstalk`, every
+coupling capacitance taken twice on the late side and not at all on the
+early side; method in [doc/plan.rst](doc/plan.rst), Crosstalk) is met for
+setup at every level and in every mode, flat included (tile +10.05 ps, top
++4.26 ps, flat +4.26 ps), and for hold by the tile (+3.07 ps), the top
+(+1.78 ps) and every register path flat (+2.40 ps). `signoff run
+--release` passed on the tile (27 checks); the top's `--release` run and
+`make handoff` are listed below the table as they stand.
 
-Still open: coupled pulses over half the supply on 198 of the top's data
-nets and 245 of the tile's (pending rows `glitch:top:*` after two attempts
-and `glitch:tile:*` after one; [runs/xtalk-06.rst](runs/xtalk-06.rst),
-[runs/xtalk-07.rst](runs/xtalk-07.rst), [runs/xtalk-08.rst](runs/xtalk-08.rst)),
-the flat bound's hold on one `scan_in` input (`crosstalk:flat:*`), the flat bound in func, which neither run read, and design review rows S21, S24, S25, S28 to S30 and S39 to S50
-as [doc/design_review.rst](doc/design_review.rst) lists them.
+Still open: the flat bound's hold on inputs from `scan_in` into the tiles'
+scan inputs, -7.43 ps in func and mbist and -12.65 ps in shift, where the
+check credits no shared clock into a tile (`crosstalk:flat:*`); coupled
+pulses over half the supply on 277 of the top's data nets and 245 of the
+tile's (`glitch:top:*` after two attempts, `glitch:tile:*` after one;
+[runs/xtalk-06.rst](runs/xtalk-06.rst), [runs/xtalk-07.rst](runs/xtalk-07.rst),
+[runs/xtalk-08.rst](runs/xtalk-08.rst)); and design review rows S21, S24,
+S25, S28 to S30 and S39 to S50 as [doc/design_review.rst](doc/design_review.rst)
+lists them.
 
-**Work after release 1.4** is on main and has no release run yet: the
-RUNBIST request now falls at the falling edge of `tck` in Update-IR, the core
-reset passes its synchronizer on both edges so that the AXI slave sees it
-only at a `clk` edge ([runs/reset-01.rst](runs/reset-01.rst)), and the supply
-bumps stand on a square 50 um grid, 36 VDD and 36 VSS in a checkerboard
-([runs/ir-01.rst](runs/ir-01.rst)). On release 1.4's layouts with the new
-bumps, IR at 1.25 times full load reads VDD 1.68% and VSS 1.69% (3% allowed;
-1.55% and 1.21% with the old bumps). The figures in the table below are
-release 1.4's, on its old bump array.
-
-All figures come from the runs named. Release 1.4's layouts are tile DEF
-`e55ad425` and top DEF `5f55f426`.
+All figures come from the runs named. Release 1.5's layouts are tile DEF
+`e55ad425` and top DEF `1f80fd1c`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | PASS, 26 checks (27 with `--release`) | release-1.4, `9be8539` |
-| Sign-off, top | SIGNOFF PASS | PASS, 28 checks (29 with `--release`) | release-1.4, `9be8539` |
-| Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | release-1.4, `9be8539` (bench `workload`) |
-| Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | release-1.4, `9be8539` (bench) |
-| Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +57.7 ps, top +52.3 ps | release-1.4, `9be8539` |
-| Hold at FF, 8 ps | 0 | tile +12.4 ps, top +11.9 ps | release-1.4, `9be8539` |
-| Crosstalk bound, setup at SS, every mode | 0 (release target) | tile +10.1 ps, top +1.3 ps (shift +0.04 ps with the input credit), flat +1.27 ps in mbist, +0.04 ps in shift with the input credit (func not read: time-outs; trial p3 +1.3 ps) | `make crosstalk`, release-1.4, `9be8539` (flat: its rerun in the same checkout) |
-| Crosstalk bound, hold at FF, every mode | 0 (release target) | tile +3.1 ps, top +2.1 ps, flat -0.56 ps in mbist, -12.7 ps in shift, one `scan_in` input into a tile (open); func not read (trial p3 -0.56 ps) | same runs |
-| Crosstalk bound, slew and capacitance at SS | no limit broken (release target) | none broken at the tile and the top (83.9 and 33.2 ps of slew slack), none flat | same runs |
-| Coupled pulse on data nets into registers, clock gates, SRAMs and tiles (estimate without timing windows) | under half the supply | tile 70.2%, 245 nets over; top 77.1%, 198 nets over (not met, open on the pending list) | `make crosstalk`, release-1.4, `9be8539` |
-| Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +25.7 ps, hold +12.1 ps; across a tile edge +118.8 ps and +36.1 ps | `make flat-timing`, release-1.4, `9be8539` |
-| Port skew (sign-off, top's registers) | 5% or 30 ps | 21.0 ps | release-1.4, `9be8539` |
-| Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 14.3 ps at SS, 28.4 ps at FF in func, shift and mbist; `axi_clk` +19.7 ps and +1.4 ps from `clk` | `make clock-skew`, release-1.4, `9be8539` |
-| Tile outline and utilization | 3:1, 50% of finished cells, die at most 6,700 um2 | 139.32 x 46.44 um (6,470 um2), 3,056.2 um2 of cells in 6,073.4 um2 of core, 50.7% | release-1.4, `9be8539` |
-| Top outline | die at most 201,000 um2, channels at most 12 um | 1,190.592 x 164.700 um (196,091 um2), channels 8.06 um and 11.94 um | release-1.4, `9be8539`, `make top-check` |
-| Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | release-1.4, `9be8539` (routing) |
-| Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.28%, top 0.97% (6.08 mV) | release-1.4, `9be8539` |
-| Static IR drop at 1.25 times full load, both levels | 3% a rail | VDD 1.55% (tile 0.35% plus top 1.21%), VSS 1.21% (0.31% plus 0.90%), on the bumps 25 um apart that release 1.4 had (with bumps on the 50 um pitch: 1.68% and 1.69%, [runs/ir-01.rst](runs/ir-01.rst)) | `make ir-report`, release-1.4, `9be8539` |
-| Idle standard-cell power | at most 15% of full load | 3.1% (3.3 mW of 106.9 mW) | `make power-report`, release-1.4, `9be8539` |
-| Two tiles active, tiles 0 and 1 | at most 35% of full load (30% for the release) | 29.6% (31.6 mW of 106.9 mW) | same run |
-| Top's own standard cells at full load | 18.0 mW (release target) | 15.33 mW (leakage 0.10 mW) | same run |
-| Two tiles active, every pair | at most 35% of full load | 28.4% to 31.2%, the worst 0x84 (tiles 2 and 7, 33.3 mW) | `make power-pairs`, release-1.4, `9be8539` |
-| Random data against full load | reported; over 1.25 breaks the IR margin | 0.89 times | `make power-report`, release-1.4, `9be8539` |
-| SLVT share | at most 32% of cells | 0.09% of the chip, 0% in the tiles | `make slvt-share`, release-1.4, `9be8539` |
-| Flip-flops behind clock gates | at least 92% | 98.69% (28,230 of 28,605) | `make gating-share`, release-1.4, `9be8539` |
-| Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift`, release-1.4, `9be8539` |
-| RUNBIST on the final netlists | status read on TDO | status 0001 (done, no SRAM failing) on TDO, and each SRAM with a stuck bit reported alone, on RTL and the netlists at SS and FF | `make bist-gates`, release-1.4, `9be8539` |
-| Mutants | 85% and 70% | tile 100% and 100%, top 100% and 100% | release-1.4, `9be8539` |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | release-1.4, `9be8539` |
+| Sign-off, tile | SIGNOFF PASS | PASS, 26 checks (27 with `--release`) | release-1.5, `d510a7c` |
+| Sign-off, top | SIGNOFF PASS | PASS, 29 checks, the planted reset-synchronizer fault among them | release-1.5, `d510a7c` |
+| Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | release-1.5, `d510a7c` (bench `workload`) |
+| Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | release-1.5, `d510a7c` (bench) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +57.7 ps, top +47.2 ps (func and mbist; shift +103.8 ps) | release-1.5, `d510a7c` |
+| Hold at FF, 8 ps | 0 | tile +12.4 ps, top +14.0 ps | release-1.5, `d510a7c` |
+| Crosstalk bound, setup at SS, every mode | 0 (release target) | tile +10.05 ps, top +4.26 ps (shift +8.52 ps without any credit), flat +4.26 ps (shift +8.52 ps) | `make crosstalk`, release-1.5, `d510a7c` |
+| Crosstalk bound, hold at FF, every mode | 0 (release target) | tile +3.07 ps, top +1.78 ps (func +2.40 ps), flat register paths +2.40 ps; flat inputs from `scan_in` into the tiles -7.43 ps in func and mbist, -12.65 ps in shift (open) | same run |
+| Crosstalk bound, slew and capacitance at SS | no limit broken (release target) | none broken at the tile, the top or flat (83.9 and 18.7 ps of slew slack) | same run |
+| Coupled pulse on data nets into registers, clock gates, SRAMs and tiles (estimate without timing windows) | under half the supply | tile 70%, 245 nets over; top 81%, 277 nets over (not met, open on the pending list) | same run |
+| Flat timing, 8 tiles in the top, 3 modes, SS and FF | 0 | setup +31.3 ps, hold +12.6 ps; across a tile edge +125.0 ps and +32.3 ps | `make flat-timing`, release-1.5, `d510a7c` |
+| Port skew (sign-off, top's registers) | 5% of the period, 45.45 ps | 29.6 ps | release-1.5, `d510a7c` |
+| Port registers, flat, every mode (own check) | 5% of the period, 45.5 ps | 15.0 ps at SS, 33.9 ps at FF; `axi_clk` -9.2 ps and -10.8 ps from `clk` | `make clock-skew`, release-1.5, `d510a7c` |
+| Tile outline and utilization | 3:1, 50% of finished cells, die at most 6,700 um2 | 139.32 x 46.44 um (6,470 um2), 3,056.2 um2 of cells in 6,073.4 um2 of core, 50.7% | release-1.5, `d510a7c` |
+| Top outline | die at most 201,000 um2, channels at most 12 um | 1,190.592 x 164.700 um (196,091 um2), channels 8.06 um and 11.94 um | release-1.5, `d510a7c`, `make top-check` |
+| Routing layers | tile M1-M6, top to M7, M8 and M9 power | met | release-1.5, `d510a7c` (routing) |
+| Static IR drop at full load | tile 0.8%, top 1.6% | tile 0.28%, top VDD 1.06% (6.71 mV) and VSS 1.11% (6.96 mV), on the 50 um bump array | release-1.5, `d510a7c` |
+| Static IR drop at 1.25 times full load, both levels | 3% a rail, bumps at 50 um pitch | VDD 1.68% (tile 0.35% plus top 1.33%), VSS 1.69% (0.31% plus 1.38%), on 72 bumps on a 50 um grid | `make ir-report`, release-1.5, `d510a7c` |
+| Idle standard-cell power | at most 15% of full load | 2.9% (3.1 mW of 106.7 mW) | `make power-report`, release-1.5, `d510a7c` |
+| Two tiles active, tiles 0 and 1 | at most 35% of full load (30% for the release) | 29.2% (31.2 mW of 106.7 mW) | same run |
+| Top's own standard cells at full load | 18.0 mW (release target) | 14.99 mW (leakage 0.12 mW) | same run |
+| Two tiles active, every pair | at most 35% of full load | 28.1% to 31.0%, the worst 0x84 (tiles 2 and 7) | `make power-pairs`, release-1.5, `d510a7c` |
+| Random data against full load | reported; over 1.25 breaks the IR margin | 0.89 times | `make power-report`, release-1.5, `d510a7c` |
+| SLVT share | at most 32% of cells | 0.16% of the chip (301 cells at the top), 0% in the tiles | `make slvt-share`, release-1.5, `d510a7c` |
+| Flip-flops behind clock gates | at least 92% | 98.69% (28,230 of 28,605) | `make gating-share`, release-1.5, `d510a7c` |
+| Scan shift, every chain | all 37 chains | 4 tile chains and 37 top chains shift with their length and parity | `make scan-shift`, release-1.5, `d510a7c` |
+| RUNBIST on the final netlists | status read on TDO | status 0001 (done, no SRAM failing) on TDO at clk 2,567, and each SRAM with a stuck bit reported alone, on RTL and the netlists at SS and FF | `make bist-gates`, release-1.5, `d510a7c` |
+| Mutants | 85% and 70% | tile 100% and 100%, top 100% and 95% (one control mutant survives, [runs/reset-01.rst](runs/reset-01.rst)) | release-1.5, `d510a7c` |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | release-1.5, `d510a7c` |
+
+Release runs: `signoff run --release` passed on the tile, SIGNOFF PASS with
+27 checks (18:33 to 19:13, 3 jobs). The top's `--release` run and `make
+handoff`, both in the same checkout of `d510a7c`, had not ended at this
+commit; release 1.5 is not handed off until they pass.
 
 The tile's utilization counts its 743 tap cells (21.7 um2) with the
 3,056.2 um2 of logic cells, as sign-off's utilization figure and the
@@ -99,48 +100,35 @@ placed DEF) both do: 3,077.9 um2 of the 6,073.4 um2 core is 50.7%. The
 logic cells alone are 50.3% of the core. Neither figure counts fill or
 decap cells.
 
-## Release 1.4 against release 1.3.1
+## Release 1.5 against release 1.4
 
-Release 1.3.1's figures come from its release run at `7f67d2e` (tile DEF
-`7057510`, top DEF `456e6e82`), release 1.4's from its run at `9be8539`.
+Release 1.4's figures come from its release run at `9be8539` (tile DEF
+`e55ad425`, top DEF `5f55f426`), release 1.5's from its run at `d510a7c`.
+Release 1.5's top carries new RTL (the reset synchronizer and the TAP's
+request register) and the 50 um bump array.
 
-| Figure | Target of 1.4 | Release 1.3.1 | Release 1.4 |
+| Figure | Target of 1.5 | Release 1.4 | Release 1.5 |
 |---|---|---|---|
-| Crosstalk bound, tile: setup at SS, hold at FF | at least 0 | -22.4 ps, +4.4 ps | +10.1 ps, +3.1 ps |
-| Crosstalk bound, top alone | at least 0 | -86.3 ps, -64.8 ps | +1.3 ps, +2.1 ps |
-| Crosstalk bound, flat | at least 0 | -93.7 ps, -91.7 ps | +1.27 ps, -0.56 ps in mbist; -12.7 ps hold in shift, one input (open); func not read |
-| Slew or capacitance limits broken at SS under the bound | none | none (slew slack 18.7 ps) | none (slew slack 33.2 ps at the top) |
-| Coupled pulses over half the supply on data nets, tile and top | none | 169 and 562 nets (xtalk-06) | 245 and 198 nets (open) |
-| Top setup at SS, hold at FF (sign-off) | at least +20 ps, +10 ps | +35.4 ps, +13.3 ps | +52.3 ps, +11.9 ps |
-| Tile setup and hold (sign-off) | +40 ps and +10 ps if changed | +45.8 ps, +12.1 ps | +57.7 ps, +12.4 ps (changed) |
-| Flat timing, setup and hold | pass | +10.4 ps, +12.5 ps | +25.7 ps, +12.1 ps |
-| Top's own standard cells at full load | at most 18.0 mW | 17.31 mW | 15.33 mW |
-| Two tiles (0x03) against full load | at most 30% | 29.9% | 29.6% |
-| Two tiles, worst pair | at most 35% | 31.7% (0x84) | 31.2% (0x84) |
-| Idle against full load | at most 15% | 3.9% | 3.1% |
-| Flip-flops behind clock gates | at least 92% | 98.69% | 98.69% |
-| SLVT share of the chip | at most 32% | 1.62% | 0.09% |
-| IR at 1.25 times full load, VDD and VSS | at most 3% | 1.61%, 1.30% | 1.55%, 1.21% (old bumps; 1.68%, 1.69% on the 50 um pitch) |
-| Port registers from their mean, flat, SS and FF | at most 45.5 ps | 26.1 ps, 9.8 ps | 14.3 ps, 28.4 ps |
-| `dq_*` hold at FF against the reference's late arrival: sign-off's reading flat, the bound at the top alone | reported | +1.5 ps, -83.6 ps | +15.4 ps, +0.75 ps |
-| Clock nets' coupling share (mean) and worst pulse estimate, top trunks and tree | reported | 29.6%; 49.7% of the supply | 14.4% and 17.5%; 37.3% |
-| Top's placed cells | reported | 26,079 | 23,129 |
-| Top's power by group at full load: clock, registers, logic, leakage | reported | 3.53, 3.58, 9.81, 0.38 mW | 3.29, 3.65, 8.29, 0.10 mW |
-| Mean clock latency of the top (sign-off) | reported | 889 ps | 678 ps |
-
-The shared tree takes the clock from the port to the tiles and the top's
-registers along one way as far as each tile's tap, so the bound no longer
-takes the whole insertion late on one side of a path between the branch
-registers and a tile and early on the other. The tile's drivers, sized for
-the coupled load before routing, take its bound from -22.4 to +10.1 ps.
-Twice the spacing on the top's long data nets took its data nets with
-coupled pulses over half the supply from 562 to 198; the tile's rose from
-169 to 245 with its new sizing and routing, and both stay open.
+| Crosstalk bound, tile: setup at SS, hold at FF | at least 0 | +10.1 ps, +3.1 ps | +10.05 ps, +3.07 ps (same layout) |
+| Crosstalk bound, top alone | at least 0 | +1.3 ps, +2.1 ps | +4.26 ps, +1.78 ps |
+| Crosstalk bound, flat | at least 0 | +1.27 ps, -0.56 ps in mbist; -12.7 ps hold in shift, one input (open); func not read | +4.26 ps; -7.43 ps hold in func and mbist and -12.65 ps in shift, inputs from `scan_in` (open) |
+| Coupled pulses over half the supply on data nets, tile and top | none | 245 and 198 nets (open) | 245 and 277 nets (open) |
+| Top setup at SS, hold at FF (sign-off) | at least +20 ps, +10 ps | +52.3 ps, +11.9 ps | +47.2 ps, +14.0 ps |
+| Static IR drop of the top at full load | at most 1.6% | 0.97% (bumps 25 um apart) | 1.11% (50 um grid) |
+| IR at 1.25 times full load, VDD and VSS | at most 3% | 1.55%, 1.21% (bumps 25 um apart) | 1.68%, 1.69% (50 um grid) |
+| Top's own standard cells at full load | at most 18.0 mW | 15.33 mW | 14.99 mW |
+| Two tiles (0x03), worst pair | at most 30%, 35% | 29.6%, 31.2% | 29.2%, 31.0% |
+| Flat timing, setup and hold | pass | +25.7 ps, +12.1 ps | +31.3 ps, +12.6 ps |
+| Port skew (sign-off) | at most 45.45 ps | 21.0 ps | 29.6 ps |
+| Excepted endpoints (sign-off, three modes) | reported | 11,192 | 3,894 (the core reset's bound covers only its synchronizer in func and mbist) |
+| Top's placed cells | reported | 23,129 | 24,468 |
+| `make signoff` | one invocation | did not pass in one (crosstalk time-outs) | passed in one, 3 hours 11 minutes |
 
 ## Release history
 
 | Release | Commit | What it brought | Record |
 |---|---|---|---|
+| 1.5 | `d510a7c` | RUNBIST request falls with the instruction in Update-IR; core reset synchronized on both edges for every register; bumps on a 50 um grid; the top's ECO times the reset bypasses in its functional rounds; crosstalk bound met for setup everywhere and `make signoff` passed in one invocation | [runs/release-1.5.rst](runs/release-1.5.rst) |
 | 1.4 | `9be8539` | One clock tree from the port to a tap beside each tile, shared by the tile and its spine branch; drivers sized for the coupled load on both levels; crosstalk bound met by the tile and the top alone, top 17.31 to 15.33 mW, 26,079 to 23,129 placed cells; coupled pulses on data nets open | [runs/release-1.4.rst](runs/release-1.4.rst) |
 | 1.3.1 | `cca3739` | Leakage recovery at the end of the top's ECO; top 18.18 to 17.31 mW, two tiles 30.2% to 29.9%, SLVT cells at the top 6,278 to 3,151, wires and timing as 1.3; the crosstalk bound still open | [runs/release-1.3.1.rst](runs/release-1.3.1.rst) |
 | 1.3 | `0d33c58` | Crosstalk bound measured on every level; clock nets and long nets spaced, ECOs repairing against the bound on sign-off's extraction; the bound itself and two tiles at 30% still open | [runs/release-1.3.rst](runs/release-1.3.rst) |
@@ -164,11 +152,11 @@ detailed routing stopping on M7 ([runs/release-1.3.rst](runs/release-1.3.rst)).
 Release 1.3.1's ran whole at its third start: the first two were stopped by
 hand in the tile's flow and sign-off when a reading of the plan found two
 faults in the new recovery, which commit `7f67d2e` mends
-([runs/release-1.3.1.rst](runs/release-1.3.1.rst)). Release 1.4's ran whole at its first start, but its crosstalk check failed on six timer sessions that ran past their limit while the machine was shared, and the check was run again after it with 4 jobs, where the flat bound's two func sessions ran past the limit again ([runs/release-1.4.rst](runs/release-1.4.rst)).
+([runs/release-1.3.1.rst](runs/release-1.3.1.rst)). Release 1.4's ran whole at its first start, but its crosstalk check failed on six timer sessions that ran past their limit while the machine was shared, and the check was run again after it with 4 jobs, where the flat bound's two func sessions ran past the limit again ([runs/release-1.4.rst](runs/release-1.4.rst)). Release 1.5's passed in one invocation at its second start from a new clean checkout: the first, at `d3900ce`, ran whole but failed the crosstalk bound at the top alone, and the ECO was changed ([runs/release-1.5-01.rst](runs/release-1.5-01.rst), [runs/xtalk-09.rst](runs/xtalk-09.rst)).
 
 RTL freeze: the RTL was frozen at commit `d405905` (three data registers a
 pin). Release 1.1 changed it once, with its reason from a report: the spine
-head of commit `55550e5` (power-02). Releases 1.2 to 1.4 do not change it. The
+head of commit `55550e5` (power-02). Releases 1.2 to 1.4 do not change it. Release 1.5 changes it to mend three faults: the TAP's RUNBIST request register, the core reset's synchronizer and the AXI slave's reading of it ([runs/reset-01.rst](runs/reset-01.rst)). The
 outlines are frozen with the limits' die-area goals:
 
 | Level | Die width | Die height | Die area | Limit |
@@ -195,7 +183,7 @@ levels.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks; `.ci/run` took about 30 minutes on a clean clone of commit `14665af` with an empty HOME and 12 sign-off jobs, beside a sign-off run ("15 passed, 0 failed") |
-| `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs, then the project's own checks; 5 hours 43 minutes with `TILE_SIGNOFF_JOBS=10 TOP_SIGNOFF_JOBS=10 GATE_POWER_THREADS=8` at commit `9be8539`, beside other runs ("20 passed, 0 open on the pending list, 1 failed": the crosstalk check's flat sessions ran past their limit, [runs/release-1.4.rst](runs/release-1.4.rst)) |
+| `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs (the tile's while the top is laid out), then the project's own checks in three groups side by side; 3 hours 11 minutes with `TILE_SIGNOFF_JOBS=8 TOP_SIGNOFF_JOBS=10 GATE_POWER_THREADS=4 XT_JOBS=4` at commit `d510a7c` ("20 passed, 1 open on the pending list, 0 failed", [runs/release-1.5.rst](runs/release-1.5.rst)) |
 | `make power-report`, `make ir-report` | Power from gate-level activity, and the IR drop of both levels at 1.25 times full load |
 | `make power-breakdown` | The top's own power by cell kind, band, unit and `dq_*` wire, from what `make power-report` left |
 | `make power-pairs`, `make pair-bench` | Power of the two-tile workload on every pair of tiles (`PAIR_TILES`) on the final netlists, and the pair bench at RTL |
