@@ -171,8 +171,17 @@ Release runs
 ``signoff run signoff/minotaur_tile.toml --release -j 3 --out
 build/signoff/release-tile`` ran beside the own checks from 18:33 to 19:13:
 SIGNOFF PASS, 27 checks. The top's ``--release`` run started at 19:14 with
-4 jobs, after the tile's, and ``make handoff`` beside it; neither had ended
-at this record's commit.
+4 jobs, after the tile's, and had not ended at this record's commit.
+
+``make handoff`` ran at 19:14, from the same layouts, beside the top's
+``--release`` run. It wrote the 33 hand-off files (sha256 in
+`pictures/release-1.5-handoff.sha256 <pictures/release-1.5-handoff.sha256>`_):
+the tile inside the top's GDS equals its own (165 cells compared), and
+every mode's per-corner constraints read back with SS, TT and FF loaded.
+At FF the top's functional mode read setup +274.3 ps and hold +14.9 ps,
+every output's hold +55.0 ps and the ``dq_*`` outputs' +90.1 ps (release
+1.4: +295.0, +12.2, +56.5 and +84.2 ps). ``make handoff-bad`` caught its
+bad input (FF hold with the shifted reference, -70.2 ps).
 
 Pictures
 --------

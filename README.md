@@ -40,8 +40,8 @@ early side; method in [doc/plan.rst](doc/plan.rst), Crosstalk) is met for
 setup at every level and in every mode, flat included (tile +10.05 ps, top
 +4.26 ps, flat +4.26 ps), and for hold by the tile (+3.07 ps), the top
 (+1.78 ps) and every register path flat (+2.40 ps). `signoff run
---release` passed on the tile (27 checks); the top's `--release` run and
-`make handoff` are listed below the table as they stand.
+--release` passed on the tile (27 checks) and `make handoff` passed; the
+top's `--release` run is listed below the table as it stands.
 
 Still open: the flat bound's hold on inputs from `scan_in` into the tiles'
 scan inputs, -7.43 ps in func and mbist and -12.65 ps in shift, where the
@@ -89,9 +89,11 @@ All figures come from the runs named. Release 1.5's layouts are tile DEF
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 98.8% and 93.2% | release-1.5, `d510a7c` |
 
 Release runs: `signoff run --release` passed on the tile, SIGNOFF PASS with
-27 checks (18:33 to 19:13, 3 jobs). The top's `--release` run and `make
-handoff`, both in the same checkout of `d510a7c`, had not ended at this
-commit; release 1.5 is not handed off until they pass.
+27 checks (18:33 to 19:13, 3 jobs). `make handoff` wrote the 33 hand-off
+files in the same checkout of `d510a7c` (the tile in the top's GDS equals
+its own; at FF the top reads setup +274.3 ps and hold +14.9 ps), and `make
+handoff-bad` caught its bad input. The top's `--release` run had not ended
+at this commit, and release 1.5 is not complete until it passes.
 
 The tile's utilization counts its 743 tap cells (21.7 um2) with the
 3,056.2 um2 of logic cells, as sign-off's utilization figure and the
