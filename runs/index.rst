@@ -450,7 +450,7 @@ ones too.
    * - `release-1.5 <release-1.5.rst>`_
      - ``d510a7c``
      - tile and top
-     - make signoff from a clean checkout in one invocation: both levels PASS, every own check passed, crosstalk open on pending rows only; tile --release PASS
+     - make signoff from a clean checkout in one invocation: both levels PASS, every own check passed, crosstalk open on pending rows only; --release PASS on both levels; hand-off
      - tile +57.7 ps, top +47.2 ps; bound: tile +10.05 ps, top +4.26 ps, flat +4.26 ps
      - 0
      - tile +12.4 ps, top +14.0 ps; bound: tile +3.07 ps, top +1.78 ps, flat -7.43 ps on scan_in inputs (open)

@@ -170,8 +170,16 @@ Release runs
 
 ``signoff run signoff/minotaur_tile.toml --release -j 3 --out
 build/signoff/release-tile`` ran beside the own checks from 18:33 to 19:13:
-SIGNOFF PASS, 27 checks. The top's ``--release`` run started at 19:14 with
-4 jobs, after the tile's, and had not ended at this record's commit.
+SIGNOFF PASS, 27 checks. The top's ``--release`` run followed it, alone as
+a sign-off run, with 4 jobs, from 19:14, 2 hours 41 minutes (excerpt:
+`pictures/release-1.5-release.txt <pictures/release-1.5-release.txt>`_):
+
+.. code-block:: text
+
+   signoff run signoff/minotaur_tile.toml --release -j 3 --out build/signoff/release-tile
+   SIGNOFF PASS minotaur_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/minotaur_dg.toml --release -j 4 --out build/signoff/release-top
+   SIGNOFF PASS minotaur_dg: 30 passed; not applicable: lock, frozen, antenna, rebuilt
 
 ``make handoff`` ran at 19:14, from the same layouts, beside the top's
 ``--release`` run. It wrote the 33 hand-off files (sha256 in

@@ -40,8 +40,8 @@ early side; method in [doc/plan.rst](doc/plan.rst), Crosstalk) is met for
 setup at every level and in every mode, flat included (tile +10.05 ps, top
 +4.26 ps, flat +4.26 ps), and for hold by the tile (+3.07 ps), the top
 (+1.78 ps) and every register path flat (+2.40 ps). `signoff run
---release` passed on the tile (27 checks) and `make handoff` passed; the
-top's `--release` run is listed below the table as it stands.
+--release` passed on both levels and `make handoff` wrote the hand-off
+views (below the table).
 
 Still open: the flat bound's hold on inputs from `scan_in` into the tiles'
 scan inputs, -7.43 ps in func and mbist and -12.65 ps in shift, where the
@@ -59,7 +59,7 @@ All figures come from the runs named. Release 1.5's layouts are tile DEF
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | PASS, 26 checks (27 with `--release`) | release-1.5, `d510a7c` |
-| Sign-off, top | SIGNOFF PASS | PASS, 29 checks, the planted reset-synchronizer fault among them | release-1.5, `d510a7c` |
+| Sign-off, top | SIGNOFF PASS | PASS, 29 checks, the planted reset-synchronizer fault among them (30 with `--release`) | release-1.5, `d510a7c` |
 | Throughput | 2,048 bits a cycle, 2.25 Tb/s | 2,048 bits a cycle, 2,253 Gb/s | release-1.5, `d510a7c` (bench `workload`) |
 | Latency, address to every output | at most 12 cycles, equal for all pins | 8 cycles for every pin | release-1.5, `d510a7c` (bench) |
 | Setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 0 | tile +57.7 ps, top +47.2 ps (func and mbist; shift +103.8 ps) | release-1.5, `d510a7c` |
@@ -92,8 +92,8 @@ Release runs: `signoff run --release` passed on the tile, SIGNOFF PASS with
 27 checks (18:33 to 19:13, 3 jobs). `make handoff` wrote the 33 hand-off
 files in the same checkout of `d510a7c` (the tile in the top's GDS equals
 its own; at FF the top reads setup +274.3 ps and hold +14.9 ps), and `make
-handoff-bad` caught its bad input. The top's `--release` run had not ended
-at this commit, and release 1.5 is not complete until it passes.
+handoff-bad` caught its bad input. The top's `--release` run passed,
+SIGNOFF PASS with 30 checks (2 hours 41 minutes, 4 jobs).
 
 The tile's utilization counts its 743 tap cells (21.7 um2) with the
 3,056.2 um2 of logic cells, as sign-off's utilization figure and the
