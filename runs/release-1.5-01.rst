@@ -116,3 +116,13 @@ Release runs
 The top's ``--release`` run was killed (exit 137) during its crosstalk check
 when the machine ran short of memory, and was not run again, since the
 layout was to change. ``make handoff`` was not run.
+
+Excerpts and pictures
+---------------------
+
+The verdicts, the crosstalk report's head and the check's verdict lines
+are in `pictures/release-1.5-01.txt <pictures/release-1.5-01.txt>`_. The
+top of this run (DEF ``1093f147``), drawn afterwards by ``make
+top-release-picture top-clock-picture`` in the same checkout:
+`pictures/release-1.5-01-blocks.png <pictures/release-1.5-01-blocks.png>`_
+and `pictures/release-1.5-01-clock.png <pictures/release-1.5-01-clock.png>`_.
