@@ -184,7 +184,7 @@ levels.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks; `.ci/run` took about 30 minutes on a clean clone of commit `14665af` with an empty HOME and 12 sign-off jobs, beside a sign-off run ("15 passed, 0 failed") |
+| `make test` | The CI checks; `.ci/run` took 31 minutes on a clean clone of commit `8971d5d` with an empty HOME and 12 sign-off jobs ("15 passed, 0 failed", exit 0); later commits are records only |
 | `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs (the tile's while the top is laid out), then the project's own checks in three groups side by side; 3 hours 11 minutes with `TILE_SIGNOFF_JOBS=8 TOP_SIGNOFF_JOBS=10 GATE_POWER_THREADS=4 XT_JOBS=4` at commit `d510a7c` ("20 passed, 1 open on the pending list, 0 failed", [runs/release-1.5.rst](runs/release-1.5.rst)) |
 | `make power-report`, `make ir-report` | Power from gate-level activity, and the IR drop of both levels at 1.25 times full load |
 | `make power-breakdown` | The top's own power by cell kind, band, unit and `dq_*` wire, from what `make power-report` left |
