@@ -1412,11 +1412,15 @@ module mdg_tb;
       reg_check(tile_address(k, 8'h0F));
     end
 
-    // Unmapped addresses, partial strobes, STATUS
+    // Unmapped addresses, partial strobes, STATUS. Each DECERR is followed by
+    // a tile access, which must still answer OKAY: a tile read after the
+    // write, and a tile write (of CMPMASK's present value) after the read.
     unmapped = '{16'h0008, 16'h00FC, 16'h0210, 16'h1800, 16'h1FFC, 16'h4000, 16'h7FFC, 16'hA000};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], $urandom);
+      reg_check(tile_address(i, 8'h20));
       reg_check(unmapped[i]);
+      reg_write(tile_address(i, 8'h20), 32'hFFFF_FFFF);
     end
     reg_write(16'hFFFE, $urandom);
     reg_check(16'h0000);
@@ -2258,6 +2262,8 @@ module mdg_tb;
     read_expect(16'h3004, RESP_SLVERR, data);
     if (edge_count - start > 100)
       fail($sformatf("table access during BIST took %0d cycles", edge_count - start));
+    // A tile access after a SLVERR must still answer OKAY
+    reg_check(tile_address(3, 8'h21));
 
     // Beats during BIST reuse the hold words, so they repeat the last index
     if (with_traffic) begin

@@ -26,7 +26,7 @@ review-tests: $(REVIEW_BUILD)/tile_reset/Vtile_reset
 # must catch it. A mutant passes this target only when its run fails. The top
 # benches are compiled without optimization, which builds them in about a
 # minute instead of six, while a single run takes a few seconds longer.
-REVIEW_MUTANTS = request_valid drain_count bist_active half_clear
+REVIEW_MUTANTS = request_valid drain_count bist_active half_clear tile_resp_decerr tile_resp_slverr
 
 REVIEW_FILE_request_valid = rtl/tile/mdg_tile_registers.sv
 REVIEW_EDIT_request_valid = 58s/if (!rst_n) begin/if (1'b0) begin/
@@ -43,6 +43,16 @@ REVIEW_RUN_bist_active = bist
 REVIEW_FILE_half_clear = rtl/top/mdg_scrambler.sv
 REVIEW_EDIT_half_clear = 77s/if (rst || half_clear) begin/if (rst) begin/
 REVIEW_RUN_half_clear = isolated
+
+# A tile access no longer sets its response to OKAY, so it repeats the response
+# of the register-file access before it. Each run must catch it on its own.
+REVIEW_FILE_tile_resp_decerr = rtl/top/mdg_regfile.sv
+REVIEW_EDIT_tile_resp_decerr = 231s/ack_resp <= RESP_OKAY;/;/
+REVIEW_RUN_tile_resp_decerr = isolated
+
+REVIEW_FILE_tile_resp_slverr = rtl/top/mdg_regfile.sv
+REVIEW_EDIT_tile_resp_slverr = 231s/ack_resp <= RESP_OKAY;/;/
+REVIEW_RUN_tile_resp_slverr = bist
 
 REVIEW_FAST_BUILD = --output-split 20000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
