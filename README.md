@@ -184,7 +184,7 @@ levels.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks; `.ci/run` took 31 minutes on a clean clone of commit `8971d5d` with an empty HOME and 12 sign-off jobs ("15 passed, 0 failed", exit 0); later commits are records only |
+| `make test` | The CI checks; `.ci/run` took 22 minutes on a clean clone of commit `39f81c6` with an empty HOME and 12 sign-off jobs ("15 passed, 0 failed", exit 0); later commits are records only |
 | `make signoff` | Every level from a clean checkout to GDS, both levels' recorded sign-off runs (the tile's while the top is laid out), then the project's own checks in three groups side by side; 3 hours 11 minutes with `TILE_SIGNOFF_JOBS=8 TOP_SIGNOFF_JOBS=10 GATE_POWER_THREADS=4 XT_JOBS=4` at commit `d510a7c` ("20 passed, 1 open on the pending list, 0 failed", [runs/release-1.5.rst](runs/release-1.5.rst)) |
 | `make power-report`, `make ir-report` | Power from gate-level activity, and the IR drop of both levels at 1.25 times full load |
 | `make power-breakdown` | The top's own power by cell kind, band, unit and `dq_*` wire, from what `make power-report` left |
@@ -198,6 +198,7 @@ levels.
 | `make bist-gates` | RUNBIST through the TAP on the final netlists |
 | `make handoff`, `make handoff-bad` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, and SDC for each corner and mode) in `build/handoff/`, and the read-back of the constraints failing on a bad input |
 | `make bench` | The twelve runs of the top-level testbench in Verilator (the `bist` run ends with RUNBIST replaced in a slow Update-IR) |
+| `make review-mutants` | Hand-made one-line mutants of the RTL, each built into the bench run that must catch it: "6 passed, 0 failed" at commit `39f81c6`, in about four minutes with `make -j3` ([tests/review/README.rst](tests/review/README.rst)); not in CI |
 | `make tile-final`, `make top-final` | One level to GDS |
 
 `build/` holds every result and is never committed. Make redoes a stage when
