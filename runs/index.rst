@@ -457,3 +457,13 @@ ones too.
      - n/a (as xtalk-09 t27c)
      - 0
      - top's own cells 14.99 mW, two tiles 29.2%, IR at 1.25x VDD 1.68%, VSS 1.69% on the 50 um grid
+   * - `bench-01 <bench-01.rst>`_
+     - ``39f81c6``
+     - top (bench only)
+     - bench, hand-made mutants and CI; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
