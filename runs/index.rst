@@ -1,8 +1,8 @@
 Run records
 ===========
 
-Each run that decided something about the layout has a record here, failed
-ones too.
+Each run that decided something about the layout or the bench has a record
+here, failed ones too.
 
 .. list-table::
    :header-rows: 1
