@@ -61,7 +61,7 @@ crosstalk-selftest:
 	sed -i '/^summary /d' $(XT_DIR)-selftest/logs/tile_func_slow_bound.log; \
 	$(call check_case,crosstalk_no_summary,$(XT_CASE) --from-logs $(XT_DIR)-selftest/logs \
 	  --work $(XT_DIR)-selftest/unread,tile_func_slow_bound: no summary line) \
-	printf 'crosstalk:tile:*  self-test row\nglitch:tile:*  self-test row\n' > $(XT_DIR)-selftest/pending_open; \
+	printf 'crosstalk:tile:*  [held *_SS_setup -1000, *_FF_hold -1000, *_SS_slew 100000, *_SS_capacitance 100000] self-test row\nglitch:tile:*  [held nets 100000] self-test row\n' > $(XT_DIR)-selftest/pending_open; \
 	if $(XT_CASE) --from-logs $(XT_DIR)-selftest/factor_6 --pending $(XT_DIR)-selftest/pending_open \
 	  --work $(XT_DIR)-selftest/open > $(CHECKS_DIR)/selftest_crosstalk_open.log 2>&1 \
 	  && grep -q '^OPEN tile func SS: setup under the bound' $(CHECKS_DIR)/selftest_crosstalk_open.log; then \
@@ -69,11 +69,20 @@ crosstalk-selftest:
 	else \
 	  failed=$$((failed + 1)); echo "missed crosstalk_open: $$(tail -n 1 $(CHECKS_DIR)/selftest_crosstalk_open.log)"; \
 	fi; \
+	printf 'crosstalk:tile:*  [held *_SS_setup -0.01, *_FF_hold -1000, *_SS_slew 100000, *_SS_capacitance 100000] self-test row\nglitch:tile:*  [held nets 100000] self-test row\n' > $(XT_DIR)-selftest/pending_held; \
+	$(call check_case,crosstalk_held_worse,$(XT_CASE) --from-logs $(XT_DIR)-selftest/factor_6 --pending $(XT_DIR)-selftest/pending_held \
+	  --work $(XT_DIR)-selftest/held_worse,^FAIL tile func SS: setup under the bound .* worse than the -0.01 ps) \
+	printf 'crosstalk:tile:*  self-test row that holds no figure\nglitch:tile:*  [held nets 100000] self-test row\n' > $(XT_DIR)-selftest/pending_unheld; \
+	$(call check_case,crosstalk_held_none,$(XT_CASE) --from-logs $(XT_DIR)-selftest/factor_6 --pending $(XT_DIR)-selftest/pending_unheld \
+	  --work $(XT_DIR)-selftest/held_none,^FAIL pending row crosstalk:tile:. holds its misses to no figure) \
 	printf 'crosstalk:tile:mbist_*  self-test row that names no miss\n' > $(XT_DIR)-selftest/pending_stale; \
 	$(call check_case,crosstalk_stale_row,$(XT_CASE) --from-logs $(XT_DIR)-selftest/factor_6 --pending $(XT_DIR)-selftest/pending_stale \
 	  --work $(XT_DIR)-selftest/stale,pending row crosstalk:tile:mbist_. names no miss) \
 	$(call check_case,crosstalk_data_pulse,$(XT_PULSE_CASE) --pending /dev/null --work $(XT_DIR)-selftest/pulse,^FAIL tile data net d_over .* 76% of the supply) \
-	printf 'glitch:tile:d_over  self-test row\n' > $(XT_DIR)-selftest/pending_pulse; \
+	printf 'glitch:tile:*  [held nets 0] self-test row\n' > $(XT_DIR)-selftest/pending_pulse_held; \
+	$(call check_case,crosstalk_data_held,$(XT_PULSE_CASE) --pending $(XT_DIR)-selftest/pending_pulse_held \
+	  --work $(XT_DIR)-selftest/pulse_held,^FAIL pending row glitch:tile:.: 1 data nets at or over the switching threshold. more than the 0) \
+	printf 'glitch:tile:d_over  [held nets 1] self-test row\n' > $(XT_DIR)-selftest/pending_pulse; \
 	if $(XT_PULSE_CASE) --pending $(XT_DIR)-selftest/pending_pulse --work $(XT_DIR)-selftest/pulse_open \
 	  > $(CHECKS_DIR)/selftest_crosstalk_data_open.log 2>&1 \
 	  && grep -q '^OPEN tile data net d_over' $(CHECKS_DIR)/selftest_crosstalk_data_open.log; then \

@@ -424,6 +424,105 @@ def pending_rows(path, prefix="crosstalk:"):
     return rows
 
 
+# A row of the pending list holds its misses to the figures that it was
+# listed with: '[held ITEM FIGURE, ...]' opens its reason. For a row of the
+# bound, ITEM is MODE_CORNER_CHECK (a pattern, such as *_FF_hold) and
+# FIGURE the worst slack in ps under the bound that the item may read, for
+# setup and hold, or the number of broken limits, for slew and capacitance.
+# For a glitch row, 'nets N' is the most nets over the threshold that it may
+# hold. A listed miss may stand at its figure but never grow worse.
+HELD = re.compile(r"^\[held ([^\]]*)\]")
+
+
+def held_figures(reason):
+    """The held figures of a pending row's reason as a list of (item,
+    figure), None where it holds none; ValueError where unreadable."""
+    found = HELD.match(reason)
+    if not found:
+        return None
+    figures = []
+    for part in found.group(1).split(","):
+        words = part.split()
+        if len(words) != 2:
+            raise ValueError("'%s' is not ITEM FIGURE" % part.strip())
+        figures.append((words[0], float(words[1])))
+    if not figures:
+        raise ValueError("no figure")
+    return figures
+
+
+def held_failures(rows, parsed, levels, over):
+    """Failures of the held figures: a row that holds no figure, a figure
+    that cannot be read or names nothing, and an item that reads worse than
+    its row holds it to. rows are the pending rows of the bound and of the
+    pulses; over the nets at or over the threshold as (level, net, message)."""
+    failures = []
+    for key, reason in rows:
+        parts = key.split(":")
+        level_part = parts[1] if len(parts) >= 3 else "*"
+        try:
+            figures = held_figures(reason)
+        except ValueError as error:
+            failures.append("pending row %s: held figures unreadable: %s" % (key, error))
+            continue
+        if key.startswith("glitch:"):
+            read = [level for level in ("tile", "top") if fnmatch.fnmatchcase(level, level_part)
+                    and "%s_func_slow_signoff" % level in parsed]
+            if not read:
+                continue
+            if figures is None or [item for item, figure in figures] != ["nets"]:
+                failures.append("pending row %s holds its nets to no figure ('[held nets N]')" % key)
+                continue
+            count = sum(1 for level, net, message in over
+                        if fnmatch.fnmatchcase("glitch:%s:%s" % (level, net), key))
+            if count > figures[0][1]:
+                failures.append("pending row %s: %d data nets at or over the switching threshold, more than the "
+                                "%d it holds" % (key, count, figures[0][1]))
+            continue
+        # a row of the bound: every item of each level that it names, read
+        # from the bound's sessions
+        items = {}
+        for level in levels:
+            if not fnmatch.fnmatchcase(level, level_part):
+                continue
+            for mode in LEVEL_MODES[level]:
+                for corner, tag in CORNERS.items():
+                    bound = parsed.get("%s_%s_%s_bound" % (level, mode, corner))
+                    if not bound:
+                        continue
+                    x = bound[0]
+                    for check in ("setup", "hold", "slew", "capacitance"):
+                        if check in ("slew", "capacitance") and corner != "slow":
+                            continue
+                        name = "%s_%s_%s" % (mode, tag, check)
+                        if not fnmatch.fnmatchcase("crosstalk:%s:%s" % (level, name), key):
+                            continue
+                        if check in ("setup", "hold"):
+                            items[(level, name)] = (float(x[check + "_judged"]), check)
+                        else:
+                            items[(level, name)] = (int(x[check + "_violations"]), check)
+        if not items:
+            continue
+        if figures is None:
+            failures.append("pending row %s holds its misses to no figure ('[held ITEM FIGURE, ...]')" % key)
+            continue
+        for item, figure in figures:
+            named = [(level, name) for level, name in items if fnmatch.fnmatchcase(name, item)]
+            if not named:
+                failures.append("pending row %s: held item %s names nothing that was read" % (key, item))
+        for (level, name), (value, check) in sorted(items.items()):
+            held = [figure for item, figure in figures if fnmatch.fnmatchcase(name, item)]
+            if not held:
+                continue
+            if check in ("setup", "hold") and value < held[0]:
+                failures.append("%s %s %s: %s under the bound %.2f ps, worse than the %.2f ps that pending row %s "
+                                "holds it to" % ((level,) + tuple(name.split("_")[:2]) + (check, value, held[0], key)))
+            elif check in ("slew", "capacitance") and value > held[0]:
+                failures.append("%s %s %s: %d %s limits broken under the bound, more than the %d that pending row "
+                                "%s holds it to" % ((level,) + tuple(name.split("_")[:2]) + (value, check, held[0], key)))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timer", required=True)
@@ -742,8 +841,17 @@ def main():
         if matched:
             used.update(matched)
             opened.append("%s (pending: %s)" % (message, dict(rows)[matched[0]]))
+            try:
+                figures = held_figures(dict(rows)[matched[0]]) or []
+            except ValueError:
+                figures = []
+            name = item.split(":", 2)[2]
+            if figures and not any(fnmatch.fnmatchcase(name, held) for held, figure in figures):
+                failures.append("%s: pending row %s holds no figure for it" % (message, matched[0]))
         else:
             failures.append(message)
+    # each row holds its misses to the figures it was listed with
+    failures += held_failures(rows + glitch_rows, parsed, args.levels, over)
     if parsed and len(parsed) == len(sessions) and not args.pulses_only:
         for key, reason in rows:
             level_part = key.split(":")[1] if key.count(":") >= 2 else "*"
