@@ -283,6 +283,7 @@ def data_net_report(args, parsed, shares, neighbours):
     lines = []
     failures = []
     over = []
+    peaks = {}
     lib_dir = os.path.join(os.environ.get("PLATFORM_DIR", ""), "lib", "NLDM")
     for level in ("tile", "top"):
         name = "%s_func_slow_signoff" % level
@@ -399,10 +400,11 @@ def data_net_report(args, parsed, shares, neighbours):
             if len(listed) > LISTED_OVER:
                 lines.append("  and %d more" % (len(listed) - LISTED_OVER))
         for net, item in sorted(listed.items(), key=lambda pair: -pair[1][0]):
+            peaks[(level, net)] = item[0]
             over.append((level, net, "%s data net %s (%s, driven by %s): coupled pulse estimated at %.0f%% of "
                          "the supply, at or over the switching threshold" % (level, net, ",".join(item[9]), item[2],
                                                                              100 * item[0])))
-    return lines, failures, over
+    return lines, failures, over, peaks
 
 
 def pending_rows(path, prefix="crosstalk:"):
@@ -549,6 +551,8 @@ def main():
                         "(the self-test's inputs)")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--over-list", help="write every data net at or over the threshold to this file, a line "
+                        "each: level, net, peak in percent")
     args = parser.parse_args()
 
     if args.pulses_only:
@@ -801,7 +805,11 @@ def main():
     # Data nets: the same estimate by the class of pins that they reach.
     # A net at or over the threshold fails unless a glitch row of the
     # pending list names it, and a glitch row that names no such net fails.
-    data_lines, data_failures, over = data_net_report(args, parsed, shares, neighbours)
+    data_lines, data_failures, over, peaks = data_net_report(args, parsed, shares, neighbours)
+    if args.over_list:
+        with open(args.over_list, "w") as stream:
+            for level, net, message in over:
+                stream.write("%s %s %.1f\n" % (level, net, 100 * peaks[(level, net)]))
     lines += data_lines
     failures += data_failures
     glitch_opened = []
