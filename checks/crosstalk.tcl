@@ -132,6 +132,19 @@ if {$level eq "flat"} {
 }
 read_mode [need_file $::env(XT_SDC)]
 
+# A path reading for the run records (checks/crosstalk_path.sh): the input
+# paths' reference register and the worst hold paths from the given ports
+if {[info exists ::env(XT_PATH_FROM)] && $::env(XT_PATH_FROM) ne ""} {
+    puts "reference [get_full_name [lindex [at_mean_arrival clk] end]]"
+    foreach port $::env(XT_PATH_FROM) {
+        report_checks -path_delay $::env(XT_PATH_DELAY) -from [get_ports $port] -format full_clock_expanded \
+            -fields {cap slew net} -digits 2
+    }
+    report_checks -path_delay $::env(XT_PATH_DELAY) -from [get_ports $::env(XT_PATH_FROM)] -group_path_count 12 \
+        -endpoint_path_count 1 -format end
+    exit
+}
+
 # The pulse estimate alone needs the nets' listing only
 if {$::env(XT_PULSES_ONLY)} {
     source checks/crosstalk_nets.tcl
