@@ -465,7 +465,7 @@ not in these figures.
 
 Every clock net above the leaves is routed with twice the minimum spacing,
 and the top's tree to the taps with twice the width too. Signal nets
-whose pins span more than 60 um are routed with twice the spacing on M1 to
+whose pins span more than 30 um are routed with twice the spacing on M1 to
 M6.
 
 The ports' margins at the top, alone, on release 1.3.1's layout (``make

@@ -657,6 +657,17 @@ head to the branches 371 ps worse than sign-off, at -241 ps of setup
   under 20 ps of setup or 10 ps of hold, its hold only at the ends that
   miss. A hold repair in the shift round padded ends that the functional
   mode needs fast (``top-09``, trial t7).
+* The top's ECO times the scan inputs with their earliest arrival 20 ps
+  before their budget, in every session. The budgets count from the
+  register nearest the mean clock arrival: at the top alone a register of
+  the top, flat a register of a tile. The tile's timing view reads its scan
+  inputs' hold without the coupling of its own clock tree, and flat the
+  reference register's early arrival and the tile's late one take the
+  whole clock path with no common path credited. Flat, the worst scan input
+  read 4.4 ps less hold than at the top alone on release 1.4 and 14.9 ps
+  less on release 1.5 (-7.43 ps), of which 19.9 ps was the tile's own tree
+  and inputs against its view (``xtalk-10``). The scan inputs into the
+  tiles keep at least 65 ps of setup at SS under the bound.
 
 The router's noise cures are off except on the nets where a glitch does
 harm: the inputs of the reset synchronizers of ``rst_n`` and ``axi_rst_n`` and

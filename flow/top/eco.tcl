@@ -24,13 +24,35 @@ set routed 1
 # round in shift mode that mended it alone (shift bound -238.5 to +174.9 ps)
 # left the functional bound at -136.7 ps (runs/xtalk-09.rst). test_mode has
 # no input delay, so no path starts there.
+#
+# Scan inputs into the tiles
+#
+# The inputs' budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival). Here that is a register of the top, and the
+# tiles are their timing views, which read the tile's clock tree and its
+# scan inputs' hold buffers without coupling. Flat, it is a tile register,
+# and under the crosstalk bound the scan inputs' hold at the tiles' first
+# scan registers takes the late view of the capturing tile's tree and the
+# early view of the reference register's whole clock path, with no common
+# path credited. On release 1.4's top the worst such path read 4.4 ps less
+# hold flat than here (+3.84 against -0.56 ps), on release 1.5's 14.9 ps
+# less (+7.47 against -7.43 ps): there the tile read 19.9 ps worse than its
+# view, and the flat reference register stood 3.1 ps later than the top's,
+# against 13.6 ps on release 1.4 (runs/xtalk-10.rst). The ECO therefore
+# times the scan inputs with their earliest arrival scan_input_hold_margin
+# before the budget, in every session, so that its hold repairs keep that
+# much more in hand on them. They have 65 ps of setup to spare at SS under
+# the bound, and ten nanoseconds in shift mode.
+set scan_input_hold_margin 20
 proc read_eco_constraints {sdc} {
     read_constraints $sdc
     if {$sdc eq $::env(TOP_SDC)} {
         unset_case_analysis [get_ports test_mode]
     }
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::scan_input_hold_margin}] [get_ports scan_in*]
 }
 unset_case_analysis [get_ports test_mode]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_input_hold_margin}] [get_ports scan_in*]
 
 # The port budgets follow the extracted clock arrivals, and a load that the
 # constraints set after the parasitics were read is timed wrongly until
@@ -318,7 +340,10 @@ check_power_grid -net VSS -error_file $reports_dir/final_VSS.rpt
 
 save_top_stage final
 write_def $results_dir/final.def
-# the final report reads the functional mode as sign-off does
-set_case_analysis 0 [get_ports test_mode]
+# the final report reads the functional mode as sign-off does, with
+# test_mode held and the scan inputs at their budgets
 extract_for_timing $results_dir/final.spef
+read_constraints $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+read_spef $results_dir/final.spef
 report_stage final
