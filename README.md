@@ -43,16 +43,40 @@ setup at every level and in every mode, flat included (tile +10.05 ps, top
 --release` passed on both levels and `make handoff` wrote the hand-off
 views (below the table).
 
-Still open: the flat bound's hold on inputs from `scan_in` into the tiles'
-scan inputs, -7.43 ps in func and mbist and -12.65 ps in shift, where the
-check credits no shared clock into a tile (`crosstalk:flat:*`); coupled
-pulses over half the supply on 277 of the top's data nets and 245 of the
-tile's (`glitch:top:*` after two attempts, `glitch:tile:*` after one;
-[runs/xtalk-06.rst](runs/xtalk-06.rst), [runs/xtalk-07.rst](runs/xtalk-07.rst),
-[runs/xtalk-08.rst](runs/xtalk-08.rst)); and design review rows S21, S24,
-S25, S28 to S30 and S39 to S50 as [doc/design_review.rst](doc/design_review.rst)
-lists them.
+**After release 1.5.** Release 1.5's top reads worse in `make crosstalk`
+than the misses listed before it: 277 of the top's data nets with coupled
+pulses at half the supply (198 listed) and the flat bound's hold from
+`scan_in` into the tiles at -7.43 ps at FF and -6.49 ps at SS in func and
+mbist (-0.56 and -1.94 ps listed). From commit `2e0f669` on, the crosstalk
+check holds each pending row to the figures it was listed with, so `make
+signoff` at those commits fails its crosstalk check on release 1.5's
+layout, the last finished one. The cause is traced in
+[runs/xtalk-10.rst](runs/xtalk-10.rst):
 
+* The flat hold misses: the tile reads 19.9 ps worse under the bound than
+  its timing view, which the top's ECO cannot see, and release 1.4's flat
+  reading was only 4.4 ps under the top's because the flat budget's
+  reference register happened to stand 13.6 ps later than the top's. The
+  top's ECO now times the scan inputs 20 ps early (`6556ccd`); on release
+  1.5's routed top that read +14.01 ps flat (trial s1), and row
+  `crosstalk:flat:*` is off the pending list.
+* The coupled pulses: the added nets are the table words that cross the
+  tile row on M7, the top's only layer over the tiles, into the spine head.
+  Their wires are the same on release 1.4's top, where hold cells that the
+  ECO happened to put at the receivers made the long wires end at cells
+  that the estimate does not judge. Spacing on M7, with or without a
+  global-route adjustment, and repeaters on those nets each left the
+  detailed router with hundreds of shorts on M7 over the tiles (trials n1
+  to n4), so this stays open: trial s1's top has 275 such nets against the
+  198 held (`glitch:top:*`), and `make crosstalk` fails that row.
+
+Also still open: coupled pulses on 245 of the tile's nets
+(`glitch:tile:*`, as listed; [runs/xtalk-06.rst](runs/xtalk-06.rst),
+[runs/xtalk-07.rst](runs/xtalk-07.rst), [runs/xtalk-08.rst](runs/xtalk-08.rst));
+and design review rows S21, S24, S25, S28 to S30 and S39 to S50 as
+[doc/design_review.rst](doc/design_review.rst) lists them.
+
+The table below is release 1.5's.
 All figures come from the runs named. Release 1.5's layouts are tile DEF
 `e55ad425` and top DEF `1f80fd1c`.
 
