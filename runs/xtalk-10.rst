@@ -177,8 +177,13 @@ Every change that puts more wire on M7 over the tiles, spacing or
 repeaters, left the detailed router with hundreds of shorts on M7 there,
 as twice the spacing on every long net did at x11 (``xtalk-02``); the
 global router reads M7's resources with no reduction for its power straps,
-which take about a third of M7 over the tiles. None of n1 to n4 reached a
-routed layout, so none was read by the crosstalk check.
+which take about a third of M7 over the tiles. On s1's DEF, 628 vertical
+M7 wires cross the middle of the tile row, and between x = 565 and 625 um
+they run 30 to 41 to each 4.6 um repeat of the M7 straps, where 72 tracks
+repeat and the straps' pair takes 2.1 um: that stretch is full at the
+minimum spacing, and twice the spacing needs it half as wide again, which
+the global routes did not give. None of n1 to n4 reached a routed layout,
+so none was read by the crosstalk check.
 
 What was kept
 -------------
