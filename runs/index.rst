@@ -468,12 +468,12 @@ here, failed ones too.
      - n/a
      - n/a
    * - `xtalk-10 <xtalk-10.rst>`_
-     - ``9be8539`` and ``2e0f669`` rebuilt; trials n1 to n4 and s1; ``6556ccd``
+     - ``9be8539`` and ``2e0f669`` rebuilt; trials n1 to n5 and s1; ``6556ccd``
      - top
      - release 1.4's and 1.5's tops compared net by net and path by path; route trials stopped in detailed routing (M7 shorts over the tiles); s1 to GDS (ECO only)
      - n/a
      - n/a
      - s1: flat bound +14.01 ps on ``scan_in[5]`` (release 1.5: -7.43 ps)
-     - n1 to n4: not converged (hundreds of M7 shorts)
+     - n1 to n5: not converged (hundreds of M7 shorts; n5 156 violations over u_tile_4)
      - n/a
      - s1: 275 top nets over half the supply (held: 198)

@@ -169,6 +169,9 @@ n4's patch adds ``TOP_CROSSING_M7_SPACING`` and ``TOP_M7_ADJUSTMENT`` to
    * - n4 (``patches/xtalk-10-n4-crossing-spacing.diff``)
      - n2 with the global router counting 35% of M7 as taken (it counts none of M7's power straps), 2 times and 3 times, 4 threads
      - 28,493 and 31,155 violations after 5 passes, then about 5,000 to 6,000 from the sixth; stopped after 20 minutes
+   * - n5 (``patches/xtalk-10-n4-crossing-spacing.diff``, ``TOP_M7_ADJUSTMENT=0.5``)
+     - n4 with the global router counting half of M7 as taken, twice the spacing, 4 threads
+     - the router ended after 6 rounds with 156 violations (43 cut spacing on V6, the rest end-of-line and spacing, no longer shorts on M7), most over ``u_tile_4``, and named the cures: fewer wires over the tiles, wider channels, or thinner straps across them; the top's extraction then refused the 78 touching nets
    * - s1
      - the ECO times the scan inputs with their earliest arrival 20 ps before the budget (``flow/top/eco.tcl``), on release 1.5's routed top (``9_finish``), final stage only
      - top DEF ``f59c99f8``; ``scan_in[5]`` into ``u_tile_1`` +26.23 ps alone and +14.01 ps flat, ``scan_in[25]`` +22.54 ps flat (func, FF, bound); 275 of the top's nets over half the supply (``make crosstalk-pulses``)
@@ -182,7 +185,7 @@ M7 wires cross the middle of the tile row, and between x = 565 and 625 um
 they run 30 to 41 to each 4.6 um repeat of the M7 straps, where 72 tracks
 repeat and the straps' pair takes 2.1 um: that stretch is full at the
 minimum spacing, and twice the spacing needs it half as wide again, which
-the global routes did not give. None of n1 to n4 reached a routed layout,
+the global routes did not give; counting half of M7 as taken spread them far enough to end the shorts (n5), but not to close. None of n1 to n5 reached a routed layout,
 so none was read by the crosstalk check.
 
 What was kept
