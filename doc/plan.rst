@@ -658,16 +658,18 @@ head to the branches 371 ps worse than sign-off, at -241 ps of setup
   miss. A hold repair in the shift round padded ends that the functional
   mode needs fast (``top-09``, trial t7).
 * The top's ECO times the scan inputs with their earliest arrival 20 ps
-  before their budget, in every session. The budgets count from the
-  register nearest the mean clock arrival: at the top alone a register of
-  the top, flat a register of a tile. The tile's timing view reads its scan
-  inputs' hold without the coupling of its own clock tree, and flat the
-  reference register's early arrival and the tile's late one take the
-  whole clock path with no common path credited. Flat, the worst scan input
-  read 4.4 ps less hold than at the top alone on release 1.4 and 14.9 ps
-  less on release 1.5 (-7.43 ps), of which 19.9 ps was the tile's own tree
-  and inputs against its view (``xtalk-10``). The scan inputs into the
-  tiles keep at least 65 ps of setup at SS under the bound.
+  before their budget and, in the functional mode, their latest 60 ps
+  after it, in every session; hold repair puts in no cell that breaks
+  setup, so where a scan input has little room the margins share it. The
+  budgets count from the register nearest the mean clock arrival: at the
+  top alone a register of the top, flat a register of a tile. The tile's
+  timing view reads its scan inputs without the coupling of its own clock
+  tree, and flat the reference register's and the tile's clock paths take
+  the bound's views whole, with no common path credited. Flat, the worst
+  scan input read 14.9 ps less hold at FF than at the top alone on release
+  1.5 (-7.43 ps), 19.9 ps of it the tile against its view, and a scan
+  input padded for that read 56.5 ps less setup at SS flat than alone
+  (``xtalk-10``, ``release-1.6-01``).
 
 The router's noise cures are off except on the nets where a glitch does
 harm: the inputs of the reset synchronizers of ``rst_n`` and ``axi_rst_n`` and

@@ -31,28 +31,46 @@ set routed 1
 # arrival (at_mean_arrival). Here that is a register of the top, and the
 # tiles are their timing views, which read the tile's clock tree and its
 # scan inputs' hold buffers without coupling. Flat, it is a tile register,
-# and under the crosstalk bound the scan inputs' hold at the tiles' first
-# scan registers takes the late view of the capturing tile's tree and the
-# early view of the reference register's whole clock path, with no common
-# path credited. On release 1.4's top the worst such path read 4.4 ps less
-# hold flat than here (+3.84 against -0.56 ps), on release 1.5's 14.9 ps
-# less (+7.47 against -7.43 ps): there the tile read 19.9 ps worse than its
-# view, and the flat reference register stood 3.1 ps later than the top's,
-# against 13.6 ps on release 1.4 (runs/xtalk-10.rst). The ECO therefore
-# times the scan inputs with their earliest arrival scan_input_hold_margin
-# before the budget, in every session, so that its hold repairs keep that
-# much more in hand on them. They have 65 ps of setup to spare at SS under
-# the bound, and ten nanoseconds in shift mode.
+# and under the crosstalk bound a scan input's path into a tile's first
+# scan register takes the bound's views of the whole clock path on both
+# sides, with no common path credited. On release 1.5's top the worst
+# scan input read 14.9 ps less hold flat at FF than here (scan_in[5],
+# +7.47 against -7.43 ps): the tile read 19.9 ps worse than its view, and
+# the flat reference register stood 3.1 ps later than the top's, against
+# 13.6 ps on release 1.4 (runs/xtalk-10.rst). Setup at SS reads worse flat
+# by about as much again for the time at SS: with the scan inputs' hold
+# padded for the flat reading alone, scan_in[11] read +12.87 ps here and
+# -43.60 ps flat (release-1.6-01).
+#
+# The ECO therefore times the scan inputs with their earliest arrival
+# scan_input_hold_margin before their budget and, in the functional mode,
+# their latest scan_input_setup_margin after it, in every session. Hold
+# repair puts in no cell that breaks setup, so on a scan input with little
+# room the two margins share it out. In shift mode the inputs have ten
+# nanoseconds.
 set scan_input_hold_margin 20
+set scan_input_setup_margin 60
+set budgets [open constraints/minotaur_dg.budgets.sdc]
+if {![regexp {set_input_delay \{\*\}\$outside -max (\d+) \[get_ports scan_in\*\]} [read $budgets] -> scan_input_budget]} {
+    error "no scan_in budget in constraints/minotaur_dg.budgets.sdc"
+}
+close $budgets
+proc time_scan_inputs {sdc} {
+    set reference [at_mean_arrival clk]
+    set_input_delay {*}$reference -min [expr {-$::scan_input_hold_margin}] [get_ports scan_in*]
+    if {$sdc eq $::env(TOP_SDC)} {
+        set_input_delay {*}$reference -max [expr {$::scan_input_budget + $::scan_input_setup_margin}] [get_ports scan_in*]
+    }
+}
 proc read_eco_constraints {sdc} {
     read_constraints $sdc
     if {$sdc eq $::env(TOP_SDC)} {
         unset_case_analysis [get_ports test_mode]
     }
-    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::scan_input_hold_margin}] [get_ports scan_in*]
+    time_scan_inputs $sdc
 }
 unset_case_analysis [get_ports test_mode]
-set_input_delay {*}[at_mean_arrival clk] -min [expr {-$scan_input_hold_margin}] [get_ports scan_in*]
+time_scan_inputs $::env(TOP_SDC)
 
 # The port budgets follow the extracted clock arrivals, and a load that the
 # constraints set after the parasitics were read is timed wrongly until
