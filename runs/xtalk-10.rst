@@ -174,7 +174,10 @@ n4's patch adds ``TOP_CROSSING_M7_SPACING`` and ``TOP_M7_ADJUSTMENT`` to
      - the router ended after 6 rounds with 156 violations (43 cut spacing on V6, the rest end-of-line and spacing, no longer shorts on M7), most over ``u_tile_4``, and named the cures: fewer wires over the tiles, wider channels, or thinner straps across them; the top's extraction then refused the 78 touching nets
    * - s1
      - the ECO times the scan inputs with their earliest arrival 20 ps before the budget (``flow/top/eco.tcl``), on release 1.5's routed top (``9_finish``), final stage only
-     - top DEF ``f59c99f8``; ``scan_in[5]`` into ``u_tile_1`` +26.23 ps alone and +14.01 ps flat, ``scan_in[25]`` +22.54 ps flat (func, FF, bound); 275 of the top's nets over half the supply (``make crosstalk-pulses``)
+     - top DEF ``f59c99f8``; ``scan_in[5]`` into ``u_tile_1`` +26.23 ps alone and +14.01 ps flat, ``scan_in[25]`` +22.54 ps flat (func, FF, bound); 275 of the top's nets over half the supply (``make crosstalk-pulses``). Its release run (``release-1.6-01``) then found ``scan_in[11]`` at -43.60 ps of setup flat at SS under the bound (+13.39 ps on release 1.5)
+   * - s2
+     - s1 with the scan inputs also timed 60 ps late in the functional mode, so that hold repair, which breaks no setup, shares a scan input's room between the two; final stage only
+     - top DEF ``f2a0ff34``; flat under the bound in func, every scan input: hold at FF at least +6.96 ps (``scan_in[11]`` into ``u_tile_2``), setup at SS at least +29.74 ps (``checks/crosstalk_path.sh``); 276 of the top's nets over half the supply
 
 Every change that puts more wire on M7 over the tiles, spacing or
 repeaters, left the detailed router with hundreds of shorts on M7 there,
@@ -191,9 +194,10 @@ so none was read by the crosstalk check.
 What was kept
 -------------
 
-s1, at ``6556ccd``: the flat hold misses from ``scan_in`` are mended at the
-ECO, where the margin is missing, and row ``crosstalk:flat:*`` leaves the
-pending list (``49f5d69``). The coupled pulses of the table words are not
+s2: the flat hold misses from ``scan_in`` are mended at the ECO, where the
+margin is missing, without taking the scan inputs' setup at SS, and row
+``crosstalk:flat:*`` left the pending list (``49f5d69``). s1 alone
+(``6556ccd``) was run as ``release-1.6-01`` and failed the flat setup. The coupled pulses of the table words are not
 mended: on the kept layout they stay at about 275 nets against the 198
 held, so ``make crosstalk`` fails row ``glitch:top:*`` until the table
 words' crossing is cured. What that needs is room on M7 over the tiles or
@@ -201,4 +205,4 @@ another way down from the north band (the M7 straps over the tiles, the
 router's view of them, or the table reader's place), each a floorplan
 change beyond this regression.
 
-The release run of the kept commit is ``release-1.6-01``.
+The release run of s2's commit is ``release-1.6-02``.
