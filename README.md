@@ -49,16 +49,19 @@ pulses at half the supply (198 listed) and the flat bound's hold from
 `scan_in` into the tiles at -7.43 ps at FF and -6.49 ps at SS in func and
 mbist (-0.56 and -1.94 ps listed). From commit `2e0f669` on, the crosstalk
 check holds each pending row to the figures it was listed with, so `make
-signoff` at those commits fails its crosstalk check on release 1.5's
-layout, the last finished one. The cause is traced in
-[runs/xtalk-10.rst](runs/xtalk-10.rst):
+signoff` fails its crosstalk check on release 1.5's layout. The cause is
+traced in [runs/xtalk-10.rst](runs/xtalk-10.rst):
 
 * The flat hold misses: the tile reads 19.9 ps worse under the bound than
   its timing view, which the top's ECO cannot see, and release 1.4's flat
   reading was only 4.4 ps under the top's because the flat budget's
   reference register happened to stand 13.6 ps later than the top's. The
-  top's ECO now times the scan inputs 20 ps early (`6556ccd`); on release
-  1.5's routed top that read +14.01 ps flat (trial s1), and row
+  top's ECO now times the scan inputs 20 ps early for hold and, in the
+  functional mode, 60 ps late for setup (`17f1f1c`). With the hold margin
+  alone (`6556ccd`), `make signoff` found `scan_in[11]` at -43.60 ps of
+  setup flat at SS ([runs/release-1.6-01.rst](runs/release-1.6-01.rst));
+  with both, release 1.5's routed top read every scan input at +6.96 ps of
+  hold at FF and +29.74 ps of setup at SS flat (trial s2), and row
   `crosstalk:flat:*` is off the pending list.
 * The coupled pulses: the added nets are the table words that cross the
   tile row on M7, the top's only layer over the tiles, into the spine head.
@@ -66,9 +69,15 @@ layout, the last finished one. The cause is traced in
   ECO happened to put at the receivers made the long wires end at cells
   that the estimate does not judge. Spacing on M7, with or without a
   global-route adjustment, and repeaters on those nets each left the
-  detailed router with hundreds of shorts on M7 over the tiles (trials n1
-  to n4), so this stays open: trial s1's top has 275 such nets against the
-  198 held (`glitch:top:*`), and `make crosstalk` fails that row.
+  detailed router with hundreds of violations over the tiles (trials n1 to
+  n5); the router names fewer wires over the tiles, wider channels or
+  thinner straps as the cures, each a floorplan change. This stays open:
+  trial s2's top has 276 such nets against the 198 held (`glitch:top:*`),
+  and `make crosstalk` fails that row.
+
+`make signoff` from a clean checkout of `c06a137`, the commit with trial
+s2's ECO, started at 04:12 on 2026-12-30 (`release-1.6-02`); its record
+follows when it ends. Release 1.5 (`d510a7c`) stays the last release.
 
 Also still open: coupled pulses on 245 of the tile's nets
 (`glitch:tile:*`, as listed; [runs/xtalk-06.rst](runs/xtalk-06.rst),
