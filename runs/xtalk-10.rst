@@ -149,7 +149,7 @@ change touched, 6 threads unless said. The route patches are kept in
 ``runs/patches/`` (not part of the flow) so that the work can go on; n1's
 reads its factor from ``TOP_JUDGED_M7_SPACING`` in the environment, and
 n4's patch adds ``TOP_CROSSING_M7_SPACING`` and ``TOP_M7_ADJUSTMENT`` to
-``flow/top.mk``.
+``flow/top.mk``. Each applies with ``git apply`` to those files as they stand from ``2e0f669`` to ``c06a137``.
 
 .. list-table::
    :header-rows: 1
