@@ -477,3 +477,23 @@ here, failed ones too.
      - n1 to n5: not converged (hundreds of M7 shorts; n5 156 violations over u_tile_4)
      - n/a
      - s1: 275 top nets over half the supply (held: 198)
+   * - `release-1.6-01 <release-1.6-01.rst>`_
+     - ``49f5d69``
+     - tile and top
+     - make signoff from a clean checkout in one invocation: both levels PASS, crosstalk check failed (flat setup at SS on scan_in[11], 275 pulse nets); no release runs
+     - tile +57.7 ps, top +47.2 ps; bound: flat -43.60 ps (scan_in[11])
+     - 0
+     - top +14.2 ps; bound flat +2.28 ps (FF)
+     - n/a
+     - 0
+     - top 129.89 mW (sign-off), 275 top nets over half the supply
+   * - `release-1.6-02 <release-1.6-02.rst>`_
+     - ``c06a137``
+     - tile and top
+     - make signoff from a clean checkout in one invocation: both levels PASS, crosstalk check failed (flat shift hold -7.22 ps with its row removed, 276 pulse nets); no release runs
+     - tile +57.7 ps, top +46.4 ps; bound: top +0.82 ps, flat +0.82 ps
+     - 0
+     - top +11.5 ps; bound flat +2.41 ps (func, mbist), -7.22 ps (shift)
+     - n/a
+     - 0
+     - top 129.91 mW (sign-off), 276 top nets over half the supply

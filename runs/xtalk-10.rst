@@ -195,8 +195,11 @@ What was kept
 -------------
 
 s2: the flat hold misses from ``scan_in`` are mended at the ECO, where the
-margin is missing, without taking the scan inputs' setup at SS, and row
-``crosstalk:flat:*`` left the pending list (``49f5d69``). s1 alone
+margin is missing, without taking the scan inputs' setup at SS, in func
+and mbist. In shift, which the ECO repairs no hold in, ``scan_in[11]``
+reads -7.22 ps flat on s2's layout, inside the held -12.7 ps, so row
+``crosstalk:flat:*``, removed at ``49f5d69``, is back as it was held
+(``release-1.6-02``). s1 alone
 (``6556ccd``) was run as ``release-1.6-01`` and failed the flat setup. The coupled pulses of the table words are not
 mended: on the kept layout they stay at about 275 nets against the 198
 held, so ``make crosstalk`` fails row ``glitch:top:*`` until the table

@@ -61,8 +61,7 @@ traced in [runs/xtalk-10.rst](runs/xtalk-10.rst):
   alone (`6556ccd`), `make signoff` found `scan_in[11]` at -43.60 ps of
   setup flat at SS ([runs/release-1.6-01.rst](runs/release-1.6-01.rst));
   with both, release 1.5's routed top read every scan input at +6.96 ps of
-  hold at FF and +29.74 ps of setup at SS flat (trial s2), and row
-  `crosstalk:flat:*` is off the pending list.
+  hold at FF and +29.74 ps of setup at SS flat in func (trial s2).
 * The coupled pulses: the added nets are the table words that cross the
   tile row on M7, the top's only layer over the tiles, into the spine head.
   Their wires are the same on release 1.4's top, where hold cells that the
@@ -75,9 +74,19 @@ traced in [runs/xtalk-10.rst](runs/xtalk-10.rst):
   trial s2's top has 276 such nets against the 198 held (`glitch:top:*`),
   and `make crosstalk` fails that row.
 
-`make signoff` from a clean checkout of `c06a137`, the commit with trial
-s2's ECO, started at 04:12 on 2026-12-30 (`release-1.6-02`); its record
-follows when it ends. Release 1.5 (`d510a7c`) stays the last release.
+`make signoff` ran whole from a clean checkout of `c06a137`, the commit
+with trial s2's ECO, in one invocation (1 hour 30 minutes,
+[runs/release-1.6-02.rst](runs/release-1.6-02.rst)): both levels give
+SIGNOFF PASS (top setup +46.4 ps, hold +11.5 ps), every own check but the
+crosstalk check passed, and the crosstalk check failed. Flat under the
+bound, func and mbist now meet setup (+0.82 ps) and hold (+2.41 ps at FF,
++11.00 ps at SS); shift reads -7.22 ps of hold on `scan_in[11]`, inside the
+-12.7 ps held, but its row had been removed too early and is back, as held
+at `2e0f669`, from the next commit on. Judged again against the restored
+row, the same sessions fail only `glitch:top:*` (276 nets against 198). So
+`make signoff` fails its crosstalk check at the current commit on the
+table words' pulses, no `signoff run --release` or `make handoff` ran, and
+release 1.5 (`d510a7c`, top DEF `1f80fd1c`) stays the last release.
 
 Also still open: coupled pulses on 245 of the tile's nets
 (`glitch:tile:*`, as listed; [runs/xtalk-06.rst](runs/xtalk-06.rst),
