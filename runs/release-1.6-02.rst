@@ -51,3 +51,12 @@ run judged again against the restored row (``checks/crosstalk.py
 commit that restores the row, and no ``signoff run --release`` or ``make
 handoff`` ran, since the crosstalk check fails on the table words' pulses
 (``xtalk-10``).
+
+Pictures of this run's top (DEF ``f2a0ff34``), drawn by ``make
+top-release-picture top-clock-picture`` from the same build:
+`pictures/top-13-blocks.png <pictures/top-13-blocks.png>`_ and
+`pictures/top-13-clock.png <pictures/top-13-clock.png>`_, with their
+centres in ``top-13-blocks-centre.png`` and ``top-13-clock-centre.png``.
+The centre shows the table words crossing the tile row on M7 from the
+hold registers between the maps into the spine head, over the east part
+of ``u_tile_3``, the centre channel and the west part of ``u_tile_4``.
