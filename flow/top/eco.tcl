@@ -3,7 +3,6 @@
 
 source flow/top/setup.tcl
 source flow/top/report.tcl
-source flow/top/m7_room.tcl
 source $::env(PNR_HOOKS)
 source flow/top/balance.tcl
 source flow/top/port_paths.tcl
@@ -16,9 +15,6 @@ set_propagated_clock [all_clocks]
 pnr_repair_effort
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set routed 1
-# M7 over the tile row, counted for the rounds' incremental global routes
-# as for the route stage's (flow/top/m7_room.tcl)
-set_tile_row_m7_room
 
 # The functional sessions of the ECO leave test_mode free. It selects
 # nothing but the two reset bypasses, so the functional paths stay as they
