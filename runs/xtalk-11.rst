@@ -61,6 +61,37 @@ Trials
    * - p6 (``patches/xtalk-11-p6-held-crossing.diff``)
      - p5, with the 1,034 nets that carry the crossing rule in the ECO and the 2,009 cells on them (tiles and SRAMs aside) held through the rounds
      - the bound round's detailed route gave up after 6 rounds with 2,633 violations around the held cells, in the north band and the spine band between x = 550 and 650 um, and the extraction refused the layout (917 touching nets). Stopped
+   * - p7 (``patches/xtalk-11-p7-crossing-released.diff``)
+     - p5, with the 1,034 nets that carry the crossing rule given the long nets' rule at the start of the ECO, so that a round reroutes them at the minimum spacing on M7 and leaves the others as routed
+     - the bound round's detailed route gave up after 6 rounds with 1,073 violations in the north band and the spine band between x = 550 and 650 um, around the hold registers and the head, and the extraction refused the layout (366 touching nets). Stopped
+
+Pulses on p2's routed top
+-------------------------
+
+No trial reached a final layout, so the pulse estimate was read on p2's
+routed top before its ECO: its ``9_finish`` database, written to a DEF
+(``fb4313f7``) for this, its parasitics from ``signoff run --only
+parasitics`` and ``make crosstalk-pulses`` with the tile's
+(`pictures/xtalk-11-p2-pulses.txt <pictures/xtalk-11-p2-pulses.txt>`_,
+excerpt):
+
+.. code-block:: text
+
+   class              nets   worst   over
+   register_data      6601   68.5%     44
+   register_enable     551   70.4%      4
+   sram_inputs         195   27.4%      0
+   tile_inputs         992   71.6%     58
+
+106 of the top's data nets reach half the supply there, against 276 on
+``release-1.6-02``'s final top and the 198 held, and the check leaves
+them open under row ``glitch:top:*`` ("nothing else failed"); the worst
+is a tile input at 71.6%. Which of the 106 are table words was not
+counted. This is a reading before the ECO, whose repairs and reroutes
+change the wires that it reads (on release 1.4 its hold cells at the
+slices hid the long wires from the estimate, ``xtalk-10``), and before
+sign-off's timing of the layout, so it shows that the cure reaches the
+cause, not what a finished top would read.
 
 What the trials show
 --------------------
@@ -79,10 +110,13 @@ What the trials show
 * The ECO's rounds reroute a few hundred to 3,500 nets with each repair,
   the crossing nets among them, and their detailed routes end with pairs of
   crossing nets on one M7 track across the whole tile row, which the
-  router's windows cannot part (p2, p5). Routing those nets again (p4) or
-  holding them (p6) did not close. A layout that keeps the crossing nets'
+  router's windows cannot part (p2, p5). Routing those nets again (p4),
+  holding them (p6) or letting the ECO reroute them at the minimum spacing
+  (p7) did not close; in p6 and p7 the bound round's route gave up around
+  the hold registers and the head. A layout that keeps the crossing nets'
   spacing through the ECO was not reached in this round, so no pulse count
-  of a finished layout with the cure exists.
+  of a finished layout with the cure exists. On p2's routed top before the
+  ECO, 106 data nets reach half the supply (above).
 
 What is kept
 ------------
