@@ -497,3 +497,13 @@ here, failed ones too.
      - n/a
      - 0
      - top 129.91 mW (sign-off), 276 top nets over half the supply
+   * - `xtalk-11 <xtalk-11.rst>`_
+     - ``da5c682`` rebuilt; trials h1 to h3, c1, p1 to p7 (patches); ``6cf0d7a`` taken back at ``849bbdf``
+     - top
+     - p2: routed (route stage clean); ECO of p2 and p5 to p7 not closed; h1, h3, c1, p1, p3 stopped in routing
+     - n/a
+     - n/a
+     - n/a
+     - c1: 9,129 tracks (global route not converged); p2: 258 tracks over the counted capacity
+     - p2 route stage 0; p2 ECO 290 to 337, p5 290 to 336, p6 2,633, p7 1,073
+     - p2 before its ECO: 106 top nets over half the supply (held: 198)
