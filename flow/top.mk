@@ -17,7 +17,10 @@ TOP_CLUSTER_DIAMETER ?= 30
 # Signal wire capacitance for setup repair on the global routes, as the
 # crosstalk bound's late view sees the spine's nets (doc/plan.rst, Spine wires)
 TOP_BOUND_WIRE_SCALE ?= 1.45
-TOP_ENV = TOP_BOUND_WIRE_SCALE=$(TOP_BOUND_WIRE_SCALE) TOP_CLUSTER_SIZE=$(TOP_CLUSTER_SIZE) TOP_CLUSTER_DIAMETER=$(TOP_CLUSTER_DIAMETER) TOP_RESULTS=$(TOP_DIR) TOP_REPORTS=$(TOP_DIR)/reports TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+# Spacing on M7 to M9, in multiples of the minimum, of the long nets that
+# cross the tile row into captured inputs (flow/top/route.tcl)
+TOP_CROSSING_M7_SPACING ?= 3
+TOP_ENV = TOP_BOUND_WIRE_SCALE=$(TOP_BOUND_WIRE_SCALE) TOP_CROSSING_M7_SPACING=$(TOP_CROSSING_M7_SPACING) TOP_CLUSTER_SIZE=$(TOP_CLUSTER_SIZE) TOP_CLUSTER_DIAMETER=$(TOP_CLUSTER_DIAMETER) TOP_RESULTS=$(TOP_DIR) TOP_REPORTS=$(TOP_DIR)/reports TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	TOP_VT="$(TOP_VT)" TOP_SDC=$(TOP_FUNC_SDC) TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_ECO_COUPLING="$(TOP_ECO_COUPLING)" TOP_RECOVER_MARGIN="$(TOP_RECOVER_MARGIN)"
 
 # Tile views
@@ -68,7 +71,7 @@ TOP_TILE_VIEW_FILES = $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
 #   $(call top_stage,NAME,SCRIPT,INPUTS)
 define top_stage
 $(TOP_DIR)/$(1).stamp: $(3) FORCE
-	@$$(call input_stamp,$$@,$(3) flow/top/$(2).tcl $$(TOP_FLOW_FILES),$$(TOP_VT) TOP_CLUSTER_SIZE=$$(TOP_CLUSTER_SIZE) TOP_CLUSTER_DIAMETER=$$(TOP_CLUSTER_DIAMETER) TOP_BOUND_WIRE_SCALE=$$(TOP_BOUND_WIRE_SCALE) $(if $(filter eco,$(2)),TOP_ECO_COUPLING=$$(TOP_ECO_COUPLING) TOP_RECOVER_MARGIN=$$(TOP_RECOVER_MARGIN)))
+	@$$(call input_stamp,$$@,$(3) flow/top/$(2).tcl $$(TOP_FLOW_FILES),$$(TOP_VT) TOP_CLUSTER_SIZE=$$(TOP_CLUSTER_SIZE) TOP_CLUSTER_DIAMETER=$$(TOP_CLUSTER_DIAMETER) TOP_BOUND_WIRE_SCALE=$$(TOP_BOUND_WIRE_SCALE) $(if $(filter route,$(2)),TOP_CROSSING_M7_SPACING=$$(TOP_CROSSING_M7_SPACING)) $(if $(filter eco,$(2)),TOP_ECO_COUPLING=$$(TOP_ECO_COUPLING) TOP_RECOVER_MARGIN=$$(TOP_RECOVER_MARGIN)))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).stamp
 	@start=$$$$(date +%s); \
@@ -85,7 +88,7 @@ $(eval $(call top_stage,5_stitch,scan_stitch,$(TOP_DIR)/4_gpl.odb))
 $(eval $(call top_stage,6_place,place,$(TOP_DIR)/5_stitch.odb $(PNR_HOOKS)))
 
 $(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_place.odb flow/top/report.tcl flow/top/balance.tcl flow/top/port_paths.tcl $(PNR_HOOKS)))
-$(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb flow/top/report.tcl $(PNR_HOOKS) flow/common/clock_ndr.tcl))
+$(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb flow/top/report.tcl flow/top/m7_room.tcl $(PNR_HOOKS) flow/common/clock_ndr.tcl))
 $(eval $(call top_stage,9_finish,finish,$(TOP_DIR)/8_route.odb flow/top/report.tcl $(PNR_HOOKS)))
 $(eval $(call top_stage,final,eco,$(TOP_DIR)/9_finish.odb flow/top/report.tcl flow/top/balance.tcl flow/top/port_paths.tcl flow/top/recover.tcl flow/common/extract.tcl $(PNR_HOOKS)))
 

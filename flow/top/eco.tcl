@@ -167,7 +167,19 @@ proc eco_round {name edits {setup_margin 20} {hold_margin 12} {setup_options {}}
     puts "ECO $name: [dict size $dirty] nets rerouted"
 
     global_route -end_incremental -congestion_report_file $reports_dir/${name}_congestion.rpt
-    detailed_route -output_drc $reports_dir/${name}_drc.rpt -verbose 1
+    # A round's detailed route stops after 20 rounds of its own (64 by
+    # default). The rounds that reroute the nets across the tile row at
+    # three times the minimum spacing on M7 can leave pairs of them on one
+    # track over the whole row, which the router's windows cannot part: one
+    # such round stayed at 290 to 337 violations from its seventh round on.
+    # A second call starts afresh from the wires left and parted them: the
+    # limits round went from 2,388 and the last functional round from 2
+    # violations to none (runs/xtalk-11.rst, trials p2 and p8).
+    detailed_route -output_drc $reports_dir/${name}_drc.rpt -verbose 1 -droute_end_iter 20
+    if {[file size $reports_dir/${name}_drc.rpt] > 0} {
+        puts "ECO $name: violations left, detailed route called again"
+        detailed_route -output_drc $reports_dir/${name}_again_drc.rpt -verbose 1 -droute_end_iter 20
+    }
     check_antennas -report_file $reports_dir/${name}_antennas.rpt
     time_extracted $results_dir/$name.spef
     report_stage $name

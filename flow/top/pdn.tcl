@@ -234,6 +234,63 @@ foreach net {VDD VSS} {
 }
 puts "M7 straps ended at the tiles' south edge: $trimmed"
 
+# Crossing stretch
+#
+# The table words, 320 bits from the table reader's hold registers between
+# the maps, run down to the spine head under the centre channel with the
+# head's other inputs, and cross the tile row on M7, the top's only layer
+# over the tiles. With every pair in place there, the straps and their
+# clearance took 31.5% of M7's tracks, the crossing wires filled the tracks
+# between them at the minimum spacing, and their coupled pulses reached over
+# half the supply (runs/xtalk-10.rst). Over the tile row within 55 um of
+# the centre channel, on u_tile_3 and u_tile_4, only every fourth pair
+# stays, as in the spine band, so that the crossing wires can keep three
+# times the minimum spacing on M7 (flow/top/route.tcl). The stretch holds
+# the 610 spaced wires at two tracks each with a fifth to spare. The tiles'
+# M6 supply pins run their full width, so the cells under the stretch draw
+# their current along them from the next pair, at most 18.4 um away. The
+# straps stay whole in the north band, from the SRAMs' south edge up.
+set crossing_half 55000
+set row_bottom [[lindex $tile_boxes 0] yMin]
+set cut_top 1e12
+foreach sram [sram_instances] {
+    set cut_top [expr {min($cut_top, [[$sram getBBox] yMin])}]
+}
+proc in_crossing {box} {
+    global centre_channel crossing_half
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    return [expr {abs($centre - $centre_channel) <= $crossing_half}]
+}
+set cut 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yMax] <= $row_bottom || [$box yMin] >= $cut_top || ![in_crossing $box]
+                    || [in_gap $box] || [kept_under_tile $net $box]} {
+                continue
+            }
+            if {[$box isVia]} {
+                if {"M7" in [via_layers $box]} {
+                    odb::dbSBox_destroy $box
+                }
+                continue
+            }
+            if {[[$box getTechLayer] getName] ne "M7"} {
+                continue
+            }
+            if {[$box yMin] < $row_bottom} {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $row_bottom STRIPE
+            }
+            if {[$box yMax] > $cut_top} {
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $cut_top [$box xMax] [$box yMax] STRIPE
+            }
+            odb::dbSBox_destroy $box
+            incr cut
+        }
+    }
+}
+puts "M7 straps cut over the tile row within [microns $crossing_half] um of the centre channel: $cut"
+
 foreach gap $gaps {
     foreach net {VDD VSS} {
         set found 0

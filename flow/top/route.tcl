@@ -2,6 +2,7 @@
 
 source flow/top/setup.tcl
 source flow/top/report.tcl
+source flow/top/m7_room.tcl
 source $::env(PNR_HOOKS)
 
 set ::clock_tree_built 1
@@ -20,26 +21,60 @@ assign_clock_rules {clk axi_clk tck} {minotaur_tile} \
     {*_branch* clock_wide *clock_root* clock_wide *_clock_pin clock_wide clock_trunk* clock_wide clock_tap* clock_wide * clock_spaced}
 
 # Signal nets whose pins span more than 30 um, the spine's, the tile
-# branches' and the dq_* wires among them (4,613 nets), keep twice the
-# minimum spacing from their neighbours. That takes their coupling
-# capacitance down where the crosstalk bound found the spine's paths
+# branches' and the dq_* wires among them (about 4,600 nets), keep twice the
+# minimum spacing from their neighbours on M1 to M6. That takes their
+# coupling capacitance down where the crosstalk bound found the spine's paths
 # slowest (runs/xtalk-02.rst), and below 60 um the bits of the buses into
 # the spine head and the tiles, 40 to 50 um long and side by side, took
-# coupled pulses over half the supply (runs/xtalk-08.rst).
+# coupled pulses over half the supply (runs/xtalk-08.rst). On M7 they keep
+# the minimum spacing, since twice the spacing there for all of them did
+# not route.
+#
+# Those that cross the tile row and end at a register's data or enable pin,
+# a clock gate or an SRAM, where a coupled pulse can be captured (about 610
+# nets), keep TOP_CROSSING_M7_SPACING times the minimum spacing on M7 too.
+# Over the tiles M7 is the top's only routing layer, and the table words
+# from the table reader down to the spine head cross there side by side:
+# at the minimum spacing their coupled charge share was 0.59 on average and
+# up to 0.83, against 0.35 and at most 0.58 where they ran on M3 and M5 at
+# twice the spacing (runs/xtalk-10.rst). The M7 straps over the tile row
+# near the centre channel are thinned to make room for them
+# (flow/top/pdn.tcl, runs/xtalk-11.rst).
 set long_net_span 30
+set crossing_m7 $::env(TOP_CROSSING_M7_SPACING)
 create_ndr -name long_spaced -spacing {M1:M6 *2 M7:M9 *1}
+create_ndr -name long_crossing -spacing [list M1:M6 *2 M7:M9 *$crossing_m7]
+proc captured_input {iterm} {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK clk}} {
+        return 0
+    }
+    set master [[$iterm getInst] getMaster]
+    return [expr {([$master isBlock] && [$master getName] ne "minotaur_tile") || [$master isSequential]
+        || [string match ICG* [$master getName]]}]
+}
+set row_low 1e12
+set row_high -1e12
+foreach tile [tile_instances] {
+    set row_low [expr {min($row_low, [[$tile getBBox] yMin])}]
+    set row_high [expr {max($row_high, [[$tile getBBox] yMax])}]
+}
 set long_nets 0
+set crossing_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
         continue
     }
     set xs {}
     set ys {}
+    set captured 0
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
         if {$found} {
             lappend xs $x
             lappend ys $y
+        }
+        if {!$captured && [captured_input $iterm]} {
+            set captured 1
         }
     }
     if {[llength $xs] < 2} {
@@ -47,14 +82,22 @@ foreach net [$block getNets] {
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-    if {$span > $long_net_span} {
+    if {$span <= $long_net_span} {
+        continue
+    }
+    if {$captured && [tcl::mathfunc::min {*}$ys] < $row_low && [tcl::mathfunc::max {*}$ys] > $row_high} {
+        $net setNonDefaultRule [$block findNonDefaultRule long_crossing]
+        incr crossing_nets
+    } else {
         $net setNonDefaultRule [$block findNonDefaultRule long_spaced]
         incr long_nets
     }
 }
-puts "long_spaced on $long_nets nets over $long_net_span um"
+puts "long_spaced on $long_nets nets over $long_net_span um, long_crossing (M7 to M9 at *$crossing_m7) on $crossing_nets nets across the tile row"
 
-# Global route
+# Global route, with M7 over the tile row counted as flow/top/m7_room.tcl
+# says
+set_tile_row_m7_room
 global_route -congestion_report_file $reports_dir/8_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 8_grt_before_repair
