@@ -268,8 +268,9 @@ only, as straps 2 um wide that run from y = 1.071 um to 163.629 um. The VDD
 straps start at x = 0.404 um and repeat every 6 um, and each VSS strap lies
 3 um east of a VDD strap (``minotaur_dg.lef``, 199 VDD and 198 VSS straps).
 Below them the block's grid (``flow/top/pdn.tcl``) has M8 at the same width and
-pitch, M7 every 4.6 um down to each tile's M6 supply pins, and M5 and M6
-straps over the top's own rows and across the SRAMs.
+pitch, M7 every 4.6 um down to each tile's M6 supply pins (every 18.4 um
+over the tile row within 55 um of the centre channel, and under the tiles),
+and M5 and M6 straps over the top's own rows and across the SRAMs.
 
 The chip must place a bump of the given net at every position of the bump plan
 (``build/top/reports/bumps.rpt``), as a square pad of 16 um that lands on the

@@ -576,7 +576,11 @@ The width follows from eight tiles of 139.3 um, six channels of 8 um and one of
 outline of the limits is 201,000 um2. The SRAMs stand upright because their
 supply straps are horizontal M4 and need M5 straps across them, and turned on
 their side they would not meet the grid. The table words cross the tile row
-through the centre channel and over ``u_tile_3`` and ``u_tile_4`` on M7. The
+through the centre channel and over ``u_tile_3`` and ``u_tile_4`` on M7, with
+the head's other inputs. Over the tile row within 55 um of the centre
+channel only every fourth pair of M7 supply straps stays (Power grid), and
+the nets that cross the row into registers keep three times the minimum
+spacing on M7 (Spine wires). The
 spine runs east to west on M4 and M6, and the outputs cross it on M5 and M7.
 Global placement keeps the head under the centre channel and each branch set
 under its tile, with the logic between them (mostly the inverters that keep
@@ -616,6 +620,20 @@ head to the branches 371 ps worse than sign-off, at -241 ps of setup
   30 um it also took the top's data nets with coupled pulses over half the
   supply from 522 to 198 (``xtalk-08``). On M7 as well, the detailed router
   could not finish (x11).
+* The nets that cross the tile row and end at a register, a clock gate or
+  an SRAM (611 nets, the table words, the address and the register bus
+  into the head among them) keep three times the minimum spacing on M7,
+  the top's only layer over the tiles. At the minimum spacing the table
+  words' charge share there was 0.59 on average and up to 0.83, and 276
+  of the top's data nets reached half the supply in the pulse estimate
+  (``xtalk-10``). They cross within 55 um of the centre channel, where only
+  every fourth pair of M7 straps stays (Power grid). The global router
+  counts the M7 tracks that the straps and their clearance take over the
+  tile row, measured from the grid, and keeps a further quarter of the free
+  tracks for the detailed router, and the ECO's rounds call the detailed
+  router a second time where the first leaves violations, since rerouted
+  crossing nets were left in pairs on one track across the row
+  (``xtalk-11``).
 * Every clock net above the leaves keeps twice the minimum spacing (Clock
   distribution).
 * Setup repair on the global routes, at the tile and at the top, reads the
@@ -806,6 +824,16 @@ about 6 mA (0.21 A over 36 bumps at SS).
 
 The top grid has M9 and M8 straps under the bumps, M7 straps joined to each
 tile's M6 supply pins, and rails with M5 and M6 straps in the top's own rows.
+The M7 pairs repeat every 4.6 um, a 32nd of the tile pitch. Under the tiles,
+in the spine band, only every fourth pair stays, so that the output wires
+can run straight down on M7. Over the tile row within 55 um of the centre
+channel, on ``u_tile_3`` and ``u_tile_4``, also only every fourth pair
+stays, from the tiles' south edge to the SRAMs' south edge, to leave M7 to
+the nets that cross the row there at three times the minimum spacing. With
+every pair in place the straps and their clearance take 31% of M7's tracks
+over the tiles, and with one in four 8%. The tiles' M6 supply pins run their
+full width, so the cells under that stretch draw their current along them
+from a pair at most 18.4 um away.
 The SRAMs' supply pins are horizontal M4 straps, so each SRAM gets a macro
 grid of M5 straps across it, joined through M6 to M7, because M5 and M7 run
 the same way and never meet. The tile grid has M1 and M2 rails with M5 and
