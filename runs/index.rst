@@ -498,12 +498,22 @@ here, failed ones too.
      - 0
      - top 129.91 mW (sign-off), 276 top nets over half the supply
    * - `xtalk-11 <xtalk-11.rst>`_
-     - ``da5c682`` rebuilt; trials h1 to h3, c1, p1 to p7 (patches); ``6cf0d7a`` taken back at ``849bbdf``
+     - ``da5c682`` rebuilt; trials h1 to h3, c1, p1 to p7 (patches); ``6cf0d7a`` taken back at ``849bbdf``; p8 is ``f22dde5``
      - top
-     - p2: routed (route stage clean); ECO of p2 and p5 to p7 not closed; h1, h3, c1, p1, p3 stopped in routing
+     - p8: final top (DEF ``42de7aad``, ECO report setup +26.4 ps, hold +11.9 ps); ECO of p2 and p5 to p7 not closed; h1, h3, c1, p1, p3 stopped in routing
      - n/a
      - n/a
      - n/a
      - c1: 9,129 tracks (global route not converged); p2: 258 tracks over the counted capacity
      - p2 route stage 0; p2 ECO 290 to 337, p5 290 to 336, p6 2,633, p7 1,073
-     - p2 before its ECO: 106 top nets over half the supply (held: 198)
+     - p2 before its ECO: 106 top nets over half the supply; p8 final: 120 (held: 198)
+   * - `release-1.7-01 <release-1.7-01.rst>`_
+     - ``c3d5441``
+     - tile and top
+     - make signoff from a clean checkout in one invocation, started 11:58; result not yet recorded
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

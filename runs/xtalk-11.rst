@@ -64,11 +64,14 @@ Trials
    * - p7 (``patches/xtalk-11-p7-crossing-released.diff``)
      - p5, with the 1,034 nets that carry the crossing rule given the long nets' rule at the start of the ECO, so that a round reroutes them at the minimum spacing on M7 and leaves the others as routed
      - the bound round's detailed route gave up after 6 rounds with 1,073 violations in the north band and the spine band between x = 550 and 650 um, around the hold registers and the head, and the extraction refused the layout (366 touching nets). Stopped
+   * - p8 (the flow of ``f22dde5``)
+     - p2 with a quarter of M7's free tracks over the tile row kept from the route stage's global router (15% in p2) and nothing set in the ECO (as p2), and an ECO round's detailed route held to 20 rounds and called a second time where it leaves violations
+     - route stage clean (74,304, 27,672, 14,631, 9,072, 8, 4, 0), global route 1,115 tracks over the counted capacity. In the ECO the limits round's route gave up after 8 rounds with 2,388 violations and the last functional round's ended its 20 rounds with 2; the second call closed both. Final top DEF ``42de7aad``: the ECO's own report reads setup +26.4 ps and hold +11.9 ps over the corners, and the pulse estimate 120 of the top's data nets over half the supply (below)
 
 Pulses on p2's routed top
 -------------------------
 
-No trial reached a final layout, so the pulse estimate was read on p2's
+p2's ECO did not close, so the pulse estimate was first read on p2's
 routed top before its ECO: its ``9_finish`` database, written to a DEF
 (``fb4313f7``) for this, its parasitics from ``signoff run --only
 parasitics`` and ``make crosstalk-pulses`` with the tile's
@@ -93,6 +96,30 @@ slices hid the long wires from the estimate, ``xtalk-10``), and before
 sign-off's timing of the layout, so it shows that the cure reaches the
 cause, not what a finished top would read.
 
+Pulses on p8's final top
+------------------------
+
+p8's final top, with its parasitics from ``signoff run --only
+parasitics`` and ``make crosstalk-pulses`` with the tile's
+(`pictures/xtalk-11-p8-pulses.txt <pictures/xtalk-11-p8-pulses.txt>`_,
+excerpt):
+
+.. code-block:: text
+
+   class              nets   worst   over
+   register_data      6660   70.0%     51
+   register_enable     556   66.5%      7
+   sram_inputs         222   28.0%      0
+   tile_inputs         992   72.9%     62
+
+120 of the top's data nets reach half the supply, against 276 on
+``release-1.6-02``'s top and the 198 held in row ``glitch:top:*``, which
+the check leaves open ("nothing else failed"); the tile's 245 are as
+held. The worst is a tile input at 72.9%. Which of the 120 are table
+words was not counted. The timing under the crosstalk bound, the flat
+levels and sign-off of this layout are read by ``make signoff`` on the
+commit that carries its flow (``release-1.7-01``), not here.
+
 What the trials show
 --------------------
 
@@ -107,23 +134,19 @@ What the trials show
   to the SRAMs: the table words, or with the maps turned the maps' other
   buses, must then pass the maps, where only M5 to M7 are free (the SRAMs
   block M1 to M4), and the violations gathered at map 0 and its pin edge.
-* The ECO's rounds reroute a few hundred to 3,500 nets with each repair,
-  the crossing nets among them, and their detailed routes end with pairs of
-  crossing nets on one M7 track across the whole tile row, which the
-  router's windows cannot part (p2, p5). Routing those nets again (p4),
-  holding them (p6) or letting the ECO reroute them at the minimum spacing
-  (p7) did not close; in p6 and p7 the bound round's route gave up around
-  the hold registers and the head. A layout that keeps the crossing nets'
-  spacing through the ECO was not reached in this round, so no pulse count
-  of a finished layout with the cure exists. On p2's routed top before the
-  ECO, 106 data nets reach half the supply (above).
+* The ECO's rounds reroute a few hundred to 3,700 nets with each repair,
+  the crossing nets among them, and their detailed routes can end with
+  pairs of crossing nets on one M7 track across the whole tile row, which
+  the router's windows cannot part (p2, p5). Destroying those nets' wires
+  (p4), holding them (p6) or rerouting them at the minimum spacing (p7) did
+  not close. A second call of the detailed router on the wires that the
+  first leaves, with a quarter of the free tracks kept at the route stage,
+  closed every round (p8).
 
 What is kept
 ------------
 
-Nothing of the flow: the top's flow and plan are as at ``1945ce4``
-(``849bbdf`` takes back ``6cf0d7a`` and ``a7b0025``, which carried p5 and its
-plan text), since with the stretch the top does not reach a final layout.
-The patches of every trial apply to that flow. Row ``glitch:top:*`` stays
-as held (198 nets) and is not met (276 nets on the kept layout, top DEF
-``f2a0ff34``).
+p8: commits ``f22dde5`` (flow) and ``c3d5441`` (plan and integration
+notes). ``6cf0d7a`` and ``a7b0025`` carried p5 and were taken back at
+``849bbdf`` before p8 ran. Row ``glitch:top:*`` keeps its held count of
+198; p8's top reads 120.

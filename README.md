@@ -89,25 +89,28 @@ table words' pulses, no `signoff run --release` or `make handoff` ran, and
 release 1.5 (`d510a7c`, top DEF `1f80fd1c`) stays the last release.
 
 **The table words' crossing ([runs/xtalk-11.rst](runs/xtalk-11.rst)).**
-The cure of `glitch:top:*` was sought in the top's floorplan. With every M7
-strap pair over the tiles in place (31.3% of M7's tracks there with their
-clearance), the 610 nets that cross the tile row into registers do not fit
-at three times the minimum spacing near the centre channel (global route
-overflow of 9,129 tracks, trial c1). With only one pair in four within
-55 um of the centre channel over the tile row, and the global router
-counting the straps and keeping 15% of the free tracks, the route stage
-ends clean (p2), and on that routed top, before its ECO, the pulse
-estimate reads 106 of the top's data nets over half the supply, against
-276 and the 198 held. But the ECO's rounds, which reroute the nets that
-their repairs touch, left pairs of the spaced crossing nets on one M7
-track across the tile row, which the detailed router did not part (p2,
-p5), and routing them again, holding them or rerouting them at the minimum
-spacing did not close either (p4, p6, p7); moving the spine head into the
-north band moved the congestion to the SRAMs (h1 to h3). No finished top
-with the cure exists, so the flow stays as at `1945ce4` (`849bbdf` takes
-back the committed stretch, `6cf0d7a`), the patches of every trial are in
-`runs/patches/`, and `glitch:top:*` stays open as held. What is left is an
-ECO that keeps the crossing nets' spacing through its reroutes.
+The cure of `glitch:top:*` is in the top's floorplan and route (`f22dde5`).
+With every M7 strap pair over the tiles in place (31.3% of M7's tracks
+there with their clearance), the 610 nets that cross the tile row into
+registers do not fit at three times the minimum spacing near the centre
+channel (global route overflow of 9,129 tracks, trial c1). Over the tile
+row within 55 um of the centre channel only one pair in four now stays;
+those nets keep three times the minimum spacing on M7; the route stage's
+global router counts the straps and keeps a quarter of the free tracks;
+and an ECO round calls the detailed router a second time where the first
+leaves violations, since rerouted crossing nets were left in pairs on one
+M7 track across the row (trials p2 to p7). On that top (trial p8, top
+DEF `42de7aad`) the pulse estimate reads 120 of the top's data nets over
+half the supply, against 276 on `f2a0ff34` and the 198 held, and the ECO's
+own report reads setup +26.4 ps and hold +11.9 ps. Moving the spine head
+into the north band instead moved the congestion to the SRAMs (h1 to h3).
+The patches of the trials that were not kept are in `runs/patches/`.
+`make signoff` of commit `c3d5441` (the flow of `f22dde5` with its plan
+notes) was started from a clean checkout at 11:58
+([runs/release-1.7-01.rst](runs/release-1.7-01.rst)); this section names
+its result once it has one. Before it, `make signoff` of `849bbdf` (the
+flow of release-1.6-02, top `f2a0ff34`) was stopped by hand in the top's
+sign-off, whose tile part had passed, to run this one.
 
 Also still open: coupled pulses on 245 of the tile's nets
 (`glitch:tile:*`, as listed; [runs/xtalk-06.rst](runs/xtalk-06.rst),
