@@ -70,9 +70,9 @@ traced in [runs/xtalk-10.rst](runs/xtalk-10.rst):
   global-route adjustment, and repeaters on those nets each left the
   detailed router with hundreds of violations over the tiles (trials n1 to
   n5); the router names fewer wires over the tiles, wider channels or
-  thinner straps as the cures, each a floorplan change. This stays open:
-  trial s2's top has 276 such nets against the 198 held (`glitch:top:*`),
-  and `make crosstalk` fails that row.
+  thinner straps as the cures, each a floorplan change. Trial s2's top
+  has 276 such nets against the 198 held (`glitch:top:*`), and `make
+  crosstalk` fails that row there; the floorplan cure follows below.
 
 `make signoff` ran whole from a clean checkout of `c06a137`, the commit
 with trial s2's ECO, in one invocation (1 hour 30 minutes,
@@ -84,9 +84,9 @@ bound, func and mbist now meet setup (+0.82 ps) and hold (+2.41 ps at FF,
 -12.7 ps held, but its row had been removed too early and is back, as held
 at `2e0f669`, from the next commit on. Judged again against the restored
 row, the same sessions fail only `glitch:top:*` (276 nets against 198). So
-`make signoff` fails its crosstalk check at the current commit on the
-table words' pulses, no `signoff run --release` or `make handoff` ran, and
-release 1.5 (`d510a7c`, top DEF `1f80fd1c`) stays the last release.
+`make signoff` failed its crosstalk check on the table words' pulses at
+`c06a137`, no `signoff run --release` or `make handoff` ran, and release
+1.5 (`d510a7c`, top DEF `1f80fd1c`) stays the last release.
 
 **The table words' crossing ([runs/xtalk-11.rst](runs/xtalk-11.rst)).**
 The cure of `glitch:top:*` is in the top's floorplan and route (`f22dde5`).
