@@ -510,7 +510,7 @@ here, failed ones too.
    * - `release-1.7-01 <release-1.7-01.rst>`_
      - ``c3d5441``
      - tile and top
-     - make signoff from a clean checkout in one invocation, started 11:58; result not yet recorded
+     - make signoff from a clean checkout in one invocation, started 11:58: tile SIGNOFF PASS; top 24 checks passed, none failed, the rest and the own checks still running when recorded; no verdict recorded
      - n/a
      - n/a
      - n/a

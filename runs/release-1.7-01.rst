@@ -11,7 +11,24 @@ are expected to be tile DEF ``e55ad425`` (the tile's flow is unchanged)
 and top DEF ``42de7aad`` (p8's, from the same flow at the same thread
 count); the run's own hashes decide.
 
-Result: not yet recorded. This record is completed when the run ends.
+State at 13:56, when this record was written, with the run still going:
+
+* The layouts it built are tile DEF ``e55ad425`` and top DEF ``42de7aad``,
+  the same as trial p8's, and its top's route stage database is
+  byte for byte p8's.
+* The tile gave SIGNOFF PASS (26 checks passed).
+* The top's sign-off had passed 24 checks and failed none: size,
+  structure, crossings, design, placement, equiv, bench, rtl, grid,
+  parasitics, electrical, slack (63 of 63 items), corners, coverage, power,
+  gatesim, macros, exceptions, clocks, constrained, sdc, lvs, ir (2 of 2,
+  static, at the bumps) and mutants. drc, routing and the rest were still
+  running, and the project's own checks (crosstalk among them) had not
+  started.
+
+No verdict of the run is recorded here: the session ended before the run.
+The top's sign-off verdict, its slack figures, the own checks and the
+crosstalk check's reading of row ``glitch:top:*`` on this layout are
+still to be read from a run of ``make signoff`` on this commit.
 
 A ``make signoff`` of ``849bbdf`` (the flow of ``release-1.6-02``) ran
 before it from 10:26 and was stopped by hand at 11:57 in the top's

@@ -107,8 +107,11 @@ into the north band instead moved the congestion to the SRAMs (h1 to h3).
 The patches of the trials that were not kept are in `runs/patches/`.
 `make signoff` of commit `c3d5441` (the flow of `f22dde5` with its plan
 notes) was started from a clean checkout at 11:58
-([runs/release-1.7-01.rst](runs/release-1.7-01.rst)); this section names
-its result once it has one. Before it, `make signoff` of `849bbdf` (the
+([runs/release-1.7-01.rst](runs/release-1.7-01.rst)). It built the same
+layouts (tile `e55ad425`, top `42de7aad`); when this was written the tile
+had given SIGNOFF PASS and the top had passed 24 checks and failed none,
+with drc and the rest of the top's run and all the own checks (crosstalk
+among them) still to come, so no verdict of that run is recorded. Before it, `make signoff` of `849bbdf` (the
 flow of release-1.6-02, top `f2a0ff34`) was stopped by hand in the top's
 sign-off, whose tile part had passed, to run this one.
 
