@@ -150,3 +150,11 @@ p8: commits ``f22dde5`` (flow) and ``c3d5441`` (plan and integration
 notes). ``6cf0d7a`` and ``a7b0025`` carried p5 and were taken back at
 ``849bbdf`` before p8 ran. Row ``glitch:top:*`` keeps its held count of
 198; p8's top reads 120.
+
+Pictures of p8's final top (DEF ``42de7aad``), drawn by ``make
+top-release-picture`` from the trial's build:
+`pictures/top-14-blocks.png <pictures/top-14-blocks.png>`_ and its centre
+``top-14-blocks-centre.png``. Against ``top-13-blocks-centre.png``
+(``release-1.6-02``) the table words cross ``u_tile_3`` and ``u_tile_4``
+over a wider stretch. The flat crosstalk bound (row ``crosstalk:flat:*``,
+whose figures come from top DEF ``f2a0ff34``) was not read on p8's layout.
